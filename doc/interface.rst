@@ -1,0 +1,201 @@
+..
+   ===========================================================================
+   interface.rst : Lychee-ORX ports, protocols and registers
+   ===========================================================================
+
+#######################################
+Lychee-ORX interface specification
+#######################################
+
+This document gives what is seen at the ports and registers of
+``lychee_orx``. It is complete enough to verify the block from. Data flow,
+formats and algorithms are in the Lychee-ORX block specification.
+
+1. Ports
+========
+
+The block's ports are listed by edge in the following table. All outputs
+come from flops.
+
+================== ===== === ========= ===========================================
+port               width dir clock     function
+================== ===== === ========= ===========================================
+rx_data            96    in  capture   [31:0] band-0 reference, [63:32] band-1
+                                       reference, [95:64] observation of rx_band
+rx_valid           1     in  capture   sample valid
+rx_band            1     in  capture   band of the observation
+rx_cap_req         1     out capture   capture request
+rx_band_sel        1     out capture   band requested
+rx_gain_step       6     out capture   receiver gain step of rx_band_sel
+coef_ready         1     in  core_clk  actuator ready
+coef_valid         1     out core_clk  increment valid
+coef_data          32    out core_clk  [15:0] I, [31:16] Q, Q4.12
+coef_index         4     out core_clk  coefficient index 0 to 15
+coef_band          1     out core_clk  band of the increment
+ring_in            8     in  ring_clk  ring byte in
+ring_in_frame      1     in  ring_clk  first byte of a frame
+ring_out           8     out ring_clk  ring byte out
+ring_out_frame     1     out ring_clk  first byte of a frame
+core_clk           1     in            900 MHz core clock
+obs_w_clk          1     in            491.52 MHz wide-mode capture clock
+obs_n_clk          1     in            245.76 MHz narrow-mode capture clock
+ring_clk           1     in            100 MHz ring clock
+scan_clk           1     in            100 MHz scan shift clock
+rst_n              1     in  async     reset, active low
+test_mode          1     in  static    selects scan_clk in every domain
+scan_en            1     in  scan_clk  scan shift enable
+scan_in            12    in  scan_clk  scan chain inputs
+scan_out           12    out scan_clk  scan chain outputs
+================== ===== === ========= ===========================================
+
+The rx ports are on the west edge, the coef ports on the east edge, and all
+others on the north edge. ``rx_data`` carries 16-bit I in the low half and
+Q in the high half of each 32-bit field.
+
+2. Receiver port
+================
+
+2.1 Capture
+-----------
+
+The port runs on the capture clock, which is ``obs_w_clk`` when
+``CAP_RATE = 0`` and ``obs_n_clk`` when ``CAP_RATE = 1``. The receivers
+launch ``rx_data``, ``rx_valid`` and ``rx_band`` on the rising edge of the
+selected clock.
+
+1. The block raises ``rx_cap_req`` with ``rx_band_sel`` and ``rx_gain_step``
+   of the requested band. ``rx_band_sel`` and ``rx_gain_step`` are stable
+   while ``rx_cap_req`` is high.
+2. From the first rising edge at which ``rx_cap_req`` is high, the block
+   stores every sample with ``rx_valid = 1`` and ``rx_band = rx_band_sel``,
+   in order. Samples of the other band, and samples while ``rx_cap_req`` is
+   low, are ignored.
+3. ``rx_cap_req`` falls at the edge that stores the 512th sample. The
+   receivers may go on sending, and the block ignores it.
+
+The block never stalls the receivers. Gaps in ``rx_valid`` are allowed.
+
+2.2 Flush
+---------
+
+A capture is flushed when ``CTRL.RUN`` falls, ``CTRL.CLEAR`` is written or
+``CAP_RATE`` changes while it is in progress. ``rx_cap_req`` then falls
+within 12 capture clock cycles, and the samples stored so far are discarded.
+The capture is later requested again from its first sample. A flushed
+capture produces no coefficients.
+
+2.3 Reset
+---------
+
+``rx_cap_req`` falls as soon as ``rst_n`` is low, whether or not the capture
+clock runs, and stays low until the block requests a capture after reset.
+No sample is accepted while the capture domain is in reset.
+
+3. Coefficient port
+===================
+
+The port is a valid/ready interface on ``core_clk``. An increment transfers
+at a rising edge at which ``coef_valid`` and ``coef_ready`` are both high.
+Once ``coef_valid`` is high, it and ``coef_data``, ``coef_index`` and
+``coef_band`` hold until the transfer. A solve sends 16 increments, index 0
+to 15 in order, all of one band. Each increment is added by the actuator to
+its coefficient ``coef_index`` of band ``coef_band``. ``coef_valid`` is 0 while
+the core domain is in reset.
+
+A CLEAR or a change of ``CAP_RATE`` during a transfer lets the increment on
+the port complete and drops the rest of the set. The next capture of that
+band waits until all 16 increments of its last solve are accepted, so
+back-pressure on this port slows the captures of that band alone.
+
+4. Register ring
+================
+
+4.1 Frames
+----------
+
+The ring carries one byte a ``ring_clk`` cycle. A frame has four bytes, and
+``ring_in_frame`` is high with the first. The bytes are given in the
+following table.
+
+==== ====================================================
+byte contents
+==== ====================================================
+0    node address
+1    [7] 1 for a write, 0 for a read; [6:0] register
+2    data [7:0]
+3    data [15:8]
+==== ====================================================
+
+The block is node ``0x12``. Every byte and the frame flag pass from
+``ring_in`` to ``ring_out`` with a latency of one ``ring_clk`` cycle. In a read
+addressed to this node, bytes 2 and 3 leave with the register's value. In a
+write addressed to this node, the register takes bytes 2 and 3 at the cycle
+after byte 3 arrives, and the frame passes unchanged. Frames to other nodes
+pass unchanged. A frame flag in the middle of a frame starts a new frame and
+abandons the old one. After a ring reset, bytes pass unchanged until the first
+frame flag.
+
+4.2 Register map
+----------------
+
+The registers are 16 bits wide. They are listed in the following table.
+Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
+
+==== ============ ==== ======= ================================================
+addr name         kind reset   function
+==== ============ ==== ======= ================================================
+0x00 ID           RO   0x4F58  block identifier
+0x01 CTRL         RW   0x0000  [0] RUN; [1] CLEAR, write 1 to clear, reads 0
+0x02 CAP_RATE     RW   0x0000  [0] 0 wide (obs_w), 1 narrow (obs_n)
+0x03 FORGET_K     RW   0x0004  [3:0] forgetting shift k of the fold
+0x04 SWEEPS       RW   0x0004  [3:0] Gauss-Seidel sweeps; 0 acts as 1, above
+                               8 as 8
+0x05 LAG_WIN      RW   0x0008  [3:0] lag window W, lags -W to +W
+0x06 FRAC_SEL     RW   0x0000  [2:0] fractional delay f/8 of a sample
+0x07 GAIN0_I      RW   0x4000  band-0 gain, real part, Q2.14
+0x08 GAIN0_Q      RW   0x0000  band-0 gain, imaginary part, Q2.14
+0x09 GAIN1_I      RW   0x4000  band-1 gain, real part, Q2.14
+0x0A GAIN1_Q      RW   0x0000  band-1 gain, imaginary part, Q2.14
+0x0B DIAG_FLOOR   RW   0x0040  floor of the scaled diagonal; 0 acts as 1
+0x0C GAIN_STEP    RW   0x0000  [5:0] band-0 rx_gain_step, [13:8] band-1
+0x10 STATUS       RO   --      [0] IDLE, [1] CAP_IDLE, [2] CLEAR_BUSY,
+                       W1C     [3] EN_W, [4] EN_N, [5] SAT0, [6] SAT1
+0x11 DELAY0       RO   0x0000  [5:0] band-0 integer delay, signed
+0x12 DELAY1       RO   0x0000  [5:0] band-1 integer delay, signed
+0x13 WIN0_LO      RO   0x0000  [8:0] band-0 valid window, first sample
+0x14 WIN0_HI      RO   0x0000  [8:0] band-0 valid window, last sample
+0x15 WIN1_LO      RO   0x0000  [8:0] band-1 valid window, first sample
+0x16 WIN1_HI      RO   0x0000  [8:0] band-1 valid window, last sample
+0x17 FOLDS0       RO   0x0000  completed Gram runs of band 0, modulo 2^16
+0x18 FOLDS1       RO   0x0000  completed Gram runs of band 1, modulo 2^16
+==== ============ ==== ======= ================================================
+
+SAT0 and SAT1 are sticky and clear when 1 is written to their bit. A
+saturation in the same cycle as the clear leaves the bit set.
+
+4.3 Register timing
+-------------------
+
+A write reaches the core's copy of the configuration within 12 ``ring_clk``
+cycles of its last byte. The core uses ``FORGET_K`` from the start of each
+Gram run, ``SWEEPS`` and ``DIAG_FLOOR`` from the start of each solve, and
+``LAG_WIN``, ``FRAC_SEL`` and the gains from the start of each alignment, so a
+write never changes a job in progress. ``GAIN_STEP`` reaches ``rx_gain_step``
+before the next capture request. The status registers are snapshots of the
+core's state, at most 12 ``ring_clk`` cycles old.
+
+Writes that meet on one resource have the following outcomes.
+
+* CLEAR while a clear is running restarts the clear.
+* A ``CAP_RATE`` write that does not change the value does nothing.
+* ``RUN = 1`` during a clear takes effect when the clear ends.
+* Two writes within 12 ``ring_clk`` cycles are both applied, in order.
+
+5. Reset and power-up
+=====================
+
+After ``rst_n`` rises with all clocks running, the block clears both sums
+macros (256 core cycles), then waits for ``RUN = 1``. The rate mux starts the
+clock that ``CAP_RATE`` selects (wide after reset). While the core domain is
+in reset no capture is requested, and ``coef_valid`` is 0. The first register
+access may start in the ring cycle after the ring domain's reset has ended.

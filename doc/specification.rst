@@ -1,0 +1,556 @@
+..
+   ===========================================================================
+   specification.rst : Lychee-ORX block specification
+   ===========================================================================
+
+#############################
+Lychee-ORX block specification
+#############################
+
+Lychee-ORX is the observation analyzer of the digital predistortion (DPD) loop
+of a dual-band radio unit. It captures the transmit references of both bands
+and the observation of one band, aligns the observation to its reference,
+builds a 16-term memoryless polynomial basis, accumulates the basis
+correlation matrix in four complex MAC lanes, and solves for coefficient
+updates that it sends to the DPD actuators. The block is one flat ASAP7 level,
+``lychee_orx``, with a 900 MHz core clock, two capture rates and scan.
+
+The port-level behaviour that a user or a testbench observes is given in the
+Lychee-ORX interface specification. This document holds the plan: data flow,
+number formats, units, clocking, timing budgets and floorplan.
+
+1. Operation
+============
+
+1.1 Capture cycle
+-----------------
+
+The block works on the two bands in turn. Each band ``b`` owns capture set
+``b``, three 256x64 macros that hold 512 samples of three streams: the band-0
+reference (``ref0``), the band-1 reference (``ref1``) and the observation of
+band ``b`` (``obs``). One band is processed while the other is captured and
+aligned, so alignment costs no Gram time.
+
+The life of one capture of band ``b`` is the following sequence.
+
+1. The block raises ``rx_cap_req`` with ``rx_band_sel = b``. The receivers
+   answer with samples of band ``b``.
+2. The first 512 samples that arrive with ``rx_valid = 1`` and
+   ``rx_band = b`` while the request is high are stored. The request then
+   falls.
+3. The aligner finds the integer delay, filters and corrects the observation,
+   and writes the error over the observation stream.
+4. The Gram engine streams the basis and the error through its lanes in
+   ``ceil(152 / LANES)`` passes of 512 samples and folds each finished entry
+   into the running sums of band ``b``.
+5. The solver runs the configured number of Gauss-Seidel sweeps on the sums,
+   removes the correlation that the new update accounts for, and sends 16
+   coefficient increments on the coefficient port.
+6. Once the last coefficient of band ``b`` has been accepted, set ``b`` is
+   free and the next capture of band ``b`` may be requested.
+
+Captures alternate between the bands. After reset both sets are free, band 0
+is requested first and band 1 as soon as the capture port is free again.
+
+1.2 Throughput
+--------------
+
+The Gram engine is the bottleneck. A capture takes ``ceil(152 / LANES)``
+passes of 512 cycles, back to back. The other band's capture, alignment and
+solve run in that time. The fold figure ``fold_cycles`` is the number of
+``core_clk`` cycles between the last sums write-backs of two successive
+captures in sustained operation, with captures alternating bands and the
+receivers answering at once. The goal is ``fold_cycles * LANES`` at most
+81,900, which is 78,000 cycles plus 5%.
+
+The following table gives the pass time for each legal lane count.
+
+===== ====== ============ ===================
+LANES passes Gram cycles  Gram cycles x LANES
+===== ====== ============ ===================
+2     76     38,912       77,824
+3     51     26,112       78,336
+4     38     19,456       77,824
+5     31     15,872       79,360
+6     26     13,312       79,872
+===== ====== ============ ===================
+
+At 6 lanes 338 cycles a capture remain for pass overhead. Capture (937
+cycles wide, 1,875 narrow), alignment (about 5,000) and solve (about 4,500)
+of the other band fit inside the 13,312 Gram cycles.
+
+1.3 Stop, clear and rate change
+-------------------------------
+
+Three events take the block out of sustained operation.
+
+* ``RUN = 0`` stops new capture requests and flushes a capture in progress.
+  Work already in hand (alignment, Gram passes, fold, solve and coefficient
+  transfer) runs to its end. ``STATUS.CAP_IDLE`` is set once no capture is
+  requested and the flush has ended. ``STATUS.IDLE`` is set once all work has
+  ended.
+* ``CTRL.CLEAR`` cancels all work of both bands, clears both sums macros and
+  the stored coefficients, and frees both sets. A fold in progress ends
+  first. A coefficient word that is already valid on the port stays until it
+  is accepted, and the rest of the increment set is dropped. The block
+  resumes requests when the clear has ended and ``RUN = 1``. CLEAR serves a
+  change of transmit chain.
+* A change of ``CAP_RATE`` acts as CLEAR and also switches the rate mux.
+  Requests resume once the clear has ended, the newly selected clock's
+  enable is on (``STATUS.EN_W`` or ``STATUS.EN_N``) and ``RUN = 1``.
+
+The sums macros are also cleared after every reset of the core domain. The
+clear writes zero to all 256 words of both macros in 256 cycles.
+
+1.4 Rate change sequence and flush
+----------------------------------
+
+The receivers switch their own rate, and no port tells them the block's
+rate. Software must therefore change the rate in the following order.
+
+1. Write ``CTRL.RUN = 0``.
+2. Wait until ``STATUS.CAP_IDLE = 1``.
+3. Switch the receivers, then write ``CAP_RATE``.
+4. Wait until the new enable bit is set, the old one is clear and
+   ``STATUS.CLEAR_BUSY = 0``.
+5. Write ``CTRL.RUN = 1``.
+
+The flush is the discarding of a capture that was in progress when ``RUN``
+fell, ``CLEAR`` was written or ``CAP_RATE`` changed. ``rx_cap_req`` falls at
+the next capture clock edge after the abort reaches the capture domain. The
+samples of that capture already written to the set, and those still in the
+FIFO, are discarded. The next capture of that band starts again from sample
+0. A flushed capture is never processed.
+
+Outside the flush, a sample is lost when it was delivered with ``rx_valid``
+and the requested band while ``rx_cap_req`` was high at the pin, belongs to a
+capture that completed, and is not among its 512 stored samples. A sample is
+repeated when it is stored twice in one completed capture. Both counts must
+be zero.
+
+2. Number formats
+=================
+
+Every value is two's complement unless marked unsigned. ``sat_N(v)`` limits
+``v`` to the signed ``N``-bit range. ``>>>`` is an arithmetic shift right
+(floor). The formats at each stage are listed in the following table.
+
+=================== ====== ================================================
+quantity            bits   format
+=================== ====== ================================================
+sample I, Q         16     Q1.15, full scale +-32767
+capture word        64     sample ``2m`` in [31:0], ``2m+1`` in [63:32];
+                           in each sample I in [15:0], Q in [31:16]
+correlation sum     40     per I and Q, exact over 128 products
+error ``e``         16     Q1.15, saturated
+envelope ``E``      16     unsigned Q1.15
+envelope power      16     unsigned Q1.15, saturated
+basis term ``phi``  12     per I and Q, saturated
+error term ``eps``  12     per I and Q, rounded from ``e``
+Gram accumulator    40     per I and Q, saturated
+running sum         64     per I and Q, saturated; word [63:0] I, [127:64] Q
+scaled sum ``R'``   24     per I and Q, saturated
+increment ``D``     24     per I and Q, Q8.16
+coefficient         16     per I and Q, Q4.12 (``sat_16(D >>> 4)``)
+=================== ====== ================================================
+
+3. Aligner
+==========
+
+The aligner works on set ``b``. Its reference is ``x = ref_b`` and its
+observation ``y = obs``. It has three steps.
+
+3.1 Integer delay
+-----------------
+
+For each lag ``d`` from ``-W`` to ``+W``, with ``W = LAG_WIN`` (0 to 15),
+the aligner forms the complex correlation over 128 samples starting at
+sample 16::
+
+    C(d) = sum over n = 16 .. 143 of conj(x[n]) * y[n + d]
+    Re C = sum (xI*yI + xQ*yQ)        Im C = sum (xI*yQ - xQ*yI)
+    M(d) = |Re C| + |Im C|
+
+The lags are scanned from ``-W`` upwards. A lag replaces the best one only
+if its ``M`` is strictly greater. The delay found is ``d``, a 6-bit value
+from -15 to +15.
+
+3.2 Fractional delay, gain and error
+------------------------------------
+
+An 8-tap FIR interpolates the observation at ``n + d + f/8``, where
+``f = FRAC_SEL`` (0 to 7)::
+
+    z[n] = sat_16((sum over t = 0 .. 7 of h_f[t] * y[n + d + t - 3] + 512) >>> 10)
+
+The taps ``h_f[t]`` are Hann-windowed sinc values scaled to a sum of 1024.
+They are listed in the following table.
+
+=== ==== ==== ===== ===== ===== ===== ==== ====
+f   t=0  t=1  t=2   t=3   t=4   t=5   t=6  t=7
+=== ==== ==== ===== ===== ===== ===== ==== ====
+0   0    0    0     1024  0     0     0    0
+1   -9   32   -95   997   130   -42   13   -2
+2   -13  51   -151  914   287   -88   28   -4
+3   -13  58   -172  789   459   -132  43   -8
+4   -11  54   -163  632   632   -163  54   -11
+5   -8   43   -132  459   789   -172  58   -13
+6   -4   28   -88   287   914   -151  51   -13
+7   -2   13   -42   130   997   -95   32   -9
+=== ==== ==== ===== ===== ===== ===== ==== ====
+
+The complex gain ``g = GAINb_I + j GAINb_Q`` (Q2.14) of band ``b`` then
+corrects gain and phase, and the reference is subtracted::
+
+    wI = sat_16((gI*zI - gQ*zQ + 8192) >>> 14)
+    wQ = sat_16((gI*zQ + gQ*zI + 8192) >>> 14)
+    e[n] = sat_16(w[n] - x[n])            (I and Q apart)
+
+3.3 Valid window and write order
+--------------------------------
+
+The error ``e[n]`` is valid only where the FIR reads real samples, that is
+for ``lo <= n <= hi`` with ``lo = max(0, 3 - d)`` and
+``hi = min(511, 507 - d)``. Outside the window the aligner writes
+``e[n] = 0``. The window is reported for each band.
+
+The aligner writes ``e`` over the observation stream, one word of two
+samples at a time. It reads ``y`` in ascending order when ``d >= 0`` and in
+descending order when ``d < 0``. Each observation word is read once into a
+shift register before the word at the same address is written, so every
+write follows the reads it depends on.
+
+4. Basis generator
+==================
+
+The basis generator streams one sample ``n`` a cycle, ``n = 0 .. 511``, once
+for each Gram pass, with no gap between passes. For band ``b`` it reads
+``x_b`` (own reference), ``x_o`` (the other band's reference) and ``e``.
+
+4.1 Envelope and powers
+-----------------------
+
+The envelope is the alpha-max-plus-beta-min estimate of ``|x|``::
+
+    a = min(|I|, 32767)          c = min(|Q|, 32767)
+    mx = max(a, c)               mn = min(a, c)
+    E = mx - (mx >> 4) + (mn >> 1) - (mn >> 5)          (unsigned, below 46,079)
+
+Its powers are ``P[0] = 32768``, ``P[1] = E``,
+``P[2] = min((E*E) >> 15, 65535)`` and ``P[3] = min((P[2]*E) >> 15, 65535)``.
+``Pb`` belongs to ``x_b`` and ``Po`` to ``x_o``.
+
+4.2 Terms
+---------
+
+Term ``k = 4p + q`` (``p``, ``q`` from 0 to 3) is ``x_b * |x_b|^p * |x_o|^q``::
+
+    G[p][q] = min((Pb[p] * Po[q]) >> 15, 65535)
+    phi_k = sat_12((x_b * G[p][q] + 2^18) >>> 19)       (I and Q apart)
+    eps   = sat_12((e + 8) >>> 4)                       (I and Q apart)
+
+Outside the valid window of band ``b`` all 16 terms and ``eps`` are zero, so
+the matrix and the correlation cover the same samples.
+
+5. Gram engine and fold
+=======================
+
+5.1 Entries
+-----------
+
+The Gram engine computes 152 entries for band ``b``. Entries 0 to 135 are
+the upper triangle of the 16x16 Hermitian matrix, in row order: entry
+``e(i, j) = 16i - i(i-1)/2 + (j - i)`` for ``i <= j``. Entries 136 to 151 are
+the correlations with the error, entry ``136 + i`` for term ``i``::
+
+    G_ij = sum over n of conj(phi_i[n]) * phi_j[n]
+    r_i  = sum over n of conj(phi_i[n]) * eps[n]
+    conj(a) * c = (aI*cI + aQ*cQ) + j (aI*cQ - aQ*cI)
+
+Each product term is exact (at most 25 bits). The accumulator adds it once a
+cycle with 40-bit saturation.
+
+5.2 Passes
+----------
+
+Pass ``p`` runs entries ``p*LANES`` to ``p*LANES + LANES - 1``; lane ``l``
+takes entry ``p*LANES + l``, and a lane whose entry is above 151 stays idle
+and folds nothing. At the end of a pass each lane's accumulator is copied to
+a fold register, and the lane starts the next pass at once.
+
+5.3 Fold
+--------
+
+Each finished entry ``a`` is folded into word ``entry`` of sums macro ``b``::
+
+    S = sat_64(S - (S >>> k) + a)       (I and Q apart, a sign-extended)
+
+``k = FORGET_K`` (0 to 15) is latched when the Gram run of the capture
+starts. A saturation in the accumulator or in the fold sets the sticky flag
+``STATUS.SATb``. From the read request to the write at the macro a fold takes
+5 cycles. The folds of one pass are serialised on the macro's single port and
+end before the next pass ends.
+
+6. Solver
+=========
+
+The solver runs on sums macro ``b`` once the Gram run of band ``b`` has
+ended. Its result is a set of 16 complex increments ``D_i``.
+
+1. Scale. ``m = max(1, R_00, ..., R_15,15)`` over the real parts of the
+   diagonal, negative values read as 0. ``sh = max(0, msb(m) - 22)``, where
+   ``msb`` is the index of the highest set bit. Every matrix and correlation
+   value is read as ``R' = sat_24(R >>> sh)``.
+2. Reciprocal. ``den_i = max(R'_ii, F)`` with ``F = max(DIAG_FLOOR, 1)``,
+   and ``inv_i = min(floor(2^40 / den_i), 2^33 - 1)``, unsigned. The floor
+   keeps the increments of a muted band bounded.
+3. Sweeps. ``D`` starts at zero. ``SWEEPS`` times (0 reads as 1, above 8 as
+   8), for ``i = 0 .. 15`` in order::
+
+       s    = sum over j != i of R'_ij * D_j            (complex, exact)
+       acc  = sat_32(r'_i - (s >>> 16))                 (I and Q apart)
+       D_i  = sat_24((acc * inv_i) >>> 24)              (I and Q apart)
+
+   ``R'_ij`` for ``j < i`` is the conjugate of entry ``e(j, i)``.
+4. Correlation update. ``u_i = (sum over all j of R'_ij * D_j) >>> 16`` and
+   ``r_i = sat_64(r_i - (u_i << sh))``, written back to entry ``136 + i``.
+   This removes from the running correlation the part that the increment
+   corrects, so the next solve does not apply it again.
+5. Transfer. The increments go out in index order 0 to 15, each as
+   ``coef_data = {sat_16(D_i.Q >>> 4), sat_16(D_i.I >>> 4)}``.
+
+The coefficient port carries increments. The actuator adds each one to its
+coefficient ``coef_index`` of band ``coef_band``.
+
+7. Units
+========
+
+The block holds the following units. The planned cell counts are estimates
+from the plan, and the measured ones are in the run records.
+
+============== ========== =================================================
+unit           domain     function
+============== ========== =================================================
+orx_clkrst     all        rate mux, test muxes, reset synchronisers
+orx_rx_front   capture    port registers, capture control, flush, FIFO
+                          write side
+orx_cdc_fifo   both       8-word asynchronous FIFO of 98-bit words
+orx_cap_writer core       capture commands, FIFO read side, packing into
+                          the set of the capture's band
+orx_sequencer  core       set ownership, unit start and abort, sums clear
+orx_aligner    core       integer delay, fractional-delay FIR, gain, error
+orx_basis      core       envelopes, powers, 16 terms, one sample a cycle
+orx_gram       core       LANES complex MAC lanes, fold into the sums
+orx_solver     core       scaling, reciprocal, sweeps, update, coefficient
+                          port
+orx_ring       ring       ring node, registers and their crossings
+============== ========== =================================================
+
+Wrappers keep kit cells and macros out of the units: ``orx_sram_256x64``
+and ``orx_sram_256x128`` (macro with input and output registers),
+``orx_clock_gate`` (ICG), ``orx_sync`` (two-flop synchroniser) and
+``orx_reset_sync``.
+
+7.1 Memory ports
+----------------
+
+Every unit reaches the macros through request ports: ``ce``, ``we``,
+``addr[7:0]``, ``wdata``. The top selects, for each macro, the request of the
+unit that owns it (owners come from the sequencer) and passes it to the
+macro wrapper. The wrapper registers the request, applies it to the macro,
+and registers the read data. A request made in cycle ``t`` is applied at the
+macro's clock edge at the end of cycle ``t+1``, and its read data is seen by
+the unit in cycle ``t+3``. Each unit's requests are therefore decoded from
+its own registers, and the path from the unit to the wrapper's register is a
+short mux.
+
+The owner of each capture set is one of: none, capture writer, aligner,
+basis generator. The owner of each sums macro is one of: none, sequencer
+(clear), Gram engine (fold), solver. A unit writes or reads only while it
+owns the macro.
+
+7.2 Unit handshakes
+-------------------
+
+Every unit has a ``start`` pulse with its band, an ``abort`` pulse and a
+``done`` pulse. ``done`` follows the last memory write of the job, or the
+acceptance of the last coefficient for the solver. After ``abort`` a unit
+ends its memory traffic within 8 cycles (the Gram engine first ends a fold in
+progress), gives no ``done`` and returns to idle, which it shows on ``busy``.
+
+============== ============================================================
+unit           interface with the sequencer
+============== ============================================================
+cap writer     ``start``, ``band``, ``abort``; ``done`` when the 256th word
+               of each stream is written; ``busy`` until the flush ends
+aligner        ``start``, ``band``, ``abort``; ``done``; results ``delay``,
+               ``lo``, ``hi`` held for each band
+gram and basis ``start``, ``band``, ``abort``; the Gram engine starts the
+               basis stream for ``ceil(152 / LANES)`` passes; ``done``
+               after the last fold write; ``sat`` pulse for band ``b``
+solver         ``start``, ``band``, ``abort``; ``done`` when coefficient
+               15 is accepted
+============== ============================================================
+
+The basis stream to the Gram engine carries, in each cycle, ``valid``,
+``first`` (``n = 0``), ``last`` (``n = 511``), 16 terms of 24 bits (Q in the
+high half) and ``eps``.
+
+8. Clocks, resets and test
+==========================
+
+8.1 Clocks
+----------
+
+The block has the five clocks in the following table.
+
+======== =========== ========= ======================================
+clock    port        period    drives
+======== =========== ========= ======================================
+core_clk core_clk    1.111 ns  core domain and all eight macros
+obs_w    obs_w_clk   2.0345 ns capture domain in wide mode
+obs_n    obs_n_clk   4.069 ns  capture domain in narrow mode
+ring_clk ring_clk    10 ns     ring domain
+scan_clk scan_clk    10 ns     every domain in scan shift
+======== =========== ========= ======================================
+
+The capture clock is the output of a glitch-free rate mux built from kit
+cells. Each input clock has an enable chain on its falling edge, gated by
+the other chain's state. The two gated clocks are combined by an OR. The
+enables change only while their own clock is low, so the shortest capture
+pulse is the shorter phase of the selected input. The receivers' clocks must
+keep their duty cycle between 49.2% and 50.8%, which keeps every phase of
+``obs_w`` at 1.0 ns or more. Both receiver clocks must run through every rate
+switch and every reset release.
+
+A test mux, ``test_mode ? scan_clk : clock``, sits at each domain's root as
+one AO22 cell. The capture root is the rate mux followed by the test mux.
+
+8.2 Resets
+----------
+
+``rst_n`` is asynchronous and active low. Each domain has its own reset
+synchroniser with asynchronous assertion and synchronous release, forced
+inactive when ``test_mode = 1``. All other flops reset synchronously so that
+they have scan twins. The following flops reset asynchronously from their
+own domain's synchroniser and are not scanned: the reset synchronisers, the
+rate mux's enable chains, the FIFO pointers and their synchronisers, and
+``rx_cap_req``, so that the request falls at once when reset is asserted,
+even with the capture clock stopped.
+
+A domain whose clock is stopped stays in reset after ``rst_n`` rises until
+its clock runs. The reset of one domain alone does the following.
+
+* Core: all work is lost, both sums macros are cleared after release, and
+  the coefficient port shows ``coef_valid = 0`` while in reset.
+* Capture: ``rx_cap_req`` falls at once. The FIFO write pointer clears. A
+  capture in progress is flushed by the core when the FIFO pointers clear.
+* Ring: the registers return to their reset values, and a frame in progress
+  is lost. The core keeps its last copy of the configuration until the first
+  register write after release.
+
+8.3 Scan
+--------
+
+Scan has 12 chains with lengths within 5% of each other, on ports
+``scan_in[11:0]`` and ``scan_out[11:0]`` with ``scan_en``. Flops are swapped
+to scan flops after the floorplan and stitched by location after the first
+global placement. A chain that passes from one clock tree to another gets a
+lockup latch. No chain ends on a synchroniser's first stage. In the RTL the
+scan outputs are tied low. ``scan_en`` also drives the test enable of every
+clock gate.
+
+8.4 Modes
+---------
+
+Timing is closed in the three modes of the following table.
+
+====== ========================================= =========================
+mode   case analysis                             clocks at registers
+====== ========================================= =========================
+wide   test_mode 0, scan_en 0, obs_n gating 0    core_clk, obs_w, ring_clk
+narrow test_mode 0, scan_en 0, obs_w gating 0    core_clk, obs_n, ring_clk
+shift  test_mode 1, scan_en 1                    scan_clk
+====== ========================================= =========================
+
+In each functional mode only the deselected clock's AND gating pin is held
+at 0. The selected clock's gating pin stays free, so the clock-gating setup
+and hold checks from its enable flop to the AND cell are timed. Both rate
+clocks are defined in every mode and declared logically exclusive with
+``-allow_paths``. The enable chains' cross paths are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+9. Timing budgets
+=================
+
+9.1 Receiver port
+-----------------
+
+In wide mode an output leaves at capture latency ``L`` plus clock-to-output
+and is required 0.712 ns after the clock edge at the pin, less 0.061 ns of
+uncertainty. So ``L`` must stay under about 0.50 ns at SS. An input may
+change 0.25 ns after the edge at the pin, so hold at FF needs
+``L + t_hold + 8 ps`` below 0.25 ns plus the input path, which keeps ``L``
+under about 0.22 ns at FF. The port registers sit within a few um of their
+pins, and the capture domain stays in the west strip.
+
+9.2 Core
+--------
+
+The core period is 1.111 ns, less 33 ps of setup uncertainty. The Gram
+accumulator closes one 40-bit saturating add a cycle, with the multiplier
+in two stages ahead of it. Every macro output feeds a flop at the macro's
+pins, and every macro input comes from a flop within about 20 um.
+
+9.3 Clock trees
+---------------
+
+Insertion delay from the clock pin, through the muxes, is at most 350 ps for
+core and capture, and skew is at most 80 ps in each domain. The trees use
+SLVT buffers and inverters on M5 and M6 with a double-width, double-space
+rule.
+
+10. Floorplan
+=============
+
+The die is a 3:2 rectangle, wider than tall, sized for 54% starting
+utilisation: the cell area of the scan-swapped netlist plus the macro area,
+over the core area. Macros keep orientations R0, MY, MX or R180, so their pins
+stay on a vertical edge.
+
+* The west strip, about 20 um wide, holds the capture domain. The rx pins run
+  along the west edge in bit order, with the port registers beside them.
+* The obs clock pins, the rate mux and the capture test mux sit at the
+  north-west corner. The ring, reset and test pins are on the north edge's
+  west half, with ``core_clk`` and ``scan_clk`` near its middle.
+* The six capture macros sit along the south edge from x = 20 um, as three
+  facing pairs (MY, channel, R0) whose pins share a 10 to 12 um channel that
+  opens north.
+* The two sums macros sit as one facing pair at the north-east corner, flush
+  with the north and east core edges, their channel opening south towards the
+  Gram engine. The two macro rows do not overlap in x.
+* The aligner and basis generator sit over the capture macros, the Gram lanes
+  east of them, and the solver in the south-east corner under the sums
+  macros, with the coefficient pins on the east edge there.
+* Power: M1 and M2 rails, straps on M8 and M9 over the whole core. Signals
+  use M1 to M7.
+
+11. Power and IR
+================
+
+Static IR drop must stay within 3% of the supply on each rail. The analysis
+uses 3 mW for each 256x64 macro and 5 mW for each 256x128 macro. These are
+estimates, not datasheet figures. The macros' Liberty power tables are left
+out of the analysis so that macro power is not counted twice, and the power
+report marks macro power as an estimate.
+
+The grid is fed from a bump grid of the chip: VDD and VSS bumps alternate
+on a 50 um pitch in x and y, and each bump feeds the M9 strap below it.
+
+12. Own measurements
+====================
+
+The project's own scripts measure what sign-off does not: the SLVT share of
+placed cells (at most 35%), insertion delay and skew of each domain from the
+clock pin through its muxes at each corner, scan chain lengths, starting
+utilisation and die aspect, and placed cells against the planned 50,000.
