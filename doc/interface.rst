@@ -147,7 +147,8 @@ addr name         kind reset   function
 0x00 ID           RO   0x4F58  block identifier
 0x01 CTRL         RW   0x0000  [0] RUN; [1] CLEAR, write 1 to clear, reads 0
 0x02 CAP_RATE     RW   0x0000  [0] 0 wide (obs_w), 1 narrow (obs_n)
-0x03 FORGET_K     RW   0x0004  [3:0] forgetting shift k of the fold
+0x03 FORGET_K     RW   0x0004  [3:0] forgetting shift k of the fold; 0 keeps
+                               the whole history
 0x04 SWEEPS       RW   0x0004  [3:0] Gauss-Seidel sweeps; 0 acts as 1, above
                                8 as 8
 0x05 LAG_WIN      RW   0x0008  [3:0] lag window W, lags -W to +W

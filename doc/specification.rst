@@ -3,9 +3,9 @@
    specification.rst : Lychee-ORX block specification
    ===========================================================================
 
-#############################
+##############################
 Lychee-ORX block specification
-#############################
+##############################
 
 Lychee-ORX is the observation analyzer of the digital predistortion (DPD) loop
 of a dual-band radio unit. It captures the transmit references of both bands
@@ -169,11 +169,15 @@ sample 16::
 
     C(d) = sum over n = 16 .. 143 of conj(x[n]) * y[n + d]
     Re C = sum (xI*yI + xQ*yQ)        Im C = sum (xI*yQ - xQ*yI)
-    M(d) = |Re C| + |Im C|
+    M(d) = (Re C >>> 16)^2 + (Im C >>> 16)^2
 
-The lags are scanned from ``-W`` upwards. A lag replaces the best one only
-if its ``M`` is strictly greater. The delay found is ``d``, a 6-bit value
-from -15 to +15.
+The sums are exact in 40 bits. The metric is the squared magnitude of their
+top 24 bits. The sum of absolute values was rejected because it picked a
+neighbouring lag in 12 to 19 of 60 trials on signals of a tenth of the
+sample rate, against at most 1 in 60 for the squared magnitude. The lags are
+scanned from ``-W`` upwards. A lag replaces the best one only if its ``M`` is
+strictly greater, so a tie keeps the lower lag. The delay found is ``d``, a
+6-bit value from -15 to +15.
 
 3.2 Fractional delay, gain and error
 ------------------------------------
@@ -234,7 +238,7 @@ The envelope is the alpha-max-plus-beta-min estimate of ``|x|``::
 
     a = min(|I|, 32767)          c = min(|Q|, 32767)
     mx = max(a, c)               mn = min(a, c)
-    E = mx - (mx >> 4) + (mn >> 1) - (mn >> 5)          (unsigned, below 46,079)
+    E = mx - (mx >> 4) + (mn >> 1) - (mn >> 5)          (unsigned, at most 46,080)
 
 Its powers are ``P[0] = 32768``, ``P[1] = E``,
 ``P[2] = min((E*E) >> 15, 65535)`` and ``P[3] = min((P[2]*E) >> 15, 65535)``.
@@ -283,10 +287,13 @@ a fold register, and the lane starts the next pass at once.
 
 Each finished entry ``a`` is folded into word ``entry`` of sums macro ``b``::
 
-    S = sat_64(S - (S >>> k) + a)       (I and Q apart, a sign-extended)
+    S = sat_64(S - (S >>> k) + a)       for k = 1 .. 15
+    S = sat_64(S + a)                   for k = 0, no forgetting
 
+The fold works on I and Q apart, with ``a`` sign-extended.
 ``k = FORGET_K`` (0 to 15) is latched when the Gram run of the capture
-starts. A saturation in the accumulator or in the fold sets the sticky flag
+starts. With ``k`` from 1 to 15 the leak bounds the sum near ``a * 2^k``,
+far inside 64 bits. Only ``k = 0`` can saturate in use. A saturation in the accumulator or in the fold sets the sticky flag
 ``STATUS.SATb``. From the read request to the write at the macro a fold takes
 5 cycles. The folds of one pass are serialised on the macro's single port and
 end before the next pass ends.
@@ -302,8 +309,12 @@ ended. Its result is a set of 16 complex increments ``D_i``.
    ``msb`` is the index of the highest set bit. Every matrix and correlation
    value is read as ``R' = sat_24(R >>> sh)``.
 2. Reciprocal. ``den_i = max(R'_ii, F)`` with ``F = max(DIAG_FLOOR, 1)``,
-   and ``inv_i = min(floor(2^40 / den_i), 2^33 - 1)``, unsigned. The floor
-   keeps the increments of a muted band bounded.
+   and ``inv_i = min(floor(2^40 / den_i), 2^40 - 1)``, 40-bit unsigned. The
+   floor keeps the increments of a muted band bounded. The highest-order
+   terms have small diagonals. For signals at a third to two thirds of full
+   scale the scaled diagonal of term 15 is 13 to 59, so the default floor of
+   64 also damps that term's increment. Software lowers ``DIAG_FLOOR`` where
+   those terms matter.
 3. Sweeps. ``D`` starts at zero. ``SWEEPS`` times (0 reads as 1, above 8 as
    8), for ``i = 0 .. 15`` in order::
 
@@ -314,6 +325,8 @@ ended. Its result is a set of 16 complex increments ``D_i``.
    ``R'_ij`` for ``j < i`` is the conjugate of entry ``e(j, i)``.
 4. Correlation update. ``u_i = (sum over all j of R'_ij * D_j) >>> 16`` and
    ``r_i = sat_64(r_i - (u_i << sh))``, written back to entry ``136 + i``.
+   The diagonal term uses ``R'_ii`` itself, not ``den_i``. ``u_i << sh`` can
+   need 77 bits, and the subtraction saturates once.
    This removes from the running correlation the part that the increment
    corrects, so the next solve does not apply it again.
 5. Transfer. The increments go out in index order 0 to 15, each as
