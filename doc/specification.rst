@@ -350,9 +350,12 @@ orx_rx_front   capture    port registers, capture control, flush, FIFO
 orx_cdc_fifo   both       8-word asynchronous FIFO of 98-bit words
 orx_cap_writer core       capture commands, FIFO read side, packing into
                           the set of the capture's band
-orx_sequencer  core       set ownership, unit start and abort, sums clear
+orx_sequencer  core       set ownership, unit start and abort, sums clear;
+                          added to the plan's units to keep the scheduling
+                          apart from the data units
 orx_aligner    core       integer delay, fractional-delay FIR, gain, error
-orx_basis      core       envelopes, powers, 16 terms, one sample a cycle
+orx_basis      core       envelopes, powers, the pass's terms, one sample
+                          a cycle
 orx_gram       core       LANES complex MAC lanes, fold into the sums
 orx_solver     core       scaling, reciprocal, sweeps, update, coefficient
                           port
@@ -405,9 +408,20 @@ solver         ``start``, ``band``, ``abort``; ``done`` when coefficient
                15 is accepted
 ============== ============================================================
 
+A pass of ``LANES`` consecutive entries uses at most ``LANES + 1`` distinct
+terms. Each entry brings one column term or ``eps``, and only the first row
+of a pass brings its own row term, since every later row starts at its
+diagonal. The basis generator therefore forms ``LANES + 1`` term slots, each
+with its own weight and term multipliers and a 4-bit term index, and shares
+the envelope powers. The Gram engine assigns the slots of the next pass, in
+entry order, and sends their term indices 4 cycles before the pass starts.
+Pass 0 uses terms 0 to ``LANES - 1`` in slots 0 to ``LANES - 1``. Over one
+capture all 16 terms are formed.
+
 The basis stream to the Gram engine carries, in each cycle, ``valid``,
-``first`` (``n = 0``), ``last`` (``n = 511``), 16 terms of 24 bits (Q in the
-high half) and ``eps``.
+``first`` (``n = 0``), ``last`` (``n = 511``), ``LANES + 1`` slot terms of
+24 bits (Q in the high half) and ``eps``. Each lane selects its two operands
+among the slots and ``eps``.
 
 8. Clocks, resets and test
 ==========================
@@ -442,25 +456,29 @@ one AO22 cell. The capture root is the rate mux followed by the test mux.
 8.2 Resets
 ----------
 
-``rst_n`` is asynchronous and active low. Each domain has its own reset
-synchroniser with asynchronous assertion and synchronous release, forced
-inactive when ``test_mode = 1``. All other flops reset synchronously so that
-they have scan twins. The following flops reset asynchronously from their
-own domain's synchroniser and are not scanned: the reset synchronisers, the
-rate mux's enable chains, the FIFO pointers and their synchronisers, and
-``rx_cap_req``, so that the request falls at once when reset is asserted,
-even with the capture clock stopped.
+``rst_n`` is asynchronous and active low. It must stay low for at least two
+``ring_clk`` cycles (20 ns) with the clocks running. Each domain has its own
+reset synchroniser with asynchronous assertion and synchronous release,
+forced inactive when ``test_mode = 1``. All other flops reset synchronously
+so that they have scan twins. The following flops reset asynchronously from
+their own domain's synchroniser and are not scanned: the reset synchronisers,
+the FIFO pointers and their synchronisers, and ``rx_cap_req``, so that the
+request falls at once when reset is asserted, even with the capture clock
+stopped. The rate mux's enable chains are not scanned either. They clear
+synchronously on their own falling edge, from a reset synchroniser on their
+own clock, so that a reset never cuts a capture pulse.
 
-A domain whose clock is stopped stays in reset after ``rst_n`` rises until
-its clock runs. The reset of one domain alone does the following.
+All domains enter reset together. A domain whose clock is stopped stays in
+reset after ``rst_n`` rises until its clock runs, so the domains can leave
+reset apart. The effects are the following.
 
 * Core: all work is lost, both sums macros are cleared after release, and
   the coefficient port shows ``coef_valid = 0`` while in reset.
-* Capture: ``rx_cap_req`` falls at once. The FIFO write pointer clears. A
-  capture in progress is flushed by the core when the FIFO pointers clear.
+* Capture: ``rx_cap_req`` falls at once. The FIFO pointers clear. With the
+  capture clock stopped, the capture domain stays in reset and no capture is
+  requested until the clock runs.
 * Ring: the registers return to their reset values, and a frame in progress
-  is lost. The core keeps its last copy of the configuration until the first
-  register write after release.
+  is lost. The core takes the ring's reset configuration.
 
 8.3 Scan
 --------

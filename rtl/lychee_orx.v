@@ -356,7 +356,7 @@ module lychee_orx #(
     // Basis generator and Gram engine
     // ------------------------------------------------------------------------
     wire         bs_start;
-    wire [5:0]   bs_passes;
+    wire [6:0]   bs_passes;
     wire         bs_abort;
     wire         bs_busy;
     wire         bs_rd_ce;
@@ -367,7 +367,8 @@ module lychee_orx #(
     wire         bs_valid;
     wire         bs_first;
     wire         bs_last;
-    wire [383:0] bs_phi;
+    wire [4*LANES+3:0]  bs_slot_terms;      // LANES + 1 slots of the pass
+    wire [24*LANES+23:0] bs_phi;
     wire [23:0]  bs_eps;
     wire [8:0]   bs_lo;
     wire [8:0]   bs_hi;
@@ -375,7 +376,9 @@ module lychee_orx #(
     assign bs_lo = gr_band ? al_lo1 : al_lo0;
     assign bs_hi = gr_band ? al_hi1 : al_hi0;
 
-    orx_basis u_basis (
+    orx_basis #(
+        .LANES (LANES)
+    ) u_basis (
         .clk       (core_clk_root),
         .rst_n     (core_rst_n),
         .scan_en   (scan_en),
@@ -391,6 +394,7 @@ module lychee_orx #(
         .own_rdata (bs_own_rdata),
         .oth_rdata (bs_oth_rdata),
         .err_rdata (bs_err_rdata),
+        .slot_terms (bs_slot_terms),
         .st_valid  (bs_valid),
         .st_first  (bs_first),
         .st_last   (bs_last),
@@ -421,6 +425,7 @@ module lychee_orx #(
         .bs_passes    (bs_passes),
         .bs_abort     (bs_abort),
         .bs_busy      (bs_busy),
+        .bs_slot_terms (bs_slot_terms),
         .st_valid     (bs_valid),
         .st_first     (bs_first),
         .st_last      (bs_last),

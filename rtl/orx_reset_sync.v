@@ -1,0 +1,28 @@
+// ============================================================================
+// orx_reset_sync.v : reset synchroniser, asynchronous assert
+// ============================================================================
+
+module orx_reset_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    input  wire test_mode,
+    output wire rst_n_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // held inactive in test mode so that scan controls every flop
+    assign rst_n_out = stage2 | test_mode;
+
+endmodule

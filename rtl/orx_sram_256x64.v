@@ -1,0 +1,52 @@
+// ============================================================================
+// orx_sram_256x64.v : 256x64 macro with request and read registers
+// ============================================================================
+
+module orx_sram_256x64 (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output reg  [63:0] rdata
+);
+
+    // request registers
+    reg        request_ce;
+    reg        request_we;
+    reg [7:0]  request_addr;
+    reg [63:0] request_wdata;
+    reg        read_done;
+
+    wire [63:0] macro_rdata;
+
+    // The request registers need no reset: the top drives ce low from reset on,
+    // so they are known after the first edge.
+    always @(posedge clk) begin
+        request_ce    <= ce;
+        request_we    <= we;
+        request_addr  <= addr;
+        request_wdata <= wdata;
+    end
+
+    fakeram_256x64 u_macro (
+        .rd_out  (macro_rdata),
+        .addr_in (request_addr),
+        .we_in   (request_we),
+        .wd_in   (request_wdata),
+        .clk     (clk),
+        .ce_in   (request_ce)
+    );
+
+    // read data register, loaded only after a read
+    always @(posedge clk) begin
+        read_done <= request_ce & ~request_we;
+    end
+
+    always @(posedge clk) begin
+        if (read_done) begin
+            rdata <= macro_rdata;
+        end
+    end
+
+endmodule
