@@ -80,7 +80,8 @@ The block never stalls the receivers. Gaps in ``rx_valid`` are allowed.
 
 A capture is flushed when ``CTRL.RUN`` falls, ``CTRL.CLEAR`` is written or
 ``CAP_RATE`` changes while it is in progress. ``rx_cap_req`` then falls
-within 12 capture clock cycles, and the samples stored so far are discarded.
+within 12 capture clock cycles of the change reaching the core's copy of the
+configuration, and the samples stored so far are discarded.
 The capture is later requested again from its first sample. A flushed
 capture produces no coefficients.
 
@@ -172,7 +173,9 @@ addr name         kind reset   function
 ==== ============ ==== ======= ================================================
 
 SAT0 and SAT1 are sticky and clear when 1 is written to their bit. A
-saturation in the same cycle as the clear leaves the bit set.
+saturation in the same cycle as the clear leaves the bit set. FOLDS0 and
+FOLDS1 clear only at reset. CLEAR and a rate change leave SAT0, SAT1, FOLDS0
+and FOLDS1 as they are.
 
 4.3 Register timing
 -------------------
