@@ -1,0 +1,96 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of lychee_orx at the SS corner
+# ============================================================================
+# Run from the repository root:
+#   gatesyn tools/synth.tcl LANES=4 OUT=build/synth THREADS=4 PLATFORM=<asap7 dir>
+
+# ----------------------------------------------------------------------------
+# Arguments
+# ----------------------------------------------------------------------------
+set settings [dict create LANES 4 OUT build/synth THREADS 4 PLATFORM ""]
+foreach word $argv {
+    if {![regexp {^([A-Z_]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
+        error "synth.tcl: unknown argument '$word'"
+    }
+    dict set settings $key $value
+}
+set lanes    [dict get $settings LANES]
+set out      [dict get $settings OUT]
+set platform [dict get $settings PLATFORM]
+if {$platform eq ""} {
+    set platform $env(FLOW_HOME)/platforms/asap7
+}
+file mkdir $out
+set_thread_count [dict get $settings THREADS]
+
+# ----------------------------------------------------------------------------
+# Libraries: SS corner, LVT first (it sets the units), then SLVT and RVT
+# ----------------------------------------------------------------------------
+# The macros' Liberty comes last, since its units differ.
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# Wire estimates from the technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+# ----------------------------------------------------------------------------
+# Cells that are barred
+# ----------------------------------------------------------------------------
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops come with the swap after
+# the floorplan. Clock gates are not inferred: the RTL places its own. The
+# fractional sizes are barred, as on the platform, to keep pins routable.
+set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_* */SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_rtl -top lychee_orx -parameter LANES=$lanes [lsort [glob rtl/*.v]]
+
+# Registers pair by name with the RTL, store its polarity, and stay even
+# where they are constant or equal from reset on.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay modules, so that cells are counted by unit. The clock and reset
+# unit is flattened, as the constraints name its kit cells by flat names.
+set_keep_hierarchy -in_place {orx_rx_front orx_cdc_fifo orx_cap_writer orx_sequencer orx_aligner orx_basis orx_gram orx_solver orx_ring}
+
+# ----------------------------------------------------------------------------
+# Constraints: wide mode
+# ----------------------------------------------------------------------------
+read_sdc -read_dir /opt/signoff constraints/wide.sdc
+
+# Kit cells that the RTL places (rate mux, test muxes, clock gates) stay.
+set placed_cells [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_*"]
+if {[llength $placed_cells] > 0} {
+    set_dont_touch $placed_cells
+}
+puts "synth.tcl: [llength $placed_cells] kit cells placed by the RTL are kept"
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+synthesize -stages $out/stages
+
+write_netlist -flat -paths $out/lychee_orx.synth.v
+write_register_record -flat $out/registers.tsv
+
+report_results > $out/results.txt
+stat > $out/cells_by_unit.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/checks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt

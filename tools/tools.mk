@@ -1,0 +1,19 @@
+# ============================================================================
+# tools.mk : tool commands of the Makefile
+# ============================================================================
+# The Makefile names steps; this file names the programs that run them.
+
+# Synthesis: a Tcl script, words as NAME=VALUE. The run record makes a
+# constraint that fails to apply end the run with a non-zero code.
+SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# Place and route: one Tcl stage a session; the stage's settings come by
+# environment (see flow/common.tcl).
+PNR_RUN          = laypnr -exit
+PNR_TOOL_OPTIONS = tools/laypnr_options.tcl
+
+# Sign-off
+SIGNOFF = signoff
+
+# Python for the model tests
+PYTHON = python3
