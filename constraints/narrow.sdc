@@ -1,0 +1,33 @@
+# ============================================================================
+# narrow.sdc : narrow capture mode, obs_n selected
+# ============================================================================
+# Units: ps and fF. Timed on the layout of wide mode.
+
+set orx_mode narrow
+source [file join [file dirname [info script]] clocks.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode: the test muxes pass the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops and clock gates take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+# obs_w is deselected: its AND gate of the rate mux is held closed. The
+# gate of obs_n stays free, so that its clock-gating checks are timed.
+set_case_analysis 0 [get_pins u_clkrst.u_rate_and_w/B]
+
+# ----------------------------------------------------------------------------
+# Receiver port, west edge: obs_n at the pin
+# ----------------------------------------------------------------------------
+# Inputs valid 65% of the period after the edge and held 0.25 ns; outputs
+# required 65% of the period before the next edge and held 0.10 ns.
+set rx_inputs  [get_ports {rx_data[*] rx_valid rx_band}]
+set rx_outputs [get_ports {rx_cap_req rx_band_sel rx_gain_step[*]}]
+
+set_input_delay  -clock obs_n -max 2644.85 $rx_inputs
+set_input_delay  -clock obs_n -min 250.0   $rx_inputs
+set_output_delay -clock obs_n -max 2644.85 $rx_outputs
+set_output_delay -clock obs_n -min -100.0  $rx_outputs
+
+source [file join [file dirname [info script]] functional.sdc]

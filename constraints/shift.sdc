@@ -1,0 +1,85 @@
+# ============================================================================
+# shift.sdc : scan shift mode, scan_clk in every domain
+# ============================================================================
+# Units: ps and fF. Timed on the layout of wide mode.
+
+set orx_mode shift
+source [file join [file dirname [info script]] clocks.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Test mode: the test muxes pass scan_clk to every domain and the reset
+# synchronisers hold their outputs inactive.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Ports: 40% of scan_clk in and out
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers. The tester
+# drives and strobes every port on scan_clk in this mode, so the functional
+# ports take the scan ports' budget and stay timed.
+source /opt/signoff/sdc.tcl
+
+set scan_inputs  [get_ports {scan_in[*] rx_data[*] rx_valid rx_band coef_ready ring_in[*] ring_in_frame}]
+set scan_outputs [get_ports {scan_out[*] rx_cap_req rx_band_sel rx_gain_step[*] coef_valid coef_data[*] coef_index[*] coef_band ring_out[*] ring_out_frame}]
+set scan_outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_outside -max 4000.0 $scan_inputs
+set_input_delay  {*}$scan_outside -min 0.0    $scan_inputs
+set_output_delay {*}$scan_outside -max 4000.0 $scan_outputs
+set_output_delay {*}$scan_outside -min 0.0    $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous and reaches only the reset synchronisers, whose
+# outputs test_mode holds inactive. Its assertion is bounded to one core
+# period, as in the functional modes.
+set_max_delay 1111.0 -from [get_ports rst_n]
+# Asynchronous input: the bound above replaces the hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Rate clocks
+# ----------------------------------------------------------------------------
+# obs_w and obs_n still clock the enable chains of the rate mux, which never
+# pass both clocks together. Paths between them stay timed.
+set_clock_groups -logically_exclusive -allow_paths -group [get_clocks obs_w] -group [get_clocks obs_n]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The enable chains stay on the receiver clocks. CAP_RATE reaches them from
+# the ring registers, now on scan_clk, through their first stages, and their
+# state returns to the status register through a synchroniser. Each direction
+# is bounded by the shorter period of its two clocks.
+
+# CAP_RATE into the enable chains
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks obs_w]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks obs_w]
+# Enable state into the status register
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks scan_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_w] -to [get_clocks scan_clk]
+
+# CAP_RATE into the enable chains
+set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks obs_n]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks obs_n]
+# Enable state into the status register
+set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks scan_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_n] -to [get_clocks scan_clk]
+
+# Each enable chain reads the other chain's state through its first stage.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks obs_n]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_w] -to [get_clocks obs_n]
+# Each enable chain reads the other chain's state through its first stage.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks obs_w]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_n] -to [get_clocks obs_w]
