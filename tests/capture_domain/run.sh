@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : capture-domain rate-switch simulation, build and runs
+# ============================================================================
+# Usage: run.sh [BUILD_DIR] [PLUSARG...]
+#   BUILD_DIR  default build/checks/capture_domain
+#   PLUSARG    with any given, one run with these in place of the standard runs
+# Environment: CAPTURE_RTL_DIR (default rtl), THREADS (default 2),
+#   RUN_TIMEOUT in seconds a run (default 600).
+#
+# Exits 0 only when every run ends with '0 failed'.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(realpath -m "${1:-$root/build/checks/capture_domain}")
+shift || true
+
+rtl_dir=$(realpath -m "${CAPTURE_RTL_DIR:-$root/rtl}")
+threads=${THREADS:-2}
+run_timeout=${RUN_TIMEOUT:-600}
+
+# The standard runs put each receiver clock at a bound of the duty cycle
+# (49.2% to 50.8%), in all four pairings, so that each phase of each clock
+# is the short one in some run.
+standard_runs=(
+    "+seed=1 +duty_w=0.492 +duty_n=0.508"
+    "+seed=2 +duty_w=0.508 +duty_n=0.492"
+    "+seed=3 +duty_w=0.492 +duty_n=0.492"
+    "+seed=4 +duty_w=0.508 +duty_n=0.508"
+)
+
+if [ "$#" -gt 0 ]; then
+    runs=("$*")
+else
+    runs=("${standard_runs[@]}")
+fi
+
+mkdir -p "$build"
+cd "$root"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2
+
+sources=(
+    tests/capture_domain/capture_domain_tb.sv
+    "$rtl_dir/orx_clkrst.v"
+    "$rtl_dir/orx_rx_front.v"
+    "$rtl_dir/orx_cdc_fifo.v"
+    "$rtl_dir/orx_sync.v"
+    "$rtl_dir/orx_reset_sync.v"
+    "$build/kit_cells.v"
+)
+
+echo "capture_domain: building from $rtl_dir"
+build_start=$SECONDS
+if ! verilator --binary --timing -j "$threads" \
+        --top-module capture_domain_tb --timescale 1ns/1ps \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+        --Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
+    tail -30 "$build/build.log"
+    echo "capture_domain: FAIL, the build failed"
+    exit 1
+fi
+echo "capture_domain: built in $((SECONDS - build_start)) s"
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+status=0
+index=0
+for plusargs in "${runs[@]}"; do
+    index=$((index + 1))
+    log="$build/run_$index.log"
+    run_start=$SECONDS
+
+    # word splitting of the plusargs is intended
+    # shellcheck disable=SC2086
+    if timeout "$run_timeout" "$build/obj/Vcapture_domain_tb" $plusargs > "$log" 2>&1; then
+        exit_code=0
+    else
+        exit_code=$?
+    fi
+
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
+    echo "capture_domain run $index ($plusargs): $((SECONDS - run_start)) s, exit $exit_code"
+    grep -E '^(FIGURE|PASS|FAIL|ERROR)' "$log" | head -60 | sed 's/^/    /'
+
+    if [ "$exit_code" -ne 0 ] || [ -z "$summary" ]; then
+        echo "    run $index did not finish with its check summary (log $log)"
+        status=1
+    elif [[ ! "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+        status=1
+    fi
+    echo "    $summary"
+done
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+shortest=$(grep -h '^FIGURE cap_pulse_ns' "$build"/run_*.log 2>/dev/null | awk '{print $3}' | sort -g | head -1)
+echo "capture_domain: shortest capture clock phase over the runs ${shortest:-none} ns"
+
+if [ "$status" -ne 0 ]; then
+    echo "capture_domain: FAIL"
+    exit 1
+fi
+echo "capture_domain: PASS"

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : four-state simulation of lychee_orx from an unknown start
+# ============================================================================
+# Usage: FOUR_STATE_SIM="COMMAND" run.sh [BUILD_DIR]
+#   BUILD_DIR       default build/checks/four_state
+#   FOUR_STATE_SIM  the simulator command with its options, up to the name
+#                   of an argument file, which this script appends (the
+#                   make include of tools/ sets it)
+# Environment: RTL_DIR (default rtl), RUN_TIMEOUT in seconds (default 1200).
+#
+# Exits 0 only when the run ends with '0 failed' and the simulator exits 0.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(realpath -m "${1:-$root/build/checks/four_state}")
+rtl_dir=$(realpath -m "${RTL_DIR:-$root/rtl}")
+run_timeout=${RUN_TIMEOUT:-1200}
+
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+    echo "four_state: FAIL, FOUR_STATE_SIM (the simulator command) is not set"
+    exit 1
+fi
+
+mkdir -p "$build"
+cd "$root"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The kit cells that the RTL instantiates: rate mux, test muxes, clock gates
+tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2 ICGx2
+
+rtl_files=("$rtl_dir"/*.v)
+if [ ! -f "${rtl_files[0]}" ]; then
+    echo "four_state: FAIL, no RTL in $rtl_dir"
+    exit 1
+fi
+
+# The macro models include the bench package by its path from the root.
+{
+    echo "+incdir+$root"
+    printf '%s\n' "${rtl_files[@]}"
+    echo "$root/tb/models/fakeram_256x64.v"
+    echo "$root/tb/models/fakeram_256x128.v"
+    echo "$build/kit_cells.v"
+    echo "$root/tests/four_state/four_state_tb.sv"
+} > "$build/four_state.f"
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+log="$build/four_state.log"
+echo "four_state: simulating from $rtl_dir"
+start=$SECONDS
+
+# word splitting of the command is intended
+# shellcheck disable=SC2086
+if (cd "$build" && timeout "$run_timeout" $FOUR_STATE_SIM "$build/four_state.f") > "$log" 2>&1; then
+    exit_code=0
+else
+    exit_code=$?
+fi
+
+echo "four_state: $((SECONDS - start)) s, exit $exit_code"
+grep -E '^(four-state run|checked from|  |UNKNOWN|PASS|FAIL)' "$log" | head -80 | sed 's/^/    /'
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
+echo "    ${summary:-no check summary (log $log)}"
+
+if [ "$exit_code" -ne 0 ] || [ -z "$summary" ] || [[ ! "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+    echo "four_state: FAIL"
+    exit 1
+fi
+echo "four_state: PASS"
