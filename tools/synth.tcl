@@ -2,19 +2,19 @@
 # synth.tcl : gatesyn synthesis of lychee_orx at the SS corner
 # ============================================================================
 # Run from the repository root:
-#   gatesyn tools/synth.tcl LANES=4 OUT=build/synth THREADS=4 PLATFORM=<asap7 dir>
+#   gatesyn tools/synth.tcl OUT=build/synth THREADS=4 PLATFORM=<asap7 dir>
+# The lane count is the top level's LANES parameter, as the benches see it.
 
 # ----------------------------------------------------------------------------
 # Arguments
 # ----------------------------------------------------------------------------
-set settings [dict create LANES 4 OUT build/synth THREADS 4 PLATFORM ""]
+set settings [dict create OUT build/synth THREADS 4 PLATFORM ""]
 foreach word $argv {
     if {![regexp {^([A-Z_]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
         error "synth.tcl: unknown argument '$word'"
     }
     dict set settings $key $value
 }
-set lanes    [dict get $settings LANES]
 set out      [dict get $settings OUT]
 set platform [dict get $settings PLATFORM]
 if {$platform eq ""} {
@@ -57,7 +57,7 @@ set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_* */SDF* *x1p*_ASAP7* *x
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top lychee_orx -parameter LANES=$lanes [lsort [glob rtl/*.v]]
+read_rtl -top lychee_orx [lsort [glob rtl/*.v]]
 
 # Registers pair by name with the RTL, store its polarity, and stay even
 # where they are constant or equal from reset on.
@@ -84,6 +84,11 @@ puts "synth.tcl: [llength $placed_cells] kit cells placed by the RTL are kept"
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
+# The layout estimate is aimed at 85% of each period. At the full period the
+# build leaves paths just at the estimate's edge, and the unbuffered drivers
+# of the real layout then cost up to 150 ps; at 85% the worst path keeps
+# about 100 ps, for 0.6% more area.
+set_layout_estimate -figures {aim 0.85}
 synthesize -stages $out/stages
 
 write_netlist -flat -paths $out/lychee_orx.synth.v
