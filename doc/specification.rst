@@ -414,7 +414,8 @@ of a pass brings its own row term, since every later row starts at its
 diagonal. The basis generator therefore forms ``LANES + 1`` term slots, each
 with its own weight and term multipliers and a 4-bit term index, and shares
 the envelope powers. The Gram engine assigns the slots of the next pass, in
-entry order, and sends their term indices 4 cycles before the pass starts.
+entry order. The basis generator loads their term indices 5 cycles before
+the last sample of the current pass enters the stream.
 Pass 0 uses terms 0 to ``LANES - 1`` in slots 0 to ``LANES - 1``. Over one
 capture all 16 terms are formed.
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lychee_orx #(
-    parameter LANES = 4                 // Gram MAC lanes, 2 to 6
+    parameter LANES = 2                 // Gram MAC lanes, 2 to 6
 ) (
     // clocks, reset, test
     input  wire         core_clk,

@@ -241,28 +241,32 @@ module orx_aligner (
                              slot_count[0] ^ lag_odd};
 
     // Six stages bring a tag to the cycle in which its two words are held.
+    // tag_select_cross copies the half selects for the cross operands.
     reg [4:0] tag_delay0;
     reg [4:0] tag_delay1;
     reg [4:0] tag_delay2;
     reg [4:0] tag_delay3;
     reg [4:0] tag_delay4;
     reg [4:0] tag_select;
+    reg [1:0] tag_select_cross;
 
     always @(posedge gated_clk) begin
         if (init_phase) begin
-            tag_delay0 <= 5'd0;
-            tag_delay1 <= 5'd0;
-            tag_delay2 <= 5'd0;
-            tag_delay3 <= 5'd0;
-            tag_delay4 <= 5'd0;
-            tag_select <= 5'd0;
+            tag_delay0       <= 5'd0;
+            tag_delay1       <= 5'd0;
+            tag_delay2       <= 5'd0;
+            tag_delay3       <= 5'd0;
+            tag_delay4       <= 5'd0;
+            tag_select       <= 5'd0;
+            tag_select_cross <= 2'd0;
         end else begin
-            tag_delay0 <= sample_tag;
-            tag_delay1 <= tag_delay0;
-            tag_delay2 <= tag_delay1;
-            tag_delay3 <= tag_delay2;
-            tag_delay4 <= tag_delay3;
-            tag_select <= tag_delay4;
+            tag_delay0       <= sample_tag;
+            tag_delay1       <= tag_delay0;
+            tag_delay2       <= tag_delay1;
+            tag_delay3       <= tag_delay2;
+            tag_delay4       <= tag_delay3;
+            tag_select       <= tag_delay4;
+            tag_select_cross <= tag_delay4[1:0];
         end
     end
 
@@ -270,6 +274,7 @@ module orx_aligner (
     // Filter phase counters and request choice
     // ------------------------------------------------------------------------
     reg        filter_mode;
+    reg [5:0]  gain_select;
     reg        descending;
     reg [9:0]  step_count;
     reg [9:0]  ref_start;
@@ -503,14 +508,24 @@ module orx_aligner (
     wire [10:0] magnitude_6 = tap_magnitude(frac_latched, tap_flip ^ 3'd6);
     wire [10:0] magnitude_7 = tap_magnitude(frac_latched, tap_flip ^ 3'd7);
 
-    reg [3:0]  coef_0;
-    reg [5:0]  coef_1;
-    reg [7:0]  coef_2;
-    reg [10:0] coef_3;
-    reg [10:0] coef_4;
-    reg [7:0]  coef_5;
-    reg [5:0]  coef_6;
-    reg [3:0]  coef_7;
+    // Each coefficient is held twice, for the I and the Q product, so that
+    // a coefficient bit drives one multiplier.
+    reg [3:0]  coef_0_i;
+    reg [5:0]  coef_1_i;
+    reg [7:0]  coef_2_i;
+    reg [10:0] coef_3_i;
+    reg [10:0] coef_4_i;
+    reg [7:0]  coef_5_i;
+    reg [5:0]  coef_6_i;
+    reg [3:0]  coef_7_i;
+    reg [3:0]  coef_0_q;
+    reg [5:0]  coef_1_q;
+    reg [7:0]  coef_2_q;
+    reg [10:0] coef_3_q;
+    reg [10:0] coef_4_q;
+    reg [7:0]  coef_5_q;
+    reg [5:0]  coef_6_q;
+    reg [3:0]  coef_7_q;
 
     // ------------------------------------------------------------------------
     // Filter set-up from the delay found
@@ -518,24 +533,36 @@ module orx_aligner (
     wire [4:0] setup_magnitude = setup_descending ? (5'd0 - best_lag[4:0]) : best_lag[4:0];
     wire [9:0] setup_offset    = {5'd0, setup_magnitude} - {9'd0, setup_descending};
 
+    // gain_select copies filter_mode for the operand and sum choices of the
+    // shared multiplier, which would otherwise load one flag with 200 pins.
     always @(posedge gated_clk) begin
         if (init_phase) begin
             filter_mode <= 1'b0;
+            gain_select <= 6'd0;
         end else if (setup_phase) begin
             filter_mode  <= 1'b1;
+            gain_select  <= 6'h3f;
             descending   <= setup_descending;
             ref_start    <= REF_LEAD + setup_offset;
             output_start <= OUTPUT_LEAD + setup_offset;
             window_lo    <= (best_lag >= 6'sd3) ? 9'd0 : (9'd3 - {{3{best_lag[5]}}, best_lag});
             window_hi    <= (best_lag <= -6'sd4) ? 9'd511 : (9'd507 - {{3{best_lag[5]}}, best_lag});
-            coef_0       <= magnitude_0[3:0];
-            coef_1       <= magnitude_1[5:0];
-            coef_2       <= magnitude_2[7:0];
-            coef_3       <= magnitude_3;
-            coef_4       <= magnitude_4;
-            coef_5       <= magnitude_5[7:0];
-            coef_6       <= magnitude_6[5:0];
-            coef_7       <= magnitude_7[3:0];
+            coef_0_i     <= magnitude_0[3:0];
+            coef_1_i     <= magnitude_1[5:0];
+            coef_2_i     <= magnitude_2[7:0];
+            coef_3_i     <= magnitude_3;
+            coef_4_i     <= magnitude_4;
+            coef_5_i     <= magnitude_5[7:0];
+            coef_6_i     <= magnitude_6[5:0];
+            coef_7_i     <= magnitude_7[3:0];
+            coef_0_q     <= magnitude_0[3:0];
+            coef_1_q     <= magnitude_1[5:0];
+            coef_2_q     <= magnitude_2[7:0];
+            coef_3_q     <= magnitude_3;
+            coef_4_q     <= magnitude_4;
+            coef_5_q     <= magnitude_5[7:0];
+            coef_6_q     <= magnitude_6[5:0];
+            coef_7_q     <= magnitude_7[3:0];
         end
     end
 
@@ -564,22 +591,22 @@ module orx_aligner (
     reg signed [19:0] product_7_q;
 
     always @(posedge gated_clk) begin
-        product_0_i <= $signed(sample_0[15:0])  * $signed({1'b0, coef_0});
-        product_0_q <= $signed(sample_0[31:16]) * $signed({1'b0, coef_0});
-        product_1_i <= $signed(sample_1[15:0])  * $signed({1'b0, coef_1});
-        product_1_q <= $signed(sample_1[31:16]) * $signed({1'b0, coef_1});
-        product_2_i <= $signed(sample_2[15:0])  * $signed({1'b0, coef_2});
-        product_2_q <= $signed(sample_2[31:16]) * $signed({1'b0, coef_2});
-        product_3_i <= $signed(sample_3[15:0])  * $signed({1'b0, coef_3});
-        product_3_q <= $signed(sample_3[31:16]) * $signed({1'b0, coef_3});
-        product_4_i <= $signed(sample_4[15:0])  * $signed({1'b0, coef_4});
-        product_4_q <= $signed(sample_4[31:16]) * $signed({1'b0, coef_4});
-        product_5_i <= $signed(sample_5[15:0])  * $signed({1'b0, coef_5});
-        product_5_q <= $signed(sample_5[31:16]) * $signed({1'b0, coef_5});
-        product_6_i <= $signed(sample_6[15:0])  * $signed({1'b0, coef_6});
-        product_6_q <= $signed(sample_6[31:16]) * $signed({1'b0, coef_6});
-        product_7_i <= $signed(sample_7[15:0])  * $signed({1'b0, coef_7});
-        product_7_q <= $signed(sample_7[31:16]) * $signed({1'b0, coef_7});
+        product_0_i <= $signed(sample_0[15:0])  * $signed({1'b0, coef_0_i});
+        product_0_q <= $signed(sample_0[31:16]) * $signed({1'b0, coef_0_q});
+        product_1_i <= $signed(sample_1[15:0])  * $signed({1'b0, coef_1_i});
+        product_1_q <= $signed(sample_1[31:16]) * $signed({1'b0, coef_1_q});
+        product_2_i <= $signed(sample_2[15:0])  * $signed({1'b0, coef_2_i});
+        product_2_q <= $signed(sample_2[31:16]) * $signed({1'b0, coef_2_q});
+        product_3_i <= $signed(sample_3[15:0])  * $signed({1'b0, coef_3_i});
+        product_3_q <= $signed(sample_3[31:16]) * $signed({1'b0, coef_3_q});
+        product_4_i <= $signed(sample_4[15:0])  * $signed({1'b0, coef_4_i});
+        product_4_q <= $signed(sample_4[31:16]) * $signed({1'b0, coef_4_q});
+        product_5_i <= $signed(sample_5[15:0])  * $signed({1'b0, coef_5_i});
+        product_5_q <= $signed(sample_5[31:16]) * $signed({1'b0, coef_5_q});
+        product_6_i <= $signed(sample_6[15:0])  * $signed({1'b0, coef_6_i});
+        product_6_q <= $signed(sample_6[31:16]) * $signed({1'b0, coef_6_q});
+        product_7_i <= $signed(sample_7[15:0])  * $signed({1'b0, coef_7_i});
+        product_7_q <= $signed(sample_7[31:16]) * $signed({1'b0, coef_7_q});
     end
 
     reg signed [27:0] half_lower_i;
@@ -621,19 +648,27 @@ module orx_aligner (
     // Shared complex multiplier: correlation, then gain
     // ------------------------------------------------------------------------
     // a * b as four real products. The correlation takes conj(x) * y and the
-    // gain g * z, which differ only in the signs of the two sums.
+    // gain g * z, which differ only in the signs of the two sums. The
+    // operands are held twice, for the products ii and qq and for the cross
+    // products iq and qi, so that an operand bit drives one multiplier.
     reg [31:0] operand_a;
     reg [31:0] operand_b;
+    reg [31:0] operand_a_cross;
+    reg [31:0] operand_b_cross;
     reg [2:0]  operand_tag;
 
+    wire [31:0] gain_word = {gain_q_latched, gain_i_latched};
+    wire [31:0] fir_word  = {fir_out_q, fir_out_i};
+
     always @(posedge gated_clk) begin
-        if (filter_mode) begin
-            operand_a <= {gain_q_latched, gain_i_latched};
-            operand_b <= {fir_out_q, fir_out_i};
-        end else begin
-            operand_a <= tag_select[1] ? x_word[63:32] : x_word[31:0];
-            operand_b <= tag_select[0] ? y_word[63:32] : y_word[31:0];
-        end
+        operand_a       <= gain_select[0] ? gain_word :
+                           tag_select[1] ? x_word[63:32] : x_word[31:0];
+        operand_b       <= gain_select[1] ? fir_word :
+                           tag_select[0] ? y_word[63:32] : y_word[31:0];
+        operand_a_cross <= gain_select[2] ? gain_word :
+                           tag_select_cross[1] ? x_word[63:32] : x_word[31:0];
+        operand_b_cross <= gain_select[3] ? fir_word :
+                           tag_select_cross[0] ? y_word[63:32] : y_word[31:0];
     end
 
     always @(posedge gated_clk) begin
@@ -680,8 +715,8 @@ module orx_aligner (
         .B_SIGNED (1)
     ) u_mult_iq (
         .clk (gated_clk),
-        .a   (operand_a[15:0]),
-        .b   (operand_b[31:16]),
+        .a   (operand_a_cross[15:0]),
+        .b   (operand_b_cross[31:16]),
         .p   (product_iq)
     );
 
@@ -692,8 +727,8 @@ module orx_aligner (
         .B_SIGNED (1)
     ) u_mult_qi (
         .clk (gated_clk),
-        .a   (operand_a[31:16]),
-        .b   (operand_b[15:0]),
+        .a   (operand_a_cross[31:16]),
+        .b   (operand_b_cross[15:0]),
         .p   (product_qi)
     );
 
@@ -717,11 +752,14 @@ module orx_aligner (
     reg signed [32:0] sum_im;
 
     always @(posedge gated_clk) begin
-        if (filter_mode) begin
+        if (gain_select[4]) begin
             sum_re <= $signed(product_ii) - $signed(product_qq);
-            sum_im <= $signed(product_iq) + $signed(product_qi);
         end else begin
             sum_re <= $signed(product_ii) + $signed(product_qq);
+        end
+        if (gain_select[5]) begin
+            sum_im <= $signed(product_iq) + $signed(product_qi);
+        end else begin
             sum_im <= $signed(product_iq) - $signed(product_qi);
         end
     end

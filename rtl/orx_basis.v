@@ -29,12 +29,12 @@ module orx_basis #(
 );
 
     // Read data is seen 3 cycles after its request. The datapath then takes
-    // 11 cycles from the read data to the stream registers. A pass of
+    // 12 cycles from the read data to the stream registers. A pass of
     // LANES consecutive entries uses at most LANES + 1 distinct terms (the
     // Gram engine's entry walker gives the bound), so LANES + 1 slots carry
     // them.
     localparam READ_LATENCY = 3;
-    localparam DATA_LATENCY = 11;
+    localparam DATA_LATENCY = 12;
     localparam FETCH_BITS   = 7;
     localparam STREAM_BITS  = 5;
     localparam SLOTS        = LANES + 1;
@@ -178,7 +178,7 @@ module orx_basis #(
 
     // A zero sample outside the window makes every term and the error zero.
     reg [31:0] own_line [1:9];
-    reg [23:0] error_line [1:11];
+    reg [23:0] error_line [1:12];
     reg [14:0] own_mag_i;
     reg [14:0] own_mag_q;
     reg [14:0] other_mag_i;
@@ -197,7 +197,7 @@ module orx_basis #(
         // delay lines to the term and stream stages
         for (line_stage = 2; line_stage <= 9; line_stage = line_stage + 1)
             own_line[line_stage] <= own_line[line_stage-1];
-        for (line_stage = 2; line_stage <= 11; line_stage = line_stage + 1)
+        for (line_stage = 2; line_stage <= 12; line_stage = line_stage + 1)
             error_line[line_stage] <= error_line[line_stage-1];
     end
 
@@ -334,17 +334,25 @@ module orx_basis #(
     end
 
     // ------------------------------------------------------------------------
-    // Stages 8 to 11: slot gains G[p][q], then terms
+    // Stage 8: slot powers; stages 9 to 12: slot gains G[p][q], then terms
     // ------------------------------------------------------------------------
+    // The powers of a slot are chosen into registers of their own, so that
+    // the choice by slot_term is a stage apart from the gain product. Each
+    // slot also takes its own copy of the sample, which would otherwise
+    // drive the term multipliers of all slots.
     genvar s;
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : slots
-            wire [15:0] own_power;
-            wire [15:0] other_power;
+            reg  [15:0] own_power;
+            reg  [15:0] other_power;
+            reg  [31:0] sample;
             wire [15:0] gain;
 
-            assign own_power   = own_powers[16*slot_term[s][3:2] +: 16];
-            assign other_power = other_powers[16*slot_term[s][1:0] +: 16];
+            always @(posedge data_clk) begin
+                own_power   <= own_powers[16*slot_term[s][3:2] +: 16];
+                other_power <= other_powers[16*slot_term[s][1:0] +: 16];
+                sample      <= own_line[9];
+            end
 
             orx_basis_power u_gain (
                 .clk (data_clk),
@@ -355,14 +363,14 @@ module orx_basis #(
 
             orx_basis_term u_term (
                 .clk  (data_clk),
-                .x    (own_line[9]),
+                .x    (sample),
                 .gain (gain),
                 .phi  (st_phi[24*s+23 : 24*s])
             );
         end
     endgenerate
 
-    assign st_eps = error_line[11];
+    assign st_eps = error_line[12];
 
     // ------------------------------------------------------------------------
     // Magnitude, limited to 32767

@@ -258,7 +258,8 @@ module orx_gram #(
     end
 
     // The basis loads the plan as the first sample of the next pass enters
-    // its gain stage, 4 cycles before switch_pass, so the plan is stable then.
+    // its power select stage, 5 cycles before switch_pass, so the plan is
+    // stable then.
     genvar t;
     generate
         for (t = 0; t < SLOTS; t = t + 1) begin : plan_port
@@ -390,20 +391,29 @@ module orx_gram #(
     // ------------------------------------------------------------------------
     // Fold datapath
     // ------------------------------------------------------------------------
+    // Stage 0, the cycle before the read data: the lane's entry is chosen
+    // into a register. fold_lane already holds the lane of the coming read
+    // data then, and the fold register holds the entry from the cycle after
+    // the pass end on.
     // Stage 1, with the read data: S + a and S >>> k side by side, so that
     // the shift by the forgetting factor never meets a carry chain. k = 0
     // turns forgetting off, so the decay is then zero and not S.
     // Stage 2: (S + a) - (S >>> k), saturated to 64 bits; the result is the
     // write data of the request that follows.
+    reg [79:0] lane_entry_next;
     reg [79:0] lane_entry;
     integer    entry_lane;
 
     always @(*) begin
-        lane_entry = 80'd0;
+        lane_entry_next = 80'd0;
         for (entry_lane = 0; entry_lane < LANES; entry_lane = entry_lane + 1) begin
             if (fold_lane == entry_lane[2:0])
-                lane_entry = lane_fold[80*entry_lane +: 80];
+                lane_entry_next = lane_fold[80*entry_lane +: 80];
         end
+    end
+
+    always @(posedge lane_clk) begin
+        lane_entry <= lane_entry_next;
     end
 
     wire signed [63:0] old_i;
@@ -459,18 +469,19 @@ module orx_gram #(
     // ------------------------------------------------------------------------
     // Saturation pulse
     // ------------------------------------------------------------------------
-    // The lane flags have no reset, so they count only in the cycle after
-    // an accumulate of a valid sample.
-    reg lane_flags_due;
+    // The lane flags have no reset, so they count only two cycles after an
+    // accumulate of a valid sample.
+    reg [1:0] lane_flags_due;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane_flags_due <= 1'b0;
+            lane_flags_due <= 2'd0;
             fold_saturated <= 1'b0;
         end else begin
-            lane_flags_due <= acc_valid & ~abort & ~aborting;
-            fold_saturated <= (lane_flags_due & (|lane_saturated))
-                              | (token[READ_STAGES] & (new_i_overflow | new_q_overflow));
+            lane_flags_due[0] <= acc_valid & ~abort & ~aborting;
+            lane_flags_due[1] <= lane_flags_due[0] & ~abort & ~aborting;
+            fold_saturated    <= (lane_flags_due[1] & (|lane_saturated))
+                                 | (token[READ_STAGES] & (new_i_overflow | new_q_overflow));
         end
     end
 

@@ -15,19 +15,28 @@ module orx_gram_lane #(
     input  wire         stream_first,       // first sample of a pass, with phi
     input  wire         acc_valid,          // flags of the sample at the accumulator
     input  wire         acc_last,
-    output reg  [79:0]  fold,               // finished entry, [79:40] Q, [39:0] I
-    output reg          saturated           // one cycle after the accumulate
+    output reg  [79:0]  fold,               // finished entry, [79:40] Q, [39:0] I,
+                                            // one cycle after the last accumulate
+    output reg          saturated           // two cycles after the accumulate
 );
 
     // ------------------------------------------------------------------------
     // Stage 1: operand select
     // ------------------------------------------------------------------------
-    // The first flag runs with the data in each lane, so that it drives the
-    // 80 accumulator bits of one lane only.
-    reg [23:0] operand_a;
-    reg [23:0] operand_b;
+    // Each of the four real products gets its own copy of its two operand
+    // halves, so that an operand bit drives one multiplier and not four. The
+    // first flag runs with the data in each lane, so that it drives the 80
+    // accumulator bits of one lane only.
+    reg [11:0] operand_ii_a;
+    reg [11:0] operand_ii_b;
+    reg [11:0] operand_qq_a;
+    reg [11:0] operand_qq_b;
+    reg [11:0] operand_iq_a;
+    reg [11:0] operand_iq_b;
+    reg [11:0] operand_qi_a;
+    reg [11:0] operand_qi_b;
     reg        active_stage [1:3];
-    reg        first_stage [1:3];
+    reg        first_stage [1:2];
 
     // slot indices from SLOTS up never occur
     reg [23:0] slot_a_term;
@@ -45,9 +54,17 @@ module orx_gram_lane #(
         end
     end
 
+    wire [23:0] term_b = use_error ? eps : slot_b_term;
+
     always @(posedge clk) begin
-        operand_a       <= slot_a_term;
-        operand_b       <= use_error ? eps : slot_b_term;
+        operand_ii_a    <= slot_a_term[11:0];
+        operand_ii_b    <= term_b[11:0];
+        operand_qq_a    <= slot_a_term[23:12];
+        operand_qq_b    <= term_b[23:12];
+        operand_iq_a    <= slot_a_term[11:0];
+        operand_iq_b    <= term_b[23:12];
+        operand_qi_a    <= slot_a_term[23:12];
+        operand_qi_b    <= term_b[11:0];
         active_stage[1] <= active;
         first_stage[1]  <= stream_first;
     end
@@ -55,21 +72,17 @@ module orx_gram_lane #(
     // ------------------------------------------------------------------------
     // Stage 2: partial products of the halves of b
     // ------------------------------------------------------------------------
-    wire signed [11:0] a_i;
-    wire signed [11:0] a_q;
-    wire signed [6:0]  b_i_low;
-    wire signed [6:0]  b_i_high;
-    wire signed [6:0]  b_q_low;
-    wire signed [6:0]  b_q_high;
+    // b is cut into an unsigned low half and a high half that carries its
+    // sign. A 12-bit signed value times a 6-bit half fits in 18 bits.
+    wire signed [6:0] ii_b_low  = {1'b0, operand_ii_b[5:0]};
+    wire signed [6:0] ii_b_high = {operand_ii_b[11], operand_ii_b[11:6]};
+    wire signed [6:0] qq_b_low  = {1'b0, operand_qq_b[5:0]};
+    wire signed [6:0] qq_b_high = {operand_qq_b[11], operand_qq_b[11:6]};
+    wire signed [6:0] iq_b_low  = {1'b0, operand_iq_b[5:0]};
+    wire signed [6:0] iq_b_high = {operand_iq_b[11], operand_iq_b[11:6]};
+    wire signed [6:0] qi_b_low  = {1'b0, operand_qi_b[5:0]};
+    wire signed [6:0] qi_b_high = {operand_qi_b[11], operand_qi_b[11:6]};
 
-    assign a_i      = operand_a[11:0];
-    assign a_q      = operand_a[23:12];
-    assign b_i_low  = {1'b0, operand_b[5:0]};
-    assign b_i_high = {operand_b[11], operand_b[11:6]};
-    assign b_q_low  = {1'b0, operand_b[17:12]};
-    assign b_q_high = {operand_b[23], operand_b[23:18]};
-
-    // A 12-bit signed value times a 6-bit half fits in 18 bits.
     reg signed [17:0] partial_ii_low;
     reg signed [17:0] partial_ii_high;
     reg signed [17:0] partial_qq_low;
@@ -80,14 +93,14 @@ module orx_gram_lane #(
     reg signed [17:0] partial_qi_high;
 
     always @(posedge clk) begin
-        partial_ii_low  <= a_i * b_i_low;
-        partial_ii_high <= a_i * b_i_high;
-        partial_qq_low  <= a_q * b_q_low;
-        partial_qq_high <= a_q * b_q_high;
-        partial_iq_low  <= a_i * b_q_low;
-        partial_iq_high <= a_i * b_q_high;
-        partial_qi_low  <= a_q * b_i_low;
-        partial_qi_high <= a_q * b_i_high;
+        partial_ii_low  <= $signed(operand_ii_a) * ii_b_low;
+        partial_ii_high <= $signed(operand_ii_a) * ii_b_high;
+        partial_qq_low  <= $signed(operand_qq_a) * qq_b_low;
+        partial_qq_high <= $signed(operand_qq_a) * qq_b_high;
+        partial_iq_low  <= $signed(operand_iq_a) * iq_b_low;
+        partial_iq_high <= $signed(operand_iq_a) * iq_b_high;
+        partial_qi_low  <= $signed(operand_qi_a) * qi_b_low;
+        partial_qi_high <= $signed(operand_qi_a) * qi_b_high;
         active_stage[2] <= active_stage[1];
         first_stage[2]  <= first_stage[1];
     end
@@ -117,11 +130,20 @@ module orx_gram_lane #(
     reg [24:0] term_i;
     reg [24:0] term_q;
 
+    // the first flag in four copies, one for each half of an accumulator
+    reg first_i_low;
+    reg first_i_high;
+    reg first_q_low;
+    reg first_q_high;
+
     always @(posedge clk) begin
         term_i          <= ii_high + ii_low + qq_high + qq_low;
         term_q          <= iq_high + iq_low - qi_high - qi_low;
         active_stage[3] <= active_stage[2];
-        first_stage[3]  <= first_stage[2];
+        first_i_low     <= first_stage[2];
+        first_i_high    <= first_stage[2];
+        first_q_low     <= first_stage[2];
+        first_q_high    <= first_stage[2];
     end
 
     // ------------------------------------------------------------------------
@@ -140,8 +162,10 @@ module orx_gram_lane #(
     wire [39:0] next_q;
 
     // The first sample of a pass starts the sum afresh.
-    assign base_i = first_stage[3] ? 40'd0 : accumulator_i;
-    assign base_q = first_stage[3] ? 40'd0 : accumulator_q;
+    assign base_i[19:0]  = first_i_low  ? 20'd0 : accumulator_i[19:0];
+    assign base_i[39:20] = first_i_high ? 20'd0 : accumulator_i[39:20];
+    assign base_q[19:0]  = first_q_low  ? 20'd0 : accumulator_q[19:0];
+    assign base_q[39:20] = first_q_high ? 20'd0 : accumulator_q[39:20];
 
     assign sum_i = {base_i[39], base_i} + {{16{term_i[24]}}, term_i};
     assign sum_q = {base_q[39], base_q} + {{16{term_q[24]}}, term_q};
@@ -152,13 +176,23 @@ module orx_gram_lane #(
     assign next_i = overflow_i ? {sum_i[40], {39{~sum_i[40]}}} : sum_i[39:0];
     assign next_q = overflow_q ? {sum_q[40], {39{~sum_q[40]}}} : sum_q[39:0];
 
+    // The fold register copies the accumulators in the cycle after the
+    // last accumulate, and the saturation flag is formed a cycle late from
+    // registers of its own, so that neither loads the sum's late path.
+    reg fold_due;
+    reg overflow_seen;
+    reg saturation_due;
+
     always @(posedge clk) begin
-        accumulator_i <= next_i;
-        accumulator_q <= next_q;
-        if (acc_valid && acc_last) begin
-            fold <= {next_q, next_i};
+        accumulator_i  <= next_i;
+        accumulator_q  <= next_q;
+        fold_due       <= acc_valid & acc_last;
+        if (fold_due) begin
+            fold <= {accumulator_q, accumulator_i};
         end
-        saturated <= acc_valid & active_stage[3] & (overflow_i | overflow_q);
+        overflow_seen  <= overflow_i | overflow_q;
+        saturation_due <= acc_valid & active_stage[3];
+        saturated      <= saturation_due & overflow_seen;
     end
 
 endmodule

@@ -489,6 +489,8 @@ module orx_solver (
     reg        sign_q;
     reg [23:0] scaled_i;
     reg [23:0] scaled_q;
+    reg [23:0] scaled_i_iq;
+    reg [23:0] scaled_q_qi;
 
     integer mask_index;
 
@@ -514,6 +516,10 @@ module orx_solver (
         sign_q     <= read_q[63];
         scaled_i   <= overflow_i ? (sign_i ? 24'h800000 : 24'h7fffff) : window_i;
         scaled_q   <= overflow_q ? (sign_q ? 24'h800000 : 24'h7fffff) : window_q;
+
+        // copies for the iq and qi multipliers
+        scaled_i_iq <= overflow_i ? (sign_i ? 24'h800000 : 24'h7fffff) : window_i;
+        scaled_q_qi <= overflow_q ? (sign_q ? 24'h800000 : 24'h7fffff) : window_q;
     end
 
     // ------------------------------------------------------------------------
@@ -574,8 +580,12 @@ module orx_solver (
     // ------------------------------------------------------------------------
     // Complex MAC: R'_ij * D_j
     // ------------------------------------------------------------------------
+    // The iq and qi multipliers take copies of their operands, so that an
+    // operand bit drives one multiplier.
     reg [23:0] operand_d_i;
     reg [23:0] operand_d_q;
+    reg [23:0] operand_d_i_qi;
+    reg [23:0] operand_d_q_iq;
     reg [23:0] r_hold_i;
     reg [23:0] r_hold_q;
     reg [63:0] r_raw_i;
@@ -589,8 +599,10 @@ module orx_solver (
     wire [3:0] operand_column  = transfer_select ? transfer_next[3:0] : shift_tag[TAG_COLUMN +: 4];
 
     always @(posedge gated_clk) begin
-        operand_d_i <= increment_i[operand_column];
-        operand_d_q <= increment_q[operand_column];
+        operand_d_i    <= increment_i[operand_column];
+        operand_d_q    <= increment_q[operand_column];
+        operand_d_i_qi <= increment_i[operand_column];
+        operand_d_q_iq <= increment_q[operand_column];
         if (scaled_tag[TAG_SCALED_R]) begin
             r_hold_i <= scaled_i;
             r_hold_q <= scaled_q;
@@ -637,8 +649,8 @@ module orx_solver (
         .B_SIGNED (1)
     ) u_mult_iq (
         .clk (gated_clk),
-        .a   (scaled_i),
-        .b   (operand_d_q),
+        .a   (scaled_i_iq),
+        .b   (operand_d_q_iq),
         .p   (product_iq)
     );
 
@@ -649,15 +661,20 @@ module orx_solver (
         .B_SIGNED (1)
     ) u_mult_qi (
         .clk (gated_clk),
-        .a   (scaled_q),
-        .b   (operand_d_i),
+        .a   (scaled_q_qi),
+        .b   (operand_d_i_qi),
         .p   (product_qi)
     );
 
-    // product tag: matrix, update, first, last, conjugate, row
+    // product tag: matrix, update, first, last, conjugate, row; the second
+    // stage leaves out the conjugate flag, which goes to its copies
     reg [8:0] product_tag_0;
-    reg [8:0] product_tag_1;
+    reg [7:0] product_tag_1;
     reg [7:0] sum_tag;
+
+    // the conjugate flag in two copies, one for each sum of 49 bits
+    reg       conjugate_re;
+    reg       conjugate_im;
 
     wire [8:0] scaled_mac_tag = {scaled_tag[TAG_ROW +: 4],
                                  scaled_tag[TAG_CONJUGATE],
@@ -669,12 +686,16 @@ module orx_solver (
     always @(posedge gated_clk) begin
         if (init_phase) begin
             product_tag_0 <= 9'd0;
-            product_tag_1 <= 9'd0;
+            product_tag_1 <= 8'd0;
             sum_tag       <= 8'd0;
+            conjugate_re  <= 1'b0;
+            conjugate_im  <= 1'b0;
         end else begin
             product_tag_0 <= scaled_mac_tag;
-            product_tag_1 <= product_tag_0;
-            sum_tag       <= {product_tag_1[8:5], product_tag_1[3:0]};
+            product_tag_1 <= {product_tag_0[8:5], product_tag_0[3:0]};
+            sum_tag       <= product_tag_1;
+            conjugate_re  <= product_tag_0[4];
+            conjugate_im  <= product_tag_0[4];
         end
     end
 
@@ -683,11 +704,14 @@ module orx_solver (
     reg signed [48:0] sum_im;
 
     always @(posedge gated_clk) begin
-        if (product_tag_1[4]) begin
+        if (conjugate_re) begin
             sum_re <= $signed(product_ii) + $signed(product_qq);
-            sum_im <= $signed(product_iq) - $signed(product_qi);
         end else begin
             sum_re <= $signed(product_ii) - $signed(product_qq);
+        end
+        if (conjugate_im) begin
+            sum_im <= $signed(product_iq) - $signed(product_qi);
+        end else begin
             sum_im <= $signed(product_iq) + $signed(product_qi);
         end
     end
@@ -866,9 +890,11 @@ module orx_solver (
     reg  signed [36:0] update_q_hold;
     reg  signed [77:0] update_difference;
     reg         [2:0]  update_stage;
+    reg  signed [63:0] update_r;
 
     // stage 0: Q shifted, I subtracted; stage 1: Q subtracted, I saturated;
-    // stage 2: Q saturated
+    // stage 2: Q saturated. The r of each subtraction is chosen into
+    // update_r one cycle ahead, so that the choice stays off the subtraction.
     wire signed [36:0] update_source = update_stage[0] ? update_q_hold : row_scaled_re;
 
     always @(posedge gated_clk) begin
@@ -881,7 +907,8 @@ module orx_solver (
             update_q_hold <= row_scaled_im;
         end
         update_shifted    <= {{40{update_source[36]}}, update_source} << shift_amount;
-        update_difference <= $signed(update_stage[1] ? r_raw_q : r_raw_i) - update_shifted;
+        update_r          <= update_stage[0] ? r_raw_q : r_raw_i;
+        update_difference <= update_r - update_shifted;
     end
 
     function [63:0] saturate_78_to_64;

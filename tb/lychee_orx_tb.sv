@@ -1134,7 +1134,7 @@ module lychee_orx_tb;
 
         ring_write(REG_CTRL, CTRL_RUN);
         start = $realtime;
-        limit_ns = 40000.0 * (limit0 + limit1) + 20000.0;
+        limit_ns = 100000.0 * (limit0 + limit1) + 20000.0;
         stopped = 1'b0;
         while (sets_done[0] < limit0 || sets_done[1] < limit1) begin
             if (!stopped && port_completed[0] >= limit0 && port_completed[1] >= limit1) begin
@@ -1845,13 +1845,13 @@ module lychee_orx_tb;
         shadow_reset();
         $display("test %s, seed %0d, case %s, core period %0.3f ns", test_name, seed, case_name, core_period_arg);
         case (test_name)
-            "workload":     watchdog_ns = 200000.0;
-            "cases":        watchdog_ns = 300000.0;
-            "backpressure": watchdog_ns = 400000.0;
-            "clear":        watchdog_ns = 300000.0;
-            "rate_switch":  watchdog_ns = 300000.0;
-            "resets":       watchdog_ns = 300000.0;
-            default:        watchdog_ns = 100000.0;
+            "workload":     watchdog_ns = 500000.0;
+            "cases":        watchdog_ns = 800000.0;
+            "backpressure": watchdog_ns = 900000.0;
+            "clear":        watchdog_ns = 600000.0;
+            "rate_switch":  watchdog_ns = 600000.0;
+            "resets":       watchdog_ns = 600000.0;
+            default:        watchdog_ns = 250000.0;
         endcase
         if (test_name == "lag_pos" || test_name == "lag_neg") begin
             rx_gap_pct = 10;
