@@ -480,41 +480,43 @@ module lychee_orx #(
     reg  [383:0] cap_wdata;
     wire [383:0] cap_rdata;
 
-    integer s;
-    integer k;
-    reg [1:0] owner;
+    // Each select block keeps its own loop and owner variables, so that no
+    // variable is written by two processes.
+    integer   cap_set;
+    integer   k;
+    reg [1:0] cap_owner;
 
     always @(*) begin
         cap_ce    = 6'd0;
         cap_we    = 6'd0;
         cap_addr  = 48'd0;
         cap_wdata = 384'd0;
-        for (s = 0; s < 2; s = s + 1) begin
-            owner = (s == 0) ? cap_owner0 : cap_owner1;
+        for (cap_set = 0; cap_set < 2; cap_set = cap_set + 1) begin
+            cap_owner = (cap_set == 0) ? cap_owner0 : cap_owner1;
             for (k = 0; k < 3; k = k + 1) begin
-                case (owner)
+                case (cap_owner)
                     CAP_WRITER: begin
-                        cap_ce[3*s+k]              = wr_ce;
-                        cap_we[3*s+k]              = wr_ce;
-                        cap_addr[8*(3*s+k) +: 8]   = wr_addr;
-                        cap_wdata[64*(3*s+k) +: 64] = (k == 0) ? wr_data_ref0 :
+                        cap_ce[3*cap_set+k]              = wr_ce;
+                        cap_we[3*cap_set+k]              = wr_ce;
+                        cap_addr[8*(3*cap_set+k) +: 8]   = wr_addr;
+                        cap_wdata[64*(3*cap_set+k) +: 64] = (k == 0) ? wr_data_ref0 :
                                                       (k == 1) ? wr_data_ref1 :
                                                                  wr_data_obs;
                     end
                     CAP_ALIGNER: begin
                         if (k == 2) begin
-                            cap_ce[3*s+k]               = al_obs_ce;
-                            cap_we[3*s+k]               = al_obs_we;
-                            cap_addr[8*(3*s+k) +: 8]    = al_obs_addr;
-                            cap_wdata[64*(3*s+k) +: 64] = al_obs_wdata;
-                        end else if (k == s) begin
-                            cap_ce[3*s+k]            = al_ref_ce;
-                            cap_addr[8*(3*s+k) +: 8] = al_ref_addr;
+                            cap_ce[3*cap_set+k]               = al_obs_ce;
+                            cap_we[3*cap_set+k]               = al_obs_we;
+                            cap_addr[8*(3*cap_set+k) +: 8]    = al_obs_addr;
+                            cap_wdata[64*(3*cap_set+k) +: 64] = al_obs_wdata;
+                        end else if (k == cap_set) begin
+                            cap_ce[3*cap_set+k]            = al_ref_ce;
+                            cap_addr[8*(3*cap_set+k) +: 8] = al_ref_addr;
                         end
                     end
                     CAP_BASIS: begin
-                        cap_ce[3*s+k]            = bs_rd_ce;
-                        cap_addr[8*(3*s+k) +: 8] = bs_rd_addr;
+                        cap_ce[3*cap_set+k]            = bs_rd_ce;
+                        cap_addr[8*(3*cap_set+k) +: 8] = bs_rd_addr;
                     end
                     default: begin
                     end
@@ -593,30 +595,33 @@ module lychee_orx #(
     reg  [255:0] sums_wdata;
     wire [255:0] sums_rdata;
 
+    integer   sums_band;
+    reg [1:0] sums_owner;
+
     always @(*) begin
         sums_ce    = 2'd0;
         sums_we    = 2'd0;
         sums_addr  = 16'd0;
         sums_wdata = 256'd0;
-        for (s = 0; s < 2; s = s + 1) begin
-            owner = (s == 0) ? sums_owner0 : sums_owner1;
-            case (owner)
+        for (sums_band = 0; sums_band < 2; sums_band = sums_band + 1) begin
+            sums_owner = (sums_band == 0) ? sums_owner0 : sums_owner1;
+            case (sums_owner)
                 SUMS_CLEAR: begin
-                    sums_ce[s]          = clr_ce;
-                    sums_we[s]          = clr_we;
-                    sums_addr[8*s +: 8] = clr_addr;
+                    sums_ce[sums_band]          = clr_ce;
+                    sums_we[sums_band]          = clr_we;
+                    sums_addr[8*sums_band +: 8] = clr_addr;
                 end
                 SUMS_GRAM: begin
-                    sums_ce[s]              = gr_sm_ce;
-                    sums_we[s]              = gr_sm_we;
-                    sums_addr[8*s +: 8]     = gr_sm_addr;
-                    sums_wdata[128*s +: 128] = gr_sm_wdata;
+                    sums_ce[sums_band]              = gr_sm_ce;
+                    sums_we[sums_band]              = gr_sm_we;
+                    sums_addr[8*sums_band +: 8]     = gr_sm_addr;
+                    sums_wdata[128*sums_band +: 128] = gr_sm_wdata;
                 end
                 SUMS_SOLVER: begin
-                    sums_ce[s]              = sv_sm_ce;
-                    sums_we[s]              = sv_sm_we;
-                    sums_addr[8*s +: 8]     = sv_sm_addr;
-                    sums_wdata[128*s +: 128] = sv_sm_wdata;
+                    sums_ce[sums_band]              = sv_sm_ce;
+                    sums_we[sums_band]              = sv_sm_we;
+                    sums_addr[8*sums_band +: 8]     = sv_sm_addr;
+                    sums_wdata[128*sums_band +: 128] = sv_sm_wdata;
                 end
                 default: begin
                 end
