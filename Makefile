@@ -1,11 +1,15 @@
 # ============================================================================
 # Makefile : synthesis, layout stages and checks of lychee_orx
 # ============================================================================
-# make            synthesis, placement, placed timing and the early check
+# make            synthesis, placement, clock trees, timing and the early check
 # make synth      netlist at build/synth
 # make floorplan  floorplan, taps, power grid and scan swap
-# make place      through detailed placement, with timing in every mode
+# make place      through scan stitching and detailed placement, with timing
+# make cts        clock trees and their timing repair, with timing at SS and FF
 # make early      sign-off's early check on the placed design
+# make measures   the project's own measurements on the latest stages
+# make scan_flush shift simulation through every scan chain
+# make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make test       what CI runs
 # make signoff    the whole sign-off run
 #
@@ -19,7 +23,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-LANES         ?= 4
+# The measurement scripts import a module of their own folder; no byte code
+# is left in the repository.
+export PYTHONDONTWRITEBYTECODE := 1
+
 THREADS       := 4
 STAGE_TIMEOUT ?= 7200
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
@@ -34,8 +41,9 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place early test model_tests signoff_ci power_sources signoff FORCE
-all: place early
+.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci hold_floorplan \
+        measures measures_fail_once scan_flush power_sources signoff FORCE
+all: cts early
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -53,11 +61,11 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES) $(SYNTH_RUN) $(PLATFORM_DIR))
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN) $(PLATFORM_DIR))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) LANES=$(LANES) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
+	timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
@@ -75,8 +83,11 @@ $(PNR_DIR)/$(1).stamp: FORCE $(2)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR)
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
 	env $(PNR_ENV) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
-	    || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }
+	    || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(SYNTH_NETLIST)))
@@ -84,42 +95,55 @@ $(eval $(call pnr_stage,2_tapcell,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_tapcell.odb))
 $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,5_global_place,$(PNR_DIR)/4_scan_swap.odb))
-$(eval $(call pnr_stage,6_resize,$(PNR_DIR)/5_global_place.odb))
-$(eval $(call pnr_stage,7_detail_place,$(PNR_DIR)/6_resize.odb))
+$(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_global_place.odb))
+$(eval $(call pnr_stage,7_resize,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call pnr_stage,8_detail_place,$(PNR_DIR)/7_resize.odb))
+$(eval $(call pnr_stage,9_cts,$(PNR_DIR)/8_detail_place.odb))
+$(eval $(call pnr_stage,10_cts_repair,$(PNR_DIR)/9_cts.odb))
 
-# $(call timing_report,STAGE,MODE)
+# The database that routing starts from
+TREE_STAGE := 10_cts_repair
+
+# $(call timing_report,STAGE,MODE,CORNER)
 define timing_report
-$(PNR_DIR)/reports/timing_$(1)_$(2).stamp: FORCE $(PNR_DIR)/$(1).odb
+$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).stamp: FORCE $(PNR_DIR)/$(1).odb
 	$$(call refresh_stamp,$$@,flow/report_timing.tcl $(PNR_COMMON) $(PNR_DIR)/$(1).odb,$(PNR_RUN) $(PLATFORM_DIR))
 
-$(PNR_DIR)/reports/timing_$(1)_$(2).txt: $(PNR_DIR)/reports/timing_$(1)_$(2).stamp
+$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).txt: $(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).stamp
 	@mkdir -p $(LOG_DIR)
-	env $(PNR_ENV) STAGE=$(1) MODE=$(2) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_timing.tcl \
-	    > $(LOG_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -40 $(LOG_DIR)/timing_$(1)_$(2).log; exit 1; }
-	@grep -h "^timing " $(LOG_DIR)/timing_$(1)_$(2).log
+	env $(PNR_ENV) STAGE=$(1) MODE=$(2) CORNER=$(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_timing.tcl \
+	    > $(LOG_DIR)/timing_$(1)_$(2)_$(3).log 2>&1 || { tail -40 $(LOG_DIR)/timing_$(1)_$(2)_$(3).log; exit 1; }
+	@grep -h "^timing " $(LOG_DIR)/timing_$(1)_$(2)_$(3).log
 endef
 
-$(eval $(call timing_report,7_detail_place,wide))
-$(eval $(call timing_report,7_detail_place,narrow))
-$(eval $(call timing_report,7_detail_place,shift))
+MODES := wide narrow shift
+PLACED_REPORTS := $(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_8_detail_place_$(mode)_ss.txt)
+TREE_REPORTS   := $(foreach corner,ss ff,$(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_$(TREE_STAGE)_$(mode)_$(corner).txt))
 
-# Each stage writes its DEF beside its database.
+$(foreach mode,$(MODES),$(eval $(call timing_report,8_detail_place,$(mode),ss)))
+$(foreach corner,ss ff,$(foreach mode,$(MODES),$(eval $(call timing_report,$(TREE_STAGE),$(mode),$(corner)))))
+
+# Each stage writes its DEF and netlist beside its database.
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
 	@test -f $@
 
+$(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
+	@test -f $@
+
 floorplan: $(PNR_DIR)/4_scan_swap.odb
-global_place: $(PNR_DIR)/5_global_place.odb
-place: $(PNR_DIR)/7_detail_place.odb \
-       $(PNR_DIR)/reports/timing_7_detail_place_wide.txt \
-       $(PNR_DIR)/reports/timing_7_detail_place_narrow.txt \
-       $(PNR_DIR)/reports/timing_7_detail_place_shift.txt
+global_place: $(PNR_DIR)/6_scan_stitch.odb
+place: $(PNR_DIR)/8_detail_place.odb $(PLACED_REPORTS)
+cts: $(PNR_DIR)/$(TREE_STAGE).odb $(TREE_REPORTS)
+
+# Routing and the later stages
+include mk/route.mk
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # The early check judges the constraints of every mode, and the taps, on a
 # placed design.
-EARLY_DEF ?= $(PNR_DIR)/7_detail_place.def
+EARLY_DEF ?= $(PNR_DIR)/8_detail_place.def
 
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(THREADS) --out $(BUILD_DIR)/signoff_early
@@ -130,10 +154,51 @@ model_tests:
 signoff_ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_ci
 
+# Floorplan, pins, layers, keep-outs and scan chains of the globally placed
+# and stitched design, and the starting utilisation of the floorplan
+STITCHED_DEF := $(PNR_DIR)/6_scan_stitch.def
+MEASURES_DIR := tests/measures
+
+hold_floorplan: $(STITCHED_DEF) $(PNR_DIR)/4_scan_swap.def
+	$(PYTHON) $(MEASURES_DIR)/floorplan_check.py $(STITCHED_DEF)
+	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(STITCHED_DEF)
+	$(PYTHON) $(MEASURES_DIR)/floorplan_size.py $(PNR_DIR)/4_scan_swap.def
+
 # CI: model, bench and locked files, then the flow through global placement
-# and the early check on its database.
+# and scan stitching, the floorplan holder and the early check on its DEF.
 test: model_tests signoff_ci
-	$(MAKE) early EARLY_DEF=$(PNR_DIR)/5_global_place.def
+	$(MAKE) hold_floorplan
+	$(MAKE) early EARLY_DEF=$(STITCHED_DEF)
+
+# The project's own measurements (specification, section 12) on the stage
+# that the tree's repair leaves; routing's include may point it further.
+MEASURE_STAGE ?= $(TREE_STAGE)
+MEASURE_DEF   := $(PNR_DIR)/$(MEASURE_STAGE).def
+
+measures: hold_floorplan $(MEASURE_DEF) $(PNR_DIR)/$(MEASURE_STAGE).odb
+	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(MEASURE_DEF)
+	$(PYTHON) $(MEASURES_DIR)/cell_count.py $(MEASURE_DEF)
+	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(MEASURE_DEF)
+	@for corner in ss ff; do \
+	    for mode in $(MODES); do \
+	        env $(PNR_ENV) STAGE=$(MEASURE_STAGE) MODE=$$mode CORNER=$$corner timeout $(STAGE_TIMEOUT) \
+	            $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $(LOG_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	        status=$$?; \
+	        grep -h "^clock_tree " $(LOG_DIR)/clock_tree_$${mode}_$$corner.log; \
+	        if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/clock_tree_$${mode}_$$corner.log; failed=1; fi; \
+	    done; \
+	done; \
+	exit $${failed:-0}
+
+# Each measurement on spoilt copies of the stages' files: all must fail
+measures_fail_once: $(PNR_DIR)/4_scan_swap.def $(STITCHED_DEF) $(PNR_DIR)/$(TREE_STAGE).def $(PNR_DIR)/8_detail_place.odb
+	env $(PNR_ENV) $(MEASURES_DIR)/fail_once.sh $(PNR_DIR) $(BUILD_DIR)/measures_fail_once
+
+# Shift through every chain of the latest netlist
+FLUSH_STAGE ?= $(MEASURE_STAGE)
+
+scan_flush: $(PNR_DIR)/$(FLUSH_STAGE).v $(PNR_DIR)/6_scan_stitch.def
+	tests/scan_flush/run.sh $(PNR_DIR)/$(FLUSH_STAGE).v $(BUILD_DIR)/scan_flush
 
 # Sign-off feeds the grid at the bump points of its configuration, which
 # must be those that the power grid stage wrote for this die.
@@ -144,7 +209,7 @@ power_sources: $(PNR_DIR)/3_pdn.odb
 	    || { echo "the [power] sources of $(SIGNOFF_CONFIG) are not this die's: copy them from $(PNR_DIR)/reports/3_pdn_bumps.toml"; exit 1; }
 	@echo "power sources: $(SIGNOFF_CONFIG) holds the bump points of this die"
 
-signoff: place power_sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff
+signoff: route power_sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff
 
 FORCE:

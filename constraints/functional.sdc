@@ -108,3 +108,23 @@ set_false_path -hold -from [get_clocks obs_w] -to [get_clocks obs_n]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks obs_w]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_n] -to [get_clocks obs_w]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The chains are stitched after placement (flow/6_scan_stitch.tcl). With
+# scan_en at 0, scan_in reaches only the first flops' scan inputs, which
+# they ignore, and scan_out shows each chain's last flop. The tester drives
+# and reads them in shift mode alone, so in the functional modes they are
+# static: each path is bounded by one scan_clk period.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Static scan inputs: bounded by one scan period.
+set_max_delay 10000.0 -from $scan_inputs
+# Static scan inputs: the bound above replaces the hold check.
+set_false_path -hold -from $scan_inputs
+# Unread scan outputs: bounded by one scan period.
+set_max_delay 10000.0 -to $scan_outputs
+# Unread scan outputs: the bound above replaces the hold check.
+set_false_path -hold -to $scan_outputs

@@ -109,6 +109,9 @@ set channel_least  10.0
 set channel_most   12.0
 set sums_channel   11.0
 set mouth_depth    5.0
+# Back-to-back macros keep their M4 obstructions apart: the rule beside wide
+# M4 is 0.072 um, and half a micron leaves room for the placement grid.
+set back_gap       0.5
 
 proc macro_of {wrapper} {
     set found {}
@@ -142,10 +145,11 @@ proc soft_blockage {lx ly ux uy} {
 
 # Capture row along the south edge: one facing pair per stream, set 0 on the
 # west (MY) and set 1 on the east (R0), so that the select between the two
-# sets of a stream stays inside one channel. The pairs abut back to back.
+# sets of a stream stays inside one channel. The pairs stand back to back,
+# half a micron apart.
 set pair_count  3
 set sums_width  [expr {2.0 * $macro_width + $sums_channel}]
-set room        [expr {$core_width - $west_strip - $sums_width - 2.0 * $pair_count * $macro_width}]
+set room        [expr {$core_width - $west_strip - $sums_width - 2.0 * $pair_count * $macro_width - ($pair_count - 1) * $back_gap}]
 set channel     [expr {$room / $pair_count}]
 if {$channel > $channel_most} {
     set channel $channel_most
@@ -162,7 +166,7 @@ foreach stream {ref0 ref1 obs} {
     set x [snap_up [expr {$channel_lx + $channel}] $width_step]
     place_fixed_macro [macro_of u_cap1_$stream] $x $m R0
     soft_blockage $channel_lx [expr {$capture_top - $mouth_depth}] $x [expr {$capture_top + $mouth_depth}]
-    set x [snap_up [expr {$x + $macro_width}] $width_step]
+    set x [snap_up [expr {$x + $macro_width + $back_gap}] $width_step]
 }
 set capture_east $x
 

@@ -29,6 +29,18 @@ set tap_master  TAPCELL_ASAP7_75t_L
 # Placement rows are cut this far from every macro (um), in x and y.
 set macro_row_halo 2.0
 
+# Routing layers: signals on M1 to M7, the grid's straps on M8 and M9.
+# Clock trunks run on M5 and M6 with a rule of double width and double
+# spacing there; the stages from the tree on give it to every clock net.
+set signal_layers  M1-M7
+set power_layers   {M8 M9}
+set clock_layers   M5-M6
+set clock_ndr_name clock_double
+
+# The stages from this number on have clock trees: their constraints are
+# read with propagated clocks and port budgets from the tree's arrivals.
+set first_tree_stage 9
+
 # Cells that no stage adds: no scan twin (DFFHQx4, DFFLQx4), fractional
 # sizes (pin access), and clock gates beyond those of the RTL.
 set barred_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
@@ -36,19 +48,33 @@ set barred_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The SS corner is the corner of placement. LVT is read first, then SLVT
-# and RVT; the macros have a typical view only.
-proc read_libraries {} {
-    set lib_dir $::platform_dir/lib/NLDM
+# Placement works at SS. LVT is read first, then SLVT and RVT. The macros
+# have a typical view only, read at every corner with its own derate (see
+# constraints/clocks.sdc).
+array set corner_files {
+    ss {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz}
+    ff {SEQ_%s_FF_nldm_220123.lib INVBUF_%s_FF_nldm_220122.lib.gz SIMPLE_%s_FF_nldm_211120.lib.gz AO_%s_FF_nldm_211120.lib.gz OA_%s_FF_nldm_211120.lib.gz}
+}
+
+proc kit_library_files {corner} {
+    set files {}
     foreach vt {LVT SLVT RVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        foreach pattern $::corner_files($corner) {
+            lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $vt]
+        }
     }
-    read_liberty $lib_dir/fakeram_256x64.lib
-    read_liberty $lib_dir/fakeram_256x128.lib
+    return $files
+}
+
+proc macro_library_files {} {
+    set lib_dir $::platform_dir/lib/NLDM
+    return [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+}
+
+proc read_libraries {{corner ss}} {
+    foreach file [concat [kit_library_files $corner] [macro_library_files]] {
+        read_liberty $file
+    }
 }
 
 proc read_views {} {
@@ -65,22 +91,86 @@ proc read_views {} {
 # Stage databases
 # ----------------------------------------------------------------------------
 # A stage reads the database of the stage before it, with the libraries and
-# the constraints of a mode, and the wire values of the platform.
-proc open_stage {stage mode} {
-    read_libraries
+# the constraints of a mode, and the wire values of the platform. Stages
+# from the tree on read the constraints as sign-off does, with the tree
+# built.
+proc open_stage {stage mode {corner ss}} {
+    read_libraries $corner
     read_db $::pnr_dir/$stage.odb
+    set ::clock_tree_built [stage_has_tree $stage]
     read_constraints $mode
+}
+
+proc stage_has_tree {stage} {
+    if {![regexp {^([0-9]+)_} $stage -> number]} {
+        error "common: stage name '$stage' has no number"
+    }
+    return [expr {$number >= $::first_tree_stage}]
 }
 
 proc read_constraints {mode} {
     read_sdc constraints/$mode.sdc
-    source $::platform_dir/setRC.tcl
+    read_wire_values
     set_dont_use $::barred_cells
 }
 
+# The platform's clock wire value (51 ohm/um) is that of the lower layers;
+# the clock trunks run on M6 across and M5 up and down.
+proc read_wire_values {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layers {M6 M5}
+}
+
+# Each stage writes its database, its DEF and its netlist.
 proc save_stage {stage} {
     write_db  $::pnr_dir/$stage.odb
     write_def $::pnr_dir/$stage.def
+    write_verilog $::pnr_dir/$stage.v
+}
+
+# ----------------------------------------------------------------------------
+# Sessions of every mode and corner
+# ----------------------------------------------------------------------------
+# Repairs after the tree see setup and hold of the three modes at SS and FF
+# together: one scene a mode and corner. The SS libraries are read first,
+# so that pins and functions come from them.
+set all_modes   {wide narrow shift}
+set all_corners {ss ff}
+
+proc open_scene_stage {stage} {
+    foreach corner $::all_corners {
+        foreach file [kit_library_files $corner] {
+            read_liberty $file
+        }
+    }
+    foreach file [macro_library_files] {
+        read_liberty $file
+    }
+    read_db $::pnr_dir/$stage.odb
+    foreach mode $::all_modes {
+        set_mode $mode
+    }
+    foreach mode $::all_modes {
+        foreach corner $::all_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [concat [kit_library_files $corner] [macro_library_files]]
+        }
+    }
+    set ::clock_tree_built [stage_has_tree $stage]
+    foreach mode $::all_modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    read_wire_values
+    set_dont_use $::barred_cells
+}
+
+proc scene_names {} {
+    set names {}
+    foreach mode $::all_modes {
+        foreach corner $::all_corners {
+            lappend names ${mode}_$corner
+        }
+    }
+    return $names
 }
 
 # ----------------------------------------------------------------------------

@@ -1,17 +1,19 @@
 # ============================================================================
-# report_timing.tcl : placed timing of one mode at SS, Vt mix
+# report_timing.tcl : timing of one mode at one corner, Vt mix
 # ============================================================================
-# Variables: STAGE (database to time), MODE (wide, narrow or shift).
-# Writes reports/timing_<STAGE>_<MODE>.txt and a one-line summary.
+# Variables: STAGE (database to time), MODE (wide, narrow or shift), CORNER
+# (ss or ff). Writes reports/timing_<STAGE>_<MODE>_<CORNER>.txt and a
+# one-line summary. One corner is loaded, as sign-off does.
 
 source flow/common.tcl
 
-set stage $env(STAGE)
-set mode  $env(MODE)
-open_stage $stage $mode
+set stage  $env(STAGE)
+set mode   $env(MODE)
+set corner $env(CORNER)
+open_stage $stage $mode $corner
 estimate_parasitics -placement
 
-set report_file $report_dir/timing_${stage}_${mode}.txt
+set report_file $report_dir/timing_${stage}_${mode}_${corner}.txt
 set report [open $report_file w]
 
 proc section {title} {
@@ -63,11 +65,11 @@ proc slack_by_group {side} {
     return $lines
 }
 
-section "setup slack by path group ($mode, SS, placement parasitics)"
+section "setup slack by path group ($mode, $corner, placement parasitics)"
 foreach line [slack_by_group max] {
     puts $report $line
 }
-section "hold slack by path group ($mode, SS, placement parasitics)"
+section "hold slack by path group ($mode, $corner, placement parasitics)"
 foreach line [slack_by_group min] {
     puts $report $line
 }
@@ -136,4 +138,4 @@ section "design rule violations"
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
-puts "timing $stage $mode: setup WNS [format %.2f [worst_slack -max]] ps, TNS [format %.2f [total_negative_slack -max]] ps, SLVT [format %.2f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]] %"
+puts "timing $stage $mode $corner: setup WNS [format %.2f [worst_slack -max]] ps, TNS [format %.2f [total_negative_slack -max]] ps, hold WNS [format %.2f [worst_slack -min]] ps, TNS [format %.2f [total_negative_slack -min]] ps, SLVT [format %.2f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]] %"

@@ -111,6 +111,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are made after synthesis; the RTL ties scan_out low"
 
+# The chains pass from the capture tree to the ring tree and from the ring
+# tree to the core tree through lockup latches (flow/6_scan_stitch.tcl).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from one clock tree to the next; each holds the bit for half a cycle of the tree that the chain leaves"
+
 # ----------------------------------------------------------------------------
 # Power: the chip's bumps, VDD and VSS alternating on a 50 um grid
 # ----------------------------------------------------------------------------

@@ -1,10 +1,10 @@
 # ============================================================================
-# 6_resize.tcl : port buffers, slew, load and fanout repair
+# 7_resize.tcl : port buffers, slew, load and fanout repair
 # ============================================================================
-# Reads 5_global_place.odb, writes 6_resize.odb and .def.
+# Reads 6_scan_stitch.odb, writes 7_resize.odb and .def.
 
 source flow/common.tcl
-open_stage 5_global_place wide
+open_stage 6_scan_stitch wide
 
 estimate_parasitics -placement
 
@@ -15,4 +15,4 @@ buffer_ports
 # still switch in the tester; their nets are repaired like the others.
 repair_design {*}$tool_options(repair_design)
 
-save_stage 6_resize
+save_stage 7_resize

@@ -1,0 +1,15 @@
+# ============================================================================
+# abstract.tcl : LEF abstract of the routed block
+# ============================================================================
+# Reads final.odb, writes lychee_orx.lef into HANDOFF_DIR.
+
+source flow/common.tcl
+
+set handoff_dir $env(HANDOFF_DIR)
+file mkdir $handoff_dir
+
+read_db $pnr_dir/final.odb
+
+# Every layer that the block uses is blocked over the whole die, with the
+# pins cut out: the chip routes over the block on no layer that it uses.
+write_abstract_lef -bloat_occupied_layers $handoff_dir/lychee_orx.lef

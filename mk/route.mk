@@ -1,0 +1,130 @@
+# ============================================================================
+# route.mk : routing, fill, GDS, pictures and hand-off views
+# ============================================================================
+# Included by the Makefile after the stages of the clock trees.
+#
+# make route          global and detailed routing, fill, final database, GDS
+# make pictures       layout, clock and congestion pictures in runs/
+# make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC
+# make signoff_route  sign-off's slack, electrical and routing checks
+
+ifndef TREE_STAGE
+$(error mk/route.mk is included before TREE_STAGE, the last stage of the clock trees, is set)
+endif
+
+.PHONY: route pictures handoff signoff_route
+
+ROUTE_COMMON  := flow/route_common.tcl
+HANDOFF_DIR   := $(BUILD_DIR)/handoff
+LAYOUT_VIEWER ?= openroad -no_init -exit
+
+# Lines of a stage's log that tell its outcome
+ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^fill:|^slack
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# $(call route_stage,SCRIPT,DATABASE,INPUT): flow/SCRIPT.tcl reads INPUT
+# and writes DATABASE.odb, with the tree's stage named to it.
+define route_stage
+$(PNR_DIR)/$(2).stamp: FORCE $(3)
+	$$(call refresh_stamp,$$@,flow/$(1).tcl $(ROUTE_COMMON) $(PNR_COMMON) $(3),$(PNR_RUN) $(PLATFORM_DIR) $(TREE_STAGE))
+
+$(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
+	@mkdir -p $(LOG_DIR)
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	env $(PNR_ENV) ROUTE_FROM=$(TREE_STAGE) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
+	@grep -hE "$(ROUTE_SUMMARY)" $(LOG_DIR)/$(1).log || true
+endef
+
+$(eval $(call route_stage,11_global_route,11_global_route,$(PNR_DIR)/$(TREE_STAGE).odb))
+$(eval $(call route_stage,12_route_repair,12_route_repair,$(PNR_DIR)/11_global_route.odb))
+$(eval $(call route_stage,13_antenna,13_antenna,$(PNR_DIR)/12_route_repair.odb))
+$(eval $(call route_stage,14_detail_route,14_detail_route,$(PNR_DIR)/13_antenna.odb))
+$(eval $(call route_stage,15_fill,15_fill,$(PNR_DIR)/14_detail_route.odb))
+$(eval $(call route_stage,16_final,final,$(PNR_DIR)/15_fill.odb))
+
+# Files that a stage writes beside its database
+$(PNR_DIR)/11_global_route.guide: $(PNR_DIR)/11_global_route.odb
+	@test -f $@
+
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/17_gds.py
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/17_gds.py --platform $(PLATFORM_DIR) --def $< --out $@ \
+	    > $(LOG_DIR)/17_gds.log 2>&1 || { tail -20 $(LOG_DIR)/17_gds.log; exit 1; }; \
+	echo "17_gds $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
+	@grep -h "^gds:" $(LOG_DIR)/17_gds.log
+
+route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+PICTURES := runs/lychee_orx_layout.png runs/lychee_orx_clock.png runs/lychee_orx_congestion.png
+
+runs/lychee_orx_layout.png runs/lychee_orx_clock.png &: $(PNR_DIR)/final.def runs/layout_pictures.tcl
+	@mkdir -p $(LOG_DIR)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/layout_pictures.tcl > $(LOG_DIR)/pictures.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }
+	@test -s runs/lychee_orx_layout.png && test -s runs/lychee_orx_clock.png
+
+runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
+	$(PYTHON) runs/congestion_map.py --guide $< --def $(PNR_DIR)/11_global_route.def --out $@ \
+	    | tee $(PNR_DIR)/reports/11_congestion_map.txt; exit $${PIPESTATUS[0]}
+
+pictures: $(PICTURES)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so both corners' SPEF files are
+# the one extraction of the final stage. Each Liberty view is written in a
+# session of its own corner.
+HANDOFF_ENV := $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF_DIR)/lychee_orx_$(mode).sdc)
+HANDOFF_FILES := $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_DIR)/lychee_orx.v \
+                 $(HANDOFF_DIR)/lychee_orx_ss.lib $(HANDOFF_DIR)/lychee_orx_ff.lib \
+                 $(HANDOFF_DIR)/lychee_orx_ss.spef $(HANDOFF_DIR)/lychee_orx_ff.spef $(HANDOFF_SDC)
+
+# $(call handoff_run,SCRIPT,LOG,SETTINGS)
+define handoff_run
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	env $(HANDOFF_ENV) $(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/handoff/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 \
+	    || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/lychee_orx.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/lychee_orx.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
+	$(call handoff_run,abstract,handoff_abstract)
+
+$(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SDC) &: $(PNR_DIR)/final.odb flow/handoff/netlist.tcl $(ROUTE_COMMON) $(SDC_FILES)
+	$(call handoff_run,netlist,handoff_netlist)
+
+$(HANDOFF_DIR)/lychee_orx_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/handoff/timing_view.tcl $(SDC_FILES)
+	$(call handoff_run,timing_view,handoff_timing_view_$*,CORNER=$*)
+
+$(HANDOFF_DIR)/lychee_orx_%.spef: $(PNR_DIR)/final.spef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed layout
+# ----------------------------------------------------------------------------
+signoff_route: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,routing --out $(BUILD_DIR)/signoff_route -j $(THREADS)

@@ -1,0 +1,151 @@
+#!/usr/bin/env bash
+# ============================================================================
+# fail_once.sh : every measurement on bad inputs, each must fail
+# ============================================================================
+# Usage: fail_once.sh PNR_DIR WORK_DIR
+#   PNR_DIR   the flow's stage folder (4_scan_swap, 6_scan_stitch and
+#             10_cts_repair are read)
+#   WORK_DIR  folder for the spoilt copies
+# Environment: PLATFORM_DIR, THREADS, as for the flow's stages.
+#
+# Each measurement runs on a copy of a good input with one fault put in, and
+# on a missing input. The script exits 1 if any of them passes.
+
+set -uo pipefail
+
+if [ "$#" -ne 2 ]; then
+    echo "usage: fail_once.sh PNR_DIR WORK_DIR" >&2
+    exit 2
+fi
+
+export PYTHONDONTWRITEBYTECODE=1
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+pnr=$(realpath "$1")
+work=$(realpath -m "$2")
+measures=$root/tests/measures
+mkdir -p "$work"
+
+passed_wrongly=0
+
+# $1 label, then the command; the command must exit non-zero
+expect_failure() {
+    local label=$1
+    shift
+    "$@" > "$work/$label.log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "fail_once: $label PASSED on a bad input (see $work/$label.log)"
+        passed_wrongly=$((passed_wrongly + 1))
+    else
+        echo "fail_once: $label fails as it must (exit $status): $(grep -m1 -E 'MISS|cannot measure' "$work/$label.log")"
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Spoilt copies
+# ----------------------------------------------------------------------------
+python3 - "$pnr" "$work" <<'PYTHON'
+import re
+import sys
+
+pnr, work = sys.argv[1], sys.argv[2]
+
+
+def read(name):
+    with open(f"{pnr}/{name}") as text:
+        return text.read()
+
+
+def write(name, content):
+    with open(f"{work}/{name}", "w") as text:
+        text.write(content)
+
+
+def section(content, name):
+    start = content.index(f"\n{name} ")
+    end = content.index(f"\nEND {name}\n")
+    return start, end
+
+
+# Every RVT cell turned into its SLVT twin
+placed = read("10_cts_repair.def")
+start, end = section(placed, "COMPONENTS")
+write("slvt.def", placed[:start] + placed[start:end].replace("_ASAP7_75t_R ", "_ASAP7_75t_SL ") + placed[end:])
+
+# One cell left unplaced
+spot = re.compile(r" \+ PLACED \( -?\d+ -?\d+ \) [A-Z]+")
+found = spot.search(placed, start)
+write("unplaced.def", placed[:found.start()] + placed[found.end():])
+
+# A square die
+floorplan = read("4_scan_swap.def")
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", floorplan, re.M)
+square = f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {die.group(4)} {die.group(4)} ) ;"
+write("square.def", floorplan[:die.start()] + square + floorplan[die.end():])
+
+# Chain 3 skips a flop: flop 500's SI pin leaves its net for rx_data[5]
+stitched = read("6_scan_stitch.def")
+chain = None
+for line in read("reports/6_scan_chains.txt").splitlines():
+    head = re.match(r"chain (\d+) scan_in", line)
+    if head:
+        chain = int(head.group(1))
+    entry = re.match(r"\s+(\d+) \w+\s+(\S+)$", line)
+    if entry and chain == 3 and entry.group(1) == "500":
+        flop = entry.group(2)
+pin = f" ( {flop} SI )"
+at = stitched.index(pin, stitched.index("\nNETS "))
+broken = stitched[:at] + stitched[at + len(pin):]
+target = broken.index("( PIN rx_data[5] )", broken.index("\nNETS "))
+broken = broken[:target] + pin.strip() + " " + broken[target:]
+write("broken_chain.def", broken)
+
+# A macro turned by 90 degrees, and coef_ready moved to the south edge
+macro = re.search(r"fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \) FN ;", stitched)
+spoilt = stitched[:macro.start()] + macro.group(0).replace(" FN ;", " E ;") + stitched[macro.end():]
+port = spoilt.index("\n    - coef_ready ")
+place = re.compile(r"\+ (FIXED|PLACED) \( -?\d+ -?\d+ \)")
+found = place.search(spoilt, port)
+spoilt = spoilt[:found.start()] + f"+ {found.group(1)} ( 100000 0 )" + spoilt[found.end():]
+write("floorplan.def", spoilt)
+PYTHON
+
+# A clock tree whose leaf ahead of one flop is six buffers longer
+cat > "$work/late_leaf.tcl" <<'EOF'
+source flow/common.tcl
+open_stage 10_cts_repair wide
+set pin [lindex [get_pins -of_objects [get_cells u_rx_front.port_data*] -filter "name == CLK"] 0]
+for {set step 0} {$step < 6} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name late_leaf_$step -net_name late_leaf_net_$step
+}
+write_db $env(BAD_DIR)/10_cts_repair.odb
+EOF
+mkdir -p "$work/late_leaf"
+env PNR_DIR="$pnr" BAD_DIR="$work/late_leaf" laypnr -exit "$work/late_leaf.tcl" > "$work/late_leaf_build.log" 2>&1 \
+    || { echo "fail_once: the spoilt tree was not built (see $work/late_leaf_build.log)"; exit 2; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+cd "$root"
+expect_failure slvt_share_over       python3 "$measures/slvt_share.py" "$work/slvt.def"
+expect_failure slvt_share_missing    python3 "$measures/slvt_share.py" "$work/none.def"
+expect_failure cell_count_unplaced   python3 "$measures/cell_count.py" "$work/unplaced.def"
+expect_failure cell_count_missing    python3 "$measures/cell_count.py" "$work/none.def"
+expect_failure floorplan_size_square python3 "$measures/floorplan_size.py" "$work/square.def"
+expect_failure floorplan_size_missing python3 "$measures/floorplan_size.py" "$work/none.def"
+expect_failure scan_chains_broken    python3 "$measures/scan_chains.py" "$work/broken_chain.def"
+expect_failure scan_chains_missing   python3 "$measures/scan_chains.py" "$work/none.def"
+expect_failure floorplan_check_bad   python3 "$measures/floorplan_check.py" "$work/floorplan.def"
+expect_failure floorplan_check_missing python3 "$measures/floorplan_check.py" "$work/none.def"
+expect_failure clock_tree_late_leaf  env PNR_DIR="$work/late_leaf" STAGE=10_cts_repair MODE=wide CORNER=ss \
+    laypnr -exit "$measures/clock_tree.tcl"
+expect_failure clock_tree_no_tree    env PNR_DIR="$pnr" STAGE=8_detail_place MODE=wide CORNER=ss \
+    laypnr -exit "$measures/clock_tree.tcl"
+
+if [ "$passed_wrongly" -gt 0 ]; then
+    echo "fail_once: $passed_wrongly measurements passed a bad input"
+    exit 1
+fi
+echo "fail_once: every measurement failed on each bad input"
