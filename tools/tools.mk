@@ -17,3 +17,9 @@ SIGNOFF = signoff
 
 # Python for the model tests
 PYTHON = python3
+
+# Four-state simulation of the own reset check
+FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 2 -f
+
+# Equivalence: golden (RTL folder or netlist), netlist, work folder
+EQUIVALENCE_RUN = tools/eqcheck/run.sh
