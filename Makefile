@@ -41,7 +41,7 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci hold_floorplan \
+.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state eqcheck eqcheck_final hold_floorplan \
         measures measures_fail_once scan_flush power_sources signoff FORCE
 all: cts early
 
@@ -151,8 +151,19 @@ early: $(EARLY_DEF)
 model_tests:
 	$(PYTHON) model/tests/run_tests.py
 
+# The committed bench cases must be what the model generates now.
+model_cases:
+	$(PYTHON) model/make_cases.py --check
+
 signoff_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_ci
+
+# Capture-domain rate-switch simulation and four-state reset simulation
+capture_domain:
+	tests/capture_domain/run.sh $(BUILD_DIR)/checks/capture_domain
+
+four_state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $(BUILD_DIR)/checks/four_state
 
 # Floorplan, pins, layers, keep-outs and scan chains of the globally placed
 # and stitched design, and the starting utilisation of the floorplan
@@ -166,9 +177,20 @@ hold_floorplan: $(STITCHED_DEF) $(PNR_DIR)/4_scan_swap.def
 
 # CI: model, bench and locked files, then the flow through global placement
 # and scan stitching, the floorplan holder and the early check on its DEF.
-test: model_tests signoff_ci
+test: model_tests model_cases signoff_ci capture_domain four_state
 	$(MAKE) hold_floorplan
 	$(MAKE) early EARLY_DEF=$(STITCHED_DEF)
+	$(MAKE) eqcheck
+
+# Equivalence: the stitched netlist against the RTL (CI), and the routed
+# netlist against the synthesised one (sign-off)
+EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
+
+eqcheck: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
+	$(EQUIVALENCE_RUN) --threads $(THREADS) --stages $(SYNTH_DIR)/stages rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
+
+eqcheck_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
+	$(EQUIVALENCE_RUN) --threads $(THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
 
 # The project's own measurements (specification, section 12) on the stage
 # that the tree's repair leaves; routing's include may point it further.
