@@ -122,7 +122,7 @@ reason = "scan lockup latches where a chain passes from one clock tree to the ne
 # Power: the chip's bumps, VDD and VSS alternating on a 50 um grid
 # ----------------------------------------------------------------------------
 # Copied from build/pnr/reports/3_pdn_bumps.toml, which flow/3_pdn.tcl writes
-# for the die of the synthesis (233.280 x 155.520 um); 'make power_sources'
+# for the die of the synthesis (223.560 x 149.040 um); 'make power_sources'
 # fails where they differ. Each bump feeds the M9 straps of its net that run
 # under it.
 [power]
@@ -141,12 +141,6 @@ sources.VDD = [
     ["M9", 121.560, 125.000],
     ["M9", 179.160, 75.000],
     ["M9", 172.760, 75.000],
-    ["M9", 230.360, 25.000],
-    ["M9", 223.960, 25.000],
-    ["M9", 217.560, 25.000],
-    ["M9", 230.360, 125.000],
-    ["M9", 223.960, 125.000],
-    ["M9", 217.560, 125.000],
 ]
 sources.VSS = [
     ["M9", 28.760, 75.000],
@@ -166,6 +160,4 @@ sources.VSS = [
     ["M9", 182.360, 125.000],
     ["M9", 175.960, 125.000],
     ["M9", 169.560, 125.000],
-    ["M9", 227.160, 75.000],
-    ["M9", 220.760, 75.000],
 ]
