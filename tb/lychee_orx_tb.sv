@@ -1014,6 +1014,7 @@ module lychee_orx_tb;
     // ========================================================================
     task automatic assert_reset();
         rst_n = 1'b0;
+        orx_tb_pkg::accesses_judged = 1'b0;
         resets++;
         ring_live = 1'b0;
         ring_queue.delete();
@@ -1026,6 +1027,7 @@ module lychee_orx_tb;
 
     task automatic release_reset();
         rst_n = 1'b1;
+        orx_tb_pkg::accesses_judged = 1'b1;
         outputs_judged = 1'b1;
         status_fresh_time = $realtime + STATUS_LAG_CYCLES * RING_PERIOD_NS;
         // the ring synchroniser releases after two ring edges
@@ -1585,6 +1587,7 @@ module lychee_orx_tb;
         if (rx_cap_req !== 1'b0)
             fail("rx_cap_req high during reset with the capture clock stopped");
         rst_n = 1'b1;
+        orx_tb_pkg::accesses_judged = 1'b1;
         @(posedge ring_clk);
         @(posedge ring_clk);
         ring_live = 1'b1;

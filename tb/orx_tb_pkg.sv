@@ -161,9 +161,15 @@ package orx_tb_pkg;
 
     access_t     accesses [$];
 
+    // Accesses are judged only while the bench holds reset released: a
+    // netlist that starts from all ones writes at the first edges of reset.
+    bit           accesses_judged = 0;
+
     function automatic void cap_write(int id, int addr, logic [63:0] data);
         access_t access;
         cap_mem[id][addr] = data;
+        if (!accesses_judged)
+            return;
         cap_writes_total++;
         access.kind = EVENT_CAP_WRITE;
         access.id = id;
@@ -576,6 +582,8 @@ package orx_tb_pkg;
 
     function automatic void sums_read(int id, int addr);
         access_t access;
+        if (!accesses_judged)
+            return;
         sums_access(id);
         access.kind = EVENT_SUMS_READ;
         access.id = id;
@@ -591,8 +599,10 @@ package orx_tb_pkg;
 
     function automatic void sums_write(int id, int addr, logic [127:0] data);
         access_t access;
-        sums_access(id);
         sums_mem[id][addr] = data;
+        if (!accesses_judged)
+            return;
+        sums_access(id);
         sums_writes_total++;
         access.kind = EVENT_SUMS_WRITE;
         access.id = id;
