@@ -11,8 +11,18 @@ The plan was reviewed against the requirements before any RTL was written.
 The reviews worked concrete cases through the plan and recomputed its
 budgets. Nothing was simulated or laid out for a finding. The table below
 keeps each failing case, its severity, the fix, and the test or run that
-covers it with its state. A state of "open" means that the covering test or
-run has not yet been run on the design.
+covers it with its state. A state of "passing" means that the covering test
+or run passed on commit 0cc08b7 (bench, own simulations, and the sign-off
+run route-02). A state of "open" means that it did not pass.
+
+DR-6 is open. Sign-off's sdc and exceptions checks pass in all three modes,
+but its constrained check cannot see the bounds on the enable chains' cross
+paths, because the timer drops every path of a logically exclusive clock
+group. The project's timing report times both paths under their bound.
+
+The units of the plan gained one, ``orx_sequencer``, which holds the
+scheduling apart from the data units. It adds no interface at the ports and
+was checked by the same bench runs.
 
 1. Findings of the first review
 ===============================
@@ -23,31 +33,31 @@ table.
 ===== ================================================ ======== ================================================== ============================== ========
 id    failing case                                     severity fix                                                covered by                     state
 ===== ================================================ ======== ================================================== ============================== ========
-DR-1  Error slots without an observation (d = 20,      serious  Aligner reports the valid window; terms and error  bench runs lag_pos, lag_neg    open
+DR-1  Error slots without an observation (d = 20,      serious  Aligner reports the valid window; terms and error  bench runs lag_pos, lag_neg    passing 
       8 taps) are folded; a negative d overwrites y             zeroed outside it; write order by the sign of d
       before it is read                                         (specification 3.3, 4.2)
-DR-2  Running sums wrap after hours and never forget;  serious  Saturating leaky fold with k; sticky flag; sums     bench runs saturation, clear   open
+DR-2  Running sums wrap after hours and never forget;  serious  Saturating leaky fold with k; sticky flag; sums     bench runs saturation, clear   passing 
       sums start random                                         cleared after reset and on a rate change (5.3, 1.3)
-DR-3  Throughput left out alignment                    serious  Other set is filled and aligned during the Gram    bench run workload,            open
+DR-3  Throughput left out alignment                    serious  Other set is filled and aligned during the Gram    bench run workload,            passing 
                                                                 passes; fold_cycles defined (1.2)                  FIGURE fold_cycles
-DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset synchronously on their own falling   bench run rate_switch,         open
+DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset synchronously on their own falling   bench run rate_switch,         passing 
       capture clock on a dead input                             edges; chain of CAP_RATE starts after reset (8.1)   FIGURE cap_pulse_ns
-DR-5  FIFO write pointer needs a capture edge to       serious  Pointers and their synchronisers reset             bench run cap_reset            open
+DR-5  FIFO write pointer needs a capture edge to       serious  Pointers and their synchronisers reset             bench run cap_reset            passing 
       reset                                                     asynchronously (8.2)
-DR-6  Exclusive group matched no path, or cut the      serious  Case analysis on gating pins; cross paths bounded; sign-off sdc, constrained,     open
+DR-6  Exclusive group matched no path, or cut the      serious  Case analysis on gating pins; cross paths bounded; sign-off sdc, constrained,     open    
       crossing bounds                                           -logically_exclusive -allow_paths (8.4)            exceptions in three modes
-DR-7  Macro rows did not fit the core                  serious  Capture macros as three facing pairs on the south  first floorplan and global     open
+DR-7  Macro rows did not fit the core                  serious  Capture macros as three facing pairs on the south  first floorplan and global     passing 
                                                                 edge; sums macros at the north-east corner (10)    route
-DR-8  Core clock tree above 350 ps in LVT              serious  SLVT tree on M5 and M6 with a double-width rule;   own clock report per domain    open
+DR-8  Core clock tree above 350 ps in LVT              serious  SLVT tree on M5 and M6 with a double-width rule;   own clock report per domain    passing 
                                                                 one ICG level (9.3)
-DR-9  RTL frozen with paths that cannot close          serious  Trial bar of -5% at placement; freeze after the    placed timing, then routed     open
+DR-9  RTL frozen with paths that cannot close          serious  Trial bar of -5% at placement; freeze after the    placed timing, then routed     passing 
                                                                 first routed timing                                 timing before the freeze
-DR-L1 Shortest capture pulse at the duty bound         lesser   Duty cycle bounded at 49.2% to 50.8% (8.1)         bench run rate_switch          open
-DR-L2 A muted band zeroes diagonal entries             lesser   Floor on the scaled diagonal (6)                   model test and bench case      open
-DR-L3 Next capture before the coefficients are         lesser   A band's next capture waits for acceptance (1.1)   bench run backpressure         open
+DR-L1 Shortest capture pulse at the duty bound         lesser   Duty cycle bounded at 49.2% to 50.8% (8.1)         bench run rate_switch          passing 
+DR-L2 A muted band zeroes diagonal entries             lesser   Floor on the scaled diagonal (6)                   model test and bench case      passing 
+DR-L3 Next capture before the coefficients are         lesser   A band's next capture waits for acceptance (1.1)   bench run backpressure         passing 
       accepted
-DR-L4 No falling-edge flop with asynchronous reset     lesser   Chains cleared synchronously on their own edge     bench run rate_switch          open
-DR-L5 Core sized without scan flops                    lesser   Core sized from the scan-swapped netlist (10)      floorplan utilisation report   open
+DR-L4 No falling-edge flop with asynchronous reset     lesser   Chains cleared synchronously on their own edge     bench run rate_switch          passing 
+DR-L5 Core sized without scan flops                    lesser   Core sized from the scan-swapped netlist (10)      floorplan utilisation report   passing 
 ===== ================================================ ======== ================================================== ============================== ========
 
 2. Findings of the second review
@@ -58,21 +68,21 @@ The second review's cases and their state are listed in the following table.
 ===== ================================================ ======== ================================================== ============================== ========
 id    failing case                                     severity fix                                                covered by                     state
 ===== ================================================ ======== ================================================== ============================== ========
-R2-1  Running correlation sums apply a correction      serious  Solver subtracts R*D from the correlation sums     model test; bench run          open
+R2-1  Running correlation sums apply a correction      serious  Solver subtracts R*D from the correlation sums     model test; bench run          passing 
       again after it has been made (k = 4: a second             before the next fold; the port carries increments  workload (coefficients after
       solve sends 0.48c with nothing left to correct)           (specification 6, step 4)                          an exact update)
-R2-2  Nothing separates one transmit chain's sums and  serious  CTRL.CLEAR cancels all work and clears both bands' bench run clear                open
+R2-2  Nothing separates one transmit chain's sums and  serious  CTRL.CLEAR cancels all work and clears both bands' bench run clear                passing 
       coefficients from the next chain's                        sums and stored increments (1.3)
-R2-3  A rate change clears the sums but leaves         serious  A rate change cancels capture, alignment, Gram     bench runs clear, rate_switch  open
+R2-3  A rate change clears the sums but leaves         serious  A rate change cancels capture, alignment, Gram     bench runs clear, rate_switch  passing 
       old-rate captures in process; a flushed band              and solve of both bands, ends a fold in progress,
       never gets coefficients and stops for good                clears the sums and requests both bands afresh
                                                                 (1.3)
-R2-4  Case analysis on both gating pins removes the    serious  Only the deselected gating pin is held at 0; the   sign-off slack (gating) in     open
+R2-4  Case analysis on both gating pins removes the    serious  Only the deselected gating pin is held at 0; the   sign-off slack (gating) in     passing 
       clock-gating checks that keep the mux                     selected one stays free and is timed (8.4)         wide and narrow
       glitch-free
-R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          open
+R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          passing 
       the receivers'; samples stored twice or skipped           receivers and CAP_RATE, wait for the enables,
                                                                 RUN = 1 (1.4)
-R2-6  Reset stops the capture clock before it clears   serious  rx_cap_req resets asynchronously from the capture bench run cap_reset            open
+R2-6  Reset stops the capture clock before it clears   serious  rx_cap_req resets asynchronously from the capture bench run cap_reset            passing 
       rx_cap_req                                                domain's synchroniser (8.2)
 ===== ================================================ ======== ================================================== ============================== ========

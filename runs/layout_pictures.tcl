@@ -13,8 +13,9 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
 }
 read_def $env(DEF)
 
-# Pixels across the die
+# Pixels across the die; the small picture heads the README
 set picture_width 1600
+set small_width   640
 
 proc draw_pictures {} {
     set out $::env(OUT)
@@ -31,6 +32,7 @@ proc draw_pictures {} {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -width $::picture_width ${out}_layout.png
+    save_image -width $::small_width ${out}_small.png
 
     # Clock trees
     gui::set_display_controls "Nets/*" visible false

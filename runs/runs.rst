@@ -1,0 +1,32 @@
+..
+   ===========================================================================
+   runs.rst : table of the runs of lychee_orx
+   ===========================================================================
+
+######################
+Lychee-ORX run table
+######################
+
+The following table lists the runs that decided something, with the stage
+each reached. Slacks are worst setup and hold in ps, at SS for setup and FF
+for hold, in wide mode, from sign-off where it ran and from the flow's own
+report otherwise. Area is the synthesised or placed standard-cell count.
+
+=========== ========== ========================= ======= ===== ====== ======== ===== =========
+run         commit     stage reached             WNS     TNS   hold   overflow DRC   cells
+=========== ========== ========================= ======= ===== ====== ======== ===== =========
+synth-01    c2aad16    synthesis, LANES 2 to 4   +27 est 0     --     --       --    64,805 (2)
+place-01    b687162    detailed placement, 4 ln  -1.8    -1.8  +0.7   --       --    77,243
+route-01    3434fba    GDS, partial sign-off     +38.9   0     +8.9   0        0 (1) 70,936
+route-02    0cc08b7    GDS, full sign-off        +36.9   0     +8.5   0        0     69,595
+=========== ========== ========================= ======= ===== ====== ======== ===== =========
+
+(1) Wires only. 442 markers lay between two abutting capture macros.
+route-02's layout was built at commit 3434fba; commit 0cc08b7 keeps its
+layout scripts and settings. Its cells are counted after the clock trees.
+(2) Lanes 3 and 4: 69,981 and 75,827 cells.
+
+place-01 ran on the working tree before commit b687162, at four lanes, with
+the stage files of that commit. It showed that placed timing met the trial
+bar of -56 ps (-1.8 ps on core_clk) with scan flops, clock gates, OCV and
+uncertainty in.
