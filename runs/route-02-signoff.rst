@@ -43,7 +43,8 @@ ring      151.3 / 10.1   99.8 / 6.2     215.5 / 10.1
 ========= ============== ============== ==============
 
 The capture tree reaches the port registers in 220.2 ps at SS (budget
-500 ps) and 147.2 ps at FF (budget 220 ps).
+500 ps) and 147.2 ps at FF (budget 220 ps). The scan flush shifted a
+pattern through all 12 chains of the routed netlist with no mismatch.
 
 2. Sign-off
 ===========
@@ -67,7 +68,10 @@ The rest is listed below.
 * ir: ``error drop/VDD: power.sources: ['M9', 230.36, 25.0] lies on no wire
   of VDD``. The configuration still held the bump points of the four-lane
   die, which is 9.7 um wider. Commit 0cc08b7 carries the points of the
-  two-lane die, and ir was run again alone with them.
+  two-lane die. Power and ir run again alone with them passed:
+  ``drop/VDD 2.389 % (at most 3), 16.7 mV at u_sums1.u_macro`` and
+  ``drop/VSS 2.1419 % (at most 3), 15 mV``, at 63.8 mW. SRAM power in it is
+  the requirements' estimate of 3 and 5 mW a macro.
 * gatesim: 0 of 24. Every failing run started from all ones (24 runs,
   ``capture writer wrote word 255 of set 0 where word 0 was due`` at
   1.111 ns) or from random start 2 of the routed netlist (12 runs,

@@ -28,7 +28,7 @@ run column says otherwise. runs/route-02-signoff.rst gives the run.
 | placed cells | about 50,000 (estimate) | 69,595 after the trees, 1.39 times the plan | route-02, tests/measures |
 | SLVT share | at most 35% | 7.02% | route-02, tests/measures |
 | starting utilisation, outline | 54%, 3:2 | 54.08%, 223.56 x 149.04 um | route-02, floorplan report |
-| static IR drop | at most 3% per rail | not measured: the run fed the grid at wrong bump points | route-02, sign-off ir |
+| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.14% (15.0 mV), at 63.8 mW | route-02, sign-off power and ir run alone with the bump points of commit 0cc08b7 |
 | clock insertion, core and capture | at most 350 ps | core 271.9 ps, capture 220.2 ps at SS (301.0 and 243.0 from scan_clk) | route-02, tests/measures, placement parasitics |
 | clock skew per domain | at most 80 ps | 24.5 ps at most (core, FF) | route-02, tests/measures, placement parasitics |
 | scan chains | 12, balanced within 5% | 12 chains of 1,018 to 1,020 flops (0.20%) | route-02, tests/measures |
@@ -54,7 +54,8 @@ report's lines and runs/signoff.csv its figures.
 Closed: function (12 bench runs bit-exact against the model, coverage
 99.2% of lines and 98.4% of branches in run route-02),
 timing in all three modes at SS and FF on the routed layout, clock trees,
-scan, floorplan, routing, DRC and LVS, equivalence of the routed netlist
+scan (the flush shifts all 12 chains of the routed netlist), floorplan,
+routing, DRC and LVS, static IR drop, equivalence of the routed netlist
 with synthesis and with the RTL, the throughput goal and the rate-switch
 figures.
 
@@ -66,8 +67,8 @@ Open:
   simulation has not been run again.
 - ir: the run fed the grid at the bump points of the earlier four-lane die,
   six of which lie outside the two-lane die. The configuration now holds the
-  two-lane die's points (commit 0cc08b7), and ir was run again alone:
-  its result is not yet recorded.
+  two-lane die's points (commit 0cc08b7), and power and ir run again alone
+  on the same layout passed: 2.39% on VDD and 2.14% on VSS.
 - goals: the capture clock's pulse width cannot be printed by the bench
   (see below). The capture-domain simulation stands in.
 
