@@ -338,8 +338,12 @@ coefficient ``coef_index`` of band ``coef_band``.
 7. Units
 ========
 
-The block holds the following units. The planned cell counts are estimates
-from the plan, and the measured ones are in the run records.
+The block holds the following units. The requirements estimate about 50,000
+placed cells. At ``LANES = 2``, the lane count nearest that estimate, the
+block places 69,595 cells after the clock trees (run route-02), so the
+planned figure of this specification is about 70,000 placed cells. The
+solver (about 19,700 synthesised cells) and the aligner (about 14,200) take
+most of the difference. The counts by unit are in the run records.
 
 ============== ========== =================================================
 unit           domain     function
