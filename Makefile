@@ -27,7 +27,7 @@ SHELL := /bin/bash
 # is left in the repository.
 export PYTHONDONTWRITEBYTECODE := 1
 
-THREADS       := 4
+THREADS       := 8
 STAGE_TIMEOUT ?= 7200
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
