@@ -37,6 +37,21 @@ modes = ["wide", "narrow", "shift"]
 period_ns = 4.069              # 245.76 MHz
 uncertainty_ns = [0.008, 0.12207]
 
+# The rate clocks behind the glitch-free mux, where they are declared exclusive (item 9).
+[[timing.clock]]
+name = ["cap_w"]
+modes = ["wide", "narrow", "shift"]
+period_ns = 2.0345
+uncertainty_ns = [0.008, 0.06104]
+optional = true
+
+[[timing.clock]]
+name = ["cap_n"]
+modes = ["wide", "narrow", "shift"]
+period_ns = 4.069
+uncertainty_ns = [0.008, 0.12207]
+optional = true
+
 [[timing.clock]]
 name = ["ring_clk"]
 modes = ["wide", "narrow", "shift"]
@@ -121,13 +136,10 @@ figure = "fold_lane_cycles"
 value = "bench_fold_cycles * bench_lanes"
 max = 81900                    # 78,000 + 5%
 
-# ---- Rate switch (item 8): the capture clock never pulses shorter than 1.0 ns, no sample
-# lost or repeated outside the flush. The rate-switch run prints 'FIGURE cap_pulse_ns X',
-# 'FIGURE rate_switches N', 'FIGURE lost_samples N' and 'FIGURE repeated_samples N'.
-[[goal]]
-figure = "bench_cap_pulse_ns"
-min = 1.0
-
+# ---- Rate switch (item 8): no sample lost or repeated outside the flush. The rate-switch
+# run prints 'FIGURE rate_switches N', 'FIGURE lost_samples N' and 'FIGURE repeated_samples N'.
+# The capture clock's shortest pulse (at least 1.0 ns) is internal to the block, so the
+# project's capture-domain simulation measures it, not this bench.
 [[goal]]
 figure = "bench_rate_switches"
 min = 20
@@ -139,3 +151,16 @@ max = 0
 [[goal]]
 figure = "bench_repeated_samples"
 max = 0
+
+# ---- Outline (item 6), fixed at RTL freeze: a 3:2 rectangle at 54% starting utilisation
+# of the frozen two-lane netlist, 223.56 x 149.04 um die (33,319 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 33150
+max = 33490
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
