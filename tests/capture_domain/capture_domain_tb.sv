@@ -15,9 +15,6 @@ module capture_domain_tb;
     localparam real RING_PERIOD_NS   = 10.0;
     localparam real PULSE_LIMIT_NS   = 1.0;
 
-    // Receivers launch just after the port's input hold of 0.25 ns.
-    localparam real LAUNCH_DELAY_NS  = 0.3;
-
     // A root edge is compared with its source this long after the source edge.
     localparam real FOLLOW_DELAY_NS  = 0.001;
 
@@ -55,6 +52,7 @@ module capture_domain_tb;
     real duty_n;
     real narrow_ppm;
     real core_ppm;
+    real launch_ns;
     int  seed;
     int  config_latency;
 
@@ -264,6 +262,10 @@ module capture_domain_tb;
     int     root_unknown     = 0;
     bit     checking         = 1'b0;
 
+    event   phase_done;
+    real    phase_length_ns;
+    logic   phase_level;
+
     always @(cap_clk_root) begin
         if (cap_clk_root !== 1'b0 && cap_clk_root !== 1'b1) begin
             if (checking) begin
@@ -277,6 +279,9 @@ module capture_domain_tb;
                     shortest_high_ns = $realtime - root_edge_ns;
                 if (cap_clk_root == 1'b1 && $realtime - root_edge_ns < shortest_low_ns)
                     shortest_low_ns = $realtime - root_edge_ns;
+                phase_length_ns = $realtime - root_edge_ns;
+                phase_level     = ~cap_clk_root;
+                -> phase_done;
             end
             if (cap_clk_root == 1'b1)
                 root_pulses++;
@@ -327,6 +332,117 @@ module capture_domain_tb;
 
     always @(obs_w_clk) check_follow();
     always @(obs_n_clk) check_follow();
+
+    // ------------------------------------------------------------------------
+    // Phases beside enable changes
+    // ------------------------------------------------------------------------
+    // Each finished phase of the capture root is named after the clock that
+    // was enabled at its start and the enable changes at its ends, once the
+    // edge's time step has settled. A phase is beside a change when an
+    // enable changed during it or during the phase before, so the old clock's
+    // last pulse, the low phase across the switch and the new clock's first
+    // pulse all count.
+    bit [3:0] enable_changes = 4'b0000;     // en_w rose, en_w fell, en_n rose, en_n fell
+    bit [3:0] changes_before = 4'b0000;
+    string    phase_source   = "no clock";
+
+    string event_label         = "before the first event";
+    real   event_offset_ns     = 0.0;
+    real   event_beside_ns     = 1.0e9;
+    real   event_beside_at_ns  = 0.0;
+    string event_beside_name   = "none";
+
+    real   named_shortest_ns   = 1.0e9;
+    real   named_shortest_at   = 0.0;
+    string named_shortest_name = "none";
+    string named_shortest_when = "none";
+    real   beside_shortest_ns  = 1.0e9;
+    real   beside_shortest_at  = 0.0;
+    string beside_shortest_name = "none";
+    string beside_shortest_when = "none";
+    int    beside_phases       = 0;
+
+    always @(en_w) begin
+        if (checking && en_w === 1'b1)
+            enable_changes[0] = 1'b1;
+        if (checking && en_w === 1'b0)
+            enable_changes[1] = 1'b1;
+    end
+
+    always @(en_n) begin
+        if (checking && en_n === 1'b1)
+            enable_changes[2] = 1'b1;
+        if (checking && en_n === 1'b0)
+            enable_changes[3] = 1'b1;
+    end
+
+    always @(phase_done) begin
+        real      length_ns;
+        real      end_ns;
+        logic     level;
+        bit [3:0] changes;
+        bit       beside;
+        bit       source_fell;
+        bit       source_rose;
+        string    source;
+        string    name;
+
+        length_ns = phase_length_ns;
+        level     = phase_level;
+        end_ns    = $realtime;
+        #(FOLLOW_DELAY_NS);
+
+        changes        = enable_changes;
+        enable_changes = 4'b0000;
+        source         = phase_source;
+        phase_source   = (en_w === 1'b1) ? "obs_w" : (en_n === 1'b1) ? "obs_n" : "no clock";
+        beside         = (changes != 4'b0000) || (changes_before != 4'b0000);
+        source_fell    = (source == "obs_w") ? changes[1] : (source == "obs_n") ? changes[3] : 1'b0;
+        source_rose    = (source == "obs_w") ? changes_before[0] : (source == "obs_n") ? changes_before[2] : 1'b0;
+
+        if (level == 1'b1 && source_fell)
+            name = {"last ", source, " high phase, its enable falls at its end"};
+        else if (level == 1'b1 && source_rose)
+            name = {"first ", source, " high phase after its enable rose"};
+        else if (level == 1'b1)
+            name = {source, " high phase"};
+        else if (source == "no clock" || changes != 4'b0000)
+            name = "low phase across the enable change";
+        else
+            name = {source, " low phase"};
+
+        if (checking && length_ns < named_shortest_ns) begin
+            named_shortest_ns   = length_ns;
+            named_shortest_at   = end_ns;
+            named_shortest_name = name;
+            named_shortest_when = event_label;
+        end
+        if (checking && beside) begin
+            beside_phases++;
+            if (length_ns < beside_shortest_ns) begin
+                beside_shortest_ns   = length_ns;
+                beside_shortest_at   = end_ns;
+                beside_shortest_name = name;
+                beside_shortest_when = event_label;
+            end
+            if (length_ns < event_beside_ns) begin
+                event_beside_ns    = length_ns;
+                event_beside_at_ns = end_ns;
+                event_beside_name  = name;
+            end
+        end
+        changes_before = changes;
+    end
+
+    // phase of obs_n against obs_w when each event starts
+    real last_w_rise_ns  = 0.0;
+    real last_n_rise_ns  = 0.0;
+    real offset_least_ns = 1.0e9;
+    real offset_most_ns  = -1.0;
+    int  offset_quarters [4] = '{0, 0, 0, 0};
+
+    always @(posedge obs_w_clk) last_w_rise_ns = $realtime;
+    always @(posedge obs_n_clk) last_n_rise_ns = $realtime;
 
     // ------------------------------------------------------------------------
     // Ring model: CTRL.RUN and CAP_RATE, status
@@ -407,7 +523,7 @@ module capture_domain_tb;
         if (rx_cap_req === 1'b1 && rx_valid === 1'b1 && rx_band === rx_band_sel)
             delivered.push_back(pin_number);
 
-        #(LAUNCH_DELAY_NS);
+        #(launch_ns);
         pin_number = next_number;
         next_number++;
         rx_valid = chance(valid_percent);
@@ -754,6 +870,53 @@ module capture_domain_tb;
     int  stopped_reset_errors  = 0;
     int  events                = 0;
 
+    // String literals of different lengths in one ?: come out padded.
+    function automatic string direction_name(bit from);
+        if (from)
+            return "narrow to wide";
+        return "wide to narrow";
+    endfunction
+
+    function automatic string capture_note(bit during);
+        if (during)
+            return ", during a capture";
+        return "";
+    endfunction
+
+    function automatic string mode_name(bit narrow);
+        if (narrow)
+            return "narrow";
+        return "wide";
+    endfunction
+
+    function automatic void begin_event(string label);
+        real offset_ns;
+        int  quarter;
+        offset_ns = last_n_rise_ns - last_w_rise_ns;
+        offset_ns = offset_ns - WIDE_PERIOD_NS * $floor(offset_ns / WIDE_PERIOD_NS);
+        quarter = int'($floor(4.0 * offset_ns / WIDE_PERIOD_NS));
+        if (quarter > 3)
+            quarter = 3;
+        offset_quarters[quarter]++;
+        if (offset_ns < offset_least_ns)
+            offset_least_ns = offset_ns;
+        if (offset_ns > offset_most_ns)
+            offset_most_ns = offset_ns;
+        event_offset_ns   = offset_ns;
+        event_label       = $sformatf("event %0d, %s", events + 1, label);
+        event_beside_ns   = 1.0e9;
+        event_beside_name = "none";
+    endfunction
+
+    function automatic void end_event();
+        if (event_beside_ns < 1.0e9)
+            $display("%s: obs_n rises %0.3f ns after obs_w; shortest phase beside an enable change %0.4f ns, %s, ending at %0.3f ns",
+                     event_label, event_offset_ns, event_beside_ns, event_beside_name, event_beside_at_ns);
+        else
+            $display("%s: obs_n rises %0.3f ns after obs_w; no enable changed", event_label, event_offset_ns);
+        event_label = $sformatf("after event %0d", events + 1);
+    endfunction
+
     task automatic ring_write_run(bit value);
         @(negedge ring_clk);
         software_run = value;
@@ -807,6 +970,8 @@ module capture_domain_tb;
         from = software_rate;
         @(negedge ring_clk);
         during = (rx_cap_req === 1'b1);
+        begin_event($sformatf("switch %0d in the specified order, %s%s", spec_switches_any[0] + spec_switches_any[1] + 1,
+                              direction_name(from), capture_note(during)));
         software_run = 1'b0;
         wait_cap_idle();
         receiver_rate = ~from;
@@ -823,6 +988,7 @@ module capture_domain_tb;
         bit from;
         from = software_rate;
         @(negedge ring_clk);
+        begin_event($sformatf("CAP_RATE written with RUN = 1, %s%s", direction_name(from), capture_note(rx_cap_req === 1'b1)));
         if (rx_cap_req === 1'b1)
             raw_changes[from]++;
         receiver_rate = ~from;
@@ -834,6 +1000,7 @@ module capture_domain_tb;
     task automatic random_reset();
         bit mode;
         mode = software_rate;
+        begin_event($sformatf("reset at a random phase in %s mode", mode_name(mode)));
         #(random_range(0, 9999) / 1000.0);
         rst_n = 1'b0;
         software_run  = 1'b0;
@@ -856,6 +1023,7 @@ module capture_domain_tb;
     task automatic stopped_clock_reset();
         bit mode;
         mode = software_rate;
+        begin_event($sformatf("reset in %s mode with its clock stopped", mode_name(mode)));
         if (mode)
             narrow_stopped = 1'b1;
         else
@@ -985,13 +1153,27 @@ module capture_domain_tb;
         $display("captures: %0d started, %0d judged (%0d wide, %0d narrow), %0d aborted, %0d completed inside a rate change or reset",
                  capture_starts, judged_captures, judged_wide, judged_narrow, aborted_captures, excused_captures);
 
+        $display("shortest capture root phase %0.4f ns: %s, ending at %0.3f ns, %s",
+                 named_shortest_ns, named_shortest_name, named_shortest_at, named_shortest_when);
+        $display("shortest of %0d phases beside an enable change %0.4f ns: %s, ending at %0.3f ns, %s",
+                 beside_phases, beside_shortest_ns, beside_shortest_name, beside_shortest_at, beside_shortest_when);
+        $display("obs_n rises %0.3f to %0.3f ns after obs_w at the events; events by quarter of the obs_w period %0d, %0d, %0d, %0d",
+                 offset_least_ns, offset_most_ns, offset_quarters[0], offset_quarters[1], offset_quarters[2], offset_quarters[3]);
+
         $display("FIGURE cap_pulse_ns %0.4f", shortest_ns);
+        $display("FIGURE cap_pulse_switch_ns %0.4f", beside_shortest_ns);
         $display("FIGURE rate_switches %0d", spec_switches[0] + spec_switches[1]);
         $display("FIGURE lost_samples %0d", lost_samples);
         $display("FIGURE repeated_samples %0d", repeated_samples);
 
         check(root_pulses > 0 && shortest_ns >= PULSE_LIMIT_NS,
               $sformatf("shortest capture clock phase %0.4f ns is at least %0.1f ns", shortest_ns, PULSE_LIMIT_NS));
+        check(beside_phases > 0 && beside_shortest_ns >= PULSE_LIMIT_NS,
+              $sformatf("shortest phase beside an enable change %0.4f ns is at least %0.1f ns (%0d phases)",
+                        beside_shortest_ns, PULSE_LIMIT_NS, beside_phases));
+        check(named_shortest_ns == shortest_ns,
+              $sformatf("every phase after the first reset is named (shortest %0.4f ns, named %0.4f ns)",
+                        shortest_ns, named_shortest_ns));
         check(root_unknown == 0, $sformatf("capture root never unknown after the first reset (%0d)", root_unknown));
         check(follow_errors == 0, $sformatf("capture root is the enabled receiver clock (%0d mismatches)", follow_errors));
         check(enable_while_high == 0, $sformatf("enables change only while their clock is low (%0d)", enable_while_high));
@@ -1047,14 +1229,18 @@ module capture_domain_tb;
             narrow_ppm = 60.0;
         if (!$value$plusargs("core_ppm=%f", core_ppm))
             core_ppm = -35.0;
+        // By default the receivers launch just after the port's input hold
+        // of 0.25 ns.
+        if (!$value$plusargs("launch_ns=%f", launch_ns))
+            launch_ns = 0.3;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         random_state = 32'h2545_F491 ^ seed;
         void'(random32());
         config_latency = random_range(1, 10);
 
-        $display("capture domain run: seed %0d, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, configuration latency %0d ring cycles",
-                 seed, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, config_latency);
+        $display("capture domain run: seed %0d, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, receivers launch %0.3f ns after the edge, configuration latency %0d ring cycles",
+                 seed, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, launch_ns, config_latency);
 
         // power-up: every clock running, reset low, then RUN = 1 in wide mode
         clocks_started = 1'b1;
@@ -1074,12 +1260,14 @@ module capture_domain_tb;
                 raw_change();
             else
                 random_reset();
+            end_event();
             events++;
         end
 
         wait_judged_capture();
         wait_capture_progress(progress_draw());
         stopped_clock_reset();
+        end_event();
         events++;
         wait_judged_capture();
 
