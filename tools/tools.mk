@@ -23,3 +23,6 @@ FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 2 -f
 
 # Equivalence: golden (RTL folder or netlist), netlist, work folder
 EQUIVALENCE_RUN = tools/eqcheck/run.sh
+
+# Notes of the router's own on the hand-off timing views
+HANDOFF_VIEW_HOOK = tools/handoff_views.tcl
