@@ -182,15 +182,21 @@ module capture_domain_tb;
     reg narrow_stopped = 1'b0;
     bit clocks_started = 1'b0;
 
+    // time of the latest receiver clock edge, set before the edge is applied
+    real source_edge_ns = -1.0;
+
     initial begin : wide_source
         real edge_ns;
         wait (clocks_started);
         edge_ns = $realtime + random_range(0, 2034) / 1000.0;
         forever begin
             #(edge_ns - $realtime);
-            if (!wide_stopped)
+            if (!wide_stopped) begin
+                source_edge_ns = $realtime;
                 obs_w_clk = 1'b1;
+            end
             #(edge_ns + duty_w * WIDE_PERIOD_NS - $realtime);
+            source_edge_ns = $realtime;
             obs_w_clk = 1'b0;
             edge_ns = edge_ns + WIDE_PERIOD_NS;
         end
@@ -204,9 +210,12 @@ module capture_domain_tb;
         edge_ns = $realtime + random_range(0, 4068) / 1000.0;
         forever begin
             #(edge_ns - $realtime);
-            if (!narrow_stopped)
+            if (!narrow_stopped) begin
+                source_edge_ns = $realtime;
                 obs_n_clk = 1'b1;
+            end
             #(edge_ns + duty_n * period_ns - $realtime);
+            source_edge_ns = $realtime;
             obs_n_clk = 1'b0;
             edge_ns = edge_ns + period_ns;
         end
@@ -317,10 +326,14 @@ module capture_domain_tb;
         end
     end
 
-    // The root is the enabled clock, or low while neither is enabled.
+    // The root is the enabled clock, or low while neither is enabled. The
+    // other clock can have an edge in the very time step of the check, which
+    // the root has not followed yet, so the check then waits once more.
     task automatic check_follow();
         logic expected;
         #(FOLLOW_DELAY_NS);
+        while (source_edge_ns == $realtime)
+            #(FOLLOW_DELAY_NS);
         if (!checking || en_w === 1'bx || en_n === 1'bx)
             return;
         expected = (en_w & obs_w_clk) | (en_n & obs_n_clk);
@@ -391,6 +404,8 @@ module capture_domain_tb;
         level     = phase_level;
         end_ns    = $realtime;
         #(FOLLOW_DELAY_NS);
+        while (source_edge_ns == $realtime)
+            #(FOLLOW_DELAY_NS);
 
         changes        = enable_changes;
         enable_changes = 4'b0000;
@@ -1233,6 +1248,12 @@ module capture_domain_tb;
         // of 0.25 ns.
         if (!$value$plusargs("launch_ns=%f", launch_ns))
             launch_ns = 0.3;
+        if (launch_ns < 0.0 || launch_ns > 0.65 * WIDE_PERIOD_NS) begin
+            $display("ERROR: receivers launch %0.3f ns after the edge, outside the wide input window of 0 to %0.3f ns",
+                     launch_ns, 0.65 * WIDE_PERIOD_NS);
+            $display("0 passed, 1 failed");
+            $finish;
+        end
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         random_state = 32'h2545_F491 ^ seed;
