@@ -7,7 +7,7 @@
 # make place      through scan stitching and detailed placement, with timing
 # make cts        clock trees and their timing repair, with timing at SS and FF
 # make early      sign-off's early check on the placed design
-# make measures   the project's own measurements on the latest stages
+# make measures   the project's own measurements on the routed layout
 # make scan_flush shift simulation through every scan chain
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make test       what CI runs
@@ -42,7 +42,7 @@ SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
 .PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state eqcheck eqcheck_final hold_floorplan \
-        measures measures_fail_once scan_flush power_sources signoff FORCE
+        measures layout_measures clock_trees measures_fail_once scan_flush power_sources signoff FORCE
 all: cts early
 
 # ----------------------------------------------------------------------------
@@ -192,32 +192,41 @@ eqcheck: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
 eqcheck_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	$(EQUIVALENCE_RUN) --threads $(THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
 
-# The project's own measurements (specification, section 12) on the stage
-# that the tree's repair leaves; routing's include may point it further.
-MEASURE_STAGE ?= $(TREE_STAGE)
-MEASURE_DEF   := $(PNR_DIR)/$(MEASURE_STAGE).def
+# The project's own measurements (specification, section 12) on the routed
+# layout. The clock trees are timed on the extracted parasitics in every
+# mode at SS and FF. The kit has one set of extraction rules, so both
+# corners read the one SPEF of the final stage.
+MEASURE_DEF  := $(PNR_DIR)/final.def
+MEASURE_LOGS := $(BUILD_DIR)/measures
 
-measures: hold_floorplan $(MEASURE_DEF) $(PNR_DIR)/$(MEASURE_STAGE).odb
+measures: hold_floorplan layout_measures clock_trees
+
+layout_measures: $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/cell_count.py $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(MEASURE_DEF)
+
+clock_trees: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	@mkdir -p $(MEASURE_LOGS)
 	@for corner in ss ff; do \
 	    for mode in $(MODES); do \
-	        env $(PNR_ENV) STAGE=$(MEASURE_STAGE) MODE=$$mode CORNER=$$corner timeout $(STAGE_TIMEOUT) \
-	            $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $(LOG_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	        log=$(MEASURE_LOGS)/clock_tree_$${mode}_$$corner.log; \
+	        env $(PNR_ENV) STAGE=final SPEF=$(PNR_DIR)/final.spef MODE=$$mode CORNER=$$corner \
+	            timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $$log 2>&1; \
 	        status=$$?; \
-	        grep -h "^clock_tree " $(LOG_DIR)/clock_tree_$${mode}_$$corner.log; \
-	        if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/clock_tree_$${mode}_$$corner.log; failed=1; fi; \
+	        grep -h "^clock_tree " $$log; \
+	        if [ $$status -ne 0 ]; then tail -20 $$log; failed=1; fi; \
 	    done; \
 	done; \
 	exit $${failed:-0}
 
 # Each measurement on spoilt copies of the stages' files: all must fail
-measures_fail_once: $(PNR_DIR)/4_scan_swap.def $(STITCHED_DEF) $(PNR_DIR)/$(TREE_STAGE).def $(PNR_DIR)/8_detail_place.odb
-	env $(PNR_ENV) $(MEASURES_DIR)/fail_once.sh $(PNR_DIR) $(BUILD_DIR)/measures_fail_once
+measures_fail_once: $(PNR_DIR)/4_scan_swap.def $(STITCHED_DEF) $(PNR_DIR)/$(TREE_STAGE).def $(PNR_DIR)/8_detail_place.odb \
+                    $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	env $(PNR_ENV) PNR_RUN="$(PNR_RUN)" $(MEASURES_DIR)/fail_once.sh $(PNR_DIR) $(BUILD_DIR)/measures_fail_once
 
-# Shift through every chain of the latest netlist
-FLUSH_STAGE ?= $(MEASURE_STAGE)
+# Shift through every chain of the routed netlist
+FLUSH_STAGE ?= final
 
 scan_flush: $(PNR_DIR)/$(FLUSH_STAGE).v $(PNR_DIR)/6_scan_stitch.def
 	tests/scan_flush/run.sh $(PNR_DIR)/$(FLUSH_STAGE).v $(BUILD_DIR)/scan_flush

@@ -1,30 +1,32 @@
 # ============================================================================
 # clock_tree.tcl : insertion delay and skew of each clock domain
 # ============================================================================
-# Run by laypnr from the repository root:
-#   STAGE=10_cts_repair MODE=wide CORNER=ss PNR_DIR=build/pnr \
-#   PLATFORM_DIR=... THREADS=4 laypnr -exit tests/measures/clock_tree.tcl
-# PARASITICS is placement (default), global_routing or extracted.
+# Run by the router from the repository root, one mode and corner a session:
+#   STAGE=final SPEF=build/pnr/final.spef MODE=wide CORNER=ss PNR_DIR=build/pnr
+#   PLATFORM_DIR=... THREADS=2, then the router's command with this script
+# Without SPEF a stage before routing is measured on placement parasitics.
 #
-# A domain is every register, latch and macro below one test mux. Its
-# arrivals come from the clock pin of the mode's clock, through the rate mux
-# and the test mux, at one corner. The insertion delay is the latest late
-# arrival; skew and mean use the midpoint of early and late, as sign-off's
-# port budgets do. The rate mux's enable chains hang on the receiver clock
-# pins themselves, ahead of the muxes, and are listed apart.
+# A domain is every register, latch and macro below one test mux, found in
+# the netlist. Its clock is the mode's clock pin: each domain's pin gets a
+# clock of its own here, in place of the constraints' clocks, so that the
+# figures do not depend on how the constraints name the clocks behind the
+# rate mux. The case analysis of the mode stays. The insertion delay is the
+# latest late arrival; skew and mean use the midpoint of early and late, as
+# sign-off's port budgets do. The rate mux's enable chains hang on the
+# receiver clock pins ahead of the muxes and are listed apart.
 #
 # Limits (specification, sections 9.1 and 9.3): insertion at most 350 ps for
 # core and capture in every mode, skew at most 80 ps in every domain, port
 # registers within 30 ps of their domain's mean, and capture latency to the
 # receiver port registers under 500 ps at SS and 220 ps at FF in the
-# functional modes. Exits 1 on a miss and 2 on missing input.
+# functional modes. Exits 1 on a miss and 2 when a figure cannot be read.
 
 proc fail_input {message} {
     puts "clock_tree: cannot measure: $message"
     exit 2
 }
 
-foreach name {STAGE MODE CORNER PNR_DIR PLATFORM_DIR} {
+foreach name {MODE CORNER PNR_DIR PLATFORM_DIR} {
     if {![info exists env($name)] || $env($name) eq ""} {
         fail_input "environment variable $name is not set"
     }
@@ -32,10 +34,10 @@ foreach name {STAGE MODE CORNER PNR_DIR PLATFORM_DIR} {
 if {![info exists env(THREADS)]} {
     set env(THREADS) 2
 }
-set stage      $env(STAGE)
-set mode       $env(MODE)
-set corner     $env(CORNER)
-set parasitics [expr {[info exists env(PARASITICS)] && $env(PARASITICS) ne "" ? $env(PARASITICS) : "placement"}]
+set stage  [expr {[info exists env(STAGE)] && $env(STAGE) ne "" ? $env(STAGE) : "final"}]
+set mode   $env(MODE)
+set corner $env(CORNER)
+set spef   [expr {[info exists env(SPEF)] ? $env(SPEF) : ""}]
 
 if {$mode ni {wide narrow shift} || $corner ni {ss ff}} {
     fail_input "mode '$mode' or corner '$corner' is not known"
@@ -43,17 +45,53 @@ if {$mode ni {wide narrow shift} || $corner ni {ss ff}} {
 if {![file exists $env(PNR_DIR)/$stage.odb]} {
     fail_input "no database $env(PNR_DIR)/$stage.odb"
 }
-
-source flow/common.tcl
-open_stage $stage $mode $corner
-if {![stage_has_tree $stage]} {
-    fail_input "stage $stage has no clock tree"
+if {$spef ne "" && ![file exists $spef]} {
+    fail_input "no parasitics file $spef"
 }
-switch $parasitics {
-    placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
-    default        { fail_input "PARASITICS '$parasitics' is not known" }
+if {$stage eq "final" && $spef eq ""} {
+    fail_input "the routed database is measured with its extracted parasitics, and SPEF is not set"
+}
+
+# ============================================================================
+# Database, mode and parasitics
+# ============================================================================
+source flow/common.tcl
+if {$stage eq "final"} {
+    read_libraries $corner
+    read_db $pnr_dir/final.odb
+    set clock_tree_built 1
+    read_constraints $mode
+} else {
+    open_stage $stage $mode $corner
+    if {![stage_has_tree $stage]} {
+        fail_input "stage $stage has no clock tree"
+    }
+}
+
+# One clock a clock pin, at the mode's pins
+set domain_pins [dict create \
+    wide   {core core_clk capture obs_w_clk ring ring_clk} \
+    narrow {core core_clk capture obs_n_clk ring ring_clk} \
+    shift  {core scan_clk capture scan_clk ring scan_clk}]
+
+# Generated clocks go first, ahead of their masters.
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        delete_generated_clock $clock
+    }
+}
+delete_clock [all_clocks]
+foreach port [lsort -unique [dict values [dict get $domain_pins $mode]]] {
+    create_clock -name $port -period 10000.0 [get_ports $port]
+}
+set_propagated_clock [all_clocks]
+
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "extracted ([file tail $spef])"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement"
 }
 
 # ============================================================================
@@ -69,10 +107,6 @@ set domain_roots {
     u_clkrst.u_test_mux_cap  capture
     u_clkrst.u_test_mux_ring ring
 }
-set domain_clocks [dict create \
-    wide   {core core_clk capture obs_w ring ring_clk} \
-    narrow {core core_clk capture obs_n ring ring_clk} \
-    shift  {core scan_clk capture scan_clk ring scan_clk}]
 set insertion_domains {core capture}
 
 # Ports on each domain's paths, by mode
@@ -92,22 +126,29 @@ proc plain_name {name} {
     return [string map {\\ ""} $name]
 }
 
-proc output_net {inst} {
+proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
+            return $iterm
         }
     }
     return NULL
 }
 
+proc output_net {inst} {
+    set iterm [output_iterm $inst]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
 set sink_domain [dict create]
+set tree_drivers [dict create]
 set block [ord::get_db_block]
 foreach {root_name domain} $domain_roots {
     set root [$block findInst $root_name]
     if {$root eq "NULL"} {
         fail_input "no test mux $root_name"
     }
+    dict set tree_drivers [plain_name "$root_name/[[[output_iterm $root] getMTerm] getName]"] $domain
     set front [list [output_net $root]]
     set visited [dict create]
     while {[llength $front] > 0} {
@@ -123,20 +164,49 @@ foreach {root_name domain} $domain_roots {
             }
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
+            set follow 0
             if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
-                lappend front [output_net $inst]
+                set follow 1
             } elseif {[string match "ICG*" $master_name]} {
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend front [output_net $inst]
-                }
+                set follow [expr {[[$iterm getMTerm] getName] eq "CLK"}]
             } else {
                 dict set sink_domain [plain_name [$inst getName]] $domain
+            }
+            if {$follow} {
+                set output [output_iterm $inst]
+                if {$output ne "NULL"} {
+                    dict set tree_drivers [plain_name "[$inst getName]/[[$output getMTerm] getName]"] $domain
+                    lappend front [$output getNet]
+                }
             }
         }
     }
 }
 if {[dict size $sink_domain] == 0} {
     fail_input "no sink found below the test muxes"
+}
+
+# Every net of the trees must carry parasitics; the timer would take a net
+# without them as a bare wire of no delay.
+if {$spef ne ""} {
+    close [file tempfile listing]
+    report_parasitic_annotation -report_unannotated > $listing
+    set bare {}
+    set stream [open $listing]
+    foreach line [split [read $stream] "\n"] {
+        set pin [string trim $line]
+        if {[dict exists $tree_drivers $pin]} {
+            lappend bare $pin
+        }
+    }
+    close $stream
+    file delete $listing
+    if {[llength $bare] > 0} {
+        fail_input "[llength $bare] clock tree nets have no parasitics in $spef, the first driven by [lindex $bare 0]"
+    }
+    set annotated "every one of the [dict size $tree_drivers] tree nets annotated"
+} else {
+    set annotated "estimated"
 }
 
 # ============================================================================
@@ -176,10 +246,10 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set domain [dict get $sink_domain $inst_name]
-    set clock  [dict get $domain_clocks $mode $domain]
+    set clock  [dict get $domain_pins $mode $domain]
     set times  [rise_arrival $pin $clock]
     if {$times eq {}} {
-        fail_input "no arrival of $clock at [get_full_name $pin] in domain $domain"
+        fail_input "no arrival from $clock at [get_full_name $pin] in domain $domain"
     }
     lassign $times early late
     dict set arrivals $domain $inst_name [list $early $late [expr {($early + $late) / 2.0}]]
@@ -191,6 +261,18 @@ foreach pin [all_registers -clock_pins] {
     } else {
         dict set kinds $inst_name flop
     }
+}
+
+# Arrival at each test mux output: the path from the clock pin through the
+# rate mux and the test mux
+set root_arrivals [dict create]
+foreach {root_name domain} $domain_roots {
+    set clock [dict get $domain_pins $mode $domain]
+    set times [rise_arrival [get_pins $root_name/Y] $clock]
+    if {$times eq {}} {
+        fail_input "no arrival from $clock at $root_name/Y"
+    }
+    dict set root_arrivals $domain [lindex $times 1]
 }
 
 # ============================================================================
@@ -256,7 +338,9 @@ proc judge {label value limit} {
     return [format "%s %.1f ps (limit %.0f, %s)" $label $value $limit $verdict]
 }
 
-puts [format "clock_tree %s %s: stage %s, %s parasitics" $mode $corner $stage $parasitics]
+puts [format "clock_tree %s %s: database %s, %s parasitics, %s" $mode $corner $pnr_dir/$stage.odb $parasitics $annotated]
+set scan_first 1e9
+set scan_last  -1e9
 foreach domain {core capture ring} {
     if {![dict exists $arrivals $domain]} {
         fail_input "domain $domain has no sink with an arrival"
@@ -277,8 +361,13 @@ foreach domain {core capture ring} {
             incr flops
         }
     }
-    set mean [expr {$total / max($flops, 1)}]
+    if {$flops == 0} {
+        fail_input "domain $domain has no flop"
+    }
+    set mean [expr {$total / $flops}]
     set skew [expr {$last - $first}]
+    set scan_first [expr {min($scan_first, $first)}]
+    set scan_last  [expr {max($scan_last, $last)}]
 
     set port_offset 0.0
     set port_latest -1e9
@@ -301,8 +390,9 @@ foreach domain {core capture ring} {
         }
     }
 
-    set clock [dict get $domain_clocks $mode $domain]
-    set parts [list [format "clock_tree %s %s %-8s %-8s sinks %5d mean %.1f ps" $mode $corner $domain $clock [expr {[llength $pins] / 2}] $mean]]
+    set clock [dict get $domain_pins $mode $domain]
+    set parts [list [format "clock_tree %s %s %-8s from %-9s sinks %5d root %.1f ps mean %.1f ps" \
+        $mode $corner $domain $clock [expr {[llength $pins] / 2}] [dict get $root_arrivals $domain] $mean]]
     if {$domain in $insertion_domains} {
         lappend parts [judge insertion $latest $insertion_limit]
     } else {
@@ -322,6 +412,14 @@ foreach domain {core capture ring} {
     if {$port_offset > $port_offset_limit} {
         puts "clock_tree   worst port register: $worst_port"
     }
+}
+
+# In shift the three trees share scan_clk. Chains that pass from one tree
+# to another do so through lockup latches, so the spread across the trees is
+# given without a limit; each tree's own skew is judged above.
+if {$mode eq "shift"} {
+    puts [format "clock_tree %s %s scan_clk over the three trees: spread of arrivals %.1f ps (no limit)" \
+        $mode $corner [expr {$scan_last - $scan_first}]]
 }
 puts [format "clock_tree %s %s: %d registers ahead of the muxes (enable chains and their reset synchronisers) not in a domain" $mode $corner [llength $apart]]
 

@@ -3,10 +3,11 @@
 # fail_once.sh : every measurement on bad inputs, each must fail
 # ============================================================================
 # Usage: fail_once.sh PNR_DIR WORK_DIR
-#   PNR_DIR   the flow's stage folder (4_scan_swap, 6_scan_stitch and
-#             10_cts_repair are read)
+#   PNR_DIR   the flow's stage folder (4_scan_swap, 6_scan_stitch,
+#             8_detail_place, 10_cts_repair and final are read)
 #   WORK_DIR  folder for the spoilt copies
-# Environment: PLATFORM_DIR, THREADS, as for the flow's stages.
+# Environment: PLATFORM_DIR and THREADS as for the flow's stages, and
+# PNR_RUN, the router's command (the make include of tools/ sets it).
 #
 # Each measurement runs on a copy of a good input with one fault put in, and
 # on a missing input. The script exits 1 if any of them passes.
@@ -15,6 +16,11 @@ set -uo pipefail
 
 if [ "$#" -ne 2 ]; then
     echo "usage: fail_once.sh PNR_DIR WORK_DIR" >&2
+    exit 2
+fi
+
+if [ -z "${PNR_RUN:-}" ]; then
+    echo "fail_once: PNR_RUN (the router's command) is not set" >&2
     exit 2
 fi
 
@@ -109,21 +115,25 @@ place = re.compile(r"\+ (FIXED|PLACED) \( -?\d+ -?\d+ \)")
 found = place.search(spoilt, port)
 spoilt = spoilt[:found.start()] + f"+ {found.group(1)} ( 100000 0 )" + spoilt[found.end():]
 write("floorplan.def", spoilt)
-PYTHON
 
-# A clock tree whose leaf ahead of one flop is six buffers longer
-cat > "$work/late_leaf.tcl" <<'EOF'
-source flow/common.tcl
-open_stage 10_cts_repair wide
-set pin [lindex [get_pins -of_objects [get_cells u_rx_front.port_data*] -filter "name == CLK"] 0]
-for {set step 0} {$step < 6} {incr step} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name late_leaf_$step -net_name late_leaf_net_$step
-}
-write_db $env(BAD_DIR)/10_cts_repair.odb
-EOF
-mkdir -p "$work/late_leaf"
-env PNR_DIR="$pnr" BAD_DIR="$work/late_leaf" laypnr -exit "$work/late_leaf.tcl" > "$work/late_leaf_build.log" 2>&1 \
-    || { echo "fail_once: the spoilt tree was not built (see $work/late_leaf_build.log)"; exit 2; }
+# The routed clock net of the receiver port registers with 50 times its
+# extracted resistance, and the same net left out of the parasitics
+parasitics = read("final.spef")
+flop = re.search(r"^\*(\d+) u_rx_front\\\.port_data\\\[0\\\]\S*$", parasitics, re.M)
+clock_pin = f"*I *{flop.group(1)}:CLK I"
+net_start = parasitics.rindex("\n*D_NET ", 0, parasitics.index(clock_pin)) + 1
+net_end = parasitics.index("\n*END\n", net_start) + len("\n*END\n")
+net = parasitics[net_start:net_end]
+head, _, wires = net.partition("*RES\n")
+scaled = []
+for line in wires.splitlines(keepends=True):
+    fields = line.split()
+    if len(fields) == 4 and fields[0].isdigit():
+        line = f"{fields[0]} {fields[1]} {fields[2]} {float(fields[3]) * 50.0:g}\n"
+    scaled.append(line)
+write("late_leaf.spef", parasitics[:net_start] + head + "*RES\n" + "".join(scaled) + parasitics[net_end:])
+write("bare_leaf.spef", parasitics[:net_start] + parasitics[net_end:])
+PYTHON
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -139,10 +149,19 @@ expect_failure scan_chains_broken    python3 "$measures/scan_chains.py" "$work/b
 expect_failure scan_chains_missing   python3 "$measures/scan_chains.py" "$work/none.def"
 expect_failure floorplan_check_bad   python3 "$measures/floorplan_check.py" "$work/floorplan.def"
 expect_failure floorplan_check_missing python3 "$measures/floorplan_check.py" "$work/none.def"
-expect_failure clock_tree_late_leaf  env PNR_DIR="$work/late_leaf" STAGE=10_cts_repair MODE=wide CORNER=ss \
-    laypnr -exit "$measures/clock_tree.tcl"
+# word splitting of the router's command is intended
+# shellcheck disable=SC2086
+expect_failure clock_tree_late_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/late_leaf.spef" MODE=wide CORNER=ss \
+    $PNR_RUN "$measures/clock_tree.tcl"
+# shellcheck disable=SC2086
+expect_failure clock_tree_bare_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/bare_leaf.spef" MODE=wide CORNER=ss \
+    $PNR_RUN "$measures/clock_tree.tcl"
+# shellcheck disable=SC2086
+expect_failure clock_tree_no_spef    env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" MODE=wide CORNER=ss \
+    $PNR_RUN "$measures/clock_tree.tcl"
+# shellcheck disable=SC2086
 expect_failure clock_tree_no_tree    env PNR_DIR="$pnr" STAGE=8_detail_place MODE=wide CORNER=ss \
-    laypnr -exit "$measures/clock_tree.tcl"
+    $PNR_RUN "$measures/clock_tree.tcl"
 
 if [ "$passed_wrongly" -gt 0 ]; then
     echo "fail_once: $passed_wrongly measurements passed a bad input"
