@@ -41,8 +41,8 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state eqcheck eqcheck_final hold_floorplan \
-        measures layout_measures clock_trees measures_fail_once scan_flush power_sources signoff FORCE
+.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+        installed measures layout_measures clock_trees measures_fail_once scan_flush power_sources signoff FORCE
 all: cts early
 
 # ----------------------------------------------------------------------------
@@ -67,7 +67,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -175,21 +175,30 @@ hold_floorplan: $(STITCHED_DEF) $(PNR_DIR)/4_scan_swap.def
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(STITCHED_DEF)
 	$(PYTHON) $(MEASURES_DIR)/floorplan_size.py $(PNR_DIR)/4_scan_swap.def
 
+# Every program of the tool layer and of the checks must be installed.
+installed:
+	@missing=""; \
+	for program in $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator; do \
+	    command -v $$program > /dev/null 2>&1 || missing="$$missing $$program"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "installed: missing$$missing"; exit 1; fi; \
+	echo "installed: $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator"
+
 # CI: model, bench and locked files, then the flow through global placement
 # and scan stitching, the floorplan holder and the early check on its DEF.
-test: model_tests model_cases signoff_ci capture_domain four_state
+test: installed model_tests model_cases signoff_ci capture_domain four_state
 	$(MAKE) hold_floorplan
 	$(MAKE) early EARLY_DEF=$(STITCHED_DEF)
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Equivalence: the stitched netlist against the RTL (CI), and the routed
 # netlist against the synthesised one (sign-off)
 EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
 
-eqcheck: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
-	$(EQUIVALENCE_RUN) --threads $(THREADS) --stages $(SYNTH_DIR)/stages rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
+equivalence: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
+	$(EQUIVALENCE_RUN) --threads $(THREADS) $(EQUIVALENCE_HINTS) rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
 
-eqcheck_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
+equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	$(EQUIVALENCE_RUN) --threads $(THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
 
 # The project's own measurements (specification, section 12) on the routed
