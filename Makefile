@@ -145,8 +145,10 @@ include mk/route.mk
 # placed design.
 EARLY_DEF ?= $(PNR_DIR)/8_detail_place.def
 
+EARLY_THREADS ?= $(THREADS)
+
 early: $(EARLY_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(THREADS) --out $(BUILD_DIR)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(EARLY_THREADS) --out $(BUILD_DIR)/signoff_early
 
 model_tests:
 	$(PYTHON) model/tests/run_tests.py
@@ -155,8 +157,10 @@ model_tests:
 model_cases:
 	$(PYTHON) model/make_cases.py --check
 
+SIGNOFF_CI_THREADS ?= $(THREADS)
+
 signoff_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
 
 # Capture-domain rate-switch simulation and four-state reset simulation
 capture_domain:
@@ -184,22 +188,33 @@ installed:
 	if [ -n "$$missing" ]; then echo "installed: missing$$missing"; exit 1; fi; \
 	echo "installed: $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator"
 
-# CI: model, bench and locked files, then the flow through global placement
-# and scan stitching, the floorplan holder and the early check on its DEF.
-test: installed model_tests model_cases signoff_ci capture_domain four_state
-	$(MAKE) hold_floorplan
-	$(MAKE) early EARLY_DEF=$(STITCHED_DEF)
-	$(MAKE) equivalence
+# CI: model, bench and locked files, the own simulations, and the flow
+# through global placement and scan stitching with the floorplan holder,
+# the early check and the equivalence proof. The short checks run beside
+# the flow, whose threads are pinned; then sign-off's checks, the early
+# check and the proof run side by side, on about 12 threads in all. The
+# early check times nine sessions, so five threads take them in two rounds.
+TEST_JOBS            ?= 5
+TEST_SIGNOFF_THREADS ?= 6
+TEST_EARLY_THREADS   ?= 5
+TEST_PROOF_THREADS   ?= 2
+TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
+
+test: installed
+	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state hold_floorplan
+	$(TEST_MAKE) -j 3 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
+	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
 # Equivalence: the stitched netlist against the RTL (CI), and the routed
 # netlist against the synthesised one (sign-off)
-EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
+EQUIVALENCE_DIR     := $(BUILD_DIR)/equivalence
+EQUIVALENCE_THREADS ?= $(THREADS)
 
 equivalence: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
-	$(EQUIVALENCE_RUN) --threads $(THREADS) $(EQUIVALENCE_HINTS) rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
+	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(EQUIVALENCE_HINTS) rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
 
 equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
-	$(EQUIVALENCE_RUN) --threads $(THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
+	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
 
 # The project's own measurements (specification, section 12) on the routed
 # layout. The clock trees are timed on the extracted parasitics in every
