@@ -11,7 +11,7 @@
 # make scan_flush shift simulation through every scan chain
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make test       what CI runs
-# make signoff    the whole sign-off run
+# make signoff    the whole sign-off run, then the project's own checks
 #
 # A stage runs again only when the content of its inputs changes: each has
 # a stamp that holds a hash of its inputs and settings, rewritten only when
@@ -42,7 +42,7 @@ SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
 .PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
-        installed measures layout_measures clock_trees measures_fail_once scan_flush power_sources signoff FORCE
+        installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
 # ----------------------------------------------------------------------------
@@ -264,7 +264,17 @@ power_sources: $(PNR_DIR)/3_pdn.odb
 	    || { echo "the [power] sources of $(SIGNOFF_CONFIG) are not this die's: copy them from $(PNR_DIR)/reports/3_pdn_bumps.toml"; exit 1; }
 	@echo "power sources: $(SIGNOFF_CONFIG) holds the bump points of this die"
 
+# The project's own checks on the routed layout run after sign-off, whatever
+# its verdict, and each of them runs even when another fails.
+OWN_CHECKS := scan_flush four_state capture_domain measures
+
+own_checks: $(OWN_CHECKS)
+
 signoff: route power_sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff
+	@status=0; \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
+	exit $$status
 
 FORCE:
