@@ -1,0 +1,62 @@
+# ============================================================================
+# analysis.mk : analyses of the routed layout for the documents
+# ============================================================================
+# Included by the Makefile after mk/route.mk.
+#
+# make analysis             Vt mix, floorplan tables, exceptions, power
+#                           groups and the IR drop map
+# make analysis_fail_once   each analysis on spoilt inputs, all must fail
+# make capture_domain_sweep the capture-domain simulation at further phase
+#                           relations, duty cycles and receiver timing
+#
+# Power and IR figures come from a sign-off run of the power and ir checks
+# alone, which this file does not start:
+#   signoff run signoff/lychee_orx.toml --only power,ir -j 3 --out $(IR_RUN_DIR)
+
+.PHONY: analysis analysis_fail_once capture_domain_sweep
+
+ANALYSIS_SCRIPTS := tests/analysis
+ANALYSIS_DIR     ?= $(BUILD_DIR)/analysis
+IR_RUN_DIR       ?= $(BUILD_DIR)/docs_ir
+ROUTED_DEF       := $(PNR_DIR)/final.def
+
+# ----------------------------------------------------------------------------
+# Analyses
+# ----------------------------------------------------------------------------
+# $(call analysis_step,OUTPUT,COMMAND): the output is kept whatever the
+# outcome, and a failing step stops make.
+define analysis_step
+	$(2) > $(ANALYSIS_DIR)/$(1) 2>&1; status=$$?; cat $(ANALYSIS_DIR)/$(1); exit $$status
+endef
+
+analysis: $(ROUTED_DEF)
+	@mkdir -p $(ANALYSIS_DIR)
+	$(call analysis_step,vt_mix.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/vt_mix.py $(PNR_DIR))
+	$(call analysis_step,floorplan_tables.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/floorplan_tables.py $(ROUTED_DEF) $(SIGNOFF_CONFIG))
+	$(call analysis_step,exceptions.txt,tclsh $(ANALYSIS_SCRIPTS)/exceptions.tcl constraints)
+	$(call analysis_step,power_groups.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/power_groups.py $(ROUTED_DEF) $(IR_RUN_DIR) $(SIGNOFF_CONFIG))
+	$(call analysis_step,ir_map.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/ir_map.py $(IR_RUN_DIR) $(SIGNOFF_CONFIG) $(ROUTED_DEF) $(ANALYSIS_DIR)/ir_map.png)
+
+analysis_fail_once: $(ROUTED_DEF)
+	$(ANALYSIS_SCRIPTS)/fail_once.sh $(PNR_DIR) $(IR_RUN_DIR) $(BUILD_DIR)/analysis_fail_once
+
+# ----------------------------------------------------------------------------
+# Capture-domain sweep
+# ----------------------------------------------------------------------------
+# Each entry is one run's settings. Run 9 keeps obs_n at 0 ppm, so one phase
+# relation holds throughout.
+CAPTURE_SWEEP := \
+    "+seed=5 +duty_w=0.492 +duty_n=0.492 +launch_ns=1.30" \
+    "+seed=6 +duty_w=0.508 +duty_n=0.492 +launch_ns=0.05" \
+    "+seed=7 +duty_w=0.492 +duty_n=0.508 +launch_ns=1.32 +narrow_ppm=-80" \
+    "+seed=8 +duty_w=0.508 +duty_n=0.508 +launch_ns=1.00 +narrow_ppm=200 +core_ppm=100" \
+    "+seed=9 +duty_w=0.492 +duty_n=0.508 +narrow_ppm=0" \
+    "+seed=10 +duty_w=0.500 +duty_n=0.500 +narrow_ppm=-300"
+
+capture_domain_sweep:
+	@status=0; index=4; \
+	for settings in $(CAPTURE_SWEEP); do \
+	    index=$$((index + 1)); \
+	    tests/capture_domain/run.sh $(BUILD_DIR)/checks/capture_domain_sweep/run_$$index $$settings || status=1; \
+	done; \
+	exit $$status
