@@ -516,6 +516,36 @@ clocks are defined in every mode and declared logically exclusive with
 ``-allow_paths``. The enable chains' cross paths are bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
+8.5 Rate switch
+---------------
+
+A change of ``CAP_RATE`` reaches both enable chains through their first
+stages. The enable of the old clock falls at the third falling edge of that
+clock after the change, while the clock is low. The new clock's chain sees
+both the new ``CAP_RATE`` and the old enable off through two stages of its
+own, and its enable rises at a falling edge of the new clock. The capture
+clock stays low from the old clock's last falling edge to the new clock's
+first rising edge. Every pulse of the capture clock is therefore a whole
+phase of one receiver clock, and the shortest is the shorter phase of
+``obs_w``. At the duty-cycle bound this is 1.0010 ns (49.2% of 2.0345 ns).
+A reset clears each chain on its own falling edge in the same way.
+
+The capture-domain simulation (``tests/capture_domain``) checks this with
+the rate mux, the receiver port and the capture FIFO from the RTL and
+zero-delay cells. The following table gives the figures of run
+rate-switch-01 (runs/rate-switch-01.rst), over ten runs at the duty-cycle
+bounds and at varied phase relations.
+
+================================== =================== ==========
+figure                             rate-switch-01      limit
+================================== =================== ==========
+switches during captures, each way 12 to 17 a run      10 or more
+shortest capture clock phase       1.0010 ns           1.0 ns
+shortest phase beside a switch     1.0010 ns           1.0 ns
+samples lost outside the flush     0                   0
+samples repeated outside the flush 0                   0
+================================== =================== ==========
+
 9. Timing budgets
 =================
 
