@@ -32,27 +32,162 @@ SDC         constraints/{wide,narrow,shift}   one file a mode, with the files
                                               they source
 =========== ================================= ===============================
 
-2. Clocks
+2. Pins
+=======
+
+The block is 223.56 x 149.04 um with its core inset by 2.16 um on every
+side. Signal pins are on M4 along the west and east edges and on M5 along
+the north edge. The south edge has no pin. Buses run in bit order. The
+receiver port fills the west edge beside the capture domain, the
+coefficient port sits on the east edge below the sums macros, and the clock,
+ring, reset and test pins take the north edge. The supply pins ``VDD`` and
+``VSS`` are the M9 straps (section 8).
+
+The pin map of the routed layout is given in the following table, with each
+pin's centre in um along its edge (y on the west and east edges, x on the
+north edge). It was printed by ``tests/analysis/floorplan_tables.py`` from
+build/pnr/final.def of the layout of commit 62b56c7 (run analysis-01).
+
+===== ================= ====== ===== ================
+edge  port              dir    layer position (um)
+===== ================= ====== ===== ================
+west  rx_cap_req        output M4    145.88
+west  rx_band_sel       output M4    144.54
+west  rx_gain_step[5:0] output M4    143.15 to 136.38
+west  rx_valid          input  M4    134.99
+west  rx_band           input  M4    133.64
+west  rx_data[95:0]     input  M4    132.30 to 3.18
+north obs_w_clk         input  M5    3.18
+north obs_n_clk         input  M5    6.92
+north ring_clk          input  M5    10.72
+north ring_in_frame     input  M5    14.46
+north ring_in[7:0]      input  M5    44.60 to 18.25
+north ring_out_frame    output M5    48.40
+north ring_out[7:0]     output M5    78.54 to 52.14
+north rst_n             input  M5    82.33
+north test_mode         input  M5    86.08
+north scan_en           input  M5    89.87
+north core_clk          input  M5    111.80
+north scan_clk          input  M5    113.77
+north scan_in[11:0]     input  M5    129.28 to 117.80
+north scan_out[11:0]    output M5    141.80 to 130.28
+east  coef_ready        input  M4    60.88
+east  coef_valid        output M4    59.34
+east  coef_band         output M4    57.85
+east  coef_index[3:0]   output M4    56.32 to 51.76
+east  coef_data[31:0]   output M4    50.27 to 3.18
+===== ================= ====== ===== ================
+
+Every input is driven inside the block by a port buffer and every output
+comes from a flop through one. The timing budgets of the ports are those of
+the interface specification, and the constraints state them for each mode.
+
+3. Clocks
 =========
 
-The chip must provide the five clocks of the block specification, section
-8.1. The receiver clocks ``obs_w_clk`` and ``obs_n_clk`` must both run at all
-times, through every rate switch and every reset release, with a duty cycle
-between 49.2% and 50.8%. The block's rate mux relies on the running clock to
-move its enables. The chip's clock buffers that drive the clock pins are
-assumed as BUFx4_ASAP7_75t_L.
+The block takes five clocks, which are listed in the following table. The
+core, receiver and ring clocks are asynchronous to each other.
 
-3. Reset and test
-=================
+======== =========== ========== ================ ===========================
+clock    pin         period     source           clocks
+======== =========== ========== ================ ===========================
+core_clk core_clk    1.111 ns   chip PLL         core domain, all 8 macros
+obs_w    obs_w_clk   2.0345 ns  receivers, wide  capture domain when
+                                                 ``CAP_RATE = 0``
+obs_n    obs_n_clk   4.069 ns   receivers,       capture domain when
+                                narrow           ``CAP_RATE = 1``
+ring_clk ring_clk    10 ns      register ring    ring domain
+scan_clk scan_clk    10 ns      tester           every domain in shift mode
+======== =========== ========== ================ ===========================
 
-``rst_n`` must stay low for at least 20 ns with the clocks running. It is
-synchronised inside the block in each domain. ``test_mode`` is static: 0 in
-function, 1 for scan. ``scan_en`` is timed on ``scan_clk`` in shift mode.
+The chip must meet the following conditions at the clock pins.
 
-4. Software sequences
-=====================
+* ``obs_w_clk`` and ``obs_n_clk`` run at all times, through every rate
+  switch and every release of ``rst_n``. The rate mux moves its enables only
+  on the falling edges of these clocks, so a stopped receiver clock stalls a
+  rate switch.
+* The receiver clocks keep their duty cycle between 49.2% and 50.8%, which
+  keeps every phase of ``obs_w`` at 1.0 ns or more.
+* Each clock pin is driven by a buffer no weaker than BUFx4_ASAP7_75t_L, the
+  driver that the constraints assume.
+* ``scan_clk`` reaches the registers only when ``test_mode = 1``, so it may
+  stop in function.
 
-A rate change follows the sequence of the block specification, section 1.4.
+Inside the block each domain's clock passes a test mux (one AO22 cell) that
+selects ``scan_clk`` when ``test_mode = 1``. The capture domain's clock is
+the output of the rate mux (section 4) followed by its test mux. The
+constraints define ``cap_w`` and ``cap_n`` as generated clocks on the mux's
+two gated branches (``u_clkrst.u_rate_and_w/Y`` and ``u_clkrst.u_rate_and_n/Y``).
+These are the clocks that reach the capture registers, and the receiver port
+is timed against them, with each budget counted from the receiver clock's
+edge at its pin. ``obs_w`` and ``obs_n`` themselves clock only the rate
+mux's enable chains.
+
+The clock trees of the routed layout, with extracted parasitics, are given
+in the following table (run analysis-01). Each domain is measured from its
+clock pin through the muxes to every register and macro below its test mux.
+
+============ ====== ========== ========== ========== ========== ==========
+domain       mode   from pin   insertion  skew, SS   insertion  skew, FF
+                               SS (ps)    (ps)       FF (ps)    (ps)
+============ ====== ========== ========== ========== ========== ==========
+core         wide   core_clk   250.1      16.3       168.4      20.9
+core         narrow core_clk   250.1      16.3       168.4      20.9
+core         shift  scan_clk   273.6      16.3       177.6      20.9
+capture      wide   obs_w_clk  208.6      22.5       137.1      16.5
+capture      narrow obs_n_clk  207.7      22.5       136.3      16.5
+capture      shift  scan_clk   201.1      22.5       130.7      16.5
+ring         wide   ring_clk   139.0      7.9        91.6       4.9
+ring         narrow ring_clk   139.0      7.9        91.6       4.9
+ring         shift  scan_clk   172.2      7.9        110.7      4.9
+============ ====== ========== ========== ========== ========== ==========
+
+The limits are 350 ps of insertion delay for core and capture and 80 ps of
+skew in every domain. The capture clock reaches the receiver port registers
+in 208.6 ps at SS and 137.1 ps at FF in wide mode, against the 500 ps and
+220 ps that the port budgets leave.
+
+4. Rate mux and software sequences
+==================================
+
+4.1 Rate mux
+------------
+
+The rate mux is built from kit cells in the RTL (``orx_clkrst``). Each
+receiver clock has an enable chain of falling-edge flops. ``CAP_RATE``
+enters each chain through its first stage, and each chain also samples the
+other chain's enable through two stages, so an enable can rise only after
+the other has fallen. The enables gate their clocks in two AND cells whose
+outputs an OR cell combines. Because an enable changes only while its own
+clock is low, each capture clock pulse is a whole phase of one receiver
+clock. After a change of ``CAP_RATE`` the old enable falls at the third
+falling edge of the old clock, and the new enable rises at a falling edge
+of the new clock once the old one is seen low. The capture clock is low in
+between. ``STATUS.EN_W`` and ``STATUS.EN_N`` show the two enables. The
+capture-domain simulation measured a shortest capture clock phase of
+1.0010 ns over ten or more live switches each way (run rate-switch-01).
+
+4.2 Rate switch
+---------------
+
+The receivers switch their own rate, and no port tells them the block's
+rate. Software and the chip's receiver control must therefore change the
+rate in the order of the block specification (section 1.4).
+
+1. Write ``CTRL.RUN = 0``.
+2. Wait until ``STATUS.CAP_IDLE = 1``.
+3. Switch the receivers to the new rate, then write ``CAP_RATE``.
+4. Wait until the new enable bit is set, the old one is clear and
+   ``STATUS.CLEAR_BUSY = 0``.
+5. Write ``CTRL.RUN = 1``.
+
+A change of ``CAP_RATE`` clears both sums macros and all work in hand, as
+``CTRL.CLEAR`` does. A capture that was in progress is flushed and later
+captured again from its first sample.
+
+4.3 Change of transmit chain
+----------------------------
+
 A change of transmit chain follows this sequence.
 
 1. Write ``CTRL.RUN = 0``.
@@ -65,11 +200,204 @@ A change of transmit chain follows this sequence.
 A CLEAR waits for a coefficient word that is already valid on the port to be
 accepted. The actuators must therefore keep ``coef_ready`` able to rise.
 
-5. Power
+5. Reset and test
+=================
+
+``rst_n`` is asynchronous and active low. It must stay low for at least
+20 ns (two ``ring_clk`` cycles) with the clocks running. Each domain has its
+own synchroniser, which asserts at once and releases on the domain's clock,
+so a domain whose clock is stopped stays in reset until its clock runs. The
+effects of a reset are the following.
+
+* Core: all work is lost and ``coef_valid`` is 0 while in reset. Both sums
+  macros are cleared in 256 core cycles after release, and the block then
+  waits for ``RUN = 1``.
+* Capture: ``rx_cap_req`` falls as soon as ``rst_n`` is low, even with the
+  capture clock stopped, and the capture FIFO's pointers clear. No sample is
+  accepted in reset.
+* Ring: the registers return to their reset values (``CAP_RATE = 0``,
+  ``RUN = 0``), and a frame in progress is lost. The first register access
+  may start in the ring cycle after the ring domain's reset has ended.
+* Rate mux: each enable chain clears on its own clock's falling edge, so a
+  reset never cuts a capture clock pulse. After release the chain that
+  ``CAP_RATE`` selects starts, which is wide after every reset.
+
+``test_mode`` is static: 0 in function and 1 for scan, where it selects
+``scan_clk`` in every domain and holds every domain's reset inactive.
+``scan_en`` is timed on ``scan_clk`` in shift mode and also drives the test
+enable of every clock gate. Scan has 12 chains on ``scan_in[11:0]`` and
+``scan_out[11:0]``.
+
+6. Modes
 ========
 
-The block's supply is fed from the chip's bump grid: VDD and VSS bumps
-alternate on a 50 um pitch, each feeding the M9 strap below it. The block's
-static IR drop limit is 3% of the supply at its own level. A chip that adds a
-drop of its own above the block's M9 must share the 3% between the levels,
-since their drops add.
+The block is timed in three modes on one layout, at SS (0.63 V, 100 C) with
+5% OCV and at FF. Each mode fixes its pins by case analysis, as the
+following table gives. In the functional modes only the deselected
+branch's AND gate is held closed, so the clock-gating checks on the
+selected AND cell stay timed.
+
+====== ===================================== ==============================
+mode   case analysis                         clocks at the registers
+====== ===================================== ==============================
+wide   ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_w, ring_clk;
+       ``u_clkrst.u_rate_and_n/B`` 0         obs_w and obs_n at the enable
+                                             chains
+narrow ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_n, ring_clk;
+       ``u_clkrst.u_rate_and_w/B`` 0         obs_w and obs_n at the enable
+                                             chains
+shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
+                                             the enable chains
+====== ===================================== ==============================
+
+The mode files are ``constraints/wide.sdc``, ``narrow.sdc`` and
+``shift.sdc``. Each reads ``clocks.sdc``, and the functional modes also
+``functional.sdc``.
+
+7. Exceptions
+=============
+
+Every crossing between asynchronous clocks passes a two-flop synchroniser,
+a Gray-coded FIFO pointer or a word that a synchronised toggle qualifies.
+Each such path is bounded by ``set_max_delay -ignore_clock_latency`` and has
+its hold check removed by ``set_false_path -hold``, because the clocks have
+no fixed phase. No asynchronous clock group is used. The exceptions of the
+three modes are given by class in the following table, with bounds in ps.
+``tests/analysis/exceptions.tcl`` lists each one with its file, line and
+comment.
+
+================================ ============ =============== ======================================
+paths                            modes        bound (ps)      reason
+================================ ============ =============== ======================================
+``rst_n`` to the reset           all          1111            asynchronous reset, released in each
+synchronisers                                                 domain by its own synchroniser
+core_clk to cap_w or cap_n, and  wide, narrow 1111            capture FIFO words and Gray pointers,
+back                                                          capture command and acknowledge
+                                                              toggles
+ring_clk to cap_w or cap_n       wide, narrow capture period  gain steps, held since the write and
+                                                              qualified by a synchronised toggle
+cap_w or cap_n to ring_clk       wide, narrow capture period  scan path from the capture tree into
+                                                              the ring registers
+ring_clk to core_clk, and back   wide, narrow 1111            configuration words and status
+                                                              snapshots
+ring_clk to obs_w and obs_n      wide, narrow 2034.5, 4069    ``CAP_RATE`` into the first stage of
+                                                              each enable chain
+scan_clk to obs_w and obs_n      shift        2034.5, 4069    ``CAP_RATE`` from the ring registers,
+                                                              which scan_clk clocks in shift mode
+obs_w and obs_n to ring_clk      all          2034.5, 4069    enable state into the status
+(scan_clk in shift)                                           synchronisers
+obs_w and obs_n to core_clk      wide, narrow 1111            enable state into the sequencer
+obs_w to obs_n, and back         all          2034.5          each chain reads the other's enable
+                                                              through its first stage
+``scan_in`` and ``scan_out``     wide, narrow 10000           static in the functional modes
+================================ ============ =============== ======================================
+
+The enable chains' cross paths between obs_w and obs_n are real crossings,
+because both clocks run at the mux inputs, so no clock group joins the two.
+Behind the mux, cap_w and cap_n form one logically exclusive clock group in
+every mode, because the enables open one branch at a time. With the case
+analysis of section 6 this completes the list. No multicycle path and no
+false path inside one clock is used.
+
+8. Power grid
+=============
+
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps at a
+5.4 um pitch, M7 straps at 10.8 um and a mesh of M8 and M9 straps 1.6 um
+wide, with a ``VDD`` and ``VSS`` pair every 6.4 um. The macros carry their
+supply on M4 stripes, which the M5 straps cross. The block's supply pins
+are the M9 straps, and M8 and M9 carry no signal.
+
+The chip feeds the grid from its bump grid: bumps 16 um wide on a 50 um
+pitch from (25, 25) um of the die, ``VDD`` and ``VSS`` alternating in x and
+y. Each bump feeds the M9 straps of its net that run under it. The 12 bumps
+over the die and the straps that each feeds are given in the following
+table, in um.
+
+=== ====== ====== ===== ======================
+net bump x bump y layer straps fed, x (um)
+=== ====== ====== ===== ======================
+VDD 25     25     M9    19.16, 25.56, 31.96
+VSS 75     25     M9    67.16, 73.56, 79.96
+VDD 125    25     M9    121.56, 127.96
+VSS 175    25     M9    169.56, 175.96, 182.36
+VSS 25     75     M9    22.36, 28.76
+VDD 75     75     M9    70.36, 76.76
+VSS 125    75     M9    118.36, 124.76, 131.16
+VDD 175    75     M9    172.76, 179.16
+VDD 25     125    M9    19.16, 25.56, 31.96
+VSS 75     125    M9    67.16, 73.56, 79.96
+VDD 125    125    M9    121.56, 127.96
+VSS 175    125    M9    169.56, 175.96, 182.36
+=== ====== ====== ===== ======================
+
+The static IR drop of the routed layout at the workload's power is given in
+the following table (run analysis-01, sign-off's power and ir checks at the
+typical corner, 0.70 V). The macro power in it rests on estimates, so the
+drop is an estimate too.
+
+==== ========== ====== =============== ============================ =========
+rail worst drop share  place (um)      at                           mean drop
+==== ========== ====== =============== ============================ =========
+VDD  16.7 mV    2.39%  (213.0, 104.8)  supply pin of                6.9 mV
+                                       ``u_sums1.u_macro``
+VSS  15.0 mV    2.14%  (41.5, 22.7)    clock buffer                 5.5 mV
+                                       ``clkbuf_leaf_5__02030_``
+                                       in the first capture channel
+==== ========== ====== =============== ============================ =========
+
+The power in this analysis is 63.8 mW. Of it, 48.5 mW is macro power: the
+requirements' estimate of 3 mW a 256x64 macro and 5 mW a 256x128 macro
+(28.0 mW), which the power check adds to the macros' own Liberty power
+(20.5 mW at the workload's activity). Both parts rest on the macros'
+typical-only views.
+
+The block's limit is 3% of the supply per rail at its own level. The chip's
+drops above the block's M9 add to these, so the chip must share the 3%
+between the levels.
+
+9. Macros and keep-outs
+=======================
+
+The eight SRAM macros are fixed in the floorplan as two rows of facing
+pairs, so that each pair's pins share one channel. The six 256x64 capture
+macros stand along the south edge from x = 22 um, and the two 256x128 sums
+macros at the north-east corner, flush with the north and east core edges.
+Their placement in the routed layout is given in the following table, in
+um (run analysis-01).
+
+=================== =============== ====== ======= ====== ======= ======= =========
+instance            master          orient x0      y0     x1      y1      pins face
+=================== =============== ====== ======= ====== ======= ======= =========
+u_cap0_ref0.u_macro fakeram_256x64  MY     22.194  2.160  38.914  44.160  east
+u_cap1_ref0.u_macro fakeram_256x64  R0     50.922  2.160  67.642  44.160  west
+u_cap0_ref1.u_macro fakeram_256x64  MY     68.148  2.160  84.868  44.160  east
+u_cap1_ref1.u_macro fakeram_256x64  R0     96.876  2.160  113.596 44.160  west
+u_cap0_obs.u_macro  fakeram_256x64  MY     114.102 2.160  130.822 44.160  east
+u_cap1_obs.u_macro  fakeram_256x64  R0     142.830 2.160  159.550 44.160  west
+u_sums0.u_macro     fakeram_256x128 MY     176.904 62.880 193.624 146.880 east
+u_sums1.u_macro     fakeram_256x128 R0     204.660 62.880 221.380 146.880 west
+=================== =============== ====== ======= ====== ======= ======= =========
+
+Capture set 0 stands on the west side of each pair and set 1 on the east,
+so the select between the two sets of a stream stays in one channel. The
+capture channels are 12.0 um wide and the sums channel 11.0 um. Every macro
+pin is on M4.
+
+Placement rows stop 2 um from every macro edge (2.01 um measured). A soft
+placement blockage 10 um deep lies across the mouth of each pin channel,
+which keeps global placement from crowding the wires that leave the
+channel. The blockages are given in the following table, in um.
+
+=============== ======= ====== ======= ======
+kind            x0      y0     x1      y1
+=============== ======= ====== ======= ======
+placement, soft 38.914  39.160 50.922  49.160
+placement, soft 84.868  39.160 96.876  49.160
+placement, soft 130.822 39.160 142.830 49.160
+placement, soft 193.624 57.880 204.660 67.880
+=============== ======= ====== ======= ======
+
+The block uses every layer from M1 to M9 over the whole die, so the chip
+must route nothing across it. Signals stay on M1 to M7, and M8 and M9 carry
+the grid.

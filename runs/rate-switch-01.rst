@@ -142,12 +142,12 @@ printed showed ``obs_w`` at 94684.753474 ns and ``obs_n`` at
 94684.752474 ns. The check now waits once more when a receiver clock edge
 falls in its own time step (commit aa83641). The design was not changed.
 
-================================== ====================== =================
+================================== ======================= =================
 run 5                              before (commit 3a85fa4) after (aa83641)
-================================== ====================== =================
-root-follows mismatches            3                      0
-checks passed                      20 of 21               21 of 21
-================================== ====================== =================
+================================== ======================= =================
+root-follows mismatches            3                       0
+checks passed                      20 of 21                21 of 21
+================================== ======================= =================
 
 Each check was also seen to fail on a bad input:
 
