@@ -141,6 +141,7 @@ module lychee_orx_tb;
     bit     duty_vary = 1'b0;
     bit     n_jitter = 1'b0;
     int     w_min_pulse_ps = 1000000;
+    int     w_next_period_ps = 2034;
     int     n_min_pulse_ps = 1000000;
 
     // high phase of one period, within 49.2% to 50.8% when varied
@@ -190,6 +191,7 @@ module lychee_orx_tb;
             end
             period = (count % 2 == 0) ? 2034 : 2035;
             count++;
+            w_next_period_ps = 4069 - period;
             high = duty_high_ps(period);
             if (high < w_min_pulse_ps)
                 w_min_pulse_ps = high;
@@ -253,6 +255,15 @@ module lychee_orx_tb;
     // Macro accesses are checked once a core cycle
     // ========================================================================
     always @(negedge core_clk) process_events();
+
+    // core clock edges so far and the time of the last one
+    longint core_edges = 0;
+    real    core_edge_time = -1.0;
+
+    always @(posedge core_clk) begin
+        core_edges++;
+        core_edge_time = $realtime;
+    end
 
     // two core cycles: every access so far has been checked
     task automatic settle();
@@ -477,6 +488,9 @@ module lychee_orx_tb;
             ring_wait(tag, $sformatf("%s of register %02h", op_write ? "write" : "read", op_address));
             if (!op_write)
                 op_result = ring_read_value;
+            // the rate mux's enables exclude each other at every instant
+            if (!op_write && op_address == REG_STATUS && op_result[4:3] === 2'b11)
+                fail($sformatf("STATUS %04h shows EN_W and EN_N both set", op_result));
             op_done = op_seq;
         end
     end
@@ -547,6 +561,10 @@ module lychee_orx_tb;
     int     rx_index [2] = '{0, 0};
     int     rx_pos [2] = '{0, 0};
     int     rx_limit [2] = '{0, 0};
+    // a sample that waits: the one numbered rx_hold_at in a request goes out at
+    // the first receiver clock edge from rx_release_at on
+    int     rx_hold_at = -1;
+    real    rx_release_at = 1.0e18;
     bit     rx_req_seen = 1'b0;
     logic   rx_sel_seen = 1'b0;
     logic [5:0] rx_step_seen = 6'd0;
@@ -662,7 +680,9 @@ module lychee_orx_tb;
         band = 1'b0;
         data = 96'd0;
         if (rx_source != RX_SILENT) begin
-            if (rx_req_seen && !chance(rx_gap_pct)) begin
+            if (rx_req_seen && interval_eligible == rx_hold_at && $realtime - RX_LAUNCH_NS < rx_release_at - 0.01) begin
+                valid = 1'b0;
+            end else if (rx_req_seen && !chance(rx_gap_pct)) begin
                 valid = 1'b1;
                 band = rx_sel_seen;
                 if (chance(rx_other_pct))
@@ -1383,7 +1403,66 @@ module lychee_orx_tb;
         ring_read(REG_STATUS, status);
         if (status[6:5] !== 2'b00)
             fail($sformatf("SAT bits %02b after both were cleared", status[6:5]));
+        saturation_reset();
     endtask
+
+    // A reset in a fold that saturates. The fold datapath keeps the sum of
+    // the entry it was folding when reset stopped its clock; no fold runs
+    // after the reset, so SAT0 and SAT1 must read 0 until one does. The
+    // reset falls 1.5 core cycles after the sums macro read an entry that the
+    // model's fold takes to a 64-bit limit, so the Gram engine's last clock
+    // edge is the one that forms that entry's saturated sum.
+    task automatic saturation_reset();
+        logic [15:0] status;
+        real start;
+        int entry;
+        ring_write(REG_CTRL, CTRL_CLEAR);
+        finish_clear("CTRL.CLEAR before a reset in a saturating fold");
+        sums_preload_armed = 1'b1;
+        sums_map_armed = 1'b1;
+        rx_source = RX_CASE;
+        rx_limit = '{1, 0};
+        coef_limit = '{1, 0};
+        coef_check_data = 1'b1;
+        fold_restart();
+        fold_tracking = 1'b1;
+        ring_write(REG_CTRL, CTRL_RUN);
+        start = $realtime;
+        entry = -1;
+        while (entry < 0) begin
+            @(negedge core_clk);
+            #0.1;
+            give_up(start, 60000.0, "read of a saturating band-0 entry in a fold");
+            if (last_read_time > $realtime - core_period_ns && last_read_addr >= 20
+                && last_read_addr < ENTRIES && sums_band[last_read_id] == 0
+                && fold_entry_saturates(0, last_read_addr))
+                entry = last_read_addr;
+        end
+        #(core_period_ns);
+        note($sformatf("reset in the fold of band 0, entry %0d of which saturates", entry));
+        assert_reset();
+        #(40.0 + rand_range(0, 9999) / 1000.0);
+        release_reset();
+        expect_register(REG_ID, ID_VALUE, "ID after reset");
+        for (int i = 0; i < 3; i++) begin
+            wait_fresh();
+            ring_read(REG_STATUS, status);
+            if (status[6:5] !== 2'b00)
+                fail($sformatf("SAT bits %02b after a reset in a saturating fold, with no fold since",
+                               status[6:5]));
+            #(300.0);
+        end
+        finish_clear("reset in a saturating fold");
+        ring_read(REG_STATUS, status);
+        if (status[6:5] !== 2'b00)
+            fail($sformatf("SAT bits %02b after the clear that follows a reset", status[6:5]));
+    endtask
+
+    // the model's first fold of the band takes the entry to a 64-bit limit
+    function automatic bit fold_entry_saturates(int band, int entry);
+        return sum_is_extreme(case_fold[band][entry][63:0])
+               || sum_is_extreme(case_fold[band][entry][127:64]);
+    endfunction
 
     // coefficient back-pressure, then a clear while a word waits on the port
     task automatic test_backpressure();
@@ -1485,6 +1564,160 @@ module lychee_orx_tb;
         check_final_status(0, 0, 1'b0);
         switch_rate(1'b0);
         check_final_status(0, 0, 1'b0);
+        finish_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // RUN = 0 against the end of a capture, one core cycle at a time
+    // ------------------------------------------------------------------------
+    // A capture whose last word is written before RUN = 0 takes effect is
+    // kept (aligned, folded, solved); one that RUN = 0 reaches earlier is
+    // flushed. The bench holds a band-0 capture at its last sample, launches
+    // a RUN = 0 write, and releases the sample at a chosen receiver clock
+    // edge, so that the capture's end moves against the write in steps of
+    // less than a core cycle. It counts n, the core clock edges after the
+    // ring edge that takes the write's last byte, up to the edge that writes
+    // the capture's last word. The write reaches the core's configuration 3
+    // edges after that ring edge (two-flop synchroniser, copy register), the
+    // sequencer's abort 2 edges later, and the last word is written 2 edges
+    // after the writer enters FINISH. So the abort meets the writer in
+    // CAPTURE or in its single FINISH cycle for n >= 6 (flushed), and in IDLE
+    // after done for n <= 5 (kept). For n >= 8 the last word is not written.
+    //
+    // obs_w stops low once the last sample is taken, so that the capture
+    // domain cannot answer the flush: a flushed capture's flush has not ended,
+    // and STATUS.CAP_IDLE must read 0 until obs_w runs again. A kept capture
+    // holds the aligner and STATUS.IDLE low for thousands of core cycles; a
+    // flushed one leaves the block idle. CTRL.CLEAR ends each step.
+    localparam int FINISH_KEEP_MAX = 5;
+
+    task automatic finish_sweep();
+        int          reached [int];
+        logic [15:0] status;
+        int          steps;
+        rx_source = RX_CASE;
+        coef_check_data = 1'b0;
+        fold_tracking = 1'b0;
+        steps = 0;
+        for (int step = 0; step <= 10; step++) begin
+            real target;
+            real start;
+            real best;
+            real ring_edge;
+            real release_rise;
+            real taken_rise;
+            real hold_time;
+            real edge_guard;
+            longint edges_at_ring;
+            int n;
+            bit ended;
+            bit kept;
+            bit judged;
+
+            // receiver edge that takes the last sample, against the ring edge
+            target = -5.0 + 0.5 * step;
+            rx_limit = '{1, 0};
+            rx_hold_at = SAMPLES - 1;
+            rx_release_at = 1.0e18;
+            ring_write(REG_CTRL, CTRL_RUN);
+            start = $realtime;
+            while (!(rx_req_seen && rx_sel_seen == 1'b0 && interval_eligible == SAMPLES - 1)) begin
+                @(negedge obs_w_clk);
+                give_up(start, 20000.0, "a band-0 capture held at its last sample");
+            end
+            hold_time = $realtime;
+
+            // The write's last byte goes in at the ring edge 45 ns after the
+            // negative edge that launches its frame. The sample goes out after
+            // one receiver edge and is taken at the next.
+            best = 1.0e9;
+            ring_edge = 0.0;
+            release_rise = 0.0;
+            taken_rise = 0.0;
+            for (int k = 1; k <= 8; k++) begin
+                real launch;
+                real rise;
+                int period;
+                launch = ($floor(hold_time / RING_PERIOD_NS) + k) * RING_PERIOD_NS;
+                rise = w_rise_time;
+                period = 4069 - w_next_period_ps;
+                for (int j = 0; j < 60; j++) begin
+                    real taken;
+                    real miss;
+                    rise += period / 1000.0;
+                    period = 4069 - period;
+                    taken = rise + period / 1000.0;
+                    miss = taken - (launch + 45.0) - target;
+                    if (rise > hold_time + 1.0 && miss * miss < best) begin
+                        best = miss * miss;
+                        ring_edge = launch + 45.0;
+                        release_rise = rise;
+                        taken_rise = taken;
+                    end
+                end
+            end
+            rx_release_at = release_rise;
+
+            // obs_w stops low after the edge that pushes the last sample into
+            // the FIFO, the one after the edge at which rx_cap_req falls
+            fork
+                begin
+                    wait (rx_cap_req === 1'b0);
+                    @(posedge obs_w_clk);
+                    @(negedge obs_w_clk);
+                    w_run = 1'b0;
+                end
+            join_none
+            #(ring_edge - 45.0 - $realtime + 0.01);
+            fork
+                ring_write(REG_CTRL, 16'h0000);
+            join_none
+            #(45.0 - 0.01 + 0.001);
+            edges_at_ring = core_edges;
+            edge_guard = $realtime - 0.001 - core_edge_time;
+            if (core_edge_time + core_period_ns - ($realtime - 0.001) < edge_guard)
+                edge_guard = core_edge_time + core_period_ns - ($realtime - 0.001);
+            judged = (edge_guard > 0.02);
+            wait (op_done == op_seq);
+
+            start = $realtime;
+            while (capture_end_time < hold_time && $realtime - start < 100.0)
+                @(negedge core_clk);
+            ended = (capture_end_time >= hold_time);
+            n = int'(core_edges - edges_at_ring) - int'(to_cycles(core_edge_time - capture_end_time));
+            rx_hold_at = -1;
+
+            // the flush of a flushed capture waits for the stopped capture domain
+            wait_fresh();
+            #(100.0);
+            ring_read(REG_STATUS, status);
+            if (judged && (!ended || n > FINISH_KEEP_MAX) && status[1] !== 1'b0)
+                fail($sformatf("STATUS %04h with obs_w stopped after a capture flushed %s: CAP_IDLE before the flush ended",
+                               status, ended ? $sformatf("%0d core edges before its end", n) : "before its end"));
+            w_run = 1'b1;
+            #(1500.0);
+            ring_read(REG_STATUS, status);
+            kept = (status[0] == 1'b0);
+            note($sformatf("RUN = 0 step %0d: %s, capture %s%s", step,
+                           ended ? $sformatf("n = %0d", n) : "no last word", kept ? "kept" : "flushed",
+                           judged ? "" : " (ring edge on a core edge: not judged)"));
+            if (judged) begin
+                steps++;
+                if (ended)
+                    reached[n] = 1;
+                if (kept != (ended && n <= FINISH_KEEP_MAX))
+                    fail($sformatf("RUN = 0 %s: the capture was %s",
+                                   ended ? $sformatf("%0d core edges before a capture's last word", n)
+                                         : "before a capture's last word was written",
+                                   kept ? "kept" : "flushed"));
+            end
+            ring_write(REG_CTRL, CTRL_CLEAR);
+            finish_clear("CTRL.CLEAR after a RUN = 0 step");
+        end
+        for (int n = FINISH_KEEP_MAX - 1; n <= FINISH_KEEP_MAX + 2; n++)
+            if (!reached.exists(n))
+                fail($sformatf("the RUN = 0 sweep gave no capture that ended %0d core edges after the write", n));
+        $display("RUN = 0 against the end of a capture: %0d steps judged", steps);
     endtask
 
     // numbered samples through live rate changes and resets
@@ -1702,6 +1935,8 @@ module lychee_orx_tb;
         wait_fresh();
         expect_register(REG_STATUS, ST_IDLE | ST_CAP_IDLE | ST_EN_N, "STATUS after rewriting CAP_RATE");
         switch_rate(1'b0);
+        interlock_check();
+        switch_rate(1'b0);
 
         // reset in the middle of a frame; a read in the first ring cycle after reset
         ring_write(REG_FORGET_K, 16'h0009);
@@ -1719,6 +1954,34 @@ module lychee_orx_tb;
         expect_register(7'h04, 16'h0004, "SWEEPS after a write cut by reset");
         finish_clear("reset");
         $display("ring bytes checked %0d", ring_bytes_checked);
+    endtask
+
+    // The narrow enable rises only after the wide one has fallen. The bench
+    // holds obs_w low across a switch to narrow, so the wide enable chain
+    // cannot fall; this is outside the receivers' contract (both clocks run
+    // through a rate switch), which the interlock must survive. Until obs_w
+    // runs again STATUS shows EN_W alone, then EN_N alone.
+    task automatic interlock_check();
+        logic [15:0] status;
+        wait_status(ST_CAP_IDLE, ST_CAP_IDLE, 20000.0, "CAP_IDLE before a switch with obs_w held low");
+        @(negedge obs_w_clk);
+        w_run = 1'b0;
+        rate_switching = 1'b1;
+        rx_rate = 1'b1;
+        ring_write(REG_CAP_RATE, 16'h0001);
+        for (int i = 0; i < 6; i++) begin
+            #(150.0);
+            ring_read(REG_STATUS, status);
+            if (status[4:3] !== 2'b01)
+                fail($sformatf("STATUS %04h with obs_w held low after CAP_RATE = 1: EN_W alone expected",
+                               status));
+        end
+        w_run = 1'b1;
+        wait_status(ST_EN_W | ST_EN_N | ST_CLEAR_BUSY, ST_EN_N, 20000.0,
+                    "EN_N alone once obs_w runs again");
+        rate_switching = 1'b0;
+        finish_clear("a rate change with obs_w held low");
+        expect_register(REG_CAP_RATE, 16'h0001, "CAP_RATE after the switch with obs_w held low");
     endtask
 
     // resets in mid-traffic of each kind, and access in the first cycle after

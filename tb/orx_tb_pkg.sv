@@ -80,8 +80,10 @@ package orx_tb_pkg;
 
     real core_period_ns = 1.111;
 
+    // nearest whole number of core cycles; a cast to an integer rounds by
+    // itself, so the half is added to a floor and not to the cast
     function automatic longint to_cycles(real span_ns);
-        return longint'(span_ns / core_period_ns + 0.5);
+        return longint'($floor(span_ns / core_period_ns + 0.5));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -133,6 +135,9 @@ package orx_tb_pkg;
     int          set_stored  [CAP_MACROS][SAMPLES];
     int          writer_words = 0;
     int          aligner_words = 0;
+
+    // the core clock edge that wrote the last word of a capture
+    real         capture_end_time = -1.0;
 
     real         group_time = -1.0;
     int          group_n = 0;
@@ -302,6 +307,7 @@ package orx_tb_pkg;
 
         if (addr == WORDS - 1) begin
             set_next[s] = 0;
+            capture_end_time = group_time;
             if (numbered_mode)
                 check_numbered_capture(s);
         end
@@ -510,6 +516,9 @@ package orx_tb_pkg;
     int           fold_passes [$];
     int           pass_first_entries [$];
     real          read_time [SUMS_MACROS][WORDS];
+    int           last_read_id = -1;
+    int           last_read_addr = 0;
+    real          last_read_time = -1.0;
     longint       rmw_cycles_max = 0;
     int           spare_writes = 0;
 
@@ -632,6 +641,9 @@ package orx_tb_pkg;
                 end
             end else if (access.kind == EVENT_SUMS_READ) begin
                 read_time[access.id][access.addr] = access.time_ns;
+                last_read_id = access.id;
+                last_read_addr = access.addr;
+                last_read_time = access.time_ns;
             end else begin
                 sums_checks(access.id, access.addr, access.data, access.time_ns);
             end
