@@ -12,6 +12,8 @@
 # Power and IR figures come from a sign-off run of the power and ir checks
 # alone, which this file does not start:
 #   signoff run signoff/lychee_orx.toml --only power,ir -j 3 --out $(IR_RUN_DIR)
+# The targets read the routed layout as it stands and never rebuild it; a
+# missing file fails the script that needs it.
 
 .PHONY: analysis analysis_fail_once capture_domain_sweep
 
@@ -29,7 +31,7 @@ define analysis_step
 	$(2) > $(ANALYSIS_DIR)/$(1) 2>&1; status=$$?; cat $(ANALYSIS_DIR)/$(1); exit $$status
 endef
 
-analysis: $(ROUTED_DEF)
+analysis:
 	@mkdir -p $(ANALYSIS_DIR)
 	$(call analysis_step,vt_mix.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/vt_mix.py $(PNR_DIR))
 	$(call analysis_step,floorplan_tables.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/floorplan_tables.py $(ROUTED_DEF) $(SIGNOFF_CONFIG))
@@ -37,7 +39,7 @@ analysis: $(ROUTED_DEF)
 	$(call analysis_step,power_groups.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/power_groups.py $(ROUTED_DEF) $(IR_RUN_DIR) $(SIGNOFF_CONFIG))
 	$(call analysis_step,ir_map.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/ir_map.py $(IR_RUN_DIR) $(SIGNOFF_CONFIG) $(ROUTED_DEF) $(ANALYSIS_DIR)/ir_map.png)
 
-analysis_fail_once: $(ROUTED_DEF)
+analysis_fail_once:
 	$(ANALYSIS_SCRIPTS)/fail_once.sh $(PNR_DIR) $(IR_RUN_DIR) $(BUILD_DIR)/analysis_fail_once
 
 # ----------------------------------------------------------------------------

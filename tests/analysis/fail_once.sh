@@ -79,7 +79,7 @@ done
 head -2000 "$signoff_out/power/instances.tsv" > "$work/signoff_short_row/power/instances.tsv"
 echo "u_broken	BUFx2_ASAP7_75t_R	0.0	0.0" >> "$work/signoff_short_row/power/instances.tsv"
 ln -sf "$signoff_out/power/instances.tsv" "$work/signoff_text_voltage/power/instances.tsv"
-awk -F, 'NR == 3 { $6 = "low"; OFS = "," } { print }' "$signoff_out/ir/VDD.voltage.csv" \
+awk 'BEGIN { FS = OFS = "," } NR == 3 { $6 = "low" } { print }' "$signoff_out/ir/VDD.voltage.csv" \
     > "$work/signoff_text_voltage/ir/VDD.voltage.csv"
 ln -sf "$signoff_out/ir/VDD.voltage.csv" "$work/signoff_short_row/ir/VDD.voltage.csv"
 
