@@ -76,7 +76,7 @@ core     clock trees 0.770    1.906     0.012   2.688   4.2%
 core     registers   7.019    0.793     0.006   7.818   12.3%
 core     logic       1.509    2.343     0.047   3.899   6.1%
 core     macros      19.407   0.038     1.031   20.476  32.1%
-core     macro mW    --       --        --      28.000  43.9%
+core     macro mW                               28.000  43.9%
 capture  clock trees 0.120    0.170     0.002   0.291   0.5%
 capture  registers   0.533    0.001     0.000   0.534   0.8%
 capture  logic       0.002    0.003     0.002   0.007   0.0%
