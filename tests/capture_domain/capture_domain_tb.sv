@@ -31,6 +31,10 @@ module capture_domain_tb;
     localparam int SPEC_SWITCHES_REQUIRED = 10;
     localparam int RAW_CHANGES_EACH_WAY   = 4;
     localparam int RESETS_EACH_MODE       = 4;
+
+    // A held switch stops the old clock this long, several periods of the
+    // new clock, so that the new chain has seen the new rate well before.
+    localparam real HOLD_NS = 60.0;
     localparam int MAX_EVENTS             = 120;
 
     localparam real SWITCH_TIMEOUT_NS  = 2000.0;
@@ -878,6 +882,7 @@ module capture_domain_tb;
     int  spec_switches_any [2] = '{0, 0};
     int  raw_changes [2]       = '{0, 0};
     int  resets [2]            = '{0, 0};
+    int  held_switches [2]     = '{0, 0};
     int  switch_timeouts       = 0;
     int  capture_timeouts      = 0;
     real longest_switch_ns     = 0.0;
@@ -1009,6 +1014,36 @@ module capture_domain_tb;
         receiver_rate = ~from;
         software_rate = ~from;
         wait_rate_ready(~from);
+    endtask
+
+    // The specification's order, with the old clock stopped low from just
+    // before CAP_RATE is written until HOLD_NS later. Only the interlock
+    // keeps the new enable off until the old one has fallen.
+    task automatic held_switch();
+        bit from;
+        bit during;
+        from = software_rate;
+        @(negedge ring_clk);
+        during = (rx_cap_req === 1'b1);
+        begin_event($sformatf("switch with the old clock held low, %s%s", direction_name(from), capture_note(during)));
+        software_run = 1'b0;
+        wait_cap_idle();
+        receiver_rate = ~from;
+        if (from)
+            narrow_stopped = 1'b1;
+        else
+            wide_stopped = 1'b1;
+        ring_write_rate(~from);
+        #(HOLD_NS);
+        if ((from ? en_w : en_n) !== 1'b0) begin
+            enable_overlap++;
+            report("the new enable rose while the old clock was held low");
+        end
+        wide_stopped   = 1'b0;
+        narrow_stopped = 1'b0;
+        wait_rate_ready(~from);
+        ring_write_run(1'b1);
+        held_switches[from]++;
     endtask
 
     // rst_n at a random phase; the registers return to RUN = 0, wide
@@ -1165,6 +1200,8 @@ module capture_domain_tb;
         $display("raw CAP_RATE changes in mid-capture: wide to narrow %0d, narrow to wide %0d",
                  raw_changes[0], raw_changes[1]);
         $display("resets: wide %0d, narrow %0d (one with the capture clock stopped)", resets[0], resets[1]);
+        $display("switches with the old clock held low: wide to narrow %0d, narrow to wide %0d",
+                 held_switches[0], held_switches[1]);
         $display("captures: %0d started, %0d judged (%0d wide, %0d narrow), %0d aborted, %0d completed inside a rate change or reset",
                  capture_starts, judged_captures, judged_wide, judged_narrow, aborted_captures, excused_captures);
 
@@ -1203,6 +1240,8 @@ module capture_domain_tb;
         check(resets[0] >= RESETS_EACH_MODE && resets[1] >= RESETS_EACH_MODE,
               $sformatf("at least %0d resets at random phases in each mode (%0d, %0d)",
                         RESETS_EACH_MODE, resets[0], resets[1]));
+        check(held_switches[0] >= 1 && held_switches[1] >= 1,
+              $sformatf("a switch each way with the old clock held low (%0d, %0d)", held_switches[0], held_switches[1]));
         check(reset_request_errors == 0, "rx_cap_req falls as soon as rst_n is low");
         check(stopped_reset_errors == 0, "with the capture clock stopped, reset clears the request and the FIFO pointers");
         check(lost_samples == 0, $sformatf("no sample lost outside a flush (%0d)", lost_samples));
@@ -1290,6 +1329,15 @@ module capture_domain_tb;
         stopped_clock_reset();
         end_event();
         events++;
+
+        // after the reset the rate is wide: one held switch each way
+        repeat (2) begin
+            wait_judged_capture();
+            wait_capture_progress(progress_draw());
+            held_switch();
+            end_event();
+            events++;
+        end
         wait_judged_capture();
 
         finish_report();
