@@ -9,10 +9,12 @@ Run rate-switch-01: live rate switches
 
 The capture-domain simulation (``tests/capture_domain``) runs the rate mux,
 the receiver port, the capture FIFO and the reset synchronisers from the RTL
-of commit b393e23, with the testbench of commit aa83641. It switches the
+of commit b393e23, with the testbench of commit 1bec3b7. It switches the
 capture rate live during captures, in the order of the block specification
 (section 1.4), and also writes ``CAP_RATE`` with ``RUN = 1`` and asserts
-``rst_n`` at random phases. It measures every high and low phase of the
+``rst_n`` at random phases. Two more switches hold the old clock low while
+the new rate reaches the enable chains, so that their interlock decides. It
+measures every high and low phase of the
 capture clock root and judges every completed capture sample by sample.
 
 The four standard runs were built and run by
@@ -56,23 +58,24 @@ between the clocks, so their phase relation drifts slowly through each run.
 The runs are listed in the following table. Each run holds at least 12
 switches each way during captures in the specified order, 4 ``CAP_RATE``
 writes each way with ``RUN = 1``, 4 or 5 resets at random phases in each
-mode and one reset with the selected clock stopped.
+mode, one reset with the selected clock stopped and one switch each way
+with the old clock held low for 60 ns.
 
 === ==== =========== ====== ====== ========= ====== ========= ========= ==== ==== ========
 run seed duty w / n  obs_n  launch switches  events shortest  beside a  lost rep. captures
          (%)         (ppm)  (ns)   w-n / n-w        (ns)      change
                                                               (ns)
 === ==== =========== ====== ====== ========= ====== ========= ========= ==== ==== ========
-1   1    49.2 / 50.8 +60    0.30   14 / 12   45     1.0010    1.0010    0    0    53
-2   2    50.8 / 49.2 +60    0.30   17 / 12   47     1.0010    1.0335    0    0    51
-3   3    49.2 / 49.2 +60    0.30   16 / 12   45     1.0010    1.0010    0    0    56
-4   4    50.8 / 50.8 +60    0.30   15 / 12   45     1.0010    1.0335    0    0    47
-5   5    49.2 / 49.2 +60    1.30   16 / 12   49     1.0010    1.0010    0    0    70
-6   6    50.8 / 49.2 +60    0.05   17 / 12   51     1.0010    1.0335    0    0    83
-7   7    49.2 / 50.8 -80    1.32   15 / 12   45     1.0010    1.0010    0    0    50
-8   8    50.8 / 50.8 +200   1.00   15 / 12   45     1.0010    1.0335    0    0    63
-9   9    49.2 / 50.8 0      0.30   16 / 12   45     1.0010    1.0010    0    0    51
-10  10   50.0 / 50.0 -300   0.30   17 / 12   47     1.0172    1.0172    0    0    54
+1   1    49.2 / 50.8 +60    0.30   14 / 12   47     1.0010    1.0010    0    0    56
+2   2    50.8 / 49.2 +60    0.30   17 / 12   49     1.0010    1.0335    0    0    53
+3   3    49.2 / 49.2 +60    0.30   16 / 12   47     1.0010    1.0010    0    0    59
+4   4    50.8 / 50.8 +60    0.30   15 / 12   47     1.0010    1.0335    0    0    49
+5   5    49.2 / 49.2 +60    1.30   16 / 12   51     1.0010    1.0010    0    0    72
+6   6    50.8 / 49.2 +60    0.05   17 / 12   53     1.0010    1.0335    0    0    86
+7   7    49.2 / 50.8 -80    1.32   15 / 12   47     1.0010    1.0010    0    0    53
+8   8    50.8 / 50.8 +200   1.00   15 / 12   47     1.0010    1.0335    0    0    65
+9   9    49.2 / 50.8 0      0.30   16 / 12   47     1.0010    1.0010    0    0    53
+10  10   50.0 / 50.0 -300   0.30   17 / 12   49     1.0172    1.0172    0    0    56
 === ==== =========== ====== ====== ========= ====== ========= ========= ==== ==== ========
 
 Switches count those made during a capture. Captures are the completed
@@ -90,7 +93,7 @@ high phase at 49.2% duty or the low phase at 50.8%, so every cycle of
 
     shortest capture root phase 1.0010 ns: obs_w high phase, ending at 32776.770 ns, event 8,
         switch 7 in the specified order, wide to narrow, during a capture
-    shortest of 137 phases beside an enable change 1.0010 ns: last obs_w high phase, its enable
+    shortest of 143 phases beside an enable change 1.0010 ns: last obs_w high phase, its enable
         falls at its end, ending at 67910.551 ns, event 16, switch 11 in the specified order,
         wide to narrow, during a capture
 
@@ -124,7 +127,7 @@ completes while a ``CAP_RATE`` change or a reset is under way, since the
 clear that follows frees its set. Every other completed capture is judged:
 a sample delivered at the pins with ``rx_valid``, the requested band and
 ``rx_cap_req`` high and not stored is lost, and a sample stored twice is
-repeated. Between 33 and 42 captures a run were flushed and 0 to 4 excused.
+repeated. Between 35 and 44 captures a run were flushed and 0 to 4 excused.
 
 5. Failures and fixes
 =====================
@@ -148,6 +151,21 @@ run 5                              before (commit 3a85fa4) after (aa83641)
 root-follows mismatches            3                       0
 checks passed                      20 of 21                21 of 21
 ================================== ======================= =================
+
+The narrow chain's interlock was not tested at first. A copy of the RTL
+with ``narrow_other_stage1`` held at 0 passed all four standard runs,
+because with both receiver clocks running at their rates the wide enable
+always falls (three ``obs_w`` falling edges, at most 6.1 ns) before the
+narrow enable can rise (three ``obs_n`` falling edges, at least 8.1 ns).
+The switches with the old clock held low now reach that case (commit
+1bec3b7), and the same copy fails every standard run::
+
+    ERROR at 211537.598 ns: en_w and en_n both on
+    ERROR at 211583.512 ns: the new enable rose while the old clock was held low
+    FAIL shortest capture clock phase 0.2928 ns is at least 1.0 ns
+
+A copy with ``wide_other_stage1`` held at 0 failed before and after, on
+overlapping enables in the ordinary switches.
 
 Each check was also seen to fail on a bad input:
 
@@ -200,9 +218,6 @@ The following is not simulated here.
   here. The testbench of the whole block runs them from the RTL in its
   rate-switch test (section 6), without a measurement of the capture
   clock.
-* The narrow chain's interlock. A copy of the RTL with
-  ``narrow_other_stage1`` held at 0 passes all four standard runs. With both
-  receiver clocks running at their rates, the wide enable always falls
-  (three ``obs_w`` falling edges, at most 6.1 ns) before the narrow enable
-  can rise (three ``obs_n`` falling edges, at least 8.1 ns), so no run of
-  this simulation reaches a case in which the interlock decides.
+* Receiver clocks that stop. The specification requires both to run, and
+  the simulation stops one only in the reset with a stopped clock and in
+  the two held switches, which test the interlock.
