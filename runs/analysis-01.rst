@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   analysis-01.rst : Vt mix, power, IR drop and clock trees of the layout
+   analysis-01.rst : Vt mix, power, IR drop and clock trees
    ===========================================================================
 
 ####################################################
