@@ -50,11 +50,14 @@ timing repair after the trees    242          5.0%
 ================================ ============ ==============
 
 Synthesis chose most of them. It reads the LVT, SLVT and RVT libraries of
-the SS corner and maps each path with whichever meets its estimate, at 85%
-of each period. Ten of its SLVT cells are kit cells that the RTL places
-(rate mux, test muxes, clock gates). The clock tree stage takes SLVT
-buffers and inverters only. The repairs after it turn some SLVT cells back
-to slower ones, so the share falls from 10.93% after synthesis to 6.85%.
+the SS corner with no Vt barred, so it picks each cell's Vt itself while
+it aims at 85% of each period. Ten of its SLVT cells are kit cells that
+the RTL places (rate mux, test muxes, clock gates). The clock tree stage
+takes SLVT buffers and inverters only. The repairs turn SLVT cells into
+slower ones: the electrical repair changed 2,126 of
+them (1,872 to RVT, 254 to LVT) and the timing repair after the trees 858,
+and the latter removed 477 more. The share therefore falls from 10.93%
+after synthesis to 6.85%.
 
 2. Power
 ========
