@@ -41,7 +41,7 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+.PHONY: all synth floorplan global_place place cts clock_reach early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
@@ -134,6 +134,18 @@ floorplan: $(PNR_DIR)/4_scan_swap.odb
 global_place: $(PNR_DIR)/6_scan_stitch.odb
 place: $(PNR_DIR)/8_detail_place.odb $(PLACED_REPORTS)
 cts: $(PNR_DIR)/$(TREE_STAGE).odb $(TREE_REPORTS)
+
+# Clocks at every register clock pin in each mode: the deselected rate clock
+# reaches no register and each enable chain keeps its receiver clock.
+REACH_STAGE ?= final
+
+clock_reach: $(PNR_DIR)/$(REACH_STAGE).odb
+	@mkdir -p $(LOG_DIR)
+	@for mode in $(MODES); do \
+	    env $(PNR_ENV) STAGE=$(REACH_STAGE) MODE=$$mode timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_clock_reach.tcl \
+	        > $(LOG_DIR)/clock_reach_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/clock_reach_$$mode.log; exit 1; }; \
+	    grep -h "^clock_reach " $(LOG_DIR)/clock_reach_$$mode.log; \
+	done
 
 # Routing and the later stages
 include mk/route.mk

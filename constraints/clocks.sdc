@@ -6,8 +6,8 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# Both rate clocks are defined in every mode, so that the enable chains of
-# the rate mux stay timed whichever input is selected.
+# Both receiver clocks are defined in every mode, so that the enable chains
+# of the rate mux stay timed whichever input is selected.
 create_clock -name core_clk -period 1111.0 [get_ports core_clk]
 create_clock -name obs_w    -period 2034.5 [get_ports obs_w_clk]
 create_clock -name obs_n    -period 4069.0 [get_ports obs_n_clk]
@@ -19,6 +19,23 @@ set_clock_uncertainty -setup 61.04  [get_clocks obs_w]
 set_clock_uncertainty -setup 122.07 [get_clocks obs_n]
 set_clock_uncertainty -setup 300.0  [get_clocks ring_clk]
 set_clock_uncertainty -hold  8.0    [get_clocks {core_clk obs_w obs_n ring_clk}]
+
+# ----------------------------------------------------------------------------
+# Rate clocks behind the mux
+# ----------------------------------------------------------------------------
+# Each gated branch of the rate mux carries a clock of its own, which clocks
+# the capture domain in place of its receiver clock. -combinational keeps
+# the enable flop of the branch out of the clock's source latency.
+create_generated_clock -name cap_w -combinational -source [get_ports obs_w_clk] [get_pins u_clkrst.u_rate_and_w/Y]
+create_generated_clock -name cap_n -combinational -source [get_ports obs_n_clk] [get_pins u_clkrst.u_rate_and_n/Y]
+
+set_clock_uncertainty -setup 61.04  [get_clocks cap_w]
+set_clock_uncertainty -setup 122.07 [get_clocks cap_n]
+set_clock_uncertainty -hold  8.0    [get_clocks {cap_w cap_n}]
+
+# The enables open one branch at a time, so the two never clock the capture
+# domain together.
+set_clock_groups -logically_exclusive -group [get_clocks cap_w] -group [get_clocks cap_n]
 
 # scan_clk reaches registers in shift mode alone
 if {$orx_mode eq "shift"} {

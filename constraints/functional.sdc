@@ -41,37 +41,31 @@ set_max_delay 1111.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
-# Rate clocks
-# ----------------------------------------------------------------------------
-# obs_w and obs_n never clock the capture domain together: the rate mux
-# selects one. Paths between them stay timed (the enable chains).
-set_clock_groups -logically_exclusive -allow_paths -group [get_clocks obs_w] -group [get_clocks obs_n]
-
-# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Every crossing passes a two-flop synchroniser, a Gray-coded FIFO pointer or
 # a word that a synchronised toggle qualifies. Each direction is bounded by
 # the shorter period of its two clocks, and its hold check is dropped because
-# the clocks have no fixed phase.
+# the clocks have no fixed phase. The capture domain runs on the rate clock
+# of the mode ($capture_clock), the enable chains on both receiver clocks.
 
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks obs_w]
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $capture_clock]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks obs_w]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $capture_clock]
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks core_clk]
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks $capture_clock] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks obs_w] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks $capture_clock] -to [get_clocks core_clk]
 
-# Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks obs_n]
+# Gain steps into the capture domain
+set_max_delay $capture_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $capture_clock]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks obs_n]
-# Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $capture_clock]
+# Scan path from the capture tree into the ring registers
+set_max_delay $capture_period -ignore_clock_latency -from [get_clocks $capture_clock] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks obs_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks $capture_clock] -to [get_clocks ring_clk]
 
 # Configuration words and status snapshots
 set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -82,25 +76,35 @@ set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# CAP_RATE into the enable chains, gain steps into the capture domain
+# CAP_RATE into the enable chains
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks obs_w]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks obs_w]
+# CAP_RATE into the enable chains
+set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks obs_n]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks obs_n]
+
 # Enable state into the status register
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_w] -to [get_clocks ring_clk]
-
-# CAP_RATE into the enable chains, gain steps into the capture domain
-set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks obs_n]
-# Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks obs_n]
 # Enable state into the status register
 set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_n] -to [get_clocks ring_clk]
 
+# Enable state into the sequencer
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks core_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_w] -to [get_clocks core_clk]
+# Enable state into the sequencer
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks core_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks obs_n] -to [get_clocks core_clk]
+
 # Each enable chain reads the other chain's state through its first stage.
+# obs_w and obs_n both run at the mux inputs, so these are real crossings.
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks obs_n]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_w] -to [get_clocks obs_n]

@@ -20,8 +20,16 @@ set_case_analysis 0 [get_pins u_clkrst.u_rate_and_w/B]
 # ----------------------------------------------------------------------------
 # Receiver port, west edge: obs_n at the pin
 # ----------------------------------------------------------------------------
-# Inputs valid 65% of the period after the edge and held 0.25 ns; outputs
-# required 65% of the period before the next edge and held 0.10 ns.
+# The capture domain runs on cap_n, the receiver clock behind the rate mux.
+# The port delays stay on obs_n, the receivers' clock at the pin, so that
+# each path counts from the edge at the pin and reaches the capture
+# registers through the mux and the capture tree (cap_n's own latency).
+# Inputs are valid 65% of the period after the edge and held 0.25 ns;
+# outputs are required 65% of the period before the next edge and held
+# 0.10 ns.
+set capture_clock  cap_n
+set capture_period 4069.0
+
 set rx_inputs  [get_ports {rx_data[*] rx_valid rx_band}]
 set rx_outputs [get_ports {rx_cap_req rx_band_sel rx_gain_step[*]}]
 

@@ -43,13 +43,6 @@ set_max_delay 1111.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
-# Rate clocks
-# ----------------------------------------------------------------------------
-# obs_w and obs_n still clock the enable chains of the rate mux, which never
-# pass both clocks together. Paths between them stay timed.
-set_clock_groups -logically_exclusive -allow_paths -group [get_clocks obs_w] -group [get_clocks obs_n]
-
-# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # The enable chains stay on the receiver clocks. CAP_RATE reaches them from
@@ -76,6 +69,7 @@ set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clo
 set_false_path -hold -from [get_clocks obs_n] -to [get_clocks scan_clk]
 
 # Each enable chain reads the other chain's state through its first stage.
+# obs_w and obs_n both run at the mux inputs, so these are real crossings.
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks obs_n]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_w] -to [get_clocks obs_n]
