@@ -9,11 +9,13 @@ source flow/route_common.tcl
 open_routing_stage 11_global_route
 
 # Slack kept in hand (ps). Setup keeps 1% of the core period for what
-# extraction adds over the estimate from global routes. Hold keeps 6 ps,
-# since a block's hold reads 4 to 6 ps worse in flat timing at the chip's
-# top than in the block alone.
+# extraction adds over the estimate from global routes. Hold keeps 12 ps:
+# 6 ps because a block's hold reads 4 to 6 ps worse in flat timing at the
+# chip's top than in the block alone, and 6 ps because sign-off's
+# extraction read the scan entry paths up to 3.4 ps worse than this
+# estimate (scan_in[7] in shift at FF: 6.0 ps here, 2.65 ps at sign-off).
 set setup_margin 11.0
-set hold_margin  6.0
+set hold_margin  12.0
 
 estimate_parasitics -global_routing
 report_scene_slack 12_route_repair "before repair"

@@ -77,6 +77,27 @@ proc domain_of {flop} {
     error "scan stitch: the clock of [$flop getName] reaches no test mux"
 }
 
+# 1 where the flop's clock passes a clock gate on its way from the test mux
+proc behind_gate {flop} {
+    set net [net_of $flop CLK]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match "ICG*" $master_name]} {
+            return 1
+        } elseif {[regexp {^(BUF|HB)} $master_name]} {
+            set net [net_of $inst A]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -278,8 +299,31 @@ proc lockup_after {flop chain} {
 set lockup_count 0
 set chain_lines {}
 set list_lines  {}
+# Each chain starts on a flop that no clock gate drives. The scan_in budget
+# counts from the tree's mean arrival, and a head behind a gate was clocked
+# up to 25 ps after it, which left the entry path under 3 ps of hold at FF.
+proc head_first {members} {
+    set domain [dict get $::domain_of_flop [[lindex $members 0] getName]]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set flop [lindex $members $index]
+        set name [$flop getName]
+        if {[dict get $::domain_of_flop $name] ne $domain} {
+            break
+        }
+        if {[second_stage_of $name] ne "" || [dict exists $::second_stages $name] || [behind_gate $flop]} {
+            continue
+        }
+        return [linsert [lreplace $members $index $index] 0 $flop]
+    }
+    return $members
+}
+
+set gated_heads 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set members [lrange $walk [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set members [head_first [lrange $walk [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]]
+    if {[behind_gate [lindex $members 0]]} {
+        incr gated_heads
+    }
     set net [port_net "scan_in\[$chain\]"]
     set previous ""
     set lockups {}
@@ -342,6 +386,6 @@ foreach line $list_lines {
     puts $report $line
 }
 close $report
-puts "scan stitch: $chain_count chains of $shortest to $longest flops, $lockup_count lockup latches"
+puts "scan stitch: $chain_count chains of $shortest to $longest flops, $lockup_count lockup latches, $gated_heads heads behind a clock gate"
 
 save_stage 6_scan_stitch
