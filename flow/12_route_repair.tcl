@@ -11,9 +11,10 @@ open_routing_stage 11_global_route
 # Slack kept in hand (ps). Setup keeps 1% of the core period for what
 # extraction adds over the estimate from global routes. Hold keeps 12 ps:
 # 6 ps because a block's hold reads 4 to 6 ps worse in flat timing at the
-# chip's top than in the block alone, and 6 ps because sign-off's
-# extraction read the scan entry paths up to 3.4 ps worse than this
-# estimate (scan_in[7] in shift at FF: 6.0 ps here, 2.65 ps at sign-off).
+# chip's top than in the block alone, and 6 ps for what detailed routing
+# and sign-off's extraction take off this estimate. In shift at FF the
+# worst hold read 10.97 ps here after repair, 5.84 ps once extracted and
+# 2.65 ps at sign-off.
 set setup_margin 11.0
 set hold_margin  12.0
 
