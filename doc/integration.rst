@@ -253,7 +253,7 @@ shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
 The clocks at the register clock pins were read by
 ``flow/report_clock_reach.tcl`` (commit a03506d) on the database after the
 clock trees. In wide mode cap_w reaches the 938 registers of the capture
-domain, core_clk 11,102 registers and macro clock pins and ring_clk 238,
+domain, core_clk 11,102 register clock pins and ring_clk 238,
 while cap_n reaches none. obs_w and obs_n each reach only the seven flops
 of their own enable chain and its reset synchroniser, in every mode.
 Narrow mode is the same with cap_n in place of cap_w, and in shift mode
