@@ -41,7 +41,7 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts clock_reach early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+.PHONY: all synth floorplan global_place place cts clock_reach exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
@@ -139,13 +139,23 @@ cts: $(PNR_DIR)/$(TREE_STAGE).odb $(TREE_REPORTS)
 # reaches no register and each enable chain keeps its receiver clock.
 REACH_STAGE ?= final
 
-clock_reach: $(PNR_DIR)/$(REACH_STAGE).odb
+# $(call mode_reports,SCRIPT,TAG): flow/SCRIPT.tcl on the routed database in
+# every mode, printing the lines that start with TAG
+define mode_reports
 	@mkdir -p $(LOG_DIR)
 	@for mode in $(MODES); do \
-	    env $(PNR_ENV) STAGE=$(REACH_STAGE) MODE=$$mode timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_clock_reach.tcl \
-	        > $(LOG_DIR)/clock_reach_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/clock_reach_$$mode.log; exit 1; }; \
-	    grep -h "^clock_reach " $(LOG_DIR)/clock_reach_$$mode.log; \
+	    env $(PNR_ENV) STAGE=$(REACH_STAGE) MODE=$$mode timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl \
+	        > $(LOG_DIR)/$(1)_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/$(1)_$$mode.log; exit 1; }; \
+	    grep -h "^$(2) " $(LOG_DIR)/$(1)_$$mode.log; \
 	done
+endef
+
+clock_reach: $(PNR_DIR)/$(REACH_STAGE).odb
+	$(call mode_reports,report_clock_reach,clock_reach)
+
+# Endpoints that each timing exception covers, in every mode
+exceptions: $(PNR_DIR)/$(REACH_STAGE).odb
+	$(call mode_reports,report_exceptions,exceptions)
 
 # Routing and the later stages
 include mk/route.mk

@@ -102,6 +102,9 @@ proc open_stage {stage mode {corner ss}} {
 }
 
 proc stage_has_tree {stage} {
+    if {$stage eq "final"} {
+        return 1
+    }
     if {![regexp {^([0-9]+)_} $stage -> number]} {
         error "common: stage name '$stage' has no number"
     }
