@@ -5,17 +5,16 @@
 #
 # make route          global and detailed routing, fill, final database, GDS
 # make pictures       layout, clock and congestion pictures in runs/
-# make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC
+# make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC, checked
 # make signoff_route  sign-off's slack, electrical and routing checks
 
 ifndef TREE_STAGE
 $(error mk/route.mk is included before TREE_STAGE, the last stage of the clock trees, is set)
 endif
 
-.PHONY: route pictures handoff signoff_route
+.PHONY: route pictures signoff_route
 
 ROUTE_COMMON  := flow/route_common.tcl
-HANDOFF_DIR   := $(BUILD_DIR)/handoff
 LAYOUT_VIEWER ?= openroad -no_init -exit
 
 # Lines of a stage's log that tell its outcome
@@ -88,40 +87,7 @@ pictures: $(PICTURES)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners' SPEF files are
-# the one extraction of the final stage. Each Liberty view is written in a
-# session of its own corner.
-HANDOFF_ENV := $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
-HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF_DIR)/lychee_orx_$(mode).sdc)
-HANDOFF_FILES := $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_DIR)/lychee_orx.v \
-                 $(HANDOFF_DIR)/lychee_orx_ss.lib $(HANDOFF_DIR)/lychee_orx_ff.lib \
-                 $(HANDOFF_DIR)/lychee_orx_ss.spef $(HANDOFF_DIR)/lychee_orx_ff.spef $(HANDOFF_SDC)
-
-# $(call handoff_run,SCRIPT,LOG,SETTINGS)
-define handoff_run
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	env $(HANDOFF_ENV) $(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/handoff/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 \
-	    || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }
-endef
-
-$(HANDOFF_DIR)/lychee_orx.gds: $(PNR_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/lychee_orx.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
-	$(call handoff_run,abstract,handoff_abstract)
-
-$(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SDC) &: $(PNR_DIR)/final.odb flow/handoff/netlist.tcl $(ROUTE_COMMON) $(SDC_FILES)
-	$(call handoff_run,netlist,handoff_netlist)
-
-$(HANDOFF_DIR)/lychee_orx_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/handoff/timing_view.tcl $(SDC_FILES)
-	$(call handoff_run,timing_view,handoff_timing_view_$*,CORNER=$*)
-
-$(HANDOFF_DIR)/lychee_orx_%.spef: $(PNR_DIR)/final.spef
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-handoff: $(HANDOFF_FILES)
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed layout

@@ -10,6 +10,7 @@ file mkdir $handoff_dir
 
 read_db $pnr_dir/final.odb
 
-# Every layer that the block uses is blocked over the whole die, with the
-# pins cut out: the chip routes over the block on no layer that it uses.
+# Every layer that the block uses is blocked over the whole die, M8 and M9
+# too, where the supply pins are its straps: the chip routes no signal over
+# the block.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/lychee_orx.lef

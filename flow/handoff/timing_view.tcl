@@ -1,52 +1,60 @@
 # ============================================================================
-# timing_view.tcl : Liberty timing view of the routed block
+# timing_view.tcl : Liberty timing view of one mode at one corner
 # ============================================================================
-# Variables: CORNER (ss or ff), HANDOFF_DIR. Reads final.odb and final.spef,
-# writes lychee_orx_<corner>.lib. Run once a corner, each in a session of
-# its own: with both corners loaded, the fast view takes the slow corner's
-# clock-to-output delays.
+# Variables: MODE, CORNER, HANDOFF_DIR, and HANDOFF_VIEW_HOOK, a script of
+# the router's own notes on the view. Reads final.odb, the hand-off
+# parasitics and the constraints of the mode and corner; writes
+# lychee_orx_<mode>_<corner>.lib and its notes.
 
 source flow/common.tcl
 
+set mode        $env(MODE)
 set corner      $env(CORNER)
 set handoff_dir $env(HANDOFF_DIR)
-set sdc_dir     $handoff_dir/view_sdc
-file mkdir $sdc_dir
+set view        lychee_orx_${mode}_$corner
+set work_dir    $handoff_dir/work
+file mkdir $work_dir
 
-foreach file [concat [kit_library_files $corner] [macro_library_files]] {
-    read_liberty $file
-}
+# Each view is written in a session of its own corner: with both corners
+# loaded, the fast view takes the slow corner's clock-to-output delays.
+read_libraries $corner
 read_db $pnr_dir/final.odb
 
 # ----------------------------------------------------------------------------
 # Constraints of the view
 # ----------------------------------------------------------------------------
-# The wide mode's constraints without their set_driving_cell lines: a
-# driving cell on the clock ports would be counted into every arc of the
-# view, and the chip's own drivers are timed at the chip.
-set removed 0
-foreach name {clocks wide functional} {
-    set source [open constraints/$name.sdc r]
-    set lines [split [read $source] "\n"]
-    close $source
-    set copy [open $sdc_dir/$name.sdc w]
-    foreach line $lines {
-        if {[regexp {^\s*set_driving_cell\s} $line]} {
-            incr removed
-            continue
-        }
-        puts $copy $line
-    }
-    close $copy
-}
+# The view reads the hand-off constraints without their driving cells: a
+# driver on a clock port would be counted into every arc of the view, and
+# the chip's own drivers are timed at the chip.
+set source [open $handoff_dir/$view.sdc r]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+set removed [expr {[llength $lines] - [llength $kept]}]
 if {$removed == 0} {
     error "timing view: no set_driving_cell line found to leave out; the constraints have changed"
 }
+set view_sdc [open $work_dir/$view.view.sdc w]
+puts $view_sdc [join $kept "\n"]
+close $view_sdc
 puts "timing view: $removed set_driving_cell lines left out of the view's constraints"
 
-set ::clock_tree_built 1
-read_sdc $sdc_dir/wide.sdc
-read_wire_values
-read_spef $pnr_dir/final.spef
+read_sdc $work_dir/$view.view.sdc
+read_spef $handoff_dir/work/lychee_orx.spef
 
-write_timing_model -library_name lychee_orx_$corner $handoff_dir/lychee_orx_$corner.lib
+# ----------------------------------------------------------------------------
+# View
+# ----------------------------------------------------------------------------
+tee -variable written [list write_timing_model -library_name $view $handoff_dir/$view.lib]
+
+# The router's warnings on what the view leaves out go beside it.
+set notes {}
+if {[info exists env(HANDOFF_VIEW_HOOK)] && $env(HANDOFF_VIEW_HOOK) ne ""} {
+    source $env(HANDOFF_VIEW_HOOK)
+    set notes [view_notes $written]
+}
+set target [open $handoff_dir/$view.notes w]
+foreach note $notes {
+    puts $target $note
+}
+close $target

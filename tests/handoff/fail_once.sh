@@ -1,0 +1,174 @@
+#!/usr/bin/env bash
+# ============================================================================
+# fail_once.sh : every hand-off check on spoilt views, each must fail
+# ============================================================================
+# Usage: fail_once.sh HANDOFF_DIR DATABASE_DIR REPORT_JSON INPUTS WORK_DIR
+#   HANDOFF_DIR   the views that make handoff wrote
+#   DATABASE_DIR  the routed database they came from (final.def is read)
+#   REPORT_JSON   sign-off's slack report, INPUTS the hashes of what it read
+#   WORK_DIR      folder for the spoilt copies
+# Environment: PLATFORM_DIR, HANDOFF_TIMER, as for the checks.
+#
+# Each check runs on a copy of the views with one fault put in, and the SDC
+# check also on sign-off figures of another layout. The script exits 1 if
+# any of them passes.
+
+set -uo pipefail
+
+if [ "$#" -ne 5 ]; then
+    echo "usage: fail_once.sh HANDOFF_DIR DATABASE_DIR REPORT_JSON INPUTS WORK_DIR" >&2
+    exit 2
+fi
+
+export PYTHONDONTWRITEBYTECODE=1
+
+tests=$(cd "$(dirname "$0")" && pwd)
+views=$(realpath "$1")
+database=$(realpath "$2")
+report=$(realpath "$3")
+inputs=$(realpath "$4")
+work=$(realpath -m "$5")
+rm -rf "$work"
+mkdir -p "$work"
+
+passed_wrongly=0
+
+# $1 label, then the command; the command must exit non-zero
+expect_failure() {
+    local label=$1
+    shift
+    "$@" > "$work/$label.log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "fail_once: $label PASSED on a bad input (see $work/$label.log)"
+        passed_wrongly=$((passed_wrongly + 1))
+    else
+        echo "fail_once: $label fails as it must (exit $status): $(grep -m1 -E 'MISS|cannot check' "$work/$label.log")"
+    fi
+}
+
+# $1 name: a folder that links every view but the one to be spoilt
+views_but() {
+    local folder=$work/$1
+    mkdir -p "$folder"
+    for file in "$views"/*; do
+        if [ -f "$file" ]; then
+            ln -sf "$file" "$folder/"
+        fi
+    done
+    echo "$folder"
+}
+
+# ----------------------------------------------------------------------------
+# Spoilt copies
+# ----------------------------------------------------------------------------
+# A pin moved by one track, and M5 no longer blocked
+python3 - "$views/lychee_orx.lef" "$work" <<'PYTHON'
+import re
+import sys
+
+source, work = sys.argv[1:]
+with open(source) as text:
+    lef = text.read()
+pin = re.search(r"PIN coef_band\n.*?RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;", lef, re.S)
+moved = f"RECT  {pin.group(1)} {float(pin.group(2)) + 0.144:.3f} {pin.group(3)} {float(pin.group(4)) + 0.144:.3f} ;"
+start = lef.index("RECT", pin.start())
+with open(f"{work}/moved_pin.lef", "w") as text:
+    text.write(lef[:start] + moved + lef[lef.index("\n", start):])
+with open(f"{work}/open_m5.lef", "w") as text:
+    text.write(re.sub(r"    LAYER M5 ;\n(     RECT .*\n)+", "", lef))
+PYTHON
+
+# The GDS without its fillers
+python3 - "$views/lychee_orx.gds" "$work/unfilled.gds" <<'PYTHON'
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("lychee_orx")
+fillers = [instance for instance in top.each_inst() if instance.cell.name.startswith("FILLER")]
+for instance in fillers:
+    instance.delete()
+layout.write(sys.argv[2])
+PYTHON
+
+# A cell of another library in the netlist
+netlist_views=$(views_but netlist)
+rm "$netlist_views/lychee_orx.v"
+sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_OTHER_KIT /' "$views/lychee_orx.v" > "$netlist_views/lychee_orx.v"
+
+# A net without parasitics
+spef_views=$(views_but spef)
+rm "$spef_views/lychee_orx_ss.spef"
+python3 - "$views/lychee_orx_ss.spef" "$spef_views/lychee_orx_ss.spef" <<'PYTHON'
+import re
+import sys
+
+with open(sys.argv[1]) as text:
+    spef = text.read()
+first = re.search(r"^\*D_NET .*?^\*END\n", spef, re.M | re.S)
+with open(sys.argv[2], "w") as text:
+    text.write(spef[:first.start()] + spef[first.end():])
+PYTHON
+
+# A path into the install
+install_views=$(views_but install)
+rm "$install_views/lychee_orx_wide_ss.sdc"
+sed '5a source /opt/signoff/sdc.tcl' "$views/lychee_orx_wide_ss.sdc" > "$install_views/lychee_orx_wide_ss.sdc"
+
+# An input budget 1 ns later than sign-off's
+budget_views=$(views_but budget)
+rm "$budget_views/lychee_orx_wide_ss.sdc"
+sed '0,/^set_input_delay \([0-9.]*\) \(.*-max .*coef_ready.*\)$/s//set_input_delay 1742.0 \2/' \
+    "$views/lychee_orx_wide_ss.sdc" > "$budget_views/lychee_orx_wide_ss.sdc"
+
+# Sign-off figures of another layout
+sed '1s/^[0-9a-f]\{8\}/00000000/' "$inputs" > "$work/other_layout.sha256"
+
+# A view whose setup time at coef_ready is 50 ps short
+model_views=$(views_but model)
+rm "$model_views/lychee_orx_wide_ss.lib"
+python3 - "$views/lychee_orx_wide_ss.lib" "$model_views/lychee_orx_wide_ss.lib" <<'PYTHON'
+import re
+import sys
+
+with open(sys.argv[1]) as text:
+    lib = text.read()
+pin = lib.index('pin("coef_ready")')
+check = lib.index("timing_type : setup_rising;", pin)
+end = lib.index("\n      }\n", check)
+
+
+def shorter(found):
+    return f"{float(found.group(0)) - 50.0:.2f}"
+
+
+with open(sys.argv[2], "w") as text:
+    text.write(lib[:check] + re.sub(r"-?\d+\.\d+|-?\d+(?=[,\"])", shorter, lib[check:end]) + lib[end:])
+PYTHON
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def=$database/final.def
+expect_failure abstract_moved_pin  python3 "$tests/abstract_check.py" "$work/moved_pin.lef" "$def"
+expect_failure abstract_open_m5    python3 "$tests/abstract_check.py" "$work/open_m5.lef" "$def"
+expect_failure abstract_missing    python3 "$tests/abstract_check.py" "$work/none.lef" "$def"
+expect_failure gds_unfilled        python3 "$tests/gds_check.py" "$work/unfilled.gds" "$def"
+expect_failure gds_missing         python3 "$tests/gds_check.py" "$work/none.gds" "$def"
+expect_failure netlist_other_cell  python3 "$tests/netlist_check.py" "$netlist_views/lychee_orx.v" "$def" \
+    "$netlist_views/lychee_orx_ss.spef"
+expect_failure spef_missing_net    python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
+    "$spef_views/lychee_orx_ss.spef"
+expect_failure sdc_install_path    python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" wide_ss
+expect_failure sdc_late_budget     python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" wide_ss
+expect_failure sdc_other_layout    python3 "$tests/sdc_check.py" "$views" "$report" "$work/other_layout.sha256" "$def"
+expect_failure model_short_setup   python3 "$tests/model_check.py" "$model_views" wide_ss
+
+if [ "$passed_wrongly" -gt 0 ]; then
+    echo "fail_once: $passed_wrongly checks passed a bad input"
+    exit 1
+fi
+echo "fail_once: every hand-off check failed on each bad input"
