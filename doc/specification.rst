@@ -501,20 +501,34 @@ clock gate.
 
 Timing is closed in the three modes of the following table.
 
-====== ========================================= =========================
+====== ========================================= ===============================
 mode   case analysis                             clocks at registers
-====== ========================================= =========================
-wide   test_mode 0, scan_en 0, obs_n gating 0    core_clk, obs_w, ring_clk
-narrow test_mode 0, scan_en 0, obs_w gating 0    core_clk, obs_n, ring_clk
-shift  test_mode 1, scan_en 1                    scan_clk
-====== ========================================= =========================
+====== ========================================= ===============================
+wide   test_mode 0, scan_en 0, obs_n gating 0    core_clk, cap_w, ring_clk,
+                                                 obs_w and obs_n (enable chains)
+narrow test_mode 0, scan_en 0, obs_w gating 0    core_clk, cap_n, ring_clk,
+                                                 obs_w and obs_n (enable chains)
+shift  test_mode 1, scan_en 1                    scan_clk, obs_w and obs_n
+                                                 (enable chains)
+====== ========================================= ===============================
 
-In each functional mode only the deselected clock's AND gating pin is held
-at 0. The selected clock's gating pin stays free, so the clock-gating setup
-and hold checks from its enable flop to the AND cell are timed. Both rate
-clocks are defined in every mode and declared logically exclusive with
-``-allow_paths``. The enable chains' cross paths are bounded by
-``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+Each gated branch of the rate mux carries a generated clock of its own,
+``cap_w`` on the output of the obs_w AND gate and ``cap_n`` on that of the
+obs_n AND gate. The capture domain is clocked by one of them, and the two
+are declared logically exclusive behind the mux. In each functional mode
+only the deselected clock's AND gating pin is held at 0, so the deselected
+rate clock reaches no register. The selected clock's gating pin stays free,
+so the clock-gating setup and hold checks from its enable flop to the AND
+cell are timed.
+
+``obs_w`` and ``obs_n`` clock the two enable chains in every mode and run
+together at the mux inputs. They are joined by no clock group. Each chain
+reads the other chain's enable through its first stage, and both cross
+paths are bounded by ``set_max_delay -ignore_clock_latency`` at the obs_w
+period with ``set_false_path -hold``. Every crossing of the capture domain
+is bounded on ``cap_w`` or ``cap_n``. The receiver port's delays stay on the
+receiver clock at the pin (``obs_w`` or ``obs_n``), and each port path
+reaches the capture registers through the mux and the capture tree.
 
 8.5 Rate switch
 ---------------
