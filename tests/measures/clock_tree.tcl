@@ -414,12 +414,11 @@ foreach domain {core capture ring} {
     }
 }
 
-# In shift the three trees share scan_clk. Chains that pass from one tree
-# to another do so through lockup latches, so the spread across the trees is
-# given without a limit; each tree's own skew is judged above.
+# In shift the three trees share scan_clk, which is one domain: the spread
+# of its arrivals over all three trees is held to the skew limit too.
 if {$mode eq "shift"} {
-    puts [format "clock_tree %s %s scan_clk over the three trees: spread of arrivals %.1f ps (no limit)" \
-        $mode $corner [expr {$scan_last - $scan_first}]]
+    set scan_skew [expr {$scan_last - $scan_first}]
+    puts "clock_tree $mode $corner scan_clk over the three trees: [judge skew $scan_skew $skew_limit]"
 }
 puts [format "clock_tree %s %s: %d registers ahead of the muxes (enable chains and their reset synchronisers) not in a domain" $mode $corner [llength $apart]]
 
