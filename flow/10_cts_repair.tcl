@@ -38,7 +38,7 @@ report_scene_slack "after the tree"
 # ============================================================================
 # In shift mode scan_clk reaches the three trees through their test muxes.
 # The capture and ring trees are shallower than the core tree, which left
-# scan_clk's arrivals 101 ps apart at SS over the three (route-04), against
+# scan_clk's arrivals 101 ps apart at SS over the three (route-03), against
 # 80 ps for a domain. Buffers on scan_clk ahead of the capture and ring muxes
 # bring each tree's mean arrival to within half a buffer of the core tree's.
 # Functional clocks do not pass them.
