@@ -293,10 +293,13 @@ OWN_CHECKS := scan_flush four_state capture_domain measures
 
 own_checks: $(OWN_CHECKS)
 
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 signoff: route power_sources
 	@status=0; \
-	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff || status=1; \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
 	exit $$status
 
