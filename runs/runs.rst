@@ -19,12 +19,20 @@ synth-01    c2aad16    synthesis, LANES 2 to 4   +27 est 0     --     --       -
 place-01    b687162    detailed placement, 4 ln  -1.8    -1.8  +0.7   --       --    77,243
 route-01    3434fba    GDS, partial sign-off     +38.9   0     +8.9   0        0 (1) 70,936
 route-02    0cc08b7    GDS, full sign-off        +36.9   0     +8.5   0        0     69,595
+route-03    62b56c7    GDS, timing sign-off (3)  +36.9   0     +8.5   0        --    --
+route-04    2b71f4f    GDS, sign-off (4)         +43.7   0     +10.5  0        0     70,875
+route-05    8106733    GDS, flow and measures    +33.1 f 0     +10.1 f 0        0 (5) --
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
 route-02's layout was built at commit 3434fba; commit 0cc08b7 keeps its
 layout scripts and settings. Its cells are counted after the clock trees.
 (2) Lanes 3 and 4: 69,981 and 75,827 cells.
+(3) The constraints of commit a03506d on the layout of 62b56c7: sdc,
+constrained, exceptions, slack and clocks only.
+(4) The timing, layout, decks and logic groups; exceptions open.
+(5) The router's violation count. Figures marked f are the flow's own, with
+its extraction.
 
 place-01 ran on the working tree before commit b687162, at four lanes, with
 the stage files of that commit. It showed that placed timing met the trial
