@@ -12,13 +12,19 @@ The reviews worked concrete cases through the plan and recomputed its
 budgets. Nothing was simulated or laid out for a finding. The table below
 keeps each failing case, its severity, the fix, and the test or run that
 covers it with its state. A state of "passing" means that the covering test
-or run passed on commit 0cc08b7 (bench, own simulations, and the sign-off
-run route-02). A state of "open" means that it did not pass.
+or run passed in the release run release-01 (runs/release-01.rst). A state
+of "open" means that it did not pass.
 
-DR-6 is open. Sign-off's sdc and exceptions checks pass in all three modes,
-but its constrained check cannot see the bounds on the enable chains' cross
-paths, because the timer drops every path of a logically exclusive clock
-group. The project's timing report times both paths under their bound.
+The fix that the plan first gave for DR-6 was wrong. A logically exclusive
+group between obs_w and obs_n cuts every path between them, ``-allow_paths``
+or not, and both clocks run at the mux inputs, so the enable chains' cross
+paths are real crossings. The two receiver clocks now stand in no group, and
+both cross paths are bounded. The exclusive group joins the generated rate
+clocks cap_w and cap_n behind the mux (specification 8.4, run route-03).
+Sign-off's constrained check passes in all three modes. DR-6 stays open
+all the same: sign-off's exceptions check fails on that group, which
+matches no path because each mode's case analysis already stops the
+deselected rate clock (signoff/pending).
 
 The units of the plan gained one, ``orx_sequencer``, which holds the
 scheduling apart from the data units. It adds no interface at the ports and
@@ -40,19 +46,21 @@ DR-2  Running sums wrap after hours and never forget;  serious  Saturating leaky
       sums start random                                         cleared after reset and on a rate change (5.3, 1.3)
 DR-3  Throughput left out alignment                    serious  Other set is filled and aligned during the Gram    bench run workload,            passing 
                                                                 passes; fold_cycles defined (1.2)                  FIGURE fold_cycles
-DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset synchronously on their own falling   bench run rate_switch,         passing 
-      capture clock on a dead input                             edges; chain of CAP_RATE starts after reset (8.1)   FIGURE cap_pulse_ns
+DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset synchronously on their own falling   bench run rate_switch;         passing 
+      capture clock on a dead input                             edges; chain of CAP_RATE starts after reset (8.1)   capture-domain simulation
 DR-5  FIFO write pointer needs a capture edge to       serious  Pointers and their synchronisers reset             bench run cap_reset            passing 
       reset                                                     asynchronously (8.2)
-DR-6  Exclusive group matched no path, or cut the      serious  Case analysis on gating pins; cross paths bounded; sign-off sdc, constrained,     open    
-      crossing bounds                                           -logically_exclusive -allow_paths (8.4)            exceptions in three modes
+DR-6  Exclusive group matched no path, or cut the      serious  Case analysis on the deselected gating pin; rate   sign-off sdc, constrained;     open    
+      crossing bounds                                           clocks cap_w, cap_n exclusive behind the mux;      exceptions open on the group;
+                                                                obs_w, obs_n in no group, cross paths bounded      make clock_reach
+                                                                (8.4)
 DR-7  Macro rows did not fit the core                  serious  Capture macros as three facing pairs on the south  first floorplan and global     passing 
                                                                 edge; sums macros at the north-east corner (10)    route
 DR-8  Core clock tree above 350 ps in LVT              serious  SLVT tree on M5 and M6 with a double-width rule;   own clock report per domain    passing 
                                                                 one ICG level (9.3)
 DR-9  RTL frozen with paths that cannot close          serious  Trial bar of -5% at placement; freeze after the    placed timing, then routed     passing 
                                                                 first routed timing                                 timing before the freeze
-DR-L1 Shortest capture pulse at the duty bound         lesser   Duty cycle bounded at 49.2% to 50.8% (8.1)         bench run rate_switch          passing 
+DR-L1 Shortest capture pulse at the duty bound         lesser   Duty cycle bounded at 49.2% to 50.8% (8.1)         capture-domain simulation      passing 
 DR-L2 A muted band zeroes diagonal entries             lesser   Floor on the scaled diagonal (6)                   model test and bench case      passing 
 DR-L3 Next capture before the coefficients are         lesser   A band's next capture waits for acceptance (1.1)   bench run backpressure         passing 
       accepted
