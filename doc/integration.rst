@@ -11,26 +11,213 @@ Lychee-ORX integration notes
 chip must provide around it and what the block's views contain. Ports,
 protocols and registers are in the Lychee-ORX interface specification.
 
-1. Views
-========
+1. Hand-off views
+=================
 
-The hand-off views are built by ``make handoff`` from a clean checkout. They
-are listed in the following table.
+``make handoff`` writes the block's views from the routed database into
+``build/handoff`` and then checks each of them with a script of
+``tests/handoff``. ``HANDOFF_FROM`` may name another folder that holds a
+routed database (``final.odb``, ``final.def`` and ``final.gds``), which is
+then read as it stands. ``make handoff_fail_once`` runs every check on
+spoilt copies of the views, and each must fail. The views are given in the
+following table with their use at the chip.
 
-=========== ================================= ===============================
-view        file                              contents
-=========== ================================= ===============================
-GDS         build/handoff/lychee_orx.gds      layout with kit cells, macros
-                                              as references
-LEF         build/handoff/lychee_orx.lef      abstract: outline, pins,
-                                              obstructions up to M7
-Liberty     build/handoff/lychee_orx_*.lib    timing view per corner, SS and
-                                              FF
-netlist     build/handoff/lychee_orx.v        final netlist
-SPEF        build/handoff/lychee_orx_*.spef   parasitics per corner
-SDC         constraints/{wide,narrow,shift}   one file a mode, with the files
-                                              they source
-=========== ================================= ===============================
+======== =================================== ===================================
+view     file                                use
+======== =================================== ===================================
+GDS      ``lychee_orx.gds``                  stream-in at the chip, with the
+                                             kit's cell layouts, fillers in
+                                             every row and the SRAM macros as
+                                             empty cells of their own names
+LEF      ``lychee_orx.lef``                  floorplan and routing of the chip,
+                                             with the outline, the signal pins,
+                                             the M9 straps as supply pins and
+                                             M1 to M9 blocked over the die
+netlist  ``lychee_orx.v``                    flat chip timing, LVS and
+                                             simulation, with the scan chains
+                                             and without fillers and taps
+SPEF     ``lychee_orx_ss.spef``,             parasitics of every net, for flat
+         ``lychee_orx_ff.spef``              timing with the netlist
+Liberty  ``lychee_orx_<mode>_<corner>.lib``  chip timing with the block as one
+         (wide, narrow; ss, ff)              cell, in the functional modes
+SDC      ``lychee_orx_<mode>_<corner>.sdc``  timing the block alone on its
+         (wide, narrow, shift; ss, ff)       netlist and SPEF, and the budgets
+                                             that the chip meets at the pins
+======== =================================== ===================================
+
+1.1 Checks
+----------
+
+Each check is given in the following table with what it holds the view to.
+The timer of the checks is OpenSTA.
+
+============= ====================== ==========================================
+view          script                 held to
+============= ====================== ==========================================
+LEF           ``abstract_check.py``  size, pin names, directions, layers,
+                                     shapes and sides equal to the DEF's,
+                                     and obstructions on M1 to M7 over the
+                                     whole core
+GDS           ``gds_check.py``       one top cell, each master's instances as
+                                     in the DEF with the fillers, a layout in
+                                     every cell but the macros, and the
+                                     extent within the die
+netlist,      ``netlist_check.py``   links with the kit's cells and the two
+SPEF                                 macros alone, holds every cell of the
+                                     DEF but fill and taps, each scan input
+                                     reaches a scan pin and each scan output
+                                     leaves a register, and every net with a
+                                     load has parasitics
+SDC           ``sdc_check.py``       no path into the install, sourced file
+                                     or reference pin, read with no warning,
+                                     and the worst setup and hold of each
+                                     mode and corner within 0.5 ps of
+                                     sign-off's
+Liberty       ``model_check.py``     worst setup and hold slack of every data
+                                     port through the view within 5 ps of
+                                     flat timing under the same constraints
+============= ====================== ==========================================
+
+The SDC check takes sign-off's figures from a slack-only run on the same
+layout and constraints, which ``make handoff`` starts in
+``build/handoff_slack``.
+
+1.2 Parasitics
+--------------
+
+The SPEF is extracted again from ``final.def`` in OpenROAD, with the kit's
+extraction rules and the platform's via resistances, as sign-off extracts
+it. On the layout of commit 3a85fa4, the wide-mode SDC at SS gave a worst
+setup slack of 28.00 ps with the router's own extraction of the final stage,
+against sign-off's 36.94 ps, and 36.94 ps with this one. The kit has one
+set of extraction rules, so the SS and FF files hold the same extraction.
+
+1.3 Constraints and port budgets
+--------------------------------
+
+Each mode has one SDC file a corner, generated from ``constraints/`` by
+``flow/handoff/sdc.tcl``. The budgets of the coefficient and ring ports,
+and of every port in shift mode, count from the mean clock arrival at the
+registers of their domain, which differs between the corners. The block's
+own constraints place each budget at the register whose arrival lies
+nearest that mean, through a reference pin. The hand-off files hold the
+resulting delays at the pins instead. An input delay adds that register's
+clock arrival (late for ``-max``, early for ``-min``), and an output delay
+subtracts it (early for ``-max``, late for ``-min``). The receiver port's
+budgets count from the edge at ``obs_w_clk`` or ``obs_n_clk`` and stand as
+numbers already. The delays of the layout of commit 2b71f4f are given in the
+following table, in ps.
+
+============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
+modes        corner ports        clock      budget    early  late   in max  in min  out max out min
+============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
+wide, narrow SS     ``coef_*``   core_clk   499.95    202.21 241.50 741.45  202.21  297.74  -241.50
+wide, narrow FF     ``coef_*``   core_clk   499.95    130.69 153.95 653.90  130.69  369.26  -153.95
+wide, narrow SS     ``ring_*``   ring_clk   5000.00   113.26 136.25 5136.25 113.26  4886.74 -136.25
+wide, narrow FF     ``ring_*``   ring_clk   5000.00   75.19  88.74  5088.74 75.19   4924.81 -88.74
+shift        SS     data ports   scan_clk   4000.00   221.71 257.10 4257.10 221.71  3778.29 -257.10
+shift        FF     data ports   scan_clk   4000.00   137.44 159.79 4159.79 137.44  3862.56 -159.79
+wide         all    ``rx_*``     obs_w      1322.43   none   none   1322.43 250.00  1322.43 -100.00
+narrow       all    ``rx_*``     obs_n      2644.85   none   none   2644.85 250.00  2644.85 -100.00
+============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
+
+The budget is 45% of the core_clk period, 50% of the ring_clk period, 40%
+of the scan_clk period or 65% of the receiver clock's period, and the
+minimum delays are 0 from the same arrival. The receiver port's hold
+budgets are 0.25 ns in and 0.10 ns out. The reference register of each row
+is named in the file beside its delays. The timer also credits
+an output path with the clock reconvergence between its launching register
+and the reference register. A number at the pin cannot carry that credit,
+so the output budgets of the hand-off files are tighter than sign-off's by
+it.
+
+Sign-off times with on-chip variation and with recovery, removal and
+clock-gating checks, and the files must be read so. The kit's clock gates
+condition their clock arc on ``ENA`` or ``SE``, and an OpenSTA timer drops
+the arc where ``scan_en`` holds ``SE`` at 1. The registers behind every
+gate then go untimed in shift mode. Shift mode must therefore be timed with
+the gates' arcs free of that condition, as sign-off does. ``make handoff``
+writes such copies of the kit's sequential libraries to
+``build/handoff/work/liberty``.
+
+Read on the hand-off netlist and SPEF of the layout of commit 2b71f4f,
+every file gives sign-off's worst slack to 0.01 ps. The figures are given in
+the following table, in ps.
+
+====== ====== ======= ======
+mode   corner setup   hold
+====== ====== ======= ======
+wide   SS     +43.72  +25.55
+wide   FF     +337.18 +10.48
+narrow SS     +43.72  +25.55
+narrow FF     +337.18 +10.48
+shift  SS     +949.41 +25.55
+shift  FF     +899.91 +10.48
+====== ====== ======= ======
+
+The wide and narrow files draw one warning each from the timer. It says
+that the rate clock of the deselected branch (cap_n in wide mode, cap_w in
+narrow mode) has no path from its master, because the case analysis holds
+that branch closed. The SDC check fails on this warning.
+
+1.4 Timing views
+----------------
+
+Each view is written in a session of its own corner, from the SDC of its
+mode and corner without the driving cells, so that no driver is counted
+into its arcs. A view holds the setup and hold arcs of each input against
+its clock pin, the clock-to-output arcs, the clock tree's early and late
+latency, the pin capacitances and the minimum period and pulse width. Every
+data port is timed against one clock pin: ``coef_*`` on ``core_clk``,
+``ring_*`` on ``ring_clk`` and ``rx_*`` on ``obs_w_clk`` or ``obs_n_clk``.
+The setup and hold arcs hold the block's 5% on-chip variation, but the
+delay arcs are written without it. The chip must therefore derate the
+instance's cell delays by 5% early and late, as the block's constraints do.
+
+The view writer leaves out every exception with ``-through`` or ``-to``.
+Constraints on the block's inner pins and on the rate clocks ``cap_w`` and
+``cap_n`` stay inside the block too. These exceptions, and what the chip
+must state in their place, are given in the following table.
+
+=========================== ============ =========================== ==============================
+paths                       modes        block's exception           at the chip
+=========================== ============ =========================== ==============================
+crossings between core_clk, all          ``set_max_delay``           nothing, because they join
+ring_clk, obs_w, obs_n,                  ``-ignore_clock_latency``   the block's own registers and
+cap_w, cap_n and scan_clk                and ``set_false_path        no port arc of a view crosses
+                                         -hold``                     clocks
+``scan_out[*]``             wide, narrow 10000 ps, no hold, ``-to``  the same bound and no hold on
+                                                                     the paths through these pins
+``scan_in[*]``              wide, narrow 10000 ps, no hold,          the same bound and no hold on
+                                         ``-from``                   the paths through these pins
+``rst_n``                   all          1111 ps, no hold, ``-from`` the same bound and no hold on
+                                                                     the path to this pin
+=========================== ============ =========================== ==============================
+
+The model check times every data port under the view's constraints twice,
+flat on the netlist and SPEF and through the view as one instance of a top,
+with the 5% derate on the view's delay arcs. The result of the layout of
+commit 2b71f4f is given in the following table, as the view's slack less
+the flat slack, in ps.
+
+=============== ========== ======================= ======================= ==============
+view            port paths most pessimistic        most optimistic         over 5 ps
+=============== ========== ======================= ======================= ==============
+wide, SS        351        -15.25 (``ring_in[6]``  +0.76 (``rx_data[22]``  4
+                           hold)                   hold)
+wide, FF        351        -9.12 (``ring_in[6]``   +0.28 (``rx_data[61]``  3
+                           hold)                   hold)
+narrow, SS      351        -15.25 (``ring_in[6]``  +0.87 (``rx_data[24]``  4
+                           hold)                   hold)
+narrow, FF      351        -9.12 (``ring_in[6]``   +0.36 (``rx_data[60]``  3
+                           hold)                   hold)
+=============== ========== ======================= ======================= ==============
+
+Every port path agrees within 2 ps but those of ``ring_in[0]``,
+``ring_in[5]``, ``ring_in[6]``, ``ring_in[7]`` and ``coef_ready``, where the
+views are pessimistic by up to 15.25 ps. The views are never more than
+0.87 ps optimistic. The cause of the pessimism is not known yet, and the
+check fails on it.
 
 2. Pins
 =======
