@@ -191,14 +191,16 @@ def main():
     # Pins: names, directions, layers, shapes, sides
     lef_names, def_names = set(lef["pins"]), set(layout["pins"])
     judge(lef_names == def_names,
-          f"{len(lef_names)} pins in the LEF, {len(def_names)} in the DEF; "
-          f"only in the LEF: {sorted(lef_names - def_names)[:5]}, only in the DEF: {sorted(def_names - lef_names)[:5]}")
+          f"{len(lef_names)} pins in the LEF, {len(def_names)} in the DEF"
+          + (f"; only in the LEF: {sorted(lef_names - def_names)[:5]}, only in the DEF: "
+             f"{sorted(def_names - lef_names)[:5]}" if lef_names != def_names else ", the same names"))
     wrong_direction = [name for name in lef_names & def_names
                        if lef["pins"][name]["direction"] != layout["pins"][name]["direction"]]
-    judge(not wrong_direction, f"pin directions equal the DEF's (differ: {sorted(wrong_direction)[:5]})")
+    judge(not wrong_direction, "pin directions equal the DEF's"
+          + (f" but for {sorted(wrong_direction)[:5]}" if wrong_direction else ""))
     moved = [name for name in lef_names & def_names
              if lef["pins"][name]["shapes"] != layout["pins"][name]["shapes"]]
-    judge(not moved, f"pin layers and shapes equal the DEF's (differ: {sorted(moved)[:5]})")
+    judge(not moved, "pin layers and shapes equal the DEF's" + (f" but for {sorted(moved)[:5]}" if moved else ""))
 
     sides = {}
     for name in sorted(lef_names & def_names):

@@ -70,11 +70,10 @@ import sys
 source, work = sys.argv[1:]
 with open(source) as text:
     lef = text.read()
-pin = re.search(r"PIN coef_band\n.*?RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;", lef, re.S)
+pin = re.search(r"PIN coef_band\n.*?\n\s+RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;", lef, re.S)
 moved = f"RECT  {pin.group(1)} {float(pin.group(2)) + 0.144:.3f} {pin.group(3)} {float(pin.group(4)) + 0.144:.3f} ;"
-start = lef.index("RECT", pin.start())
 with open(f"{work}/moved_pin.lef", "w") as text:
-    text.write(lef[:start] + moved + lef[lef.index("\n", start):])
+    text.write(lef[:lef.rindex("RECT", 0, pin.start(1))] + moved + lef[pin.end():])
 with open(f"{work}/open_m5.lef", "w") as text:
     text.write(re.sub(r"    LAYER M5 ;\n(     RECT .*\n)+", "", lef))
 PYTHON
@@ -113,16 +112,30 @@ with open(sys.argv[2], "w") as text:
     text.write(spef[:first.start()] + spef[first.end():])
 PYTHON
 
-# A path into the install
+# A path into the install, in the shift file, which the timer reads without
+# a warning
 install_views=$(views_but install)
-rm "$install_views/lychee_orx_wide_ss.sdc"
-sed '5a source /opt/signoff/sdc.tcl' "$views/lychee_orx_wide_ss.sdc" > "$install_views/lychee_orx_wide_ss.sdc"
+rm "$install_views/lychee_orx_shift_ss.sdc"
+sed '5a source /opt/signoff/sdc.tcl' "$views/lychee_orx_shift_ss.sdc" > "$install_views/lychee_orx_shift_ss.sdc"
 
-# An input budget 1 ns later than sign-off's
+# Input hold budgets 1 ns earlier than sign-off's
 budget_views=$(views_but budget)
-rm "$budget_views/lychee_orx_wide_ss.sdc"
-sed '0,/^set_input_delay \([0-9.]*\) \(.*-max .*coef_ready.*\)$/s//set_input_delay 1742.0 \2/' \
-    "$views/lychee_orx_wide_ss.sdc" > "$budget_views/lychee_orx_wide_ss.sdc"
+rm "$budget_views/lychee_orx_shift_ss.sdc"
+python3 - "$views/lychee_orx_shift_ss.sdc" "$budget_views/lychee_orx_shift_ss.sdc" <<'PYTHON'
+import re
+import sys
+
+with open(sys.argv[1]) as text:
+    sdc = text.read()
+
+
+def earlier(found):
+    return f"set_input_delay {float(found.group(1)) - 1000.0:.4f} {found.group(2)}"
+
+
+with open(sys.argv[2], "w") as text:
+    text.write(re.sub(r"^set_input_delay ([0-9.]+) (.* -min .*)$", earlier, sdc, flags=re.M))
+PYTHON
 
 # Sign-off figures of another layout
 sed '1s/^[0-9a-f]\{8\}/00000000/' "$inputs" > "$work/other_layout.sha256"
@@ -162,8 +175,8 @@ expect_failure netlist_other_cell  python3 "$tests/netlist_check.py" "$netlist_v
     "$netlist_views/lychee_orx_ss.spef"
 expect_failure spef_missing_net    python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
     "$spef_views/lychee_orx_ss.spef"
-expect_failure sdc_install_path    python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" wide_ss
-expect_failure sdc_late_budget     python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" wide_ss
+expect_failure sdc_install_path    python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" shift_ss
+expect_failure sdc_early_budget    python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" shift_ss
 expect_failure sdc_other_layout    python3 "$tests/sdc_check.py" "$views" "$report" "$work/other_layout.sha256" "$def"
 expect_failure model_short_setup   python3 "$tests/model_check.py" "$model_views" wide_ss
 

@@ -81,15 +81,15 @@ def main():
         count = instance.na * instance.nb if instance.is_regular_array() else 1
         found[name] = found.get(name, 0) + count
     differ = sorted(name for name in set(expected) | set(found) if expected.get(name, 0) != found.get(name, 0))
-    judge(not differ, f"{sum(found.values())} cell instances in the GDS, {sum(expected.values())} in the DEF "
-                      f"(counts differ for {differ[:5]})")
+    judge(not differ, f"{sum(found.values())} cell instances in the GDS, {sum(expected.values())} in the DEF"
+                      + (f", counts differ for {differ[:5]}" if differ else ", each master alike"))
 
     fillers = sum(count for name, count in found.items() if FILLERS.match(name))
     judge(fillers > 0 and fillers == sum(count for name, count in expected.items() if FILLERS.match(name)),
           f"{fillers} filler cells, as in the DEF")
 
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not BLACK_BOXES.match(cell.name))
-    judge(not empty, f"every cell but the SRAM macros has a layout (empty: {empty[:5]})")
+    judge(not empty, "every cell but the SRAM macros has a layout" + (f" but for {empty[:5]}" if empty else ""))
 
     box = top.dbbox()
     inside = (box.left >= die[0] - 1e-3 and box.bottom >= die[1] - 1e-3

@@ -87,8 +87,9 @@ def top_constraints(view_commands):
     derates of its macros stay out. A clock generated on an inner pin is
     replaced, in the port delays, by its master at the block's clock pin,
     with the delay counted from the edge at that pin; other commands on
-    such a clock stay with the block. The global derates stay, since the
-    view's delay arcs are written without them."""
+    such a clock stay with the block. The global derates stay on delays
+    alone: the view's delay arcs are written without them, and its setup
+    and hold arcs with them."""
     masters = {}
     for command in view_commands:
         found = re.match(r"create_clock -name (\S+) .*\[get_ports \{?([^\]\}]+)\}?\]", command)
@@ -112,6 +113,8 @@ def top_constraints(view_commands):
         elif named:
             left.append(command)
             continue
+        if re.fullmatch(r"set_timing_derate -(early|late) [0-9.]+", command):
+            command = command.replace("set_timing_derate", "set_timing_derate -cell_delay -net_delay")
         kept.append(re.sub(r"^current_design \S+", "current_design orx_chip", command))
     return "\n".join(kept) + "\n", left
 
@@ -177,28 +180,28 @@ def main():
         for mode, corner in chosen:
             view = f"lychee_orx_{mode}_{corner}"
             flat, model = jobs[(mode, corner, "flat")].result(), jobs[(mode, corner, "model")].result()
-            judge(not model.alarms, f"{view}: the top read the view without a warning "
-                                    f"({len(model.alarms)}: {model.alarms[:3]})")
+            judge(not model.alarms, f"{view}: the top read the view without a warning"
+                  + (f", but gave {len(model.alarms)}: {model.alarms[:3]}" if model.alarms else ""))
             flat_slack, model_slack = slacks(flat), slacks(model)
-            worst = {"max": (0.0, None), "min": (0.0, None)}
+            differences = []
             misses = []
             for name in sorted(flat_slack):
-                for index, side in enumerate(("max", "min")):
+                for index, side in enumerate(("setup", "hold")):
                     own, theirs = model_slack.get(name, (None, None))[index], flat_slack[name][index]
                     if own is None and theirs is None:
                         continue
                     if own is None or theirs is None:
                         misses.append(f"{name} {side}: view {own}, flat {theirs}")
                         continue
-                    difference = own - theirs
-                    if abs(difference) > abs(worst[side][0]):
-                        worst[side] = (difference, name)
-                    if abs(difference) > TOLERANCE_PS:
+                    differences.append((own - theirs, f"{name} {side}"))
+                    if abs(own - theirs) > TOLERANCE_PS:
                         misses.append(f"{name} {side}: view {own:+.2f}, flat {theirs:+.2f} ps")
+            differences.sort()
             timed = sum(1 for name in flat_slack for value in flat_slack[name] if value is not None)
-            judge(not misses, f"{view}: {timed} port paths agree within {TOLERANCE_PS} ps "
-                              f"({len(misses)} do not: {misses[:4]})")
-            summary.append((view, timed, worst))
+            judge(not misses, f"{view}: {timed} port paths agree within {TOLERANCE_PS} ps"
+                  + (f", but {len(misses)} do not: {misses[:4]}" if misses else ""))
+            summary.append((view, timed, differences[0] if differences else None,
+                            differences[-1] if differences else None))
 
             for line in read(os.path.join(views, f"{view}.notes")).splitlines():
                 print(f"model_check: {view}: the view's writer says: {line.strip()}")
@@ -211,10 +214,10 @@ def main():
     for command, names in left_out.items():
         print(f"model_check:   {command}")
         print(f"model_check:       in {', '.join(names)}")
-    print(f"model_check: {'view':22s} {'paths':>6s} {'setup, worst difference':>30s} {'hold, worst difference':>30s}")
-    for view, timed, worst in summary:
-        cells = [f"{worst[side][0]:+.2f} ps at {worst[side][1]}" if worst[side][1] else "none" for side in ("max", "min")]
-        print(f"model_check: {view:22s} {timed:6d} {cells[0]:>30s} {cells[1]:>30s}")
+    print("model_check: view minus flat slack (ps), the most pessimistic and the most optimistic port path:")
+    for view, timed, lowest, highest in summary:
+        cells = [f"{found[0]:+7.2f} {found[1]}" if found else "none" for found in (lowest, highest)]
+        print(f"model_check:   {view:22s} {timed:4d} paths   {cells[0]:28s} {cells[1]}")
     if MISSES:
         print(f"model_check: {len(MISSES)} misses")
         return 1

@@ -61,11 +61,13 @@ def main():
         os.makedirs(os.path.dirname(log), exist_ok=True)
         result = timer.run("netlist_check.tcl", log, {"NETLIST": netlist, "SPEF": spef})
         judge(not result.alarms, f"{os.path.basename(spef)}: the timer read the netlist and parasitics without a "
-                                 f"warning ({len(result.alarms)}: {result.alarms[:3]})")
+                                 f"warning" + (f", but gave {len(result.alarms)}: {result.alarms[:3]}"
+                                               if result.alarms else ""))
         if index == 0:
             instances = int(result.values("instances")[0][0])
             unbound = result.values("unbound")[0]
-            judge(unbound[0] == "0", f"every instance is a cell of the kit or an SRAM macro (unbound: {unbound})")
+            judge(unbound[0] == "0", "every instance is a cell of the kit or an SRAM macro"
+                  + (f", but {unbound[0]} are not: {unbound[1:]}" if unbound[0] != "0" else ""))
             judge(instances == logic_cells,
                   f"{instances} instances in the netlist, {logic_cells} cells in the DEF without fill and taps")
             scan_flops = int(result.values("scan_flops")[0][0])
@@ -80,8 +82,9 @@ def main():
         missing = counts["missing"][0]
         judge(missing[0] == "0" and counts["partial"][0][0] == "0",
               f"{os.path.basename(spef)} annotates every net with a load: {missing[0]} nets without parasitics "
-              f"{missing[1:]}, {counts['partial'][0][0]} in part; {counts['unloaded'][0][0]} drivers without a "
-              f"load have no wire")
+              + (f"{missing[1:]} " if missing[1:] else "")
+              + f"and {counts['partial'][0][0]} in part; {counts['unloaded'][0][0]} drivers without a load "
+              f"have no wire")
 
     if MISSES:
         print(f"netlist_check: {len(MISSES)} misses")
