@@ -105,8 +105,8 @@ resulting delays at the pins instead. An input delay adds that register's
 clock arrival (late for ``-max``, early for ``-min``), and an output delay
 subtracts it (early for ``-max``, late for ``-min``). The receiver port's
 budgets count from the edge at ``obs_w_clk`` or ``obs_n_clk`` and stand as
-numbers already. The delays of the layout of commit 2b71f4f are given in the
-following table, in ps.
+numbers already. The delays of run route-04 (commit 2b71f4f) are given in
+the following table, in ps.
 
 ============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
 modes        corner ports        clock      budget    early  late   in max  in min  out max out min
@@ -140,7 +140,7 @@ the gates' arcs free of that condition, as sign-off does. ``make handoff``
 writes such copies of the kit's sequential libraries to
 ``build/handoff/work/liberty``.
 
-Read on the hand-off netlist and SPEF of the layout of commit 2b71f4f,
+Read on the hand-off netlist and SPEF of run route-04 (commit 2b71f4f),
 every file gives sign-off's worst slack to 0.01 ps. The figures are given in
 the following table, in ps.
 
@@ -196,8 +196,8 @@ cap_w, cap_n and scan_clk                and ``set_false_path        no port arc
 
 The model check times every data port under the view's constraints twice,
 flat on the netlist and SPEF and through the view as one instance of a top,
-with the 5% derate on the view's delay arcs. The result of the layout of
-commit 2b71f4f is given in the following table, as the view's slack less
+with the 5% derate on the view's delay arcs. The result of run route-04
+(commit 2b71f4f) is given in the following table, as the view's slack less
 the flat slack, in ps.
 
 =============== ========== ======================= ======================= ==============
