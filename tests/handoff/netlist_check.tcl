@@ -17,7 +17,7 @@ set instances 0
 foreach instance [get_cells *] {
     incr instances
     set cell [get_property $instance liberty_cell]
-    if {$cell eq ""} {
+    if {$cell in {"" NULL}} {
         lappend unbound [get_full_name $instance]
     } elseif {[llength [get_lib_pins -quiet [get_name $cell]/SI]] > 0} {
         incr scan_flops
