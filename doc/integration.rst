@@ -216,8 +216,11 @@ narrow, FF      351        -9.12 (``ring_in[6]``   +0.36 (``rx_data[60]``  3
 Every port path agrees within 2 ps but those of ``ring_in[0]``,
 ``ring_in[5]``, ``ring_in[6]``, ``ring_in[7]`` and ``coef_ready``, where the
 views are pessimistic by up to 15.25 ps. The views are never more than
-0.87 ps optimistic. The cause of the pessimism is not known yet, and the
-check fails on it.
+0.87 ps optimistic. The router, which writes the views, times these five
+ports slower than OpenSTA does: its own flat timing of the same netlist,
+SPEF and constraints gives the views' figures to 0.01 ps (``ring_in[6]``
+hold +50.60 ps, against +65.86 ps in OpenSTA). The check fails on these
+five ports.
 
 2. Pins
 =======
