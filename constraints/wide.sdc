@@ -13,9 +13,10 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops and clock gates take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
-# obs_n is deselected: its AND gate of the rate mux is held closed. The
-# gate of obs_w stays free, so that its clock-gating checks are timed.
-set_case_analysis 0 [get_pins u_clkrst.u_rate_and_n/B]
+# obs_n is deselected: its input of the rate mux's OR gate is held at 0.
+# Both AND gates stay free, so that their clock-gating checks are timed and
+# each rate clock keeps its path from its receiver clock.
+set_case_analysis 0 [get_pins u_clkrst.u_rate_or/B]
 
 # ----------------------------------------------------------------------------
 # Receiver port, west edge: obs_w at the pin

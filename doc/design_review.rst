@@ -85,9 +85,9 @@ R2-3  A rate change clears the sums but leaves         serious  A rate change ca
       old-rate captures in process; a flushed band              and solve of both bands, ends a fold in progress,
       never gets coefficients and stops for good                clears the sums and requests both bands afresh
                                                                 (1.3)
-R2-4  Case analysis on both gating pins removes the    serious  Only the deselected gating pin is held at 0; the   sign-off slack (gating) in     passing 
-      clock-gating checks that keep the mux                     selected one stays free and is timed (8.4)         wide and narrow
-      glitch-free
+R2-4  Case analysis on both gating pins removes the    serious  No gating pin is held: the deselected input of    sign-off slack (gating) in     passing 
+      clock-gating checks that keep the mux                     the mux's OR gate is held at 0, and both AND       wide and narrow
+      glitch-free                                               gates are timed (8.4)
 R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          passing 
       the receivers'; samples stored twice or skipped           receivers and CAP_RATE, wait for the enables,
                                                                 RUN = 1 (1.4)

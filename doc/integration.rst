@@ -423,18 +423,18 @@ enable of every clock gate. Scan has 12 chains on ``scan_in[11:0]`` and
 
 The block is timed in three modes on one layout, at SS (0.63 V, 100 C) with
 5% OCV and at FF. Each mode fixes its pins by case analysis, as the
-following table gives. In the functional modes only the deselected
-branch's AND gate is held closed, so the clock-gating checks on the
-selected AND cell stay timed.
+following table gives. In the functional modes the deselected branch's
+input of the rate mux's OR gate is held at 0. Both AND gates stay free, so
+the clock-gating checks on both AND cells stay timed.
 
 ====== ===================================== ==============================
 mode   case analysis                         clocks at the registers
 ====== ===================================== ==============================
 wide   ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_w, ring_clk;
-       ``u_clkrst.u_rate_and_n/B`` 0         obs_w and obs_n at the enable
+       ``u_clkrst.u_rate_or/B`` 0            obs_w and obs_n at the enable
                                              chains
 narrow ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_n, ring_clk;
-       ``u_clkrst.u_rate_and_w/B`` 0         obs_w and obs_n at the enable
+       ``u_clkrst.u_rate_or/A`` 0            obs_w and obs_n at the enable
                                              chains
 shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
                                              the enable chains

@@ -501,25 +501,25 @@ clock gate.
 
 Timing is closed in the three modes of the following table.
 
-====== ========================================= ===============================
-mode   case analysis                             clocks at registers
-====== ========================================= ===============================
-wide   test_mode 0, scan_en 0, obs_n gating 0    core_clk, cap_w, ring_clk,
-                                                 obs_w and obs_n (enable chains)
-narrow test_mode 0, scan_en 0, obs_w gating 0    core_clk, cap_n, ring_clk,
-                                                 obs_w and obs_n (enable chains)
-shift  test_mode 1, scan_en 1                    scan_clk, obs_w and obs_n
-                                                 (enable chains)
-====== ========================================= ===============================
+====== ============================================ ===============================
+mode   case analysis                                clocks at registers
+====== ============================================ ===============================
+wide   test_mode 0, scan_en 0, OR input of obs_n 0  core_clk, cap_w, ring_clk,
+                                                    obs_w and obs_n (enable chains)
+narrow test_mode 0, scan_en 0, OR input of obs_w 0  core_clk, cap_n, ring_clk,
+                                                    obs_w and obs_n (enable chains)
+shift  test_mode 1, scan_en 1                       scan_clk, obs_w and obs_n
+                                                    (enable chains)
+====== ============================================ ===============================
 
 Each gated branch of the rate mux carries a generated clock of its own,
 ``cap_w`` on the output of the obs_w AND gate and ``cap_n`` on that of the
 obs_n AND gate. The capture domain is clocked by one of them, and the two
 are declared logically exclusive behind the mux. In each functional mode
-only the deselected clock's AND gating pin is held at 0, so the deselected
-rate clock reaches no register. The selected clock's gating pin stays free,
-so the clock-gating setup and hold checks from its enable flop to the AND
-cell are timed.
+the deselected clock's input of the mux's OR gate is held at 0, so the
+deselected rate clock reaches no register. Both AND gates stay free, so the
+clock-gating setup and hold checks from each enable flop to its AND cell
+are timed, and each rate clock keeps its path from its receiver clock.
 
 ``obs_w`` and ``obs_n`` clock the two enable chains in every mode and run
 together at the mux inputs. They are joined by no clock group. Each chain

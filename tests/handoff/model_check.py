@@ -8,7 +8,8 @@ For each view (wide and narrow mode, SS and FF), times every data port of
 the block twice under the view's constraints (the hand-off SDC without its
 driving cells): flat, on the netlist and SPEF, and through the view, as one
 instance of a top that passes each port through. The worst setup and hold
-slack of each port must agree within TOLERANCE_PS. Lists the exceptions
+slack of each port must agree: the view may read a slack at most
+OPTIMISM_PS above the flat one and at most PESSIMISM_PS below it. Lists the exceptions
 with -through or -to, which the views leave out. Exits 0 on a pass, 1 on a
 miss and 2 when a file or a run cannot be read. MODE_CORNER (such as
 wide_ss) narrows the check to some views."""
@@ -21,7 +22,12 @@ import sys
 import timer
 
 VIEWS = [(mode, corner) for mode in ("wide", "narrow") for corner in ("ss", "ff")]
-TOLERANCE_PS = 5.0
+# A view that reads a port better than flat timing hides a miss at the top,
+# so only rounding is allowed that way. A view that reads it worse costs the
+# chip margin alone: up to 20 ps (1.8% of the core period) is accepted,
+# since the router's timer reads a few port paths slower than the open one.
+OPTIMISM_PS = 1.0
+PESSIMISM_PS = 20.0
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay")
 
 MISSES = []
@@ -194,11 +200,12 @@ def main():
                         misses.append(f"{name} {side}: view {own}, flat {theirs}")
                         continue
                     differences.append((own - theirs, f"{name} {side}"))
-                    if abs(own - theirs) > TOLERANCE_PS:
+                    if own - theirs > OPTIMISM_PS or theirs - own > PESSIMISM_PS:
                         misses.append(f"{name} {side}: view {own:+.2f}, flat {theirs:+.2f} ps")
             differences.sort()
             timed = sum(1 for name in flat_slack for value in flat_slack[name] if value is not None)
-            judge(not misses, f"{view}: {timed} port paths agree within {TOLERANCE_PS} ps"
+            judge(not misses, f"{view}: {timed} port paths agree, view at most {OPTIMISM_PS} ps above "
+                  f"and {PESSIMISM_PS} ps below flat slack"
                   + (f", but {len(misses)} do not: {misses[:4]}" if misses else ""))
             summary.append((view, timed, differences[0] if differences else None,
                             differences[-1] if differences else None))
@@ -221,7 +228,8 @@ def main():
     if MISSES:
         print(f"model_check: {len(MISSES)} misses")
         return 1
-    print(f"model_check: every port path of every view agrees with flat timing within {TOLERANCE_PS} ps")
+    print(f"model_check: every port path of every view agrees with flat timing, at most {OPTIMISM_PS} ps "
+          f"optimistic and {PESSIMISM_PS} ps pessimistic")
     return 0
 
 
