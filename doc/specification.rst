@@ -560,6 +560,11 @@ samples lost outside the flush     0                   0
 samples repeated outside the flush 0                   0
 ================================== =================== ==========
 
+Run release-01 (commit 4bb7530) repeated the four standard runs on the same
+RTL and testbench. Each gave the figures of the same run of rate-switch-01:
+14 to 17 switches to narrow and 12 to wide, 1.0010 ns as the shortest
+phase, and no sample lost or repeated.
+
 9. Timing budgets
 =================
 
