@@ -210,11 +210,15 @@ budgets leave, and the port registers lie within 2.4 ps of the domain's
 mean.
 
 ``flow/report_clock_reach.tcl`` also ran on the release database in every
-mode, from a folder of links to it. It gives the same counts: cap_w (wide)
+mode, from a folder of links to it, with the flow scripts and constraints of
+an export of commit 4bb7530. It gives these counts: cap_w (wide)
 or cap_n (narrow) at the 938 capture registers, core_clk at 11,102 clock
 pins, ring_clk at 238 and the deselected rate clock at none. In shift mode
 scan_clk reaches the 12,278 registers of all three trees. In every mode
-obs_w and obs_n reach only the seven flops of their own chain each.
+obs_w and obs_n reach only the seven flops of their own chain each. The
+constraints of commit f9542ba, which hold the deselected input of the rate
+mux's OR gate in place of its AND gate's gating pin, give the same counts
+on this database.
 
 5. Checks on bad inputs
 =======================
@@ -262,5 +266,7 @@ clock tree nets                     326              366
   half the rate, and its power was not analysed.
 * The kit has one set of extraction rules, so the SS and FF clock trees
   were timed on the same parasitics.
+* The clock trees were timed with the constraints of commit 4bb7530. Those
+  of commit f9542ba were used for the clock reach counts alone.
 * The domain of a logic cell follows only the registers it feeds, so logic
   that feeds registers of two domains counts as shared.
