@@ -340,8 +340,9 @@ coefficient ``coef_index`` of band ``coef_band``.
 
 The block holds the following units. The requirements estimate about 50,000
 placed cells. At ``LANES = 2``, the lane count nearest that estimate, the
-block places 69,595 cells after the clock trees (run route-02), so the
-planned figure of this specification is about 70,000 placed cells. The
+block places 69,595 cells after the clock trees (run route-02) and 70,080
+in its final layout (run release-01), so the planned figure of this
+specification is about 70,000 placed cells. The
 solver (about 19,700 synthesised cells) and the aligner (about 14,200) take
 most of the difference. The counts by unit are in the run records.
 
@@ -625,9 +626,10 @@ stay on a vertical edge.
 
 Static IR drop must stay within 3% of the supply on each rail. The analysis
 uses 3 mW for each 256x64 macro and 5 mW for each 256x128 macro. These are
-estimates, not datasheet figures. The macros' Liberty power tables are left
-out of the analysis so that macro power is not counted twice, and the power
-report marks macro power as an estimate.
+estimates, not datasheet figures. Sign-off adds them to the power that
+the macros' Liberty tables give on the workload (20.5 mW for the eight in
+run release-01), so the macros enter the IR analysis with 48.5 mW in all,
+and the drop errs high. The power report marks macro power as an estimate.
 
 The grid is fed from a bump grid of the chip: VDD and VSS bumps alternate
 on a 50 um pitch in x and y, and each bump feeds the M9 strap below it.
