@@ -6,106 +6,100 @@ from the feedback receivers, aligns the observation, builds a 16-term
 polynomial basis, accumulates its correlation matrix in complex MAC lanes and
 sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 `lychee_orx`, with a 900 MHz core clock, two capture rates (491.52 and
-245.76 MHz), scan shift and eight SRAM macros. The lane count is 2.
+245.76 MHz) behind a glitch-free mux, scan shift and eight SRAM macros. The
+lane count is 2.
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of run route-02: the six capture macros
-along the south edge in facing pairs, the two sums macros at the north-east
-corner, and the receiver pins on the west edge.
+The picture shows the routed layout of run release-01: the six capture
+macros along the south edge in facing pairs, the two sums macros at the
+north-east corner, and the receiver pins on the west edge.
 
 ## Targets and results
 
-The table gives each target of the requirements against the measured
-figure. Figures come from run route-02 (layout of commit 3434fba, whose
-layout scripts and settings commit 0cc08b7 keeps; full sign-off) unless the
-run column says otherwise. runs/route-02-signoff.rst gives the run.
+The table gives each target of the requirements against the measured figure.
+Figures come from run release-01 (runs/release-01.rst): `make signoff` from a
+clean checkout of commit 4bb7530, which rebuilt the layout from synthesis and
+ran the whole sign-off and the project's own checks.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz, setup at SS with 5% OCV | setup WNS +36.9 ps at SS (wide, narrow), +621 ps (shift) | route-02, sign-off slack |
-| hold | FF and SS | hold WNS +8.5 ps at FF (wide, narrow), +2.7 ps (shift) | route-02, sign-off slack |
-| placed cells | about 50,000 (estimate) | 69,595 after the trees, 1.39 times the plan | route-02, tests/measures |
-| SLVT share | at most 35% | 7.02% | route-02, tests/measures |
-| starting utilisation, outline | 54%, 3:2 | 54.08%, 223.56 x 149.04 um | route-02, floorplan report |
-| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.14% (15.0 mV), at 63.8 mW | route-02, sign-off power and ir run alone with the bump points of commit 0cc08b7 |
-| clock insertion, core and capture | at most 350 ps | core 271.9 ps, capture 220.2 ps at SS (301.0 and 243.0 from scan_clk) | route-02, tests/measures, placement parasitics |
-| clock skew per domain | at most 80 ps | 24.5 ps at most (core, FF) | route-02, tests/measures, placement parasitics |
-| scan chains | 12, balanced within 5% | 12 chains of 1,018 to 1,020 flops (0.20%) | route-02, tests/measures |
-| fold_cycles x LANES | at most 81,900 | 38,943 x 2 = 77,886 | bench run workload, commit 0cc08b7 |
-| shortest capture pulse | at least 1.0 ns | 1.001 ns | capture-domain simulation, commit 0cc08b7 |
-| lost or repeated samples | 0 | 0 and 0, 22 live switches (bench); 0 and 0, 26 to 29 (capture domain) | bench run rate_switch; capture-domain simulation |
-| DRC, LVS | no error beyond a stock block's | pass, pass | route-02, sign-off drc and lvs |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +45.0 ps (wide, narrow), +1010 ps (shift) | sign-off slack |
+| hold | SS and FF, every mode | WNS +10.3 ps at FF, +25.3 ps at SS, in all three modes | sign-off slack |
+| placed cells | about 50,000 (estimate) | 70,080, 1.40 times the plan (LANES = 2) | sign-off placement; tests/measures |
+| SLVT share | at most 35% of cells | 3.47% of cells (2,434 of 70,080), 2.63% of cell area | tests/measures, runs/analysis-02.rst |
+| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.98% of the scan-swapped netlist | sign-off goals; tests/measures |
+| layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
+| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.3 mV), at 63.76 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 251.3 ps, capture 210.5 ps (wide) and 209.1 ps (narrow) at SS; 274.9 and 235.7 ps from scan_clk | tests/measures, routed database |
+| clock skew per domain | at most 80 ps | 23.2 ps at most within a tree; scan_clk over all three trees 59.0 ps at SS, 37.3 ps at FF | tests/measures, routed database |
+| scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
+| throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884 | bench run workload |
+| shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
+| lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
+| DRC, LVS | no error beyond a stock block's | pass, pass | sign-off drc, lvs |
 
-SRAM power in the IR analysis is an estimate: 3 mW a 256x64 macro and 5 mW a
-256x128 macro, as the requirements give, in place of the macros' own tables.
-The macros' timing views are typical only, so paths through them carry a 10%
-derate and rest on an estimate.
+SRAM power and every path through a macro are estimates. The macros have
+typical timing views only, so their paths carry a 10% derate, and the IR
+analysis takes the requirements' 3 mW for each 256x64 macro and 5 mW for
+each 256x128 macro. Power is that of the bench's sustained workload in wide
+mode at the typical corner.
 
 ## Status
 
-The design is not signed off. The whole sign-off of run route-02 ended
-SIGNOFF FAIL: 23 checks passed (among them slack, clocks, electrical, sdc,
-exceptions, drc, lvs, routing, placement, grid, power, equiv, rtl, crossings,
-structure, bench and coverage); gatesim, ir and goals failed; mutants and
-constrained stay open on pending rows. runs/route-02-signoff.txt holds the
-report's lines and runs/signoff.csv its figures.
+The design is not signed off. Run release-01 ended `SIGNOFF OPEN`: 27
+checks passed and one is open on its pending row. runs/release-01-signoff.txt
+holds the report's check lines, and runs/signoff.csv its figures.
 
-Closed: function (12 bench runs bit-exact against the model, coverage
-99.2% of lines and 98.4% of branches in run route-02),
-timing in all three modes at SS and FF on the routed layout, clock trees,
-scan (the flush shifts all 12 chains of the routed netlist), floorplan,
-routing, DRC and LVS, static IR drop, equivalence of the routed netlist
-with synthesis and with the RTL, the throughput goal and the rate-switch
-figures.
+Closed:
+
+- Function: 12 bench runs bit-exact against the model, 24 of 24 gate-level
+  runs on the synthesised and the routed netlist, coverage 99.50% of lines
+  and 98.62% of branches, 28 of 30 mutants caught and 16 of 20 in control
+  logic.
+- Timing in wide, narrow and shift mode at SS with OCV and at FF on one
+  routed database, with the clocks, electrical, sdc and constrained checks.
+  The enable chains' cross paths between obs_w and obs_n are bounded and
+  seen by sign-off.
+- Equivalence of the routed netlist with synthesis and with the RTL,
+  structure and crossings.
+- Floorplan, placement, routing, grid, static IR drop, DRC and LVS.
+- The project's own checks: scan flush of all 12 chains, four-state reset
+  simulation, capture-domain simulation, floorplan holder, clock-tree and
+  scan measures, clock reach and exception reports.
 
 Open:
 
-- gatesim: every failure came from the all-ones start or one random start,
-  where the bench judged macro accesses made during reset. The bench now
-  judges them only after reset release (commit f7b6ab1). Gate-level
-  simulation has not been run again.
-- ir: the run fed the grid at the bump points of the earlier four-lane die,
-  six of which lie outside the two-lane die. The configuration now holds the
-  two-lane die's points (commit 0cc08b7), and power and ir run again alone
-  on the same layout passed: 2.39% on VDD and 2.14% on VSS.
-- goals: the capture clock's pulse width cannot be printed by the bench
-  (see below). The capture-domain simulation stands in.
+- `exceptions:paths`. The requirements (item 9) ask each mode to fix the
+  rate mux select by case analysis and to declare the two rate clocks
+  exclusive. The rate clocks cap_w and cap_n stand behind the mux in one
+  logically exclusive group, but once the select is fixed the deselected
+  rate clock reaches no register, so the group matches no path in any mode,
+  and sign-off counts it as an exception that matches none. The row in
+  signoff/pending starts with 'tool:'. `make clock_reach` stands in: it
+  fails unless every capture register has exactly one clock and the
+  deselected one reaches none (runs/route-03-crossings.rst).
 
 The RTL is frozen at commit b393e23. Later RTL changes must name a report, a
 review finding or a failing test.
 
-Open items stand in signoff/pending, each with its reason:
-
-- The enable chains' cross paths between obs_w and obs_n: the timer drops
-  every path of a logically exclusive clock group, even with `-allow_paths`,
-  so sign-off's constrained check cannot see their bounds. This is a tool
-  fault. flow/report_timing.tcl stands in and times both paths under their
-  bound.
-- Mutants: 25 of 30 caught, against a bar of 26. The survivors and why no
-  test reaches them are listed in the pending row.
-- The goal on the capture clock's pulse width: the bench may not reach
-  inside the design and the capture clock has no port, so the bench cannot
-  print it. The project's capture-domain simulation measures it (1.001 ns).
-
 ## Use
 
-The test command is `make test`. It runs the model's own tests, checks that
-the committed bench cases are what the model makes, runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the
-capture-domain and four-state simulations, the flow through scan stitching
-with the floorplan and scan holder, the early constraint check, and the
-equivalence proof of the stitched netlist against the RTL.
+| command | what it does |
+|---|---|
+| `make test` | what CI runs: the model's tests, the bench cases against the model, sign-off's lock, design, bench, coverage and mutant checks, the capture-domain and four-state simulations, synthesis and the flow through scan stitching, the floorplan holder, sign-off's early check and the equivalence proof of the stitched netlist against the RTL |
+| `make route` | the layout from synthesis to GDS |
+| `make signoff` | the layout, then the whole sign-off and the project's own checks (scan flush, four-state and capture-domain simulations, measures); fails when either fails |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their checks |
+| `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout |
 
-`make route` builds the layout to GDS, `make signoff` runs the whole
-sign-off, `make measures` and `make scan_flush` run the project's own
-measurements, and `make handoff` writes the hand-off views. build/ may be a
-link to a cache folder; every result is rebuilt from committed files.
+A stage runs again only when the content of its inputs changes. build/ may be
+a link to a cache folder, and every result is rebuilt from committed files.
 
-Tools needed: the sign-off command `signoff`, a synthesis tool, a place and
-route tool, a four-state simulator, an equivalence checker, Verilator 5,
-KLayout and OpenROAD, Python 3 with NumPy, and the ASAP7 kit with its
-OpenROAD platform. tools/README.rst names each tool, its version and the
+The project needs the sign-off command `signoff`, a synthesis tool, a place
+and route tool, a four-state simulator, an equivalence checker, Verilator 5,
+OpenSTA, KLayout and OpenROAD, Python 3 with NumPy, and the ASAP7 kit with
+its OpenROAD platform. tools/README.rst names each tool, its version and the
 step it runs.
 
 ## Documents
