@@ -22,6 +22,8 @@ route-02    0cc08b7    GDS, full sign-off        +36.9   0     +8.5   0        0
 route-03    62b56c7    GDS, timing sign-off (3)  +36.9   0     +8.5   0        --    --
 route-04    2b71f4f    GDS, sign-off (4)         +43.7   0     +10.5  0        0     70,875
 route-05    8106733    GDS, flow and measures    +33.1 f 0     +10.1 f 0        0 (5) --
+release-01  4bb7530    GDS, full sign-off (6)    +45.0   0     +10.3  0        0     70,080
+release-02  33e21cf    GDS, full sign-off (6)    +38.1   0     +4.6   0        0     70,819
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -33,6 +35,8 @@ constrained, exceptions, slack and clocks only.
 (4) The timing, layout, decks and logic groups; exceptions open.
 (5) The router's violation count. Figures marked f are the flow's own, with
 its extraction.
+(6) ``make signoff`` from a clean checkout: SIGNOFF OPEN, exceptions open
+alone. Hold is the worst over the three modes at FF.
 
 place-01 ran on the working tree before commit b687162, at four lanes, with
 the stage files of that commit. It showed that placed timing met the trial

@@ -11,29 +11,29 @@ lane count is 2.
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of run release-01: the six capture
+The picture shows the routed layout of run release-02: the six capture
 macros along the south edge in facing pairs, the two sums macros at the
 north-east corner, and the receiver pins on the west edge.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured figure.
-Figures come from run release-01 (runs/release-01.rst): `make signoff` from a
-clean checkout of commit 4bb7530, which rebuilt the layout from synthesis and
+Figures come from run release-02 (runs/release-02.rst): `make signoff` from a
+clean checkout of commit 33e21cf, which rebuilt the layout from synthesis and
 ran the whole sign-off and the project's own checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +45.0 ps (wide, narrow), +1010 ps (shift) | sign-off slack |
-| hold | SS and FF, every mode | WNS +10.3 ps at FF, +25.3 ps at SS, in all three modes | sign-off slack |
-| placed cells | about 50,000 (estimate) | 70,080, 1.40 times the plan (LANES = 2) | sign-off placement; tests/measures |
-| SLVT share | at most 35% of cells | 3.47% of cells (2,434 of 70,080), 2.63% of cell area | tests/measures, runs/analysis-02.rst |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +38.1 ps (wide, narrow), +1024 ps (shift) | sign-off slack |
+| hold | SS and FF, every mode | WNS +4.6 ps at FF in all three modes; +25.1 ps at SS (wide, narrow), +18.0 ps (shift) | sign-off slack |
+| placed cells | about 50,000 (estimate) | 70,819, 1.42 times the plan (LANES = 2) | sign-off placement; tests/measures |
+| SLVT share | at most 35% of cells | 3.43% of cells (2,430 of 70,819) | tests/measures, runs/analysis-03.rst |
 | outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.98% of the scan-swapped netlist | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.3 mV), at 63.76 mW | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 251.3 ps, capture 210.5 ps (wide) and 209.1 ps (narrow) at SS; 274.9 and 235.7 ps from scan_clk | tests/measures, routed database |
-| clock skew per domain | at most 80 ps | 23.2 ps at most within a tree; scan_clk over all three trees 59.0 ps at SS, 37.3 ps at FF | tests/measures, routed database |
-| scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
+| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.3 mV), at 63.74 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 265.9 ps, capture 208.7 ps (wide) and 239.3 ps (narrow) at SS; 287.9 and 255.9 ps from scan_clk | tests/measures, routed database |
+| clock skew per domain | at most 80 ps | 19.6 ps at most within a tree; scan_clk over all three trees 48.3 ps at SS, 37.7 ps at FF | tests/measures, routed database |
+| scan | 12 chains within 5% | 12 chains of 1,018 to 1,020 flops (0.20%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
 | throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884 | bench run workload |
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
 | lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
@@ -47,9 +47,11 @@ mode at the typical corner.
 
 ## Status
 
-The design is not signed off. Run release-01 ended `SIGNOFF OPEN`: 27
-checks passed and one is open on its pending row. runs/release-01-signoff.txt
-holds the report's check lines, and runs/signoff.csv its figures.
+The design is not signed off. Run release-02 ended `SIGNOFF OPEN`: 27
+checks passed and one is open on its pending row. runs/release-02-signoff.txt
+holds the report's check lines, and runs/signoff.csv its figures. Run
+release-01 (commit 4bb7530, the case analysis before commit f9542ba) ended
+the same way.
 
 Closed:
 
@@ -79,6 +81,12 @@ Open:
   signoff/pending starts with 'tool:'. `make clock_reach` stands in: it
   fails unless every capture register has exactly one clock and the
   deselected one reaches none (runs/route-03-crossings.rst).
+
+The hold margin at FF is thin: +4.6 ps in every mode, on a scan link from
+the capture writer into a flop behind the solver's clock gate (29.9 ps of
+clock skew, no logic). Route repair leaves 12 ps on the global-route
+estimate, and detailed routing took the rest. A hold ECO on the routed
+database was not run for this release (runs/release-02.rst).
 
 The RTL is frozen at commit b393e23. Later RTL changes must name a report, a
 review finding or a failing test.
