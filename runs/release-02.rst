@@ -109,6 +109,7 @@ scan_clk over the three trees        48.3 ps at SS, 37.7 ps at FF (limit 80)
 
 Clock figures are insertion over skew, from the clock pin and through the
 mux, on the routed database with the flow's extraction. The capture tree
-from obs_n_clk runs 30.6 ps later than from obs_w_clk at SS, because the
-obs_n pin's root buffer drives its branch from the north-west corner.
+from obs_n_clk runs 30.6 ps later than from obs_w_clk at SS, all of it
+ahead of the mux (the mux output is reached at 119.5 ps against 88.9 ps).
+Its cause was not examined, since both stay well within 350 ps.
 ``make signoff`` exited 0: SIGNOFF OPEN exits 0 and every own check passed.
