@@ -12,7 +12,7 @@ The reviews worked concrete cases through the plan and recomputed its
 budgets. Nothing was simulated or laid out for a finding. The table below
 keeps each failing case, its severity, the fix, and the test or run that
 covers it with its state. A state of "passing" means that the covering test
-or run passed in the release run release-01 (runs/release-01.rst). A state
+or run passed in the release run release-02 (runs/release-02.rst). A state
 of "open" means that it did not pass.
 
 The fix that the plan first gave for DR-6 was wrong. A logically exclusive
