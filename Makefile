@@ -289,7 +289,7 @@ power_sources: $(PNR_DIR)/3_pdn.odb
 
 # The project's own checks on the routed layout run after sign-off, whatever
 # its verdict, and each of them runs even when another fails.
-OWN_CHECKS := scan_flush four_state capture_domain measures
+OWN_CHECKS := scan_flush four_state capture_domain measures clock_reach exceptions
 
 own_checks: $(OWN_CHECKS)
 

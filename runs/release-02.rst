@@ -105,7 +105,17 @@ clock trees, FF                      core 172.9 ps / 16.9 ps, capture 136.4
                                      and 155.6 ps / 14.3 ps, ring 90.9 ps /
                                      6.0 ps
 scan_clk over the three trees        48.3 ps at SS, 37.7 ps at FF (limit 80)
+clock reach (1)                      cap_w alone at the 938 capture registers
+                                     in wide mode, cap_n alone in narrow,
+                                     scan_clk in shift; each enable chain on
+                                     its receiver clock
+exception report (1)                 26 exceptions in wide and in narrow, 12
+                                     in shift, 5,064 endpoints added up
 ==================================== =========================================
+
+(1) Run on the release database after the release run, with the scripts of
+commit 33e21cf, since ``make signoff`` did not yet run them. It does from
+commit 863e854 on.
 
 Clock figures are insertion over skew, from the clock pin and through the
 mux, on the routed database with the flow's extraction. The capture tree
