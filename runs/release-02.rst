@@ -114,8 +114,7 @@ exception report (1)                 26 exceptions in wide and in narrow, 12
 ==================================== =========================================
 
 (1) Run on the release database after the release run, with the scripts of
-commit 33e21cf, since ``make signoff`` did not yet run them. It does from
-commit 863e854 on.
+commit 33e21cf, since ``make signoff`` of that commit did not run them.
 
 Clock figures are insertion over skew, from the clock pin and through the
 mux, on the routed database with the flow's extraction. The capture tree
