@@ -91,6 +91,18 @@ database was not run for this release (runs/release-02.rst).
 The RTL is frozen at commit b393e23. Later RTL changes must name a report, a
 review finding or a failing test.
 
+## Release
+
+Release 1.0 is the commit tagged v1.0. Its design, constraints and flow are
+those of commit 33e21cf, which run release-02 built and signed off from a
+clean checkout, and the commits after it change documents, run records and
+the make targets of the own checks only. The hand-off views of that layout
+were built and checked by `make handoff` (runs/handoff-01.rst): LEF, filled
+GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and narrow
+mode at SS and FF, and a stand-alone SDC file for each mode and corner,
+whose slacks equal sign-off's. The release is not signed off, for the open
+item above.
+
 ## Use
 
 | command | what it does |
