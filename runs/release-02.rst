@@ -35,7 +35,12 @@ The run ended as follows.
 
 As in release-01, every check passed but exceptions, which is open on its
 pending row: the exclusive group of cap_w and cap_n matches no path in any
-mode (runs/route-03-crossings.rst, section 1). The design is therefore not
+mode (runs/route-03-crossings.rst, section 1). Holding the OR gate's input
+in place of the AND gate's enable pin is the second form of the case
+analysis tried, and it leaves the group without a path just the same, since
+either form stops the deselected rate clock before the capture tree. Only a
+mode without that case analysis would give the group a path, and the
+requirements (item 9) ask for it in every mode. The design is therefore not
 signed off.
 
 2. Figures
