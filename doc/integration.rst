@@ -272,7 +272,7 @@ ring, reset and test pins take the north edge. The supply pins ``VDD`` and
 The pin map of the routed layout is given in the following table, with each
 pin's centre in um along its edge (y on the west and east edges, x on the
 north edge). It was printed by ``tests/analysis/floorplan_tables.py`` from
-the final DEF of run release-01 (commit 4bb7530, run analysis-02).
+the final DEF of run release-02 (commit 33e21cf, run analysis-03).
 
 ===== ================= ====== ===== ================
 edge  port              dir    layer position (um)
@@ -349,7 +349,7 @@ is timed against them, with each budget counted from the receiver clock's
 edge at its pin. ``obs_w`` and ``obs_n`` themselves clock only the rate
 mux's enable chains.
 
-The clock trees of the routed layout of run release-01 (commit 4bb7530),
+The clock trees of the routed layout of run release-02 (commit 33e21cf),
 with extracted parasitics, are given in the following table. They were
 measured by the run's own ``make measures``. Each domain is measured from
 its clock pin through the muxes to every register and macro below its test
@@ -359,29 +359,31 @@ mux.
 domain       mode   from pin   insertion  skew, SS   insertion  skew, FF
                                SS (ps)    (ps)       FF (ps)    (ps)
 ============ ====== ========== ========== ========== ========== ==========
-core         wide   core_clk   251.3      16.0       160.8      12.7
-core         narrow core_clk   251.3      16.0       160.8      12.7
-core         shift  scan_clk   274.9      16.0       170.2      12.7
-capture      wide   obs_w_clk  210.5      23.2       137.2      14.6
-capture      narrow obs_n_clk  209.1      23.2       136.2      14.6
-capture      shift  scan_clk   235.7      23.2       145.9      14.6
-ring         wide   ring_clk   136.9      11.1       90.1       7.2
-ring         narrow ring_clk   136.9      11.1       90.1       7.2
-ring         shift  scan_clk   251.7      11.1       148.7      7.2
+core         wide   core_clk   265.9      19.6       172.9      16.9
+core         narrow core_clk   265.9      19.6       172.9      16.9
+core         shift  scan_clk   287.9      19.6       181.5      16.9
+capture      wide   obs_w_clk  208.7      19.0       136.4      14.3
+capture      narrow obs_n_clk  239.3      19.0       155.6      14.3
+capture      shift  scan_clk   255.9      19.0       156.1      14.3
+ring         wide   ring_clk   139.6      9.8        90.9       6.0
+ring         narrow ring_clk   139.6      9.8        90.9       6.0
+ring         shift  scan_clk   251.6      9.8        148.2      6.0
 ============ ====== ========== ========== ========== ========== ==========
 
 The limits are 350 ps of insertion delay for core and capture and 80 ps of
 skew in every domain. In shift mode the three trees form one ``scan_clk``
-domain, whose spread of arrivals over all of them is 59.0 ps at SS and
-37.3 ps at FF. Buffers on ``scan_clk`` ahead of the capture and ring test
+domain, whose spread of arrivals over all of them is 48.3 ps at SS and
+37.7 ps at FF. Buffers on ``scan_clk`` ahead of the capture and ring test
 muxes balance it, so those trees are slower in shift mode than in function.
-The capture clock reaches the receiver port registers in 210.5 ps at SS and
-137.2 ps at FF in wide mode, against the 500 ps and 220 ps that the port
-budgets leave.
+The capture clock reaches the receiver port registers in 208.7 ps at SS and
+136.4 ps at FF in wide mode, and in 239.3 ps and 155.6 ps in narrow mode,
+against the 500 ps and 220 ps that the port budgets leave. The narrow rate
+clock reaches the capture tree's root 30.6 ps later than the wide one at SS
+(run analysis-03).
 
 Sign-off's clocks check measures how far the clock arrival at each port
 register lies from the mean arrival at the registers of its domain, against
-a limit of 5% of the clock's period. The worst offsets of run release-01
+a limit of 5% of the clock's period. The worst offsets of run release-02
 are given in the following table, in ps. They are the same in wide and
 narrow mode.
 
@@ -389,11 +391,11 @@ narrow mode.
 clock         port      worst off  worst off  limit
               registers mean, SS   mean, FF
 ============= ========= ========== ========== ==========
-core_clk      51        6.3        3.3        55.6
-cap_w, cap_n  106       2.1        1.7        101.7,
+core_clk      51        7.6        9.3        55.6
+cap_w, cap_n  106       5.9        4.6        101.7,
                                               203.5
-ring_clk      143       2.0        1.9        500.0
-scan_clk      320       23.3       13.0       500.0
+ring_clk      143       1.2        1.0        500.0
+scan_clk      321       24.1       19.7       500.0
 ============= ========= ========== ========== ==========
 
 4. Rate mux and software sequences
@@ -415,8 +417,8 @@ of the new clock once the old one is seen low. The capture clock is low in
 between. ``STATUS.EN_W`` and ``STATUS.EN_N`` show the two enables. The
 capture-domain simulation measured a shortest capture clock phase of
 1.0010 ns over ten or more live switches each way (run rate-switch-01).
-Run release-01 repeated its four standard runs on the same RTL and
-testbench with the same figures.
+Runs release-01 and release-02 repeated its four standard runs on the
+same RTL and testbench with the same figures.
 
 4.2 Rate switch
 ---------------
@@ -502,30 +504,27 @@ shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
 ====== ===================================== ==============================
 
 The clocks at the register clock pins were read by
-``flow/report_clock_reach.tcl`` on the routed database of run release-01,
-once with the constraints of commit 4bb7530 and once with those of commit
-f9542ba, and both gave the same counts. In wide mode cap_w reaches the 938
+``flow/report_clock_reach.tcl`` on the routed database of run release-02
+(commit 33e21cf) with its own constraints (run analysis-03). In wide mode cap_w reaches the 938
 registers of the capture domain, core_clk 11,102 register clock pins and
 ring_clk 238, while cap_n reaches none. obs_w and obs_n each reach only the seven flops
 of their own enable chain and its reset synchroniser, in every mode.
 Narrow mode is the same with cap_n in place of cap_w, and in shift mode
 scan_clk reaches the 12,278 other registers.
 
-Sign-off's worst slack of run release-01 in each mode and corner is given
-in the following table, in ps. That run timed the constraints of commit
-4bb7530, which held the deselected AND gate's gating pin at 0 in place of
-the OR gate's input. The case analysis of commit f9542ba has not been
-through sign-off on this layout.
+Sign-off's worst slack of run release-02 (commit 33e21cf) in each mode and
+corner is given in the following table, in ps. That run timed the case
+analysis of the table above.
 
 ====== ====== ======== ======
 mode   corner setup    hold
 ====== ====== ======== ======
-wide   SS     +44.96   +25.31
-wide   FF     +346.28  +10.32
-narrow SS     +44.96   +25.31
-narrow FF     +346.28  +10.32
-shift  SS     +1010.10 +25.31
-shift  FF     +935.35  +10.32
+wide   SS     +38.07   +25.06
+wide   FF     +335.49  +4.64
+narrow SS     +38.07   +25.06
+narrow FF     +335.49  +4.64
+shift  SS     +1024.11 +17.97
+shift  FF     +938.01  +4.64
 ====== ====== ======== ======
 
 The mode files are ``constraints/wide.sdc``, ``narrow.sdc`` and
@@ -611,8 +610,8 @@ VSS 175    125    M9    169.56, 175.96, 182.36
 
 The static IR drop of the routed layout at the workload's power is given in
 the following table. It comes from the power and ir checks of run
-release-01 (commit 4bb7530) at the typical corner (0.70 V), analysed in run
-analysis-02. The macro power in it rests on estimates, so the drop is an
+release-02 (commit 33e21cf) at the typical corner (0.70 V), analysed in run
+analysis-03. The macro power in it rests on estimates, so the drop is an
 estimate too.
 
 ==== ========== ====== =============== ============================ =========
@@ -624,7 +623,7 @@ VSS  14.3 mV    2.05%  (122.5, 22.9)   supply pin of                5.5 mV
                                        ``u_cap0_obs.u_macro``
 ==== ========== ====== =============== ============================ =========
 
-The power in this analysis is 63.8 mW. Of it, 48.5 mW is macro power: the
+The power in this analysis is 63.7 mW. Of it, 48.5 mW is macro power: the
 requirements' estimate of 3 mW a 256x64 macro and 5 mW a 256x128 macro
 (28.0 mW), which the power check adds to the macros' own Liberty power
 (20.5 mW at the workload's activity). Both parts rest on the macros'
@@ -641,7 +640,7 @@ The eight SRAM macros are fixed in the floorplan as two rows of facing
 pairs, so that each pair's pins share one channel. The six 256x64 capture
 macros stand along the south edge from x = 22 um, and the two 256x128 sums
 macros at the north-east corner, flush with the north and east core edges.
-Their placement in the routed layout of run release-01 (commit 4bb7530) is
+Their placement in the routed layout of run release-02 (commit 33e21cf) is
 given in the following table, in um.
 
 =================== =============== ====== ======= ====== ======= ======= =========
