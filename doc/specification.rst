@@ -340,8 +340,8 @@ coefficient ``coef_index`` of band ``coef_band``.
 
 The block holds the following units. The requirements estimate about 50,000
 placed cells. At ``LANES = 2``, the lane count nearest that estimate, the
-block places 69,595 cells after the clock trees (run route-02) and 70,080
-in its final layout (run release-01), so the planned figure of this
+block places 69,595 cells after the clock trees (run route-02) and 70,819
+in its final layout (run release-02), so the planned figure of this
 specification is about 70,000 placed cells. The
 solver (about 19,700 synthesised cells) and the aligner (about 14,200) take
 most of the difference. The counts by unit are in the run records.
@@ -561,10 +561,10 @@ samples lost outside the flush     0                   0
 samples repeated outside the flush 0                   0
 ================================== =================== ==========
 
-Run release-01 (commit 4bb7530) repeated the four standard runs on the same
-RTL and testbench. Each gave the figures of the same run of rate-switch-01:
-14 to 17 switches to narrow and 12 to wide, 1.0010 ns as the shortest
-phase, and no sample lost or repeated.
+Run release-02 (commit 33e21cf) repeated the four standard runs on the same
+RTL and testbench, as release-01 had. Each gave the figures of the same run
+of rate-switch-01: 14 to 17 switches to narrow and 12 to wide, 1.0010 ns as
+the shortest phase, and no sample lost or repeated.
 
 9. Timing budgets
 =================
@@ -628,7 +628,7 @@ Static IR drop must stay within 3% of the supply on each rail. The analysis
 uses 3 mW for each 256x64 macro and 5 mW for each 256x128 macro. These are
 estimates, not datasheet figures. Sign-off adds them to the power that
 the macros' Liberty tables give on the workload (20.5 mW for the eight in
-run release-01), so the macros enter the IR analysis with 48.5 mW in all,
+run release-02), so the macros enter the IR analysis with 48.5 mW in all,
 and the drop errs high. The power report marks macro power as an estimate.
 
 The grid is fed from a bump grid of the chip: VDD and VSS bumps alternate
