@@ -201,12 +201,19 @@ in a domain. All 412 tree nets carried extracted parasitics.
 The capture clock reaches the 106 receiver port registers in 208.7 ps at SS
 and 136.4 ps at FF in wide mode, and in 239.3 ps and 155.6 ps in narrow
 mode, against the 500 ps and 220 ps that the port budgets leave. The port
-registers lie within 6.6 ps of the domain's mean at SS. In release-01 the
-two rate clocks reached the capture tree's root within 1.5 ps of each other.
-In release-02 the root is 30.6 ps later from ``obs_n_clk`` than from
-``obs_w_clk`` at SS (119.5 against 88.9 ps) and 19.2 ps later at FF. The
-difference lies ahead of the capture test mux, in the rate mux and the wiring
-from the two pins. Its cause was not traced in this run.
+registers lie within 6.6 ps of the domain's mean at SS.
+
+In release-01 the two rate clocks reached the capture tree's root within
+1.5 ps of each other. In release-02 the root is 30.6 ps later from
+``obs_n_clk`` than from ``obs_w_clk`` at SS (119.5 against 88.9 ps) and
+19.2 ps later at FF. The difference lies ahead of the rate mux, whose cells
+stand near x = 55 um on the north edge, 48 um east of the ``obs_n_clk`` pin.
+In release-01 the clock tree stage buffered the ``obs_n_clk`` net with ten
+buffers, and it buffers ``obs_w_clk`` with nine in both runs. In release-02
+it placed one buffer on that net (``clkbuf_0_obs_n_clk``, BUFx16f at
+x = 47.1 um), so the pin's driver carries the first 40 um of wire. Why the
+stage built the net differently in this run was not traced. Both modes stay
+within every limit.
 
 ``flow/report_clock_reach.tcl`` ran on the release-02 database in every
 mode, from a folder of links to it, with the flow scripts and constraints of
@@ -264,6 +271,7 @@ clock tree nets                     366              412
 * The kit has one set of extraction rules, so the SS and FF clock trees
   were timed on the same parasitics.
 * The later arrival of the narrow rate clock at the capture tree's root was
-  measured but not traced to its cells.
+  traced to the buffering of the ``obs_n_clk`` net, but not to the reason
+  why the clock tree stage buffered that net differently from release-01.
 * The domain of a logic cell follows only the registers it feeds, so logic
   that feeds registers of two domains counts as shared.
