@@ -28,8 +28,8 @@ log reads::
 
 The clock trees were measured by ``tests/measures/clock_tree.tcl`` in
 release-02's own ``make measures``, after the sign-off, on the routed
-database with its extracted parasitics (final.spef), one session for each
-mode at SS and FF. Every figure below is of run release-02, commit 33e21cf.
+database with its extracted parasitics (final.spef), once for each mode
+at SS and FF. Every figure below is of run release-02, commit 33e21cf.
 
 1. Vt mix
 =========
