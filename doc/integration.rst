@@ -505,12 +505,13 @@ shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
 
 The clocks at the register clock pins were read by
 ``flow/report_clock_reach.tcl`` on the routed database of run release-02
-(commit 33e21cf) with its own constraints (run analysis-03). In wide mode cap_w reaches the 938
-registers of the capture domain, core_clk 11,102 register clock pins and
-ring_clk 238, while cap_n reaches none. obs_w and obs_n each reach only the seven flops
-of their own enable chain and its reset synchroniser, in every mode.
-Narrow mode is the same with cap_n in place of cap_w, and in shift mode
-scan_clk reaches the 12,278 other registers.
+(commit 33e21cf) with its own constraints (run analysis-03). In wide mode
+cap_w reaches the 938 registers of the capture domain, core_clk 11,102
+register clock pins and ring_clk 238, while cap_n reaches none. obs_w and
+obs_n each reach only the seven flops of their own enable chain and its
+reset synchroniser, in every mode. Narrow mode is the same with cap_n in
+place of cap_w, and in shift mode scan_clk reaches the 12,278 other
+registers.
 
 Sign-off's worst slack of run release-02 (commit 33e21cf) in each mode and
 corner is given in the following table, in ps. That run timed the case
