@@ -42,3 +42,16 @@ place-01 ran on the working tree before commit b687162, at four lanes, with
 the stage files of that commit. It showed that placed timing met the trial
 bar of -56 ps (-1.8 ps on core_clk) with scan flops, clock gates, OCV and
 uncertainty in.
+
+Runs of the analyses, the rate switch and the hand-off views on these
+layouts have records of their own, listed in the following table.
+
+=============== ========== ===================================================
+record          layout     contents
+=============== ========== ===================================================
+rate-switch-01  --         capture-domain simulation, ten runs of live switches
+analysis-01     route-03   Vt mix, power, IR drop, clock trees
+analysis-02     release-01 the same, on the first release layout
+analysis-03     release-02 the same, on the release layout
+handoff-01      release-02 hand-off views and their checks
+=============== ========== ===================================================

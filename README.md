@@ -27,7 +27,7 @@ ran the whole sign-off and the project's own checks.
 | core clock, setup | 900 MHz at SS with 5% OCV | WNS +38.1 ps (wide, narrow), +1024 ps (shift) | sign-off slack |
 | hold | SS and FF, every mode | WNS +4.6 ps at FF in all three modes; +25.1 ps at SS (wide, narrow), +18.0 ps (shift) | sign-off slack |
 | placed cells | about 50,000 (estimate) | 70,819, 1.42 times the plan (LANES = 2) | sign-off placement; tests/measures |
-| SLVT share | at most 35% of cells | 3.43% of cells (2,430 of 70,819) | tests/measures, runs/analysis-03.rst |
+| SLVT share | at most 35% of cells | 3.43% of cells (2,430 of 70,819), 2.57% of cell area | tests/measures, runs/analysis-03.rst |
 | outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.98% of the scan-swapped netlist | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
 | static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.3 mV), at 63.74 mW | sign-off ir |
