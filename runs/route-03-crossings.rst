@@ -3,9 +3,9 @@
    route-03-crossings.rst : rate clocks behind the mux, shift hold
    ===========================================================================
 
-###########################################
+#############################################
 Run route-03: crossing constraints on the mux
-###########################################
+#############################################
 
 ``make route`` rebuilt every stage of commit 62b56c7 (layout scripts of
 42e5b54) at eight threads in 10 min 22 s. Sign-off's timing checks then ran
