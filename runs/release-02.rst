@@ -3,9 +3,9 @@
    release-02.rst : whole sign-off of the release constraints
    ===========================================================================
 
-##################################################
+###################################################
 Run release-02: whole sign-off, release constraints
-##################################################
+###################################################
 
 Commit f9542ba moved the case analysis of the functional modes from the
 deselected AND gate's enable pin to the deselected input of the rate mux's
