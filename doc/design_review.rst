@@ -43,7 +43,8 @@ DR-1  Error slots without an observation (d = 20,      serious  Aligner reports 
       8 taps) are folded; a negative d overwrites y             zeroed outside it; write order by the sign of d
       before it is read                                         (specification 3.3, 4.2)
 DR-2  Running sums wrap after hours and never forget;  serious  Saturating leaky fold with k; sticky flag; sums     bench runs saturation, clear   passing 
-      sums start random                                         cleared after reset and on a rate change (5.3, 1.3)
+      sums start random                                         cleared after reset and on a rate change
+                                                                (5.3, 1.3)
 DR-3  Throughput left out alignment                    serious  Other set is filled and aligned during the Gram    bench run workload,            passing 
                                                                 passes; fold_cycles defined (1.2)                  FIGURE fold_cycles
 DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset synchronously on their own falling   bench run rate_switch;         passing 
@@ -85,7 +86,7 @@ R2-3  A rate change clears the sums but leaves         serious  A rate change ca
       old-rate captures in process; a flushed band              and solve of both bands, ends a fold in progress,
       never gets coefficients and stops for good                clears the sums and requests both bands afresh
                                                                 (1.3)
-R2-4  Case analysis on both gating pins removes the    serious  No gating pin is held: the deselected input of    sign-off slack (gating) in     passing 
+R2-4  Case analysis on both gating pins removes the    serious  No gating pin is held: the deselected input of     sign-off slack (gating) in     passing
       clock-gating checks that keep the mux                     the mux's OR gate is held at 0, and both AND       wide and narrow
       glitch-free                                               gates are timed (8.4)
 R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          passing 
