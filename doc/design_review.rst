@@ -92,6 +92,6 @@ R2-4  Case analysis on both gating pins removes the    serious  No gating pin is
 R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          passing 
       the receivers'; samples stored twice or skipped           receivers and CAP_RATE, wait for the enables,
                                                                 RUN = 1 (1.4)
-R2-6  Reset stops the capture clock before it clears   serious  rx_cap_req resets asynchronously from the capture bench run cap_reset            passing 
-      rx_cap_req                                                domain's synchroniser (8.2)
+R2-6  Reset stops the capture clock before it clears   serious  rx_cap_req resets asynchronously from the          bench run cap_reset            passing
+      rx_cap_req                                                capture domain's synchroniser (8.2)
 ===== ================================================ ======== ================================================== ============================== ========
