@@ -21,7 +21,7 @@ route-01    3434fba    GDS, partial sign-off     +38.9   0     +8.9   0        0
 route-02    0cc08b7    GDS, full sign-off        +36.9   0     +8.5   0        0     69,595
 route-03    62b56c7    GDS, timing sign-off (3)  +36.9   0     +8.5   0        --    --
 route-04    2b71f4f    GDS, sign-off (4)         +43.7   0     +10.5  0        0     70,875
-route-05    8106733    GDS, flow and measures    +33.1 f 0     +10.1 f 0        0 (5) --
+route-05    8106733    GDS, flow and measures    +33.1f  0     +10.1f 0        0 (5) --
 release-01  4bb7530    GDS, full sign-off (6)    +45.0   0     +10.3  0        0     70,080
 release-02  33e21cf    GDS, full sign-off (6)    +38.1   0     +4.6   0        0     70,819
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
