@@ -94,8 +94,8 @@ review finding or a failing test.
 ## Release
 
 Release 1.0 is the commit tagged v1.0. Its design, constraints and flow are
-those of commit 33e21cf, which run release-02 built and signed off from a
-clean checkout, and the commits after it change documents, run records and
+those of commit 33e21cf, on which run release-02 built the layout and ran
+the whole sign-off from a clean checkout, and the commits after it change documents, run records and
 the make targets of the own checks only. The hand-off views of that layout
 were built and checked by `make handoff` (runs/handoff-01.rst): LEF, filled
 GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and narrow
@@ -109,7 +109,7 @@ item above.
 |---|---|
 | `make test` | what CI runs: the model's tests, the bench cases against the model, sign-off's lock, design, bench, coverage and mutant checks, the capture-domain and four-state simulations, synthesis and the flow through scan stitching, the floorplan holder, sign-off's early check and the equivalence proof of the stitched netlist against the RTL |
 | `make route` | the layout from synthesis to GDS |
-| `make signoff` | the layout, then the whole sign-off and the project's own checks (scan flush, four-state and capture-domain simulations, measures); fails when either fails |
+| `make signoff` | the layout, then the whole sign-off and the project's own checks (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports); fails when either fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their checks |
 | `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout |
 
