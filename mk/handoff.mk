@@ -31,7 +31,7 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(HANDOFF_FROM) THREADS=$(THR
               PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) HANDOFF_DIR=$(HANDOFF_DIR) \
               HANDOFF_VIEW_HOOK=$(HANDOFF_VIEW_HOOK)
 CHECK_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TIMER=$(HANDOFF_TIMER) THREADS=$(THREADS) \
-              HANDOFF_LIBERTY=$(HANDOFF_LIBERTY)
+              HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -138,8 +138,14 @@ endef
 
 HANDOFF_CHECKS := $(foreach check,abstract gds netlist sdc model,$(HANDOFF_DIR)/checks/$(check).txt)
 
-$(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_FROM)/final.def $(HANDOFF_TESTS)/abstract_check.py
-	$(call handoff_check,abstract,$(PYTHON) $(HANDOFF_TESTS)/abstract_check.py $< $(HANDOFF_FROM)/final.def)
+# The abstract check takes the supply pins' clearance from the kit's spacing
+# tables.
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_FROM)/final.def $(HANDOFF_TECH_LEF) \
+                                    $(HANDOFF_TESTS)/abstract_check.py
+	$(call handoff_check,abstract,$(PYTHON) $(HANDOFF_TESTS)/abstract_check.py $< $(HANDOFF_FROM)/final.def \
+	    $(HANDOFF_TECH_LEF))
 
 $(HANDOFF_DIR)/checks/gds.txt: $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_FROM)/final.def $(HANDOFF_TESTS)/gds_check.py
 	$(call handoff_check,gds,$(PYTHON) $(HANDOFF_TESTS)/gds_check.py $< $(HANDOFF_FROM)/final.def)

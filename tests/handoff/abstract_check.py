@@ -2,16 +2,20 @@
 # ============================================================================
 # abstract_check.py : LEF abstract against the routed DEF
 # ============================================================================
-"""Usage: abstract_check.py LEF DEF
+"""Usage: abstract_check.py LEF DEF TECH_LEF
 
-Exits 0 when the abstract matches the layout, 1 on a miss and 2 when a file
-or a part of it cannot be read."""
+TECH_LEF is the kit's technology LEF, whose spacing tables give the
+clearance that the obstructions keep from each supply pin shape. Exits 0
+when the abstract matches the layout, 1 on a miss and 2 when a file or a
+part of it cannot be read."""
 
 import re
 import sys
 
 TOP = "lychee_orx"
 BLOCKED_LAYERS = [f"M{number}" for number in range(1, 8)]
+POWER_LAYERS = ["M8", "M9"]
+SUPPLY_USES = ("POWER", "GROUND")
 
 # DEF orientations as maps of a pin shape's corner about its placement point
 ORIENT = {
@@ -128,7 +132,9 @@ def read_def(path):
             raise InputError(f"unparsed DEF pin: {statement.strip()[:80]}")
         name = words[1]
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
-        layout["pins"].setdefault(name, {"direction": direction.group(1) if direction else None, "shapes": set()})
+        use = re.search(r"\+ USE (\w+)", statement)
+        layout["pins"].setdefault(name, {"direction": direction.group(1) if direction else None,
+                                         "use": use.group(1) if use else None, "shapes": set()})
         # A statement holds one or more ports, each its shapes and then its place.
         pending = []
         for item in re.finditer(r"\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
@@ -151,6 +157,40 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------------
+# Technology LEF
+# ----------------------------------------------------------------------------
+def read_spacing_tables(path, layers, scale):
+    """Parallel run spacing table of each layer, in database units: the run
+    lengths and, for each width, the spacings."""
+    text = read_text(path)
+    tables = {}
+    for layer in layers:
+        body = re.search(rf"^LAYER {layer}\n(.*?)^END {layer}\n", text, re.M | re.S)
+        table = body and re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body.group(1))
+        if not table:
+            raise InputError(f"{path} has no parallel run spacing table on {layer}")
+        words = table.group(1).split()
+        first_width = words.index("WIDTH")
+        lengths = [round(float(value) * scale) for value in words[:first_width]]
+        rows = []
+        for row in " ".join(words[first_width:]).split("WIDTH")[1:]:
+            values = [round(float(value) * scale) for value in row.split()]
+            if len(values) != len(lengths) + 1:
+                raise InputError(f"unparsed spacing table row on {layer}: WIDTH{row}")
+            rows.append((values[0], values[1:]))
+        tables[layer] = (lengths, rows)
+    return tables
+
+
+def wide_spacing(table, run):
+    """Spacing of the table's widest row at a parallel run length: an
+    obstruction may be as wide as the die."""
+    lengths, rows = table
+    column = max(index for index, length in enumerate(lengths) if index == 0 or run > length)
+    return rows[-1][1][column]
+
+
+# ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
 def side(shape, size):
@@ -161,22 +201,37 @@ def side(shape, size):
     return "+".join(sides) or "area"
 
 
-def covers(rects, box):
-    """True when the rectangles together cover the box."""
+def clip(rects, box):
     clipped = [(max(r[0], box[0]), max(r[1], box[1]), min(r[2], box[2]), min(r[3], box[3])) for r in rects]
-    clipped = [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
-    xs = sorted({box[0], box[2], *(r[0] for r in clipped), *(r[2] for r in clipped)})
-    ys = sorted({box[1], box[3], *(r[1] for r in clipped), *(r[3] for r in clipped)})
+    return [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covers(rects, box, holes=()):
+    """True when the rectangles together cover the box, but for the holes."""
+    clipped = clip(rects, box)
+    holes = clip(holes, box)
+    xs = sorted({box[0], box[2], *(r[0] for r in clipped + holes), *(r[2] for r in clipped + holes)})
+    ys = sorted({box[1], box[3], *(r[1] for r in clipped + holes), *(r[3] for r in clipped + holes)})
     for left, right in zip(xs, xs[1:]):
         for bottom, top in zip(ys, ys[1:]):
             x, y = (left + right) / 2, (bottom + top) / 2
+            if any(r[0] < x < r[2] and r[1] < y < r[3] for r in holes):
+                continue
             if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in clipped):
                 return False
     return True
 
 
+def grow(shape, margin):
+    return (shape[0] - margin, shape[1] - margin, shape[2] + margin, shape[3] + margin)
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         print(__doc__)
         return 2
     lef = read_lef(sys.argv[1])
@@ -221,6 +276,47 @@ def main():
         judge(bool(rects) and covers(rects, core),
               f"obstructions on {layer} cover the core ({core[0] / 1000:.2f}, {core[1] / 1000:.2f}) to "
               f"({core[2] / 1000:.2f}, {core[3] / 1000:.2f}) um")
+
+    # Supply pins free of obstruction on their own layer, with the layer's
+    # spacing, and M8 and M9 blocked over the rest of the die
+    supply = {}
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in SUPPLY_USES:
+            for layer, *shape in pin["shapes"]:
+                supply.setdefault(layer, []).append((name, tuple(shape)))
+    judge(bool(supply), f"the DEF has supply pins: {sorted({name for shapes in supply.values() for name, _ in shapes})}")
+    tables = read_spacing_tables(sys.argv[3], sorted(set(supply) | set(POWER_LAYERS)), layout["units"])
+    openings = {}
+    for layer, shapes in sorted(supply.items()):
+        rects = lef["obstructions"].get(layer, [])
+        counts = ", ".join(f"{name} {sum(owner == name for owner, _ in shapes)}"
+                           for name in sorted({owner for owner, _ in shapes}))
+        covered = [name for name, shape in shapes if any(overlaps(rect, shape) for rect in rects)]
+        judge(not covered, f"{len(shapes)} supply pin shapes on {layer} ({counts}), "
+              + (f"{len(covered)} under obstructions on {layer}: {sorted(set(covered))}" if covered
+                 else f"none under the {len(rects)} obstruction rectangles on {layer}"))
+
+        runs = [max(shape[2] - shape[0], shape[3] - shape[1]) for _, shape in shapes]
+        clearances = [wide_spacing(tables[layer], run) for run in runs]
+        openings[layer] = [grow(shape, clearance) for (_, shape), clearance in zip(shapes, clearances)]
+        near = [name for (name, _), opening in zip(shapes, openings[layer])
+                if any(overlaps(rect, opening) for rect in rects)]
+        spacings = sorted(set(clearances))
+        runs = sorted(set(runs))
+        judge(not near, f"obstructions on {layer} keep {spacings[0] / 1000:.3f}"
+              + (f" to {spacings[-1] / 1000:.3f}" if len(spacings) > 1 else "")
+              + f" um from them, the spacing of {layer} for the widest shapes at a parallel run of "
+              + f"{runs[0] / 1000:.3f}" + (f" to {runs[-1] / 1000:.3f}" if len(runs) > 1 else "") + " um"
+              + (f", but not from {sorted(set(near))}" if near else ""))
+
+    die = (0, 0, *layout["size"])
+    for layer in POWER_LAYERS:
+        rects = lef["obstructions"].get(layer, [])
+        holes = openings.get(layer, [])
+        judge(bool(rects) and covers(rects, die, holes),
+              f"obstructions on {layer} cover the die (0, 0) to ({die[2] / 1000:.2f}, {die[3] / 1000:.2f}) um"
+              + (f" but for the {len(holes)} supply pin shapes and their clearance" if holes else "")
+              + f", in {len(rects)} RECT")
 
     if MISSES:
         print(f"abstract_check: {len(MISSES)} misses")

@@ -7,7 +7,8 @@
 #   DATABASE_DIR  the routed database they came from (final.def is read)
 #   REPORT_JSON   sign-off's slack report, INPUTS the hashes of what it read
 #   WORK_DIR      folder for the spoilt copies
-# Environment: PLATFORM_DIR, HANDOFF_TIMER, as for the checks.
+# Environment: PLATFORM_DIR, HANDOFF_TIMER and HANDOFF_TECH_LEF, as for the
+# checks.
 #
 # Each check runs on a copy of the views with one fault put in, and the SDC
 # check also on sign-off figures of another layout. The script exits 1 if
@@ -28,6 +29,7 @@ database=$(realpath "$2")
 report=$(realpath "$3")
 inputs=$(realpath "$4")
 work=$(realpath -m "$5")
+tech=$HANDOFF_TECH_LEF
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -62,7 +64,9 @@ views_but() {
 # ----------------------------------------------------------------------------
 # Spoilt copies
 # ----------------------------------------------------------------------------
-# A pin moved by one track, and M5 no longer blocked
+# A pin moved by one track, M5 no longer blocked, a supply pin under an M9
+# obstruction, an obstruction 0.5 um beside a supply pin, and one M9
+# obstruction rectangle left out
 python3 - "$views/lychee_orx.lef" "$work" <<'PYTHON'
 import re
 import sys
@@ -76,6 +80,18 @@ with open(f"{work}/moved_pin.lef", "w") as text:
     text.write(lef[:lef.rindex("RECT", 0, pin.start(1))] + moved + lef[pin.end():])
 with open(f"{work}/open_m5.lef", "w") as text:
     text.write(re.sub(r"    LAYER M5 ;\n(     RECT .*\n)+", "", lef))
+
+supply = re.search(r"PIN VSS\n.*?LAYER M9 ;\n\s+RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;", lef, re.S)
+x0, y0, x1, y1 = map(float, supply.groups())
+m9 = re.search(r"^    LAYER M9 ;\n((?:     RECT .*\n)+)", lef[lef.index("\n  OBS\n"):], re.M)
+start = lef.index("\n  OBS\n") + m9.end()
+with open(f"{work}/covered_pin.lef", "w") as text:
+    text.write(lef[:start] + f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n" + lef[start:])
+with open(f"{work}/near_pin.lef", "w") as text:
+    text.write(lef[:start] + f"     RECT  {x1 + 0.5:.3f} {y0:.3f} {x1 + 0.54:.3f} {y1:.3f} ;\n" + lef[start:])
+rects = m9.group(1).splitlines(keepends=True)
+with open(f"{work}/open_m9.lef", "w") as text:
+    text.write(lef[:start - len(rects[-1])] + lef[start:])
 PYTHON
 
 # The GDS without its fillers
@@ -166,19 +182,24 @@ PYTHON
 # Runs
 # ----------------------------------------------------------------------------
 def=$database/final.def
-expect_failure abstract_moved_pin  python3 "$tests/abstract_check.py" "$work/moved_pin.lef" "$def"
-expect_failure abstract_open_m5    python3 "$tests/abstract_check.py" "$work/open_m5.lef" "$def"
-expect_failure abstract_missing    python3 "$tests/abstract_check.py" "$work/none.lef" "$def"
-expect_failure gds_unfilled        python3 "$tests/gds_check.py" "$work/unfilled.gds" "$def"
-expect_failure gds_missing         python3 "$tests/gds_check.py" "$work/none.gds" "$def"
-expect_failure netlist_other_cell  python3 "$tests/netlist_check.py" "$netlist_views/lychee_orx.v" "$def" \
+expect_failure abstract_moved_pin    python3 "$tests/abstract_check.py" "$work/moved_pin.lef" "$def" "$tech"
+expect_failure abstract_open_m5      python3 "$tests/abstract_check.py" "$work/open_m5.lef" "$def" "$tech"
+expect_failure abstract_covered_pin  python3 "$tests/abstract_check.py" "$work/covered_pin.lef" "$def" "$tech"
+expect_failure abstract_near_pin     python3 "$tests/abstract_check.py" "$work/near_pin.lef" "$def" "$tech"
+expect_failure abstract_open_m9      python3 "$tests/abstract_check.py" "$work/open_m9.lef" "$def" "$tech"
+expect_failure abstract_missing      python3 "$tests/abstract_check.py" "$work/none.lef" "$def" "$tech"
+expect_failure abstract_missing_tech python3 "$tests/abstract_check.py" "$views/lychee_orx.lef" "$def" \
+    "$work/none_tech.lef"
+expect_failure gds_unfilled          python3 "$tests/gds_check.py" "$work/unfilled.gds" "$def"
+expect_failure gds_missing           python3 "$tests/gds_check.py" "$work/none.gds" "$def"
+expect_failure netlist_other_cell    python3 "$tests/netlist_check.py" "$netlist_views/lychee_orx.v" "$def" \
     "$netlist_views/lychee_orx_ss.spef"
-expect_failure spef_missing_net    python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
+expect_failure spef_missing_net      python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
     "$spef_views/lychee_orx_ss.spef"
-expect_failure sdc_install_path    python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" shift_ss
-expect_failure sdc_early_budget    python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" shift_ss
-expect_failure sdc_other_layout    python3 "$tests/sdc_check.py" "$views" "$report" "$work/other_layout.sha256" "$def"
-expect_failure model_short_setup   python3 "$tests/model_check.py" "$model_views" wide_ss
+expect_failure sdc_install_path      python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" shift_ss
+expect_failure sdc_early_budget      python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" shift_ss
+expect_failure sdc_other_layout      python3 "$tests/sdc_check.py" "$views" "$report" "$work/other_layout.sha256" "$def"
+expect_failure model_short_setup     python3 "$tests/model_check.py" "$model_views" wide_ss
 
 if [ "$passed_wrongly" -gt 0 ]; then
     echo "fail_once: $passed_wrongly checks passed a bad input"
