@@ -50,10 +50,19 @@ module orx_clkrst (
     // ------------------------------------------------------------------------
     // Wide enable chain, obs_w falling edge
     // ------------------------------------------------------------------------
-    reg wide_select_stage1;
-    reg wide_select_stage2;
-    reg wide_other_stage1;
-    reg wide_other_stage2;
+    reg  wide_select_stage1;
+    reg  wide_select_stage2;
+    reg  wide_other_stage1;
+    reg  wide_other_stage2;
+    wire wide_rate_select;
+
+    // Each mode holds the synchronised select here by case analysis. A kit
+    // cell keeps the pin's name and polarity, which the second stage's own
+    // output loses in synthesis (an inverting flop with a generated name).
+    BUFx2_ASAP7_75t_R u_wide_select_buf (
+        .A (wide_select_stage2),
+        .Y (wide_rate_select)
+    );
 
     always @(negedge obs_w_clk) begin
         if (!wide_rst_n) begin
@@ -67,7 +76,7 @@ module orx_clkrst (
             wide_select_stage2 <= wide_select_stage1;
             wide_other_stage1  <= en_n;
             wide_other_stage2  <= wide_other_stage1;
-            en_w               <= wide_select_stage2 & ~wide_other_stage2;
+            en_w               <= wide_rate_select & ~wide_other_stage2;
         end
     end
 
@@ -82,10 +91,16 @@ module orx_clkrst (
     // changes once per event and never glitches.
     wire narrow_select = cap_rate & ring_rst_n;
 
-    reg narrow_select_stage1;
-    reg narrow_select_stage2;
-    reg narrow_other_stage1;
-    reg narrow_other_stage2;
+    reg  narrow_select_stage1;
+    reg  narrow_select_stage2;
+    reg  narrow_other_stage1;
+    reg  narrow_other_stage2;
+    wire narrow_rate_select;
+
+    BUFx2_ASAP7_75t_R u_narrow_select_buf (
+        .A (narrow_select_stage2),
+        .Y (narrow_rate_select)
+    );
 
     always @(negedge obs_n_clk) begin
         if (!narrow_rst_n) begin
@@ -99,15 +114,14 @@ module orx_clkrst (
             narrow_select_stage2 <= narrow_select_stage1;
             narrow_other_stage1  <= en_w;
             narrow_other_stage2  <= narrow_other_stage1;
-            en_n                 <= narrow_select_stage2 & ~narrow_other_stage2;
+            en_n                 <= narrow_rate_select & ~narrow_other_stage2;
         end
     end
 
     // ------------------------------------------------------------------------
     // Rate mux
     // ------------------------------------------------------------------------
-    // Kit cells keep synthesis off the clock path. The case analysis of each
-    // mode holds the deselected AND's B pin at 0.
+    // Kit cells keep synthesis off the clock path.
     AND2x4_ASAP7_75t_SL u_rate_and_w (
         .A (obs_w_clk),
         .B (en_w),
