@@ -85,12 +85,8 @@ run for this release.
 
 After the sign-off command, ``make -k own_checks`` ran the scan flush of
 the routed netlist, the four-state reset simulation, the capture-domain
-simulation and ``make measures``. Their results are given in section 4.
-
-4. Own checks
-=============
-
-Every own check passed. Their results are given in the following table.
+simulation and ``make measures``. Every own check passed. Their results
+are given in the following table.
 
 ==================================== =========================================
 check                                result
