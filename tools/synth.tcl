@@ -74,6 +74,14 @@ set_keep_hierarchy -in_place {orx_rx_front orx_cdc_fifo orx_cap_writer orx_seque
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff constraints/wide.sdc
 
+# The receiver port's exclusive group (obs_w against cap_n) is dropped here.
+# With it, synthesis missed core_clk by 183 ps by its own estimate, against
+# 167 ps to spare without it (same RTL), and the estimate timed the FIFO
+# pointer crossing against the clock edges instead of its bound. In wide mode
+# the paths that it cuts are no tighter than those from obs_w into cap_w,
+# so synthesis loses no constraint. Layout and sign-off keep the group.
+unset_clock_groups -logically_exclusive -name receiver_port
+
 # Kit cells that the RTL places (rate mux, test muxes, clock gates) stay.
 set placed_cells [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_*"]
 if {[llength $placed_cells] > 0} {
