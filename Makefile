@@ -41,7 +41,7 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts clock_reach exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+.PHONY: all synth floorplan global_place place cts clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
@@ -152,6 +152,27 @@ endef
 
 clock_reach: $(PNR_DIR)/$(REACH_STAGE).odb
 	$(call mode_reports,report_clock_reach,clock_reach)
+
+# The clock reach report on spoilt copies of the wide constraints, each of
+# which must fail: the narrow chain's select moved back onto a clock pin of
+# the rate mux, and both selects held with the wrong polarity.
+REACH_SPOILT := $(BUILD_DIR)/reach_spoilt
+
+clock_reach_fail_once: $(PNR_DIR)/$(REACH_STAGE).odb
+	@rm -rf $(REACH_SPOILT)
+	@for spoil in mux_pin polarity; do mkdir -p $(REACH_SPOILT)/$$spoil; cp constraints/*.sdc $(REACH_SPOILT)/$$spoil/; done
+	sed -i 's|^set_case_analysis 0 \[get_pins u_clkrst.u_narrow_select_buf/Y\]|set_case_analysis 0 [get_pins u_clkrst.u_rate_or/B]|' $(REACH_SPOILT)/mux_pin/wide.sdc
+	sed -i -e 's|^set_case_analysis 1 \(\[get_pins u_clkrst.u_wide_select_buf/Y\]\)|set_case_analysis 0 \1|' \
+	       -e 's|^set_case_analysis 0 \(\[get_pins u_clkrst.u_narrow_select_buf/Y\]\)|set_case_analysis 1 \1|' $(REACH_SPOILT)/polarity/wide.sdc
+	@for spoil in mux_pin polarity; do \
+	    if cmp -s constraints/wide.sdc $(REACH_SPOILT)/$$spoil/wide.sdc; then echo "clock_reach_fail_once: $$spoil left wide.sdc unchanged"; exit 1; fi; \
+	    log=$(LOG_DIR)/clock_reach_spoilt_$$spoil.log; \
+	    if env $(PNR_ENV) STAGE=$(REACH_STAGE) MODE=wide CONSTRAINTS=$(REACH_SPOILT)/$$spoil timeout $(STAGE_TIMEOUT) \
+	        $(PNR_RUN) flow/report_clock_reach.tcl > $$log 2>&1; then \
+	        echo "clock_reach_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -q "^clock_reach fault: " $$log || { echo "clock_reach_fail_once: $$spoil stopped without a fault line"; tail -5 $$log; exit 1; }; \
+	    echo "clock_reach_fail_once: $$spoil fails as it must"; grep -h "^clock_reach fault: " $$log | head -4; \
+	done
 
 # Endpoints that each timing exception covers, in every mode
 exceptions: $(PNR_DIR)/$(REACH_STAGE).odb

@@ -46,26 +46,45 @@ set_false_path -hold -from [get_ports rst_n]
 # Every crossing passes a two-flop synchroniser, a Gray-coded FIFO pointer or
 # a word that a synchronised toggle qualifies. Each direction is bounded by
 # the shorter period of its two clocks, and its hold check is dropped because
-# the clocks have no fixed phase. The capture domain runs on the rate clock
-# of the mode ($capture_clock), the enable chains on both receiver clocks.
+# the clocks have no fixed phase. Both rate clocks reach the capture
+# domain in either functional mode, so each is bounded; the enable chains
+# run on the receiver clocks.
 
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $capture_clock]
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_w]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $capture_clock]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_w]
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks $capture_clock] -to [get_clocks core_clk]
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks cap_w] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks $capture_clock] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cap_w] -to [get_clocks core_clk]
 
 # Gain steps into the capture domain
-set_max_delay $capture_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $capture_clock]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks cap_w]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $capture_clock]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks cap_w]
 # Scan path from the capture tree into the ring registers
-set_max_delay $capture_period -ignore_clock_latency -from [get_clocks $capture_clock] -to [get_clocks ring_clk]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks cap_w] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
-set_false_path -hold -from [get_clocks $capture_clock] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks cap_w] -to [get_clocks ring_clk]
+
+# Capture FIFO words and pointers, command and acknowledge toggles
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_n]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_n]
+# Capture FIFO words and pointers, command and acknowledge toggles
+set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks cap_n] -to [get_clocks core_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks cap_n] -to [get_clocks core_clk]
+
+# Gain steps into the capture domain
+set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks cap_n]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks cap_n]
+# Scan path from the capture tree into the ring registers
+set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks cap_n] -to [get_clocks ring_clk]
+# Asynchronous clocks: no hold relation
+set_false_path -hold -from [get_clocks cap_n] -to [get_clocks ring_clk]
 
 # Configuration words and status snapshots
 set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

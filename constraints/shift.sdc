@@ -14,6 +14,12 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Rate select held as in wide mode, after its synchronisers. The test muxes
+# keep both rate clocks from every register in this mode, so the value only
+# sets the state in which the enable chains are timed, and wide is the
+# state that the layout is built in.
+set_case_analysis 1 [get_pins u_clkrst.u_wide_select_buf/Y]
+set_case_analysis 0 [get_pins u_clkrst.u_narrow_select_buf/Y]
 
 # ----------------------------------------------------------------------------
 # Ports: 40% of scan_clk in and out

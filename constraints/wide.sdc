@@ -13,23 +13,23 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops and clock gates take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
-# obs_n is deselected: its input of the rate mux's OR gate is held at 0.
-# Both AND gates stay free, so that their clock-gating checks are timed and
-# each rate clock keeps its path from its receiver clock.
-set_case_analysis 0 [get_pins u_clkrst.u_rate_or/B]
+# Rate select, held after its synchronisers at the enable logic of each
+# chain (wide chain 1, narrow chain 0). The enable flops lie between these
+# pins and the mux, so both rate clocks stay live and the exclusive group
+# of cap_w and cap_n separates them. CAP_RATE's crossing into each chain
+# stays timed.
+set_case_analysis 1 [get_pins u_clkrst.u_wide_select_buf/Y]
+set_case_analysis 0 [get_pins u_clkrst.u_narrow_select_buf/Y]
 
 # ----------------------------------------------------------------------------
 # Receiver port, west edge: obs_w at the pin
 # ----------------------------------------------------------------------------
-# The capture domain runs on cap_w, the receiver clock behind the rate mux.
-# The port delays stay on obs_w, the receivers' clock at the pin, so that
-# each path counts from the edge at the pin and reaches the capture
-# registers through the mux and the capture tree (cap_w's own latency).
-# Inputs are valid 65% of the period after the edge and held 0.25 ns;
-# outputs are required 65% of the period before the next edge and held
-# 0.10 ns.
-set capture_clock  cap_w
-set capture_period 2034.5
+# The capture registers see both rate clocks. The port delays stay on
+# obs_w, the receivers' clock at the pin, so that each path counts from the
+# edge at the pin and reaches the capture registers through the mux and the
+# capture tree (cap_w's own latency). Inputs are valid 65% of the period
+# after the edge and held 0.25 ns; outputs are required 65% of the period
+# before the next edge and held 0.10 ns.
 
 set rx_inputs  [get_ports {rx_data[*] rx_valid rx_band}]
 set rx_outputs [get_ports {rx_cap_req rx_band_sel rx_gain_step[*]}]
@@ -38,5 +38,10 @@ set_input_delay  -clock obs_w -max 1322.43 $rx_inputs
 set_input_delay  -clock obs_w -min 250.0   $rx_inputs
 set_output_delay -clock obs_w -max 1322.43 $rx_outputs
 set_output_delay -clock obs_w -min -100.0  $rx_outputs
+
+# The receivers send on obs_w only while cap_w clocks the capture domain,
+# so the port never meets cap_n in this mode. Both directions are cut by
+# clock, inputs into cap_n and outputs launched by it.
+set_clock_groups -name receiver_port -logically_exclusive -group [get_clocks obs_w] -group [get_clocks cap_n]
 
 source [file join [file dirname [info script]] functional.sdc]
