@@ -3,7 +3,8 @@
 # ============================================================================
 # Included by the Makefile after the stages of the clock trees.
 #
-# make route          global and detailed routing, fill, final database, GDS
+# make route          global and detailed routing, hold repair, fill, final
+#                     database, GDS
 # make pictures       layout, clock and congestion pictures in runs/
 # make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC, checked
 # make signoff_route  sign-off's slack, electrical and routing checks
@@ -18,7 +19,7 @@ ROUTE_COMMON  := flow/route_common.tcl
 LAYOUT_VIEWER ?= openroad -no_init -exit
 
 # Lines of a stage's log that tell its outcome
-ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^fill:|^slack
+ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^hold eco:|^fill:|^slack
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -43,8 +44,9 @@ $(eval $(call route_stage,11_global_route,11_global_route,$(PNR_DIR)/$(TREE_STAG
 $(eval $(call route_stage,12_route_repair,12_route_repair,$(PNR_DIR)/11_global_route.odb))
 $(eval $(call route_stage,13_antenna,13_antenna,$(PNR_DIR)/12_route_repair.odb))
 $(eval $(call route_stage,14_detail_route,14_detail_route,$(PNR_DIR)/13_antenna.odb))
-$(eval $(call route_stage,15_fill,15_fill,$(PNR_DIR)/14_detail_route.odb))
-$(eval $(call route_stage,16_final,final,$(PNR_DIR)/15_fill.odb))
+$(eval $(call route_stage,15_hold_eco,15_hold_eco,$(PNR_DIR)/14_detail_route.odb))
+$(eval $(call route_stage,16_fill,16_fill,$(PNR_DIR)/15_hold_eco.odb))
+$(eval $(call route_stage,17_final,final,$(PNR_DIR)/16_fill.odb))
 
 # Files that a stage writes beside its database
 $(PNR_DIR)/11_global_route.guide: $(PNR_DIR)/11_global_route.odb
@@ -56,13 +58,13 @@ $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/17_gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/18_gds.py
 	@mkdir -p $(LOG_DIR)
 	@start=$$(date +%s); \
-	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/17_gds.py --platform $(PLATFORM_DIR) --def $< --out $@ \
-	    > $(LOG_DIR)/17_gds.log 2>&1 || { tail -20 $(LOG_DIR)/17_gds.log; exit 1; }; \
-	echo "17_gds $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
-	@grep -h "^gds:" $(LOG_DIR)/17_gds.log
+	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/18_gds.py --platform $(PLATFORM_DIR) --def $< --out $@ \
+	    > $(LOG_DIR)/18_gds.log 2>&1 || { tail -20 $(LOG_DIR)/18_gds.log; exit 1; }; \
+	echo "18_gds $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
+	@grep -h "^gds:" $(LOG_DIR)/18_gds.log
 
 route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
 

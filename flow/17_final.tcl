@@ -1,13 +1,13 @@
 # ============================================================================
-# 16_final.tcl : final database, extraction and routed timing
+# 17_final.tcl : final database, extraction and routed timing
 # ============================================================================
-# Reads 15_fill.odb. Writes final.odb, final.def and final.v first, since
+# Reads 16_fill.odb. Writes final.odb, final.def and final.v first, since
 # extraction drops the router's patches from the database it works on;
 # then final.spef and the routed timing of every mode at SS and FF.
 
 source flow/common.tcl
 source flow/route_common.tcl
-open_routing_stage 15_fill
+open_routing_stage 16_fill
 
 save_stage final
 

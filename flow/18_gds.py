@@ -1,5 +1,5 @@
 # ============================================================================
-# 17_gds.py : GDS of the routed block with the kit's cell layouts
+# 18_gds.py : GDS of the routed block with the kit's cell layouts
 # ============================================================================
 """Streams the final DEF to GDS with KLayout and merges the kit's cell GDS.
 
@@ -10,7 +10,7 @@ replaced by absolute paths, because the technology names them relative to
 the DEF's folder and a DEF read from elsewhere would lose its vias with
 only a warning.
 
-Usage: python3 flow/17_gds.py --platform DIR --def FILE --out FILE
+Usage: python3 flow/18_gds.py --platform DIR --def FILE --out FILE
 """
 
 import argparse

@@ -1,11 +1,11 @@
 # ============================================================================
-# 15_fill.tcl : filler cells in every row
+# 16_fill.tcl : filler cells in every row
 # ============================================================================
-# Reads 14_detail_route.odb, writes 15_fill.odb and .def.
+# Reads 15_hold_eco.odb, writes 16_fill.odb and .def.
 
 source flow/common.tcl
 source flow/route_common.tcl
-open_routing_stage 14_detail_route
+open_routing_stage 15_hold_eco
 
 # The taps stay where they are; fillers take every empty site.
 
@@ -64,7 +64,7 @@ filler_placement $filler_masters
 global_connect
 set empty_after [empty_sites]
 
-check_placement -verbose -report_file_name $report_dir/15_fill_faults.txt
+check_placement -verbose -report_file_name $report_dir/16_fill_faults.txt
 
 # Supply pins of every cell on their nets
 set unconnected 0
@@ -83,7 +83,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set summary [open $report_dir/15_fill.txt w]
+set summary [open $report_dir/16_fill.txt w]
 puts $summary "empty sites before fill   $empty_before"
 puts $summary "filler cells placed       $fillers"
 puts $summary "empty sites after fill    $empty_after"
@@ -91,7 +91,7 @@ puts $summary "supply pins without a net $unconnected"
 close $summary
 puts "fill: $fillers fillers; empty sites $empty_before before, $empty_after after; $unconnected supply pins without a net"
 
-save_stage 15_fill
+save_stage 16_fill
 
 if {$empty_after > 0 || $unconnected > 0} {
     error "fill: $empty_after sites left empty, $unconnected supply pins without a net"
