@@ -30,9 +30,9 @@ new stage. The stages are stamped by content, and the stamps showed only
 routing were those of release-02. ``make route THREADS=4`` then ran the
 last four stages in 4 min 54 s. A second run, with the files of commit
 6143bee, differed from the first in comments alone and rebuilt
-15_hold_eco.odb the same, byte for byte. The RTL and constraints were those
-of 9d30385: the rate select changes of commits 0511134 and 92c1ad7 came
-later and were not run with this stage.
+15_hold_eco.odb the same, byte for byte. The RTL, synthesis script and
+constraints were those of 9d30385. The rate mux changes of commits 4bbf376
+to 92c1ad7 came later and were not run with this stage.
 
 Sign-off's slack, electrical and clocks checks then ran on the new layout
 (``signoff run --only slack,electrical,clocks -j 4``, 45 minutes on a
