@@ -500,36 +500,66 @@ clock gate.
 8.4 Modes
 ---------
 
-Timing is closed in the three modes of the following table.
+Timing is closed in the three modes of the following table. The rate
+select is held after its synchronisers, at the select input of each enable
+chain's enable logic (``u_clkrst.u_wide_select_buf/Y`` and
+``u_clkrst.u_narrow_select_buf/Y``, kit buffers that keep the pin's name and
+polarity through synthesis).
 
-====== ============================================ ===============================
-mode   case analysis                                clocks at registers
-====== ============================================ ===============================
-wide   test_mode 0, scan_en 0, OR input of obs_n 0  core_clk, cap_w, ring_clk,
-                                                    obs_w and obs_n (enable chains)
-narrow test_mode 0, scan_en 0, OR input of obs_w 0  core_clk, cap_n, ring_clk,
-                                                    obs_w and obs_n (enable chains)
-shift  test_mode 1, scan_en 1                       scan_clk, obs_w and obs_n
-                                                    (enable chains)
-====== ============================================ ===============================
+====== ========================================= ===============================
+mode   case analysis                             clocks at registers
+====== ========================================= ===============================
+wide   test_mode 0, scan_en 0, wide select 1,    core_clk, cap_w and cap_n,
+       narrow select 0                           ring_clk, obs_w and obs_n
+                                                 (enable chains)
+narrow test_mode 0, scan_en 0, wide select 0,    core_clk, cap_w and cap_n,
+       narrow select 1                           ring_clk, obs_w and obs_n
+                                                 (enable chains)
+shift  test_mode 1, scan_en 1, selects as in     scan_clk, obs_w and obs_n
+       wide                                      (enable chains)
+====== ========================================= ===============================
 
 Each gated branch of the rate mux carries a generated clock of its own,
 ``cap_w`` on the output of the obs_w AND gate and ``cap_n`` on that of the
-obs_n AND gate. The capture domain is clocked by one of them, and the two
-are declared logically exclusive behind the mux. In each functional mode
-the deselected clock's input of the mux's OR gate is held at 0, so the
-deselected rate clock reaches no register. Both AND gates stay free, so the
-clock-gating setup and hold checks from each enable flop to its AND cell
-are timed, and each rate clock keeps its path from its receiver clock.
+obs_n AND gate. The enable flops lie between the held select and the AND
+gates, so a held select stops neither rate clock in static timing. Both
+rate clocks reach the 938 capture registers in both functional modes, and
+the one ``set_clock_groups -logically_exclusive`` of ``cap_w`` and ``cap_n``
+separates them. Both AND gates are free, so the clock-gating setup and hold
+checks from each enable flop to its AND cell are timed. ``CAP_RATE``'s path
+into the first stage of each chain stays live in every mode, with its
+crossing bound, and in shift mode its scan path stays timed. In shift mode
+the test muxes keep both rate clocks from every register, and the selects
+are held as in wide, the state in which the layout is built.
 
 ``obs_w`` and ``obs_n`` clock the two enable chains in every mode and run
 together at the mux inputs. They are joined by no clock group. Each chain
 reads the other chain's enable through its first stage, and both cross
 paths are bounded by ``set_max_delay -ignore_clock_latency`` at the obs_w
-period with ``set_false_path -hold``. Every crossing of the capture domain
-is bounded on ``cap_w`` or ``cap_n``. The receiver port's delays stay on the
-receiver clock at the pin (``obs_w`` or ``obs_n``), and each port path
-reaches the capture registers through the mux and the capture tree.
+period with ``set_false_path -hold``. Every crossing between the capture
+domain and ``core_clk`` or ``ring_clk`` is bounded for ``cap_w`` and for
+``cap_n`` in both functional modes.
+
+The receiver port's delays stay on the receiver clock at the pin, ``obs_w``
+in wide and ``obs_n`` in narrow, and each port path reaches the capture
+registers through the mux and the capture tree. The port never meets the
+other rate clock in that mode. Timed, narrow mode's inputs into ``cap_w``
+would fail by about 0.5 ns and its outputs from ``cap_w`` by about 1.2 ns.
+Each functional mode therefore declares its receiver clock and the other
+rate clock logically exclusive (``obs_w`` with ``cap_n`` in wide, ``obs_n``
+with ``cap_w`` in narrow), which cuts both directions by clock.
+
+Synthesis reads the wide constraints without that receiver port group.
+With it, the synthesised netlist missed ``core_clk`` by 183 ps by the
+synthesis estimate, against 167 ps to spare without it, on the same RTL.
+In wide mode the paths that the group cuts are no tighter than those from
+``obs_w`` into ``cap_w``, so synthesis loses no constraint. Every layout
+stage and sign-off read the constraints whole.
+
+The clock tree is built from both receiver clocks through the mux. The
+tree builder takes the capture registers under ``obs_w_clk`` and balances
+``obs_n_clk``'s branch to them, so that the capture tree from either pin
+has the same insertion within a few ps (section 9.3).
 
 8.5 Rate switch
 ---------------
@@ -595,6 +625,21 @@ Insertion delay from the clock pin, through the muxes, is at most 350 ps for
 core and capture, and skew is at most 80 ps in each domain. The trees use
 SLVT buffers and inverters on M5 and M6 with a double-width, double-space
 rule.
+
+9.4 Hold margin
+---------------
+
+The hold repair after detailed routing keeps 8 ps of hold slack in every
+mode at SS and FF, on the flow's own extraction of the routed database.
+The margin is derived from two figures. On the layout of run release-02 the
+flow read hold at FF between 0.04 ps below and 1.66 ps above sign-off, over
+the 61 endpoints of sign-off's hold reports. Register-to-register paths
+differed by 0.8 ps at most, and an input path of shift mode by 1.66 ps,
+because sign-off picks the reference register of its input delay in each
+corner's session and the flow picks one for both corners. Rounded up, 2 ps
+cover that difference. A block's hold reads 4 to 6 ps worse in flat timing
+at the chip's top than alone, so 6 ps more are kept. The margin comes on
+top of the 8 ps hold uncertainty of the constraints (runs/route-06-hold-eco.rst).
 
 10. Floorplan
 =============
