@@ -24,6 +24,8 @@ route-04    2b71f4f    GDS, sign-off (4)         +43.7   0     +10.5  0        0
 route-05    8106733    GDS, flow and measures    +33.1f  0     +10.1f 0        0 (5) --
 release-01  4bb7530    GDS, full sign-off (6)    +45.0   0     +10.3  0        0     70,080
 release-02  33e21cf    GDS, full sign-off (6)    +38.1   0     +4.6   0        0     70,819
+route-06    6143bee    GDS, timing sign-off (7)  +37.8   0     +11.1  0        0 (5) 71,534
+route-07    92c1ad7    GDS, flow and measures    +29.1f  0     +9.9f  0        0 (5) --
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -37,6 +39,12 @@ constrained, exceptions, slack and clocks only.
 its extraction.
 (6) ``make signoff`` from a clean checkout: SIGNOFF OPEN, exceptions open
 alone. Hold is the worst over the three modes at FF.
+(7) Sign-off's slack, electrical and clocks checks on the release-02 layout
+after the hold repair stage. Hold is the worst over the three modes at FF.
+
+route-07 timed the held rate select on the release-02 layout first, with
+sign-off's sdc, constrained, exceptions, slack, clocks and crossings checks,
+all passing (runs/route-07-rate-select.rst).
 
 place-01 ran on the working tree before commit b687162, at four lanes, with
 the stage files of that commit. It showed that placed timing met the trial
