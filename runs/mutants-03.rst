@@ -17,23 +17,31 @@ seconds), and traced each survivor from the mutated expression to the
 ports. Three of them change no output under any input, and the fourth can
 change one only when a receiver clock stops during a rate switch, which the
 specification forbids. No testbench run can catch them, so the testbench is
-unchanged.
+unchanged. The check was run once more on commit d445ad0, whose rate mux
+has kit buffers at the enable chains' select inputs with no change of
+function (``-j 3``, 12 minutes 40 seconds).
 
 1. Result
 =========
 
 The result of the check before and after is given in the following table.
-The draw depends only on the RTL, which did not change, and every mutant
-kept its verdict. The run that reports a catch differs for 21 mutants
-(test=lag_neg for test=lag_pos), because the runs go side by side and the
-first failure is reported.
+The testbench is the same in all three runs. On commit 9d30385 the RTL was
+that of release-02, and every mutant kept its number and verdict. The run
+that reports a catch differs for 21 mutants (test=lag_neg for
+test=lag_pos), because the runs go side by side and the first failure is
+reported. On commit d445ad0 the buffers of the rate mux moved the draw
+over all modules by one mutant. Mutant 13 of ``orx_clkrst``
+(``narrow_other_stage1`` stuck at 0) left it, a new mutant 9 of the same
+module (``narrow_rate_select`` stuck at 1) came in, and mutants 9 to 12
+moved up by one. Both clkrst mutants were caught. The draw in control
+logic stayed the same.
 
-=============== ============ ============ ============
-draw            release-02   mutants-03   bar
-=============== ============ ============ ============
-all modules     28 of 30     28 of 30     26 of 30
-control logic   16 of 20     16 of 20     14 of 20
-=============== ============ ============ ============
+=============== ========== ========== ========== ==========
+draw            release-02 9d30385    d445ad0    bar
+=============== ========== ========== ========== ==========
+all modules     28 of 30   28 of 30   28 of 30   26 of 30
+control logic   16 of 20   16 of 20   16 of 20   14 of 20
+=============== ========== ========== ========== ==========
 
 Sign-off's own equivalence proof of each of the four ran into its CPU
 limit without an answer, so the four were counted as survivors. The
@@ -95,7 +103,7 @@ of the gated clock, so it also adds the products of the divide, r and
 write slots between rows. The sum is read only in the cycle of
 ``row_done``, which follows the row's last product. A request's tag passes
 nine registers to ``sum_tag`` without a hold, and the request generator
-issues the matrix slots of a row back to back, so the products of a row
+requests the matrix entries of a row back to back, so the products of a row
 load on consecutive edges from the first to the last. Every value that the
 mutant adds between rows is dropped by the next first product before a
 read. A ``row_done`` left from before reset can also load the registers
@@ -108,7 +116,8 @@ saw a different sum. The proof on the solver holds a flag that is set by a
 row's first product and cleared by any edge without a matrix product, and
 states that every read outside INIT finds it set. It passed k-induction at
 depth 40 in 8 s. The spoilt copy drops the matrix flag of sweep slot 8, and
-the proof fails at step 104, the first row read.
+a bounded run of the same property fails on it at step 104, the first row
+read.
 
 3.2 Mutant 106, Gram slot plan
 ------------------------------
@@ -160,15 +169,16 @@ rate-switch run). Neither the core's copies nor the chains' own outputs
 were ever set together after reset.
 
 Outside the contract the enables can overlap. A probe of ``orx_clkrst``
-alone (Icarus Verilog, /var/cache/lychee/mut/mux) switched from narrow to
-wide, stopped obs_w low after the falling edge on which the wide chain's
-second stage saw EN_N clear, switched back to narrow, and let obs_w run
-again about 300 ns later. EN_W then rose from its stale stages while EN_N was
-set. Both were set for 4.07 ns, and the capture clock had a low phase of
-0.43 ns. The mutant could then launch a capture in a window of up to four
-core cycles in which the design waits. The block specification (section
-8.1) requires both receiver clocks to run through every rate switch and
-states no behaviour for this case, so no test was added (section 5).
+alone (Icarus Verilog, /var/cache/lychee/mut/mux), run on the rate mux of
+both commits, switched from narrow to wide, stopped obs_w low after the
+falling edge on which the wide chain's second stage saw EN_N clear, switched
+back to narrow, and let obs_w run again about 300 ns later. EN_W then rose
+from its stale stages while EN_N was set. Both were set for 4.07 ns, and the
+capture clock had a low phase of 0.43 ns. The mutant could then launch a
+capture in a window of up to four core cycles in which the design waits. The
+block specification (section 8.1) requires both receiver clocks to run
+through every rate switch and states no behaviour for this case, so no test
+was added (section 5).
 
 3.4 Mutant 111, aligner set-up cycle
 ------------------------------------
@@ -194,16 +204,20 @@ to the generator's lag, all five passed k-induction at depth 3 in 2 s. The
 spoilt copy runs the generator one lag too far, and PDR finds the failure
 at step 191.
 
-4. Testbench time
-=================
+4. Testbench time and coverage
+==============================
 
-The testbench did not change, so its time did not either. Before this run
-its twelve runs took 23.7 s together in sign-off's bench check
-(``--only bench -j 3``, /var/cache/lychee/mut/bench-src), against the
-40-second budget. The longest were test=cases at 5.2 s and
-test=backpressure at 4.4 s. CI (``.ci/run``) was not run. It synthesises
-and places the design on about 12 threads, more than this run had, and no
-file that it reads was changed.
+The testbench did not change, so its time did not either. Its twelve runs
+took 23.7 s together in sign-off's bench check on commit 9d30385
+(``--only bench -j 3``) and 24.1 s on commit d445ad0
+(``--only bench,coverage -j 3``), against the 40-second budget. Every run
+passed in both. The longest run was test=cases, at 5.2 s and 5.0 s.
+Coverage on commit d445ad0 is unchanged from release-02, with 99.50% of
+lines (1,793 of 1,802) and 98.62% of branches (857 of 869).
+
+CI (``.ci/run``) was not run. It synthesises and places the design on about
+12 threads, more than this run had, and no file that it reads was changed
+by this run.
 
 5. Open items
 =============
@@ -216,6 +230,7 @@ file that it reads was changed.
   selected enable is set. The RTL also waits for the old one to clear. The
   two agree within the contract.
 * The probe and the proofs are not part of the repository. They ran once,
-  on the modules of commit 9d30385, and a change to the solver, the Gram
-  engine, the basis generator or the aligner needs them run again.
+  on the modules of commit 9d30385, which commit d445ad0 leaves as they
+  are. A change to the solver, the Gram engine, the basis generator or the
+  aligner needs them run again.
 * Survivors 2 and 14 of the draw over all modules were not analysed.

@@ -51,8 +51,8 @@ the stage files of that commit. It showed that placed timing met the trial
 bar of -56 ps (-1.8 ps on core_clk) with scan flops, clock gates, OCV and
 uncertainty in.
 
-Runs of the analyses, the rate switch and the hand-off views on these
-layouts have records of their own, listed in the following table.
+Runs of the analyses, the rate switch, the mutant check and the hand-off
+views have records of their own, listed in the following table.
 
 =============== ========== ===================================================
 record          layout     contents
@@ -62,4 +62,5 @@ analysis-01     route-03   Vt mix, power, IR drop, clock trees
 analysis-02     release-01 the same, on the first release layout
 analysis-03     release-02 the same, on the release layout
 handoff-01      release-02 hand-off views and their checks
+mutants-03      --         mutant check, the four control-logic survivors
 =============== ========== ===================================================
