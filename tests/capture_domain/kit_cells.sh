@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # ============================================================================
-# kit_cells.sh : SLVT cell models from the kit's RVT models
+# kit_cells.sh : kit cell models from the kit's RVT models
 # ============================================================================
 # Usage: kit_cells.sh OUTPUT_FILE CELL...
-#   CELL is a base name such as AND2x4 or ICGx2.
+#   CELL is a base name such as AND2x4 or ICGx2, or a base name with _R
+#   (BUFx2_R) for an RVT cell that the RTL instantiates as such.
 #
 # The kit ships behavioural Verilog for its RVT cells only (suffix _R). The
 # SLVT cells that the RTL instantiates (suffix _SL) have the same function,
 # so each named cell is copied out of the kit's models under its SLVT name,
-# together with the kit's primitives that the cells use. The output is a
+# or under its own name when listed with _R, together with the kit's
+# primitives that the cells use. The output is a
 # build product and never enters the repository.
 
 set -euo pipefail
@@ -42,8 +44,12 @@ trap 'rm -f "$output.tmp"' EXIT
 awk -v cells="$cells" '
     BEGIN {
         count = split(cells, list, " ")
-        for (i = 1; i <= count; i++)
-            wanted[list[i] "_ASAP7_75t_R"] = list[i]
+        for (i = 1; i <= count; i++) {
+            base = list[i]
+            if (sub(/_R$/, "", base))
+                keep_rvt[base "_ASAP7_75t_R"] = 1
+            wanted[base "_ASAP7_75t_R"] = base
+        }
     }
 
     /^module / {
@@ -52,7 +58,8 @@ awk -v cells="$cells" '
         if (name in wanted && !(name in found)) {
             copying = 1
             found[name] = 1
-            sub(/_ASAP7_75t_R/, "_ASAP7_75t_SL")
+            if (!(name in keep_rvt))
+                sub(/_ASAP7_75t_R/, "_ASAP7_75t_SL")
             modules = modules "`celldefine\n"
         }
     }

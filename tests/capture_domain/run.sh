@@ -42,7 +42,7 @@ cd "$root"
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2
+tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2 BUFx2_R
 
 sources=(
     tests/capture_domain/capture_domain_tb.sv

@@ -29,8 +29,8 @@ cd "$root"
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# The kit cells that the RTL instantiates: rate mux, test muxes, clock gates
-tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2 ICGx2
+# The kit cells that the RTL instantiates: rate mux and its select buffers, test muxes, clock gates
+tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2 ICGx2 BUFx2_R
 
 rtl_files=("$rtl_dir"/*.v)
 if [ ! -f "${rtl_files[0]}" ]; then
