@@ -45,7 +45,61 @@ read_spef $handoff_dir/work/lychee_orx.spef
 # ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
-tee -variable written [list write_timing_model -library_name $view $handoff_dir/$view.lib]
+tee -variable written [list write_timing_model -library_name $view $work_dir/$view.full.lib]
+
+# ----------------------------------------------------------------------------
+# Receiver port arcs of the other receiver clock
+# ----------------------------------------------------------------------------
+# Both rate clocks reach the port registers, so the writer gives each rx port
+# arcs from both receiver clock pins. In this mode the receivers send and
+# take data on the mode's clock alone, as the constraints' exclusive group of
+# the receiver clock and the other rate clock states. A view has no internal
+# clock to carry that group, and the chip would time the port against the
+# other clock's arcs (1.9 ns short in narrow mode), so those arcs are left out.
+array set other_receiver_pin {wide obs_n_clk narrow obs_w_clk}
+set dropped_pin $other_receiver_pin($mode)
+
+set source [open $work_dir/$view.full.lib r]
+set lines [split [read $source] "\n"]
+close $source
+
+set kept {}
+set port_pin 0
+set group {}
+set group_depth 0
+set dropped 0
+set rx_arcs 0
+foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin_name]} {
+        set port_pin [string match rx_* $pin_name]
+    }
+    if {$group_depth == 0 && $port_pin && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+        set group [list $line]
+        set group_depth 1
+        continue
+    }
+    if {$group_depth > 0} {
+        lappend group $line
+        incr group_depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$group_depth == 0} {
+            incr rx_arcs
+            if {[regexp "related_pin\\s*:\\s*\"$dropped_pin\"" [join $group "\n"]]} {
+                incr dropped
+            } else {
+                lappend kept {*}$group
+            }
+        }
+        continue
+    }
+    lappend kept $line
+}
+if {$group_depth != 0 || $dropped == 0 || $dropped >= $rx_arcs} {
+    error "timing view: $dropped of $rx_arcs receiver port arcs on $dropped_pin; the view's format has changed"
+}
+set target [open $handoff_dir/$view.lib w]
+puts -nonewline $target [join $kept "\n"]
+close $target
+puts "timing view: $dropped of $rx_arcs receiver port arcs, those of $dropped_pin, left out"
 
 # The router's warnings on what the view leaves out go beside it.
 set notes {}
