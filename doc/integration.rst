@@ -31,8 +31,9 @@ GDS      ``lychee_orx.gds``                  stream-in at the chip, with the
                                              empty cells of their own names
 LEF      ``lychee_orx.lef``                  floorplan and routing of the chip,
                                              with the outline, the signal pins,
-                                             the M9 straps as supply pins and
-                                             M1 to M9 blocked over the die
+                                             the M9 straps as supply pins,
+                                             M1 to M8 blocked over the die and
+                                             M9 blocked around the straps
 netlist  ``lychee_orx.v``                    flat chip timing, LVS and
                                              simulation, with the scan chains
                                              and without fillers and taps
@@ -56,8 +57,11 @@ view          script                 held to
 ============= ====================== ==========================================
 LEF           ``abstract_check.py``  size, pin names, directions, layers,
                                      shapes and sides equal to the DEF's,
-                                     and obstructions on M1 to M7 over the
-                                     whole core
+                                     obstructions on M1 to M7 over the whole
+                                     core and on M8 over the die, every
+                                     supply pin shape free of obstruction on
+                                     its layer within the spacing of the
+                                     technology LEF, and M9 covered elsewhere
 GDS           ``gds_check.py``       one top cell, each master's instances as
                                      in the DEF with the fillers, a layout in
                                      every cell but the macros, and the
@@ -81,22 +85,25 @@ Liberty       ``model_check.py``     worst setup and hold slack of every data
 
 The SDC check takes sign-off's figures from a slack-only run on the same
 layout and constraints, which ``make handoff`` starts in
-``build/handoff_slack``. Run handoff-01 read the figures of the whole
-sign-off run release-02 instead, which timed the same layout and
-constraints.
+``build/handoff_slack``. Run handoff-02 read instead the figures of a whole
+sign-off run on the working tree of commit 7852583, made just before run
+release-03 on the same DEF and constraints. Run release-03 gave the same
+slack figures.
 
-Run handoff-01 built the views from the layout of run release-02 (commit
-33e21cf). The results of its checks are given in the following table.
+Run handoff-02 built the views from the layout of run release-03 (commit
+7852583). The results of its checks are given in the following table.
 
 ============= ======== ==========================================================
 check         result   figures
 ============= ======== ==========================================================
 LEF           pass     223.56 x 149.04 um, 197 pins (106 west and 39 east on
                        M4, 50 north on M5, 2 supply pins on M9) with the
-                       DEF's shapes, M1 to M7 blocked over the core
-GDS           pass     511,110 instances as in the DEF, 435,921 fillers,
+                       DEF's shapes, M1 to M7 blocked over the core, M8 over
+                       the die, M9 over the die but for the 69 supply pin
+                       shapes and 1.0 um around them (4 rectangles)
+GDS           pass     511,505 instances as in the DEF, 436,396 fillers,
                        extent within the die
-netlist, SPEF pass     70,827 instances, 12 chains, no net without parasitics
+netlist, SPEF pass     70,747 instances, 12 chains, no net without parasitics
                        at SS or FF
 SDC           pass     six files stand alone, read without a warning and give
                        sign-off's worst slack (section 1.3)
@@ -104,8 +111,11 @@ Liberty       pass     351 port paths in each of four views within the bounds
                        (section 1.4)
 ============= ======== ==========================================================
 
-In the same run ``make handoff_fail_once`` gave each check its spoilt
-inputs, eleven in all, and every check failed on each of them.
+In the same run ``make handoff_fail_once`` gave the checks their spoilt
+inputs, fifteen in all, and every check failed on each of them. Among them
+are a supply pin under an M9 obstruction, an obstruction within the
+clearance of a supply pin, an M9 rectangle left out and a missing
+technology LEF.
 
 1.2 Parasitics
 --------------
@@ -130,18 +140,18 @@ resulting delays at the pins instead. An input delay adds that register's
 clock arrival (late for ``-max``, early for ``-min``), and an output delay
 subtracts it (early for ``-max``, late for ``-min``). The receiver port's
 budgets count from the edge at ``obs_w_clk`` or ``obs_n_clk`` and stand as
-numbers already. The delays of run handoff-01 (layout of run release-02,
-commit 33e21cf) are given in the following table, in ps.
+numbers already. The delays of run handoff-02 (layout of run release-03,
+commit 7852583) are given in the following table, in ps.
 
 ============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
 modes        corner ports        clock      budget    early  late   in max  in min  out max out min
 ============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
-wide, narrow SS     ``coef_*``   core_clk   499.95    217.57 259.10 759.05  217.57  282.38  -259.10
-wide, narrow FF     ``coef_*``   core_clk   499.95    141.86 166.73 666.68  141.86  358.09  -166.73
-wide, narrow SS     ``ring_*``   ring_clk   5000.00   116.23 139.15 5139.15 116.23  4883.77 -139.15
-wide, narrow FF     ``ring_*``   ring_clk   5000.00   76.89  90.55  5090.55 76.89   4923.11 -90.55
-shift        SS     data ports   scan_clk   4000.00   239.18 277.31 4277.31 239.18  3760.82 -277.31
-shift        FF     data ports   scan_clk   4000.00   148.99 173.25 4173.25 148.99  3851.01 -173.25
+wide, narrow SS     ``coef_*``   core_clk   499.95    195.77 233.25 733.20  195.77  304.18  -233.25
+wide, narrow FF     ``coef_*``   core_clk   499.95    126.80 149.98 649.93  126.80  373.15  -149.98
+wide, narrow SS     ``ring_*``   ring_clk   5000.00   115.48 138.54 5138.54 115.48  4884.52 -138.54
+wide, narrow FF     ``ring_*``   ring_clk   5000.00   77.46  91.36  5091.36 77.46   4922.54 -91.36
+shift        SS     data ports   scan_clk   4000.00   216.38 254.64 4254.64 216.38  3783.62 -254.64
+shift        FF     data ports   scan_clk   4000.00   135.21 157.66 4157.66 135.21  3864.79 -157.66
 wide         all    ``rx_*``     obs_w      1322.43   none   none   1322.43 250.00  1322.43 -100.00
 narrow       all    ``rx_*``     obs_n      2644.85   none   none   2644.85 250.00  2644.85 -100.00
 ============ ====== ============ ========== ========= ====== ====== ======= ======= ======= =======
@@ -150,15 +160,15 @@ The budget is 45% of the core_clk period, 50% of the ring_clk period, 40%
 of the scan_clk period or 65% of the receiver clock's period, and the
 minimum delays are 0 from the same arrival. The receiver port's hold
 budgets are 0.25 ns in and 0.10 ns out. The reference register of each row
-is named in the file beside its delays. In run handoff-01 these are
-``u_aligner.sum_re[19]`` (``coef_*`` at SS), ``u_solver.update_shifted[3]``
-(``coef_*`` at FF), ``u_ring.status_snapshot[12]`` (``ring_*`` at SS),
-``u_ring.ring_gain0_q[15]`` (``ring_*`` at FF), ``u_sums0.request_wdata[7]``
-(shift at SS) and ``u_aligner.u_mult_ii.high_product_reg[16]`` (shift at
-FF). The timer also credits an output path with the clock reconvergence
-between its launching register and the reference register. A number at the
-pin cannot carry that credit, so the output budgets of the hand-off files
-are tighter than sign-off's by it.
+is named in the file beside its delays. In run handoff-02 these are
+``u_basis.own_line[9][12]`` (``coef_*`` at SS), ``u_aligner.product_3_q[1]``
+(``coef_*`` at FF), ``u_ring.ring_gain0_i[6]`` (``ring_*`` at SS),
+``u_ring.status_snapshot[43]`` (``ring_*`` at FF),
+``u_solver.u_mult_ii.high_product_reg[7]`` (shift at SS) and
+``u_solver.tag_delay1[11]`` (shift at FF). The timer also credits an
+output path with the clock reconvergence between its launching register and
+the reference register. A number at the pin cannot carry that credit, so
+the output budgets of the hand-off files are tighter than sign-off's by it.
 
 Sign-off times with on-chip variation and with recovery, removal and
 clock-gating checks, and the files must be read so. The kit's clock gates
@@ -169,27 +179,27 @@ the gates' arcs free of that condition, as sign-off does. ``make handoff``
 writes such copies of the kit's sequential libraries to
 ``build/handoff/work/liberty``.
 
-Read on the hand-off netlist and SPEF of run handoff-01, every file gives
-sign-off's worst slack of run release-02 to 0.001 ps, and every file reads
-without a warning. The figures are given in the following table, in ps.
+Read on the hand-off netlist and SPEF of run handoff-02, every file gives
+sign-off's worst slack of the layout of run release-03 to 0.001 ps, and
+every file reads without a warning. The figures are given in the following
+table, in ps.
 
 ====== ====== ========= ========= ========= =========
 mode   corner setup     hold      sign-off  sign-off
                                   setup     hold
 ====== ====== ========= ========= ========= =========
-wide   SS     +38.07    +25.06    +38.07    +25.06
-wide   FF     +335.49   +4.64     +335.49   +4.64
-narrow SS     +38.07    +25.06    +38.07    +25.06
-narrow FF     +335.49   +4.64     +335.49   +4.64
-shift  SS     +1024.11  +17.97    +1024.11  +17.97
-shift  FF     +938.01   +4.64     +938.01   +4.64
+wide   SS     +39.42    +23.25    +39.42    +23.25
+wide   FF     +350.58   +9.39     +350.58   +9.39
+narrow SS     +39.42    +23.25    +39.42    +23.25
+narrow FF     +350.58   +9.39     +350.58   +9.39
+shift  SS     +978.39   +23.25    +978.39   +23.25
+shift  FF     +917.84   +9.39     +917.84   +9.39
 ====== ====== ========= ========= ========= =========
 
-In the functional modes the constraints hold the deselected input of the
-rate mux's OR gate at 0, and both AND gates stay free. Each rate clock
-therefore keeps a path from its receiver clock, and the timer no longer
-warns that the deselected one has none, as it did on the layout of run
-route-04 (warning 1062 on cap_n in wide mode and on cap_w in narrow mode).
+In every mode the constraints hold the rate select after its
+synchronisers, and no clock pin of the rate mux. Both rate clocks keep
+their path from their receiver clocks and reach the capture registers in
+the functional modes (section 6.1).
 
 1.4 Timing views
 ----------------
@@ -198,20 +208,32 @@ Each view is written in a session of its own corner, from the SDC of its
 mode and corner without the driving cells, so that no driver is counted
 into its arcs. A view holds the setup and hold arcs of each input against
 its clock pin, the clock-to-output arcs, the clock tree's early and late
-latency, the pin capacitances and the minimum period and pulse width. Every
-data port is timed against one clock pin: ``coef_*`` on ``core_clk``,
-``ring_*`` on ``ring_clk`` and ``rx_*`` on ``obs_w_clk`` or ``obs_n_clk``.
-The setup and hold arcs hold the block's 5% on-chip variation, but the
-delay arcs are written without it. The chip must therefore derate the
-instance's cell delays by 5% early and late, as the block's constraints do.
-Shift mode has no view, so scan is timed flat at the chip.
+latency, the pin capacitances and the minimum period and pulse width. The
+``coef_*`` ports are timed against ``core_clk``, the ``ring_*`` ports
+against ``ring_clk`` and the ``rx_*`` ports against the receiver clock pin
+of the view's mode (``obs_w_clk`` in wide, ``obs_n_clk`` in narrow). The
+setup and hold arcs hold the block's 5% on-chip variation, but the delay
+arcs are written without it. The chip must therefore derate the instance's
+cell delays by 5% early and late, as the block's constraints do. Shift mode
+has no view, so scan is timed flat at the chip.
+
+Both rate clocks reach the receiver port registers, so the view writer
+gives each ``rx_*`` port arcs from both receiver clock pins. The group
+``receiver_port`` of the mode cannot travel with a view, because it names a
+rate clock inside the block. ``flow/handoff/timing_view.tcl`` therefore
+leaves out the arcs of the other pin, 212 of the 424 receiver port arcs of
+each view in run handoff-02. With them, the chip would time narrow mode's
+receiver port against ``obs_w_clk``. The first build of run handoff-02 kept
+them, and the model check read each of narrow mode's 106 receiver port
+paths about 1.91 ns worse through the view than flat.
 
 The view writer leaves out every exception with ``-through`` or ``-to``.
-In run handoff-01 these are 29 commands: the crossing bounds between the
-clocks and their hold cuts, and the bound and hold cut on ``scan_out[*]``.
-Each view also keeps 20 commands on the block's inner pins and on the rate
-clocks ``cap_w`` and ``cap_n`` inside the block. These exceptions, and what
-the chip must state in their place, are given in the following table.
+In run handoff-02 these are 27 commands in each view: the 18 crossing
+bounds between the clocks, their hold cuts in 7 commands, and the bound and
+hold cut on ``scan_out[*]``. Each view also keeps 26 commands on the
+block's inner pins and on the rate clocks ``cap_w`` and ``cap_n`` inside
+the block, among them the group ``receiver_port``. These exceptions, and
+what the chip must state in their place, are given in the following table.
 
 =========================== ============ =========================== ==============================
 paths                       modes        block's exception           at the chip
@@ -226,37 +248,44 @@ cap_w, cap_n and scan_clk                and ``set_false_path        no port arc
                                          ``-from``                   the paths through these pins
 ``rst_n``                   all          1111 ps, no hold, ``-from`` the same bound and no hold on
                                                                      the path to this pin
+``rx_*`` and the other rate wide, narrow logically exclusive group   nothing, because the view
+clock                                    ``receiver_port`` (obs_w    holds no arc between these
+                                         with cap_n in wide, obs_n   ports and the other receiver
+                                         with cap_w in narrow)       clock pin
 =========================== ============ =========================== ==============================
 
 The model check times every data port under the view's constraints twice,
 flat on the netlist and SPEF and through the view as one instance of a top,
-with the 5% derate on the view's delay arcs. The result of run handoff-01
-(layout of run release-02, commit 33e21cf) is given in the following table,
+with the 5% derate on the view's delay arcs. The result of run handoff-02
+(layout of run release-03, commit 7852583) is given in the following table,
 as the view's slack less the flat slack, in ps.
 
 =============== ========== ======================= ======================= ==============
 view            port paths most pessimistic        most optimistic         below -2 ps
 =============== ========== ======================= ======================= ==============
-wide, SS        351        -14.99 (``ring_in[6]``  +0.54 (``coef_data[1]`` 4
-                           hold)                   setup)
-wide, FF        351        -8.34 (``ring_in[6]``   +0.20 (``rx_data[50]``  5
-                           hold)                   hold)
-narrow, SS      351        -14.99 (``ring_in[6]``  +0.59 (``rx_data[6]``   4
-                           hold)                   hold)
-narrow, FF      351        -8.34 (``ring_in[6]``   +0.27 (``rx_data[50]``  5
-                           hold)                   hold)
+wide, SS        351        -15.89 (``coef_ready``  +0.48 (``rx_data[63]``  6
+                           setup)                  hold)
+wide, FF        351        -7.09 (``ring_in[5]``   +0.17                   6
+                           setup)                  (``ring_in_frame``
+                                                   hold)
+narrow, SS      351        -15.89 (``coef_ready``  +0.48 (``rx_data[65]``  6
+                           setup)                  hold)
+narrow, FF      351        -7.09 (``ring_in[5]``   +0.17                   6
+                           setup)                  (``ring_in_frame``
+                                                   hold)
 =============== ========== ======================= ======================= ==============
 
-Every port path agrees within 2 ps but those of ``ring_in[6]`` (hold),
-``ring_in[0]``, ``ring_in[5]`` and ``coef_ready`` (setup), and at FF also
-``ring_in[7]`` (setup). There the views are pessimistic by 3.15 to
-14.99 ps, and they are never more than 0.59 ps optimistic, so every view
-passes the check. At SS, ``ring_in[6]`` holds with +49.55 ps through the
-view against +64.54 ps flat, and ``ring_in[0]`` sets up with +4297.62 ps
-against +4311.95 ps. The router, which writes the views, times these ports
-slower than OpenSTA does. On the layout of run route-04 its own flat timing
-of the same netlist, SPEF and constraints gave the views' figures to
-0.01 ps (``ring_in[6]`` hold +50.60 ps, against +65.86 ps in OpenSTA).
+Every port path agrees within 2 ps but those of ``coef_ready``,
+``ring_in[0]``, ``ring_in[2]``, ``ring_in[3]`` and ``ring_in[5]`` (setup),
+at SS also ``coef_ready`` (hold) and at FF also ``ring_in[7]`` (setup).
+There the views are pessimistic by 2.39 to 15.89 ps, and they are never
+more than 0.48 ps optimistic, so every view passes the check. The receiver
+port paths agree within 0.59 ps. At SS, ``coef_ready`` sets up with
++139.02 ps through the view against +154.92 ps flat. The router, which
+writes the views, times these ports slower than OpenSTA does. On the layout
+of run route-04 its own flat timing of the same netlist, SPEF and
+constraints gave the views' figures to 0.01 ps (``ring_in[6]`` hold
++50.60 ps, against +65.86 ps in OpenSTA).
 
 2. Pins
 =======
@@ -272,7 +301,7 @@ ring, reset and test pins take the north edge. The supply pins ``VDD`` and
 The pin map of the routed layout is given in the following table, with each
 pin's centre in um along its edge (y on the west and east edges, x on the
 north edge). It was printed by ``tests/analysis/floorplan_tables.py`` from
-the final DEF of run release-02 (commit 33e21cf, run analysis-03).
+the final DEF of run release-03 (commit 7852583).
 
 ===== ================= ====== ===== ================
 edge  port              dir    layer position (um)
@@ -307,6 +336,15 @@ east  coef_data[31:0]   output M4    50.27 to 3.18
 Every input is driven inside the block by a port buffer and every output
 comes from a flop through one. The timing budgets of the ports are those of
 the interface specification, and the constraints state them for each mode.
+
+The chip must place the block with both coordinates of its origin on a
+multiple of 0.048 um, the track pitch of M4 in y and of M5 in x, with its
+own tracks laid out from its origin as the kit's platform lays them out.
+The block's pins then sit on the chip's M4 and M5 tracks. A trial chip
+with the abstract of commit 6415c8a and one net to ``coef_ready`` showed
+the need. With the block placed at (40, 40) um, off that grid, the router
+found no access point on the pin, and at (48, 48) um the net routed with
+no violation. Only the orientation R0 was tried.
 
 3. Clocks
 =========
@@ -344,12 +382,13 @@ selects ``scan_clk`` when ``test_mode = 1``. The capture domain's clock is
 the output of the rate mux (section 4) followed by its test mux. The
 constraints define ``cap_w`` and ``cap_n`` as generated clocks on the mux's
 two gated branches (``u_clkrst.u_rate_and_w/Y`` and ``u_clkrst.u_rate_and_n/Y``).
-These are the clocks that reach the capture registers, and the receiver port
-is timed against them, with each budget counted from the receiver clock's
-edge at its pin. ``obs_w`` and ``obs_n`` themselves clock only the rate
-mux's enable chains.
+Both reach the capture registers in the functional modes, declared
+logically exclusive. The receiver port is timed against the rate clock of
+the mode (``cap_w`` in wide, ``cap_n`` in narrow), with each budget counted
+from the receiver clock's edge at its pin. ``obs_w`` and ``obs_n``
+themselves clock only the rate mux's enable chains.
 
-The clock trees of the routed layout of run release-02 (commit 33e21cf),
+The clock trees of the routed layout of run release-03 (commit 7852583),
 with extracted parasitics, are given in the following table. They were
 measured by the run's own ``make measures``. Each domain is measured from
 its clock pin through the muxes to every register and macro below its test
@@ -359,43 +398,45 @@ mux.
 domain       mode   from pin   insertion  skew, SS   insertion  skew, FF
                                SS (ps)    (ps)       FF (ps)    (ps)
 ============ ====== ========== ========== ========== ========== ==========
-core         wide   core_clk   265.9      19.6       172.9      16.9
-core         narrow core_clk   265.9      19.6       172.9      16.9
-core         shift  scan_clk   287.9      19.6       181.5      16.9
-capture      wide   obs_w_clk  208.7      19.0       136.4      14.3
-capture      narrow obs_n_clk  239.3      19.0       155.6      14.3
-capture      shift  scan_clk   255.9      19.0       156.1      14.3
-ring         wide   ring_clk   139.6      9.8        90.9       6.0
-ring         narrow ring_clk   139.6      9.8        90.9       6.0
-ring         shift  scan_clk   251.6      9.8        148.2      6.0
+core         wide   core_clk   239.3      15.8       159.8      17.0
+core         narrow core_clk   239.3      15.8       159.8      17.0
+core         shift  scan_clk   260.2      15.8       168.0      17.0
+capture      wide   obs_w_clk  215.3      23.5       140.9      15.6
+capture      narrow obs_n_clk  214.1      23.5       140.0      15.6
+capture      shift  scan_clk   235.8      23.5       147.3      15.6
+ring         wide   ring_clk   139.4      10.5       92.3       6.4
+ring         narrow ring_clk   139.4      10.5       92.3       6.4
+ring         shift  scan_clk   225.2      10.5       136.4      6.4
 ============ ====== ========== ========== ========== ========== ==========
 
 The limits are 350 ps of insertion delay for core and capture and 80 ps of
 skew in every domain. In shift mode the three trees form one ``scan_clk``
-domain, whose spread of arrivals over all of them is 48.3 ps at SS and
-37.7 ps at FF. Buffers on ``scan_clk`` ahead of the capture and ring test
+domain, whose spread of arrivals over all of them is 48.2 ps at SS and
+35.4 ps at FF. Buffers on ``scan_clk`` ahead of the capture and ring test
 muxes balance it, so those trees are slower in shift mode than in function.
-The capture clock reaches the receiver port registers in 208.7 ps at SS and
-136.4 ps at FF in wide mode, and in 239.3 ps and 155.6 ps in narrow mode,
-against the 500 ps and 220 ps that the port budgets leave. The narrow rate
-clock reaches the capture tree's root 30.6 ps later than the wide one at SS
-(run analysis-03).
+The tree builder builds the capture tree under ``obs_w_clk`` and balances
+the branch of ``obs_n_clk`` against it, so the capture registers are
+reached from either pin within 1.2 ps at SS and 0.9 ps at FF. The capture
+clock reaches the receiver port registers in 214.7 ps at SS and 140.8 ps at
+FF in wide mode, and in 213.5 ps and 139.9 ps in narrow mode, against the
+500 ps and 220 ps that the port budgets leave.
 
 Sign-off's clocks check measures how far the clock arrival at each port
 register lies from the mean arrival at the registers of its domain, against
-a limit of 5% of the clock's period. The worst offsets of run release-02
+a limit of 5% of the clock's period. The worst offsets of run release-03
 are given in the following table, in ps. They are the same in wide and
-narrow mode.
+narrow mode, and cap_w and cap_n are each read at the 106 receiver port
+registers in both.
 
 ============= ========= ========== ========== ==========
 clock         port      worst off  worst off  limit
               registers mean, SS   mean, FF
 ============= ========= ========== ========== ==========
-core_clk      51        7.6        9.3        55.6
-cap_w, cap_n  106       5.9        4.6        101.7,
+core_clk      51        4.8        4.6        55.6
+cap_w, cap_n  106       3.9        3.6        101.7,
                                               203.5
-ring_clk      143       1.2        1.0        500.0
-scan_clk      321       24.1       19.7       500.0
+ring_clk      143       1.4        0.9        500.0
+scan_clk      320       23.6       17.9       500.0
 ============= ========= ========== ========== ==========
 
 4. Rate mux and software sequences
@@ -418,7 +459,9 @@ between. ``STATUS.EN_W`` and ``STATUS.EN_N`` show the two enables. The
 capture-domain simulation measured a shortest capture clock phase of
 1.0010 ns over ten or more live switches each way (run rate-switch-01).
 Runs release-01 and release-02 repeated its four standard runs on the
-same RTL and testbench with the same figures.
+same RTL and testbench with the same figures. Run release-03 repeated them
+on the RTL with kit buffers at the select inputs of the enable logic
+(section 6), and the shortest phase was again 1.0010 ns.
 
 4.2 Rate switch
 ---------------
@@ -486,51 +529,88 @@ enable of every clock gate. Scan has 12 chains on ``scan_in[11:0]`` and
 
 The block is timed in three modes on one layout, at SS (0.63 V, 100 C) with
 5% OCV and at FF. Each mode fixes its pins by case analysis, as the
-following table gives. In the functional modes the deselected branch's
-input of the rate mux's OR gate is held at 0. Both AND gates stay free, so
-the clock-gating checks on both AND cells stay timed.
+following table gives. The rate select is held after its synchronisers, at
+the kit buffers ``u_clkrst.u_wide_select_buf/Y`` and
+``u_clkrst.u_narrow_select_buf/Y`` of the enable logic. No clock pin of the
+rate mux is held, so the clock-gating checks on both AND cells stay timed.
 
 ====== ===================================== ==============================
 mode   case analysis                         clocks at the registers
 ====== ===================================== ==============================
-wide   ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_w, ring_clk;
-       ``u_clkrst.u_rate_or/B`` 0            obs_w and obs_n at the enable
-                                             chains
-narrow ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_n, ring_clk;
-       ``u_clkrst.u_rate_or/A`` 0            obs_w and obs_n at the enable
-                                             chains
-shift  ``test_mode`` 1, ``scan_en`` 1        scan_clk; obs_w and obs_n at
+wide   ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_w and cap_n,
+       wide select 1, narrow select 0        ring_clk; obs_w and obs_n at
                                              the enable chains
+narrow ``test_mode`` 0, ``scan_en`` 0,       core_clk, cap_w and cap_n,
+       wide select 0, narrow select 1        ring_clk; obs_w and obs_n at
+                                             the enable chains
+shift  ``test_mode`` 1, ``scan_en`` 1,       scan_clk; obs_w and obs_n at
+       selects as in wide                    the enable chains
 ====== ===================================== ==============================
 
 The clocks at the register clock pins were read by
-``flow/report_clock_reach.tcl`` on the routed database of run release-02
-(commit 33e21cf) with its own constraints (run analysis-03). In wide mode
-cap_w reaches the 938 registers of the capture domain, core_clk 11,102
-register clock pins and ring_clk 238, while cap_n reaches none. obs_w and
-obs_n each reach only the seven flops of their own enable chain and its
-reset synchroniser, in every mode. Narrow mode is the same with cap_n in
-place of cap_w, and in shift mode scan_clk reaches the 12,278 other
-registers.
+``flow/report_clock_reach.tcl`` on the routed database of run release-03
+(commit 7852583) with its own constraints. In wide and narrow mode cap_w
+and cap_n both reach the 938 registers of the capture domain, core_clk
+11,102 register clock pins and ring_clk 238. obs_w and obs_n each reach
+only the seven flops of their own enable chain and its reset synchroniser,
+in every mode, and in shift mode scan_clk reaches the 12,278 other
+registers. The report also reads the value held at each select buffer and
+the value that arrives at the input of each enable flop, so a case
+analysis on another pin or with the wrong polarity fails.
 
-Sign-off's worst slack of run release-02 (commit 33e21cf) in each mode and
+Sign-off's worst slack of run release-03 (commit 7852583) in each mode and
 corner is given in the following table, in ps. That run timed the case
 analysis of the table above.
 
 ====== ====== ======== ======
 mode   corner setup    hold
 ====== ====== ======== ======
-wide   SS     +38.07   +25.06
-wide   FF     +335.49  +4.64
-narrow SS     +38.07   +25.06
-narrow FF     +335.49  +4.64
-shift  SS     +1024.11 +17.97
-shift  FF     +938.01  +4.64
+wide   SS     +39.42   +23.25
+wide   FF     +350.58  +9.39
+narrow SS     +39.42   +23.25
+narrow FF     +350.58  +9.39
+shift  SS     +978.39  +23.25
+shift  FF     +917.84  +9.39
 ====== ====== ======== ======
+
+The layout flow repairs hold after detailed routing to 8 ps of slack in
+every mode at SS and FF, on its own extraction of the routed database. Of
+that margin 6 ps are kept for flat timing at the chip, where a block's hold
+reads up to 6 ps worse than alone (block specification, section 9.4). On
+this layout the flow read +9.94 ps at FF before the repair, so nothing was
+repaired, and sign-off read +9.39 ps.
 
 The mode files are ``constraints/wide.sdc``, ``narrow.sdc`` and
 ``shift.sdc``. Each reads ``clocks.sdc``, and the functional modes also
 ``functional.sdc``.
+
+6.1 Rate mux in chip timing
+---------------------------
+
+Timing of the chip with the block's netlist and SPEF must declare the rate
+mux as the block's constraints do.
+
+* ``cap_w`` and ``cap_n`` are generated clocks with ``-combinational`` on
+  ``u_clkrst.u_rate_and_w/Y`` and ``u_clkrst.u_rate_and_n/Y``, from
+  ``obs_w_clk`` and ``obs_n_clk``, and they form one logically exclusive
+  group.
+* The select is held at the two kit buffers of the table above, never at
+  ``CAP_RATE``'s register or ahead of the synchronisers, and never at a
+  clock pin of the mux (the AND enables or the OR inputs). A held clock
+  pin stops one rate clock, leaves the exclusive group without a path and
+  drops a clock-gating check.
+* ``obs_w`` and ``obs_n`` stand in no clock group. The enable chains read
+  each other's enable and ``CAP_RATE`` through synchronisers, and those
+  paths are bounded, not cut.
+* In each functional mode the receiver clock at the pin and the other rate
+  clock are logically exclusive (``obs_w`` with ``cap_n`` in wide, ``obs_n``
+  with ``cap_w`` in narrow). The receivers send on one clock at a time, and
+  without the group narrow mode would time its inputs into ``cap_w``.
+* Every crossing between the capture domain and ``core_clk`` or
+  ``ring_clk`` is bounded for both rate clocks, as section 7 lists.
+
+With the Liberty views, the chip times the block as one cell in the mode
+of each view, and the views already hold these choices.
 
 7. Exceptions
 =============
@@ -539,43 +619,63 @@ Every crossing between asynchronous clocks passes a two-flop synchroniser,
 a Gray-coded FIFO pointer or a word that a synchronised toggle qualifies.
 Each such path is bounded by ``set_max_delay -ignore_clock_latency`` and has
 its hold check removed by ``set_false_path -hold``, because the clocks have
-no fixed phase. No asynchronous clock group is used. The exceptions of the
-three modes are given by class in the following table, with bounds in ps.
-``tests/analysis/exceptions.tcl`` lists each one with its file, line and
-comment.
+no fixed phase. No asynchronous clock group is used. Both rate clocks reach
+the capture registers in wide and narrow mode, so each crossing of the
+capture domain is bounded for each of them. The exceptions of the three
+modes are given by class in the following table, with bounds in ps and the
+endpoints under each bound in run release-03, which are the same in wide
+and narrow mode. ``tests/analysis/exceptions.tcl`` lists each exception
+with its file, line and comment.
 
-================================ ============ =============== ======================================
-paths                            modes        bound (ps)      reason
-================================ ============ =============== ======================================
-``rst_n`` to the reset           all          1111            asynchronous reset, released in each
-synchronisers                                                 domain by its own synchroniser
-core_clk to cap_w or cap_n, and  wide, narrow 1111            capture FIFO words and Gray pointers,
-back                                                          capture command and acknowledge
-                                                              toggles
-ring_clk to cap_w or cap_n       wide, narrow capture period  gain steps, held since the write and
-                                                              qualified by a synchronised toggle
-cap_w or cap_n to ring_clk       wide, narrow capture period  scan path from the capture tree into
-                                                              the ring registers
-ring_clk to core_clk, and back   wide, narrow 1111            configuration words and status
-                                                              snapshots
-ring_clk to obs_w and obs_n      wide, narrow 2034.5, 4069    ``CAP_RATE`` into the first stage of
-                                                              each enable chain
-scan_clk to obs_w and obs_n      shift        2034.5, 4069    ``CAP_RATE`` from the ring registers,
-                                                              which scan_clk clocks in shift mode
-obs_w and obs_n to ring_clk      all          2034.5, 4069    enable state into the status
-(scan_clk in shift)                                           synchronisers
-obs_w and obs_n to core_clk      wide, narrow 1111            enable state into the sequencer
-obs_w to obs_n, and back         all          2034.5          each chain reads the other's enable
-                                                              through its first stage
-``scan_in`` and ``scan_out``     wide, narrow 10000           static in the functional modes
-================================ ============ =============== ======================================
+================================ ============ ============= ========= ====================================
+paths                            modes        bound (ps)    endpoints reason
+================================ ============ ============= ========= ====================================
+``rst_n`` to the reset           all          1111          10        asynchronous reset, released in each
+synchronisers                                                         domain by its own synchroniser
+core_clk to cap_w and to cap_n   wide, narrow 1111          815 each  capture FIFO words and Gray
+                                                                      pointers, capture command and
+                                                                      acknowledge toggles
+cap_w and cap_n to core_clk      wide, narrow 1111          197 each  as the row above
+ring_clk to cap_w and cap_n      wide, narrow 2034.5, 4069  13 each   gain steps, held since the write and
+                                                                      qualified by a synchronised toggle
+cap_w and cap_n to ring_clk      wide, narrow 2034.5, 4069  1 each    scan path from the capture tree into
+                                                                      the ring registers
+ring_clk to core_clk             wide, narrow 1111          103       configuration words
+core_clk to ring_clk             wide, narrow 1111          86        status snapshots
+ring_clk to obs_w and obs_n      wide, narrow 2034.5, 4069  1 each    ``CAP_RATE`` into the first stage of
+                                                                      each enable chain
+scan_clk to obs_w and obs_n      shift        2034.5, 4069  1 each    ``CAP_RATE`` from the ring registers,
+                                                                      which scan_clk clocks in shift mode
+obs_w and obs_n to ring_clk      all          2034.5, 4069  1 each,   enable state into the status
+(scan_clk in shift)                                         2 in      synchronisers
+                                                            shift
+obs_w and obs_n to core_clk      wide, narrow 1111          1 each    enable state into the sequencer
+obs_w to obs_n, and back         all          2034.5        1 each    each chain reads the other's enable
+                                                                      through its first stage
+``scan_in`` and ``scan_out``     wide, narrow 10000         12 each   static in the functional modes
+cap_w with cap_n                 all          exclusive     none      the enables open one branch at a
+                                              group                   time
+obs_w with cap_n (wide), obs_n   wide, narrow exclusive     none      group ``receiver_port``, because the
+with cap_w (narrow)                           group                   receivers send on the clock of the
+                                                                      mode alone, so the port never meets
+                                                                      the other rate clock
+================================ ============ ============= ========= ====================================
 
 The enable chains' cross paths between obs_w and obs_n are real crossings,
 because both clocks run at the mux inputs, so no clock group joins the two.
 Behind the mux, cap_w and cap_n form one logically exclusive clock group in
-every mode, because the enables open one branch at a time. With the case
-analysis of section 6 this completes the list. No multicycle path and no
-false path inside one clock is used.
+every mode. The group named ``receiver_port`` of each functional mode cuts
+the receiver port's paths between the receiver clock at the pin and the
+other rate clock, by clock and in both directions. Timed, narrow mode's
+inputs into cap_w would fail by about 0.5 ns and its outputs from cap_w by
+about 1.2 ns. With the case analysis of section 6 this completes the list.
+No multicycle path and no false path inside one clock is used.
+
+The exception report of run release-03 (``make exceptions``) lists 30
+exceptions in each functional mode, whose endpoints add up to 3,540, and 12
+in shift mode with 36. Sign-off's exceptions check of the same run found a
+path for each of the 71 exceptions of the three modes and a reason beside
+each, with 12,920 endpoints under an exception.
 
 8. Power grid
 =============
@@ -585,6 +685,13 @@ The grid has M1 and M2 rails on the cell rows, M5 and M6 straps at a
 wide, with a ``VDD`` and ``VSS`` pair every 6.4 um. The macros carry their
 supply on M4 stripes, which the M5 straps cross. The block's supply pins
 are the M9 straps, and M8 and M9 carry no signal.
+
+In the LEF each of the 69 M9 straps (34 of ``VDD``, 35 of ``VSS``) is a
+supply pin shape. M8 is blocked over the whole die. On M9 the obstruction
+leaves out every strap with 1.0 um of clearance, the spacing of M9 for wide
+shapes in the kit's technology LEF, so what remains is a frame of four
+rectangles along the die edges. The chip's router therefore sees the
+straps free of obstruction where the chip's grid connects to them.
 
 The chip feeds the grid from its bump grid: bumps 16 um wide on a 50 um
 pitch from (25, 25) um of the die, ``VDD`` and ``VSS`` alternating in x and
@@ -611,16 +718,16 @@ VSS 175    125    M9    169.56, 175.96, 182.36
 
 The static IR drop of the routed layout at the workload's power is given in
 the following table. It comes from the power and ir checks of run
-release-02 (commit 33e21cf) at the typical corner (0.70 V), analysed in run
-analysis-03. The macro power in it rests on estimates, so the drop is an
-estimate too.
+release-03 (commit 7852583) at the typical corner (0.70 V), read by
+``tests/analysis/ir_map.py``. The macro power in it rests on estimates, so
+the drop is an estimate too.
 
 ==== ========== ====== =============== ============================ =========
 rail worst drop share  place (um)      at                           mean drop
 ==== ========== ====== =============== ============================ =========
 VDD  16.7 mV    2.39%  (213.0, 104.8)  supply pin of                6.9 mV
                                        ``u_sums1.u_macro``
-VSS  14.3 mV    2.05%  (122.5, 22.9)   supply pin of                5.5 mV
+VSS  14.4 mV    2.05%  (122.5, 22.9)   supply pin of                5.4 mV
                                        ``u_cap0_obs.u_macro``
 ==== ========== ====== =============== ============================ =========
 
@@ -641,7 +748,7 @@ The eight SRAM macros are fixed in the floorplan as two rows of facing
 pairs, so that each pair's pins share one channel. The six 256x64 capture
 macros stand along the south edge from x = 22 um, and the two 256x128 sums
 macros at the north-east corner, flush with the north and east core edges.
-Their placement in the routed layout of run release-02 (commit 33e21cf) is
+Their placement in the routed layout of run release-03 (commit 7852583) is
 given in the following table, in um.
 
 =================== =============== ====== ======= ====== ======= ======= =========
