@@ -559,7 +559,7 @@ stage and sign-off read the constraints whole.
 The clock tree is built from both receiver clocks through the mux. The
 tree builder takes the capture registers under ``obs_w_clk`` and balances
 ``obs_n_clk``'s branch to them, so that the capture tree from either pin
-has the same insertion within a few ps (section 9.3).
+has the same insertion within a few ps (runs/route-07-rate-select.rst).
 
 8.5 Rate switch
 ---------------
@@ -591,9 +591,10 @@ samples lost outside the flush     0                   0
 samples repeated outside the flush 0                   0
 ================================== =================== ==========
 
-Run release-02 (commit 33e21cf) repeated the four standard runs on the same
-RTL and testbench, as release-01 had. Each gave the figures of the same run
-of rate-switch-01: 14 to 17 switches to narrow and 12 to wide, 1.0010 ns as
+Runs release-02 (commit 33e21cf) and release-03 (commit 7852583) repeated
+the four standard runs, as release-01 had. The RTL of release-03 differs
+only by the select buffers of the rate mux. Each run gave the figures of the
+same run of rate-switch-01: 14 to 17 switches to narrow and 12 to wide, 1.0010 ns as
 the shortest phase, and no sample lost or repeated.
 
 9. Timing budgets
