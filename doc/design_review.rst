@@ -12,7 +12,7 @@ The reviews worked concrete cases through the plan and recomputed its
 budgets. Nothing was simulated or laid out for a finding. The table below
 keeps each failing case, its severity, the fix, and the test or run that
 covers it with its state. A state of "passing" means that the covering test
-or run passed in the release run release-02 (runs/release-02.rst). A state
+or run passed in the release run release-03 (runs/release-03.rst). A state
 of "open" means that it did not pass.
 
 The fix that the plan first gave for DR-6 was wrong. A logically exclusive
@@ -21,10 +21,12 @@ or not, and both clocks run at the mux inputs, so the enable chains' cross
 paths are real crossings. The two receiver clocks now stand in no group, and
 both cross paths are bounded. The exclusive group joins the generated rate
 clocks cap_w and cap_n behind the mux (specification 8.4, run route-03).
-Sign-off's constrained check passes in all three modes. DR-6 stays open
-all the same: sign-off's exceptions check fails on that group, which
-matches no path because each mode's case analysis already stops the
-deselected rate clock (signoff/pending).
+The second fix was also wrong. Each mode's case analysis held a clock pin of
+the mux, so the deselected rate clock reached no register and the group
+matched no path (runs release-01 and release-02). The third review below
+found the cause. The select is now held after its synchronisers, both rate
+clocks reach the capture registers, and the group separates them (run
+route-07).
 
 The units of the plan gained one, ``orx_sequencer``, which holds the
 scheduling apart from the data units. It adds no interface at the ports and
@@ -51,10 +53,9 @@ DR-4  Reset cuts a capture pulse and strands the       serious  Enables reset sy
       capture clock on a dead input                             edges; chain of CAP_RATE starts after reset (8.1)   capture-domain simulation
 DR-5  FIFO write pointer needs a capture edge to       serious  Pointers and their synchronisers reset             bench run cap_reset            passing 
       reset                                                     asynchronously (8.2)
-DR-6  Exclusive group matched no path, or cut the      serious  Case analysis on the deselected gating pin; rate   sign-off sdc, constrained;     open    
-      crossing bounds                                           clocks cap_w, cap_n exclusive behind the mux;      exceptions open on the group;
-                                                                obs_w, obs_n in no group, cross paths bounded      make clock_reach
-                                                                (8.4)
+DR-6  Exclusive group matched no path, or cut the      serious  Select held after its synchronisers; rate clocks   sign-off sdc, constrained,     passing 
+      crossing bounds                                           cap_w, cap_n exclusive behind the mux; obs_w,      exceptions; make clock_reach
+                                                                obs_n in no group, cross paths bounded (8.4)
 DR-7  Macro rows did not fit the core                  serious  Capture macros as three facing pairs on the south  first floorplan and global     passing 
                                                                 edge; sums macros at the north-east corner (10)    route
 DR-8  Core clock tree above 350 ps in LVT              serious  SLVT tree on M5 and M6 with a double-width rule;   own clock report per domain    passing 
@@ -86,12 +87,40 @@ R2-3  A rate change clears the sums but leaves         serious  A rate change ca
       old-rate captures in process; a flushed band              and solve of both bands, ends a fold in progress,
       never gets coefficients and stops for good                clears the sums and requests both bands afresh
                                                                 (1.3)
-R2-4  Case analysis on both gating pins removes the    serious  No gating pin is held: the deselected input of     sign-off slack (gating) in     passing
-      clock-gating checks that keep the mux                     the mux's OR gate is held at 0, and both AND       wide and narrow
-      glitch-free                                               gates are timed (8.4)
+R2-4  Case analysis on both gating pins removes the    serious  No clock pin of the mux is held: the select is     sign-off slack (gating) in     passing
+      clock-gating checks that keep the mux                     held after its synchronisers, and both AND gates   wide and narrow
+      glitch-free                                               are timed (8.4)
 R2-5  No order between the block's rate switch and     serious  Software sequence: RUN = 0, wait CAP_IDLE, switch  bench run rate_switch          passing 
       the receivers'; samples stored twice or skipped           receivers and CAP_RATE, wait for the enables,
                                                                 RUN = 1 (1.4)
 R2-6  Reset stops the capture clock before it clears   serious  rx_cap_req resets asynchronously from the          bench run cap_reset            passing
       rx_cap_req                                                capture domain's synchroniser (8.2)
 ===== ================================================ ======== ================================================== ============================== ========
+
+3. Findings of the third review
+===============================
+
+The third review read the revised modes against the requirements, the
+constraints of release 1.0 and sign-off's timing rules. Nothing was run for
+a finding. Its cases and their state are listed in the following table.
+
+===== ================================================ ======== ================================================== ============================== ========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ========
+R3-1  The exclusive group of cap_w and cap_n matched   serious  Select held after its synchronisers, at each       sign-off sdc, constrained,     passing 
+      no path: the case analysis held a clock pin of            chain's enable logic; both rate clocks reach the   exceptions, slack, clocks;
+      the mux (AND enable, then OR input), so the               capture registers and the group separates them     runs route-07, release-03
+      deselected rate clock reached no register                 (8.4)
+R3-2  Held ahead of the synchronisers, CAP_RATE        serious  Select held at kit buffers after the second        sign-off crossings,            passing 
+      reaches neither first select stage: its                   select stage, which keep the pin's name and        exceptions; make clock_reach
+      crossing entry and six bounds into obs_w and              polarity (8.4)                                     and its fail-once run
+      obs_n match nothing
+R3-3  With both rate clocks at the port registers,     serious  In each functional mode the receiver clock and     sign-off slack, constrained,   passing 
+      narrow mode times its inputs into cap_w                   the other rate clock are logically exclusive,      clocks (port skew) in wide
+      (-0.5 ns) and its outputs from cap_w (-1.2 ns)            both directions, by clock (8.4)                    and narrow
+R3-L1 The case pin could lose its name or polarity     lesser   Kit buffer at each select input; the clock reach   make clock_reach_fail_once     passing 
+      in synthesis                                              report reads the value at each enable input
+R3-L2 The tree builder had cap_n out of its view       lesser   One tree trial with both rate clocks: the capture  clock tree measure, run        passing 
+                                                                tree from either pin within 1.2 ps at SS           route-07
+===== ================================================ ======== ================================================== ============================== ========
+
