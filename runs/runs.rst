@@ -26,6 +26,7 @@ release-01  4bb7530    GDS, full sign-off (6)    +45.0   0     +10.3  0        0
 release-02  33e21cf    GDS, full sign-off (6)    +38.1   0     +4.6   0        0     70,819
 route-06    6143bee    GDS, timing sign-off (7)  +37.8   0     +11.1  0        0 (5) 71,534
 route-07    92c1ad7    GDS, flow and measures    +29.1f  0     +9.9f  0        0 (5) --
+release-03  7852583    GDS, full sign-off (8)    +39.4   0     +9.4   0        0     70,739
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -41,6 +42,8 @@ its extraction.
 alone. Hold is the worst over the three modes at FF.
 (7) Sign-off's slack, electrical and clocks checks on the release-02 layout
 after the hold repair stage. Hold is the worst over the three modes at FF.
+(8) ``make signoff`` from a clean checkout: SIGNOFF PASS. Hold is the worst
+over the three modes at FF.
 
 route-07 timed the held rate select on the release-02 layout first, with
 sign-off's sdc, constrained, exceptions, slack, clocks and crossings checks,
@@ -60,7 +63,8 @@ record          layout     contents
 rate-switch-01  --         capture-domain simulation, ten runs of live switches
 analysis-01     route-03   Vt mix, power, IR drop, clock trees
 analysis-02     release-01 the same, on the first release layout
-analysis-03     release-02 the same, on the release layout
+analysis-03     release-02 the same, on the release-02 layout
 handoff-01      release-02 hand-off views and their checks
+handoff-02      release-03 hand-off views and their checks
 mutants-03      --         mutant check, the four control-logic survivors
 =============== ========== ===================================================

@@ -6,18 +6,18 @@ lychee_orx,bench_lost_samples,0
 lychee_orx,bench_obs_pulse_ns,1.001
 lychee_orx,bench_rate_switches,22
 lychee_orx,bench_repeated_samples,0
-lychee_orx,cell_area_um2,10627.6
+lychee_orx,cell_area_um2,10615.9
 lychee_orx,core_area_um2,31728.4
 lychee_orx,die_area_um2,33319.4
 lychee_orx,die_aspect,1.5
-lychee_orx,excepted_endpoints,5064
-lychee_orx,exceptions,57
+lychee_orx,excepted_endpoints,12920
+lychee_orx,exceptions,71
 lychee_orx,fold_lane_cycles,77884
-lychee_orx,hold_slack_ns,0.004636
+lychee_orx,hold_slack_ns,0.009386
 lychee_orx,max_delays_ns,17.2145
 lychee_orx,period_ns,1.111
-lychee_orx,power_mw,63.7362
-lychee_orx,setup_slack_ns,0.038065
-lychee_orx,synth_cells,64751
-lychee_orx,timed_endpoints,75993
-lychee_orx,wire_length_um,388413
+lychee_orx,power_mw,63.7414
+lychee_orx,setup_slack_ns,0.039416
+lychee_orx,synth_cells,64509
+lychee_orx,timed_endpoints,75990
+lychee_orx,wire_length_um,389338
