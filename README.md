@@ -11,29 +11,29 @@ lane count is 2.
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of run release-02: the six capture
+The picture shows the routed layout of run release-03: the six capture
 macros along the south edge in facing pairs, the two sums macros at the
 north-east corner, and the receiver pins on the west edge.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured figure.
-Figures come from run release-02 (runs/release-02.rst): `make signoff` from a
-clean checkout of commit 33e21cf, which rebuilt the layout from synthesis and
+Figures come from run release-03 (runs/release-03.rst): `make signoff` from a
+clean checkout of commit 7852583, which rebuilt the layout from synthesis and
 ran the whole sign-off and the project's own checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +38.1 ps (wide, narrow), +1024 ps (shift) | sign-off slack |
-| hold | SS and FF, every mode | WNS +4.6 ps at FF in all three modes; +25.1 ps at SS (wide, narrow), +18.0 ps (shift) | sign-off slack |
-| placed cells | about 50,000 (estimate) | 70,819, 1.42 times the plan (LANES = 2) | sign-off placement; tests/measures |
-| SLVT share | at most 35% of cells | 3.43% of cells (2,430 of 70,819), 2.57% of cell area | tests/measures, runs/analysis-03.rst |
-| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.98% of the scan-swapped netlist | sign-off goals; tests/measures |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +39.4 ps (wide, narrow), +978 ps (shift, the reset's recovery) | sign-off slack |
+| hold | SS and FF, every mode | WNS +9.4 ps at FF in all three modes; +23.3 ps at SS | sign-off slack |
+| placed cells | about 50,000 (estimate) | 70,739, 1.41 times the plan (LANES = 2) | sign-off placement; tests/measures |
+| SLVT share | at most 35% of cells | 3.00% of cells (2,122 of 70,739) | tests/measures |
+| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.93% of the scan-swapped netlist | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.3 mV), at 63.74 mW | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 265.9 ps, capture 208.7 ps (wide) and 239.3 ps (narrow) at SS; 287.9 and 255.9 ps from scan_clk | tests/measures, routed database |
-| clock skew per domain | at most 80 ps | 19.6 ps at most within a tree; scan_clk over all three trees 48.3 ps at SS, 37.7 ps at FF | tests/measures, routed database |
-| scan | 12 chains within 5% | 12 chains of 1,018 to 1,020 flops (0.20%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
+| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.4 mV), at 63.74 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 239.3 ps, capture 215.3 ps (wide) and 214.1 ps (narrow) at SS; 260.2 and 235.8 ps from scan_clk | tests/measures, routed database |
+| clock skew per domain | at most 80 ps | 23.5 ps at most within a tree; scan_clk over all three trees 48.2 ps at SS, 35.4 ps at FF | tests/measures, routed database |
+| scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
 | throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884 | bench run workload |
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
 | lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
@@ -47,22 +47,26 @@ mode at the typical corner.
 
 ## Status
 
-The design is not signed off. Run release-02 ended `SIGNOFF OPEN`: 27
-checks passed and one is open on its pending row. runs/release-02-signoff.txt
-holds the report's check lines, and runs/signoff.csv its figures. Run
-release-01 (commit 4bb7530, the case analysis before commit f9542ba) ended
-the same way.
+The design is signed off. Run release-03 ended `SIGNOFF PASS`: every check
+passed, and `signoff run --release` on the same build passed too.
+runs/release-03-signoff.txt holds the report's check lines, and
+runs/signoff.csv its figures. signoff/pending is empty.
 
 Closed:
 
 - Function: 12 bench runs bit-exact against the model, 24 of 24 gate-level
   runs on the synthesised and the routed netlist, coverage 99.50% of lines
   and 98.62% of branches, 28 of 30 mutants caught and 16 of 20 in control
-  logic.
+  logic. The four control-logic survivors are three that change no output
+  (proved module by module) and one that needs a receiver clock stopped
+  during a rate switch (runs/mutants-03.rst).
 - Timing in wide, narrow and shift mode at SS with OCV and at FF on one
-  routed database, with the clocks, electrical, sdc and constrained checks.
-  The enable chains' cross paths between obs_w and obs_n are bounded and
-  seen by sign-off.
+  routed database, with the clocks, electrical, sdc, constrained and
+  exceptions checks. Each mode holds the rate select after its
+  synchronisers, so both rate clocks reach the capture registers and their
+  logically exclusive group separates them (runs/route-07-rate-select.rst).
+- Hold repair on the routed database to an 8 ps margin in every mode
+  (specification 9.4, runs/route-06-hold-eco.rst).
 - Equivalence of the routed netlist with synthesis and with the RTL,
   structure and crossings.
 - Floorplan, placement, routing, grid, static IR drop, DRC and LVS.
@@ -72,36 +76,27 @@ Closed:
 
 Open:
 
-- `exceptions:paths`. The requirements (item 9) ask each mode to fix the
-  rate mux select by case analysis and to declare the two rate clocks
-  exclusive. The rate clocks cap_w and cap_n stand behind the mux in one
-  logically exclusive group, but once the select is fixed the deselected
-  rate clock reaches no register, so the group matches no path in any mode,
-  and sign-off counts it as an exception that matches none. The row in
-  signoff/pending starts with 'tool:'. `make clock_reach` stands in: it
-  fails unless every capture register has exactly one clock and the
-  deselected one reaches none (runs/route-03-crossings.rst).
+- Placed cells are 1.41 times the requirements' estimate of 50,000 at
+  LANES = 2. Nothing was padded or cut.
+- Synthesis reads the wide constraints without the receiver port's
+  exclusive group, which made its netlist 183 ps slower by its own
+  estimate (specification 8.4). Every layout stage and sign-off read the
+  constraints whole.
 
-The hold margin at FF is thin: +4.6 ps in every mode, on a scan link from
-the capture writer into a flop behind the solver's clock gate (29.9 ps of
-clock skew, no logic). Route repair leaves 12 ps on the global-route
-estimate, and detailed routing took the rest. A hold ECO on the routed
-database was not run for this release (runs/release-02.rst).
-
-The RTL is frozen at commit b393e23. Later RTL changes must name a report, a
-review finding or a failing test.
+The RTL is frozen at commit b393e23, with one change since: commit 4bbf376
+adds kit buffers at the enable chains' select inputs, for the case analysis
+(review finding R3-2).
 
 ## Release
 
-Release 1.0 is the commit tagged v1.0. Its design, constraints and flow are
-those of commit 33e21cf, on which run release-02 built the layout and ran
-the whole sign-off from a clean checkout, and the commits after it change documents, run records and
-the make targets of the own checks only. The hand-off views of that layout
-were built and checked by `make handoff` (runs/handoff-01.rst): LEF, filled
-GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and narrow
-mode at SS and FF, and a stand-alone SDC file for each mode and corner,
-whose slacks equal sign-off's. The release is not signed off, for the open
-item above.
+Release 1.1 is the commit tagged v1.1, commit 7852583, on which run
+release-03 built the layout and ran the whole sign-off from a clean
+checkout. The hand-off views of that layout were built and checked by
+`make handoff` (runs/handoff-02.rst): LEF with the supply pins free on M9,
+filled GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and
+narrow mode at SS and FF, and a stand-alone SDC file for each mode and
+corner, whose slacks equal sign-off's. Release 1.0 (tag v1.0, layout of
+commit 33e21cf, run release-02) was not signed off.
 
 ## Use
 
@@ -111,7 +106,7 @@ item above.
 | `make route` | the layout from synthesis to GDS |
 | `make signoff` | the layout, then the whole sign-off and the project's own checks (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports); fails when either fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their checks |
-| `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout |
+| `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
 
 A stage runs again only when the content of its inputs changes. build/ may be
 a link to a cache folder, and every result is rebuilt from committed files.
