@@ -89,9 +89,12 @@ adds kit buffers at the enable chains' select inputs, for the case analysis
 
 ## Release
 
-Release 1.1 is the commit tagged v1.1, commit 7852583, on which run
-release-03 built the layout and ran the whole sign-off from a clean
-checkout. The hand-off views of that layout were built and checked by
+Release 1.1 is the commit tagged v1.1. Its design, constraints, flow and
+checks are those of commit 7852583, on which run release-03 built the
+layout and ran the whole sign-off from a clean checkout. The commits after
+it add the run's figures (runs/signoff.csv, which `signoff run --release`
+compares), documents, run records, pictures and the script of the timing
+views. The hand-off views of that layout were built and checked by
 `make handoff` (runs/handoff-02.rst): LEF with the supply pins free on M9,
 filled GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and
 narrow mode at SS and FF, and a stand-alone SDC file for each mode and
