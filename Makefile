@@ -181,6 +181,7 @@ exceptions: $(PNR_DIR)/$(REACH_STAGE).odb
 # Routing and the later stages
 include mk/route.mk
 include mk/analysis.mk
+include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Checks
