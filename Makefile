@@ -205,7 +205,7 @@ model_cases:
 SIGNOFF_CI_THREADS ?= $(THREADS)
 
 signoff_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
 
 # Capture-domain rate-switch simulation and four-state reset simulation
 capture_domain:
@@ -235,19 +235,23 @@ installed:
 
 # CI: model, bench and locked files, the own simulations, and the flow
 # through global placement and scan stitching with the floorplan holder,
-# the early check and the equivalence proof. The short checks run beside
-# the flow, whose threads are pinned; then sign-off's checks, the early
-# check and the proof run side by side, on about 12 threads in all. The
-# early check times nine sessions, so five threads take them in two rounds.
-TEST_JOBS            ?= 5
-TEST_SIGNOFF_THREADS ?= 6
-TEST_EARLY_THREADS   ?= 5
-TEST_PROOF_THREADS   ?= 2
+# the early check and the equivalence proof. The released RTL is frozen, so
+# its bench runs alone, and coverage and mutants are those of the patched
+# copy of the change. The short checks run beside the flow, whose threads
+# are pinned; then the change's sign-off checks, the early check and the
+# proof run side by side, on about 13 threads in all. The early check times
+# nine sessions, so five threads take them in two rounds.
+TEST_JOBS             ?= 6
+TEST_RELEASE_THREADS  ?= 2
+TEST_SIGNOFF_THREADS  ?= 6
+TEST_EARLY_THREADS    ?= 5
+TEST_PROOF_THREADS    ?= 2
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state hold_floorplan
-	$(TEST_MAKE) -j 3 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
+	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases eco_model_tests capture_domain four_state signoff_ci hold_floorplan \
+	    SIGNOFF_CI_THREADS=$(TEST_RELEASE_THREADS)
+	$(TEST_MAKE) -j 3 signoff_freeze_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
 # Equivalence: the stitched netlist against the RTL (CI), and the routed

@@ -7,6 +7,7 @@
 # make eco_synth       synthesis of the patched copy, the change's reference
 # make eco             the ECO stage on release 1.1's final database, and GDS
 # make eco_own_checks  the project's own checks on the ECO layout
+# make eco_model_tests the copy's model tests and bench cases
 # make signoff_freeze_ci  sign-off's lock, design, bench, coverage and mutants
 #                      checks of the change, on the patched copy
 #
@@ -14,7 +15,7 @@
 # is built by the release stages as before, and the change is a patch on a
 # copy and a stage on the release's final database.
 
-.PHONY: eco_sources eco_synth eco eco_own_checks signoff_freeze_ci \
+.PHONY: eco_sources eco_synth eco eco_own_checks eco_model_tests signoff_freeze_ci \
         eco_scan_flush eco_four_state eco_capture_domain eco_measures eco_clock_reach eco_exceptions
 
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -65,3 +66,17 @@ $(ECO_NETLIST): $(ECO_SYNTH)/synth.stamp
 	    OUT=$(abspath $(ECO_SYNTH)) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
 	    > $(abspath $(ECO_SYNTH))/synth.log 2>&1 || { tail -40 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY)" $(ECO_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# Checks of the patched copy
+# ----------------------------------------------------------------------------
+# The model's own tests, and the copy's bench cases against what its model
+# generates now
+eco_model_tests: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && $(PYTHON) model/tests/run_tests.py
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --check
+
+# CI checks the change's RTL and bench in place of the release's coverage
+# and mutants, since the released RTL is frozen.
+signoff_freeze_ci: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_freeze_ci
