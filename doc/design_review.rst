@@ -13,7 +13,10 @@ budgets. Nothing was simulated or laid out for a finding. The table below
 keeps each failing case, its severity, the fix, and the test or run that
 covers it with its state. A state of "passing" means that the covering test
 or run passed in the release run release-03 (runs/release-03.rst). A state
-of "open" means that it did not pass.
+of "open" means that the fix is not in place yet or that its test or run did
+not pass. A state of "fixed" marks a fault of a document that the document
+now corrects. A state of "not yet run" marks a test or run of the
+coefficient freeze change (section 5) that has not run yet.
 
 The fix that the plan first gave for DR-6 was wrong. A logically exclusive
 group between obs_w and obs_n cuts every path between them, ``-allow_paths``
@@ -124,3 +127,86 @@ R3-L2 The tree builder had cap_n out of its view       lesser   One tree trial w
                                                                 tree from either pin within 1.2 ps at SS           route-07
 ===== ================================================ ======== ================================================== ============================== ========
 
+4. Findings of the review of release 1.1
+========================================
+
+The review of release 1.1 read its documents and run records. Its findings
+are lesser, and they are listed in the following table.
+
+===== ================================================ ======== ================================================== ============================== ========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ========
+R4-1  The specification's opening gave four complex    lesser   The opening gives ``LANES`` lanes, two in this     specification, opening         fixed
+      MAC lanes, and the design has LANES = 2                   design, as section 7 does
+R4-2  Run record mutants-03 named folders of the       lesser   The probe of the rate mux with a stopped receiver  a test of the rate mux with a   open
+      machine and a probe that is not in the                    clock becomes a test in the repository that can    stopped receiver clock
+      repository, so its finding cannot be rerun                be rerun
+R4-3  Synthesis without the receiver port's group met  lesser   None yet. The cause is being read from the worst   worst paths of both syntheses  open
+      core_clk by +167 ps, and with it missed by                paths of both syntheses                            (run route-07)
+      183 ps, though the group cuts only receiver port
+      paths (obs_w into cap_n, cap_n to the outputs)
+===== ================================================ ======== ================================================== ============================== ========
+
+5. Review of the coefficient freeze
+===================================
+
+The first change after release 1.1 gives ``SWEEPS = 0`` a meaning of its
+own: it freezes adaptation while captures go on (specification 6 and 13,
+interface specification 4.4 and 4.5). The review read the revised plan
+against the requirements, the released specification and interface, and the
+solver, sequencer and ring RTL. Nothing was run for a finding, and none of
+the covering tests and runs has run yet. The cases and their state are
+listed in the following table.
+
+===== ================================================ ======== ================================================== ============================== ===========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ===========
+E-1   Entering a freeze, software cannot tell when it  serious  Entry sequence: write 0, keep accepting            bench run freeze, cases of a   not yet run
+      takes effect. Band 0's solve starts with                  increments, and the freeze is in effect once both  write during a solve and of
+      SWEEPS = 4 and 0 is written 100 cycles later,             FOLDS counters have moved past values read 24 or   entry with coef_ready low
+      yet band 0's 16 increments reach the port about           more ring cycles after the write (interface 4.5)
+      4,400 cycles later. With coef_ready held low the
+      solver stays in its transfer, band 1's frozen
+      solve never starts and captures stop
+E-2   Leaving a freeze, the first solve corrects an    serious  Exit after an actuator change: CLEAR while still   bench run freeze, exit by      not yet run
+      error that is gone. With FORGET_K = 4 the                 frozen, wait for CLEAR_BUSY = 0, then write        CLEAR and by SWEEPS alone
+      frozen correlation grows to about 16 captures'            SWEEPS (interface 4.5)
+      worth, and after a calibration SWEEPS = 4
+      applies about 16 normal steps at once
+E-3   The ECO's goals would count fill. The released   serious  Start from the final, filled database. Remove      change's sign-off, frozen and  not yet run
+      layout is filled to the last site, so each gate           only the filler on the gates' sites, list it       goals checks
+      displaces filler and refill adds cells, and a             under except with the reason and refill only
+      start from the unfilled database compares with            those gaps. Goals derived before the first run
+      a layout that was never handed off                        from gates, fill and nets with a stated allowance
+                                                                (specification 13)
+E-4   CI would not check the patched design. A         serious  CI runs the change's lock, design, bench,          CI time in the change's run    not yet run
+      landing drops the coverage of the frozen start,           coverage and mutants on the patched copy, in       record
+      or a mutant of the zero decode survives, and CI           place of the release's coverage and mutants
+      passes on the change's bench alone. A second
+      full mutant set would overrun 20 minutes
+E-L1  The sums keep the error correlation only as the  lesser   Stated with the exit sequence (interface 4.5)      bench run freeze, exit by      not yet run
+      forgetting shift allows                                                                                      SWEEPS alone
+E-L2  A reset ends a freeze (SWEEPS resets to 4),      lesser   Stated (interface 4.4, specification 6)            bench run freeze, reset during not yet run
+      which was not specified                                                                                      a freeze
+E-L3  The ECO stage could lose the 8 ps hold margin    lesser   The stage checks setup and the margin in every     change's sign-off, slack       not yet run
+                                                                mode and corner and stops on a miss (13.5)
+E-L4  The hand-off views could be those of release     lesser   Views rebuilt from the ECO layout and checked      hand-off views of the ECO      not yet run
+      1.1                                                       against the change's own slacks, LEF equal to      layout
+                                                                release 1.1's (13.6)
+E-L5  sweeps_latched cannot hold 0                     lesser   The freeze is decoded from cfg_sweeps at solve     bench run freeze; change's     not yet run
+                                                                start (specification 6)                            sign-off, equiv and rtl
+E-L6  The interface must say which release each        lesser   The SWEEPS row and sections 3, 4.4 and 4.5 name    interface specification        fixed
+      changed row applies to                                    the release
+===== ================================================ ======== ================================================== ============================== ===========
+
+The testbench change is a patch in eco/, and one bench run, freeze, holds
+the change's cases: freeze from the first solve, SWEEPS written to 0 during
+a solve and back, entry with coef_ready held low, exit by CLEAR and by
+SWEEPS alone, CLEAR and a rate change during a frozen run, a reset during a
+freeze, the set freed and the next capture of that band requested, and no
+increment while frozen. The workload run keeps the default SWEEPS, so its
+throughput figure is that of adaptation. Coverage and mutants run on the
+patched design, and the gate-level runs on the ECO netlist, all in the
+change's own sign-off. A configuration that includes the locked limits
+passes sign-off's lock check, which was tried on a scratch copy with the
+lock check alone, so the change's configuration includes them unchanged.

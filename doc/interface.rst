@@ -11,6 +11,10 @@ This document gives what is seen at the ports and registers of
 ``lychee_orx``. It is complete enough to verify the block from. Data flow,
 formats and algorithms are in the Lychee-ORX block specification.
 
+This edition describes release 1.2. It differs from release 1.1 only in the
+meaning of ``SWEEPS = 0``, which freezes adaptation (4.4), and each row or
+paragraph that changed names the release it applies to.
+
 1. Ports
 ========
 
@@ -99,9 +103,10 @@ The port is a valid/ready interface on ``core_clk``. An increment transfers
 at a rising edge at which ``coef_valid`` and ``coef_ready`` are both high.
 Once ``coef_valid`` is high, it and ``coef_data``, ``coef_index`` and
 ``coef_band`` hold until the transfer. A solve sends 16 increments, index 0
-to 15 in order, all of one band. Each increment is added by the actuator to
-its coefficient ``coef_index`` of band ``coef_band``. ``coef_valid`` is 0 while
-the core domain is in reset.
+to 15 in order, all of one band. In release 1.2 a frozen solve sends none
+(4.4). Each increment is added by the actuator to its coefficient
+``coef_index`` of band ``coef_band``. ``coef_valid`` is 0 while the core
+domain is in reset.
 
 A CLEAR or a change of ``CAP_RATE`` during a transfer lets the increment on
 the port complete and drops the rest of the set. The next capture of that
@@ -150,8 +155,9 @@ addr name         kind reset   function
 0x02 CAP_RATE     RW   0x0000  [0] 0 wide (obs_w), 1 narrow (obs_n)
 0x03 FORGET_K     RW   0x0004  [3:0] forgetting shift k of the fold; 0 keeps
                                the whole history
-0x04 SWEEPS       RW   0x0004  [3:0] Gauss-Seidel sweeps; 0 acts as 1, above
-                               8 as 8
+0x04 SWEEPS       RW   0x0004  [3:0] Gauss-Seidel sweeps, above 8 as 8.
+                               0 freezes adaptation in release 1.2 (4.4)
+                               and acts as 1 in release 1.1
 0x05 LAG_WIN      RW   0x0008  [3:0] lag window W, lags -W to +W
 0x06 FRAC_SEL     RW   0x0000  [2:0] fractional delay f/8 of a sample
 0x07 GAIN0_I      RW   0x4000  band-0 gain, real part, Q2.14
@@ -186,7 +192,9 @@ Gram run, ``SWEEPS`` and ``DIAG_FLOOR`` from the start of each solve, and
 ``LAG_WIN``, ``FRAC_SEL`` and the gains from the start of each alignment, so a
 write never changes a job in progress. ``GAIN_STEP`` reaches ``rx_gain_step``
 before the next capture request. The status registers are snapshots of the
-core's state, at most 12 ``ring_clk`` cycles old.
+core's state, at most 12 ``ring_clk`` cycles old. A status read at least 24
+``ring_clk`` cycles after the last byte of a write therefore shows the core's
+state after the write took effect.
 
 Writes that meet on one resource have the following outcomes.
 
@@ -194,6 +202,101 @@ Writes that meet on one resource have the following outcomes.
 * A ``CAP_RATE`` write that does not change the value does nothing.
 * ``RUN = 1`` during a clear takes effect when the clear ends.
 * Two writes within 12 ``ring_clk`` cycles are both applied, in order.
+* A ``SWEEPS`` write during a solve leaves that solve as it started. It runs
+  the sweep count that it read at its start, and the next solve to start
+  uses the new value.
+
+4.4 Coefficient freeze
+----------------------
+
+In release 1.2, ``SWEEPS = 0`` stops adaptation while captures go on, for
+example during a transmit power ramp or an actuator calibration. In release
+1.1 the value 0 acts as one sweep, and there is no freeze.
+
+A solve that starts while the core's copy of ``SWEEPS`` is 0 is frozen. It
+sends no increment and ends at once. The band's capture set is then freed as
+at the end of a transfer, and the next capture of that band is requested.
+The rest of the block goes on as with adaptation on. What is seen at the
+ports and registers during a freeze is given in the following table.
+
+======================== =====================================================
+item                     during a freeze
+======================== =====================================================
+``rx_cap_req``           captures of both bands requested in turn, as before
+``coef_valid``           0, apart from the increments of a solve that started
+                         before the freeze took effect
+DELAY0, DELAY1           updated by every alignment
+WIN0_LO to WIN1_HI       updated by every alignment
+FOLDS0, FOLDS1           advanced by every Gram run
+SAT0, SAT1               set by a saturation in a Gram run or a fold
+======================== =====================================================
+
+The running sums keep folding with the forgetting shift, and no correlation
+update is made. ``SWEEPS`` 1 to 8 act as in release 1.1, and values above 8
+act as 8. ``SWEEPS`` resets to 4, in the ring and in the core's copy, so a
+reset ends a freeze.
+
+Requests that meet a freeze have the following outcomes.
+
+* ``SWEEPS`` written to 0 during a solve: that solve completes and sends its
+  16 increments, and the next solve is frozen.
+* ``SWEEPS`` written from 0 to 1 or more during a freeze: the next solve that
+  starts after the write reaches the core runs its sweeps on the sums as
+  they are.
+* ``coef_ready`` held low on a transfer when ``SWEEPS = 0`` is written: the
+  solver serves one band at a time, so the held transfer holds the other
+  band too. The other band's frozen solve does not start, no set is freed,
+  and captures stop until the increments are taken.
+* ``CTRL.CLEAR`` during a freeze acts as at any other time. The capture in
+  progress is flushed, the work of both bands is cancelled, both bands' sums
+  are cleared and both sets are freed. ``SWEEPS`` stays 0, so the freeze goes
+  on after the clear.
+* A ``CAP_RATE`` change during a freeze acts as CLEAR and switches the rate.
+  The freeze goes on.
+* ``RUN = 0`` during a freeze acts as at any other time. Work in hand,
+  frozen solves included, runs to its end.
+* A reset during a freeze clears the block as after any reset (5), and the
+  block adapts with four sweeps afterwards.
+
+4.5 Freeze entry and exit
+-------------------------
+
+Software enters a freeze in the following order.
+
+1. Write ``SWEEPS = 0``.
+2. Keep accepting increments on the coefficient port.
+3. At least 24 ``ring_clk`` cycles after the write, read ``FOLDS0`` and
+   ``FOLDS1``.
+4. Read them again until both have changed. The freeze is then in effect
+   for both bands.
+
+A write never changes a job in progress, so a solve that started before the
+write reached the core still sends its 16 increments. A band's next Gram run
+cannot end before all increments of that band's last solve have been
+accepted, and every solve that starts after the write has reached the core
+is frozen. Once both counters have moved past values read 24 cycles after
+the write, no further increment will come. While ``coef_ready`` holds a
+transfer, the held band's counter cannot advance, so the entry completes
+only after the increments are taken.
+
+Software leaves a freeze after the actuators have changed in the following
+order.
+
+1. Write ``CTRL.CLEAR`` while ``SWEEPS`` is still 0.
+2. Wait until ``STATUS.CLEAR_BUSY = 0``, in a read at least 24 ``ring_clk``
+   cycles after the write.
+3. Write ``SWEEPS`` with the sweep count.
+
+The clear is needed because the sums gathered during the freeze describe an
+error that the actuators no longer make. Without correlation updates the
+correlation sums grow to about ``2^FORGET_K`` times one capture's
+correlation (16 times at the reset value of ``FORGET_K``). The first solve
+after the freeze would then apply about ``2^FORGET_K`` times the increment
+of a solve in sustained adaptation, all of it against the old error.
+
+With the actuators unchanged, software leaves a freeze by writing ``SWEEPS``
+alone. The first solve then acts on the sums of the freeze, which still
+describe the actuators' error.
 
 5. Reset and power-up
 =====================
