@@ -10,8 +10,12 @@
 # make measures   the project's own measurements on the routed layout
 # make scan_flush shift simulation through every scan chain
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
+# make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
+# make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
 # make test       what CI runs
-# make signoff    the whole sign-off run, then the project's own checks
+# make eco        the coefficient freeze ECO on release 1.1's layout (mk/eco.mk)
+# make signoff    the whole sign-off of release 1.1 and of the ECO, then the
+#                 project's own checks on both layouts
 #
 # A stage runs again only when the content of its inputs changes: each has
 # a stamp that holds a hash of its inputs and settings, rewritten only when
@@ -214,6 +218,35 @@ capture_domain:
 four_state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $(BUILD_DIR)/checks/four_state
 
+# The rate mux with obs_w stopped during a switch, outside the receivers'
+# contract. It passes while the mux shows its known weakness with the
+# documented figures, so that any change of the mux is seen. Not in CI.
+.PHONY: rate_mux_stop rate_mux_stop_fail_once
+
+rate_mux_stop:
+	tests/rate_mux_stop/run.sh $(BUILD_DIR)/checks/rate_mux_stop
+
+# The test on spoilt inputs, each of which must fail on its figures: a copy
+# of the mux whose wide chain takes the narrow enable after one stage, and
+# a documented overlap of 4.17 ns.
+RATE_MUX_SPOILT := $(BUILD_DIR)/rate_mux_spoilt
+
+rate_mux_stop_fail_once:
+	@rm -rf $(RATE_MUX_SPOILT)
+	@mkdir -p $(RATE_MUX_SPOILT)/rtl
+	@cp rtl/orx_clkrst.v rtl/orx_reset_sync.v $(RATE_MUX_SPOILT)/rtl/
+	sed -i 's|~wide_other_stage2;|~wide_other_stage1;|' $(RATE_MUX_SPOILT)/rtl/orx_clkrst.v
+	@if cmp -s rtl/orx_clkrst.v $(RATE_MUX_SPOILT)/rtl/orx_clkrst.v; then echo "rate_mux_stop_fail_once: the spoilt mux equals the RTL"; exit 1; fi
+	@for spoil in chain overlap; do \
+	    log=$(RATE_MUX_SPOILT)/$$spoil.log; \
+	    if [ $$spoil = chain ]; then settings="RATE_MUX_RTL_DIR=$(RATE_MUX_SPOILT)/rtl"; else settings="EXPECTED_OVERLAP_NS=4.17"; fi; \
+	    if env $$settings tests/rate_mux_stop/run.sh $(RATE_MUX_SPOILT)/$$spoil > $$log 2>&1; then \
+	        echo "rate_mux_stop_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -q "^rate_mux_stop: FAIL, the rate mux no longer behaves as documented" $$log \
+	        || { echo "rate_mux_stop_fail_once: $$spoil stopped without its figures"; tail -5 $$log; exit 1; }; \
+	    echo "rate_mux_stop_fail_once: $$spoil fails as it must"; grep -hE "FIGURE|^rate_mux_stop: " $$log; \
+	done
+
 # Floorplan, pins, layers, keep-outs and scan chains of the globally placed
 # and stitched design, and the starting utilisation of the floorplan
 STITCHED_DEF := $(PNR_DIR)/6_scan_stitch.def
@@ -319,14 +352,22 @@ OWN_CHECKS := scan_flush four_state capture_domain measures clock_reach exceptio
 
 own_checks: $(OWN_CHECKS)
 
-# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv,
+# --release holds them to the release bars.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: route power_sources
+# Release 1.1's layout, then the coefficient freeze ECO on it; each
+# configuration is signed off whole, and the own checks run on each layout.
+# Every part runs whatever the outcome of the others.
+signoff: route power_sources eco eco_synth
 	@status=0; \
-	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed on release 1.1's layout"; status=1; }; \
+	echo "$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff_freeze"; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff_freeze || status=1; \
+	$(MAKE) -k eco_own_checks || { echo "signoff: the project's own checks failed on the ECO layout"; status=1; }; \
 	exit $$status
 
 FORCE:

@@ -7,6 +7,8 @@
 # make eco_synth       synthesis of the patched copy, the change's reference
 # make eco             the ECO stage on release 1.1's final database, and GDS
 # make eco_own_checks  the project's own checks on the ECO layout
+# make eco_handoff     hand-off views of the ECO layout, checked, and its LEF
+#                      against release 1.1's
 # make eco_model_tests the copy's model tests and bench cases
 # make signoff_freeze_ci  sign-off's lock, design, bench, coverage and mutants
 #                      checks of the change, on the patched copy
@@ -15,7 +17,7 @@
 # is built by the release stages as before, and the change is a patch on a
 # copy and a stage on the release's final database.
 
-.PHONY: eco_sources eco_synth eco eco_own_checks eco_model_tests signoff_freeze_ci \
+.PHONY: eco_sources eco_synth eco eco_own_checks eco_model_tests eco_handoff signoff_freeze_ci \
         eco_scan_flush eco_four_state eco_capture_domain eco_measures eco_clock_reach eco_exceptions
 
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -66,6 +68,106 @@ $(ECO_NETLIST): $(ECO_SYNTH)/synth.stamp
 	    OUT=$(abspath $(ECO_SYNTH)) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
 	    > $(abspath $(ECO_SYNTH))/synth.log 2>&1 || { tail -40 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY)" $(ECO_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# ECO stage on release 1.1's final database
+# ----------------------------------------------------------------------------
+eco: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/19_release_final.odb: $(PNR_DIR)/final.odb
+	@mkdir -p $(ECO_PNR)
+	cp $< $@
+
+$(ECO_PNR)/final.stamp: FORCE $(ECO_PNR)/19_release_final.odb
+	$(call refresh_stamp,$@,eco/freeze.tcl $(ROUTE_COMMON) $(PNR_COMMON) $(ECO_PNR)/19_release_final.odb,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(ECO_PNR)/final.odb: $(ECO_PNR)/final.stamp
+	@mkdir -p $(ECO_LOGS)
+	@echo "stage eco/freeze"
+	@start=$$(date +%s); \
+	env $(PNR_ENV) PNR_DIR=$(ECO_PNR) timeout $(STAGE_TIMEOUT) $(PNR_RUN) eco/freeze.tcl > $(ECO_LOGS)/freeze.log 2>&1 \
+	    || { tail -40 $(ECO_LOGS)/freeze.log; exit 1; }; \
+	echo "freeze $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/runtimes.txt
+	@grep -hE "^freeze:|^slack" $(ECO_LOGS)/freeze.log
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.odb
+	@test -f $@
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/18_gds.py
+	@mkdir -p $(ECO_LOGS)
+	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/18_gds.py --platform $(PLATFORM_DIR) --def $< --out $@ \
+	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the ECO layout
+# ----------------------------------------------------------------------------
+# The same scripts as on the release's layout. The ECO keeps the chains, so
+# the flush reads the stitching stage's chain list of the release. The
+# simulations of the RTL read the patched copy.
+ECO_OWN_CHECKS := eco_scan_flush eco_four_state eco_capture_domain eco_measures eco_clock_reach eco_exceptions
+
+eco_own_checks: $(ECO_OWN_CHECKS)
+
+eco_scan_flush: $(ECO_PNR)/final.v $(PNR_DIR)/6_scan_stitch.def
+	tests/scan_flush/run.sh $(ECO_PNR)/final.v $(BUILD_DIR)/eco_scan_flush $(PNR_DIR)/reports/6_scan_chains.txt
+
+eco_four_state: $(ECO_SRC)/design.json
+	RTL_DIR=$(ECO_SRC)/rtl FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $(BUILD_DIR)/checks/eco_four_state
+
+eco_capture_domain: $(ECO_SRC)/design.json
+	CAPTURE_RTL_DIR=$(ECO_SRC)/rtl tests/capture_domain/run.sh $(BUILD_DIR)/checks/eco_capture_domain
+
+eco_measures: $(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef hold_floorplan
+	$(PYTHON) $(MEASURES_DIR)/floorplan_check.py $(ECO_PNR)/final.def
+	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(ECO_PNR)/final.def
+	$(PYTHON) $(MEASURES_DIR)/cell_count.py $(ECO_PNR)/final.def
+	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(ECO_PNR)/final.def
+	@mkdir -p $(BUILD_DIR)/eco_measures
+	@for corner in ss ff; do \
+	    for mode in $(MODES); do \
+	        log=$(BUILD_DIR)/eco_measures/clock_tree_$${mode}_$$corner.log; \
+	        env $(PNR_ENV) PNR_DIR=$(ECO_PNR) STAGE=final SPEF=$(ECO_PNR)/final.spef MODE=$$mode CORNER=$$corner \
+	            timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        grep -h "^clock_tree " $$log; \
+	        if [ $$status -ne 0 ]; then tail -20 $$log; failed=1; fi; \
+	    done; \
+	done; \
+	exit $${failed:-0}
+
+# $(call eco_mode_reports,SCRIPT,TAG): flow/SCRIPT.tcl on the ECO layout in
+# every mode
+define eco_mode_reports
+	@mkdir -p $(ECO_LOGS)
+	@for mode in $(MODES); do \
+	    env $(PNR_ENV) PNR_DIR=$(ECO_PNR) STAGE=final MODE=$$mode timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl \
+	        > $(ECO_LOGS)/$(1)_$$mode.log 2>&1 || { tail -20 $(ECO_LOGS)/$(1)_$$mode.log; exit 1; }; \
+	    grep -h "^$(2) " $(ECO_LOGS)/$(1)_$$mode.log; \
+	done
+endef
+
+eco_clock_reach: $(ECO_PNR)/final.odb
+	$(call eco_mode_reports,report_clock_reach,clock_reach)
+
+eco_exceptions: $(ECO_PNR)/final.odb
+	$(call eco_mode_reports,report_exceptions,exceptions)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ----------------------------------------------------------------------------
+# The views and their checks of mk/handoff.mk, read from the ECO layout and
+# held to the change's own sign-off slack. The block's LEF must not change:
+# the chip's floorplan and routing keep release 1.1's abstract.
+ECO_HANDOFF_DIR := $(BUILD_DIR)/handoff_freeze
+
+eco_handoff: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds
+	$(MAKE) handoff HANDOFF_FROM=$(ECO_PNR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    HANDOFF_SLACK=$(BUILD_DIR)/handoff_freeze_slack SIGNOFF_CONFIG=$(ECO_CONFIG)
+	$(MAKE) $(BUILD_DIR)/handoff/lychee_orx.lef
+	@cmp $(BUILD_DIR)/handoff/lychee_orx.lef $(ECO_HANDOFF_DIR)/lychee_orx.lef \
+	    || { echo "eco_handoff: the ECO layout's LEF differs from release 1.1's"; exit 1; }
+	@echo "eco_handoff: the ECO layout's LEF equals release 1.1's ($$(sha256sum < $(ECO_HANDOFF_DIR)/lychee_orx.lef | cut -c1-16))"
 
 # ----------------------------------------------------------------------------
 # Checks of the patched copy

@@ -23,7 +23,13 @@ gds   = "build/eco/pnr/final.gds"
 [frozen]
 start  = "build/pnr/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+    "FILLER_288_2685", "FILLER_288_2687", "FILLER_288_2689", "FILLER_288_2691",
+    "FILLER_289_2678", "FILLER_289_2680", "FILLER_289_2691", "FILLER_289_2693",
+    "FILLER_289_2695", "FILLER_292_2692", "FILLER_292_2694", "FILLER_292_2696",
+    "FILLER_294_2684", "FILLER_294_2686", "FILLER_294_2688", "FILLER_350_1388",
+    "FILLER_350_1390", "FILLER_350_1392", "FILLER_350_1394",
+]
 reason = "filler cells taken out of release 1.1's layout on the sites of the freeze gates; the gaps they leave are refilled"
 
 [[goal]]
