@@ -157,7 +157,21 @@ stopped with "1 router violations and 0 antenna violations remain". The
 antenna and overflow checks were not seen to fail, since the kit's LEF
 states no antenna rules and the incremental route had no overflow.
 
-6. Not run
+6. Nets that the router changed
+===============================
+
+The DEFs of the detailed route and of the repair were compared net by net
+afterwards, to size the allowance of the freeze ECO's goals (specification,
+section 13). Of 78,238 nets after the repair, 715 are new (the buffers'
+outputs) and 707 have other pins. Those 1,422 nets and 294 more, whose
+pins were unchanged but whose cells moved or were resized, make the 1,716
+nets that the stage unrouted. Only 239 nets with unchanged pins have other
+wires, fewer than the 294 unrouted ones of that kind. The comparison
+cannot name the nets that the stage unrouted, so it does not show that the
+router left every other net alone, only that it changed at most 239 nets
+beyond those with new pins.
+
+7. Not run
 ==========
 
 The other sign-off checks did not run on this layout: placement, routing,
