@@ -377,6 +377,20 @@ The chip must meet the following conditions at the clock pins.
 * ``scan_clk`` reaches the registers only when ``test_mode = 1``, so it may
   stop in function.
 
+Outside the first condition the rate mux can set both enables. Where
+``obs_w_clk`` stops low in a switch from narrow to wide, after the wide
+chain has seen ``EN_N`` clear and before ``EN_W`` rises, and ``CAP_RATE``
+returns to narrow before the clock runs again, ``EN_W`` rises from the
+chain's stale stages at the restart while ``EN_N`` is set. Both enables
+are then set for 4.07 ns (two ``obs_w`` periods), and the capture clock,
+the OR of both receiver clocks, has a low phase of 0.43 ns where ``obs_n``
+rises 0.427 ns after a falling edge of ``obs_w``. That low phase equals
+the time from a falling edge of ``obs_w`` to the next rising edge of
+``obs_n`` (or half an ``obs_w`` period less that time), so other phases
+give shorter ones. The figures are those of the test
+``tests/rate_mux_stop`` (``make rate_mux_stop``) on the rate mux of
+release 1.1 (commit 7852583), recorded in run mutants-03.
+
 Inside the block each domain's clock passes a test mux (one AO22 cell) that
 selects ``scan_clk`` when ``test_mode = 1``. The capture domain's clock is
 the output of the rate mux (section 4) followed by its test mux. The

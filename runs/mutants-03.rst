@@ -69,25 +69,26 @@ mutant change                                verdict                 test
 Each survivor was followed by hand through its module to the ports. Two
 kinds of figures stand behind the verdicts.
 
-A probe was added to a copy of the testbench, outside the repository
-(/var/cache/lychee/mut/probe). For each survivor it runs a model of the
-mutated register beside the unmutated design and counts how often the
-mutant changes that register and how often a changed value is read. The
-twelve runs of design.json were made three times, from the mutant check's
-start state (every flop at 1, seed 1), from zeros and from a random state
-(seed 5). All 36 runs passed. The figures below are those of the first
-start state, and the other two gave no changed read either.
+A probe was added to a copy of the testbench, outside the repository.
+For each survivor it runs a model of the mutated register beside the
+unmutated design and counts how often the mutant changes that register and
+how often a changed value is read. The twelve runs of design.json were made
+three times, from the mutant check's start state (every flop at 1, seed 1),
+from zeros and from a random state (seed 5). All 36 runs passed. The
+figures below are those of the first start state, and the other two gave
+no changed read either. The probe ran once and was not kept.
 
 Property proofs (SymbiYosys, with Yices for k-induction and ABC for PDR)
-were run on copies of the modules concerned, outside the repository
-(/var/cache/lychee/mut/formal). Every input of the module is free, the
-first cycle is a reset and ``scan_en`` is 0. Each property states that no
-value that the mutant changes is ever read. The clock gate of the module
-was turned into an enable of its flops by the same enable register, which
-is exact for zero-delay RTL with ``scan_en`` at 0. Multipliers and
-dividers, which lie outside the cone of every property, were put on the
-free-running clock. Each proof was also run on a spoilt copy of the module
-and failed there.
+were run on copies of the modules concerned, outside the repository.
+Every input of the module is free, the first cycle is a reset and
+``scan_en`` is 0. Each property states that no value that the mutant
+changes is ever read. The clock gate of the module was turned into an
+enable of its flops by the same enable register, which is exact for
+zero-delay RTL with ``scan_en`` at 0. Multipliers and dividers, which lie
+outside the cone of every property, were put on the free-running clock.
+Each proof was also run on a spoilt copy of the module and failed there.
+The proofs ran once and were not kept, so they cannot be run again from
+the repository.
 
 3. Survivors
 ============
@@ -169,16 +170,40 @@ rate-switch run). Neither the core's copies nor the chains' own outputs
 were ever set together after reset.
 
 Outside the contract the enables can overlap. A probe of ``orx_clkrst``
-alone (Icarus Verilog, /var/cache/lychee/mut/mux), run on the rate mux of
-both commits, switched from narrow to wide, stopped obs_w low after the
-falling edge on which the wide chain's second stage saw EN_N clear, switched
-back to narrow, and let obs_w run again about 300 ns later. EN_W then rose
-from its stale stages while EN_N was set. Both were set for 4.07 ns, and the
-capture clock had a low phase of 0.43 ns. The mutant could then launch a
-capture in a window of up to four core cycles in which the design waits. The
-block specification (section 8.1) requires both receiver clocks to run
-through every rate switch and states no behaviour for this case, so no test
-was added (section 5).
+alone (Icarus Verilog), run on the rate mux of both commits, switched from
+narrow to wide, stopped obs_w low after the falling edge on which the wide
+chain's second stage saw EN_N clear, switched back to narrow, and let obs_w
+run again about 300 ns later. EN_W then rose from its stale stages while
+EN_N was set. Both were set for 4.07 ns, and the capture clock had a low
+phase of 0.43 ns. The mutant could then launch a capture in a window of up
+to four core cycles in which the design waits. The block specification
+(section 8.1) requires both receiver clocks to run through every rate
+switch and states no behaviour for this case, so the testbench was not
+changed.
+
+The probe is now the test ``tests/rate_mux_stop`` (``make rate_mux_stop``),
+which runs the same sequence on ``orx_clkrst`` alone, in the simulator of
+the capture-domain simulation. It passes only while both enables are set once for 4.07 ns and
+the shortest low phase of the capture clock is 0.43 ns, each within
+0.01 ns, so that a change of the mux is seen. It is not part of CI. On the
+RTL of commit 7852583 it gives the following lines.
+
+.. code-block:: text
+
+   both enables set from 398.762 to 402.831 ns
+   FIGURE enable_overlaps 1
+   FIGURE enable_overlap_ns 4.069
+   FIGURE cap_low_ns 0.427
+
+The bench sets obs_n to rise 0.427 ns after a falling edge of obs_w, the
+phase at which the probe saw the overlap. The low phase is the time from a
+falling edge of obs_w to the next rising edge of obs_n, or half an obs_w
+period less that time, whichever is shorter. With an offset of 0.05 ns
+(``+narrow_offset_ns=0.05``) the same run gives a low phase of 0.05 ns, so
+the phase can be as short as the receivers' phase relation makes it. The
+test was also run on a spoilt copy of the mux, whose wide chain takes the
+narrow enable after one stage, and with a documented overlap of 4.17 ns,
+and failed on both (``make rate_mux_stop_fail_once``).
 
 3.4 Mutant 111, aligner set-up cycle
 ------------------------------------
@@ -225,12 +250,14 @@ by this run.
 * Outside the receivers' contract the rate mux can set both enables and cut
   a capture clock phase short (section 3.3). The testbench's STATUS check
   that the two enables exclude each other holds only within the contract.
-  This case is not tested.
+  The case is reproduced by ``make rate_mux_stop``, which holds the figures
+  and does not remove the weakness.
 * The block specification (section 1.3) resumes requests once the newly
   selected enable is set. The RTL also waits for the old one to clear. The
   two agree within the contract.
-* The probe and the proofs are not part of the repository. They ran once,
-  on the modules of commit 9d30385, which commit d445ad0 leaves as they
-  are. A change to the solver, the Gram engine, the basis generator or the
-  aligner needs them run again.
+* The probe of the twelve runs and the module proofs ran once, outside the
+  repository, on the modules of commit 9d30385, which commit d445ad0 leaves
+  as they are. They were not kept and cannot be run again. After a change
+  to the solver, the Gram engine, the basis generator or the aligner, the
+  verdicts of mutants 93, 106 and 111 are no longer supported.
 * Survivors 2 and 14 of the draw over all modules were not analysed.
