@@ -138,17 +138,17 @@ set phase3_old [$phase3_next getName]
 
 # name, cell, pins and their nets, and the registers that it is placed by
 set gates [list \
-    [list u_solver.freeze_idle    AND4x1_ASAP7_75t_R \
+    [list u_solver.freeze_idle_gate    AND4x1_ASAP7_75t_R \
         [list A $idle_a B $idle_b C $idle_c D $idle_d Y u_solver.freeze_idle] $phase] \
-    [list u_solver.freeze_zero    AND4x1_ASAP7_75t_R \
+    [list u_solver.freeze_zero_gate    AND4x1_ASAP7_75t_R \
         [list A $zero_a B $zero_b C $zero_c D $zero_d Y u_solver.freeze_zero] $sweeps] \
-    [list u_solver.freeze_start   AND2x2_ASAP7_75t_R \
+    [list u_solver.freeze_start_gate   AND2x2_ASAP7_75t_R \
         [list A u_solver.freeze_idle B u_solver.freeze_zero Y u_solver.freeze_start] $phase] \
-    [list u_solver.freeze_start_n INVx1_ASAP7_75t_R \
+    [list u_solver.freeze_start_n_gate INVx1_ASAP7_75t_R \
         [list A u_solver.freeze_start Y u_solver.freeze_start_n] $phase] \
-    [list u_solver.freeze_phase0  AND2x2_ASAP7_75t_R \
+    [list u_solver.freeze_phase0_gate  AND2x2_ASAP7_75t_R \
         [list A $phase0_old B u_solver.freeze_start_n Y u_solver.freeze_phase0] [lrange $phase 0 0]] \
-    [list u_solver.freeze_phase3  AO21x1_ASAP7_75t_R \
+    [list u_solver.freeze_phase3_gate  AO21x1_ASAP7_75t_R \
         [list A1 $phase0_old A2 u_solver.freeze_start B $phase3_old Y u_solver.freeze_phase3] [lrange $phase 3 3]] \
 ]
 
@@ -270,7 +270,7 @@ foreach gate $gates {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend gate_insts $inst
-    puts [format "freeze: %-26s %-20s at (%.3f, %.3f) %s, %.1f um from its registers, %d fillers out" \
+    puts [format "freeze: %-28s %-20s at (%.3f, %.3f) %s, %.1f um from its registers, %d fillers out" \
         $name $cell [dbu_to_um $x] [dbu_to_um $y] $orient [dbu_to_um $distance] [llength $run]]
 }
 

@@ -18,10 +18,12 @@ gds   = "build/eco/pnr/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout and the ECO's goals (specification, section ECO)
 # ----------------------------------------------------------------------------
-# The start is release 1.1's final, filled database. The gates of the change
-# take sites that held filler cells, which are listed under except.
+# The start is release 1.1's final, filled layout, read from its DEF: the
+# sign-off's reader takes an older database schema than the flow writes.
+# The gates of the change take sites that held filler cells, which are
+# listed under except.
 [frozen]
-start  = "build/pnr/final.odb"
+start  = "build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "FILLER_288_2685", "FILLER_288_2687", "FILLER_288_2689", "FILLER_288_2691",
