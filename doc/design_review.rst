@@ -138,13 +138,15 @@ id    failing case                                     severity fix             
 ===== ================================================ ======== ================================================== ============================== ========
 R4-1  The specification's opening gave four complex    lesser   The opening gives ``LANES`` lanes, two in this     specification, opening         fixed
       MAC lanes, and the design has LANES = 2                   design, as section 7 does
-R4-2  Run record mutants-03 named folders of the       lesser   The probe of the rate mux with a stopped receiver  a test of the rate mux with a   open
-      machine and a probe that is not in the                    clock becomes a test in the repository that can    stopped receiver clock
-      repository, so its finding cannot be rerun                be rerun
-R4-3  Synthesis without the receiver port's group met  lesser   None yet. The cause is being read from the worst   worst paths of both syntheses  open
-      core_clk by +167 ps, and with it missed by                paths of both syntheses                            (run route-07)
-      183 ps, though the group cuts only receiver port
-      paths (obs_w into cap_n, cap_n to the outputs)
+R4-2  Run record mutants-03 named folders of the       lesser   The probe of the rate mux with a stopped receiver  tests/rate_mux_stop, by        fixed
+      machine and a probe that is not in the                    clock is the test tests/rate_mux_stop; the other   ``make rate_mux_stop`` and
+      repository, so its finding cannot be rerun                probe and the module proofs are stated as run      its fail-once target
+                                                                once and not kept
+R4-3  Synthesis without the receiver port's group met  lesser   Cause read from four syntheses: any cut between    four syntheses in the tool     fixed
+      core_clk by +167 ps, and with it missed by                obs_w and cap_n makes the synthesis estimate time  notes (tools/README.rst);
+      183 ps, though the group cuts only receiver port          the FIFO pointer crossing against clock edges,     specification, section on the
+      paths (obs_w into cap_n, cap_n to the outputs)            not its bound; a fault of synthesis, stated        receiver port
+                                                                where synthesis drops the group
 ===== ================================================ ======== ================================================== ============================== ========
 
 5. Review of the coefficient freeze

@@ -579,9 +579,17 @@ with ``cap_w`` in narrow), which cuts both directions by clock.
 Synthesis reads the wide constraints without that receiver port group.
 With it, the synthesised netlist missed ``core_clk`` by 183 ps by the
 synthesis estimate, against 167 ps to spare without it, on the same RTL.
-In wide mode the paths that the group cuts are no tighter than those from
-``obs_w`` into ``cap_w``, so synthesis loses no constraint. Every layout
-stage and sign-off read the constraints whole.
+The cause lies in synthesis, not in the design or the constraints. Any cut
+between ``obs_w`` and ``cap_n`` (the group, or two false paths in its place)
+makes the synthesis estimate time the capture FIFO's write pointer crossing
+against the clock edges instead of its 1,111 ps bound, so it takes
+``core_clk`` as out of reach and builds the core logic for less speed (the
+Gram accumulator, for one, as a ripple of 20 full adders). The same run's
+ideal-clock timing applies the bound (+939 ps). The four syntheses and their
+log lines are in the tool notes (tools/README.rst). In wide mode the paths
+that the group cuts are no tighter than those from ``obs_w`` into
+``cap_w``, so synthesis loses no constraint. Every layout stage and sign-off
+read the constraints whole.
 
 The clock tree is built from both receiver clocks through the mux. The
 tree builder takes the capture registers under ``obs_w_clk`` and balances

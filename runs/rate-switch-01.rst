@@ -18,7 +18,7 @@ measures every high and low phase of the
 capture clock root and judges every completed capture sample by sample.
 
 The four standard runs were built and run by
-``tests/capture_domain/run.sh /var/cache/lychee/docs/capture_domain``. Six
+``tests/capture_domain/run.sh`` with a build folder outside the work tree. Six
 further runs set other phase relations, duty cycles and receiver timing
 (``make capture_domain_sweep``, settings in mk/analysis.mk). All ten
 passed.
