@@ -6,6 +6,7 @@
 # make eco_sources     the release's sources copied and patched by eco/*.patch
 # make eco_synth       synthesis of the patched copy, the change's reference
 # make eco             the ECO stage on release 1.1's final database, and GDS
+# make eco_pictures    the ECO's gates on the layout, in runs/
 # make eco_own_checks  the project's own checks on the ECO layout
 # make eco_handoff     hand-off views of the ECO layout, checked, and its LEF
 #                      against release 1.1's
@@ -17,7 +18,7 @@
 # is built by the release stages as before, and the change is a patch on a
 # copy and a stage on the release's final database.
 
-.PHONY: eco_sources eco_synth eco eco_own_checks eco_model_tests eco_handoff signoff_freeze_ci \
+.PHONY: eco_sources eco_synth eco eco_pictures eco_own_checks eco_model_tests eco_handoff signoff_freeze_ci \
         eco_scan_flush eco_four_state eco_capture_domain eco_measures eco_clock_reach eco_exceptions
 
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -98,6 +99,18 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/18_gds.py
 	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/18_gds.py --platform $(PLATFORM_DIR) --def $< --out $@ \
 	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO_LOGS)/gds.log
+
+# Pictures of the ECO's gates, their nets and registers
+ECO_PICTURES := runs/lychee_orx_eco.png runs/lychee_orx_eco_solver.png
+
+$(ECO_PICTURES) &: $(ECO_PNR)/final.def runs/eco_picture.tcl
+	@mkdir -p $(ECO_LOGS)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/eco_picture.tcl > $(ECO_LOGS)/pictures.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/pictures.log; exit 1; }
+	@grep -h "^eco_picture:" $(ECO_LOGS)/pictures.log
+
+eco_pictures: $(ECO_PICTURES)
 
 # ----------------------------------------------------------------------------
 # The project's own checks on the ECO layout
