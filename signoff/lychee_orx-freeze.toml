@@ -18,21 +18,17 @@ gds   = "build/eco/pnr/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout and the ECO's goals (specification, section ECO)
 # ----------------------------------------------------------------------------
-# The start is release 1.1's final, filled layout, read from its DEF: the
-# sign-off's reader takes an older database schema than the flow writes.
-# The gates of the change take sites that held filler cells, which are
-# listed under except.
+# The start is release 1.1's final, filled layout, read from its DEF, since
+# sign-off reads an older database schema than the flow writes.
+# The gates of the change take sites that held filler cells. Sign-off's
+# comparison leaves filler cells out (it counts the six gates as added and
+# no cell as removed), and an except entry that matches no change fails, so
+# the fillers that the stage took out are listed in its report instead
+# (reports/eco_removed_fillers.txt). The goals are those derived in the
+# specification, fill included.
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "FILLER_288_2685", "FILLER_288_2687", "FILLER_288_2689", "FILLER_288_2691",
-    "FILLER_289_2678", "FILLER_289_2680", "FILLER_289_2691", "FILLER_289_2693",
-    "FILLER_289_2695", "FILLER_292_2692", "FILLER_292_2694", "FILLER_292_2696",
-    "FILLER_294_2684", "FILLER_294_2686", "FILLER_294_2688", "FILLER_350_1388",
-    "FILLER_350_1390", "FILLER_350_1392", "FILLER_350_1394",
-]
-reason = "filler cells taken out of release 1.1's layout on the sites of the freeze gates; the gaps they leave are refilled"
 
 [[goal]]
 figure = "cells_added"
