@@ -735,7 +735,8 @@ still rebuilds them. The RTL change of the freeze is the patch
 ``rtl/orx_solver.v`` keeps release 1.1's text. Synthesis of the patched copy
 gives the reference netlist of the change.
 
-The ECO stage starts from release 1.1's final, filled and routed database.
+The ECO stage (``eco/freeze.tcl``, ``make eco``) starts from release 1.1's
+final, filled and routed database.
 It places six kit gates by hand near their logic, takes out only the filler
 cells on the sites that they need, legalises only the new cells, routes the
 new and changed nets incrementally, refills only the gaps and writes the
@@ -813,10 +814,10 @@ The allowance rests on the hold repair of the release flow on an earlier
 layout (run route-06). There 1,716 nets were unrouted and routed again, and
 only 239 nets with unchanged pins had different wires afterwards, fewer than
 the 294 nets of moved or resized cells that had been unrouted. The router
-therefore rerouted no net beyond those that it was given. The new cells of
-this change sit under existing wires, which the hold repair's buffers did
-not, because they were legalised into free sites before fill, so one
-neighbour a net is allowed.
+therefore changed at most 239 nets beyond those with new pins, and possibly
+none. The new cells of this change sit under existing wires, which the hold
+repair's buffers did not, because they were legalised into free sites
+before fill, so one neighbour a net is allowed.
 
 13.5 Timing
 -----------
@@ -840,11 +841,18 @@ three modes at SS and FF, and has its own targets, the goals of section
 ====== ========================================================================
 key    value
 ====== ========================================================================
-start  release 1.1's final, filled, routed database
+start  release 1.1's final, filled, routed layout, read from its DEF
 keep   ports, pins, pin_order, outline, clock_tree, placement
-except the filler cells removed from the gates' sites, with the reason that
-       the six gates of section 13.2 stand on those sites
+except none
 ====== ========================================================================
+
+Sign-off reads an older database schema than the flow writes, so the start
+is the DEF that the final stage writes beside its database. Sign-off's
+frozen comparison leaves filler cells out. It counts the six gates as added
+and no cell as removed, and an ``except`` entry that matches no change
+fails, so the removed filler cells are not listed there. The ECO stage lists
+them in its report (``reports/eco_removed_fillers.txt``), and the goals of
+section 13.4 keep the fill that they were derived with.
 
 The netlist and its logic are not kept, because the change adds logic.
 ``equiv`` compares the ECO netlist with the synthesis of the patched RTL,
