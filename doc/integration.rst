@@ -19,8 +19,11 @@ protocols and registers are in the Lychee-ORX interface specification.
 ``tests/handoff``. ``HANDOFF_FROM`` may name another folder that holds a
 routed database (``final.odb``, ``final.def`` and ``final.gds``), which is
 then read as it stands. ``make handoff_fail_once`` runs every check on
-spoilt copies of the views, and each must fail. The views are given in the
-following table with their use at the chip.
+spoilt copies of the views, and each must fail. The views of release 1.2
+come from the layout of the freeze ECO, by ``make eco_handoff``, which also
+compares its LEF with release 1.1's: the two are equal, so the chip's
+floorplan and routing keep the block's abstract (run handoff-03). The views
+are given in the following table with their use at the chip.
 
 ======== =================================== ===================================
 view     file                                use
@@ -509,6 +512,19 @@ A change of transmit chain follows this sequence.
 
 A CLEAR waits for a coefficient word that is already valid on the port to be
 accepted. The actuators must therefore keep ``coef_ready`` able to rise.
+
+4.4 Coefficient freeze (release 1.2)
+------------------------------------
+
+In release 1.2, ``SWEEPS = 0`` stops adaptation while captures go on, for
+transmit power ramps and actuator calibration. Software enters and leaves
+a freeze by the sequences of the interface specification (section 4.5).
+A solve that started before the write still sends its 16 increments, so
+the actuators must keep accepting increments until the freeze is in
+effect, or captures stop. After the actuators changed during a freeze,
+CLEAR must be written while still frozen and before ``SWEEPS``, since the
+sums then describe an error that is gone. A reset of the core or ring
+domain ends a freeze. In release 1.1, ``SWEEPS = 0`` acts as one sweep.
 
 5. Reset and test
 =================

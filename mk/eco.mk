@@ -7,6 +7,7 @@
 # make eco_synth       synthesis of the patched copy, the change's reference
 # make eco             the ECO stage on release 1.1's final database, and GDS
 # make eco_pictures    the ECO's gates on the layout, in runs/
+# make eco_fail_once   the ECO stage on spoilt copies, each must stop
 # make eco_own_checks  the project's own checks on the ECO layout
 # make eco_handoff     hand-off views of the ECO layout, checked, and its LEF
 #                      against release 1.1's
@@ -18,7 +19,7 @@
 # is built by the release stages as before, and the change is a patch on a
 # copy and a stage on the release's final database.
 
-.PHONY: eco_sources eco_synth eco eco_pictures eco_own_checks eco_model_tests eco_handoff signoff_freeze_ci \
+.PHONY: eco_sources eco_synth eco eco_pictures eco_fail_once eco_own_checks eco_model_tests eco_handoff signoff_freeze_ci \
         eco_scan_flush eco_four_state eco_capture_domain eco_measures eco_clock_reach eco_exceptions
 
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -165,6 +166,28 @@ eco_clock_reach: $(ECO_PNR)/final.odb
 
 eco_exceptions: $(ECO_PNR)/final.odb
 	$(call eco_mode_reports,report_exceptions,exceptions)
+
+# The ECO stage on spoilt copies of its script, each of which must stop with
+# its error: a hold margin above the layout's hold slack, two released
+# fillers swapped, and one entry added to the router's violation report.
+ECO_SPOILT := $(BUILD_DIR)/eco_fail_once
+
+eco_fail_once: $(ECO_PNR)/19_release_final.odb
+	@rm -rf $(ECO_SPOILT)
+	@for spoil in hold moved violation; do mkdir -p $(ECO_SPOILT)/$$spoil/pnr; cp $< $(ECO_SPOILT)/$$spoil/pnr/; done
+	sed 's/^set hold_margin 8.0$$/set hold_margin 10.0/' eco/freeze.tcl > $(ECO_SPOILT)/hold/freeze.tcl
+	sed '/^# Nets to route$$/e cat tests/eco/spoil_moved.tcl' eco/freeze.tcl > $(ECO_SPOILT)/moved/freeze.tcl
+	sed '/^set markers \[open $$violation_file r\]$$/e cat tests/eco/spoil_violation.tcl' eco/freeze.tcl \
+	    > $(ECO_SPOILT)/violation/freeze.tcl
+	@for spoil in hold:"hold under 10.0 ps" moved:"2 start cells moved" violation:"1 router violations"; do \
+	    name=$${spoil%%:*}; expected=$${spoil#*:}; \
+	    if cmp -s eco/freeze.tcl $(ECO_SPOILT)/$$name/freeze.tcl; then echo "eco_fail_once: $$name left the script unchanged"; exit 1; fi; \
+	    log=$(ECO_SPOILT)/$$name/freeze.log; \
+	    if env $(PNR_ENV) PNR_DIR=$(ECO_SPOILT)/$$name/pnr timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(ECO_SPOILT)/$$name/freeze.tcl \
+	        > $$log 2>&1; then echo "eco_fail_once: $$name passed"; exit 1; fi; \
+	    grep -q "$$expected" $$log || { echo "eco_fail_once: $$name stopped without '$$expected'"; tail -5 $$log; exit 1; }; \
+	    echo "eco_fail_once: $$name stops as it must: $$(grep -h -m1 "$$expected" $$log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO layout
