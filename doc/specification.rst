@@ -861,3 +861,24 @@ hand-made gates. The hand-off views are rebuilt from the ECO layout and
 checked against the slacks of this configuration, and the LEF must equal
 release 1.1's. Release 1.2 is the commit whose clean ``make signoff`` passes
 both configurations.
+
+13.7 Results
+------------
+
+The ECO stage placed each gate within 0.8 um of its registers, took out
+19 filler cells and put in 2, and routed the 16 planned nets again with no
+violation (run eco-01). No other net's wires changed, and the flow's own
+slack was that of release 1.1 in every scene. Sign-off gave the figures of
+the following table against the goals.
+
+============== ===== ========
+figure         goal  measured
+============== ===== ========
+cells_added    <= 12 6
+cells_removed  <= 35 0
+nets_rerouted  <= 32 16
+============== ===== ========
+
+Sign-off counts the six gates alone, since its comparison leaves filler
+cells out. Setup slack at SS is +39.46 ps and hold slack at FF +9.39 ps in
+every mode, against +39.42 ps and +9.39 ps on release 1.1's layout.
