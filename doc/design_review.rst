@@ -156,46 +156,47 @@ The first change after release 1.1 gives ``SWEEPS = 0`` a meaning of its
 own: it freezes adaptation while captures go on (specification 6 and 13,
 interface specification 4.4 and 4.5). The review read the revised plan
 against the requirements, the released specification and interface, and the
-solver, sequencer and ring RTL. Nothing was run for a finding, and none of
-the covering tests and runs has run yet. The cases and their state are
-listed in the following table.
+solver, sequencer and ring RTL. Nothing was run for a finding. The
+covering tests and runs are those of the change's own sign-off in the work
+tree (run eco-01) and of the clean release run (run release-04). The cases
+and their state are listed in the following table.
 
 ===== ================================================ ======== ================================================== ============================== ===========
 id    failing case                                     severity fix                                                covered by                     state
 ===== ================================================ ======== ================================================== ============================== ===========
-E-1   Entering a freeze, software cannot tell when it  serious  Entry sequence: write 0, keep accepting            bench run freeze, cases of a   not yet run
+E-1   Entering a freeze, software cannot tell when it  serious  Entry sequence: write 0, keep accepting            bench run freeze, cases of a   passing
       takes effect. Band 0's solve starts with                  increments, and the freeze is in effect once both  write during a solve and of
       SWEEPS = 4 and 0 is written 100 cycles later,             FOLDS counters have moved past values read 24 or   entry with coef_ready low
       yet band 0's 16 increments reach the port about           more ring cycles after the write (interface 4.5)
       4,400 cycles later. With coef_ready held low the
       solver stays in its transfer, band 1's frozen
       solve never starts and captures stop
-E-2   Leaving a freeze, the first solve corrects an    serious  Exit after an actuator change: CLEAR while still   bench run freeze, exit by      not yet run
+E-2   Leaving a freeze, the first solve corrects an    serious  Exit after an actuator change: CLEAR while still   bench run freeze, exit by      passing
       error that is gone. With FORGET_K = 4 the                 frozen, wait for CLEAR_BUSY = 0, then write        CLEAR and by SWEEPS alone
       frozen correlation grows to about 16 captures'            SWEEPS (interface 4.5)
       worth, and after a calibration SWEEPS = 4
       applies about 16 normal steps at once
-E-3   The ECO's goals would count fill. The released   serious  Start from the final, filled database. Remove      change's sign-off, frozen and  not yet run
-      layout is filled to the last site, so each gate           only the filler on the gates' sites, list it       goals checks
-      displaces filler and refill adds cells, and a             under except with the reason and refill only
-      start from the unfilled database compares with            those gaps. Goals derived before the first run
-      a layout that was never handed off                        from gates, fill and nets with a stated allowance
-                                                                (specification 13)
-E-4   CI would not check the patched design. A         serious  CI runs the change's lock, design, bench,          CI time in the change's run    not yet run
-      landing drops the coverage of the frozen start,           coverage and mutants on the patched copy, in       record
+E-3   The ECO's goals would count fill. The released   serious  Start from the final, filled database. Remove      change's sign-off, frozen and  passing
+      layout is filled to the last site, so each gate           only the filler on the gates' sites and refill     goals checks (runs eco-01,
+      displaces filler and refill adds cells, and a             only those gaps. Goals derived before the first    release-04)
+      start from the unfilled database compares with            run from gates, fill and nets with a stated
+      a layout that was never handed off                        allowance (specification 13). Sign-off's frozen
+                                                                comparison leaves fill out, so no except entry
+E-4   CI would not check the patched design. A         serious  CI runs the change's lock, design, bench,          CI in a clean clone, 785 s     passing
+      landing drops the coverage of the frozen start,           coverage and mutants on the patched copy, in       (run eco-01)
       or a mutant of the zero decode survives, and CI           place of the release's coverage and mutants
       passes on the change's bench alone. A second
       full mutant set would overrun 20 minutes
-E-L1  The sums keep the error correlation only as the  lesser   Stated with the exit sequence (interface 4.5)      bench run freeze, exit by      not yet run
+E-L1  The sums keep the error correlation only as the  lesser   Stated with the exit sequence (interface 4.5)      bench run freeze, exit by      passing
       forgetting shift allows                                                                                      SWEEPS alone
-E-L2  A reset ends a freeze (SWEEPS resets to 4),      lesser   Stated (interface 4.4, specification 6)            bench run freeze, reset during not yet run
+E-L2  A reset ends a freeze (SWEEPS resets to 4),      lesser   Stated (interface 4.4, specification 6)            bench run freeze, reset during passing
       which was not specified                                                                                      a freeze
-E-L3  The ECO stage could lose the 8 ps hold margin    lesser   The stage checks setup and the margin in every     change's sign-off, slack       not yet run
+E-L3  The ECO stage could lose the 8 ps hold margin    lesser   The stage checks setup and the margin in every     change's sign-off, slack       passing
                                                                 mode and corner and stops on a miss (13.5)
-E-L4  The hand-off views could be those of release     lesser   Views rebuilt from the ECO layout and checked      hand-off views of the ECO      not yet run
+E-L4  The hand-off views could be those of release     lesser   Views rebuilt from the ECO layout and checked      hand-off views of the ECO      passing
       1.1                                                       against the change's own slacks, LEF equal to      layout
                                                                 release 1.1's (13.6)
-E-L5  sweeps_latched cannot hold 0                     lesser   The freeze is decoded from cfg_sweeps at solve     bench run freeze; change's     not yet run
+E-L5  sweeps_latched cannot hold 0                     lesser   The freeze is decoded from cfg_sweeps at solve     bench run freeze; change's     passing
                                                                 start (specification 6)                            sign-off, equiv and rtl
 E-L6  The interface must say which release each        lesser   The SWEEPS row and sections 3, 4.4 and 4.5 name    interface specification        fixed
       changed row applies to                                    the release
@@ -209,6 +210,8 @@ freeze, the set freed and the next capture of that band requested, and no
 increment while frozen. The workload run keeps the default SWEEPS, so its
 throughput figure is that of adaptation. Coverage and mutants run on the
 patched design, and the gate-level runs on the ECO netlist, all in the
-change's own sign-off. A configuration that includes the locked limits
-passes sign-off's lock check, which was tried on a scratch copy with the
-lock check alone, so the change's configuration includes them unchanged.
+change's own sign-off. The change's configuration includes the locked
+limits unchanged and passes sign-off's lock check. The bench run freeze,
+coverage (99.61% of lines, 98.85% of branches) and mutants (27 of 30, 15
+of 20) passed in the change's sign-off, and the gate-level runs on the ECO
+netlist as well (run eco-01).

@@ -27,6 +27,8 @@ release-02  33e21cf    GDS, full sign-off (6)    +38.1   0     +4.6   0        0
 route-06    6143bee    GDS, timing sign-off (7)  +37.8   0     +11.1  0        0 (5) 71,534
 route-07    92c1ad7    GDS, flow and measures    +29.1f  0     +9.9f  0        0 (5) --
 release-03  7852583    GDS, full sign-off (8)    +39.4   0     +9.4   0        0     70,739
+eco-01      c1a90a0    ECO, full sign-off (9)    +39.5   0     +9.4   0        0     70,745
+release-04  87a69e7    both, full sign-off (10)  +39.5   0     +9.4   0        0     70,745
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -44,6 +46,12 @@ alone. Hold is the worst over the three modes at FF.
 after the hold repair stage. Hold is the worst over the three modes at FF.
 (8) ``make signoff`` from a clean checkout: SIGNOFF PASS. Hold is the worst
 over the three modes at FF.
+(9) The freeze ECO on release 1.1's layout, in the work tree, with the
+change's whole sign-off: SIGNOFF PASS. Hold is the worst over the three
+modes at FF.
+(10) ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
+release 1.1's layout and the ECO, both configurations SIGNOFF PASS.
+Figures are those of the ECO layout; release 1.1's equal run release-03's.
 
 route-07 timed the held rate select on the release-02 layout first, with
 sign-off's sdc, constrained, exceptions, slack, clocks and crossings checks,
@@ -66,5 +74,6 @@ analysis-02     release-01 the same, on the first release layout
 analysis-03     release-02 the same, on the release-02 layout
 handoff-01      release-02 hand-off views and their checks
 handoff-02      release-03 hand-off views and their checks
+handoff-03      eco-01     hand-off views of the ECO layout, LEF against release 1.1's
 mutants-03      --         mutant check, the four control-logic survivors
 =============== ========== ===================================================

@@ -9,35 +9,47 @@ sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 245.76 MHz) behind a glitch-free mux, scan shift and eight SRAM macros. The
 lane count is 2.
 
+Release 1.2 adds the coefficient freeze: `SWEEPS = 0` stops adaptation
+while captures, folds and status go on. It was made as an ECO, six gates on
+release 1.1's routed and filled layout, and signed off in a configuration
+of its own, `lychee_orx-freeze`.
+
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of run release-03: the six capture
-macros along the south edge in facing pairs, the two sums macros at the
-north-east corner, and the receiver pins on the west edge.
+The picture shows the routed layout of release 1.1 (run release-03), which
+release 1.2 keeps but for six gates: the six capture macros along the south
+edge in facing pairs, the two sums macros at the north-east corner, and the
+receiver pins on the west edge. runs/lychee_orx_eco.png shows the ECO's
+gates.
 
 ## Targets and results
 
-The table gives each target of the requirements against the measured figure.
-Figures come from run release-03 (runs/release-03.rst): `make signoff` from a
-clean checkout of commit 7852583, which rebuilt the layout from synthesis and
-ran the whole sign-off and the project's own checks.
+The table gives each target of the requirements against the measured figure
+of release 1.2, with release 1.1's where it differs. Figures come from run
+release-04 (runs/release-04.rst): `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout of commit 87a69e7, which rebuilt release 1.1's layout
+from synthesis, made the ECO on it, and ran the whole sign-off of both
+configurations and the project's own checks on both layouts.
 
-| target | limit | measured | source |
+| target | limit | measured, release 1.2 (release 1.1) | source |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +39.4 ps (wide, narrow), +978 ps (shift, the reset's recovery) | sign-off slack |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +39.5 ps (+39.4) in wide and narrow, +978 ps in shift (the reset's recovery) | sign-off slack |
 | hold | SS and FF, every mode | WNS +9.4 ps at FF in all three modes; +23.3 ps at SS | sign-off slack |
-| placed cells | about 50,000 (estimate) | 70,739, 1.41 times the plan (LANES = 2) | sign-off placement; tests/measures |
-| SLVT share | at most 35% of cells | 3.00% of cells (2,122 of 70,739) | tests/measures |
+| placed cells | about 50,000 (estimate) | 70,745 (70,739), 1.41 times the plan (LANES = 2) | sign-off placement; tests/measures |
+| SLVT share | at most 35% of cells | 3.00% of cells | tests/measures |
 | outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.93% of the scan-swapped netlist | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
 | static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.4 mV), at 63.74 mW | sign-off ir |
 | clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 239.3 ps, capture 215.3 ps (wide) and 214.1 ps (narrow) at SS; 260.2 and 235.8 ps from scan_clk | tests/measures, routed database |
 | clock skew per domain | at most 80 ps | 23.5 ps at most within a tree; scan_clk over all three trees 48.2 ps at SS, 35.4 ps at FF | tests/measures, routed database |
 | scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
-| throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884 | bench run workload |
+| throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884, at the default SWEEPS | bench run workload |
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
 | lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
 | DRC, LVS | no error beyond a stock block's | pass, pass | sign-off drc, lvs |
+| ECO, cells added and removed | at most 12 and 35 (specification 13.4) | 6 and 0 (sign-off leaves fill out; the stage took out 19 fillers and put in 2) | sign-off frozen, goals |
+| ECO, nets rerouted | at most 32 | 16 | sign-off frozen, goals |
+| ECO, released layout kept | ports, pins, pin order, outline, clock tree, placement | kept | sign-off frozen |
 
 SRAM power and every path through a macro are estimates. The macros have
 typical timing views only, so their paths carry a 10% derate, and the IR
@@ -47,68 +59,106 @@ mode at the typical corner.
 
 ## Status
 
-The design is signed off. Run release-03 ended `SIGNOFF PASS`: every check
-passed, and `signoff run --release` on the same build passed too.
-runs/release-03-signoff.txt holds the report's check lines, and
-runs/signoff.csv its figures. signoff/pending is empty.
+Both releases are signed off. Run release-04 ended `SIGNOFF PASS` for
+`lychee_orx` (release 1.1, 29 checks) and for `lychee_orx-freeze` (release
+1.2, 30 checks), with the release bars (`--release`), and every own check
+passed on both layouts. runs/release-04-signoff.txt holds the check lines
+of both. runs/signoff.csv holds the figures of runs release-03 and eco-01,
+on the same layouts, which run release-04's record check found equal within
+its bar. signoff/pending is empty.
 
 Closed:
 
-- Function: 12 bench runs bit-exact against the model, 24 of 24 gate-level
-  runs on the synthesised and the routed netlist, coverage 99.50% of lines
-  and 98.62% of branches, 28 of 30 mutants caught and 16 of 20 in control
-  logic. The four control-logic survivors are three that change no output
-  (proved module by module) and one that needs a receiver clock stopped
-  during a rate switch (runs/mutants-03.rst).
+- The freeze (specification 6 and 13, interface 4.4 and 4.5): a solve that
+  starts with `SWEEPS = 0` sends no increment and frees its capture set.
+  The RTL, model and bench changes are patches in eco/ on a copy, and
+  release 1.1's sources and scripts are unchanged. The bench run freeze
+  covers entry and exit by both sequences, a write during a solve,
+  `coef_ready` held low, CLEAR, a rate change and a reset during a freeze.
+- The ECO (eco/freeze.tcl, runs/eco-01-freeze.rst): six gates placed on
+  filler sites by their registers, no released cell moved, 16 nets routed
+  again, and no setup or hold change in any scene. Equivalence with the
+  patched synthesis and with the patched RTL proves the gates.
+- Function of release 1.2: 12 bench runs bit-exact against the model, 24
+  of 24 gate-level runs on the patched synthesis and the ECO netlist,
+  coverage 99.61% of lines and 98.85% of branches, 27 of 30 mutants caught
+  and 15 of 20 in control logic. Release 1.1: 99.50% and 98.62%, 28 of 30
+  and 16 of 20 (runs/mutants-03.rst).
 - Timing in wide, narrow and shift mode at SS with OCV and at FF on one
-  routed database, with the clocks, electrical, sdc, constrained and
-  exceptions checks. Each mode holds the rate select after its
-  synchronisers, so both rate clocks reach the capture registers and their
-  logically exclusive group separates them (runs/route-07-rate-select.rst).
-- Hold repair on the routed database to an 8 ps margin in every mode
-  (specification 9.4, runs/route-06-hold-eco.rst).
-- Equivalence of the routed netlist with synthesis and with the RTL,
-  structure and crossings.
-- Floorplan, placement, routing, grid, static IR drop, DRC and LVS.
-- The project's own checks: scan flush of all 12 chains, four-state reset
-  simulation, capture-domain simulation, floorplan holder, clock-tree and
-  scan measures, clock reach and exception reports.
+  routed database, for each release, with the clocks, electrical, sdc,
+  constrained and exceptions checks (runs/route-07-rate-select.rst,
+  specification 9.4 for the hold margin).
+- Floorplan, placement, routing, grid, static IR drop, DRC and LVS, on both
+  layouts.
+- The project's own checks on both layouts: scan flush of all 12 chains,
+  four-state reset simulation, capture-domain simulation, floorplan holder,
+  clock-tree and scan measures, clock reach and exception reports.
+- Hand-off views of the ECO layout, checked against the change's own
+  slack, with a LEF equal to release 1.1's (runs/handoff-03.rst).
 
 Open:
 
 - Placed cells are 1.41 times the requirements' estimate of 50,000 at
   LANES = 2. Nothing was padded or cut.
 - Synthesis reads the wide constraints without the receiver port's
-  exclusive group, which made its netlist 183 ps slower by its own
-  estimate (specification 8.4). Every layout stage and sign-off read the
-  constraints whole.
+  exclusive group. Any cut between obs_w and cap_n makes the synthesis
+  estimate time the capture FIFO's pointer crossing against the clock
+  edges, not its bound, and then build the core for less speed (183 ps
+  short by its own estimate). This is a fault of synthesis (tools/README.rst
+  3.1). Every layout stage and sign-off read the constraints whole.
+- The rate mux is not protected against a receiver clock that stops during
+  a rate switch, which the specification forbids. Both enables can then be
+  set for 4.07 ns and the capture clock gets a 0.43 ns low phase, shorter
+  at other phases of the receiver clocks. `make rate_mux_stop` reproduces
+  it (integration notes, section 3).
+- The survivor probe and the module proofs behind mutants 93, 106 and 111
+  ran once outside the repository and were not kept, so a change to those
+  modules leaves their verdicts unsupported (runs/mutants-03.rst). In the
+  change's mutant draw, mutant 101 (the divider) is a survivor whose proof
+  was undecided, and mutant 30 (the aligner's fraction latch) one that
+  probes did not catch.
+- The patched solver keeps release 1.1's decode of `SWEEPS = 0` into
+  `sweeps_latched`, now unused: removing it would change four released
+  registers' next state for no function.
 
-The RTL is frozen at commit b393e23, with one change since: commit 4bbf376
-adds kit buffers at the enable chains' select inputs, for the case analysis
-(review finding R3-2).
+Release 1.1's RTL is frozen at commit b393e23, with one change since: commit
+4bbf376 adds kit buffers at the enable chains' select inputs, for the case
+analysis (review finding R3-2). Release 1.2 changes it only by
+eco/10_solver_freeze.patch.
 
 ## Release
 
+Release 1.2 is the commit tagged v1.2. Its design, patches, ECO stage,
+constraints, flow and checks are those of commit 87a69e7, on which run
+release-04 built both layouts and ran both sign-offs from a clean checkout.
+The later commits add the ECO stage's fail-once target and its spoilt
+inputs (tests/eco), the run records, documents and README, and change no
+input of either sign-off. It is
+release 1.1's layout with the freeze ECO: the same outline, pins, LEF,
+clock trees and placement, and six gates. The hand-off views of release 1.2
+were built from the ECO layout and checked (runs/handoff-03.rst).
+
 Release 1.1 is the commit tagged v1.1. Its design, constraints, flow and
 checks are those of commit 7852583, on which run release-03 built the
-layout and ran the whole sign-off from a clean checkout. The commits after
-it add the run's figures (runs/signoff.csv, which `signoff run --release`
-compares), documents, run records, pictures and the script of the timing
-views. The hand-off views of that layout were built and checked by
-`make handoff` (runs/handoff-02.rst): LEF with the supply pins free on M9,
-filled GDS, netlist with scan, SPEF at SS and FF, Liberty views of wide and
-narrow mode at SS and FF, and a stand-alone SDC file for each mode and
-corner, whose slacks equal sign-off's. Release 1.0 (tag v1.0, layout of
-commit 33e21cf, run release-02) was not signed off.
+layout and ran the whole sign-off from a clean checkout, and `make route`
+at later commits still rebuilds that layout. The hand-off views of that
+layout were built and checked by `make handoff` (runs/handoff-02.rst): LEF
+with the supply pins free on M9, filled GDS, netlist with scan, SPEF at SS
+and FF, Liberty views of wide and narrow mode at SS and FF, and a
+stand-alone SDC file for each mode and corner, whose slacks equal
+sign-off's. Release 1.0 (tag v1.0, layout of commit 33e21cf, run
+release-02) was not signed off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's tests, the bench cases against the model, sign-off's lock, design, bench, coverage and mutant checks, the capture-domain and four-state simulations, synthesis and the flow through scan stitching, the floorplan holder, sign-off's early check and the equivalence proof of the stitched netlist against the RTL |
-| `make route` | the layout from synthesis to GDS |
-| `make signoff` | the layout, then the whole sign-off and the project's own checks (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports); fails when either fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their checks |
+| `make test` | what CI runs: the model's tests and the bench cases against the model, for release 1.1 and for the patched copy; sign-off's lock, design and bench checks of release 1.1, and its lock, design, bench, coverage and mutant checks of release 1.2; the capture-domain and four-state simulations; synthesis and the flow through scan stitching, the floorplan holder, sign-off's early check and the equivalence proof of the stitched netlist against the RTL |
+| `make route` | release 1.1's layout from synthesis to GDS |
+| `make eco` | the freeze ECO on release 1.1's final database (mk/eco.mk); `make eco_sources` and `make eco_synth` give the patched copy and its synthesis, `make eco_fail_once` runs the stage on spoilt copies |
+| `make signoff` | both layouts, then the whole sign-off of `lychee_orx` and `lychee_orx-freeze` and the project's own checks on each layout (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports); fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make handoff`, `make eco_handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.1's or the ECO's layout and their checks; the second also compares the LEF with release 1.1's |
+| `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
 | `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
 
 A stage runs again only when the content of its inputs changes. build/ may be
