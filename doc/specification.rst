@@ -867,9 +867,10 @@ both configurations.
 
 The ECO stage placed each gate within 0.8 um of its registers, took out
 19 filler cells and put in 2, and routed the 16 planned nets again with no
-violation (run eco-01). No other net's wires changed, and the flow's own
-slack was that of release 1.1 in every scene. Sign-off gave the figures of
-the following table against the goals.
+violation (run eco-01, repeated byte for byte by the clean run
+release-04). No other net's wires changed, and the flow's own slack was
+that of release 1.1 in every scene. Sign-off gave the figures of the
+following table against the goals.
 
 ============== ===== ========
 figure         goal  measured
