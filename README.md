@@ -76,9 +76,10 @@ Closed:
   covers entry and exit by both sequences, a write during a solve,
   `coef_ready` held low, CLEAR, a rate change and a reset during a freeze.
 - The ECO (eco/freeze.tcl, runs/eco-01-freeze.rst): six gates placed on
-  filler sites by their registers, no released cell moved, 16 nets routed
-  again, and no setup or hold change in any scene. Equivalence with the
-  patched synthesis and with the patched RTL proves the gates.
+  filler sites by their registers, no released cell moved and 16 nets
+  routed again. The flow's own slack is unchanged in every scene, and
+  sign-off's worst setup moved from +39.42 to +39.46 ps. Equivalence with
+  the patched synthesis and with the patched RTL proves the gates.
 - Function of release 1.2: 12 bench runs bit-exact against the model, 24
   of 24 gate-level runs on the patched synthesis and the ECO netlist,
   coverage 99.61% of lines and 98.85% of branches, 27 of 30 mutants caught
@@ -133,10 +134,10 @@ constraints, flow and checks are those of commit 87a69e7, on which run
 release-04 built both layouts and ran both sign-offs from a clean checkout.
 The later commits add the ECO stage's fail-once target and its spoilt
 inputs (tests/eco), the run records, documents and README, and change no
-input of either sign-off. It is
-release 1.1's layout with the freeze ECO: the same outline, pins, LEF,
-clock trees and placement, and six gates. The hand-off views of release 1.2
-were built from the ECO layout and checked (runs/handoff-03.rst).
+input of either sign-off. Release 1.2 is release 1.1's layout with the
+freeze ECO: the same outline, pins, LEF, clock trees and placement, and
+six gates. Its hand-off views were built from the ECO layout and checked
+(runs/handoff-03.rst).
 
 Release 1.1 is the commit tagged v1.1. Its design, constraints, flow and
 checks are those of commit 7852583, on which run release-03 built the
