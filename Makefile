@@ -13,9 +13,8 @@
 # make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
 # make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
 # make test       what CI runs
-# make eco        the coefficient freeze ECO on release 1.1's layout (mk/eco.mk)
-# make signoff    the whole sign-off of release 1.1 and of the ECO, then the
-#                 project's own checks on both layouts
+# make signoff    the whole sign-off, then the project's own checks on the
+#                 routed layout
 #
 # A stage runs again only when the content of its inputs changes: each has
 # a stamp that holds a hash of its inputs and settings, rewritten only when
@@ -185,7 +184,6 @@ exceptions: $(PNR_DIR)/$(REACH_STAGE).odb
 # Routing and the later stages
 include mk/route.mk
 include mk/analysis.mk
-include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -209,7 +207,7 @@ model_cases:
 SIGNOFF_CI_THREADS ?= $(THREADS)
 
 signoff_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
 
 # Capture-domain rate-switch simulation and four-state reset simulation
 capture_domain:
@@ -268,23 +266,19 @@ installed:
 
 # CI: model, bench and locked files, the own simulations, and the flow
 # through global placement and scan stitching with the floorplan holder,
-# the early check and the equivalence proof. The released RTL is frozen, so
-# its bench runs alone, and coverage and mutants are those of the patched
-# copy of the change. The short checks run beside the flow, whose threads
-# are pinned; then the change's sign-off checks, the early check and the
-# proof run side by side, on about 13 threads in all. The early check times
-# nine sessions, so five threads take them in two rounds.
-TEST_JOBS             ?= 6
-TEST_RELEASE_THREADS  ?= 2
+# the early check and the equivalence proof. The short checks run beside
+# the flow, whose threads are pinned; then sign-off's checks, the early
+# check and the proof run side by side, on about 13 threads in all. The
+# early check times nine sessions, so five threads take them in two rounds.
+TEST_JOBS             ?= 5
 TEST_SIGNOFF_THREADS  ?= 6
 TEST_EARLY_THREADS    ?= 5
 TEST_PROOF_THREADS    ?= 2
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases eco_model_tests capture_domain four_state signoff_ci hold_floorplan \
-	    SIGNOFF_CI_THREADS=$(TEST_RELEASE_THREADS)
-	$(TEST_MAKE) -j 3 signoff_freeze_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
+	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state hold_floorplan
+	$(TEST_MAKE) -j 3 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
 # Equivalence: the stitched netlist against the RTL (CI), and the routed
@@ -357,17 +351,13 @@ own_checks: $(OWN_CHECKS)
 SIGNOFF_OPTIONS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
-# Release 1.1's layout, then the coefficient freeze ECO on it; each
-# configuration is signed off whole, and the own checks run on each layout.
-# Every part runs whatever the outcome of the others.
-signoff: route power_sources eco eco_synth
+# The whole sign-off, then the own checks on the routed layout; each part
+# runs whatever the outcome of the other.
+signoff: route power_sources
 	@status=0; \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed on release 1.1's layout"; status=1; }; \
-	echo "$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff_freeze"; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff_freeze || status=1; \
-	$(MAKE) -k eco_own_checks || { echo "signoff: the project's own checks failed on the ECO layout"; status=1; }; \
+	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
 	exit $$status
 
 FORCE:

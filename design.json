@@ -40,8 +40,8 @@
                         "+test=rate_switch",
                         "+test=rate_switch +seed=2",
                         "+test=cap_reset",
-                        "+test=ring",
-                        "+test=resets"]},
+                        "+test=ring,resets",
+                        "+test=freeze"]},
  "spec": "doc/specification.rst", "model": "model/orx_model.py",
  "macros": ["fakeram_256x64", "fakeram_256x128"], "platform": "asap7",
  "flow": {"config": null, "sdc": ["constraints/wide.sdc"]},

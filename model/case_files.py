@@ -46,6 +46,10 @@ def config_line(address, value):
     return "%02x %04x" % (address, value)
 
 
+def schedule_line(band, capture, sweeps):
+    return "%d %d %04x" % (band, capture, sweeps)
+
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -89,12 +93,39 @@ def read_config(folder):
     return writes
 
 
+def read_schedule(folder, captures, config):
+    """SWEEPS at the solve of each capture, per band: from schedule.txt where the
+    case has one, else the value that the configuration writes leave."""
+    fixed = model.Config(config).registers[model.REG_SWEEPS]
+    schedule = [[fixed] * captures[0], [fixed] * captures[1]]
+    path = Path(folder) / "schedule.txt"
+    if not path.exists():
+        return schedule
+    seen = set()
+    for line in read_lines(path):
+        fields = line.split()
+        if len(fields) != 3 or len(fields[2]) != 4:
+            raise ValueError("schedule.txt: unparsed line '%s'" % line)
+        band, capture, sweeps = int(fields[0]), int(fields[1]), int(fields[2], 16)
+        if band not in (0, 1) or not 0 <= capture < captures[band]:
+            raise ValueError("schedule.txt: no capture %d of band %d" % (capture, band))
+        schedule[band][capture] = sweeps
+        seen.add((band, capture))
+    if len(seen) != captures[0] + captures[1]:
+        raise ValueError("schedule.txt: %d of %d captures given"
+                         % (len(seen), captures[0] + captures[1]))
+    return schedule
+
+
 def read_case(folder):
     folder = Path(folder)
     meta = read_meta(folder)
+    captures = (int(meta["captures_b0"]), int(meta["captures_b1"]))
+    config = read_config(folder)
     case = {
-        "captures": (int(meta["captures_b0"]), int(meta["captures_b1"])),
-        "config": read_config(folder),
+        "captures": captures,
+        "config": config,
+        "schedule": read_schedule(folder, captures, config),
         "rx": [],
         "coefficients": [],
         "status": [],
@@ -104,17 +135,20 @@ def read_case(folder):
     }
     for band in (0, 1):
         count = case["captures"][band]
+        solved = sum(1 for sweeps in case["schedule"][band] if model.sweep_count(sweeps) > 0)
         rx = [int(t, 16) for t in read_lines(folder / ("rx_b%d.hex" % band), 24)]
         coefficients = [int(t, 16) for t in read_lines(folder / ("coef_b%d.hex" % band), 8)]
         status = [parse_status_line(t) for t in read_lines(folder / ("status_b%d.hex" % band))]
         folded = [parse_sums_line(t) for t in read_lines(folder / ("fold_b%d.hex" % band), 32)]
         update = [parse_sums_line(t) for t in read_lines(folder / ("update_b%d.hex" % band), 32)]
-        expected = ((rx, model.SAMPLES), (coefficients, model.TERMS), (status, 1),
-                    (folded, model.ENTRIES), (update, model.TERMS))
-        for values, per_capture in expected:
-            if len(values) != per_capture * count:
+        # a frozen capture has no coefficient and no update lines
+        expected = ((rx, model.SAMPLES, count), (coefficients, model.TERMS, solved),
+                    (status, 1, count), (folded, model.ENTRIES, count),
+                    (update, model.TERMS, solved))
+        for values, per_capture, captured in expected:
+            if len(values) != per_capture * captured:
                 raise ValueError("band %d: %d lines where %d captures need %d"
-                                 % (band, len(values), count, per_capture * count))
+                                 % (band, len(values), captured, per_capture * captured))
         case["rx"].append(rx)
         case["coefficients"].append(coefficients)
         case["status"].append(status)

@@ -246,8 +246,8 @@ CASES = [
         "name": "sweeps_1",
         "seed": 5001,
         "captures": (1, 1),
-        "purpose": "SWEEPS = 0, which acts as one sweep; sweeps_8 has the same stimulus.",
-        "writes": [(model.REG_SWEEPS, 0)] + gain_writes(1),
+        "purpose": "SWEEPS = 1, one sweep; sweeps_8 has the same stimulus.",
+        "writes": [(model.REG_SWEEPS, 1)] + gain_writes(1),
         "bands": (band_params(4, 1, GAIN_B0, **PA_B0), band_params(-6, 1, GAIN_B1, **PA_B1)),
         "preload": None,
     },
@@ -259,6 +259,23 @@ CASES = [
         "writes": [(model.REG_SWEEPS, 12)] + gain_writes(1),
         "bands": (band_params(4, 1, GAIN_B0, **PA_B0), band_params(-6, 1, GAIN_B1, **PA_B1)),
         "preload": None,
+    },
+    {
+        "name": "freeze",
+        "seed": 6001,
+        "captures": (4, 3),
+        "purpose": "Coefficient freeze, for test=freeze. SWEEPS is 0 before RUN, and the "
+                   "testbench writes it between solves so that the captures of band 0 "
+                   "are solved with SWEEPS = 0, 4, 0 and 0 and those of band 1 with 0, 0 "
+                   "and 4. A capture solved with SWEEPS = 0 is folded and leaves the "
+                   "sums as folded, with no coefficient or update lines. FORGET_K = 0 "
+                   "and band 1's sums are preloaded within 2^36 of the 64-bit limits, "
+                   "so that its first fold saturates (STATUS.SAT1 sets) while frozen. "
+                   "Band 0's sums start at zero.",
+        "writes": [(model.REG_FORGET_K, 0)] + gain_writes(3) + [(model.REG_SWEEPS, 0)],
+        "schedule": ((0, 4, 0, 0), (0, 0, 4)),
+        "bands": (band_params(5, 3, GAIN_B0, **PA_B0), band_params(-3, 3, GAIN_B1, **PA_B1)),
+        "preload": ("zero", "near_limit"),
     },
 ]
 
@@ -274,6 +291,8 @@ def check_sat_rule(name, band, capture, result):
 
 
 def make_preload(kind, rng, signals, band, params, config):
+    if kind == "zero":
+        return [(0, 0)] * model.SUMS_WORDS
     if kind == "near_limit":
         return near_limit_preload(rng)
     if kind == "random":
@@ -306,6 +325,8 @@ def generate(case, folder):
         band_summary = {"captures": [], "max_acc": 0, "max_sums": 0, "events": {},
                         "sat_flag": False, "stimulus": case["bands"][band]}
         for capture in range(case["captures"][band]):
+            if "schedule" in case:
+                config.write(model.REG_SWEEPS, case["schedule"][band][capture])
             start = 1000 * (2 * capture + band + 1) + rng.randrange(500)
             ref0, ref1, obs = make_capture(rng, signals, band, case["bands"][band], start)
             result = state.process(ref0, ref1, obs, config)
@@ -346,6 +367,11 @@ def generate(case, folder):
     ])
     case_files.write_lines(folder / "config.txt",
                            [case_files.config_line(a, v) for a, v in case["writes"]])
+    if "schedule" in case:
+        case_files.write_lines(folder / "schedule.txt",
+                               [case_files.schedule_line(band, capture, sweeps)
+                                for band in (0, 1)
+                                for capture, sweeps in enumerate(case["schedule"][band])])
     return summary
 
 
@@ -394,6 +420,12 @@ def readme_lines():
     lines.append("")
     lines.append("The captures and stimulus delay columns give band 0, then band 1. Register")
     lines.append("writes are address=value in hex, applied in order before RUN is set.")
+    lines.append("")
+    lines.append("A case that changes SWEEPS between captures has a ``schedule.txt``, one")
+    lines.append("line per capture with the band, the capture number and the SWEEPS value in")
+    lines.append("force when that capture's solve starts. A capture solved with SWEEPS = 0 is")
+    lines.append("frozen. It has fold and status lines but no coefficient or update lines, so")
+    lines.append("the coefficient and update files hold the solved captures only, in order.")
     return lines
 
 
@@ -422,6 +454,13 @@ def print_summary(summary):
     for band, info in enumerate(summary["bands"]):
         for index, (result, changed) in enumerate(info["captures"]):
             solve = result.solve
+            if solve.frozen:
+                print("  band %d capture %d: delay %+d (stimulus %+d%+d/8) window %d..%d "
+                      "fold saturations %d frozen"
+                      % (band, index, result.align.delay, info["stimulus"]["delay"],
+                         info["stimulus"]["fraction"], result.align.low, result.align.high,
+                         result.events.get("fold", 0)))
+                continue
             coefficients = ["%+d%+dj" % (signed16(w), signed16(w >> 16))
                             for w in solve.coefficients[:4]]
             print("  band %d capture %d: delay %+d (stimulus %+d%+d/8) window %d..%d shift %d "

@@ -190,10 +190,8 @@ class Config:
 
 
 def sweep_count(register):
-    value = register & 0xF
-    if value == 0:
-        return 1
-    return min(value, MAX_SWEEPS)
+    # 0 freezes adaptation: the solve is skipped
+    return min(register & 0xF, MAX_SWEEPS)
 
 
 # ============================================================================
@@ -412,6 +410,7 @@ def fold(sums, accumulators, shift, events=None):
 
 class SolveResult:
     def __init__(self):
+        self.frozen = False
         self.shift = 0
         self.diagonal_max = 0
         self.scaled = []
@@ -454,6 +453,11 @@ def coefficient_word(increment, events=None):
 
 def solve(sums, sweeps, floor, events=None):
     result = SolveResult()
+
+    # frozen: no access to the sums, no update and no coefficient
+    if sweeps == 0:
+        result.frozen = True
+        return result
 
     # scale
     diagonal = [max(sums[entry_index(i, i)][0], 0) for i in range(TERMS)]
@@ -564,8 +568,8 @@ class BandModel:
 
         # solve and correlation update
         result.solve = solve(self.sums, config.sweeps, config.diag_floor, events)
-        for i in range(TERMS):
-            self.sums[CORRELATION_BASE + i] = result.solve.update[i]
+        for i, word in enumerate(result.solve.update):
+            self.sums[CORRELATION_BASE + i] = word
 
         result.saturated = events["accumulator"] + events["fold"] > 0
         self.sat_flag = self.sat_flag or result.saturated

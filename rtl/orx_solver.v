@@ -101,7 +101,11 @@ module orx_solver (
         end else begin
             case (phase)
                 PHASE_IDLE: begin
-                    if (start) begin
+                    // SWEEPS = 0 freezes adaptation: the solve ends at once,
+                    // with no access to the sums and no increment.
+                    if (start && (cfg_sweeps == 4'd0)) begin
+                        phase_next = PHASE_DONE;
+                    end else if (start) begin
                         phase_next = PHASE_INIT;
                     end
                 end
@@ -163,9 +167,8 @@ module orx_solver (
     always @(posedge clk) begin
         if (start && (phase == PHASE_IDLE)) begin
             band_latched <= band;
-            if (cfg_sweeps == 4'd0) begin
-                sweeps_latched <= 4'd1;
-            end else if (cfg_sweeps > 4'd8) begin
+            // SWEEPS = 0 never reaches a sweep (PHASE_IDLE ends the solve).
+            if (cfg_sweeps > 4'd8) begin
                 sweeps_latched <= 4'd8;
             end else begin
                 sweeps_latched <= cfg_sweeps;

@@ -100,6 +100,35 @@ package orx_tb_pkg;
     bit          case_has_preload = 0;
     bit          case_sat_expected [2];
 
+    // captures solved with SWEEPS = 0; the coefficient and update files hold
+    // the other captures' sets only
+    bit          case_frozen   [2][MAX_CAPTURES];
+    int          case_solved   [2];
+    bit          case_has_schedule = 0;
+
+    // sets of a band from the captures before capture k
+    function automatic int sets_before(int band, int k);
+        int count;
+        count = 0;
+        for (int i = 0; i < k && i < MAX_CAPTURES; i++)
+            if (!case_frozen[band][i])
+                count++;
+        return count;
+    endfunction
+
+    // the capture whose solve gives set j of a band
+    function automatic int set_capture(int band, int j);
+        int count;
+        count = 0;
+        for (int i = 0; i < MAX_CAPTURES; i++)
+            if (!case_frozen[band][i]) begin
+                if (count == j)
+                    return i;
+                count++;
+            end
+        return MAX_CAPTURES;
+    endfunction
+
     // ========================================================================
     // Capture macros
     // ========================================================================
@@ -522,6 +551,18 @@ package orx_tb_pkg;
     longint       rmw_cycles_max = 0;
     int           spare_writes = 0;
 
+    // Frozen solves. After the fold of a capture whose solve is frozen, the
+    // band's sums macro must not be read before the band's next capture is
+    // requested, and that request frees the watch.
+    bit           frozen_watch [2] = '{0, 0};
+    real          frozen_fold_time [2] = '{0.0, 0.0};
+    int           frozen_folds [2] = '{0, 0};
+    int           frozen_total = 0;
+    int           frozen_event_band [$];
+    int           frozen_event_index [$];
+    int           solve_reads [2] = '{0, 0};
+    int           frozen_reads [2] = '{0, 0};
+
     function automatic int sums_register(string name);
         int id;
         id = sums_count;
@@ -560,6 +601,8 @@ package orx_tb_pkg;
                 fold_seen[b][e] = 0;
             for (int t = 0; t < TERMS; t++)
                 update_seen[b][t] = 0;
+            frozen_watch[b] = 0;
+            solve_reads[b] = 0;
         end
         fold_end_time.delete();
         fold_end_band.delete();
@@ -644,12 +687,28 @@ package orx_tb_pkg;
                 last_read_id = access.id;
                 last_read_addr = access.addr;
                 last_read_time = access.time_ns;
+                sums_read_checks(access.id, access.addr);
             end else begin
                 sums_checks(access.id, access.addr, access.data, access.time_ns);
             end
         end
         // every write of the last edge is in: its group is complete
         cap_process_group();
+    endfunction
+
+    // reads after a fold: the solver's, none after a frozen fold
+    function automatic void sums_read_checks(int id, int addr);
+        int band;
+        band = sums_band[id];
+        if (!fold_tracking || band < 0)
+            return;
+        solve_reads[band]++;
+        if (!frozen_watch[band])
+            return;
+        frozen_reads[band]++;
+        if (frozen_reads[band] == 1)
+            fail($sformatf("band %0d: sums entry %0d read after a frozen fold, before the band's next capture",
+                           band, addr));
     endfunction
 
     function automatic void sums_checks(int id, int addr, logic [127:0] data, real now);
@@ -764,6 +823,19 @@ package orx_tb_pkg;
         update_entries[band] = 0;
         for (int t = 0; t < TERMS; t++)
             update_seen[band][t] = 0;
+        solve_reads[band] = 0;
+
+        // a frozen solve writes no correlation update
+        if (k < MAX_CAPTURES && case_frozen[band][k]) begin
+            fold_phase[band] = 2;
+            frozen_watch[band] = 1;
+            frozen_reads[band] = 0;
+            frozen_fold_time[band] = now;
+            frozen_folds[band]++;
+            frozen_total++;
+            frozen_event_band.push_back(band);
+            frozen_event_index.push_back(k);
+        end
     endfunction
 
     function automatic void update_write(int id, int band, int addr);
@@ -779,15 +851,17 @@ package orx_tb_pkg;
         k = fold_index[band] - 1;
         if (k >= 0 && k < case_captures[band]) begin
             int wrong;
+            int j;
             wrong = 0;
+            j = sets_before(band, k);
             for (int i = 0; i < TERMS; i++)
-                if (sums_mem[id][MATRIX_ENTRIES + i] !== case_update[band][k * TERMS + i]) begin
+                if (sums_mem[id][MATRIX_ENTRIES + i] !== case_update[band][j * TERMS + i]) begin
                     wrong++;
                     if (wrong <= 3)
                         fail($sformatf("band %0d capture %0d: updated entry %0d is %s, model %s",
                                        band, k, MATRIX_ENTRIES + i,
                                        hex128(sums_mem[id][MATRIX_ENTRIES + i]),
-                                       hex128(case_update[band][k * TERMS + i])));
+                                       hex128(case_update[band][j * TERMS + i])));
                 end
             updates_checked[band]++;
             updates_total++;

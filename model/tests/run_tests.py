@@ -481,9 +481,39 @@ def test_floor_default():
 
 
 def test_sweep_register():
-    counts = [model.sweep_count(v) for v in (0, 1, 8, 9, 12, 15, 0x13)]
-    check("SWEEPS register: 0 acts as 1, above 8 as 8, bits [3:0]",
-          counts == [1, 1, 8, 8, 8, 8, 3], "0, 1, 8, 9, 12, 15, 0x13 -> %s" % counts)
+    counts = [model.sweep_count(v) for v in (0, 1, 8, 9, 12, 15, 0x13, 0x10)]
+    check("SWEEPS register: 0 freezes, above 8 acts as 8, bits [3:0]",
+          counts == [0, 1, 8, 8, 8, 8, 3, 0], "0, 1, 8, 9, 12, 15, 0x13, 0x10 -> %s" % counts)
+
+
+def test_frozen_capture():
+    # Two captures of band 0 over sums that hold a correlation: frozen, each
+    # fold adds to the sums as they were folded.
+    rng = random.Random(31)
+    signals = [make_cases.ToneSignal(rng, 16, 0.3, 0.6) for _ in range(2)]
+    params = make_cases.band_params(2, 0, 1.0, **make_cases.PA_B0)
+    captures = [make_cases.make_capture(rng, signals, 0, params, 3000 + 1000 * i)
+                for i in range(2)]
+    preload = make_cases.random_preload(rng)
+    frozen = model.Config([(model.REG_FORGET_K, 3), (model.REG_SWEEPS, chosen(0, 1))])
+    state = model.BandModel(0, preload)
+    results = [state.process(*capture, frozen) for capture in captures]
+
+    expected = [tuple(word) for word in preload]
+    for result in results:
+        model.fold(expected, result.accumulators, 3)
+    solved = model.BandModel(0, preload).process(*captures[0],
+                                                 model.Config([(model.REG_FORGET_K, 3)]))
+    outputs = [(len(r.solve.coefficients), len(r.solve.update), r.solve.frozen) for r in results]
+    check("frozen capture: fold only, no update and no coefficient",
+          outputs == [(0, 0, True)] * 2 and state.sums == expected
+          and results[1].folded == expected[:model.ENTRIES]
+          and solved.solve.update != solved.folded[model.CORRELATION_BASE:model.ENTRIES],
+          "SWEEPS %d, FORGET_K 3, random preload: coefficients, updates, frozen %s; sums "
+          "after two captures %s the folds alone; a solved capture changes the correlation %s"
+          % (frozen.registers[model.REG_SWEEPS], outputs,
+             "equal" if state.sums == expected else "differ from",
+             solved.solve.update != solved.folded[model.CORRELATION_BASE:model.ENTRIES]))
 
 
 def well_conditioned_sums(seed):
@@ -535,18 +565,29 @@ def replay_case(folder):
     flags = []
     for band in (0, 1):
         state = model.BandModel(band, case["preload"][band])
+        solved = 0
         for index in range(case["captures"][band]):
+            config.write(model.REG_SWEEPS, case["schedule"][band][index])
             ref0, ref1, obs = case_files.capture_samples(case["rx"][band], index)
             result = state.process(ref0, ref1, obs, config)
             status = (result.align.delay, result.align.low, result.align.high)
             if status != case["status"][band][index]:
                 mismatches.append("band %d capture %d status" % (band, index))
-            span = slice(16 * index, 16 * index + 16)
-            if result.solve.coefficients != case["coefficients"][band][span]:
+
+            # the coefficient and update files hold the solved captures only
+            span = slice(16 * solved, 16 * solved + 16)
+            expected_coefficients = case["coefficients"][band][span]
+            expected_update = case["update"][band][span]
+            if result.solve.frozen:
+                expected_coefficients = []
+                expected_update = []
+            else:
+                solved += 1
+            if result.solve.coefficients != expected_coefficients:
                 mismatches.append("band %d capture %d coefficients" % (band, index))
             if result.folded != case["fold"][band][152 * index:152 * index + 152]:
                 mismatches.append("band %d capture %d fold" % (band, index))
-            if result.solve.update != case["update"][band][span]:
+            if result.solve.update != expected_update:
                 mismatches.append("band %d capture %d update" % (band, index))
 
         # The testbench expects STATUS.SATb from a folded sum at a 64-bit limit.
@@ -598,7 +639,8 @@ TESTS = [
     test_entry_map, test_gram_by_hand, test_hermitian_diagonal, test_fold_by_hand,
     test_fold_leak_bound, test_fold_saturation, test_forget_zero_sum,
     test_forget_zero_saturation, test_diagonal_solve, test_scale_and_reciprocal,
-    test_floor_default, test_sweep_register, test_convergence, test_case_replay,
+    test_floor_default, test_sweep_register, test_frozen_capture, test_convergence,
+    test_case_replay,
 ]
 
 
@@ -616,6 +658,7 @@ BAD_INPUTS = [
     "k = 0 fold over a zero preload in place of the near-limit one",
     "reciprocal table with DIAG_FLOOR 64",
     "default floor check with DIAG_FLOOR 0 (acts as 1)",
+    "frozen capture check run with SWEEPS 1",
     "one coefficient bit flipped in a copy of case workload",
 ]
 
