@@ -527,6 +527,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap0_ref0 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[0]),
         .we    (cap_we[0]),
         .addr  (cap_addr[7:0]),
@@ -536,6 +537,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap0_ref1 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[1]),
         .we    (cap_we[1]),
         .addr  (cap_addr[15:8]),
@@ -545,6 +547,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap0_obs (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[2]),
         .we    (cap_we[2]),
         .addr  (cap_addr[23:16]),
@@ -554,6 +557,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap1_ref0 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[3]),
         .we    (cap_we[3]),
         .addr  (cap_addr[31:24]),
@@ -563,6 +567,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap1_ref1 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[4]),
         .we    (cap_we[4]),
         .addr  (cap_addr[39:32]),
@@ -572,6 +577,7 @@ module lychee_orx #(
 
     orx_sram_256x64 u_cap1_obs (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (cap_ce[5]),
         .we    (cap_we[5]),
         .addr  (cap_addr[47:40]),
@@ -631,6 +637,7 @@ module lychee_orx #(
 
     orx_sram_256x128 u_sums0 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (sums_ce[0]),
         .we    (sums_we[0]),
         .addr  (sums_addr[7:0]),
@@ -640,6 +647,7 @@ module lychee_orx #(
 
     orx_sram_256x128 u_sums1 (
         .clk   (core_clk_root),
+        .scan_en (scan_en),
         .ce    (sums_ce[1]),
         .we    (sums_we[1]),
         .addr  (sums_addr[15:8]),

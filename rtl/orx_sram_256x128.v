@@ -4,6 +4,7 @@
 
 module orx_sram_256x128 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce,
     input  wire        we,
     input  wire [7:0]  addr,
@@ -19,6 +20,7 @@ module orx_sram_256x128 (
     reg        read_done;
 
     wire [127:0] macro_rdata;
+    wire        macro_clk;
 
     // The request registers need no reset: the top drives ce low from reset on,
     // so they are known after the first edge.
@@ -29,12 +31,23 @@ module orx_sram_256x128 (
         request_wdata <= wdata;
     end
 
+    // The macro is clocked only in the cycles in which it reads or writes:
+    // request_ce, launched on the edge before, opens the gate for the edge
+    // that the macro acts on, with no logic between. In shift mode the gate
+    // is open, as for the unit gates.
+    orx_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (request_ce),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
         .rd_out  (macro_rdata),
         .addr_in (request_addr),
         .we_in   (request_we),
         .wd_in   (request_wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (request_ce)
     );
 
