@@ -50,8 +50,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 # Cells that are barred
 # ----------------------------------------------------------------------------
 # DFFHQx4 and DFFLQx4 have no scan twin. Scan flops come with the swap after
-# the floorplan. Clock gates are not inferred: the RTL places its own. The
-# fractional sizes are barred, as on the platform, to keep pins routable.
+# the floorplan. The fractional sizes are barred, as on the platform, to keep pins routable.
 set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_* */SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ----------------------------------------------------------------------------
@@ -88,6 +87,24 @@ if {[llength $placed_cells] > 0} {
     set_dont_touch $placed_cells
 }
 puts "synth.tcl: [llength $placed_cells] kit cells placed by the RTL are kept"
+
+# ----------------------------------------------------------------------------
+# Clock gating of register banks
+# ----------------------------------------------------------------------------
+# One level of gating, only on banks with a load enable on the ungated core
+# clock: the SRAM wrappers' read registers and the start-latched settings of
+# the aligner and solver. Each enable gets one RVT ICG for its whole bank;
+# the tree behind it is the layout's. Everything behind a unit gate, the
+# capture and ring domains, synchronisers and crossings are left out, as is
+# any bank under 4 bits. The ICGs' SE pins are joined to scan_en by the scan
+# swap after the floorplan.
+set gated_banks {
+    u_cap0_ref0.rdata* u_cap0_ref1.rdata* u_cap0_obs.rdata*
+    u_cap1_ref0.rdata* u_cap1_ref1.rdata* u_cap1_obs.rdata*
+    u_sums0.rdata* u_sums1.rdata*
+    u_aligner/*_latched* u_solver/*_latched*
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 128 $gated_banks
 
 # ----------------------------------------------------------------------------
 # Build and write
