@@ -61,12 +61,49 @@ foreach inst [$block getInsts] {
     swap_flop $inst [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
     incr swapped
 }
+# ============================================================================
+# Test enable of the clock gates that synthesis inferred
+# ============================================================================
+# Synthesis ties their SE low. Joined to scan_en, they pass the clock in
+# shift mode like the RTL's own gates, so that the banks behind them shift.
+# A gate's SE that is neither scan_en nor tied low is an error.
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set tie NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+            }
+        }
+    }
+    if {$tie eq "NULL" || ![string match "TIELO*" [[$tie getMaster] getName]]} {
+        error "scan swap: SE of clock gate [$inst getName] is neither scan_en nor tied low"
+    }
+    $se disconnect
+    $se connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr gates_joined
+}
+
 global_connect
 
 set summary [open $report_dir/4_scan_swap.txt w]
 puts $summary "flops swapped to scan twins  $swapped"
 puts $summary "enable chain flops kept      $kept_plain"
+puts $summary "clock gates joined to scan_en $gates_joined"
 close $summary
-puts "scan swap: $swapped flops swapped, $kept_plain kept plain"
+puts "scan swap: $swapped flops swapped, $kept_plain kept plain, $gates_joined clock gates joined to scan_en"
 
 save_stage 4_scan_swap

@@ -42,10 +42,11 @@ clock_tree_synthesis \
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# The tree builder takes the eight macros' clock pins as sinks of the core
-# tree, beside the registers, and balances them with these; it puts them on
-# no tree of their own. Each must hang on a net that a tree cell drives, and
-# tests/measures/clock_tree.tcl holds its arrival to the core domain's skew.
+# Each macro's clock pin hangs behind its own clock gate in the wrapper, and
+# the tree builder takes the gate's clock pin as a sink of the core tree,
+# beside the registers. Each macro must hang on a net that a tree cell or its
+# gate drives, and tests/measures/clock_tree.tcl holds its arrival to the
+# core domain's skew.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set net [[$inst findITerm clk] getNet]
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$driver getMaster] getName]]} {
             error "cts: macro [$inst getName] is not clocked from the tree"
         }
     }

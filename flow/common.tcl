@@ -42,7 +42,7 @@ set clock_ndr_name clock_double
 set first_tree_stage 9
 
 # Cells that no stage adds: no scan twin (DFFHQx4, DFFLQx4), fractional
-# sizes (pin access), and clock gates beyond those of the RTL.
+# sizes (pin access), and clock gates beyond those of the RTL and synthesis.
 set barred_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
 # ----------------------------------------------------------------------------
