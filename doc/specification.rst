@@ -20,9 +20,10 @@ The port-level behaviour that a user or a testbench observes is given in the
 Lychee-ORX interface specification. This document holds the plan: data flow,
 number formats, units, clocking, timing budgets and floorplan.
 
-This edition describes release 1.2. Its one change from release 1.1, the
-coefficient freeze, is marked where it applies (section 6) and is built as
-an ECO on release 1.1's layout (section 13).
+This edition describes the design as release 1.3 builds it from its
+sources, in which ``SWEEPS = 0`` freezes adaptation (section 6.2). Release
+1.2 had added the freeze as an ECO on release 1.1's layout, and section 13
+keeps that history.
 
 1. Operation
 ============
@@ -50,8 +51,8 @@ The life of one capture of band ``b`` is the following sequence.
    into the running sums of band ``b``.
 5. The solver runs the configured number of Gauss-Seidel sweeps on the sums,
    removes the correlation that the new update accounts for, and sends 16
-   coefficient increments on the coefficient port. A frozen solve of release
-   1.2 does none of this (section 6).
+   coefficient increments on the coefficient port. A frozen solve does none
+   of this (section 6.2).
 6. Once the last coefficient of band ``b`` has been accepted, set ``b`` is
    free and the next capture of band ``b`` may be requested.
 
@@ -308,7 +309,13 @@ end before the next pass ends.
 =========
 
 The solver runs on sums macro ``b`` once the Gram run of band ``b`` has
-ended. Its result is a set of 16 complex increments ``D_i``.
+ended. With ``SWEEPS`` from 1 to 15 it sweeps and updates the sums
+(section 6.1). With ``SWEEPS = 0`` the solve is frozen (section 6.2).
+
+6.1 Sweeps and update
+---------------------
+
+The result of a solve is a set of 16 complex increments ``D_i``.
 
 1. Scale. ``m = max(1, R_00, ..., R_15,15)`` over the real parts of the
    diagonal, negative values read as 0. ``sh = max(0, msb(m) - 22)``, where
@@ -321,8 +328,8 @@ ended. Its result is a set of 16 complex increments ``D_i``.
    scale the scaled diagonal of term 15 is 13 to 59, so the default floor of
    64 also damps that term's increment. Software lowers ``DIAG_FLOOR`` where
    those terms matter.
-3. Sweeps. ``D`` starts at zero. ``SWEEPS`` times (above 8 as 8, and 0 as 1
-   in release 1.1), for ``i = 0 .. 15`` in order::
+3. Sweeps. ``D`` starts at zero. ``SWEEPS`` times (1 to 8, above 8 as 8),
+   for ``i = 0 .. 15`` in order::
 
        s    = sum over j != i of R'_ij * D_j            (complex, exact)
        acc  = sat_32(r'_i - (s >>> 16))                 (I and Q apart)
@@ -341,25 +348,29 @@ ended. Its result is a set of 16 complex increments ``D_i``.
 The coefficient port carries increments. The actuator adds each one to its
 coefficient ``coef_index`` of band ``coef_band``.
 
-Frozen start (release 1.2). A solve that starts while ``cfg_sweeps``, the
-core's copy of ``SWEEPS``, is 0 goes from idle straight to done. It reads and
-writes nothing in the sums macro, makes no correlation update and sends no
-increment. The sequencer registers ``start``, so ``done`` rises two core
-cycles after the sequencer launched the solve. The sequencer then frees the
-band's capture set as at the end of a transfer, and the next capture of that
-band is requested. Capture, alignment, Gram runs, folds, ``FOLDS0/1`` and
-``SAT0/1`` go on as before, and the sums keep folding with the forgetting
-shift. ``SWEEPS`` 1 to 8 act as before, and values above 8 as 8. The reset
-value stays 4, so any reset of the core or ring domain ends a freeze.
+6.2 Frozen start
+----------------
 
-The freeze is decoded from ``cfg_sweeps`` in the cycle that a solve starts,
-where the solver already reads the sweep count. ``sweeps_latched`` cannot
-hold 0, so no register, flop, scan cell or crossing is added. CLEAR, a rate
-change, an abort and a reset act on a frozen solve as on any other. A frozen
-solve's ``busy`` and ``done`` rise in the same cycle, so the sequencer never
-sends it an abort, and a clear that meets it lets it end first. Software's
-entry and exit sequences are given in the interface specification, section
-4.5.
+A solve that starts while ``cfg_sweeps``, the core's copy of ``SWEEPS``, is
+0 is frozen. It goes from idle straight to done, reads and writes nothing in
+the sums macro, makes no correlation update and sends no increment. The
+sequencer registers ``start``, so ``done`` rises two core cycles after the
+sequencer launched the solve. The sequencer then frees the band's capture
+set as at the end of a transfer, and the next capture of that band is
+requested. Capture, alignment, Gram runs, folds, ``FOLDS0/1`` and
+``SAT0/1`` go on as in adaptation, and the sums keep folding with the
+forgetting shift. The reset value of ``SWEEPS`` is 4, so any reset of the
+core or ring domain ends a freeze.
+
+The freeze is decoded from ``cfg_sweeps`` in the solver's idle state, in the
+cycle that a solve starts, where the solver already reads the sweep count.
+It needs no register, scan cell or crossing of its own. ``sweeps_latched``
+takes the value 0 at a frozen start but is never read, because the solve
+reaches no sweep. CLEAR, a rate change, an abort and a reset act on a frozen
+solve as on any other. A frozen solve's ``busy`` and ``done`` rise in the
+same cycle, so the sequencer never sends it an abort, and a clear that
+meets it lets it end first. Software's entry and exit sequences are given
+in the interface specification, section 4.5.
 
 7. Units
 ========
@@ -437,7 +448,7 @@ gram and basis ``start``, ``band``, ``abort``; the Gram engine starts the
                after the last fold write; ``sat`` pulse for band ``b``
 solver         ``start``, ``band``, ``abort``; ``done`` when coefficient
                15 is accepted, or in the cycle after ``start`` for a
-               frozen solve (release 1.2)
+               frozen solve
 ============== ============================================================
 
 A pass of ``LANES`` consecutive entries uses at most ``LANES + 1`` distinct
@@ -723,154 +734,29 @@ placed cells (at most 35%), insertion delay and skew of each domain from the
 clock pin through its muxes at each corner, scan chain lengths, starting
 utilisation and die aspect, and placed cells against the planned 50,000.
 
-13. Coefficient freeze as an ECO
-================================
+13. Release 1.2: the freeze as an ECO
+=====================================
 
-13.1 Start
-----------
+Release 1.2 (commit b9b5798) added the freeze of section 6.2 as an ECO on
+release 1.1's final, filled and routed layout. Release 1.1's RTL, scripts
+and database were left unchanged. The RTL, model and testbench changes
+were patches that make applied to a copy of the sources, and synthesis of
+that copy was the reference netlist of the change. A scripted ECO stage
+placed six kit gates (two AND4x1, two AND2x2, one INVx1 and one AO21x1, all
+RVT) on filler sites beside the solver's phase register and the
+``cfg_sweeps`` flops. It took out only the filler on those sites, routed the
+new and changed nets incrementally and refilled the gaps. No other released
+cell moved, and the clock tree, pins, pin order and outline stayed.
 
-Release 1.1's RTL, scripts and routed database stay as they are, and make
-still rebuilds them. The RTL change of the freeze is the patch
-``eco/10_solver_freeze.patch``, which make applies to a copy of the RTL, so
-``rtl/orx_solver.v`` keeps release 1.1's text. Synthesis of the patched copy
-gives the reference netlist of the change.
-
-The ECO stage (``eco/freeze.tcl``, ``make eco``) starts from release 1.1's
-final, filled and routed database.
-It places six kit gates by hand near their logic, takes out only the filler
-cells on the sites that they need, legalises only the new cells, routes the
-new and changed nets incrementally, refills only the gaps and writes the
-GDS. No released cell other than the removed filler cells moves or goes. The
-clock tree, pins, pin order and outline stay.
-
-13.2 Gates
-----------
-
-In release 1.1's netlist the solver's phase register is four scan flops,
-``u_solver.phase[0]`` to ``u_solver.phase[3]``. They have QN outputs only,
-so each QN carries the inverted bit. IDLE is code 0, INIT code 1 and DONE
-code 8, and DONE is the only code with bit 3 set, so ``u_solver.done`` and
-``phase[3]`` share one D net. In IDLE the D input of ``phase[0]`` is the
-AND of ``start`` and the release of the synchronous reset, because an abort
-is ignored in IDLE.
-
-The freeze needs the gates of the following table. All are RVT cells
-(``75t_R``) of the kit, and the site width is 0.054 um.
-
-== ======== ========================== ==================================== ==================== =====
-#  cell     output                     inputs                               placed near          sites
-== ======== ========================== ==================================== ==================== =====
-1  AND4x1   idle                       QN of ``phase[0]`` to ``phase[3]``   phase flops          7
-2  AND4x1   zero                       QN of ``u_ring.cfg_sweeps[0]`` to    ``cfg_sweeps`` flops 7
-                                       ``cfg_sweeps[3]``
-3  AND2x2   frozen                     idle, zero                           phase flops          6
-4  INVx1    inverse of frozen          frozen                               phase flops          3
-5  AND2x2   new D of ``phase[0]``      old D of ``phase[0]``, inverse of    phase flops          6
-                                       frozen
-6  AO21x1   new D of ``phase[3]`` and  A1 old D of ``phase[0]``, A2 frozen, phase flops          6
-            ``done``                   B old D of ``phase[3]``
-== ======== ========================== ==================================== ==================== =====
-
-A frozen start therefore clears the INIT bit (gate 5) and sets DONE
-(gate 6). Outside IDLE, frozen is 0 and both D inputs are those of release
-1.1. The ``cfg_sweeps`` flops sit about 70 um west of the phase flops, so
-gate 2 is placed by them and one wire, its output, runs to the phase flops
-in place of four.
-
-13.3 Sites and fill
--------------------
-
-The released layout is filled to the last site, mostly with two-site
-``FILLER`` cells and some one-site ``FILLERxp5`` cells. Each gate takes the
-shortest run of abutting filler cells that covers its width, nearest its
-logic. Where the last filler of the run is two sites wide and the gate needs
-one of them, the leftover site is refilled, so each gate leaves at most one
-site to refill. The six gates take 35 sites.
-
-13.4 Goals
-----------
-
-The goals of the change were derived from the planned gates before the
-first ECO run, and none is raised after a run. They are given in the
-following table.
-
-============== ===== ==========================================================
-figure         goal  derivation
-============== ===== ==========================================================
-cells_added    <= 12 6 gates and at most one replacement filler a gate
-cells_removed  <= 35 the filler cells on the gates' 35 sites, at most one a
-                     site
-nets_rerouted  <= 32 6 new nets, 10 changed nets and an allowance of 16
-============== ===== ==========================================================
-
-The new nets are idle, zero, frozen, its inverse and the new D nets of
-``phase[0]`` and of ``phase[3]`` with ``done``. The changed nets gain or lose
-pins: the old D nets of ``phase[0]`` and of ``phase[3]`` with ``done``, the
-four QN nets of the phase flops and the four QN nets of the ``cfg_sweeps``
-flops. The allowance gives one neighbour net to each new or changed net, for
-wires that pass over the former filler sites and block the new cells' pins.
-
-The allowance rests on the hold repair of the release flow on an earlier
-layout (run route-06). There 1,716 nets were unrouted and routed again, and
-only 239 nets with unchanged pins had different wires afterwards, fewer than
-the 294 nets of moved or resized cells that had been unrouted. The router
-therefore changed at most 239 nets beyond those with new pins, and possibly
-none. The new cells of this change sit under existing wires, which the hold
-repair's buffers did not, because they were legalised into free sites
-before fill, so one neighbour a net is allowed.
-
-13.5 Timing
------------
-
-The ECO stage checks setup and the hold margin of section 9.4 in every mode
-at SS and FF on the extracted ECO layout, and stops if either is missed. It
-repairs nothing, because a hold repair on a filled layout would need filler
-taken out where its buffers go. In sign-off's timing of release 1.1's layout
-(run release-03), the D inputs of the flops that the gates change,
-``phase[0]`` to ``phase[3]`` and ``done``, had at least 244 ps of setup
-slack at SS and 43.8 ps of hold slack at FF in every mode.
-
-13.6 Sign-off
--------------
-
-The change is signed off in a configuration of its own,
-``lychee_orx-freeze``. It includes the same locked limits, times the same
-three modes at SS and FF, and has its own targets, the goals of section
-13.4. Its ``[frozen]`` table is given in the following table.
-
-====== ========================================================================
-key    value
-====== ========================================================================
-start  release 1.1's final, filled, routed layout, read from its DEF
-keep   ports, pins, pin_order, outline, clock_tree, placement
-except none
-====== ========================================================================
-
-Sign-off reads an older database schema than the flow writes, so the start
-is the DEF that the final stage writes beside its database. Sign-off's
-frozen comparison leaves filler cells out. It counts the six gates as added
-and no cell as removed, and an ``except`` entry that matches no change
-fails, so the removed filler cells are not listed there. The ECO stage lists
-them in its report (``reports/eco_removed_fillers.txt``), and the goals of
-section 13.4 keep the fill that they were derived with.
-
-The netlist and its logic are not kept, because the change adds logic.
-``equiv`` compares the ECO netlist with the synthesis of the patched RTL,
-and ``rtl`` compares it with the patched RTL, so together they prove the
-hand-made gates. The hand-off views are rebuilt from the ECO layout and
-checked against the slacks of this configuration, and the LEF must equal
-release 1.1's. Release 1.2 is the commit whose clean ``make signoff`` passes
-both configurations.
-
-13.7 Results
-------------
-
-The ECO stage placed each gate within 0.8 um of its registers, took out
-19 filler cells and put in 2, and routed the 16 planned nets again with no
-violation (run eco-01, repeated byte for byte by the clean run
-release-04). No other net's wires changed, and the flow's own slack was
-that of release 1.1 in every scene. Sign-off gave the figures of the
-following table against the goals.
+The change was signed off in a configuration of its own,
+``lychee_orx-freeze``, with the same locked limits and a ``[frozen]`` table
+that kept the ports, pins, pin order, outline, clock tree and placement of
+release 1.1's final DEF. Its goals were derived from the planned gates
+before the first ECO run. Equivalence with the patched synthesis and with
+the patched RTL proved the hand-made gates. Run eco-01 made the ECO and its
+sign-off in the work tree, and the clean run release-04 rebuilt it byte for
+byte and signed off both configurations. The goals and sign-off's figures
+of run release-04 are given in the following table.
 
 ============== ===== ========
 figure         goal  measured
@@ -880,6 +766,18 @@ cells_removed  <= 35 0
 nets_rerouted  <= 32 16
 ============== ===== ========
 
-Sign-off counts the six gates alone, since its comparison leaves filler
-cells out. Setup slack at SS is +39.46 ps and hold slack at FF +9.39 ps in
-every mode, against +39.42 ps and +9.39 ps on release 1.1's layout.
+Sign-off's frozen comparison leaves filler cells out, so it counts the six
+gates as added and no cell as removed. The stage itself took out 19 filler
+cells and put in 2. Setup slack at SS was +39.46 ps and hold slack at FF
++9.39 ps in every mode, against +39.42 ps and +9.39 ps on release 1.1's
+layout.
+
+Release 1.3 is built from source with the freeze folded in. The solver,
+model, cases and testbench hold the freeze, and the decode of ``SWEEPS = 0``
+into one sweep of ``sweeps_latched`` was removed, because the freeze left
+it unused (mutant 28 of the change's draw, proved to change no output in
+run release-04). The ECO stage, the patched copy, the ``lychee_orx-freeze``
+configuration and the stage's fail-once tests are no longer in the tree.
+Commit b9b5798 holds them, with the gate list, the derivation of the goals
+and the stage's timing checks in its edition of this section, and its
+``make signoff`` rebuilds release 1.2.
