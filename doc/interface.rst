@@ -11,9 +11,10 @@ This document gives what is seen at the ports and registers of
 ``lychee_orx``. It is complete enough to verify the block from. Data flow,
 formats and algorithms are in the Lychee-ORX block specification.
 
-This edition describes release 1.2. It differs from release 1.1 only in the
-meaning of ``SWEEPS = 0``, which freezes adaptation (4.4), and each row or
-paragraph that changed names the release it applies to.
+This edition describes releases 1.2 and 1.3, which are the same at the
+ports and registers. They differ from release 1.1 only in the meaning of
+``SWEEPS = 0``, which freezes adaptation (4.4). Each row or paragraph that
+changed names the release from which it applies.
 
 1. Ports
 ========
@@ -103,8 +104,8 @@ The port is a valid/ready interface on ``core_clk``. An increment transfers
 at a rising edge at which ``coef_valid`` and ``coef_ready`` are both high.
 Once ``coef_valid`` is high, it and ``coef_data``, ``coef_index`` and
 ``coef_band`` hold until the transfer. A solve sends 16 increments, index 0
-to 15 in order, all of one band. In release 1.2 a frozen solve sends none
-(4.4). Each increment is added by the actuator to its coefficient
+to 15 in order, all of one band. From release 1.2 on, a frozen solve sends
+none (4.4). Each increment is added by the actuator to its coefficient
 ``coef_index`` of band ``coef_band``. ``coef_valid`` is 0 while the core
 domain is in reset.
 
@@ -156,8 +157,8 @@ addr name         kind reset   function
 0x03 FORGET_K     RW   0x0004  [3:0] forgetting shift k of the fold; 0 keeps
                                the whole history
 0x04 SWEEPS       RW   0x0004  [3:0] Gauss-Seidel sweeps, above 8 as 8.
-                               0 freezes adaptation in release 1.2 (4.4)
-                               and acts as 1 in release 1.1
+                               0 freezes adaptation from release 1.2 on
+                               (4.4) and acts as 1 in release 1.1
 0x05 LAG_WIN      RW   0x0008  [3:0] lag window W, lags -W to +W
 0x06 FRAC_SEL     RW   0x0000  [2:0] fractional delay f/8 of a sample
 0x07 GAIN0_I      RW   0x4000  band-0 gain, real part, Q2.14
@@ -209,9 +210,9 @@ Writes that meet on one resource have the following outcomes.
 4.4 Coefficient freeze
 ----------------------
 
-In release 1.2, ``SWEEPS = 0`` stops adaptation while captures go on, for
-example during a transmit power ramp or an actuator calibration. In release
-1.1 the value 0 acts as one sweep, and there is no freeze.
+From release 1.2 on, ``SWEEPS = 0`` stops adaptation while captures go on,
+for example during a transmit power ramp or an actuator calibration. In
+release 1.1 the value 0 acts as one sweep, and there is no freeze.
 
 A solve that starts while the core's copy of ``SWEEPS`` is 0 is frozen. It
 sends no increment and ends at once. The band's capture set is then freed as
