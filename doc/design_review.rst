@@ -83,7 +83,7 @@ id    failing case                                     severity fix             
 ===== ================================================ ======== ================================================== ============================== ========
 R2-1  Running correlation sums apply a correction      serious  Solver subtracts R*D from the correlation sums     model test; bench run          passing 
       again after it has been made (k = 4: a second             before the next fold; the port carries increments  workload (coefficients after
-      solve sends 0.48c with nothing left to correct)           (specification 6, step 4)                          an exact update)
+      solve sends 0.48c with nothing left to correct)           (specification 6.1, step 4)                        an exact update)
 R2-2  Nothing separates one transmit chain's sums and  serious  CTRL.CLEAR cancels all work and clears both bands' bench run clear                passing 
       coefficients from the next chain's                        sums and stored increments (1.3)
 R2-3  A rate change clears the sums but leaves         serious  A rate change cancels capture, alignment, Gram     bench runs clear, rate_switch  passing 
@@ -153,13 +153,15 @@ R4-3  Synthesis without the receiver port's group met  lesser   Cause read from 
 ===================================
 
 The first change after release 1.1 gives ``SWEEPS = 0`` a meaning of its
-own: it freezes adaptation while captures go on (specification 6 and 13,
-interface specification 4.4 and 4.5). The review read the revised plan
-against the requirements, the released specification and interface, and the
-solver, sequencer and ring RTL. Nothing was run for a finding. The
-covering tests and runs are those of the change's own sign-off in the work
-tree (run eco-01) and of the clean release run (run release-04). The cases
-and their state are listed in the following table.
+own. It freezes adaptation while captures go on (specification 6.2 and 13,
+interface specification 4.4 and 4.5). Release 1.2 made the change as an
+ECO. The review read the revised plan against the requirements, the
+released specification and interface, and the solver, sequencer and ring
+RTL. Nothing was run for a finding. The covering tests and runs are those
+of the change's own sign-off in the work tree (run eco-01) and of the clean
+release run (run release-04), and the states are those of release 1.2
+(commit b9b5798). The cases and their state are listed in the following
+table.
 
 ===== ================================================ ======== ================================================== ============================== ===========
 id    failing case                                     severity fix                                                covered by                     state
@@ -189,29 +191,42 @@ E-4   CI would not check the patched design. A         serious  CI runs the chan
       full mutant set would overrun 20 minutes
 E-L1  The sums keep the error correlation only as the  lesser   Stated with the exit sequence (interface 4.5)      bench run freeze, exit by      passing
       forgetting shift allows                                                                                      SWEEPS alone
-E-L2  A reset ends a freeze (SWEEPS resets to 4),      lesser   Stated (interface 4.4, specification 6)            bench run freeze, reset during passing
+E-L2  A reset ends a freeze (SWEEPS resets to 4),      lesser   Stated (interface 4.4, specification 6.2)          bench run freeze, reset during passing
       which was not specified                                                                                      a freeze
 E-L3  The ECO stage could lose the 8 ps hold margin    lesser   The stage checks setup and the margin in every     change's sign-off, slack       passing
-                                                                mode and corner and stops on a miss (13.5)
+                                                                mode and corner and stops on a miss (release
+                                                                1.2's specification, 13.5)
 E-L4  The hand-off views could be those of release     lesser   Views rebuilt from the ECO layout and checked      hand-off views of the ECO      passing
       1.1                                                       against the change's own slacks, LEF equal to      layout
-                                                                release 1.1's (13.6)
+                                                                release 1.1's (release 1.2's specification,
+                                                                13.6)
 E-L5  sweeps_latched cannot hold 0                     lesser   The freeze is decoded from cfg_sweeps at solve     bench run freeze; change's     passing
-                                                                start (specification 6)                            sign-off, equiv and rtl
+                                                                start (specification 6.2)                          sign-off, equiv and rtl
 E-L6  The interface must say which release each        lesser   The SWEEPS row and sections 3, 4.4 and 4.5 name    interface specification        fixed
       changed row applies to                                    the release
 ===== ================================================ ======== ================================================== ============================== ===========
 
-The testbench change is a patch in eco/, and one bench run, freeze, holds
-the change's cases: freeze from the first solve, SWEEPS written to 0 during
-a solve and back, entry with coef_ready held low, exit by CLEAR and by
-SWEEPS alone, CLEAR and a rate change during a frozen run, a reset during a
-freeze, the set freed and the next capture of that band requested, and no
-increment while frozen. The workload run keeps the default SWEEPS, so its
-throughput figure is that of adaptation. Coverage and mutants run on the
-patched design, and the gate-level runs on the ECO netlist, all in the
-change's own sign-off. The change's configuration includes the locked
-limits unchanged and passes sign-off's lock check. The bench run freeze,
-coverage (99.61% of lines, 98.85% of branches) and mutants (27 of 30, 15
-of 20) passed in the change's sign-off, and the gate-level runs on the ECO
-netlist as well (run eco-01).
+In release 1.2 the testbench change was a patch in eco/, and one bench
+run, freeze, held the change's cases: freeze from the first solve, SWEEPS
+written to 0 during a solve and back, entry with coef_ready held low, exit
+by CLEAR and by SWEEPS alone, CLEAR and a rate change during a frozen run,
+a reset during a freeze, the set freed and the next capture of that band
+requested, and no increment while frozen. The workload run keeps the
+default SWEEPS, so its throughput figure is that of adaptation. Coverage and
+mutants ran on the patched design, and the gate-level runs on the ECO
+netlist, all in the change's own sign-off. The change's configuration
+included the locked limits unchanged and passed sign-off's lock check. The
+bench run freeze, coverage (99.61% of lines, 98.85% of branches) and
+mutants (27 of 30, 15 of 20) passed in the change's sign-off, and the
+gate-level runs on the ECO netlist as well (run eco-01).
+
+Release 1.3 builds the freeze from its sources. The bench run freeze and
+case freeze are part of tb/ and tests/cases/, and CI runs lock, design,
+bench, coverage and mutants on the sources, which keeps the intent of E-4
+with no copy. The decode of SWEEPS = 0 into sweeps_latched was removed, so
+sweeps_latched now takes 0 at a frozen start and is not read (E-L5). The
+ECO stage, its configuration and its fail-once tests (``make
+eco_fail_once`` on the spoilt inputs of tests/eco), which cover E-3, E-L3
+and E-L4, are in commit b9b5798 and not in the current tree. No sign-off
+or CI run of release 1.3 is recorded yet, so the states above are release
+1.2's.

@@ -19,11 +19,16 @@ protocols and registers are in the Lychee-ORX interface specification.
 ``tests/handoff``. ``HANDOFF_FROM`` may name another folder that holds a
 routed database (``final.odb``, ``final.def`` and ``final.gds``), which is
 then read as it stands. ``make handoff_fail_once`` runs every check on
-spoilt copies of the views, and each must fail. The views of release 1.2
-come from the layout of the freeze ECO, by ``make eco_handoff``, which also
-compares its LEF with release 1.1's: the two are equal, so the chip's
-floorplan and routing keep the block's abstract (run handoff-03). The views
-are given in the following table with their use at the chip.
+spoilt copies of the views, and each must fail.
+
+Release 1.2 made the freeze as an ECO on release 1.1's layout, and its views
+came from the ECO layout by ``make eco_handoff`` of commit b9b5798, which
+also compared the LEF with release 1.1's. The two were equal, so the chip's
+floorplan and routing kept the block's abstract (run handoff-03). From
+release 1.3 on, the block is built from its sources, and ``make handoff``
+writes the views of that layout.
+
+The views are given in the following table with their use at the chip.
 
 ======== =================================== ===================================
 view     file                                use
@@ -513,11 +518,11 @@ A change of transmit chain follows this sequence.
 A CLEAR waits for a coefficient word that is already valid on the port to be
 accepted. The actuators must therefore keep ``coef_ready`` able to rise.
 
-4.4 Coefficient freeze (release 1.2)
-------------------------------------
+4.4 Coefficient freeze
+----------------------
 
-In release 1.2, ``SWEEPS = 0`` stops adaptation while captures go on, for
-transmit power ramps and actuator calibration. Software enters and leaves
+From release 1.2 on, ``SWEEPS = 0`` stops adaptation while captures go on,
+for transmit power ramps and actuator calibration. Software enters and leaves
 a freeze by the sequences of the interface specification (section 4.5).
 A solve that started before the write still sends its 16 increments, so
 the actuators must keep accepting increments until the freeze is in
