@@ -9,26 +9,29 @@ sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 245.76 MHz) behind a glitch-free mux, scan shift and eight SRAM macros. The
 lane count is 2.
 
-Release 1.2 adds the coefficient freeze: `SWEEPS = 0` stops adaptation
-while captures, folds and status go on. It was made as an ECO, six gates on
-release 1.1's routed and filled layout, and signed off in a configuration
-of its own, `lychee_orx-freeze`.
+`SWEEPS = 0` freezes adaptation while captures, folds and status go on.
+Release 1.2 added this coefficient freeze as an ECO, six gates on release
+1.1's routed and filled layout. From release 1.3 on, the freeze is part of
+the sources, and the block is built from them alone. Release 1.3 is in
+progress and not yet released, so the latest signed-off release is 1.2.
 
 ![layout](runs/lychee_orx_small.png)
 
 The picture shows the routed layout of release 1.1 (run release-03), which
-release 1.2 keeps but for six gates: the six capture macros along the south
-edge in facing pairs, the two sums macros at the north-east corner, and the
-receiver pins on the west edge. runs/lychee_orx_eco.png shows the ECO's
-gates.
+release 1.2 keeps but for six gates. The six capture macros sit along the
+south edge in facing pairs, the two sums macros at the north-east corner,
+and the receiver pins on the west edge. runs/lychee_orx_eco.png shows the
+gates of release 1.2's ECO.
 
-## Targets and results
+## Targets and results of release 1.2
 
 The table gives each target of the requirements against the measured figure
-of release 1.2, with release 1.1's where it differs. Figures come from run
-release-04 (runs/release-04.rst): `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of commit 87a69e7, which rebuilt release 1.1's layout
-from synthesis, made the ECO on it, and ran the whole sign-off of both
+of release 1.2 (commit b9b5798), with release 1.1's where it differs. It
+stands until a run of release 1.3 replaces it. Figures come from run
+release-04 (runs/release-04.rst), `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout of commit 87a69e7, whose design, flow and checks are
+those of commit b9b5798. The run rebuilt release 1.1's layout from
+synthesis, made the ECO on it, and ran the whole sign-off of both
 configurations and the project's own checks on both layouts.
 
 | target | limit | measured, release 1.2 (release 1.1) | source |
@@ -47,7 +50,7 @@ configurations and the project's own checks on both layouts.
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
 | lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
 | DRC, LVS | no error beyond a stock block's | pass, pass | sign-off drc, lvs |
-| ECO, cells added and removed | at most 12 and 35 (specification 13.4) | 6 and 0 (sign-off leaves fill out; the stage took out 19 fillers and put in 2) | sign-off frozen, goals |
+| ECO, cells added and removed | at most 12 and 35 (specification 13) | 6 and 0 (sign-off leaves fill out; the stage took out 19 fillers and put in 2) | sign-off frozen, goals |
 | ECO, nets rerouted | at most 32 | 16 | sign-off frozen, goals |
 | ECO, released layout kept | ports, pins, pin order, outline, clock tree, placement | kept | sign-off frozen |
 
@@ -59,48 +62,58 @@ mode at the typical corner.
 
 ## Status
 
-Both releases are signed off. Run release-04 ended `SIGNOFF PASS` for
-`lychee_orx` (release 1.1, 29 checks) and for `lychee_orx-freeze` (release
-1.2, 30 checks), with the release bars (`--release`), and every own check
-passed on both layouts. runs/release-04-signoff.txt holds the check lines
-of both. runs/signoff.csv holds the figures of runs release-03 and eco-01,
-on the same layouts, which run release-04's record check found equal within
-its bar. signoff/pending is empty.
+Release 1.2 is signed off. Run release-04 ended `SIGNOFF PASS` for
+`lychee_orx` (release 1.1's layout, 29 checks) and for `lychee_orx-freeze`
+(the ECO layout of release 1.2, 30 checks), with the release bars
+(`--release`), and every own check passed on both layouts.
+runs/release-04-signoff.txt holds the check lines of both. runs/signoff.csv
+holds the figures of runs release-03 and eco-01 on the same layouts, which
+run release-04's record check found equal within its bar. Release 1.3 is
+not signed off, and no CI, layout or sign-off run of it is recorded yet.
 
-Closed:
+Closed in release 1.2 (commit b9b5798, run release-04 unless another run is
+named):
 
-- The freeze (specification 6 and 13, interface 4.4 and 4.5): a solve that
-  starts with `SWEEPS = 0` sends no increment and frees its capture set.
-  The RTL, model and bench changes are patches in eco/ on a copy, and
-  release 1.1's sources and scripts are unchanged. The bench run freeze
-  covers entry and exit by both sequences, a write during a solve,
-  `coef_ready` held low, CLEAR, a rate change and a reset during a freeze.
-- The ECO (eco/freeze.tcl, runs/eco-01-freeze.rst): six gates placed on
-  filler sites by their registers, no released cell moved and 16 nets
-  routed again. The flow's own slack is unchanged in every scene, and
-  sign-off's worst setup moved from +39.42 to +39.46 ps. Equivalence with
-  the patched synthesis and with the patched RTL proves the gates.
-- Function of release 1.2: 12 bench runs bit-exact against the model, 24
-  of 24 gate-level runs on the patched synthesis and the ECO netlist,
-  coverage 99.61% of lines and 98.85% of branches, 27 of 30 mutants caught
-  and 15 of 20 in control logic. Release 1.1: 99.50% and 98.62%, 28 of 30
-  and 16 of 20 (runs/mutants-03.rst).
+- The freeze (specification 6.2 and 13, interface 4.4 and 4.5). A solve
+  that starts with `SWEEPS = 0` sends no increment and frees its capture
+  set. The bench run freeze covers entry and exit by both sequences, a
+  write during a solve, `coef_ready` held low, CLEAR, a rate change and a
+  reset during a freeze.
+- The ECO (runs/eco-01-freeze.rst). Six gates were placed on filler sites
+  by their registers, no released cell moved and 16 nets were routed
+  again. The flow's own slack was unchanged in every scene, and sign-off's
+  worst setup moved from +39.42 to +39.46 ps. Equivalence with the patched
+  synthesis and with the patched RTL proved the gates.
+- Function. 12 bench runs were bit-exact against the model, and 24 of 24
+  gate-level runs passed on the patched synthesis and the ECO netlist.
+  Coverage was 99.61% of lines and 98.85% of branches, and 27 of 30
+  mutants were caught, 15 of 20 in control logic. Release 1.1 had 99.50%
+  and 98.62%, 28 of 30 and 16 of 20 (runs/mutants-03.rst).
 - Timing in wide, narrow and shift mode at SS with OCV and at FF on one
-  routed database, for each release, with the clocks, electrical, sdc,
-  constrained and exceptions checks (runs/route-07-rate-select.rst,
+  routed database, for releases 1.1 and 1.2, with the clocks, electrical,
+  sdc, constrained and exceptions checks (runs/route-07-rate-select.rst,
   specification 9.4 for the hold margin).
 - Floorplan, placement, routing, grid, static IR drop, DRC and LVS, on both
   layouts.
-- The project's own checks on both layouts: scan flush of all 12 chains,
-  four-state reset simulation, capture-domain simulation, floorplan holder,
-  clock-tree and scan measures, clock reach and exception reports.
+- The project's own checks on both layouts. These are the scan flush of
+  all 12 chains, the four-state reset simulation, the capture-domain
+  simulation, the floorplan holder, the clock-tree and scan measures, and
+  the clock reach and exception reports.
 - Hand-off views of the ECO layout, checked against the change's own
   slack, with a LEF equal to release 1.1's (runs/handoff-03.rst).
 
 Open:
 
+- Release 1.3 is in progress. Commit 3e0217b folds the freeze into the
+  sources (solver, model, cases and testbench) and removes the ECO stage,
+  the patched copy and the `lychee_orx-freeze` configuration. It also
+  removes the decode of `SWEEPS = 0` into `sweeps_latched`, which the freeze
+  had left unused (mutant 28 in release 1.2's draw, proved to change no
+  output in run release-04). The later commits of release 1.3 add clock
+  gating, which no run has measured yet. None of release 1.2's figures
+  above has been measured on release 1.3.
 - Placed cells are 1.41 times the requirements' estimate of 50,000 at
-  LANES = 2. Nothing was padded or cut.
+  LANES = 2 (70,745 in run release-04). Nothing was padded or cut.
 - Synthesis reads the wide constraints without the receiver port's
   exclusive group. Any cut between obs_w and cap_n makes the synthesis
   estimate time the capture FIFO's pointer crossing against the clock
@@ -111,54 +124,62 @@ Open:
   a rate switch, which the specification forbids. Both enables can then be
   set for 4.07 ns and the capture clock gets a 0.43 ns low phase, shorter
   at other phases of the receiver clocks. `make rate_mux_stop` reproduces
-  it (integration notes, section 3).
+  it on release 1.1's rate mux (integration notes, section 3, run
+  mutants-03).
 - The survivor probe and the module proofs behind mutants 93, 106 and 111
   ran once outside the repository and were not kept, so a change to those
-  modules leaves their verdicts unsupported (runs/mutants-03.rst). In the
-  change's mutant draw, mutant 101 (the divider) is a survivor whose proof
-  was undecided, and mutant 30 (the aligner's fraction latch) one that
-  probes did not catch.
-- The patched solver keeps release 1.1's decode of `SWEEPS = 0` into
-  `sweeps_latched`, now unused: removing it would change four released
-  registers' next state for no function.
+  modules leaves their verdicts unsupported (runs/mutants-03.rst). In
+  release 1.2's mutant draw (run release-04), mutant 101 (the divider) is a
+  survivor whose proof was undecided, and mutant 30 (the aligner's fraction
+  latch) one that probes did not catch.
 
-Release 1.1's RTL is frozen at commit b393e23, with one change since: commit
-4bbf376 adds kit buffers at the enable chains' select inputs, for the case
-analysis (review finding R3-2). Release 1.2 changes it only by
-eco/10_solver_freeze.patch.
+Release 1.1's RTL is that of commit b393e23 with one change, commit
+4bbf376, which adds kit buffers at the enable chains' select inputs for the
+case analysis (review finding R3-2). Release 1.2 kept that RTL and changed
+the solver only by a patch in eco/ at commit b9b5798. Release 1.3 changes
+the sources themselves, beginning with the freeze of commit 3e0217b.
 
-## Release
+## Releases
 
-Release 1.2 is the commit tagged v1.2. Its design, patches, ECO stage,
-constraints, flow and checks are those of commit 87a69e7, on which run
-release-04 built both layouts and ran both sign-offs from a clean checkout.
-The later commits add the ECO stage's fail-once target and its spoilt
-inputs (tests/eco), the run records, documents and README, and change no
-input of either sign-off. Release 1.2 is release 1.1's layout with the
-freeze ECO: the same outline, pins, LEF, clock trees and placement, and
-six gates. Its hand-off views were built from the ECO layout and checked
-(runs/handoff-03.rst).
+Each release is named by its commit. The following table gives each release
+with the run that signed it off or tried to, and the command that rebuilds
+it from a clean checkout of that commit with build/ empty and the installed
+tools.
 
-Release 1.1 is the commit tagged v1.1. Its design, constraints, flow and
-checks are those of commit 7852583, on which run release-03 built the
-layout and ran the whole sign-off from a clean checkout, and `make route`
-at later commits still rebuilds that layout. The hand-off views of that
-layout were built and checked by `make handoff` (runs/handoff-02.rst): LEF
-with the supply pins free on M9, filled GDS, netlist with scan, SPEF at SS
+| release | commit | state | run | rebuild |
+|---|---|---|---|---|
+| 1.0 | 9d30385 | not signed off: `SIGNOFF OPEN`, with the exceptions check open alone | release-02, on commit 33e21cf | `git checkout 9d30385 && make signoff` |
+| 1.1 | 830d19a | signed off, `lychee_orx` | release-03, on commit 7852583 (`SIGNOFF PASS`, 28 checks) | `git checkout 830d19a && make signoff` |
+| 1.2 | b9b5798 | signed off, `lychee_orx` and `lychee_orx-freeze` | release-04, on commit 87a69e7 (`SIGNOFF PASS`, 29 and 30 checks) | `git checkout b9b5798 && make signoff`, which builds release 1.1's layout and the ECO on it and signs off both configurations |
+| 1.3 | not yet released | in progress | none yet | none yet |
+
+Each run was made from a clean checkout of the commit that the table names,
+whose design, constraints and flow equal those of the release commit. The
+later commits add run records and documents, and besides them the clock
+reach and exception reports to the own checks (release 1.0), the figures
+that `signoff run --release` compares and the script of the timing views
+(release 1.1), and the ECO stage's fail-once target and spoilt inputs
+(release 1.2). Run release-03 added `SIGNOFF_OPTIONS=--record` to
+`make signoff`, and run release-04 added `SIGNOFF_OPTIONS=--release`.
+
+Release 1.2 is release 1.1's layout with the freeze ECO. It keeps the
+outline, pins, LEF, clock trees and placement, and adds six gates. Its
+hand-off views were built from the ECO layout and checked
+(runs/handoff-03.rst). The hand-off views of release 1.1 were built and
+checked by `make handoff` (runs/handoff-02.rst). They are the LEF with the
+supply pins free on M9, the filled GDS, the netlist with scan, SPEF at SS
 and FF, Liberty views of wide and narrow mode at SS and FF, and a
 stand-alone SDC file for each mode and corner, whose slacks equal
-sign-off's. Release 1.0 (tag v1.0, layout of commit 33e21cf, run
-release-02) was not signed off.
+sign-off's.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the model's tests and the bench cases against the model, for release 1.1 and for the patched copy; sign-off's lock, design and bench checks of release 1.1, and its lock, design, bench, coverage and mutant checks of release 1.2; the capture-domain and four-state simulations; synthesis and the flow through scan stitching, the floorplan holder, sign-off's early check and the equivalence proof of the stitched netlist against the RTL |
-| `make route` | release 1.1's layout from synthesis to GDS |
-| `make eco` | the freeze ECO on release 1.1's final database (mk/eco.mk); `make eco_sources` and `make eco_synth` give the patched copy and its synthesis, `make eco_fail_once` runs the stage on spoilt copies |
-| `make signoff` | both layouts, then the whole sign-off of `lychee_orx` and `lychee_orx-freeze` and the project's own checks on each layout (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports); fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, `--release` applies the release bars |
-| `make handoff`, `make eco_handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 1.1's or the ECO's layout and their checks; the second also compares the LEF with release 1.1's |
+| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations, and synthesis with the flow through global placement and scan stitching and the floorplan holder run side by side. Then sign-off's lock, design, bench, coverage and mutant checks, sign-off's early check on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
+| `make route` | the layout from synthesis to GDS |
+| `make signoff` | the layout, then the whole sign-off of `lychee_orx` and the project's own checks on the layout (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the layout and their checks |
 | `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
 | `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
 
