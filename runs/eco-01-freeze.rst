@@ -15,6 +15,9 @@ then ran ``eco/freeze.tcl`` on it at eight threads (about 80 s), and the
 change's sign-off ran on the result. The ECO stage of commit c1a90a0 made
 the layout that this record describes.
 
+The stage, its make targets and specification 13.2 are those of release 1.2
+(commit b9b5798), and later commits no longer hold them.
+
 1. The stage
 ============
 

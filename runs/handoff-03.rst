@@ -14,6 +14,9 @@ the views and checks of mk/handoff.mk with the ECO's folder as
 ``HANDOFF_FROM`` and the change's configuration, lychee_orx-freeze, as the
 source of sign-off's slack, and then compares the LEF with release 1.1's.
 
+``make eco_handoff`` and the ECO stage are those of release 1.2 (commit
+b9b5798), and later commits no longer hold them.
+
 1. Results
 ==========
 

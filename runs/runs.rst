@@ -53,6 +53,17 @@ modes at FF.
 release 1.1's layout and the ECO, both configurations SIGNOFF PASS.
 Figures are those of the ECO layout; release 1.1's equal run release-03's.
 
+Runs eco-01 and release-04 used the ECO stage, the patched copy of the
+sources and the lychee_orx-freeze configuration of release 1.2, and run
+handoff-03 used the ECO layout and that configuration. Commit b9b5798 holds
+them. From release 1.3 on, the block is built from its sources and these are
+no longer in the tree. The pictures runs/lychee_orx_eco.png and
+runs/lychee_orx_eco_solver.png were drawn by runs/eco_picture.tcl through
+``make eco_pictures`` of that commit.
+
+Records up to run release-04 name signoff/pending, where sign-off's open
+items stood then. They now stand in tb/pending.
+
 route-07 timed the held rate select on the release-02 layout first, with
 sign-off's sdc, constrained, exceptions, slack, clocks and crossings checks,
 all passing (runs/route-07-rate-select.rst).
