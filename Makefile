@@ -245,14 +245,16 @@ rate_mux_stop_fail_once:
 	    echo "rate_mux_stop_fail_once: $$spoil fails as it must"; grep -hE "FIGURE|^rate_mux_stop: " $$log; \
 	done
 
-# Floorplan, pins, layers, keep-outs and scan chains of the globally placed
-# and stitched design, and the starting utilisation of the floorplan
+# Floorplan, pins, layers, keep-outs, scan chains and clock gates of the
+# globally placed and stitched design, and the starting utilisation of the
+# floorplan
 STITCHED_DEF := $(PNR_DIR)/6_scan_stitch.def
 MEASURES_DIR := tests/measures
 
 hold_floorplan: $(STITCHED_DEF) $(PNR_DIR)/4_scan_swap.def
 	$(PYTHON) $(MEASURES_DIR)/floorplan_check.py $(STITCHED_DEF)
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(STITCHED_DEF)
+	$(PYTHON) $(MEASURES_DIR)/clock_gates.py $(STITCHED_DEF)
 	$(PYTHON) $(MEASURES_DIR)/floorplan_size.py $(PNR_DIR)/4_scan_swap.def
 
 # Every program of the tool layer and of the checks must be installed.
@@ -305,6 +307,7 @@ layout_measures: $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/cell_count.py $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(MEASURE_DEF)
+	$(PYTHON) $(MEASURES_DIR)/clock_gates.py $(MEASURE_DEF)
 
 clock_trees: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	@mkdir -p $(MEASURE_LOGS)

@@ -116,6 +116,15 @@ found = place.search(spoilt, port)
 spoilt = spoilt[:found.start()] + f"+ {found.group(1)} ( 100000 0 )" + spoilt[found.end():]
 write("floorplan.def", spoilt)
 
+# An inferred clock gate hung behind the solver's unit gate
+gate = re.search(r"^    - (\S+) ICGx1_ASAP7_75t_R ", stitched, re.M).group(1)
+pin = f" ( {gate} CLK )"
+at = stitched.index(pin, stitched.index("\nNETS "))
+nested = stitched[:at] + stitched[at + len(pin):]
+unit_output = nested.index("( u_solver.u_clock_gate.u_icg GCLK )", nested.index("\nNETS "))
+nested = nested[:unit_output] + pin.strip() + " " + nested[unit_output:]
+write("nested_gate.def", nested)
+
 # The routed clock net of the receiver port registers with 50 times its
 # extracted resistance, and the same net left out of the parasitics
 parasitics = read("final.spef")
@@ -149,6 +158,8 @@ expect_failure scan_chains_broken    python3 "$measures/scan_chains.py" "$work/b
 expect_failure scan_chains_missing   python3 "$measures/scan_chains.py" "$work/none.def"
 expect_failure floorplan_check_bad   python3 "$measures/floorplan_check.py" "$work/floorplan.def"
 expect_failure floorplan_check_missing python3 "$measures/floorplan_check.py" "$work/none.def"
+expect_failure clock_gates_nested    python3 "$measures/clock_gates.py" "$work/nested_gate.def"
+expect_failure clock_gates_missing   python3 "$measures/clock_gates.py" "$work/none.def"
 # word splitting of the router's command is intended
 # shellcheck disable=SC2086
 expect_failure clock_tree_late_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/late_leaf.spef" MODE=wide CORNER=ss \
