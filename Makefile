@@ -44,7 +44,7 @@ RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
-.PHONY: all synth floorplan global_place place cts clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+.PHONY: all synth floorplan global_place place cts gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
@@ -301,7 +301,7 @@ equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 MEASURE_DEF  := $(PNR_DIR)/final.def
 MEASURE_LOGS := $(BUILD_DIR)/measures
 
-measures: hold_floorplan layout_measures clock_trees
+measures: hold_floorplan layout_measures clock_trees gate_enables
 
 layout_measures: $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(MEASURE_DEF)
@@ -319,6 +319,21 @@ clock_trees: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	        status=$$?; \
 	        grep -h "^clock_tree " $$log; \
 	        if [ $$status -ne 0 ]; then tail -20 $$log; failed=1; fi; \
+	    done; \
+	done; \
+	exit $${failed:-0}
+
+# Setup and hold at every clock gate's enable, in every mode at SS and FF
+gate_enables: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	@mkdir -p $(MEASURE_LOGS)
+	@for corner in ss ff; do \
+	    for mode in $(MODES); do \
+	        log=$(MEASURE_LOGS)/gate_enables_$${mode}_$$corner.log; \
+	        env $(PNR_ENV) STAGE=final SPEF=$(PNR_DIR)/final.spef MODE=$$mode CORNER=$$corner \
+	            timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/gate_enables.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        grep -h "^gate_enables [a-z]* [a-z]*:" $$log; \
+	        if [ $$status -ne 0 ]; then grep -h "MISS\|cannot measure" $$log; tail -5 $$log; failed=1; fi; \
 	    done; \
 	done; \
 	exit $${failed:-0}

@@ -142,6 +142,20 @@ for line in wires.splitlines(keepends=True):
     scaled.append(line)
 write("late_leaf.spef", parasitics[:net_start] + head + "*RES\n" + "".join(scaled) + parasitics[net_end:])
 write("bare_leaf.spef", parasitics[:net_start] + parasitics[net_end:])
+
+# The enable net of one macro's clock gate with 5,000 times its resistance
+gate = re.search(r"^\*(\d+) u_cap0_obs\\\.u_macro_gate\\\.u_icg$", parasitics, re.M)
+enable_pin = f"*I *{gate.group(1)}:ENA I"
+net_start = parasitics.rindex("\n*D_NET ", 0, parasitics.index(enable_pin)) + 1
+net_end = parasitics.index("\n*END\n", net_start) + len("\n*END\n")
+head, _, wires = parasitics[net_start:net_end].partition("*RES\n")
+scaled = []
+for line in wires.splitlines(keepends=True):
+    fields = line.split()
+    if len(fields) == 4 and fields[0].isdigit():
+        line = f"{fields[0]} {fields[1]} {fields[2]} {float(fields[3]) * 5000.0:g}\n"
+    scaled.append(line)
+write("late_enable.spef", parasitics[:net_start] + head + "*RES\n" + "".join(scaled) + parasitics[net_end:])
 PYTHON
 
 # ----------------------------------------------------------------------------
@@ -167,6 +181,13 @@ expect_failure clock_tree_late_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/
 # shellcheck disable=SC2086
 expect_failure clock_tree_bare_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/bare_leaf.spef" MODE=wide CORNER=ss \
     $PNR_RUN "$measures/clock_tree.tcl"
+# shellcheck disable=SC2086
+# shellcheck disable=SC2086
+expect_failure gate_enables_late    env PNR_DIR="$pnr" STAGE=final SPEF="$work/late_enable.spef" MODE=wide CORNER=ss \
+    $PNR_RUN "$measures/gate_enables.tcl"
+# shellcheck disable=SC2086
+expect_failure gate_enables_no_spef env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" MODE=wide CORNER=ss \
+    $PNR_RUN "$measures/gate_enables.tcl"
 # shellcheck disable=SC2086
 expect_failure clock_tree_no_spef    env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" MODE=wide CORNER=ss \
     $PNR_RUN "$measures/clock_tree.tcl"
