@@ -8,6 +8,11 @@
 # make analysis_fail_once   each analysis on spoilt inputs, all must fail
 # make capture_domain_sweep the capture-domain simulation at further phase
 #                           relations, duty cycles and receiver timing
+# make power_baseline RELEASE_BUILD=DIR
+#                           power baseline and planned figure of the gated
+#                           clocks, from an earlier release's sign-off run
+# make power_baseline_fail_once RELEASE_BUILD=DIR
+#                           the same on spoilt inputs, all must fail
 #
 # Power and IR figures come from a sign-off run of the power and ir checks
 # alone, which this file does not start:
@@ -15,7 +20,7 @@
 # The targets read the routed layout as it stands and never rebuild it; a
 # missing file fails the script that needs it.
 
-.PHONY: analysis analysis_fail_once capture_domain_sweep
+.PHONY: analysis analysis_fail_once capture_domain_sweep power_baseline power_baseline_fail_once
 
 ANALYSIS_SCRIPTS := tests/analysis
 ANALYSIS_DIR     ?= $(BUILD_DIR)/analysis
@@ -41,6 +46,24 @@ analysis:
 
 analysis_fail_once:
 	$(ANALYSIS_SCRIPTS)/fail_once.sh $(PNR_DIR) $(IR_RUN_DIR) $(BUILD_DIR)/analysis_fail_once
+
+# ----------------------------------------------------------------------------
+# Power baseline of the gated clocks
+# ----------------------------------------------------------------------------
+# RELEASE_BUILD is the build folder of the release measured, read only.
+# Release 1.2 signed off its ECO layout in signoff_freeze.
+RELEASE_BUILD   ?=
+RELEASE_SIGNOFF ?= signoff_freeze
+KIT_LIB_DIR     ?= $(PLATFORM_DIR)/lib/NLDM
+
+power_baseline:
+	@test -n "$(RELEASE_BUILD)" || { echo "power_baseline: set RELEASE_BUILD to a release's build folder"; exit 2; }
+	@mkdir -p $(ANALYSIS_DIR)
+	$(call analysis_step,power_baseline.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/power_baseline.py $(RELEASE_BUILD)/$(RELEASE_SIGNOFF) $(SIGNOFF_CONFIG) $(KIT_LIB_DIR))
+
+power_baseline_fail_once:
+	@test -n "$(RELEASE_BUILD)" || { echo "power_baseline_fail_once: set RELEASE_BUILD to a release's build folder"; exit 2; }
+	$(ANALYSIS_SCRIPTS)/power_baseline_fail_once.sh $(RELEASE_BUILD)/$(RELEASE_SIGNOFF) $(KIT_LIB_DIR) $(BUILD_DIR)/power_baseline_fail_once
 
 # ----------------------------------------------------------------------------
 # Capture-domain sweep

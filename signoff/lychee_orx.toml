@@ -161,3 +161,15 @@ sources.VSS = [
     ["M9", 175.960, 125.000],
     ["M9", 169.560, 125.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Power with gated macro and register clocks (specification section 14)
+# ----------------------------------------------------------------------------
+# power_mw less the macros' IR estimate of power.macro_mw (28.0 mW), on the
+# whole workload run. The maximum is the planned figure that
+# tests/analysis/power_baseline.py derives from release 1.2's sign-off run,
+# below the bar of 75% of the baseline (26.79 mW).
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - 28.0"
+max    = 20.87
