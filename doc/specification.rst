@@ -22,7 +22,8 @@ number formats, units, clocking, timing budgets and floorplan.
 
 This edition describes release 1.2. Its one change from release 1.1, the
 coefficient freeze, is marked where it applies (section 6) and is built as
-an ECO on release 1.1's layout (section 13).
+an ECO on release 1.1's layout (section 13). Section 14 derives the power
+goal of release 1.3.
 
 1. Operation
 ============
@@ -883,3 +884,185 @@ nets_rerouted  <= 32 16
 Sign-off counts the six gates alone, since its comparison leaves filler
 cells out. Setup slack at SS is +39.46 ps and hold slack at FF +9.39 ps in
 every mode, against +39.42 ps and +9.39 ps on release 1.1's layout.
+
+14. Power recovery
+==================
+
+Release 1.3 clocks each SRAM macro and each listed register bank of the
+core only in the cycles in which it acts. Each SRAM wrapper clocks its
+macro through ``orx_clock_gate`` (the kit's ``ICGx2_ASAP7_75t_SL``), enabled
+by the wrapper's ``request_ce`` register, with SE on ``scan_en``. Synthesis
+puts one ``ICGx1_ASAP7_75t_R`` on the enable of each gated register bank.
+This section derives the power goal of release 1.3 before its first layout.
+
+Every figure of this section is of sign-off run release-04 (commit b9b5798,
+configuration ``lychee_orx-freeze``, whose layout is release 1.2's), read by
+``tests/analysis/power_baseline.py`` (``make power_baseline
+RELEASE_BUILD=<release 1.2 build folder>``). The run's power check times the
+whole workload run (266.7 us) at TT in wide mode with extracted parasitics,
+and its activity comes from a zero-delay simulation, so glitch power is
+counted in neither release. Every figure rests on the macros' typical-only
+views and is an estimate.
+
+14.1 Figure and baseline
+------------------------
+
+The figure judged is ``core_power_mw``, sign-off's ``power_mw`` less the
+28.0 mW IR estimate of the macros (3 mW a 256x64 and 5 mW a 256x128 macro),
+which sign-off adds to their own Liberty power. Release 1.2 reads 63.741 mW,
+so its figure is 35.741 mW. Its baseline is that figure less the power of
+the ``rd_out`` toggles that the testbench's macro model makes after a clock
+edge without ``ce_in``, since no such edge reaches a gated macro. The
+groups are those of ``tests/analysis/power_groups.py``, with the capture,
+ring and scan domains and the cells of no domain in one group. They are
+given in the following table, in mW.
+
+================= =========== ============== ========
+group             release 1.2 model activity baseline
+================= =========== ============== ========
+macros            20.473      0.017          20.456
+core registers    7.935       0.000          7.935
+core clock trees  2.673       0.000          2.673
+core logic        3.776       0.001          3.775
+capture and ring  0.884       0.000          0.884
+total             35.741      0.018          35.723
+================= =========== ============== ========
+
+The model's share was estimated per macro from the activity of its
+``rd_out`` pins. In the run's activity every ``rd_out`` bit is one for
+exactly one cycle at a time (its toggle rate equals twice its one
+probability times the clock rate within 1% on the six capture macros), so
+the model drove a word of zeros after each edge without ``ce_in``, not a
+random word. Reads alone would toggle a bit at a read with probability
+2p(1-p), where p is the bit's one probability over read words, taken as its
+static probability divided by the share of ``ce_in``. That assumes
+successive read words to be independent. The excess over that rate is
+49% to 50% of the ``rd_out`` toggles of each capture macro and under 1% of those of
+the sums macros. The power taken is that share of the macro instances'
+switching power (their output nets are the ``rd_out`` nets alone) and the
+same share of the internal power of the cells that read ``rd_out``, split
+by toggles over each cell's pins. Those readers are the read registers'
+hold gates (``AO32x1``), one a bit. The ``rd_out`` nets are short and each
+feeds one gate, so the share is 0.018 mW. Counting every ``rd_out`` toggle
+would raise it to at most 0.04 mW, and the bar below would move by less
+than 0.02 mW.
+
+14.2 Macro clocks
+-----------------
+
+The kit's macro view charges 1.345 pJ on each rising and each falling clock
+edge, enabled or not, so a macro's clock-pin power is 2.421 mW at 900 MHz.
+Once gated, a macro sees edges only in the cycles with ``ce_in`` set, whose
+share is the static probability of its ``ce_in`` pin. The gate's own power
+is its Liberty internal energy at the same activity (1.114 fJ on the clock
+pin and 1.223 fJ on GCLK a clocked cycle, 0.721 fJ a closed cycle, both
+supply pins summed, 30 ps slew), plus its output net, taken as the macro's
+25 fF clock pin and 5 fF of wire. The figures per macro are given in the
+following table, in mW.
+
+============= ===== ========= ========== ===== ===== ======
+macro         ce_in internal  clock pin  gated gate  saving
+============= ===== ========= ========== ===== ===== ======
+u_cap0_ref0   0.263 2.4275    2.4212     0.637 0.005 1.779
+u_cap0_ref1   0.246 2.4271    2.4212     0.597 0.005 1.820
+u_cap0_obs    0.266 2.4275    2.4212     0.645 0.005 1.771
+u_cap1_ref0   0.246 2.4271    2.4212     0.597 0.005 1.820
+u_cap1_ref1   0.263 2.4275    2.4212     0.637 0.005 1.779
+u_cap1_obs    0.266 2.4275    2.4212     0.645 0.005 1.771
+u_sums0       0.022 2.4214    2.4212     0.054 0.001 2.366
+u_sums1       0.022 2.4214    2.4212     0.054 0.001 2.366
+total               19.407    19.370     3.865 0.030 15.474
+============= ===== ========= ========== ===== ===== ======
+
+The internal power of each macro in release 1.2 is its clock-pin power and
+at most 7 uW on its other pins. The macro group keeps its leakage
+(1.031 mW) and those pins. The saving column is net of the gate, which is
+counted with the clock trees in section 14.4.
+
+14.3 Register clocks
+--------------------
+
+Synthesis gates the banks of the following table, 701 bits on 10 gates.
+The minimum bank width is 4 bits. A read register loads in the cycle after
+a read, so its share is the static probability of its wrapper's
+``read_done`` register. The start-latched settings of the aligner
+(window, band, frac, gain_i and gain_q) and of the solver (sweeps_latched,
+band_latched and floor_latched) load once a start. Their share is the
+static probability of the enable net that selects their hold gates. It
+agrees with six starts of each unit in the run's 240,046 core cycles. The
+run's log reports 1,536 aligner write-backs (six captures of 256 words) and
+six correlation updates.
+
+A flop's clock-pin power is not its internal power, which also holds its
+data and output toggles. It was taken from the kit's Liberty clock-pin
+energy of the flop's cell with the data held and scan off (1.207 fJ a cycle
+for ``SDFHx1_ASAP7_75t_R``, both supply pins summed) at the flop's clock
+rate, and capped at the flop's own internal power. The cap applies to the
+sums read registers, which draw 1.13 fJ a cycle in all. The gate's
+own power is the ``ICGx1_ASAP7_75t_R`` Liberty energy at the bank's share,
+with an output net of the bank's clock pins and 1 fF of wire each. The
+figures per bank are given in the following table, in mW.
+
+=========== ==== ========= ======== ========= ===== ===== ======
+bank        bits loads     internal clock pin gated gate  saving
+=========== ==== ========= ======== ========= ===== ===== ======
+u_cap0_ref0 64   0.2599    0.0741   0.0696    0.018 0.012 0.040
+u_cap0_ref1 64   0.2432    0.0734   0.0696    0.017 0.011 0.042
+u_cap0_obs  64   0.2600    0.0752   0.0696    0.018 0.012 0.040
+u_cap1_ref0 64   0.2432    0.0733   0.0696    0.017 0.011 0.042
+u_cap1_ref1 64   0.2599    0.0739   0.0696    0.018 0.012 0.040
+u_cap1_obs  64   0.2600    0.0752   0.0696    0.018 0.012 0.040
+u_sums0     128  0.0191    0.1304   0.1304    0.003 0.002 0.126
+u_sums1     128  0.0191    0.1295   0.1295    0.003 0.002 0.125
+u_aligner   40   0.000025  0.0419   0.0419    0.000 0.000 0.042
+u_solver    21   0.000025  0.0226   0.0226    0.000 0.000 0.022
+total       701            0.7695   0.7420    0.111 0.073 0.558
+=========== ==== ========= ======== ========= ===== ===== ======
+
+Gating removes the hold gate in front of each gated bit. In release 1.2,
+668 cells that read their own flop's output were found in front of the 701
+bits. They are 639 on the read registers, 21 on the solver and 8 on the
+aligner. The aligner's gain bits merge the hold with the band select, and
+one bit of ``u_sums0`` has no single hold gate. They draw 0.027 mW,
+which the planned figure does not credit.
+
+14.4 Planned figure and goal
+----------------------------
+
+The planned figure of each group is its baseline less the clock-pin
+savings above, plus the gates' own power and a stated allowance. It is
+given in the following table, in mW.
+
+================= ======== ======= ===== ========= =======
+group             baseline saving  gates allowance planned
+================= ======== ======= ===== ========= =======
+macros            20.456   15.504  0     0         4.951
+core registers    7.935    0.631   0     0.365     7.670
+core clock trees  2.673    0       0.103 0.574     3.350
+core logic        3.775    0       0     0.189     3.964
+capture and ring  0.884    0       0     0.044     0.928
+total             35.723   16.135  0.103 1.172     20.863
+================= ======== ======= ===== ========= =======
+
+The allowances cover what a new synthesis and layout change and what the
+estimate leaves out. The clock trees get two buffers behind each of the 18
+new gates at release 1.2's mean power of a core clock cell (8.51 uW), and
+10% of the core tree for its rebuild. Registers, logic and the capture and
+ring domains get 5% for resizing and buffering on the new layout. The
+savings of the leaf clock buffers behind the gates, of the removed hold
+gates and of the smaller load on the core tree are not credited.
+
+The bar is 75% of the baseline, 26.79 mW. The planned figure is lower, so
+the goal is the planned figure, rounded up to 20.87 mW, 41.6% below the
+baseline. It is the goal ``core_power_mw`` of ``signoff/lychee_orx.toml``,
+which sign-off reports beside ``power_mw``, and it is not raised after a
+run. ``fold_lane_cycles`` stays 77,884 and every other target holds.
+
+The following are estimates and are not measured on release 1.3. The
+macros' power rests on the kit's typical-only views. The gates' power
+rests on Liberty tables read at one slew and load. The read shares assume
+that release 1.3 runs the same workload with the same accesses, since
+gating adds no cycle. ``make power_baseline_fail_once`` runs the script on
+spoilt inputs (a missing folder, an instance table without a macro or cut
+short, an activity file without ``ce_in`` or with a clock rate in text, a
+missing kit folder), and every run fails.
