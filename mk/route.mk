@@ -5,7 +5,7 @@
 #
 # make route          global and detailed routing, hold repair, fill, final
 #                     database, GDS
-# make pictures       layout, clock and congestion pictures in runs/
+# make pictures       layout, clock, congestion and clock gate pictures in runs/
 # make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC, checked
 # make signoff_route  sign-off's slack, electrical and routing checks
 
@@ -71,7 +71,7 @@ route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-PICTURES := runs/lychee_orx_layout.png runs/lychee_orx_clock.png runs/lychee_orx_congestion.png
+PICTURES := runs/lychee_orx_layout.png runs/lychee_orx_clock.png runs/lychee_orx_congestion.png runs/lychee_orx_gates.png
 
 runs/lychee_orx_layout.png runs/lychee_orx_clock.png &: $(PNR_DIR)/final.def runs/layout_pictures.tcl
 	@mkdir -p $(LOG_DIR)
@@ -79,6 +79,13 @@ runs/lychee_orx_layout.png runs/lychee_orx_clock.png &: $(PNR_DIR)/final.def run
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/layout_pictures.tcl > $(LOG_DIR)/pictures.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }
 	@test -s runs/lychee_orx_layout.png && test -s runs/lychee_orx_clock.png
+
+runs/lychee_orx_gates.png: $(PNR_DIR)/final.def runs/gates_picture.tcl
+	@mkdir -p $(LOG_DIR)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/gates_picture.tcl > $(LOG_DIR)/gates_picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/gates_picture.log; exit 1; }
+	@test -s $@
 
 runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
 	$(PYTHON) runs/congestion_map.py --guide $< --def $(PNR_DIR)/11_global_route.def --out $@ \
