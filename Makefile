@@ -12,6 +12,9 @@
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
 # make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
+# make macro_clock  every macro clock pin watched through the workload run
+# make macro_clock_netlist  the same on a netlist, NETLIST=build/pnr/final.v
+# make macro_clock_fail_once  that watch on a gate tied open, must fail
 # make test       what CI runs
 # make signoff    the whole sign-off, then the project's own checks on the
 #                 routed layout
@@ -245,6 +248,38 @@ rate_mux_stop_fail_once:
 	    echo "rate_mux_stop_fail_once: $$spoil fails as it must"; grep -hE "FIGURE|^rate_mux_stop: " $$log; \
 	done
 
+# Macro clock pins watched through the bench's workload run: an edge
+# without ce_in in function mode fails, on the RTL and on a netlist.
+.PHONY: macro_clock macro_clock_netlist macro_clock_fail_once
+
+MACRO_CLOCK_THREADS ?= 4
+NETLIST ?= $(PNR_DIR)/final.v
+
+macro_clock:
+	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
+
+macro_clock_netlist: $(NETLIST)
+	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock_netlist $(NETLIST)
+
+# The watch on a copy of the RTL whose 256x64 wrapper holds its macro gate
+# open, as release 1.2 clocked the macros. The bench passes on that copy,
+# so only the watch can fail it.
+MACRO_CLOCK_SPOILT := $(BUILD_DIR)/macro_clock_spoilt
+
+macro_clock_fail_once:
+	@rm -rf $(MACRO_CLOCK_SPOILT)
+	@mkdir -p $(MACRO_CLOCK_SPOILT)/rtl
+	@cp rtl/*.v $(MACRO_CLOCK_SPOILT)/rtl/
+	sed -i 's|^\(\s*\.enable\s*\)(request_ce),|\1(1'"'"'b1),|' $(MACRO_CLOCK_SPOILT)/rtl/orx_sram_256x64.v
+	@if cmp -s rtl/orx_sram_256x64.v $(MACRO_CLOCK_SPOILT)/rtl/orx_sram_256x64.v; then echo "macro_clock_fail_once: the spoilt wrapper equals the RTL"; exit 1; fi
+	@log=$(MACRO_CLOCK_SPOILT)/watch.log; \
+	if env MACRO_CLOCK_RTL_DIR=$(MACRO_CLOCK_SPOILT)/rtl THREADS=$(MACRO_CLOCK_THREADS) \
+	    tests/macro_clock/run.sh $(MACRO_CLOCK_SPOILT)/build > $$log 2>&1; then \
+	    echo "macro_clock_fail_once: the open gate passed"; exit 1; fi; \
+	grep -q "^macro_clock: FAIL, [0-9]* macro clock edges without ce_in" $$log \
+	    || { echo "macro_clock_fail_once: stopped without its edge count"; tail -5 $$log; exit 1; }; \
+	echo "macro_clock_fail_once: the open gate fails as it must"; grep -hE "^ |^macro_clock: " $$log
+
 # Floorplan, pins, layers, keep-outs and scan chains of the globally placed
 # and stitched design, and the starting utilisation of the floorplan
 STITCHED_DEF := $(PNR_DIR)/6_scan_stitch.def
@@ -277,7 +312,7 @@ TEST_PROOF_THREADS    ?= 2
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state hold_floorplan
+	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state macro_clock hold_floorplan
 	$(TEST_MAKE) -j 3 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
@@ -342,7 +377,7 @@ power_sources: $(PNR_DIR)/3_pdn.odb
 
 # The project's own checks on the routed layout run after sign-off, whatever
 # its verdict, and each of them runs even when another fails.
-OWN_CHECKS := scan_flush four_state capture_domain measures clock_reach exceptions
+OWN_CHECKS := scan_flush macro_clock_netlist four_state capture_domain measures clock_reach exceptions
 
 own_checks: $(OWN_CHECKS)
 

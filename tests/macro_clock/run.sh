@@ -1,0 +1,152 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : macro clock watch over the bench's workload run
+# ============================================================================
+# Usage: run.sh BUILD_DIR [NETLIST]
+#   BUILD_DIR  folder for the cell models, the simulator and its logs
+#   NETLIST    flat netlist to run in place of the RTL
+# Environment: MACRO_CLOCK_RTL_DIR (default rtl), THREADS (default 4),
+#   RUN_TIMEOUT in seconds for the build and for the run (default 1800).
+#
+# Exits 0 only when the workload passes and each of the eight macros saw
+# enabled edges and no other edge in function mode.
+
+set -euo pipefail
+
+if [ "$#" -lt 1 ] || [ "$#" -gt 2 ]; then
+    echo "usage: run.sh BUILD_DIR [NETLIST]" >&2
+    exit 2
+fi
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(realpath -m "$1")
+netlist=${2:+$(realpath -m "$2")}
+rtl_dir=$(realpath -m "${MACRO_CLOCK_RTL_DIR:-$root/rtl}")
+threads=${THREADS:-4}
+run_timeout=${RUN_TIMEOUT:-1800}
+expected_macros=8
+
+for tool in verilator python3; do
+    if ! command -v "$tool" > /dev/null 2>&1; then
+        echo "macro_clock: FAIL, $tool is not installed"
+        exit 1
+    fi
+done
+if [ -n "$netlist" ] && [ ! -f "$netlist" ]; then
+    echo "macro_clock: FAIL, no netlist $netlist"
+    exit 1
+fi
+
+mkdir -p "$build"
+cd "$root"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The bench's files and the design's files are those that design.json lists.
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+if [ -n "$netlist" ]; then
+    design_sources=("$netlist")
+else
+    design_sources=()
+    for file in "${design_files[@]}"; do
+        design_sources+=("$rtl_dir/$(basename "$file")")
+    done
+fi
+for file in "${design_sources[@]}"; do
+    if [ ! -f "$file" ]; then
+        echo "macro_clock: FAIL, no design file $file"
+        exit 1
+    fi
+done
+
+# Cell models for every kit cell that the design names; the model script
+# takes one file, so the RTL is joined for it.
+cat "${design_sources[@]}" > "$build/design_cells.v"
+if ! python3 tests/scan_flush/kit_models.py "$build/design_cells.v" "$build/cells.v"; then
+    echo "macro_clock: FAIL, the kit cell models could not be made"
+    exit 1
+fi
+if ! grep -q "^module ICGx2_ASAP7_75t_SL" "$build/cells.v"; then
+    echo "macro_clock: FAIL, no model of the macro gates' cell in $build/cells.v"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+echo "macro_clock: building the bench on ${netlist:-$rtl_dir}"
+build_start=$SECONDS
+rm -rf "$build/obj"
+if ! timeout "$run_timeout" verilator --binary --timing -j "$threads" \
+        --top-module lychee_orx_tb --timescale 1ns/1ps -I"$root" \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
+        -O1 -CFLAGS -O1 --Mdir "$build/obj" -o lychee_orx_tb \
+        "${bench_files[@]}" "${design_sources[@]}" "$build/cells.v" \
+        tests/macro_clock/macro_clock_watch.sv > "$build/build.log" 2>&1; then
+    tail -30 "$build/build.log"
+    echo "macro_clock: FAIL, the bench did not build (see $build/build.log)"
+    exit 1
+fi
+echo "macro_clock: built in $((SECONDS - build_start)) s"
+
+# ----------------------------------------------------------------------------
+# Workload run
+# ----------------------------------------------------------------------------
+run_start=$SECONDS
+log="$build/run.log"
+status=0
+timeout "$run_timeout" "$build/obj/lychee_orx_tb" +test=workload > "$log" 2>&1 || status=$?
+echo "macro_clock: workload run in $((SECONDS - run_start)) s, exit $status"
+grep -E "^test workload|^BENCH " "$log" | sed 's/^/    /' || true
+
+failed=0
+if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
+    echo "macro_clock: the workload did not run to its pass line (log $log)"
+    failed=1
+fi
+
+# ----------------------------------------------------------------------------
+# Watch summary
+# ----------------------------------------------------------------------------
+grep "^macro_clock: \(rising\|falling\) edge" "$log" | head -8 | sed 's/^/    /' || true
+
+summary="$build/summary.txt"
+awk '
+    /^macro_clock: watch / {
+        name = $3
+        sub(/\.u_clock_watch$/, "", name)
+        gsub(/\\/, "", name)
+        printf "%-36s %14s %10s %11s %11s\n", name, $5, $7, $9, $11
+    }
+' "$log" | sort > "$summary"
+
+printf "    %-36s %14s %10s %11s %11s\n" macro enabled_rises idle_rises stray_falls shift_edges
+sed 's/^/    /' "$summary"
+
+watched=$(wc -l < "$summary")
+distinct=$(awk '{print $1}' "$summary" | sort -u | wc -l)
+if [ "$watched" -ne "$expected_macros" ] || [ "$distinct" -ne "$expected_macros" ]; then
+    echo "macro_clock: $distinct macros watched, $expected_macros expected"
+    failed=1
+fi
+
+never_enabled=$(awk '$2 == 0' "$summary" | wc -l)
+if [ "$never_enabled" -ne 0 ]; then
+    echo "macro_clock: $never_enabled macros saw no enabled edge"
+    failed=1
+fi
+
+bad_edges=$(awk '{total += $3 + $4} END {print total + 0}' "$summary")
+bad_macros=$(awk '$3 + $4 > 0' "$summary" | wc -l)
+if [ "$bad_edges" -ne 0 ]; then
+    echo "macro_clock: FAIL, $bad_edges macro clock edges without ce_in in function mode, on $bad_macros macros"
+    exit 1
+fi
+if [ "$failed" -ne 0 ]; then
+    echo "macro_clock: FAIL"
+    exit 1
+fi
+echo "macro_clock: PASS, $watched macros, $(awk '{total += $2} END {print total}' "$summary") enabled edges, none without ce_in"
