@@ -255,11 +255,16 @@ rate_mux_stop_fail_once:
 MACRO_CLOCK_THREADS ?= 4
 NETLIST ?= $(PNR_DIR)/final.v
 
+# The synthesised netlist took 17 minutes to build, and its workload run
+# outlasted 30 minutes on one thread, so a netlist run is given three hours.
+MACRO_CLOCK_NETLIST_TIMEOUT ?= 10800
+
 macro_clock:
 	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
 
 macro_clock_netlist: $(NETLIST)
-	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock_netlist $(NETLIST)
+	THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
+	    tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock_netlist $(NETLIST)
 
 # The watch on a copy of the RTL whose 256x64 wrapper holds its macro gate
 # open, as release 1.2 clocked the macros. The bench passes on that copy,

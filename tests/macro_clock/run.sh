@@ -6,7 +6,7 @@
 #   BUILD_DIR  folder for the cell models, the simulator and its logs
 #   NETLIST    flat netlist to run in place of the RTL
 # Environment: MACRO_CLOCK_RTL_DIR (default rtl), THREADS (default 4),
-#   RUN_TIMEOUT in seconds for the build and for the run (default 1800).
+#   BUILD_TIMEOUT and RUN_TIMEOUT in seconds (default 3600 and 1800).
 #
 # Exits 0 only when the workload passes and each of the eight macros saw
 # enabled edges and no other edge in function mode.
@@ -23,10 +23,11 @@ build=$(realpath -m "$1")
 netlist=${2:+$(realpath -m "$2")}
 rtl_dir=$(realpath -m "${MACRO_CLOCK_RTL_DIR:-$root/rtl}")
 threads=${THREADS:-4}
+build_timeout=${BUILD_TIMEOUT:-3600}
 run_timeout=${RUN_TIMEOUT:-1800}
 expected_macros=8
 
-for tool in verilator python3; do
+for tool in verilator python3 stdbuf; do
     if ! command -v "$tool" > /dev/null 2>&1; then
         echo "macro_clock: FAIL, $tool is not installed"
         exit 1
@@ -80,7 +81,7 @@ fi
 echo "macro_clock: building the bench on ${netlist:-$rtl_dir}"
 build_start=$SECONDS
 rm -rf "$build/obj"
-if ! timeout "$run_timeout" verilator --binary --timing -j "$threads" \
+if ! timeout "$build_timeout" verilator --binary --timing -j "$threads" \
         --top-module lychee_orx_tb --timescale 1ns/1ps -I"$root" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
         -O1 -CFLAGS -O1 --Mdir "$build/obj" -o lychee_orx_tb \
@@ -98,7 +99,8 @@ echo "macro_clock: built in $((SECONDS - build_start)) s"
 run_start=$SECONDS
 log="$build/run.log"
 status=0
-timeout "$run_timeout" "$build/obj/lychee_orx_tb" +test=workload > "$log" 2>&1 || status=$?
+# Line buffering lets a long netlist run be followed in its log.
+timeout "$run_timeout" stdbuf -oL "$build/obj/lychee_orx_tb" +test=workload > "$log" 2>&1 || status=$?
 echo "macro_clock: workload run in $((SECONDS - run_start)) s, exit $status"
 grep -E "^test workload|^BENCH " "$log" | sed 's/^/    /' || true
 
