@@ -405,7 +405,8 @@ orx_ring       ring       ring node, registers and their crossings
 ============== ========== =================================================
 
 Wrappers keep kit cells and macros out of the units: ``orx_sram_256x64``
-and ``orx_sram_256x128`` (macro with input and output registers),
+and ``orx_sram_256x128`` (macro with input and output registers and its clock
+gate),
 ``orx_clock_gate`` (ICG), ``orx_sync`` (two-flop synchroniser) and
 ``orx_reset_sync``.
 
@@ -418,7 +419,10 @@ unit that owns it (owners come from the sequencer) and passes it to the
 macro wrapper. The wrapper registers the request, applies it to the macro,
 and registers the read data. A request made in cycle ``t`` is applied at the
 macro's clock edge at the end of cycle ``t+1``, and its read data is seen by
-the unit in cycle ``t+3``. Each unit's requests are therefore decoded from
+the unit in cycle ``t+3``. The wrapper clocks its macro through a clock gate
+that the registered ``ce`` opens, so the macro sees a clock edge only at
+the end of a cycle in which it reads or writes (section 14.2). Each unit's
+requests are therefore decoded from
 its own registers, and the path from the unit to the wrapper's register is a
 short mux.
 
@@ -533,7 +537,10 @@ to scan flops after the floorplan and stitched by location after the first
 global placement. A chain that passes from one clock tree to another gets a
 lockup latch. No chain ends on a synchroniser's first stage. In the RTL the
 scan outputs are tied low. ``scan_en`` also drives the test enable of every
-clock gate.
+clock gate: the RTL's own gates take it from their wrappers, and the scan
+swap joins it to the gates that synthesis infers, whose test enable
+synthesis ties low. In shift mode every gate is open, and in the capture
+cycles of a scan test the gates act as in function mode.
 
 8.4 Modes
 ---------
@@ -669,9 +676,12 @@ pins, and every macro input comes from a flop within about 20 um.
 ---------------
 
 Insertion delay from the clock pin, through the muxes, is at most 350 ps for
-core and capture, and skew is at most 80 ps in each domain. The trees use
-SLVT buffers and inverters on M5 and M6 with a double-width, double-space
-rule.
+core and capture, and skew is at most 80 ps in each domain, measured to
+every register and macro clock pin. The trees use SLVT buffers and
+inverters on M5 and M6 with a double-width, double-space rule. The clock
+gates are nodes of the core tree, one level deep: each hangs on the
+ungated core tree, and the tree builder balances the pins behind them with
+the rest of the domain (section 14.5).
 
 9.4 Hold margin
 ---------------
@@ -733,6 +743,12 @@ The project's own scripts measure what sign-off does not: the SLVT share of
 placed cells (at most 35%), insertion delay and skew of each domain from the
 clock pin through its muxes at each corner, scan chain lengths, starting
 utilisation and die aspect, and placed cells against the planned 50,000.
+From release 1.3 they also list every clock gate with the banks behind it
+and hold the gates to one level on the core tree with SE on ``scan_en``
+(``tests/measures/clock_gates.py``), time setup and hold at every gate's
+enable in each mode at SS and FF (``tests/measures/gate_enables.tcl``), and
+watch every macro clock pin through the workload for an edge without
+``ce_in`` (``tests/macro_clock``).
 
 13. Release 1.2: the freeze as an ECO
 =====================================
@@ -963,3 +979,60 @@ gating adds no cycle. ``make power_baseline_fail_once`` runs the script on
 spoilt inputs (a missing folder, an instance table without a macro or cut
 short, an activity file without ``ce_in`` or with a clock rate in text, a
 missing kit folder), and every run fails.
+
+14.5 Clock gates by unit
+------------------------
+
+Release 1.3 has 22 clock gates, all on the core tree and one level deep.
+The units' own gates are those of release 1.2. The gates that synthesis
+infers are limited in ``tools/synth.tcl`` to the banks of section 14.3, so
+that nothing behind a unit gate, in the capture or ring domain, on a
+synchroniser or on the destination of a crossing gets one. The gates of the
+routed layout of run gating-01 are given in the following table, as
+``tests/measures/clock_gates.py`` lists them.
+
+=========== ======== ================== ===================== ================================
+unit        kind     cell               instance              clocks
+=========== ======== ================== ===================== ================================
+u_aligner   unit     ICGx2_ASAP7_75t_SL u_clock_gate.u_icg    2,168 registers
+u_aligner   inferred ICGx1_ASAP7_75t_R  clockgate$_1          window, band, frac, gain_i and
+                                                              gain_q settings (40 bits)
+u_basis     unit     ICGx2_ASAP7_75t_SL u_clock_gate.u_icg    1,826 registers
+u_gram      unit     ICGx2_ASAP7_75t_SL u_clock_gate.u_icg    1,392 registers
+u_solver    unit     ICGx2_ASAP7_75t_SL u_clock_gate.u_icg    3,444 registers
+u_solver    inferred ICGx1_ASAP7_75t_R  clockgate$_1          sweeps, band and floor settings
+                                                              (21 bits)
+u_cap0_ref0 macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap0_ref0 inferred ICGx1_ASAP7_75t_R  clockgate$_1 (top)    rdata (64 bits)
+u_cap0_ref1 macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap0_ref1 inferred ICGx1_ASAP7_75t_R  clockgate$_4 (top)    rdata (64 bits)
+u_cap0_obs  macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap0_obs  inferred ICGx1_ASAP7_75t_R  clockgate$_5 (top)    rdata (64 bits)
+u_cap1_ref0 macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap1_ref0 inferred ICGx1_ASAP7_75t_R  clockgate$_3 (top)    rdata (64 bits)
+u_cap1_ref1 macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap1_ref1 inferred ICGx1_ASAP7_75t_R  clockgate$_2 (top)    rdata (64 bits)
+u_cap1_obs  macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_cap1_obs  inferred ICGx1_ASAP7_75t_R  clockgate$_6 (top)    rdata (64 bits)
+u_sums0     macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_sums0     inferred ICGx1_ASAP7_75t_R  clockgate$_8 (top)    rdata (128 bits)
+u_sums1     macro    ICGx2_ASAP7_75t_SL u_macro_gate.u_icg    the macro's clock pin
+u_sums1     inferred ICGx1_ASAP7_75t_R  clockgate$_7 (top)    rdata (128 bits)
+=========== ======== ================== ===================== ================================
+
+The wrappers are flattened by synthesis, so the gates of their read
+registers take names at the top. Each gate's enable is a register or the
+enable logic of its bank, launched on the core clock one edge ahead of the
+edge that it passes. The macro gates' enable is the wrapper's
+``request_ce`` itself. The gates add no cycle and no port, flop or
+crossing, so the 12 scan chains keep their lengths.
+
+14.6 Outline
+------------
+
+Release 1.3 keeps release 1.2's die (223.56 x 149.04 um), pins, pin order
+and macro placement. Gating removes the hold gates in front of the gated
+bits, so the starting utilisation of the scan-swapped gated netlist on that
+die is 53.53%, against 53.93% in release 1.2. It stays within the 54% and
+1.0 point of the floorplan check, so the floorplan's own sizing gives the
+same die and the LEF view stays that of release 1.2.
