@@ -230,3 +230,56 @@ eco_fail_once`` on the spoilt inputs of tests/eco), which cover E-3, E-L3
 and E-L4, are in commit b9b5798 and not in the current tree. No sign-off
 or CI run of release 1.3 is recorded yet, so the states above are release
 1.2's.
+
+6. Review of the power recovery
+===============================
+
+The second change after release 1.2 gates the clocks of the SRAM macros and
+of the register banks that load rarely (specification 14). The review read
+the plan of the change against the requirements and the rest of the plan,
+and worked a gated macro access, the fold's read-modify-write, the sums
+clear, the aligner's write-back, a core reset alone, scan shift and capture,
+and the gating and macro hold checks through it without a fault. It found
+the cases of the following table. The states are those of the whole
+sign-off of the gated layout in the work tree (run gating-01) and of the
+clean release run (run release-05).
+
+===== ================================================ ======== ================================================== ============================== ===========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ===========
+P-1   The power figure counts every macro twice, and a serious  The figure judged is power_mw less the 28.0 mW     goal core_power_mw of the      passing
+      target on it is met by the wrong term. Of                 estimate (core_power_mw), counted once and marked  sign-off configuration (19.265
+      release 1.2's 63.74 mW, 28.0 mW are the IR                as an estimate. The bar is 25% below the baseline, mW, at most 20.87), runs
+      estimates of the macros, added to their own               and the goal is the planned figure, set before the gating-01 and release-05
+      Liberty power of 20.47 mW. A 15% cut needs 9.74           first layout (specification 14.1 and 14.4).
+      mW, which registers and clock trees (10.92 mW)            power_mw is reported beside it
+      cannot give
+P-2   Part of the saving would come from the bench's   serious  The baseline is release 1.2's figure less the      make power_baseline on run     passing
+      macro noise. Every idle macro edge makes the              power of that activity, taken from release 1.2's   release-04 (specification
+      bench's model drive rd_out, so up to 640 bits             instance power and stated (0.018 mW, baseline      14.1)
+      toggle into the read registers' muxes, and a              35.723 mW)
+      gated macro never draws that power
+P-3   A macro gate stuck open passes every bench run.  serious  The gate's enable is the wrapper's request_ce      make macro_clock (RTL) and     passing on
+      With its enable tied to 1 the macro is clocked            register itself. A test of the project's own       macro_clock_netlist, make      RTL, see
+      every cycle, as in release 1.2                            watches every macro clock pin through the workload macro_clock_fail_once, the     below
+                                                                and fails on an edge without ce_in. The testbench  core_power_mw goal
+                                                                is locked, so the test stands outside it
+P-4   Synthesis clock gating without a scope nests     serious  Inferred gates only on the banks of specification  clock_gates.py in the          passing
+      gates and reaches the capture tree. A trial               14.3, on the ungated core clock, one level. The    floorplan holder (CI) and the
+      without a scope put 436 gates behind unit gates           capture and ring domains, synchronisers and        layout measures, the clock
+                                                                crossings are left out. The table of gates by unit tree measures of make measures
+                                                                is specification 14.5
+P-5   Keeping the outline can move the starting        lesser   Starting utilisation computed on the gated netlist floorplan_size.py (floorplan   passing
+      utilisation off 54%, since gating removes a hold          before the LEF is promised: 53.53% on release      holder), LEF compared with
+      gate in front of each gated bit                           1.2's die, within 54% and 1.0 point                release 1.2's
+===== ================================================ ======== ================================================== ============================== ===========
+
+The trial of P-4 was a synthesis of release 1.3's RTL with clock gating on
+every core bank of 4 bits or more and no scope. It gave 557 gates for 3,232
+bits, 436 of them behind the unit gates of the solver, aligner and basis
+generator, and split each 64-bit read register over 11 gates. The scope of ``tools/synth.tcl``
+names the banks and allows up to 128 bits a gate, which gave 10 gates for
+701 bits. The watch of P-3 was seen to fail on a copy of the RTL whose
+256x64 wrapper holds its macro gate open: the testbench still passed, and
+the watch counted 2,135,508 edges without ``ce_in`` on the six 256x64
+macros.
