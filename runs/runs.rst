@@ -29,6 +29,7 @@ route-07    92c1ad7    GDS, flow and measures    +29.1f  0     +9.9f  0        0
 release-03  7852583    GDS, full sign-off (8)    +39.4   0     +9.4   0        0     70,739
 eco-01      c1a90a0    ECO, full sign-off (9)    +39.5   0     +9.4   0        0     70,745
 release-04  87a69e7    both, full sign-off (10)  +39.5   0     +9.4   0        0     70,745
+gating-01   cab85f2    GDS, full sign-off (11)   +41.4   0     +11.6  0        0     69,466
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -52,6 +53,10 @@ modes at FF.
 (10) ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
 release 1.1's layout and the ECO, both configurations SIGNOFF PASS.
 Figures are those of the ECO layout; release 1.1's equal run release-03's.
+(11) The clock gating of release 1.3 in the work tree, layout built from
+the sources of commit 001aa06 (the flow's inputs are unchanged up to
+cab85f2): every check passed but the record, whose figures were release
+1.2's. Hold is the worst over the three modes at FF.
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
