@@ -753,24 +753,26 @@ VSS 175    125    M9    169.56, 175.96, 182.36
 
 The static IR drop of the routed layout at the workload's power is given in
 the following table. It comes from the power and ir checks of run
-release-03 (commit 7852583) at the typical corner (0.70 V), read by
-``tests/analysis/ir_map.py``. The macro power in it rests on estimates, so
-the drop is an estimate too.
+gating-01, the gated layout of release 1.3, at the typical corner
+(0.70 V), read by ``tests/analysis/ir_map.py``. The macro power in it rests
+on estimates, so the drop is an estimate too.
 
 ==== ========== ====== =============== ============================ =========
 rail worst drop share  place (um)      at                           mean drop
 ==== ========== ====== =============== ============================ =========
-VDD  16.7 mV    2.39%  (213.0, 104.8)  supply pin of                6.9 mV
+VDD  11.7 mV    1.67%  (213.0, 104.8)  supply pin of                5.2 mV
                                        ``u_sums1.u_macro``
-VSS  14.4 mV    2.05%  (122.5, 22.9)   supply pin of                5.4 mV
-                                       ``u_cap0_obs.u_macro``
+VSS  10.0 mV    1.43%  (41.6, 13.5)    supply pin of a core clock   4.1 mV
+                                       leaf buffer
 ==== ========== ====== =============== ============================ =========
 
-The power in this analysis is 63.7 mW. Of it, 48.5 mW is macro power: the
+The power in this analysis is 47.3 mW. Of it, 32.9 mW is macro power: the
 requirements' estimate of 3 mW a 256x64 macro and 5 mW a 256x128 macro
 (28.0 mW), which the power check adds to the macros' own Liberty power
-(20.5 mW at the workload's activity). Both parts rest on the macros'
-typical-only views.
+(4.9 mW at the workload's activity, since each macro is clocked only in
+the cycles in which it reads or writes). Both parts rest on the macros'
+typical-only views. Release 1.2 drew 63.7 mW and dropped 2.39% on VDD and
+2.05% on VSS.
 
 The block's limit is 3% of the supply per rail at its own level. The chip's
 drops above the block's M9 add to these, so the chip must share the 3%
