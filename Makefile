@@ -15,6 +15,7 @@
 # make macro_clock  every macro clock pin watched through the workload run
 # make macro_clock_netlist  the same on a netlist, NETLIST=build/pnr/final.v
 # make macro_clock_fail_once  that watch on a gate tied open, must fail
+# make macro_clock_netlist_fail_once  the netlist watch on a gate tied open
 # make test       what CI runs
 # make signoff    the whole sign-off, then the project's own checks on the
 #                 routed layout
@@ -250,14 +251,15 @@ rate_mux_stop_fail_once:
 
 # Macro clock pins watched through the bench's workload run: an edge
 # without ce_in in function mode fails, on the RTL and on a netlist.
-.PHONY: macro_clock macro_clock_netlist macro_clock_fail_once
+.PHONY: macro_clock macro_clock_netlist macro_clock_fail_once macro_clock_netlist_fail_once
 
 MACRO_CLOCK_THREADS ?= 4
 NETLIST ?= $(PNR_DIR)/final.v
 
-# The synthesised netlist took 17 minutes to build, and its workload run
-# outlasted 30 minutes on one thread, so a netlist run is given three hours.
-MACRO_CLOCK_NETLIST_TIMEOUT ?= 10800
+# On the routed netlist, with two such runs side by side on two threads each,
+# flattening took about a minute, the build 14 minutes and the workload run
+# under 3 minutes. The run alone is given 30 minutes.
+MACRO_CLOCK_NETLIST_TIMEOUT ?= 1800
 
 macro_clock:
 	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
@@ -284,6 +286,24 @@ macro_clock_fail_once:
 	grep -q "^macro_clock: FAIL, [0-9]* macro clock edges without ce_in" $$log \
 	    || { echo "macro_clock_fail_once: stopped without its edge count"; tail -5 $$log; exit 1; }; \
 	echo "macro_clock_fail_once: the open gate fails as it must"; grep -hE "^ |^macro_clock: " $$log
+
+# The netlist watch on a copy of the netlist whose cap0_ref0 macro gate has
+# its enable tied high
+MACRO_CLOCK_NETLIST_SPOILT := $(BUILD_DIR)/macro_clock_netlist_spoilt
+
+macro_clock_netlist_fail_once: $(NETLIST)
+	@rm -rf $(MACRO_CLOCK_NETLIST_SPOILT)
+	@mkdir -p $(MACRO_CLOCK_NETLIST_SPOILT)
+	sed 's|^\(\s*ICGx\w* \\u_cap0_ref0\.u_macro_gate\.u_icg\s*(\.ENA(\)[^)]*)|\11'"'"'b1)|' \
+	    $(NETLIST) > $(MACRO_CLOCK_NETLIST_SPOILT)/final.v
+	@if cmp -s $(NETLIST) $(MACRO_CLOCK_NETLIST_SPOILT)/final.v; then echo "macro_clock_netlist_fail_once: the spoilt netlist equals the netlist"; exit 1; fi
+	@log=$(MACRO_CLOCK_NETLIST_SPOILT)/watch.log; \
+	if env THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
+	    tests/macro_clock/run.sh $(MACRO_CLOCK_NETLIST_SPOILT)/build $(MACRO_CLOCK_NETLIST_SPOILT)/final.v > $$log 2>&1; then \
+	    echo "macro_clock_netlist_fail_once: the open gate passed"; exit 1; fi; \
+	grep -q "^macro_clock: FAIL, [0-9]* macro clock edges without ce_in" $$log \
+	    || { echo "macro_clock_netlist_fail_once: stopped without its edge count"; tail -5 $$log; exit 1; }; \
+	echo "macro_clock_netlist_fail_once: the open gate fails as it must"; grep -hE "^ |^macro_clock: " $$log
 
 # Floorplan, pins, layers, keep-outs, scan chains and clock gates of the
 # globally placed and stitched design, and the starting utilisation of the

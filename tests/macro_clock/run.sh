@@ -4,9 +4,10 @@
 # ============================================================================
 # Usage: run.sh BUILD_DIR [NETLIST]
 #   BUILD_DIR  folder for the cell models, the simulator and its logs
-#   NETLIST    flat netlist to run in place of the RTL
+#   NETLIST    gate netlist to run in place of the RTL
 # Environment: MACRO_CLOCK_RTL_DIR (default rtl), THREADS (default 4),
-#   BUILD_TIMEOUT and RUN_TIMEOUT in seconds (default 3600 and 1800).
+#   BUILD_TIMEOUT and RUN_TIMEOUT in seconds (default 3600 and 1800),
+#   LIBERTY_DIR for a netlist (default the kit's NLDM folder).
 #
 # Exits 0 only when the workload passes and each of the eight macros saw
 # enabled edges and no other edge in function mode.
@@ -27,7 +28,11 @@ build_timeout=${BUILD_TIMEOUT:-3600}
 run_timeout=${RUN_TIMEOUT:-1800}
 expected_macros=8
 
-for tool in verilator python3 stdbuf; do
+tools=(verilator python3 stdbuf)
+if [ -n "$netlist" ]; then
+    tools+=(yosys)
+fi
+for tool in "${tools[@]}"; do
     if ! command -v "$tool" > /dev/null 2>&1; then
         echo "macro_clock: FAIL, $tool is not installed"
         exit 1
@@ -48,31 +53,51 @@ cd "$root"
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
-if [ -n "$netlist" ]; then
-    design_sources=("$netlist")
-else
+if [ -z "$netlist" ]; then
     design_sources=()
     for file in "${design_files[@]}"; do
         design_sources+=("$rtl_dir/$(basename "$file")")
     done
-fi
-for file in "${design_sources[@]}"; do
-    if [ ! -f "$file" ]; then
-        echo "macro_clock: FAIL, no design file $file"
+    for file in "${design_sources[@]}"; do
+        if [ ! -f "$file" ]; then
+            echo "macro_clock: FAIL, no design file $file"
+            exit 1
+        fi
+    done
+
+    # Cell models for every kit cell that the design names; the model script
+    # takes one file, so the RTL is joined for it.
+    cat "${design_sources[@]}" > "$build/design_cells.v"
+    if ! python3 tests/scan_flush/kit_models.py "$build/design_cells.v" "$build/cells.v"; then
+        echo "macro_clock: FAIL, the kit cell models could not be made"
         exit 1
     fi
-done
-
-# Cell models for every kit cell that the design names; the model script
-# takes one file, so the RTL is joined for it.
-cat "${design_sources[@]}" > "$build/design_cells.v"
-if ! python3 tests/scan_flush/kit_models.py "$build/design_cells.v" "$build/cells.v"; then
-    echo "macro_clock: FAIL, the kit cell models could not be made"
-    exit 1
-fi
-if ! grep -q "^module ICGx2_ASAP7_75t_SL" "$build/cells.v"; then
-    echo "macro_clock: FAIL, no model of the macro gates' cell in $build/cells.v"
-    exit 1
+    if ! grep -q "^module ICGx2_ASAP7_75t_SL" "$build/cells.v"; then
+        echo "macro_clock: FAIL, no model of the macro gates' cell in $build/cells.v"
+        exit 1
+    fi
+    design_sources+=("$build/cells.v")
+else
+    # Netlist as one module of gates from the cells' Liberty functions, with
+    # the clock gates on the test's own model
+    flat_netlist="$build/flat_netlist.v"
+    liberty_dir=${LIBERTY_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM}
+    flatten_start=$SECONDS
+    rm -f "$flat_netlist"
+    if ! NETLIST="$netlist" FLAT_NETLIST="$flat_netlist" LIBERTY_DIR="$liberty_dir" \
+            timeout "$build_timeout" yosys -q -l "$build/flatten.log" \
+            -c tests/macro_clock/flatten_netlist.tcl > /dev/null 2>&1; then
+        grep -iE "error" "$build/flatten.log" | tail -5 || true
+        echo "macro_clock: FAIL, the netlist could not be flattened (see $build/flatten.log)"
+        exit 1
+    fi
+    clock_gates=$(grep -c "^ *kit_clock_gate " "$flat_netlist" || true)
+    if [ "$clock_gates" -lt "$expected_macros" ]; then
+        echo "macro_clock: FAIL, $clock_gates clock gates in the flat netlist, $expected_macros macro gates expected"
+        exit 1
+    fi
+    echo "macro_clock: netlist flattened in $((SECONDS - flatten_start)) s, $clock_gates clock gates"
+    design_sources=("$flat_netlist" tests/macro_clock/clock_gate_model.v)
 fi
 
 # ----------------------------------------------------------------------------
@@ -85,7 +110,7 @@ if ! timeout "$build_timeout" verilator --binary --timing -j "$threads" \
         --top-module lychee_orx_tb --timescale 1ns/1ps -I"$root" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
         -O1 -CFLAGS -O1 --Mdir "$build/obj" -o lychee_orx_tb \
-        "${bench_files[@]}" "${design_sources[@]}" "$build/cells.v" \
+        "${bench_files[@]}" "${design_sources[@]}" \
         tests/macro_clock/macro_clock_watch.sv > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
     echo "macro_clock: FAIL, the bench did not build (see $build/build.log)"

@@ -1,0 +1,42 @@
+# ============================================================================
+# flatten_netlist.tcl : routed netlist as one module of gates
+# ============================================================================
+# Run as: yosys -c flatten_netlist.tcl, with NETLIST, FLAT_NETLIST and
+# LIBERTY_DIR in the environment.
+
+yosys -import
+
+set netlist      $::env(NETLIST)
+set flat_netlist $::env(FLAT_NETLIST)
+set liberty_dir  $::env(LIBERTY_DIR)
+
+# ----------------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------------
+# Functions are equal across corners, so the typical files are read. The
+# clock gates have no function in Liberty and are skipped here, then mapped
+# onto the test's own model below.
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA INVBUF SIMPLE SEQ} {
+        set files [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+        if {[llength $files] != 1} {
+            error "flatten_netlist: [llength $files] Liberty files for ${group} ${vt}"
+        }
+        read_liberty -ignore_miss_func [lindex $files 0]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+read_verilog $netlist
+delete t:FILLER* t:TAPCELL* t:DECAP*
+chtype -set kit_clock_gate t:ICGx*_ASAP7_75t_*
+
+# The macros stay as instances of the testbench's models. Any other cell
+# without a function is left unknown here, so the simulator build fails on it.
+hierarchy -top lychee_orx
+flatten -noscopeinfo
+opt_clean -purge
+stat
+write_verilog -noattr $flat_netlist
