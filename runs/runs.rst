@@ -93,4 +93,5 @@ handoff-02      release-03 hand-off views and their checks
 handoff-03      eco-01     hand-off views of the ECO layout, LEF against release 1.1's
 handoff-04      gating-01  hand-off views of the gated layout, LEF against release 1.2's
 mutants-03      --         mutant check, the four control-logic survivors
+macro-clock-01  gating-01  macro clock pins watched through the workload, RTL and routed netlist
 =============== ========== ===================================================
