@@ -259,11 +259,11 @@ P-2   Part of the saving would come from the bench's   serious  The baseline is 
       bench's model drive rd_out, so up to 640 bits             instance power and stated (0.018 mW, baseline      14.1)
       toggle into the read registers' muxes, and a              35.723 mW)
       gated macro never draws that power
-P-3   A macro gate stuck open passes every bench run.  serious  The gate's enable is the wrapper's request_ce      make macro_clock (RTL) and     passing on
-      With its enable tied to 1 the macro is clocked            register itself. A test of the project's own       macro_clock_netlist, make      RTL, see
-      every cycle, as in release 1.2                            watches every macro clock pin through the workload macro_clock_fail_once, the     below
-                                                                and fails on an edge without ce_in. The testbench  core_power_mw goal
-                                                                is locked, so the test stands outside it
+P-3   A macro gate stuck open passes every bench run.  serious  The gate's enable is the wrapper's request_ce      make macro_clock (RTL) and     passing
+      With its enable tied to 1 the macro is clocked            register itself. A test of the project's own       macro_clock_netlist (routed
+      every cycle, as in release 1.2                            watches every macro clock pin through the workload netlist), both fail-once
+                                                                and fails on an edge without ce_in. The testbench  targets, the core_power_mw
+                                                                is locked, so the test stands outside it           goal (run macro-clock-01)
 P-4   Synthesis clock gating without a scope nests     serious  Inferred gates only on the banks of specification  clock_gates.py in the          passing
       gates and reaches the capture tree. A trial               14.3, on the ungated core clock, one level. The    floorplan holder (CI) and the
       without a scope put 436 gates behind unit gates           capture and ring domains, synchronisers and        layout measures, the clock
@@ -282,4 +282,6 @@ names the banks and allows up to 128 bits a gate, which gave 10 gates for
 701 bits. The watch of P-3 was seen to fail on a copy of the RTL whose
 256x64 wrapper holds its macro gate open: the testbench still passed, and
 the watch counted 2,135,508 edges without ``ce_in`` on the six 256x64
-macros.
+macros. On the routed netlist it found no such edge, and a copy of that
+netlist with one gate's enable tied high failed with 353,756 edges (run
+macro-clock-01).
