@@ -1036,3 +1036,31 @@ bits, so the starting utilisation of the scan-swapped gated netlist on that
 die is 53.53%, against 53.93% in release 1.2. It stays within the 54% and
 1.0 point of the floorplan check, so the floorplan's own sizing gives the
 same die and the LEF view stays that of release 1.2.
+
+14.7 Results
+------------
+
+The gated layout was built from synthesis and signed off whole in run
+gating-01. Its power of the workload against the baseline and the planned
+figure of section 14.4 is given in the following table, in mW. Every figure
+is an estimate, since the macros have typical-only views.
+
+================= ======== ======= =======
+group             baseline planned gated
+================= ======== ======= =======
+macros            20.456   4.951   4.947
+core registers    7.935    7.670   7.368
+core clock trees  2.673    3.350   2.464
+core logic        3.775    3.964   3.548
+capture and ring  0.884    0.928   0.938
+core_power_mw     35.723   20.863  19.265
+================= ======== ======= =======
+
+``core_power_mw`` is 46.1% below the baseline, within the goal of 20.87 mW
+and the bar of 26.79 mW, and ``power_mw`` fell from 63.74 to 47.27 mW. The
+capture and ring group drew 0.010 mW more than its planned share, since the
+allowance of 5% did not cover the new layout's capture tree. Setup slack at
+SS is +41.4 ps and hold slack at FF +11.6 ps in every mode, and every
+gate's enable has +650 ps of setup and +89.5 ps of hold or more. The core
+tree's skew rose from 15.8 to 28.1 ps at SS and its insertion from 239.3 to
+251.1 ps, within the limits of section 9.3.
