@@ -1058,8 +1058,8 @@ core_power_mw     35.723   20.863  19.265
 
 ``core_power_mw`` is 46.1% below the baseline, within the goal of 20.87 mW
 and the bar of 26.79 mW, and ``power_mw`` fell from 63.74 to 47.27 mW. The
-capture and ring group drew 0.010 mW more than its planned share, since the
-allowance of 5% did not cover the new layout's capture tree. Setup slack at
+capture and ring group drew 0.010 mW more than its planned share, of
+which its capture clock tree drew 0.331 mW. Only the total is a goal. Setup slack at
 SS is +41.4 ps and hold slack at FF +11.6 ps in every mode, and every
 gate's enable has +650 ps of setup and +89.5 ps of hold or more. The core
 tree's skew rose from 15.8 to 28.1 ps at SS and its insertion from 239.3 to
