@@ -9,6 +9,8 @@
 # make early      sign-off's early check on the placed design
 # make measures   the project's own measurements on the routed layout
 # make scan_flush shift simulation through every scan chain
+# make power_estimate  workload power of a placed stage at TT, by group
+# make power_estimate_fail_once  that estimate on spoilt inputs, all must fail
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
 # make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
@@ -184,6 +186,7 @@ exceptions: $(PNR_DIR)/$(REACH_STAGE).odb
 # Routing and the later stages
 include mk/route.mk
 include mk/analysis.mk
+include mk/power.mk
 
 # ----------------------------------------------------------------------------
 # Checks
