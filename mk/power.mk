@@ -25,8 +25,15 @@ env $(POWER_ENV) SAIF=$(1) BENCH_LOG=$(2) POWER_REPORT=$(3) timeout $(STAGE_TIME
     $(PNR_RUN) tests/power_estimate/power_estimate.tcl > $(4) 2>&1
 endef
 
-power_estimate: $(POWER_NETLIST) $(POWER_DATABASE)
+POWER_ACTIVITY_FILES := $(wildcard tests/power_estimate/*.sh tests/power_estimate/*.py tests/power_estimate/*.sv \
+                        tests/power_estimate/*.vlt) tests/scan_flush/kit_models.py
+
+# The gate-level build takes many minutes, so the activity is kept until the
+# netlist or the files that make it change.
+$(POWER_DIR)/activity/activity.saif: $(POWER_NETLIST) $(POWER_ACTIVITY_FILES)
 	THREADS=$(POWER_THREADS) tests/power_estimate/activity.sh $(POWER_NETLIST) $(POWER_DIR)/activity
+
+power_estimate: $(POWER_DIR)/activity/activity.saif $(POWER_DATABASE)
 	$(call power_run,$(POWER_DIR)/activity/activity.saif,$(POWER_DIR)/activity/run.log,$(POWER_DIR)/power.txt,$(POWER_DIR)/power.log) \
 	    || { tail -30 $(POWER_DIR)/power.log; exit 1; }
 	@grep -h "^power_estimate: " $(POWER_DIR)/power.log

@@ -36,6 +36,10 @@ rm -f "$build/activity.saif" "$build/nets.saif" "$build/run.log"
 # ----------------------------------------------------------------------------
 python3 "$root/tests/scan_flush/kit_models.py" "$netlist" "$build/cells.v"
 
+# Fill, decap and tap cells have no pins and no function; a routed netlist
+# holds several hundred thousand of them, which only slow the build.
+grep -Ev '^\s*(FILLER|DECAP|TAPCELL)\w* \S+ \(\);$' "$netlist" > "$build/netlist.v"
+
 # The netlist names its nets _NNN_, which the simulator leaves out of a trace
 # unless --trace-underscore is given. The testbench and the dump module are
 # both top modules, so no --top-module is given.
@@ -47,7 +51,7 @@ if ! timeout "$run_timeout" verilator --binary --timing --trace-saif --trace-und
         "$root/tests/power_estimate/trace.vlt" \
         "$root/tb/orx_tb_pkg.sv" "$root/tb/models/fakeram_256x64.v" "$root/tb/models/fakeram_256x128.v" \
         "$root/tb/lychee_orx_tb.sv" "$root/tests/power_estimate/saif_dump.sv" \
-        "$netlist" "$build/cells.v" \
+        "$build/netlist.v" "$build/cells.v" \
         > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
     echo "activity: the simulator did not build (see $build/build.log)" >&2

@@ -4,8 +4,9 @@
 # ============================================================================
 """Usage: pin_activity.py NETLIST NET_SAIF PIN_SAIF [SCOPE]
 
-The simulation traces the nets of the flat netlist only, because tracing
-every port of every cell model made the run many times slower. The router
+The simulation traces the nets of the flat netlist only. A trace of every
+signal of every cell model had not finished the workload after 45 minutes
+of simulation on the placed trial netlist. The router
 reads activity by instance and pin, so each connected pin of each instance
 is written here with the record of its net. In a zero-delay simulation a
 pin toggles exactly as its net does. SCOPE is the design's instance in
