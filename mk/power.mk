@@ -26,7 +26,8 @@ env $(POWER_ENV) SAIF=$(1) BENCH_LOG=$(2) POWER_REPORT=$(3) timeout $(STAGE_TIME
 endef
 
 POWER_ACTIVITY_FILES := $(wildcard tests/power_estimate/*.sh tests/power_estimate/*.py tests/power_estimate/*.sv \
-                        tests/power_estimate/*.vlt) tests/scan_flush/kit_models.py
+                        tests/power_estimate/*.vlt) \
+                        tests/macro_clock/flatten_netlist.tcl tests/macro_clock/clock_gate_model.v
 
 # The gate-level build takes many minutes, so the activity is kept until the
 # netlist or the files that make it change.
@@ -38,8 +39,9 @@ power_estimate: $(POWER_DIR)/activity/activity.saif $(POWER_DATABASE)
 	    || { tail -30 $(POWER_DIR)/power.log; exit 1; }
 	@grep -h "^power_estimate: " $(POWER_DIR)/power.log
 
-# An activity file that holds its header alone, and the workload log with
-# its pass line taken out. Both start from the activity of power_estimate.
+# An activity file that holds its header and the design's scope alone, one
+# without the macros' clock pins, and the workload log with its pass line
+# taken out. All start from the activity of power_estimate.
 POWER_SPOILT := $(POWER_DIR)/spoilt
 
 power_estimate_fail_once: $(POWER_DATABASE)
@@ -47,11 +49,12 @@ power_estimate_fail_once: $(POWER_DATABASE)
 	@rm -rf $(POWER_SPOILT)
 	@mkdir -p $(POWER_SPOILT)
 	sed '/(INSTANCE/,$$d' $(POWER_DIR)/activity/activity.saif > $(POWER_SPOILT)/empty.saif
-	echo ")" >> $(POWER_SPOILT)/empty.saif
+	printf ' (INSTANCE lychee_orx_tb\n  (INSTANCE dut\n   (NET\n   )\n  )\n )\n)\n' >> $(POWER_SPOILT)/empty.saif
+	grep -v '^ *(clk ' $(POWER_DIR)/activity/activity.saif > $(POWER_SPOILT)/no_macro_clock.saif
 	sed 's/^BENCH PASS$$/BENCH FAIL/' $(POWER_DIR)/activity/run.log > $(POWER_SPOILT)/failed.log
-	@for spoil in empty failed; do \
+	@for spoil in empty no_macro_clock failed; do \
 	    saif=$(POWER_DIR)/activity/activity.saif; bench_log=$(POWER_DIR)/activity/run.log; \
-	    if [ $$spoil = empty ]; then saif=$(POWER_SPOILT)/empty.saif; else bench_log=$(POWER_SPOILT)/failed.log; fi; \
+	    if [ $$spoil = failed ]; then bench_log=$(POWER_SPOILT)/failed.log; else saif=$(POWER_SPOILT)/$$spoil.saif; fi; \
 	    if cmp -s $$saif $(POWER_DIR)/activity/activity.saif && cmp -s $$bench_log $(POWER_DIR)/activity/run.log; then \
 	        echo "power_estimate_fail_once: $$spoil spoilt nothing"; exit 1; fi; \
 	    log=$(POWER_SPOILT)/$$spoil.log; \

@@ -2,7 +2,7 @@
 # flatten_netlist.tcl : routed netlist as one module of gates
 # ============================================================================
 # Run as: yosys -c flatten_netlist.tcl, with NETLIST, FLAT_NETLIST and
-# LIBERTY_DIR in the environment.
+# LIBERTY_DIR in the environment, and KEEP_NETS=1 to keep every wire name.
 
 yosys -import
 
@@ -36,6 +36,13 @@ chtype -set kit_clock_gate t:ICGx*_ASAP7_75t_*
 # The macros stay as instances of the testbench's models. Any other cell
 # without a function is left unknown here, so the simulator build fails on it.
 hierarchy -top lychee_orx
+
+# After the purge a net keeps one name, not always the netlist's own. An
+# activity trace must name every net as the layout does, so with KEEP_NETS
+# the netlist's wires are marked to be kept.
+if {[info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) eq "1"} {
+    setattr -set keep 1 lychee_orx/w:*
+}
 flatten -noscopeinfo
 opt_clean -purge
 stat

@@ -3,7 +3,8 @@
 # activity.sh : workload activity of a stage netlist in Verilator
 # ============================================================================
 # Usage: activity.sh NETLIST BUILD_DIR
-# Environment: THREADS (default 4), RUN_TIMEOUT in seconds (default 3600).
+# Environment: THREADS (default 4), RUN_TIMEOUT in seconds (default 3600),
+# LIBERTY_DIR (default the kit's NLDM folder).
 
 set -euo pipefail
 
@@ -18,7 +19,7 @@ build=$(realpath -m "$2")
 threads=${THREADS:-4}
 run_timeout=${RUN_TIMEOUT:-3600}
 
-for tool in verilator python3; do
+for tool in yosys verilator python3; do
     if ! command -v "$tool" > /dev/null 2>&1; then
         echo "activity: $tool is not installed" >&2
         exit 1
@@ -32,39 +33,87 @@ mkdir -p "$build"
 rm -f "$build/activity.saif" "$build/nets.saif" "$build/run.log"
 
 # ----------------------------------------------------------------------------
-# Cell models and simulator
+# Flat netlist
 # ----------------------------------------------------------------------------
-python3 "$root/tests/scan_flush/kit_models.py" "$netlist" "$build/cells.v"
+# The netlist becomes one module of gates from the cells' Liberty functions,
+# with the clock gates on the macro clock watch's latch model. Fill, decap
+# and tap cells are dropped there.
+liberty_dir=${LIBERTY_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM}
+flat_netlist="$build/flat_netlist.v"
+rm -f "$flat_netlist"
+flatten_start=$SECONDS
+if ! KEEP_NETS=1 NETLIST="$netlist" FLAT_NETLIST="$flat_netlist" LIBERTY_DIR="$liberty_dir" \
+        timeout "$run_timeout" yosys -q -l "$build/flatten.log" \
+        -c "$root/tests/macro_clock/flatten_netlist.tcl" > /dev/null 2>&1; then
+    grep -i "error" "$build/flatten.log" | tail -5 || true
+    echo "activity: the netlist could not be flattened (see $build/flatten.log)" >&2
+    exit 1
+fi
+echo "activity: netlist flattened in $((SECONDS - flatten_start)) s"
 
-# Fill, decap and tap cells have no pins and no function; a routed netlist
-# holds several hundred thousand of them, which only slow the build.
-grep -Ev '^\s*(FILLER|DECAP|TAPCELL)\w* \S+ \(\);$' "$netlist" > "$build/netlist.v"
+# The cells' functions leave some 450,000 inner nodes, named _NNN_ like the
+# netlist's own nets. Tracing them all would swamp the build, so every wire
+# that the stage netlist does not declare is put out of the trace.
+awk '
+    function declared(line,    fields, count) {
+        sub(/;.*/, "", line)
+        count = split(line, fields)
+        return fields[count]
+    }
+    FNR == NR {
+        if ($1 == "wire" || $1 == "input" || $1 == "output" || $1 == "inout")
+            own[declared($0)] = 1
+        next
+    }
+    {
+        inner = ($1 == "wire" || $1 == "reg") && /;[ \t]*$/ && !(declared($0) in own)
+        if (inner && !off)
+            print "/*verilator tracing_off*/"
+        else if (!inner && off)
+            print "/*verilator tracing_on*/"
+        off = inner
+        print
+    }
+' "$netlist" "$flat_netlist" > "$build/traced_netlist.v"
+traced=$(grep -Ec '^\s*(wire|reg)\s' "$build/traced_netlist.v" || true)
+hidden=$(awk '/tracing_off/ { off = 1; next } /tracing_on/ { off = 0; next } off && ($1 == "wire" || $1 == "reg")' "$build/traced_netlist.v" | wc -l)
+echo "activity: $((traced - hidden)) of $traced wires traced"
 
+# ----------------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------------
 # The netlist names its nets _NNN_, which the simulator leaves out of a trace
 # unless --trace-underscore is given. The testbench and the dump module are
 # both top modules, so no --top-module is given.
+# The trace's start-up files are compiled without optimization. At -O1 each
+# of them took more than three minutes, and they run once.
 rm -rf "$build/obj_dir"
+build_start=$SECONDS
 if ! timeout "$run_timeout" verilator --binary --timing --trace-saif --trace-underscore \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-MULTITOP -Wno-ZERODLY \
-        -O1 -CFLAGS -O1 -j "$threads" --timescale 1ns/1ps -I"$root" \
+        -O1 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1 \
+        -j "$threads" --timescale 1ns/1ps -I"$root" \
         --Mdir "$build/obj_dir" -o workload \
         "$root/tests/power_estimate/trace.vlt" \
         "$root/tb/orx_tb_pkg.sv" "$root/tb/models/fakeram_256x64.v" "$root/tb/models/fakeram_256x128.v" \
         "$root/tb/lychee_orx_tb.sv" "$root/tests/power_estimate/saif_dump.sv" \
-        "$build/netlist.v" "$build/cells.v" \
+        "$build/traced_netlist.v" "$root/tests/macro_clock/clock_gate_model.v" \
         > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
     echo "activity: the simulator did not build (see $build/build.log)" >&2
     exit 1
 fi
+echo "activity: simulator built in $((SECONDS - build_start)) s"
 
 # ----------------------------------------------------------------------------
 # Workload
 # ----------------------------------------------------------------------------
 cd "$root"
 status=0
+run_start=$SECONDS
 timeout "$run_timeout" "$build/obj_dir/workload" +test=workload +period_ns=1.111 \
     "+saif=$build/nets.saif" > "$build/run.log" 2>&1 || status=$?
+echo "activity: workload run in $((SECONDS - run_start)) s, exit $status"
 grep -E "^(test |FIGURE |BENCH )" "$build/run.log" || true
 
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$build/run.log" \

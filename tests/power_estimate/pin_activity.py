@@ -4,7 +4,9 @@
 # ============================================================================
 """Usage: pin_activity.py NETLIST NET_SAIF PIN_SAIF [SCOPE]
 
-The simulation traces the nets of the flat netlist only. A trace of every
+The simulation traces the nets of the flat netlist only. A bus pin joined
+to a concatenation of nets (the macros' rd_out, wd_in and addr_in) is
+written bit by bit, the first net being the highest bit. A trace of every
 signal of every cell model had not finished the workload after 45 minutes
 of simulation on the placed trial netlist. The router
 reads activity by instance and pin, so each connected pin of each instance
@@ -43,7 +45,14 @@ def read_netlist(path):
         found = INSTANCE.match(statement)
         if not found or found.group(1) in KEYWORDS:
             continue
-        pins = [(pin, plain(net)) for pin, net in PIN.findall(found.group(3)) if net.strip()]
+        pins = []
+        for pin, net in PIN.findall(found.group(3)):
+            net = net.strip()
+            if net.startswith("{") and net.endswith("}"):
+                bits = [bit.strip() for bit in net[1:-1].split(",")]
+                pins += [(f"{pin}[{len(bits) - 1 - index}]", plain(bit)) for index, bit in enumerate(bits)]
+            elif net:
+                pins.append((pin, plain(net)))
         instances.append((plain(found.group(2)), pins))
     if not instances:
         fail(f"{path} holds no instance")
@@ -118,7 +127,7 @@ def main():
             lines = []
             for pin, net in pins:
                 if net in records:
-                    lines.append(indent + f"  ({pin} {records[net]})\n")
+                    lines.append(indent + f"  ({escaped(pin)} {records[net]})\n")
                 elif not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
                     missing.append(f"{name}/{pin} ({net})")
             if lines:

@@ -7,6 +7,6 @@
 // the testbench's own scope, so the activity file holds the netlist's nets.
 // A file-wide tracing_off on the testbench would also drop every instance
 // below it, the design included.
-tracing_off -file "*/cells.v"
+tracing_off -file "*/clock_gate_model.v"
 tracing_off -file "*/tb/models/*"
 tracing_off -scope "lychee_orx_tb" -levels 1
