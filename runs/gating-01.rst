@@ -129,4 +129,5 @@ The macro clock watch ran on the RTL only in this run. Its netlist run,
 with the kit's cell models, had not ended after 30 minutes of simulation.
 The placement power estimate of the flow was not yet in the tree, so the
 gating was judged at placement by the flow's timing and the clock tree
-report alone.
+report alone. The estimate was run on this run's placed stage afterwards
+(run power-01): 17.995 mW, against sign-off's 19.265 mW after routing.
