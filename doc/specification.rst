@@ -1041,7 +1041,8 @@ same die and the LEF view stays that of release 1.2.
 ------------
 
 The gated layout was built from synthesis and signed off whole in run
-gating-01. Its power of the workload against the baseline and the planned
+gating-01, and the clean run release-05 rebuilt it byte for byte and
+signed it off with the same figures. Its power of the workload against the baseline and the planned
 figure of section 14.4 is given in the following table, in mW. Every figure
 is an estimate, since the macros have typical-only views.
 
