@@ -104,4 +104,7 @@ in run macro-clock-01. CI is not part of ``make signoff`` and ran apart
 5. CI
 =====
 
-CI_RESULT
+.ci/run ran with an empty HOME in a clean clone of commit 5fbbac8, whose
+design, flow and checks are those of this run, with the lock beside it. It
+passed, and ``make test`` took 759 s (12 min 41 s in all), within the 20
+minutes that CI is given.

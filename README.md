@@ -10,134 +10,150 @@ sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 lane count is 2.
 
 `SWEEPS = 0` freezes adaptation while captures, folds and status go on.
-Release 1.2 added this coefficient freeze as an ECO, six gates on release
-1.1's routed and filled layout. From release 1.3 on, the freeze is part of
-the sources, and the block is built from them alone. Release 1.3 is in
-progress and not yet released, so the latest signed-off release is 1.2.
+Release 1.3 clocks each SRAM macro only in the cycles in which it reads or
+writes, through a clock gate in its wrapper, and gates ten register banks
+of the core clock that load rarely. Counted once, without the requirements'
+IR estimate of the macros, the workload's power fell from 35.72 to
+19.27 mW. Function, throughput, outline, pins and LEF are those of release
+1.2.
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of release 1.1 (run release-03), which
-release 1.2 keeps but for six gates. The six capture macros sit along the
-south edge in facing pairs, the two sums macros at the north-east corner,
-and the receiver pins on the west edge. runs/lychee_orx_eco.png shows the
-gates of release 1.2's ECO.
+The picture shows the routed layout of release 1.3 (run release-05). The six
+capture macros sit along the south edge in facing pairs, the two sums
+macros at the north-east corner, and the receiver pins on the west edge.
+runs/lychee_orx_gates.png marks the clock gates.
 
-## Targets and results of release 1.2
+## Targets and results of release 1.3
 
 The table gives each target of the requirements against the measured figure
-of release 1.2 (commit b9b5798), with release 1.1's where it differs. It
-stands until a run of release 1.3 replaces it. Figures come from run
-release-04 (runs/release-04.rst), `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of commit 87a69e7, whose design, flow and checks are
-those of commit b9b5798. The run rebuilt release 1.1's layout from
-synthesis, made the ECO on it, and ran the whole sign-off of both
-configurations and the project's own checks on both layouts.
+of release 1.3 (commit 5fbbac8), with release 1.2's in brackets where it
+differs. Figures come from run release-05 (runs/release-05.rst), `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of commit 3ba5d3a, whose
+design, flow and `make signoff` are those of commit 5fbbac8. The run rebuilt the
+layout from synthesis and ran the whole sign-off and the project's own
+checks on it.
 
-| target | limit | measured, release 1.2 (release 1.1) | source |
+| target | limit | measured, release 1.3 (release 1.2) | source |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +39.5 ps (+39.4) in wide and narrow, +978 ps in shift (the reset's recovery) | sign-off slack |
-| hold | SS and FF, every mode | WNS +9.4 ps at FF in all three modes; +23.3 ps at SS | sign-off slack |
-| placed cells | about 50,000 (estimate) | 70,745 (70,739), 1.41 times the plan (LANES = 2) | sign-off placement; tests/measures |
-| SLVT share | at most 35% of cells | 3.00% of cells | tests/measures |
-| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), 53.93% of the scan-swapped netlist | sign-off goals; tests/measures |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +41.4 ps (+39.5) in wide and narrow, +986 ps in shift (the reset's recovery) | sign-off slack |
+| hold | SS and FF, every mode | WNS +11.6 ps (+9.4) at FF in all three modes; +26.8 ps at SS | sign-off slack |
+| placed cells | about 50,000 (estimate) | 69,466 (70,745), 1.39 times the plan (LANES = 2) | tests/measures |
+| SLVT share | at most 35% of cells | 3.90% (3.00%) of cells | tests/measures |
+| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), as release 1.2; 53.53% (53.93%) of the scan-swapped netlist | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | VDD 2.39% (16.7 mV), VSS 2.05% (14.4 mV), at 63.74 mW | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 239.3 ps, capture 215.3 ps (wide) and 214.1 ps (narrow) at SS; 260.2 and 235.8 ps from scan_clk | tests/measures, routed database |
-| clock skew per domain | at most 80 ps | 23.5 ps at most within a tree; scan_clk over all three trees 48.2 ps at SS, 35.4 ps at FF | tests/measures, routed database |
+| static IR drop | at most 3% per rail | VDD 1.67% (2.39%), VSS 1.43% (2.05%), at 47.27 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 251.1 ps (239.3), capture 203.1 ps (wide) and 201.7 ps (narrow) at SS; 274.9 and 228.5 ps from scan_clk | tests/measures, routed database |
+| clock skew per domain | at most 80 ps, to every register and macro clock pin | core 28.1 ps (15.8) at SS, 20.3 ps at FF, 11.2 ps at most in the other trees; scan_clk over all three trees 53.2 ps at SS | tests/measures, routed database |
+| clock gate enables | setup and hold in every mode at SS and FF | all 22 gates timed; worst setup +650 ps, worst hold +89.5 ps (FF) | sign-off slack; tests/measures |
 | scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
 | throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884, at the default SWEEPS | bench run workload |
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
-| lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench, 26 or more a run in the capture-domain simulation) | bench run rate_switch; capture-domain simulation |
+| lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench) | bench run rate_switch; capture-domain simulation |
 | DRC, LVS | no error beyond a stock block's | pass, pass | sign-off drc, lvs |
-| ECO, cells added and removed | at most 12 and 35 (specification 13) | 6 and 0 (sign-off leaves fill out; the stage took out 19 fillers and put in 2) | sign-off frozen, goals |
-| ECO, nets rerouted | at most 32 | 16 | sign-off frozen, goals |
-| ECO, released layout kept | ports, pins, pin order, outline, clock tree, placement | kept | sign-off frozen |
+| power, counted once (estimate) | at least 25% below 35.72 mW (26.79 mW), planned 20.87 mW | 19.27 mW, 46.1% below; `power_mw` 47.27 mW (63.74) | sign-off goals, power |
 
 SRAM power and every path through a macro are estimates. The macros have
 typical timing views only, so their paths carry a 10% derate, and the IR
 analysis takes the requirements' 3 mW for each 256x64 macro and 5 mW for
-each 256x128 macro. Power is that of the bench's sustained workload in wide
-mode at the typical corner.
+each 256x128 macro, which sign-off adds to `power_mw`. Power is that of the
+bench's sustained workload in wide mode at the typical corner, and the
+figure judged (`core_power_mw`) is `power_mw` less those 28.0 mW. Its
+baseline is release 1.2's 35.74 mW less 0.018 mW that the bench's macro
+model drew on idle edges (specification 14).
+
+The power by group is given in the following table, in mW, against release
+1.2's baseline and the planned figure of specification 14.4. Every figure
+is an estimate.
+
+| group | release 1.2 baseline | planned | release 1.3 |
+|---|---|---|---|
+| macros | 20.456 | 4.951 | 4.947 |
+| core registers | 7.935 | 7.670 | 7.368 |
+| core clock trees, with the gates | 2.673 | 3.350 | 2.464 |
+| core logic | 3.775 | 3.964 | 3.548 |
+| capture and ring | 0.884 | 0.928 | 0.938 |
+| total | 35.723 | 20.863 | 19.265 |
 
 ## Status
 
-Release 1.2 is signed off. Run release-04 ended `SIGNOFF PASS` for
-`lychee_orx` (release 1.1's layout, 29 checks) and for `lychee_orx-freeze`
-(the ECO layout of release 1.2, 30 checks), with the release bars
-(`--release`), and every own check passed on both layouts.
-runs/release-04-signoff.txt holds the check lines of both. runs/signoff.csv
-holds the figures of runs release-03 and eco-01 on the same layouts, which
-run release-04's record check found equal within its bar. Release 1.3 is
-not signed off, and no CI, layout or sign-off run of it is recorded yet.
+Release 1.3 is signed off. Run release-05 ended `SIGNOFF PASS` for
+`lychee_orx` (28 checks) and every own check passed, in 60 min 49 s from
+an empty build folder. Its figures renewed runs/signoff.csv, and
+`signoff run --release` on the same build then ended `SIGNOFF PASS` (29
+checks, the record equal). runs/release-05-signoff.txt holds the check
+lines. The layout, netlists and hand-off LEF equal those of run gating-01
+in the work tree.
 
-Closed in release 1.2 (commit b9b5798, run release-04 unless another run is
-named):
+Closed in release 1.3 (commit 5fbbac8, run release-05 unless another run is named):
 
-- The freeze (specification 6.2 and 13, interface 4.4 and 4.5). A solve
-  that starts with `SWEEPS = 0` sends no increment and frees its capture
-  set. The bench run freeze covers entry and exit by both sequences, a
-  write during a solve, `coef_ready` held low, CLEAR, a rate change and a
-  reset during a freeze.
-- The ECO (runs/eco-01-freeze.rst). Six gates were placed on filler sites
-  by their registers, no released cell moved and 16 nets were routed
-  again. The flow's own slack was unchanged in every scene, and sign-off's
-  worst setup moved from +39.42 to +39.46 ps. Equivalence with the patched
-  synthesis and with the patched RTL proved the gates.
-- Function. 12 bench runs were bit-exact against the model, and 24 of 24
-  gate-level runs passed on the patched synthesis and the ECO netlist.
-  Coverage was 99.61% of lines and 98.85% of branches, and 27 of 30
-  mutants were caught, 15 of 20 in control logic. Release 1.1 had 99.50%
-  and 98.62%, 28 of 30 and 16 of 20 (runs/mutants-03.rst).
+- The freeze is built from the sources (commit 3e0217b). The bench run
+  freeze and its case are part of the locked testbench, and the decode of
+  `SWEEPS = 0` into `sweeps_latched`, which the freeze had left unused, is
+  gone. Coverage and mutants on the sources equal the patched copy's of
+  release 1.2: 99.61% of lines and 98.85% of branches, 27 of 30 mutants and
+  15 of 20 in control logic.
+- Macro clock gates (specification 14.2). Each wrapper clocks its macro
+  through `orx_clock_gate`, enabled by its `request_ce` register with SE
+  on `scan_en`. The macros' own power fell from 20.46 to 4.95 mW.
+- Register clock gates (specification 14.3 and 14.5). Synthesis puts one
+  RVT ICG on each of ten named banks of the ungated core clock, 701 bits
+  (the read registers of the eight wrappers and the start-latched settings
+  of the aligner and solver), one level deep, none behind a unit gate or in
+  the capture or ring domain. The clock gate measure holds that on the
+  stitched and on the routed layout.
+- Power goal (review P-1, P-2). `core_power_mw` is 19.265 mW against the
+  goal of 20.87 mW, set before the first layout (commit afe2879), and the
+  bar of 26.79 mW.
+- The macro clock watch (review P-3, run macro-clock-01). `make
+  macro_clock` and `make macro_clock_netlist` watch every macro clock pin
+  through the workload, on the RTL and on the routed netlist, and found no
+  edge without `ce_in`. With a gate held open the testbench still passes,
+  and the watch fails: 2,135,508 idle edges on the RTL copy, 353,756 on the
+  netlist copy. The netlist watch takes about 18 minutes and is not part of
+  `make signoff`.
 - Timing in wide, narrow and shift mode at SS with OCV and at FF on one
-  routed database, for releases 1.1 and 1.2, with the clocks, electrical,
-  sdc, constrained and exceptions checks (runs/route-07-rate-select.rst,
-  specification 9.4 for the hold margin).
-- Floorplan, placement, routing, grid, static IR drop, DRC and LVS, on both
-  layouts.
-- The project's own checks on both layouts. These are the scan flush of
-  all 12 chains, the four-state reset simulation, the capture-domain
-  simulation, the floorplan holder, the clock-tree and scan measures, and
-  the clock reach and exception reports.
-- Hand-off views of the ECO layout, checked against the change's own
-  slack, with a LEF equal to release 1.1's (runs/handoff-03.rst).
+  routed database, with every clock gate's enable timed, and the clocks,
+  electrical, sdc, constrained and exceptions checks.
+- Floorplan, placement, routing, grid, static IR drop, DRC and LVS. The
+  outline, pins, pin order and macro placement are release 1.2's, and the
+  hand-off LEF is byte-equal to release 1.2's (runs/handoff-04.rst).
+- CI (.ci/run with an empty HOME in a clean clone of commit 5fbbac8):
+  pass, `make test` in 759 s.
+- The project's own checks: the scan flush of all 12 chains, the
+  four-state reset simulation, the capture-domain simulation, the
+  floorplan holder with the clock gate measure, the clock-tree, gate enable
+  and scan measures, and the clock reach and exception reports.
 
 Open:
 
-- Release 1.3 is in progress. Commit 3e0217b folds the freeze into the
-  sources (solver, model, cases and testbench) and removes the ECO stage,
-  the patched copy and the `lychee_orx-freeze` configuration. It also
-  removes the decode of `SWEEPS = 0` into `sweeps_latched`, which the freeze
-  had left unused (mutant 28 in release 1.2's draw, proved to change no
-  output in run release-04). The later commits of release 1.3 add clock
-  gating, which no run has measured yet. None of release 1.2's figures
-  above has been measured on release 1.3.
-- Placed cells are 1.41 times the requirements' estimate of 50,000 at
-  LANES = 2 (70,745 in run release-04). Nothing was padded or cut.
+- The flow's own power estimate (`make power_estimate`) ran end to end
+  only after the gated layout had been routed and signed off, so the
+  gating was judged at placement by the flow's timing and clock tree
+  reports. Run afterwards, it read 17.995 mW on the placed stage, against
+  sign-off's 19.265 mW after routing, and came within 0.6% of sign-off on
+  release 1.2's routed layout (run power-01). Its placed-stage run was
+  finished by hand after a stopped build.
+- The hold repair placed 4,040 buffers, against 3,185 in release 1.2, while
+  the core clock skew rose from 15.8 to 28.1 ps at SS. The buffers are
+  spread over every unit of the core; the cause was not traced.
+- The capture and ring group drew 0.010 mW more than its planned share.
+  Only the total is a goal.
+- The bench's macro model drove zeros on `rd_out` after idle edges in
+  release 1.2's activity, where its source describes random words. The
+  baseline's noise share (0.018 mW) rests on that activity.
+- Placed cells are 1.39 times the requirements' estimate of 50,000 at
+  LANES = 2 (69,466). Nothing was padded or cut.
 - Synthesis reads the wide constraints without the receiver port's
-  exclusive group. Any cut between obs_w and cap_n makes the synthesis
-  estimate time the capture FIFO's pointer crossing against the clock
-  edges, not its bound, and then build the core for less speed (183 ps
-  short by its own estimate). This is a fault of synthesis (tools/README.rst
-  3.1). Every layout stage and sign-off read the constraints whole.
+  exclusive group, which is a fault of synthesis (tools/README.rst 3.1).
+  Every layout stage and sign-off read the constraints whole.
 - The rate mux is not protected against a receiver clock that stops during
-  a rate switch, which the specification forbids. Both enables can then be
-  set for 4.07 ns and the capture clock gets a 0.43 ns low phase, shorter
-  at other phases of the receiver clocks. `make rate_mux_stop` reproduces
-  it on release 1.1's rate mux (integration notes, section 3, run
-  mutants-03).
-- The survivor probe and the module proofs behind mutants 93, 106 and 111
-  ran once outside the repository and were not kept, so a change to those
-  modules leaves their verdicts unsupported (runs/mutants-03.rst). In
-  release 1.2's mutant draw (run release-04), mutant 101 (the divider) is a
-  survivor whose proof was undecided, and mutant 30 (the aligner's fraction
-  latch) one that probes did not catch.
-
-Release 1.1's RTL is that of commit b393e23 with one change, commit
-4bbf376, which adds kit buffers at the enable chains' select inputs for the
-case analysis (review finding R3-2). Release 1.2 kept that RTL and changed
-the solver only by a patch in eco/ at commit b9b5798. Release 1.3 changes
-the sources themselves, beginning with the freeze of commit 3e0217b.
+  a rate switch, which the specification forbids (`make rate_mux_stop`,
+  integration notes section 3).
+- Mutants 101 (the divider, an undecided proof) and 30 (the aligner's
+  fraction latch) survive, as in release 1.2. The survivor probe and the
+  module proofs behind mutants 93, 106 and 111 ran once outside the
+  repository and were not kept (runs/mutants-03.rst).
 
 ## Releases
 
@@ -151,7 +167,7 @@ tools.
 | 1.0 | 9d30385 | not signed off: `SIGNOFF OPEN`, with the exceptions check open alone | release-02, on commit 33e21cf | `git checkout 9d30385 && make signoff` |
 | 1.1 | 830d19a | signed off, `lychee_orx` | release-03, on commit 7852583 (`SIGNOFF PASS`, 28 checks) | `git checkout 830d19a && make signoff` |
 | 1.2 | b9b5798 | signed off, `lychee_orx` and `lychee_orx-freeze` | release-04, on commit 87a69e7 (`SIGNOFF PASS`, 29 and 30 checks) | `git checkout b9b5798 && make signoff`, which builds release 1.1's layout and the ECO on it and signs off both configurations |
-| 1.3 | not yet released | in progress | none yet | none yet |
+| 1.3 | 5fbbac8 | signed off, `lychee_orx` | release-05, on commit 3ba5d3a (`SIGNOFF PASS`, 28 checks) | `git checkout 5fbbac8 && make signoff` |
 
 Each run was made from a clean checkout of the commit that the table names,
 whose design, constraints and flow equal those of the release commit. The
@@ -159,8 +175,15 @@ later commits add run records and documents, and besides them the clock
 reach and exception reports to the own checks (release 1.0), the figures
 that `signoff run --release` compares and the script of the timing views
 (release 1.1), and the ECO stage's fail-once target and spoilt inputs
-(release 1.2). Run release-03 added `SIGNOFF_OPTIONS=--record` to
-`make signoff`, and run release-04 added `SIGNOFF_OPTIONS=--release`.
+(release 1.2), and the record of release 1.3's figures, the macro clock
+watch's netlist run and the run records (release 1.3). Run release-03
+added `SIGNOFF_OPTIONS=--record` to `make signoff`, and run release-04
+added `SIGNOFF_OPTIONS=--release`.
+
+Release 1.3 keeps release 1.2's outline, pins, pin order and macro
+placement on a new layout of the gated design. Its hand-off views were
+built from the layout of run gating-01, equal to release-05's, and checked,
+with a LEF byte-equal to release 1.2's (runs/handoff-04.rst).
 
 Release 1.2 is release 1.1's layout with the freeze ECO. It keeps the
 outline, pins, LEF, clock trees and placement, and adds six gates. Its
@@ -176,12 +199,15 @@ sign-off's.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations, and synthesis with the flow through global placement and scan stitching and the floorplan holder run side by side. Then sign-off's lock, design, bench, coverage and mutant checks, sign-off's early check on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
+| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations, the macro clock watch on the RTL, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the clock gate measure) run side by side. Then sign-off's lock, design, bench, coverage and mutant checks, sign-off's early check on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
 | `make route` | the layout from synthesis to GDS |
 | `make signoff` | the layout, then the whole sign-off of `lychee_orx` and the project's own checks on the layout (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the layout and their checks |
+| `make macro_clock`, `make macro_clock_netlist` | every macro clock pin watched through the workload run on the RTL or on a netlist (`NETLIST=`, default the routed one); `make macro_clock_fail_once` runs it on a gate held open |
+| `make power_estimate` | the flow's workload power estimate of a stage by group (`POWER_STAGE=`, default the placed stage), from a gate-level run of the workload; `make power_estimate_fail_once` runs it on spoilt inputs |
+| `make power_baseline RELEASE_BUILD=dir` | release 1.2's baseline and the planned figures of specification 14 from that release's sign-off folder; `make power_baseline_fail_once` runs it on spoilt inputs |
 | `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
-| `make measures`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
+| `make measures`, `make gate_enables`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
 
 A stage runs again only when the content of its inputs changes. build/ may be
 a link to a cache folder, and every result is rebuilt from committed files.
