@@ -51,7 +51,13 @@ Sign-off's main figures are given in the following table against release
 figure                                   release 1.2      release 1.3
 ======================================== ================ ================
 setup WNS at SS, wide and narrow         +39.46 ps        +41.41 ps
+setup WNS at SS, shift (reset recovery)  +978.39 ps       +986.11 ps
+hold WNS at SS, every mode               +23.25 ps        +26.84 ps
 hold WNS at FF, every mode               +9.39 ps         +11.57 ps
+core tree at SS, insertion and skew      239.3, 15.8 ps   251.1, 28.1 ps
+capture tree at SS (wide), same          215.3, 23.5 ps   203.1, 11.2 ps
+ring tree at SS, same                    139.4, 10.5 ps   139.9, 10.8 ps
+starting utilisation, SLVT share         53.93%, 3.00%    53.53%, 3.90%
 static IR drop, VDD and VSS              2.39%, 2.05%     1.67%, 1.43%
 power_mw, workload in wide mode at TT    63.74 mW         47.27 mW
 core_power_mw (power_mw less 28.0 mW)    35.74 mW         19.27 mW
