@@ -3,9 +3,9 @@
    release-05.rst : whole sign-off of release 1.3
    ===========================================================================
 
-##########################################
+###########################################
 Run release-05: whole sign-off, release 1.3
-##########################################
+###########################################
 
 Release 1.3 is built from its sources with the freeze folded in, and gates
 the clocks of the eight SRAM macros and of ten register banks of the core
