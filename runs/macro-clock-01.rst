@@ -29,18 +29,18 @@ byte.
 The edges counted on the RTL and on the routed netlist are given in the
 following table.
 
-=========== ============ ============ ========= =========
-macro       enabled, RTL enabled, net idle rises stray falls
-=========== ============ ============ ========= =========
-u_cap0_obs  63,960       63,961       0         0
-u_cap0_ref0 63,168       63,169       0         0
-u_cap0_ref1 59,136       59,137       0         0
-u_cap1_obs  63,960       63,961       0         0
-u_cap1_ref0 59,136       59,137       0         0
-u_cap1_ref1 63,168       63,169       0         0
-u_sums0     5,353        5,354        0         0
-u_sums1     5,353        5,354        0         0
-=========== ============ ============ ========= =========
+=========== ============ ============ ========== ===========
+macro       enabled, RTL enabled, net  idle rises stray falls
+=========== ============ ============ ========== ===========
+u_cap0_obs  63,960       63,961       0          0
+u_cap0_ref0 63,168       63,169       0          0
+u_cap0_ref1 59,136       59,137       0          0
+u_cap1_obs  63,960       63,961       0          0
+u_cap1_ref0 59,136       59,137       0          0
+u_cap1_ref1 63,168       63,169       0          0
+u_sums0     5,353        5,354        0          0
+u_sums1     5,353        5,354        0          0
+=========== ============ ============ ========== ===========
 
 Both runs passed. The netlist counts one more enabled rise on every macro
 than the RTL, which was not traced. The netlist starts from zero in two
