@@ -30,7 +30,7 @@ The edges counted on the RTL and on the routed netlist are given in the
 following table.
 
 =========== ============ ============ ========== ===========
-macro       enabled, RTL enabled, net  idle rises stray falls
+macro       enabled, RTL enabled, net idle rises stray falls
 =========== ============ ============ ========== ===========
 u_cap0_obs  63,960       63,961       0          0
 u_cap0_ref0 63,168       63,169       0          0
