@@ -46,6 +46,14 @@ PNR_DIR     := $(BUILD_DIR)/pnr
 LOG_DIR     := $(PNR_DIR)/logs
 
 SYNTH_NETLIST := $(SYNTH_DIR)/lychee_orx.synth.v
+
+# Speed grades: constraints/grade_GRADE.sdc holds each one's core period.
+# The layout is built with the fast grade's constraints and signed off at
+# both; every constraint read that names no grade takes the layout's.
+GRADES       := 900m 1g
+LAYOUT_GRADE ?= 1g
+SYNTH_GRADE  ?= $(LAYOUT_GRADE)
+export ORX_GRADE := $(LAYOUT_GRADE)
 RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
@@ -70,25 +78,25 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN) $(PLATFORM_DIR))
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN) $(PLATFORM_DIR) $(SYNTH_GRADE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
+	ORX_GRADE=$(SYNTH_GRADE) timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) THREADS=$(THREADS) \
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) THREADS=$(THREADS) ORX_GRADE=$(LAYOUT_GRADE) \
           PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) SYNTH_NETLIST=$(SYNTH_NETLIST)
 PNR_COMMON = flow/common.tcl $(SDC_FILES) $(PNR_TOOL_OPTIONS) tools/tools.mk
 
 # $(call pnr_stage,STAGE,INPUT)
 define pnr_stage
 $(PNR_DIR)/$(1).stamp: FORCE $(2)
-	$$(call refresh_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $(2),$(PNR_RUN) $(PLATFORM_DIR))
+	$$(call refresh_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $(2),$(PNR_RUN) $(PLATFORM_DIR) $(LAYOUT_GRADE))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR)
@@ -113,24 +121,24 @@ $(eval $(call pnr_stage,10_cts_repair,$(PNR_DIR)/9_cts.odb))
 # The database that routing starts from
 TREE_STAGE := 10_cts_repair
 
-# $(call timing_report,STAGE,MODE,CORNER)
+# $(call timing_report,STAGE,MODE,CORNER,GRADE)
 define timing_report
-$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).stamp: FORCE $(PNR_DIR)/$(1).odb
+$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3)_$(4).stamp: FORCE $(PNR_DIR)/$(1).odb
 	$$(call refresh_stamp,$$@,flow/report_timing.tcl $(PNR_COMMON) $(PNR_DIR)/$(1).odb,$(PNR_RUN) $(PLATFORM_DIR))
 
-$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).txt: $(PNR_DIR)/reports/timing_$(1)_$(2)_$(3).stamp
+$(PNR_DIR)/reports/timing_$(1)_$(2)_$(3)_$(4).txt: $(PNR_DIR)/reports/timing_$(1)_$(2)_$(3)_$(4).stamp
 	@mkdir -p $(LOG_DIR)
-	env $(PNR_ENV) STAGE=$(1) MODE=$(2) CORNER=$(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_timing.tcl \
-	    > $(LOG_DIR)/timing_$(1)_$(2)_$(3).log 2>&1 || { tail -40 $(LOG_DIR)/timing_$(1)_$(2)_$(3).log; exit 1; }
-	@grep -h "^timing " $(LOG_DIR)/timing_$(1)_$(2)_$(3).log
+	env $(PNR_ENV) ORX_GRADE=$(4) STAGE=$(1) MODE=$(2) CORNER=$(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/report_timing.tcl \
+	    > $(LOG_DIR)/timing_$(1)_$(2)_$(3)_$(4).log 2>&1 || { tail -40 $(LOG_DIR)/timing_$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	@grep -h "^timing " $(LOG_DIR)/timing_$(1)_$(2)_$(3)_$(4).log
 endef
 
 MODES := wide narrow shift
-PLACED_REPORTS := $(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_8_detail_place_$(mode)_ss.txt)
-TREE_REPORTS   := $(foreach corner,ss ff,$(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_$(TREE_STAGE)_$(mode)_$(corner).txt))
+PLACED_REPORTS := $(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_8_detail_place_$(mode)_ss_$(LAYOUT_GRADE).txt)
+TREE_REPORTS   := $(foreach grade,$(GRADES),$(foreach corner,ss ff,$(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_$(TREE_STAGE)_$(mode)_$(corner)_$(grade).txt)))
 
-$(foreach mode,$(MODES),$(eval $(call timing_report,8_detail_place,$(mode),ss)))
-$(foreach corner,ss ff,$(foreach mode,$(MODES),$(eval $(call timing_report,$(TREE_STAGE),$(mode),$(corner)))))
+$(foreach mode,$(MODES),$(eval $(call timing_report,8_detail_place,$(mode),ss,$(LAYOUT_GRADE))))
+$(foreach grade,$(GRADES),$(foreach corner,ss ff,$(foreach mode,$(MODES),$(eval $(call timing_report,$(TREE_STAGE),$(mode),$(corner),$(grade))))))
 
 # Each stage writes its DEF and netlist beside its database.
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb

@@ -4,17 +4,36 @@
 # Units are those of the ASAP7 Liberty: ps and fF.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# ORX_GRADE, a Tcl or environment variable, names the grade file that holds
+# the core period. It has no default, so that no tool times one grade with
+# the other's period unawares.
+if {[info exists ::ORX_GRADE]} {
+    set orx_grade $::ORX_GRADE
+} elseif {[info exists ::env(ORX_GRADE)]} {
+    set orx_grade $::env(ORX_GRADE)
+} else {
+    error "clocks.sdc: ORX_GRADE is not set (900m or 1g)"
+}
+set grade_file [file join [file dirname [info script]] grade_$orx_grade.sdc]
+if {![file exists $grade_file]} {
+    error "clocks.sdc: no grade file $grade_file"
+}
+source $grade_file
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # Both receiver clocks are defined in every mode, so that the enable chains
 # of the rate mux stay timed whichever input is selected.
-create_clock -name core_clk -period 1111.0 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name obs_w    -period 2034.5 [get_ports obs_w_clk]
 create_clock -name obs_n    -period 4069.0 [get_ports obs_n_clk]
 create_clock -name ring_clk -period 10000.0 [get_ports ring_clk]
 
 # Setup uncertainty 3% of each period, hold 8 ps
-set_clock_uncertainty -setup 33.33  [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup 61.04  [get_clocks obs_w]
 set_clock_uncertainty -setup 122.07 [get_clocks obs_n]
 set_clock_uncertainty -setup 300.0  [get_clocks ring_clk]

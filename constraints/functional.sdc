@@ -13,9 +13,11 @@ set coef_inputs  [get_ports coef_ready]
 set coef_outputs [get_ports {coef_valid coef_data[*] coef_index[*] coef_band}]
 set core_outside [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core_outside -max 499.95 $coef_inputs
+set coef_budget [expr {0.45 * $core_period}]
+
+set_input_delay  {*}$core_outside -max $coef_budget $coef_inputs
 set_input_delay  {*}$core_outside -min 0.0    $coef_inputs
-set_output_delay {*}$core_outside -max 499.95 $coef_outputs
+set_output_delay {*}$core_outside -max $coef_budget $coef_outputs
 set_output_delay {*}$core_outside -min 0.0    $coef_outputs
 
 # ----------------------------------------------------------------------------
@@ -36,7 +38,7 @@ set_output_delay {*}$ring_outside -min 0.0    $ring_outputs
 # rst_n is asynchronous and reaches only the reset synchronisers. Its
 # assertion is bounded to one core period; release is synchronised in each
 # domain, so hold does not apply.
-set_max_delay 1111.0 -from [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 # Asynchronous input: the bound above replaces the hold check.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -51,11 +53,11 @@ set_false_path -hold -from [get_ports rst_n]
 # run on the receiver clocks.
 
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_w]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_w]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_w]
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks cap_w] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cap_w] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks cap_w] -to [get_clocks core_clk]
 
@@ -69,11 +71,11 @@ set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks cap_w] -to [get_clo
 set_false_path -hold -from [get_clocks cap_w] -to [get_clocks ring_clk]
 
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cap_n]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cap_n]
 # Capture FIFO words and pointers, command and acknowledge toggles
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks cap_n] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cap_n] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks cap_n] -to [get_clocks core_clk]
 
@@ -87,11 +89,11 @@ set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks cap_n] -to [get_clo
 set_false_path -hold -from [get_clocks cap_n] -to [get_clocks ring_clk]
 
 # Configuration words and status snapshots
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Configuration words and status snapshots
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
@@ -114,11 +116,11 @@ set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clo
 set_false_path -hold -from [get_clocks obs_n] -to [get_clocks ring_clk]
 
 # Enable state into the sequencer
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks obs_w] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_w] -to [get_clocks core_clk]
 # Enable state into the sequencer
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks obs_n] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks obs_n] -to [get_clocks core_clk]
 

@@ -44,7 +44,7 @@ set_output_delay {*}$scan_outside -min 0.0    $scan_outputs
 # rst_n is asynchronous and reaches only the reset synchronisers, whose
 # outputs test_mode holds inactive. Its assertion is bounded to one core
 # period, as in the functional modes.
-set_max_delay 1111.0 -from [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 # Asynchronous input: the bound above replaces the hold check.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# 1_floorplan.tcl : die from the netlist's area, macros and pins
+# 1_floorplan.tcl : fixed die, macros and pins
 # ============================================================================
 # Inputs: SYNTH_NETLIST. Writes 1_floorplan.odb and .def.
 
@@ -19,18 +19,16 @@ set db    [ord::get_db]
 # ============================================================================
 # Starting utilisation: cell area with the scan flops swapped in (as
 # 4_scan_swap.tcl swaps them: all but the rate mux's enable chains), plus the
-# macro area, over the core area.
-set target_utilisation 0.54
-set die_aspect         1.5
+# macro area, over the core area. The die is fixed below; the measures
+# hold this figure to the 54% target within a point.
 
 # Core to die margin (um): eight rows, on the M4 track pitch (0.048) and
 # the site width (0.054) alike.
 set core_margin 2.16
 
-# The core height steps by 2.16 um, so that the macros flush with the south
-# and north edges put their M4 pins on track (0.048 um) and rows stay whole
-# (0.27 um). The width steps by whole sites.
-set height_step 2.16
+# The core height is whole 2.16 um steps, so that the macros flush with the
+# south and north edges put their M4 pins on track (0.048 um) and rows stay
+# whole (0.27 um). The width is whole sites.
 set width_step  0.054
 
 proc scan_twin {master_name} {
@@ -59,20 +57,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area_um2 $master]}]
 }
 
-# Die height H from (aspect * H - 2m)(H - 2m) = core area, a quadratic
-# a H^2 - b H + c = 0
-set core_area_goal [expr {($cell_area + $macro_area) / $target_utilisation}]
+# The die is release 1.3's, pinned: the fast grade keeps its outline, pins
+# and macro placement, and its cells must fit the tolerance of the target.
+set core_height 144.72
+set core_width  219.24
+set die_height  [expr {$core_height + 2.0 * $core_margin}]
+set die_width   [expr {$core_width + 2.0 * $core_margin}]
 set m $core_margin
-set a $die_aspect
-set b [expr {2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_area_goal}]
-set die_height_goal [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_height [expr {round(($die_height_goal - 2.0 * $m) / $height_step) * $height_step}]
-set die_height  [expr {$core_height + 2.0 * $m}]
-set core_width  [expr {round(($a * $die_height - 2.0 * $m) / $width_step) * $width_step}]
-set die_width   [expr {$core_width + 2.0 * $m}]
-
 set die_ux  [format %.3f $die_width]
 set die_uy  [format %.3f $die_height]
 set core_ux [format %.3f [expr {$die_width - $m}]]

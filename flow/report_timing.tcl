@@ -2,8 +2,9 @@
 # report_timing.tcl : timing of one mode at one corner, Vt mix
 # ============================================================================
 # Variables: STAGE (database to time), MODE (wide, narrow or shift), CORNER
-# (ss or ff). Writes reports/timing_<STAGE>_<MODE>_<CORNER>.txt and a
-# one-line summary. One corner is loaded, as sign-off does.
+# (ss or ff), ORX_GRADE (the constraints' speed grade). Writes
+# reports/timing_<STAGE>_<MODE>_<CORNER>_<GRADE>.txt and a one-line summary.
+# One corner is loaded, as sign-off does.
 
 source flow/common.tcl
 
@@ -13,7 +14,7 @@ set corner $env(CORNER)
 open_stage $stage $mode $corner
 estimate_parasitics -placement
 
-set report_file $report_dir/timing_${stage}_${mode}_${corner}.txt
+set report_file $report_dir/timing_${stage}_${mode}_${corner}_$env(ORX_GRADE).txt
 set report [open $report_file w]
 
 proc section {title} {
@@ -138,4 +139,4 @@ section "design rule violations"
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
-puts "timing $stage $mode $corner: setup WNS [format %.2f [worst_slack -max]] ps, TNS [format %.2f [total_negative_slack -max]] ps, hold WNS [format %.2f [worst_slack -min]] ps, TNS [format %.2f [total_negative_slack -min]] ps, SLVT [format %.2f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]] %"
+puts "timing $stage $mode $corner $env(ORX_GRADE): setup WNS [format %.2f [worst_slack -max]] ps, TNS [format %.2f [total_negative_slack -max]] ps, hold WNS [format %.2f [worst_slack -min]] ps, TNS [format %.2f [total_negative_slack -min]] ps, SLVT [format %.2f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]] %"
