@@ -51,9 +51,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/lychee_orx.synth.v
 # The layout is built with the fast grade's constraints and signed off at
 # both; every constraint read that names no grade takes the layout's.
 GRADES       := 900m 1g
-LAYOUT_GRADE ?= 1g
-SYNTH_GRADE  ?= $(LAYOUT_GRADE)
+LAYOUT_GRADE := 1g
 export ORX_GRADE := $(LAYOUT_GRADE)
+
+# Synthesis maps at the standard grade. Release 1.3's netlist met the fast
+# grade after the tree and its repair (+19.0 ps), while mapping at 1.000 ns
+# gave 1,640 more cells there and 2.1 ps less slack (run trial-01).
+SYNTH_GRADE := 900m
 RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml

@@ -85,3 +85,38 @@ capture_domain_sweep:
 	    tests/capture_domain/run.sh $(BUILD_DIR)/checks/capture_domain_sweep/run_$$index $$settings || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Failing setup paths
+# ----------------------------------------------------------------------------
+# make failing_paths [FAILING_STAGE=9_cts FAILING_GRADE=1g PNR_DIR=...]
+# Every failing setup path of a stage at SS in wide mode, classed by unit and
+# cause. The fail-once run feeds the classifier a report cut before its end
+# and one whose paths were taken out; both must fail.
+.PHONY: failing_paths failing_paths_fail_once
+
+FAILING_STAGE ?= 9_cts
+FAILING_GRADE ?= $(LAYOUT_GRADE)
+FAILING_DIR   ?= $(ANALYSIS_DIR)/failing_$(FAILING_STAGE)_$(FAILING_GRADE)
+
+# The stage's database is read as it stands and never rebuilt.
+failing_paths:
+	@test -f $(PNR_DIR)/$(FAILING_STAGE).odb || { echo "failing_paths: no $(PNR_DIR)/$(FAILING_STAGE).odb"; exit 1; }
+	@mkdir -p $(FAILING_DIR)
+	env $(PNR_ENV) ORX_GRADE=$(FAILING_GRADE) STAGE=$(FAILING_STAGE) MODE=wide CORNER=ss OUT=$(FAILING_DIR)/paths.txt \
+	    timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(ANALYSIS_SCRIPTS)/failing_paths.tcl > $(FAILING_DIR)/paths.log 2>&1 \
+	    || { tail -20 $(FAILING_DIR)/paths.log; exit 1; }
+	$(PYTHON) $(ANALYSIS_SCRIPTS)/failing_paths.py $(FAILING_DIR)/paths.txt $(FAILING_DIR)/classes.txt > /dev/null
+	@sed -n '1,12p' $(FAILING_DIR)/classes.txt
+
+failing_paths_fail_once:
+	@test -s $(FAILING_DIR)/paths.txt || { echo "failing_paths_fail_once: run make failing_paths first"; exit 1; }
+	@mkdir -p $(FAILING_DIR)/spoilt
+	sed '/^end of paths/d' $(FAILING_DIR)/paths.txt > $(FAILING_DIR)/spoilt/cut.txt
+	sed '/^Startpoint: /,$$d' $(FAILING_DIR)/paths.txt > $(FAILING_DIR)/spoilt/no_paths.txt
+	echo "end of paths" >> $(FAILING_DIR)/spoilt/no_paths.txt
+	@for spoil in cut no_paths; do \
+	    if $(PYTHON) $(ANALYSIS_SCRIPTS)/failing_paths.py $(FAILING_DIR)/spoilt/$$spoil.txt > $(FAILING_DIR)/spoilt/$$spoil.log 2>&1; then \
+	        echo "failing_paths_fail_once: $$spoil passed"; exit 1; fi; \
+	    echo "failing_paths_fail_once: $$spoil fails as it must: $$(tail -1 $(FAILING_DIR)/spoilt/$$spoil.log)"; \
+	done
