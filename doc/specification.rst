@@ -23,7 +23,8 @@ number formats, units, clocking, timing budgets and floorplan.
 This edition describes the design as release 1.3 builds it from its
 sources, in which ``SWEEPS = 0`` freezes adaptation (section 6.2). Release
 1.2 had added the freeze as an ECO on release 1.1's layout, and section 13
-keeps that history. Section 14 derives the power goal of release 1.3.
+keeps that history. Section 14 derives the power goal of release 1.3, and
+section 15 gives the two speed grades of release 1.4.
 
 1. Operation
 ============
@@ -1065,3 +1066,120 @@ SS is +41.4 ps and hold slack at FF +11.6 ps in every mode, and every
 gate's enable has +650 ps of setup and +89.5 ps of hold or more. The core
 tree's skew rose from 15.8 to 28.1 ps at SS and its insertion from 239.3 to
 251.1 ps, within the limits of section 9.3.
+
+15. Speed grades
+================
+
+Release 1.4 signs off one layout at two speed grades. The standard grade
+is the requirements as they stand. The fast grade runs the core clock at
+1 GHz for the chip's faster product, with every other clock, mode, corner,
+limit, port budget and cycle count unchanged. Each grade has its own
+sign-off configuration and design description, as given in the following
+table.
+
+======== =================== ======== ========== =================== ====================
+grade    configuration       core_clk setup unc. design description  constraints
+======== =================== ======== ========== =================== ====================
+standard ``lychee_orx``      1.111 ns 33.3 ps    ``design.json``     ``grade_900m.sdc``
+fast     ``lychee_orx_1g``   1.000 ns 30.0 ps    ``design_1g.json``  ``grade_1g.sdc``
+======== =================== ======== ========== =================== ====================
+
+15.1 Constraints
+----------------
+
+Each grade file sets the core period alone. ``clocks.sdc`` sources the file
+that ``ORX_GRADE`` names, and the setup uncertainty (3% of the period), the
+coefficient port's delays (45% of the period, 450 ps at the fast grade) and
+the bounds of the reset and of every crossing whose bound is the core
+period follow from it. Hold uncertainty stays 8 ps. Crossings, exceptions,
+case analysis and clock groups are those of release 1.3. A tool that reads
+the constraints without ``ORX_GRADE`` stops, so that no run times one grade
+with the other's period.
+
+Synthesis maps at the standard grade. Every layout stage, from the
+floorplan to the hold repair, reads the fast grade's constraints, and each
+configuration times the routed layout with its own grade's. The design
+description of the fast grade gives the core clock as 1.000 ns, so its
+testbench runs, gate-level runs and power run at that period through the
+bench's ``+period_ns`` argument. The testbench is the locked one of release
+1.3.
+
+15.2 Trial
+----------
+
+Release 1.3's netlist was placed and its trees built under the fast
+grade's constraints (run trial-01, commit b822770). Before repair, wide
+mode at SS missed 1 GHz on 44 endpoints by up to 59.6 ps (total 561 ps),
+every one a core path of arithmetic. The failing paths by cause are given
+in the following table (``make failing_paths``, which classes each path by
+the first cause that holds).
+
+========================= ===== ========= ===================================
+cause                     paths worst ps  units
+========================= ===== ========= ===================================
+logic depth               23    -59.6     Gram lanes, aligner, basis, solver
+fanout                    21    -25.3     aligner, solver, Gram lanes, basis
+macro access              0     --        --
+clock gate enable         0     --        --
+wire and placement        0     --        --
+hold buffers on the path  0     --        --
+========================= ===== ========= ===================================
+
+Every failing path is a multiplier or adder chain of 17 to 28 cells
+between two core registers, with about 40 ps lost to on-chip variation on
+the clock paths. The flow's repair after the trees (sizing, buffering and
+Vt swap within the kit's LVT, SLVT and RVT cells) closed all of them at
+the tree stage: +19.0 ps at SS at the fast grade and +126.7 ps at the
+standard grade, with hold met, SLVT at 5.64% of cells and 67,119 cells
+against release 1.3's 67,512 at the same stage. So the fixes stop at the
+first two of the planned order (placement as released, then Vt swap and
+sizing by the repair). Synthesis mapping and RTL retiming were not needed.
+Mapping at 1.000 ns was tried, and gave 1,343 more synthesised cells,
+116.6 um2 more area and 2.1 ps less slack after repair.
+
+15.3 Area budget
+----------------
+
+The die, core, pins, pin order, macro placement and power grid are those of
+release 1.3, fixed in the floorplan stage rather than derived from the
+netlist, so the LEF view equals release 1.3's. The cells of the
+scan-swapped netlist may take at most 55.0% of the core with the macros,
+about 10,370 um2. The netlist is release 1.3's, at 53.53% (9,961.1 um2).
+
+15.4 Planned power of the fast grade
+------------------------------------
+
+The fast grade's figure is ``core_power_mw`` as in section 14.1, from the
+workload run with the core clock at 1.000 ns. Its planned figure by group
+is release 1.3's sign-off figure (run release-05) with its internal and
+switching parts scaled by 1.111 ns / 1.000 ns, plus the cost of the trial's
+fixes. The capture and ring group keeps its own clocks and is not scaled.
+The cost is the difference between the flow's tree-stage estimates
+(``make power_estimate``) of release 1.3's layout and of the trial's
+repaired layout, both at the standard grade's activity, scaled the same
+way. Leakage is taken from the estimates and is not scaled. An allowance
+of 1% of the total covers the setup and hold repair of the routing stages
+at the faster clock, which the tree-stage estimate does not see.
+``tests/analysis/power_plan.py`` (``make power_plan``) derives the figures
+in the following table, in mW.
+
+================= ======= ====== ====== ======= ===========
+group             1.3     scaled cost   planned standard
+================= ======= ====== ====== ======= ===========
+macros            4.947   5.382  -0.001 5.381   4.946
+core registers    7.368   8.185  +0.020 8.205   7.387
+core clock trees  2.464   2.736  -0.044 2.692   2.424
+core logic        3.548   3.939  +0.066 4.005   3.609
+capture and ring  0.938   0.938  -0.032 0.906   0.906
+route allowance   --      --     --     0.212   --
+core_power_mw     19.265  --     --     21.400  19.272
+================= ======= ====== ====== ======= ===========
+
+The two estimates are 19.507 mW and 19.516 mW. The repair added logic and
+register power and took some from the clock trees and the capture and ring
+domains, where fewer hold buffers were placed. The planned figure, rounded
+up to 21.41 mW, is the goal ``core_power_mw`` of
+``signoff/lychee_orx_1g.toml``. It is set before the first routed layout of
+the change and is not raised after a run. The standard grade keeps its goal
+of 20.87 mW, against an expected 19.27 mW. Every figure rests on the
+macros' typical-only views and is an estimate.

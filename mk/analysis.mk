@@ -120,3 +120,24 @@ failing_paths_fail_once:
 	        echo "failing_paths_fail_once: $$spoil passed"; exit 1; fi; \
 	    echo "failing_paths_fail_once: $$spoil fails as it must: $$(tail -1 $(FAILING_DIR)/spoilt/$$spoil.log)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Planned power of the fast grade
+# ----------------------------------------------------------------------------
+# make power_plan PLAN_BEFORE=DIR/power.txt PLAN_AFTER=DIR/power.txt
+# From two tree-stage estimates of make power_estimate (release 1.3's layout
+# and the fast grade's). The fail-once run drops a group from the second.
+.PHONY: power_plan power_plan_fail_once
+
+PLAN_BEFORE ?= $(BUILD_DIR)/power/release_13_tree/power.txt
+PLAN_AFTER  ?= $(BUILD_DIR)/power/10_cts_repair/power.txt
+
+power_plan:
+	$(PYTHON) $(ANALYSIS_SCRIPTS)/power_plan.py $(PLAN_BEFORE) $(PLAN_AFTER)
+
+power_plan_fail_once:
+	@mkdir -p $(ANALYSIS_DIR)
+	grep -v "^core logic " $(PLAN_AFTER) > $(ANALYSIS_DIR)/power_plan_spoilt.txt
+	@if $(PYTHON) $(ANALYSIS_SCRIPTS)/power_plan.py $(PLAN_BEFORE) $(ANALYSIS_DIR)/power_plan_spoilt.txt \
+	    > $(ANALYSIS_DIR)/power_plan_spoilt.log 2>&1; then echo "power_plan_fail_once: the spoilt estimate passed"; exit 1; fi
+	@echo "power_plan_fail_once: fails as it must: $$(tail -1 $(ANALYSIS_DIR)/power_plan_spoilt.log)"
