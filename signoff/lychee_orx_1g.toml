@@ -33,3 +33,14 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { ORX_GRADE = "1g" }
 
+# ----------------------------------------------------------------------------
+# Power of the fast grade (specification section 15.4)
+# ----------------------------------------------------------------------------
+# power_mw less the macros' IR estimate of power.macro_mw (28.0 mW), on the
+# whole workload run at 1.000 ns. The maximum is the planned figure that
+# tests/analysis/power_plan.py derives from release 1.3's sign-off figures
+# and the trial's tree-stage estimates, rounded up.
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - 28.0"
+max    = 21.41
