@@ -11,6 +11,7 @@
 # make scan_flush shift simulation through every scan chain
 # make power_estimate  workload power of a placed stage at TT, by group
 # make power_estimate_fail_once  that estimate on spoilt inputs, all must fail
+# make synchronisers  settling slack and spacing of the core synchronisers
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
 # make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
@@ -59,7 +60,7 @@ SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
 .PHONY: all synth floorplan global_place place cts gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
-        installed measures layout_measures clock_trees measures_fail_once scan_flush own_checks power_sources signoff FORCE
+        installed measures layout_measures clock_trees synchronisers measures_fail_once scan_flush own_checks power_sources signoff FORCE
 all: cts early
 
 # ----------------------------------------------------------------------------
@@ -406,6 +407,21 @@ gate_enables: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	        grep -h "^gate_enables [a-z]* [a-z]*:" $$log; \
 	        if [ $$status -ne 0 ]; then grep -h "MISS\|cannot measure" $$log; tail -5 $$log; failed=1; fi; \
 	    done; \
+	done; \
+	exit $${failed:-0}
+
+# Settling slack and spacing of every synchroniser into core_clk, in wide
+# mode at SS, at both grades
+synchronisers: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	@mkdir -p $(MEASURE_LOGS)
+	@for grade in $(GRADES); do \
+	    log=$(MEASURE_LOGS)/synchronisers_$$grade.log; \
+	    env $(PNR_ENV) ORX_GRADE=$$grade STAGE=final SPEF=$(PNR_DIR)/final.spef \
+	        timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/synchronisers.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h "^synchronisers" $$log; \
+	    if [ $$status -gt 1 ]; then tail -5 $$log; fi; \
+	    if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; \
 	exit $${failed:-0}
 

@@ -48,6 +48,28 @@ expect_failure() {
     fi
 }
 
+# $1 label, $2 the line that the fault must give, then the command. The
+# synchroniser measure can fail on the good layout as well, so its cases
+# must fail on the line of the pair that was spoilt.
+expect_line() {
+    local label=$1
+    local pattern=$2
+    shift 2
+    "$@" > "$work/$label.log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -m1 -E "$pattern" "$work/$label.log")
+    if [ "$status" -eq 0 ]; then
+        echo "fail_once: $label PASSED on a bad input (see $work/$label.log)"
+        passed_wrongly=$((passed_wrongly + 1))
+    elif [ -z "$line" ]; then
+        echo "fail_once: $label failed (exit $status) without the line of its fault (see $work/$label.log)"
+        passed_wrongly=$((passed_wrongly + 1))
+    else
+        echo "fail_once: $label fails as it must (exit $status): $line"
+    fi
+}
+
 # ----------------------------------------------------------------------------
 # Spoilt copies
 # ----------------------------------------------------------------------------
@@ -156,7 +178,55 @@ for line in wires.splitlines(keepends=True):
         line = f"{fields[0]} {fields[1]} {fields[2]} {float(fields[3]) * 5000.0:g}\n"
     scaled.append(line)
 write("late_enable.spef", parasitics[:net_start] + head + "*RES\n" + "".join(scaled) + parasitics[net_end:])
+
+# The net from the configuration synchroniser's first stage with 100,000
+# times its resistance, and the same net left out of the parasitics
+stage = re.search(r"^\*(\d+) u_ring\\\.u_config_sync\\\.stage1\S*$", parasitics, re.M)
+output_pin = re.search(rf"^\*I \*{stage.group(1)}:QN? O", parasitics, re.M)
+net_start = parasitics.rindex("\n*D_NET ", 0, output_pin.start()) + 1
+net_end = parasitics.index("\n*END\n", net_start) + len("\n*END\n")
+head, _, wires = parasitics[net_start:net_end].partition("*RES\n")
+scaled = []
+for line in wires.splitlines(keepends=True):
+    fields = line.split()
+    if len(fields) == 4 and fields[0].isdigit():
+        line = f"{fields[0]} {fields[1]} {fields[2]} {float(fields[3]) * 100000.0:g}\n"
+    scaled.append(line)
+write("slow_settling.spef", parasitics[:net_start] + head + "*RES\n" + "".join(scaled) + parasitics[net_end:])
+write("bare_settling.spef", parasitics[:net_start] + parasitics[net_end:])
+
+# The status request synchroniser's stages renamed, as the database copy
+# below renames them
+renamed = re.sub(r"^(\*\d+ u_ring\\\.u_status_request_sync\\)\.stage([12]\S*)$", r"\1.hold\2", parasitics, flags=re.M)
+write("no_status_request.spef", renamed)
 PYTHON
+
+# Copies of the routed database: the configuration synchroniser's second
+# stage moved 20 um east, and the status request synchroniser's stages
+# renamed so that its class is gone
+mkdir -p "$work/moved_stage" "$work/no_status_request"
+cat > "$work/spoil_database.tcl" <<'TCL'
+read_db $env(SOURCE_DIR)/final.odb
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {u_ring.u_config_sync.stage2$*} $name]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 20 * [$block getDefUnits]}] $y
+    }
+}
+write_db $env(WORK_DIR)/moved_stage/final.odb
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {u_ring.u_status_request_sync.stage[12]$*} $name]} {
+        $inst rename [string map {.stage .hold} $name]
+    }
+}
+write_db $env(WORK_DIR)/no_status_request/final.odb
+TCL
+# shellcheck disable=SC2086
+SOURCE_DIR="$pnr" WORK_DIR="$work" $PNR_RUN "$work/spoil_database.tcl" > "$work/spoil_database.log" 2>&1 \
+    || { echo "fail_once: the spoilt databases could not be written (see $work/spoil_database.log)"; exit 2; }
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -194,6 +264,23 @@ expect_failure clock_tree_no_spef    env PNR_DIR="$pnr" STAGE=final SPEF="$work/
 # shellcheck disable=SC2086
 expect_failure clock_tree_no_tree    env PNR_DIR="$pnr" STAGE=8_detail_place MODE=wide CORNER=ss \
     $PNR_RUN "$measures/clock_tree.tcl"
+
+# shellcheck disable=SC2086
+expect_line synchronisers_moved    "MISS: u_ring.u_config_sync.stage1 stages" \
+    env PNR_DIR="$work/moved_stage" STAGE=final SPEF="$pnr/final.spef" ORX_GRADE=1g $PNR_RUN "$measures/synchronisers.tcl"
+# shellcheck disable=SC2086
+expect_line synchronisers_no_class "MISS: no synchroniser of class status_request" \
+    env PNR_DIR="$work/no_status_request" STAGE=final SPEF="$work/no_status_request.spef" ORX_GRADE=1g \
+    $PNR_RUN "$measures/synchronisers.tcl"
+# shellcheck disable=SC2086
+expect_line synchronisers_slow     "MISS: u_ring.u_config_sync.stage1 settling slack" \
+    env PNR_DIR="$pnr" STAGE=final SPEF="$work/slow_settling.spef" ORX_GRADE=900m $PNR_RUN "$measures/synchronisers.tcl"
+# shellcheck disable=SC2086
+expect_line synchronisers_bare     "cannot measure: the net driven by u_ring.u_config_sync.stage1" \
+    env PNR_DIR="$pnr" STAGE=final SPEF="$work/bare_settling.spef" ORX_GRADE=1g $PNR_RUN "$measures/synchronisers.tcl"
+# shellcheck disable=SC2086
+expect_line synchronisers_no_spef  "cannot measure: no parasitics file" \
+    env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" ORX_GRADE=1g $PNR_RUN "$measures/synchronisers.tcl"
 
 if [ "$passed_wrongly" -gt 0 ]; then
     echo "fail_once: $passed_wrongly measurements passed a bad input"
