@@ -13,6 +13,11 @@
 #                           clocks, from an earlier release's sign-off run
 # make power_baseline_fail_once RELEASE_BUILD=DIR
 #                           the same on spoilt inputs, all must fail
+# make hold_buffers HOLD_TRACE_BUILD=DIR [HOLD_TRACE_SOURCE=CHECKOUT]
+#                           hold buffers of a routed layout by cause, stage
+#                           and setup slack at 900 MHz
+# make hold_buffers_fail_once HOLD_TRACE_BUILD=DIR [HOLD_TRACE_SOURCE=CHECKOUT]
+#                           the same on spoilt inputs, all must fail
 #
 # Power and IR figures come from a sign-off run of the power and ir checks
 # alone, which this file does not start:
@@ -20,7 +25,8 @@
 # The targets read the routed layout as it stands and never rebuild it; a
 # missing file fails the script that needs it.
 
-.PHONY: analysis analysis_fail_once capture_domain_sweep power_baseline power_baseline_fail_once
+.PHONY: analysis analysis_fail_once capture_domain_sweep power_baseline power_baseline_fail_once \
+        hold_buffers hold_buffers_fail_once
 
 ANALYSIS_SCRIPTS := tests/analysis
 ANALYSIS_DIR     ?= $(BUILD_DIR)/analysis
@@ -64,6 +70,34 @@ power_baseline:
 power_baseline_fail_once:
 	@test -n "$(RELEASE_BUILD)" || { echo "power_baseline_fail_once: set RELEASE_BUILD to a release's build folder"; exit 2; }
 	$(ANALYSIS_SCRIPTS)/power_baseline_fail_once.sh $(RELEASE_BUILD)/$(RELEASE_SIGNOFF) $(KIT_LIB_DIR) $(BUILD_DIR)/power_baseline_fail_once
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# HOLD_TRACE_BUILD is the build folder of the routed layout, read only.
+# HOLD_TRACE_SOURCE is the checkout whose constraints and stage scripts made
+# it. The layout is timed at the standard grade's period.
+HOLD_TRACE_BUILD   ?= $(BUILD_DIR)
+HOLD_TRACE_SOURCE  ?= .
+HOLD_TRACE_GRADE   ?= 900m
+HOLD_TRACE_THREADS ?= 4
+HOLD_TRACE_DIR     ?= $(ANALYSIS_DIR)/hold_buffers
+HOLD_TRACE_ENV = $(PNR_ENV) THREADS=$(HOLD_TRACE_THREADS) ORX_GRADE=$(HOLD_TRACE_GRADE) \
+                 HOLD_TRACE_BUILD=$(HOLD_TRACE_BUILD) CONSTRAINT_DIR=$(HOLD_TRACE_SOURCE)/constraints \
+                 OUT_DIR=$(HOLD_TRACE_DIR)
+
+hold_buffers:
+	@mkdir -p $(HOLD_TRACE_DIR)
+	env $(HOLD_TRACE_ENV) timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(ANALYSIS_SCRIPTS)/hold_buffers.tcl \
+	    > $(HOLD_TRACE_DIR)/trace.log 2>&1 || { grep -h -e "^hold_buffers" -e "Error" $(HOLD_TRACE_DIR)/trace.log; exit 1; }
+	$(PYTHON) $(ANALYSIS_SCRIPTS)/hold_buffers.py $(HOLD_TRACE_DIR) $(HOLD_TRACE_BUILD)/pnr $(HOLD_TRACE_SOURCE)/flow \
+	    > $(HOLD_TRACE_DIR)/hold_buffers.txt 2>&1; status=$$?; cat $(HOLD_TRACE_DIR)/hold_buffers.txt; exit $$status
+	env $(HOLD_TRACE_ENV) timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(ANALYSIS_SCRIPTS)/hold_surplus.tcl \
+	    > $(HOLD_TRACE_DIR)/surplus.log 2>&1; status=$$?; grep -h -e "^hold_surplus" -e "Error" $(HOLD_TRACE_DIR)/surplus.log; exit $$status
+
+hold_buffers_fail_once:
+	env $(HOLD_TRACE_ENV) FLOW_DIR=$(HOLD_TRACE_SOURCE)/flow PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) \
+	    $(ANALYSIS_SCRIPTS)/hold_buffers_fail_once.sh $(HOLD_TRACE_DIR) $(BUILD_DIR)/hold_buffers_fail_once
 
 # ----------------------------------------------------------------------------
 # Capture-domain sweep
