@@ -199,7 +199,8 @@ def main():
 
     rows = read_table(os.path.join(trace_dir, "hold_buffers.tsv"), COLUMNS)
     branches = read_table(os.path.join(trace_dir, "gated_branches.tsv"),
-                          ["branch", "kind", "scene", "sinks", "mean", "earliest", "latest"])
+                          ["branch", "kind", "cell", "scene", "sinks", "mean", "earliest", "latest"])
+    macros = read_table(os.path.join(trace_dir, "macro_pins.tsv"), ["macro", "input_setup", "output_setup", "output_hold"])
     gate_kinds = {branch["branch"]: branch["kind"] for branch in branches}
     margins = {stage: hold_margin(flow_dir, stage) for stage, _ in REPAIR_STAGES}
     final_margin = margins[REPAIR_STAGES[-1][0]]
@@ -363,9 +364,15 @@ def main():
                               branch["branch"] != "ungated"), key=lambda branch: (branch["kind"], branch["branch"])):
             if branch["mean"] == "-":
                 continue
-            print(f"hold_buffers:   {scene}: {branch['kind']:<8} {branch['branch']:<32} "
+            print(f"hold_buffers:   {scene}: {branch['kind']:<8} {branch['branch']:<32} {branch['cell']:<18} "
                   f"sinks {int(branch['sinks']):>5} mean {float(branch['mean']) - base:>+6.1f} "
                   f"from {float(branch['earliest']) - base:>+6.1f} to {float(branch['latest']) - base:>+6.1f}")
+
+    print("hold_buffers: worst slack at the macro pins (ps): setup into the inputs and out of the outputs at SS, "
+          "hold out of the outputs")
+    for macro in macros:
+        print(f"hold_buffers:   {macro['macro']:<22} input setup {float(macro['input_setup']):>7.1f} "
+              f"output setup {float(macro['output_setup']):>7.1f} output hold {float(macro['output_hold']):>7.1f}")
 
     with open(os.path.join(trace_dir, "hold_buffers_classes.tsv"), "w") as table:
         table.write("buffer\tclass\tstage\tsurplus\n")

@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    dict set gates $gate [list $kind $sinks]
+    dict set gates $gate [list $kind $sinks [[$inst getMaster] getName]]
 }
 
 # Clock domain of every sink, from the test mux at each tree's root
@@ -480,10 +480,11 @@ if {![dict exists $branch_pins ungated]} {
 }
 
 set branches [open $out_dir/gated_branches.tsv w]
-puts $branches [join {branch kind scene sinks mean earliest latest} "\t"]
+puts $branches [join {branch kind cell scene sinks mean earliest latest} "\t"]
 foreach scene {wide_ss wide_ff} {
     dict for {branch pins} $branch_pins {
         set kind [expr {$branch eq "ungated" ? "ungated" : [lindex [dict get $gates $branch] 0]}]
+        set cell [expr {$branch eq "ungated" ? "-" : [lindex [dict get $gates $branch] 2]}]
         set times {}
         foreach pin $pins {
             set time [rise_arrival $pin $scene]
@@ -492,13 +493,47 @@ foreach scene {wide_ss wide_ff} {
             }
         }
         if {[llength $times] == 0} {
-            puts $branches [join [list $branch $kind $scene 0 - - -] "\t"]
+            puts $branches [join [list $branch $kind $cell $scene 0 - - -] "\t"]
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        puts $branches [join [list $branch $kind $scene [llength $times] [format %.2f $mean] \
+        puts $branches [join [list $branch $kind $cell $scene [llength $times] [format %.2f $mean] \
             [format %.2f [tcl::mathfunc::min {*}$times]] [format %.2f [tcl::mathfunc::max {*}$times]]] "\t"]
     }
 }
 close $branches
-puts "hold_buffers: wrote $out_dir/hold_buffers.tsv and $out_dir/gated_branches.tsv"
+# ============================================================================
+# Setup at the macro pins
+# ============================================================================
+# A macro clocked earlier needs fewer buffers at its inputs and costs the
+# setup of the paths that end there. Worst setup into each macro's inputs
+# and out of its outputs, and worst hold out of its outputs, at 900 MHz.
+set macros [open $out_dir/macro_pins.tsv w]
+puts $macros [join {macro input_setup output_setup output_hold} "\t"]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name    [plain_name [$inst getName]]
+    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set row [list $name]
+    foreach {side pins delay scenes} [list to $inputs max $setup_scenes through $outputs max $setup_scenes \
+            through $outputs min [scene_names]] {
+        set worst "-"
+        foreach path [find_timing_paths -$side $pins -path_delay $delay -scenes $scenes] {
+            set slack [get_property $path slack]
+            if {$worst eq "-" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq "-"} {
+            fail_input "no $delay path $side the pins of $name"
+        }
+        lappend row [format %.3f $worst]
+    }
+    puts $macros [join $row "\t"]
+}
+close $macros
+
+puts "hold_buffers: wrote $out_dir/hold_buffers.tsv, gated_branches.tsv and macro_pins.tsv"

@@ -31,7 +31,7 @@ pnr=$(realpath "$HOLD_TRACE_BUILD/pnr")
 analysis=$root/tests/analysis
 python=${PYTHON:-python3}
 
-for file in hold_buffers.tsv gated_branches.tsv hold_buffers_classes.tsv; do
+for file in hold_buffers.tsv gated_branches.tsv macro_pins.tsv hold_buffers_classes.tsv; do
     if [ ! -f "$trace/$file" ]; then
         echo "hold_buffers_fail_once: no $trace/$file; run make hold_buffers first" >&2
         exit 2
@@ -84,7 +84,8 @@ awk '{ print } /^COMPONENTS/ { inside = 1 } inside && ++count == 1000 { exit }' 
 
 for name in no_column no_surplus; do
     mkdir -p "$work/trace_$name"
-    cp "$trace"/hold_buffers.tsv "$trace"/gated_branches.tsv "$trace"/hold_buffers_classes.tsv "$work/trace_$name/"
+    cp "$trace"/hold_buffers.tsv "$trace"/gated_branches.tsv "$trace"/macro_pins.tsv "$trace"/hold_buffers_classes.tsv \
+        "$work/trace_$name/"
 done
 cut -f 1-11,13- "$trace/hold_buffers.tsv" > "$work/trace_no_column/hold_buffers.tsv"
 cut -f 1-3 "$trace/hold_buffers_classes.tsv" > "$work/trace_no_surplus/hold_buffers_classes.tsv"
