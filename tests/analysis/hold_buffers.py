@@ -339,6 +339,12 @@ def main():
                    margins[added_at[row["buffer"]]])
         print(f"hold_buffers: scan shift: {crossing} of {len(scan)} buffers on links between two clock branches, "
               f"{late} where the skew exceeds the hold time, uncertainty and margin together")
+        needed = [row for row in scan if row["buffer"] not in surplus]
+        apart = [row for row in needed if row["launch_gate"] != row["capture_gate"]]
+        within = [row for row in needed if row["launch_gate"] == row["capture_gate"]]
+        print(f"hold_buffers: scan shift: {len(apart)} of {len(needed)} buffers that are not surplus on links "
+              f"between two clock branches (median skew {median([capture_skew(row) for row in apart])} ps), "
+              f"{len(within)} within one (median skew {median([capture_skew(row) for row in within])} ps)")
 
     near_rows = sorted((row for row in rows if row["setup_slack"] != "-" and
                         number(row, "setup_slack") < NEAR_CRITICAL_PS), key=lambda row: number(row, "setup_slack"))
