@@ -117,7 +117,7 @@ found 360 and added 1,368. Of the surplus, 565 came from 15_hold_eco,
 1,220 from 12_route_repair and 473 from 10_cts_repair. The fix is at the
 repair call: 12_route_repair and 15_hold_eco should repair only the
 endpoints that miss the margin, with the margins kept as they are. The
-router's option for this belongs in tools/laypnr_options.tcl.
+router's option for this belongs in its option file in tools/.
 
 Scan shift links have no logic, so each rests on the launch flop's
 clock-to-output alone (42.3 ps median at FF). The chains are stitched by
