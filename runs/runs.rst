@@ -81,5 +81,21 @@ uncertainty in.
 Runs of the analyses, the rate switch, the mutant check and the hand-off
 views have records of their own, listed in the following table.
 
+================ ========== ===================================================
+record           layout     contents
+================ ========== ===================================================
+rate-switch-01   --         capture-domain simulation, ten runs of live switches
+analysis-01      route-03   Vt mix, power, IR drop, clock trees
+analysis-02      release-01 the same, on the first release layout
+analysis-03      release-02 the same, on the release-02 layout
+handoff-01       release-02 hand-off views and their checks
+handoff-02       release-03 hand-off views and their checks
+handoff-03       eco-01     hand-off views of the ECO layout, LEF against release 1.1's
+handoff-04       gating-01  hand-off views of the gated layout, LEF against release 1.2's
+mutants-03       --         mutant check, the four control-logic survivors
+macro-clock-01   gating-01  macro clock pins watched through the workload, RTL and routed netlist
+power-01         gating-01  the flow's workload power estimate at placement, calibrated on release 1.2
+synchronisers-01 1.3, trial settling slack and spacing of the core synchronisers at both grades
 hold-trace-01    fea51de    hold buffers of release 1.3, rebuilt, by cause, stage and setup slack at 900 MHz
-================ ========== ============================================
+trial-01         --         release 1.3's netlist placed under the fast grade, failing paths by cause, tree-stage power
+================ ========== ===================================================
