@@ -134,7 +134,7 @@ puts "scan balance: $scan_buffers buffers on scan_clk"
 set hold_margin 10.0
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$tool_options(repair_hold)
 
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/10_cts_repair_faults.txt

@@ -49,7 +49,7 @@ if {[llength $setup_missing] + [llength $hold_missing] > 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[llength $hold_missing] > 0} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin {*}$tool_options(repair_hold)
     }
     detailed_placement
     check_placement -verbose -report_file_name $report_dir/12_route_repair_faults.txt

@@ -84,7 +84,7 @@ if {[llength $hold_missing] > 0} {
     # Every scene is repaired in this one session, so that a buffer for one
     # mode is timed in the others too.
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$tool_options(repair_hold)
 
     # Only new and resized cells may move: the others are locked while they
     # are legalised, and get their own status back after.

@@ -15,7 +15,7 @@ set_thread_count $env(THREADS)
 
 # Options that only the installed router takes stand in a file of tools/,
 # named by PNR_TOOL_OPTIONS; without it each step runs with plain options.
-array set tool_options {repair_design {}}
+array set tool_options {repair_design {} repair_hold {}}
 if {[info exists env(PNR_TOOL_OPTIONS)] && $env(PNR_TOOL_OPTIONS) ne ""} {
     source $env(PNR_TOOL_OPTIONS)
 }
