@@ -377,7 +377,7 @@ equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 MEASURE_DEF  := $(PNR_DIR)/final.def
 MEASURE_LOGS := $(BUILD_DIR)/measures
 
-measures: hold_floorplan layout_measures clock_trees gate_enables
+measures: hold_floorplan layout_measures clock_trees gate_enables synchronisers
 
 layout_measures: $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/slvt_share.py $(MEASURE_DEF)
