@@ -24,10 +24,16 @@ PYTHON = python3
 # Four-state simulation of the own reset check
 FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps --threads 2 -f
 
+# Simulation of an own unit test, up to its argument file
+UNIT_SIM = poppy sim --timescale 1ns/1ps --threads 1 -f
+
 # Equivalence: golden (RTL folder or netlist), netlist, work folder. An RTL
 # golden needs the stages that synthesis wrote as hints.
 EQUIVALENCE_RUN   = tools/eqcheck/run.sh
 EQUIVALENCE_HINTS = --stages $(SYNTH_DIR)/stages
+
+# Equivalence of one module with a changed copy of it
+MUTANT_PROOF = tools/eqcheck/mutant_proof.sh --threads 2 --budget 600
 
 # Programs of this layer, which CI finds installed before it starts
 TOOL_PROGRAMS = gatesyn laypnr poppy eqcheck
