@@ -14,6 +14,9 @@
 # make measures_fail_once  each measurement on spoilt inputs, all must fail
 # make rate_mux_stop  rate mux with obs_w stopped in a switch, outside CI
 # make rate_mux_stop_fail_once  that test on spoilt inputs, all must fail
+# make aligner_fraction  aligner error writes at every FRAC_SEL, outside CI
+# make aligner_fraction_fail_once  that test on spoilt copies, all must fail
+# make aligner_fraction_mutant  that test on sign-off's FRAC_SEL mutant
 # make macro_clock  every macro clock pin watched through the workload run
 # make macro_clock_netlist  the same on a netlist, NETLIST=build/pnr/final.v
 # make macro_clock_fail_once  that watch on a gate tied open, must fail
@@ -259,6 +262,52 @@ rate_mux_stop_fail_once:
 	        || { echo "rate_mux_stop_fail_once: $$spoil stopped without its figures"; tail -5 $$log; exit 1; }; \
 	    echo "rate_mux_stop_fail_once: $$spoil fails as it must"; grep -hE "FIGURE|^rate_mux_stop: " $$log; \
 	done
+
+# Aligner error writes at every FRAC_SEL, in both read directions, with the
+# settings changed in every cycle of a job. Not in CI.
+.PHONY: aligner_fraction aligner_fraction_fail_once aligner_fraction_mutant
+
+aligner_fraction:
+	UNIT_SIM="$(UNIT_SIM)" tests/aligner_fraction/run.sh $(BUILD_DIR)/checks/aligner_fraction
+
+# Spoilt copies that the test must fail: bit 2 of FRAC_SEL lost as it is
+# latched, one tap of FRAC_SEL 7 off by one, and the settings taken in every
+# cycle rather than at the start. The bench's cases use FRAC_SEL 0 to 4 only.
+ALIGNER_SPOILT  := $(BUILD_DIR)/aligner_fraction_spoilt
+ALIGNER_SPOILS  := frac_bit tap settings_live
+
+aligner_fraction_fail_once:
+	@rm -rf $(ALIGNER_SPOILT)
+	@for spoil in $(ALIGNER_SPOILS); do mkdir -p $(ALIGNER_SPOILT)/$$spoil/rtl; cp rtl/*.v $(ALIGNER_SPOILT)/$$spoil/rtl/; done
+	sed -i 's|frac_latched   <= cfg_frac_sel;|frac_latched   <= {1'"'"'b0, cfg_frac_sel[1:0]};|' $(ALIGNER_SPOILT)/frac_bit/rtl/orx_aligner.v
+	sed -i "s|6'o75: tap_magnitude = 11'd95;|6'o75: tap_magnitude = 11'd94;|" $(ALIGNER_SPOILT)/tap/rtl/orx_aligner.v
+	sed -i 's|if (start && (phase == PHASE_IDLE)) begin|if (1'"'"'b1) begin|' $(ALIGNER_SPOILT)/settings_live/rtl/orx_aligner.v
+	@for spoil in $(ALIGNER_SPOILS); do \
+	    copy=$(ALIGNER_SPOILT)/$$spoil; log=$$copy/test.log; \
+	    if cmp -s rtl/orx_aligner.v $$copy/rtl/orx_aligner.v; then echo "aligner_fraction_fail_once: $$spoil equals the RTL"; exit 1; fi; \
+	    if env ALIGNER_RTL_DIR=$$copy/rtl UNIT_SIM="$(UNIT_SIM)" tests/aligner_fraction/run.sh $$copy/build > $$log 2>&1; then \
+	        echo "aligner_fraction_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -qE "^    [0-9]+ passed, [1-9][0-9]* failed$$" $$log \
+	        || { echo "aligner_fraction_fail_once: $$spoil stopped without its check summary"; tail -5 $$log; exit 1; }; \
+	    echo "aligner_fraction_fail_once: $$spoil fails as it must"; \
+	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    [0-9]+ passed" $$log; \
+	done
+
+# Sign-off's mutant of the latched FRAC_SEL on a copy. Its bit toggles in
+# every cycle that does not load it, and the set-up cycle, the only one that
+# reads it, comes an odd number of cycles after the start at every LAG_WIN.
+# The test passes on it, so this target fails: the mutant is not caught.
+ALIGNER_MUTANT := $(BUILD_DIR)/aligner_fraction_mutant
+
+aligner_fraction_mutant:
+	@rm -rf $(ALIGNER_MUTANT)
+	@mkdir -p $(ALIGNER_MUTANT)
+	@cp -r rtl $(ALIGNER_MUTANT)/
+	patch -s -p1 -d $(ALIGNER_MUTANT) < tests/mutants/aligner_frac_toggle.patch
+	@log=$(ALIGNER_MUTANT)/test.log; \
+	if env ALIGNER_RTL_DIR=$(ALIGNER_MUTANT)/rtl UNIT_SIM="$(UNIT_SIM)" tests/aligner_fraction/run.sh $(ALIGNER_MUTANT)/build > $$log 2>&1; then \
+	    echo "aligner_fraction_mutant: FAIL, the test passes on the mutant"; grep -hE "passed, " $$log; exit 1; fi; \
+	echo "aligner_fraction_mutant: the test fails on the mutant"; grep -hE "^    FAIL" $$log | head -4
 
 # Macro clock pins watched through the bench's workload run: an edge
 # without ce_in in function mode fails, on the RTL and on a netlist.
