@@ -17,6 +17,8 @@
 # make aligner_fraction  aligner error writes at every FRAC_SEL, outside CI
 # make aligner_fraction_fail_once  that test on spoilt copies, all must fail
 # make aligner_fraction_mutant  that test on sign-off's FRAC_SEL mutant
+# make mutant_divider_proof  sign-off's divider mutant proved equal
+# make mutant_divider_proof_fail_once  that proof on a spoilt divider
 # make macro_clock  every macro clock pin watched through the workload run
 # make macro_clock_netlist  the same on a netlist, NETLIST=build/pnr/final.v
 # make macro_clock_fail_once  that watch on a gate tied open, must fail
@@ -308,6 +310,33 @@ aligner_fraction_mutant:
 	if env ALIGNER_RTL_DIR=$(ALIGNER_MUTANT)/rtl UNIT_SIM="$(UNIT_SIM)" tests/aligner_fraction/run.sh $(ALIGNER_MUTANT)/build > $$log 2>&1; then \
 	    echo "aligner_fraction_mutant: FAIL, the test passes on the mutant"; grep -hE "passed, " $$log; exit 1; fi; \
 	echo "aligner_fraction_mutant: the test fails on the mutant"; grep -hE "^    FAIL" $$log | head -4
+
+# Sign-off's mutant of the divider's remainder, proved equal to the
+# released divider with every input free. The fail-once also drops the
+# remainder's restart at load, which changes the quotient.
+.PHONY: mutant_divider_proof mutant_divider_proof_fail_once
+
+MUTANT_DIVIDER := $(BUILD_DIR)/mutant_divider
+
+mutant_divider_proof:
+	@rm -rf $(MUTANT_DIVIDER)/mutant
+	@mkdir -p $(MUTANT_DIVIDER)/mutant
+	@cp -r rtl $(MUTANT_DIVIDER)/mutant/
+	patch -s -p1 -d $(MUTANT_DIVIDER)/mutant < tests/mutants/divider_remainder.patch
+	$(MUTANT_PROOF) orx_divider clk rtl $(MUTANT_DIVIDER)/mutant/rtl $(MUTANT_DIVIDER)/proof orx_divider.v
+
+mutant_divider_proof_fail_once:
+	@rm -rf $(MUTANT_DIVIDER)/spoilt
+	@mkdir -p $(MUTANT_DIVIDER)/spoilt
+	@cp -r rtl $(MUTANT_DIVIDER)/spoilt/
+	patch -s -p1 -d $(MUTANT_DIVIDER)/spoilt < tests/mutants/divider_remainder.patch
+	sed -i "/remainder <= 23'd1;/d" $(MUTANT_DIVIDER)/spoilt/rtl/orx_divider.v
+	@log=$(MUTANT_DIVIDER)/spoilt/proof.log; \
+	if $(MUTANT_PROOF) orx_divider clk rtl $(MUTANT_DIVIDER)/spoilt/rtl $(MUTANT_DIVIDER)/spoilt/proof orx_divider.v > $$log 2>&1; then \
+	    echo "mutant_divider_proof_fail_once: the spoilt divider was proved"; exit 1; fi; \
+	grep -qE "differences found: [1-9]" $$log \
+	    || { echo "mutant_divider_proof_fail_once: stopped without a difference"; tail -5 $$log; exit 1; }; \
+	echo "mutant_divider_proof_fail_once: the spoilt divider fails as it must"; grep -hE "verdict|differences found" $$log
 
 # Macro clock pins watched through the bench's workload run: an edge
 # without ce_in in function mode fails, on the RTL and on a netlist.
