@@ -98,4 +98,5 @@ power-01         gating-01  the flow's workload power estimate at placement, cal
 synchronisers-01 1.3, trial settling slack and spacing of the core synchronisers at both grades
 hold-trace-01    fea51de    hold buffers of release 1.3, rebuilt, by cause, stage and setup slack at 900 MHz
 trial-01         --         release 1.3's netlist placed under the fast grade, failing paths by cause, tree-stage power
+mutants-04       --         coverage and mutants at both grades, survivors 29 and 101
 ================ ========== ===================================================
