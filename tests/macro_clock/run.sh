@@ -10,7 +10,8 @@
 #   LIBERTY_DIR for a netlist (default the kit's NLDM folder).
 #
 # Exits 0 only when the workload passes and each of the eight macros saw
-# enabled edges and no other edge in function mode.
+# enabled edges and no other edge in function mode. Enabled edges before the
+# first reset release are listed apart (start_rises).
 
 set -euo pipefail
 
@@ -139,6 +140,7 @@ fi
 # Watch summary
 # ----------------------------------------------------------------------------
 grep "^macro_clock: \(rising\|falling\) edge" "$log" | head -8 | sed 's/^/    /' || true
+grep "^macro_clock: enabled rising edge before" "$log" | head -8 | sed 's/^/    /' || true
 
 summary="$build/summary.txt"
 awk '
@@ -146,12 +148,18 @@ awk '
         name = $3
         sub(/\.u_clock_watch$/, "", name)
         gsub(/\\/, "", name)
-        printf "%-36s %14s %10s %11s %11s\n", name, $5, $7, $9, $11
+        printf "%-36s %14s %10s %11s %11s %11s\n", name, $5, $7, $9, $11, $13
     }
 ' "$log" | sort > "$summary"
 
-printf "    %-36s %14s %10s %11s %11s\n" macro enabled_rises idle_rises stray_falls shift_edges
+printf "    %-36s %14s %10s %11s %11s %11s\n" macro enabled_rises idle_rises stray_falls shift_edges start_rises
 sed 's/^/    /' "$summary"
+
+malformed=$(awk 'NF != 6' "$summary" | wc -l)
+if [ "$malformed" -ne 0 ]; then
+    echo "macro_clock: FAIL, $malformed watch lines without their six fields in $log"
+    exit 1
+fi
 
 watched=$(wc -l < "$summary")
 distinct=$(awk '{print $1}' "$summary" | sort -u | wc -l)
@@ -176,4 +184,4 @@ if [ "$failed" -ne 0 ]; then
     echo "macro_clock: FAIL"
     exit 1
 fi
-echo "macro_clock: PASS, $watched macros, $(awk '{total += $2} END {print total}' "$summary") enabled edges, none without ce_in"
+echo "macro_clock: PASS, $watched macros, $(awk '{total += $2} END {print total}' "$summary") enabled edges, none without ce_in, $(awk '{total += $6} END {print total}' "$summary") before the first reset release"
