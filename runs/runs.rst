@@ -95,4 +95,5 @@ handoff-04      gating-01  hand-off views of the gated layout, LEF against relea
 mutants-03      --         mutant check, the four control-logic survivors
 macro-clock-01  gating-01  macro clock pins watched through the workload, RTL and routed netlist
 power-01        gating-01  the flow's workload power estimate at placement, calibrated on release 1.2
+review-13-01    gating-01  macro watch start edge and macro model zeros
 =============== ========== ===================================================
