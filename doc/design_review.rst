@@ -284,4 +284,6 @@ names the banks and allows up to 128 bits a gate, which gave 10 gates for
 the watch counted 2,135,508 edges without ``ce_in`` on the six 256x64
 macros. On the routed netlist it found no such edge, and a copy of that
 netlist with one gate's enable tied high failed with 353,756 edges (run
-macro-clock-01).
+macro-clock-01). Both watches count the same enabled edges since run
+review-13-01, which lists apart the one edge per macro that the netlist's
+start state opens before the first reset release.

@@ -108,10 +108,12 @@ Closed in release 1.3 (commit 5fbbac8, run release-05 unless another run is name
 - The macro clock watch (review P-3, run macro-clock-01). `make
   macro_clock` and `make macro_clock_netlist` watch every macro clock pin
   through the workload, on the RTL and on the routed netlist, and found no
-  edge without `ce_in`. With a gate held open the testbench still passes,
-  and the watch fails: 2,135,508 idle edges on the RTL copy, 353,756 on the
-  netlist copy. The netlist watch takes about 18 minutes and is not part of
-  `make signoff`.
+  edge without `ce_in`. Both count the same enabled edges, and the
+  netlist's one edge per macro before the first reset release, which its
+  flops' start value opens, is listed apart (run review-13-01). With a
+  gate held open the testbench still passes, and the watch fails:
+  2,135,508 idle edges on the RTL copy, 353,756 on the netlist copy. The
+  netlist watch takes about 18 minutes and is not part of `make signoff`.
 - Timing in wide, narrow and shift mode at SS with OCV and at FF on one
   routed database, with every clock gate's enable timed, and the clocks,
   electrical, sdc, constrained and exceptions checks.
@@ -141,7 +143,13 @@ Open:
   Only the total is a goal.
 - The bench's macro model drove zeros on `rd_out` after idle edges in
   release 1.2's activity, where its source describes random words. The
-  baseline's noise share (0.018 mW) rests on that activity.
+  baseline's noise share (0.018 mW) rests on that activity. In the
+  builds that were read, Verilator 5.046 drops the initial value of the
+  model's generator state, which then stays at zero, so the macros also
+  start with every word zero (run review-13-01). This is a weakness of the locked bench: a read whose
+  correct word is zero, such as a sums read of the first fold after a
+  clear, cannot be told from a read of the wrong edge or of a word never
+  written.
 - Placed cells are 1.39 times the requirements' estimate of 50,000 at
   LANES = 2 (69,466). Nothing was padded or cut.
 - Synthesis reads the wide constraints without the receiver port's
