@@ -10,10 +10,11 @@ Run review-13-01: macro watch start edge, macro model zeros
 The macro clock watch of run macro-clock-01 counted one more enabled rise
 on every macro on the routed netlist than on the RTL, and the bench's macro
 model drove zeros on ``rd_out`` after idle edges in release 1.2's activity,
-although its source draws a random word there. Both were traced on release
-1.3's netlists: the synthesised netlist (SHA-256 2008d6cd...) and the routed
-netlist of run gating-01 (SHA-256 cebc586d..., the one that run
-macro-clock-01 watched).
+although its source draws a random word there. The extra edge was traced
+on release 1.3's synthesised netlist (SHA-256 2008d6cd...) and on the
+routed netlist of run gating-01 (SHA-256 cebc586d..., the one that run
+macro-clock-01 watched), and the zeros in the code that Verilator wrote for
+the bench.
 
 1. The extra enabled edge
 =========================
