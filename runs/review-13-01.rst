@@ -50,9 +50,9 @@ The difference comes from the two-state start of the netlist simulation,
 and the fault is the watch's, which counted from time zero. It is not a
 fault of the design. Nothing is specified before the first reset, and in
 silicon the request registers power up in any state, so a macro can see
-accesses before reset. The sums macros are cleared
-after every core reset and the capture sets are written before they are
-read, so that access changes no result. The clock gate model passes the
+accesses before reset. The sums macros are cleared after every core reset
+and the capture sets are written before they are read, so those accesses
+change no result. The clock gate model passes the
 edge as the kit's cell would, since its enable is high while the clock is
 low. The reset order plays no part, because the request registers have no
 reset.
@@ -109,8 +109,8 @@ two words from it::
     int unsigned model_rng_state = 32'h9E37_79B9;
     rd_out <= {orx_tb_pkg::model_rand32(), orx_tb_pkg::model_rand32()};
 
-Verilator 5.046 drops that initial value, so the state starts at zero, and
-xorshift maps zero onto zero. In the code that it wrote for the project's
+In the builds of the bench, Verilator 5.046 drops that initial value, so
+the state starts at zero, and xorshift maps zero onto zero. In the code that it wrote for the project's
 RTL build of the bench, the state became a local variable of each process,
 set to zero at every evaluation::
 
@@ -168,8 +168,8 @@ The watch ran on the RTL with ``tests/macro_clock/run.sh`` at one thread
 threads (flatten 53 s, build 769 s, run 39 s). The routed netlist ran with
 ``make macro_clock_netlist NETLIST=<release 1.3 routed netlist>
 MACRO_CLOCK_THREADS=2`` (flatten 79 s, build 861 s, run 149 s, 18 min
-in all). The model probes were built for
-this run outside the repository and are not kept.
+in all). The model probes were built for this run outside the repository
+and are not kept.
 
 From an all-ones start, the RTL watch also counted one stray fall on every
 macro at 0.000 ns, where the gated clock's start value of one settles to
