@@ -99,4 +99,5 @@ synchronisers-01 1.3, trial settling slack and spacing of the core synchronisers
 hold-trace-01    fea51de    hold buffers of release 1.3, rebuilt, by cause, stage and setup slack at 900 MHz
 trial-01         --         release 1.3's netlist placed under the fast grade, failing paths by cause, tree-stage power
 mutants-04       --         coverage and mutants at both grades, survivors 29 and 101
+review-13-01     gating-01  macro watch start edge and macro model zeros
 ================ ========== ===================================================
