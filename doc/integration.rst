@@ -254,7 +254,8 @@ cap_w, cap_n and scan_clk                and ``set_false_path        no port arc
                                                                      the paths through these pins
 ``scan_in[*]``              wide, narrow 10000 ps, no hold,          the same bound and no hold on
                                          ``-from``                   the paths through these pins
-``rst_n``                   all          1111 ps, no hold, ``-from`` the same bound and no hold on
+``rst_n``                   all          core period, no hold,       the same bound and no hold on
+                                         ``-from``                   
                                                                      the path to this pin
 ``rx_*`` and the other rate wide, narrow logically exclusive group   nothing, because the view
 clock                                    ``receiver_port`` (obs_w    holds no arc between these
@@ -363,7 +364,9 @@ core, receiver and ring clocks are asynchronous to each other.
 ======== =========== ========== ================ ===========================
 clock    pin         period     source           clocks
 ======== =========== ========== ================ ===========================
-core_clk core_clk    1.111 ns   chip PLL         core domain, all 8 macros
+core_clk core_clk    1.111 ns,  chip PLL         core domain, all 8 macros
+                     1.000 ns                    
+                     at 1 GHz                    
 obs_w    obs_w_clk   2.0345 ns  receivers, wide  capture domain when
                                                  ``CAP_RATE = 0``
 obs_n    obs_n_clk   4.069 ns   receivers,       capture domain when
@@ -661,22 +664,24 @@ modes are given by class in the following table, with bounds in ps and the
 endpoints under each bound in run release-03, which are the same in wide
 and narrow mode. ``tests/analysis/exceptions.tcl`` lists each exception
 with its file, line and comment.
+A bound given as the core period is 1111 ps at the standard grade and
+1000 ps at the fast grade.
 
 ================================ ============ ============= ========= ====================================
 paths                            modes        bound (ps)    endpoints reason
 ================================ ============ ============= ========= ====================================
-``rst_n`` to the reset           all          1111          10        asynchronous reset, released in each
+``rst_n`` to the reset           all          core period   10        asynchronous reset, released in each
 synchronisers                                                         domain by its own synchroniser
-core_clk to cap_w and to cap_n   wide, narrow 1111          815 each  capture FIFO words and Gray
+core_clk to cap_w and to cap_n   wide, narrow core period   815 each  capture FIFO words and Gray
                                                                       pointers, capture command and
                                                                       acknowledge toggles
-cap_w and cap_n to core_clk      wide, narrow 1111          197 each  as the row above
+cap_w and cap_n to core_clk      wide, narrow core period   197 each  as the row above
 ring_clk to cap_w and cap_n      wide, narrow 2034.5, 4069  13 each   gain steps, held since the write and
                                                                       qualified by a synchronised toggle
 cap_w and cap_n to ring_clk      wide, narrow 2034.5, 4069  1 each    scan path from the capture tree into
                                                                       the ring registers
-ring_clk to core_clk             wide, narrow 1111          103       configuration words
-core_clk to ring_clk             wide, narrow 1111          86        status snapshots
+ring_clk to core_clk             wide, narrow core period   103       configuration words
+core_clk to ring_clk             wide, narrow core period   86        status snapshots
 ring_clk to obs_w and obs_n      wide, narrow 2034.5, 4069  1 each    ``CAP_RATE`` into the first stage of
                                                                       each enable chain
 scan_clk to obs_w and obs_n      shift        2034.5, 4069  1 each    ``CAP_RATE`` from the ring registers,
@@ -684,7 +689,7 @@ scan_clk to obs_w and obs_n      shift        2034.5, 4069  1 each    ``CAP_RATE
 obs_w and obs_n to ring_clk      all          2034.5, 4069  1 each,   enable state into the status
 (scan_clk in shift)                                         2 in      synchronisers
                                                             shift
-obs_w and obs_n to core_clk      wide, narrow 1111          1 each    enable state into the sequencer
+obs_w and obs_n to core_clk      wide, narrow core period   1 each    enable state into the sequencer
 obs_w to obs_n, and back         all          2034.5        1 each    each chain reads the other's enable
                                                                       through its first stage
 ``scan_in`` and ``scan_out``     wide, narrow 10000         12 each   static in the functional modes

@@ -41,7 +41,7 @@ ring_in            8     in  ring_clk  ring byte in
 ring_in_frame      1     in  ring_clk  first byte of a frame
 ring_out           8     out ring_clk  ring byte out
 ring_out_frame     1     out ring_clk  first byte of a frame
-core_clk           1     in            900 MHz core clock
+core_clk           1     in            900 MHz core clock, 1 GHz in the fast grade
 obs_w_clk          1     in            491.52 MHz wide-mode capture clock
 obs_n_clk          1     in            245.76 MHz narrow-mode capture clock
 ring_clk           1     in            100 MHz ring clock

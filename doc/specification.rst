@@ -699,6 +699,35 @@ cover that difference. A block's hold reads 4 to 6 ps worse in flat timing
 at the chip's top than alone, so 6 ps more are kept. The margin comes on
 top of the 8 ps hold uncertainty of the constraints (runs/route-06-hold-eco.rst).
 
+9.5 Synchronisers
+-----------------
+
+Every synchroniser into core_clk is two flops with one gate between them
+(the synchronous reset's NOR, or an inverter behind a flop with an
+asynchronous reset). The first stage has the core period, less its
+clock-to-output, the wire and gate to the second stage, that stage's setup,
+the setup uncertainty and the skew between the two, to settle. The
+detailed placement stage sets the second stage and the gate beside the
+first, and the stages of every pair must stand within 3 um of each other,
+centre to centre. The settling slack at SS in wide mode, with on-chip
+variation, and the spacing of each class on the routed layout of run
+grade-01 are given in the following table (``make synchronisers``).
+
+============== =================================== ===== ======== ======= =====
+class          instance                            pairs source   900 MHz 1 GHz
+============== =================================== ===== ======== ======= =====
+acknowledge    ``u_cap_writer.u_ack_sync``         1     capture  923.0   815.4
+write pointer  ``u_cdc_fifo.u_write_pointer_sync`` 4     capture  939.3   831.6
+configuration  ``u_ring.u_config_sync``            1     ring_clk 914.6   807.0
+status request ``u_ring.u_status_request_sync``    1     ring_clk 923.1   815.4
+rate enables   ``u_sequencer.u_enable_sync``       2     obs_w/n  919.9   812.2
+core reset     ``u_clkrst.u_core_reset_sync``      1     rst_n    943.9   836.2
+============== =================================== ===== ======== ======= =====
+
+Slacks are in ps, the worst of each class. The fast grade takes 107.7 ps
+from each pair, its 111 ps shorter period less 3.3 ps of smaller
+uncertainty. The farthest pair stands 2.59 um apart (a rate enable bit).
+
 10. Floorplan
 =============
 
