@@ -24,6 +24,8 @@
 # make macro_clock_netlist  the same on a netlist, NETLIST=build/pnr/final.v
 # make macro_clock_fail_once  that watch on a gate tied open, must fail
 # make macro_clock_netlist_fail_once  the netlist watch on a gate tied open
+# make capture_domain_fail_once, four_state_fail_once  those simulations on
+#                 spoilt inputs at each grade, all must fail
 # make test       what CI runs
 # make signoff    the whole sign-off, then the project's own checks on the
 #                 routed layout
@@ -69,7 +71,8 @@ SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/lychee_orx.toml
 
 .PHONY: all synth floorplan global_place place cts gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
-        installed measures layout_measures clock_trees synchronisers measures_fail_once scan_flush own_checks power_sources signoff FORCE
+        installed measures layout_measures clock_trees synchronisers measures_fail_once scan_flush own_checks power_sources signoff FORCE \
+        capture_domain_fail_once four_state_fail_once
 all: cts early
 
 # ----------------------------------------------------------------------------
@@ -234,12 +237,76 @@ SIGNOFF_CI_THREADS ?= $(THREADS)
 signoff_ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
 
-# Capture-domain rate-switch simulation and four-state reset simulation
-capture_domain:
-	tests/capture_domain/run.sh $(BUILD_DIR)/checks/capture_domain
+# Capture-domain rate-switch simulation and four-state reset simulation,
+# each with the core period of every grade
+CAPTURE_DOMAIN_GRADES := $(addprefix capture_domain_,$(GRADES))
+FOUR_STATE_GRADES     := $(addprefix four_state_,$(GRADES))
 
-four_state:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $(BUILD_DIR)/checks/four_state
+.PHONY: $(CAPTURE_DOMAIN_GRADES) $(FOUR_STATE_GRADES)
+
+capture_domain: $(CAPTURE_DOMAIN_GRADES)
+
+$(CAPTURE_DOMAIN_GRADES): capture_domain_%:
+	tests/capture_domain/run.sh $* $(BUILD_DIR)/checks/capture_domain/$*
+
+four_state: $(FOUR_STATE_GRADES)
+
+$(FOUR_STATE_GRADES): four_state_%:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $* $(BUILD_DIR)/checks/four_state/$*
+
+# Both simulations on spoilt inputs at each grade, each of which must fail
+# on a check of its own. The capture domain gets obs_w at 48% duty and a
+# copy of the rate mux whose narrow chain never sees the wide enable; the
+# four-state run gets a copy of the receiver port whose band select has no
+# reset. A grade without a grade file must fail too.
+CAPTURE_SPOILT    := $(BUILD_DIR)/capture_domain_spoilt
+FOUR_STATE_SPOILT := $(BUILD_DIR)/four_state_spoilt
+
+capture_domain_fail_once:
+	@rm -rf $(CAPTURE_SPOILT)
+	@mkdir -p $(CAPTURE_SPOILT)/rtl
+	@cp rtl/*.v $(CAPTURE_SPOILT)/rtl/
+	sed -i 's|^\(\s*narrow_other_stage1\s*<=\s*\)en_w;|\11'"'"'b0;|' $(CAPTURE_SPOILT)/rtl/orx_clkrst.v
+	@if cmp -s rtl/orx_clkrst.v $(CAPTURE_SPOILT)/rtl/orx_clkrst.v; then echo "capture_domain_fail_once: the spoilt mux equals the RTL"; exit 1; fi
+	@for grade in $(GRADES); do \
+	    for spoil in duty interlock; do \
+	        log=$(CAPTURE_SPOILT)/$${grade}_$$spoil.log; \
+	        if [ $$spoil = duty ]; then \
+	            settings="CAPTURE_RTL_DIR=rtl"; plusargs="+seed=1 +duty_w=0.48 +duty_n=0.508"; \
+	        else \
+	            settings="CAPTURE_RTL_DIR=$(CAPTURE_SPOILT)/rtl"; plusargs=""; \
+	        fi; \
+	        if env $$settings tests/capture_domain/run.sh $$grade $(CAPTURE_SPOILT)/$${grade}_$$spoil $$plusargs > $$log 2>&1; then \
+	            echo "capture_domain_fail_once: $$grade $$spoil passed"; exit 1; fi; \
+	        grep -q "^    FAIL " $$log || { echo "capture_domain_fail_once: $$grade $$spoil stopped without a failed check"; tail -5 $$log; exit 1; }; \
+	        echo "capture_domain_fail_once: $$grade $$spoil fails as it must"; \
+	        grep -h "core_clk" $$log; grep -h "^    FAIL " $$log | sort | uniq -c | head -4; \
+	    done; \
+	done
+	@if tests/capture_domain/run.sh 800m $(CAPTURE_SPOILT)/800m > $(CAPTURE_SPOILT)/800m.log 2>&1; then \
+	    echo "capture_domain_fail_once: grade 800m passed"; exit 1; fi; \
+	grep -q "no core clock period" $(CAPTURE_SPOILT)/800m.log || { echo "capture_domain_fail_once: grade 800m stopped otherwise"; exit 1; }; \
+	echo "capture_domain_fail_once: grade 800m fails as it must"; grep -h "^capture_domain 800m: FAIL" $(CAPTURE_SPOILT)/800m.log
+
+four_state_fail_once:
+	@rm -rf $(FOUR_STATE_SPOILT)
+	@mkdir -p $(FOUR_STATE_SPOILT)/rtl
+	@cp rtl/*.v $(FOUR_STATE_SPOILT)/rtl/
+	sed -i 's|^\(\s*rx_band_sel\s*<=\s*\)1'"'"'b0;|\1rx_band_sel;|' $(FOUR_STATE_SPOILT)/rtl/orx_rx_front.v
+	@if cmp -s rtl/orx_rx_front.v $(FOUR_STATE_SPOILT)/rtl/orx_rx_front.v; then echo "four_state_fail_once: the spoilt port equals the RTL"; exit 1; fi
+	@for grade in $(GRADES); do \
+	    log=$(FOUR_STATE_SPOILT)/$$grade.log; \
+	    if RTL_DIR=$(FOUR_STATE_SPOILT)/rtl FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	        tests/four_state/run.sh $$grade $(FOUR_STATE_SPOILT)/$$grade > $$log 2>&1; then \
+	        echo "four_state_fail_once: $$grade passed"; exit 1; fi; \
+	    grep -q "^    FAIL rx_band_sel never unknown" $$log \
+	        || { echo "four_state_fail_once: $$grade stopped without its failed check"; tail -5 $$log; exit 1; }; \
+	    echo "four_state_fail_once: $$grade fails as it must"; grep -h "core_clk\|^    FAIL \|^    [0-9]* passed" $$log; \
+	done
+	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh 800m $(FOUR_STATE_SPOILT)/800m > $(FOUR_STATE_SPOILT)/800m.log 2>&1; then \
+	    echo "four_state_fail_once: grade 800m passed"; exit 1; fi; \
+	grep -q "no core clock period" $(FOUR_STATE_SPOILT)/800m.log || { echo "four_state_fail_once: grade 800m stopped otherwise"; exit 1; }; \
+	echo "four_state_fail_once: grade 800m fails as it must"; grep -h "^four_state 800m: FAIL" $(FOUR_STATE_SPOILT)/800m.log
 
 # The rate mux with obs_w stopped during a switch, outside the receivers'
 # contract. It passes while the mux shows its known weakness with the

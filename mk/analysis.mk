@@ -7,7 +7,8 @@
 #                           groups and the IR drop map
 # make analysis_fail_once   each analysis on spoilt inputs, all must fail
 # make capture_domain_sweep the capture-domain simulation at further phase
-#                           relations, duty cycles and receiver timing
+#                           relations, duty cycles and receiver timing, at
+#                           each grade
 # make power_baseline RELEASE_BUILD=DIR
 #                           power baseline and planned figure of the gated
 #                           clocks, from an earlier release's sign-off run
@@ -113,10 +114,13 @@ CAPTURE_SWEEP := \
     "+seed=10 +duty_w=0.500 +duty_n=0.500 +narrow_ppm=-300"
 
 capture_domain_sweep:
-	@status=0; index=4; \
-	for settings in $(CAPTURE_SWEEP); do \
-	    index=$$((index + 1)); \
-	    tests/capture_domain/run.sh $(BUILD_DIR)/checks/capture_domain_sweep/run_$$index $$settings || status=1; \
+	@status=0; \
+	for grade in $(GRADES); do \
+	    index=4; \
+	    for settings in $(CAPTURE_SWEEP); do \
+	        index=$$((index + 1)); \
+	        tests/capture_domain/run.sh $$grade $(BUILD_DIR)/checks/capture_domain_sweep/$$grade/run_$$index $$settings || status=1; \
+	    done; \
 	done; \
 	exit $$status
 

@@ -11,7 +11,6 @@ module capture_domain_tb;
     // ------------------------------------------------------------------------
     localparam real WIDE_PERIOD_NS   = 2.0345;
     localparam real NARROW_PERIOD_NS = 4.069;
-    localparam real CORE_PERIOD_NS   = 1.111;
     localparam real RING_PERIOD_NS   = 10.0;
     localparam real PULSE_LIMIT_NS   = 1.0;
 
@@ -52,6 +51,7 @@ module capture_domain_tb;
     // ------------------------------------------------------------------------
     // Run settings
     // ------------------------------------------------------------------------
+    real core_period_ns;
     real duty_w;
     real duty_n;
     real narrow_ppm;
@@ -229,8 +229,8 @@ module capture_domain_tb;
         real edge_ns;
         real period_ns;
         wait (clocks_started);
-        period_ns = CORE_PERIOD_NS * (1.0 + core_ppm * 1.0e-6);
-        edge_ns = $realtime + random_range(0, 1110) / 1000.0;
+        period_ns = core_period_ns * (1.0 + core_ppm * 1.0e-6);
+        edge_ns = $realtime + random_range(0, int'(core_period_ns * 1000.0) - 1) / 1000.0;
         forever begin
             #(edge_ns - $realtime);
             core_clk = 1'b1;
@@ -1275,6 +1275,11 @@ module capture_domain_tb;
     initial begin
         int kind;
 
+        // The core period is the speed grade's, which run.sh passes.
+        if (!$value$plusargs("core_period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+            $display("0 passed, 1 failed");
+            $fatal(1, "no core clock period given (+core_period_ns)");
+        end
         if (!$value$plusargs("duty_w=%f", duty_w))
             duty_w = 0.492;
         if (!$value$plusargs("duty_n=%f", duty_n))
@@ -1299,8 +1304,8 @@ module capture_domain_tb;
         void'(random32());
         config_latency = random_range(1, 10);
 
-        $display("capture domain run: seed %0d, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, receivers launch %0.3f ns after the edge, configuration latency %0d ring cycles",
-                 seed, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, launch_ns, config_latency);
+        $display("capture domain run: seed %0d, core_clk %0.3f ns, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, receivers launch %0.3f ns after the edge, configuration latency %0d ring cycles",
+                 seed, core_period_ns, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, launch_ns, config_latency);
 
         // power-up: every clock running, reset low, then RUN = 1 in wide mode
         clocks_started = 1'b1;

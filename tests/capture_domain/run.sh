@@ -2,8 +2,10 @@
 # ============================================================================
 # run.sh : capture-domain rate-switch simulation, build and runs
 # ============================================================================
-# Usage: run.sh [BUILD_DIR] [PLUSARG...]
-#   BUILD_DIR  default build/checks/capture_domain
+# Usage: run.sh GRADE [BUILD_DIR] [PLUSARG...]
+#   GRADE      speed grade (900m, 1g), whose core clock period the runs take
+#              from constraints/grade_GRADE.sdc
+#   BUILD_DIR  default build/checks/capture_domain/GRADE
 #   PLUSARG    with any given, one run with these in place of the standard runs
 # Environment: CAPTURE_RTL_DIR (default rtl), THREADS (default 2),
 #   RUN_TIMEOUT in seconds a run (default 600).
@@ -13,7 +15,19 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$(realpath -m "${1:-$root/build/checks/capture_domain}")
+
+if [ "$#" -lt 1 ]; then
+    echo "usage: run.sh GRADE [BUILD_DIR] [PLUSARG...]" >&2
+    exit 2
+fi
+grade=$1
+shift
+if ! core_period=$("$root/tests/core_period.sh" "$grade"); then
+    echo "capture_domain $grade: FAIL, no core clock period for grade $grade"
+    exit 1
+fi
+
+build=$(realpath -m "${1:-$root/build/checks/capture_domain/$grade}")
 shift || true
 
 rtl_dir=$(realpath -m "${CAPTURE_RTL_DIR:-$root/rtl}")
@@ -54,17 +68,17 @@ sources=(
     "$build/kit_cells.v"
 )
 
-echo "capture_domain: building from $rtl_dir"
+echo "capture_domain $grade: building from $rtl_dir, core_clk $core_period ns"
 build_start=$SECONDS
 if ! verilator --binary --timing -j "$threads" \
         --top-module capture_domain_tb --timescale 1ns/1ps \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
         --Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
-    echo "capture_domain: FAIL, the build failed"
+    echo "capture_domain $grade: FAIL, the build failed"
     exit 1
 fi
-echo "capture_domain: built in $((SECONDS - build_start)) s"
+echo "capture_domain $grade: built in $((SECONDS - build_start)) s"
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -78,14 +92,14 @@ for plusargs in "${runs[@]}"; do
 
     # word splitting of the plusargs is intended
     # shellcheck disable=SC2086
-    if timeout "$run_timeout" "$build/obj/Vcapture_domain_tb" $plusargs > "$log" 2>&1; then
+    if timeout "$run_timeout" "$build/obj/Vcapture_domain_tb" "+core_period_ns=$core_period" $plusargs > "$log" 2>&1; then
         exit_code=0
     else
         exit_code=$?
     fi
 
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
-    echo "capture_domain run $index ($plusargs): $((SECONDS - run_start)) s, exit $exit_code"
+    echo "capture_domain $grade run $index ($plusargs): $((SECONDS - run_start)) s, exit $exit_code"
     grep -E '^(FIGURE|PASS|FAIL|ERROR)' "$log" | head -60 | sed 's/^/    /'
 
     if [ "$exit_code" -ne 0 ] || [ -z "$summary" ]; then
@@ -101,10 +115,10 @@ done
 # Result
 # ----------------------------------------------------------------------------
 shortest=$(grep -h '^FIGURE cap_pulse_ns' "$build"/run_*.log 2>/dev/null | awk '{print $3}' | sort -g | head -1)
-echo "capture_domain: shortest capture clock phase over the runs ${shortest:-none} ns"
+echo "capture_domain $grade: shortest capture clock phase over the runs ${shortest:-none} ns"
 
 if [ "$status" -ne 0 ]; then
-    echo "capture_domain: FAIL"
+    echo "capture_domain $grade: FAIL"
     exit 1
 fi
-echo "capture_domain: PASS"
+echo "capture_domain $grade: PASS"

@@ -10,7 +10,6 @@ module four_state_tb;
     // ------------------------------------------------------------------------
     // Clocks and phases
     // ------------------------------------------------------------------------
-    localparam real CORE_PERIOD_NS   = 1.111;
     localparam real WIDE_PERIOD_NS   = 2.0345;
     localparam real NARROW_PERIOD_NS = 4.069;
     localparam real RING_PERIOD_NS   = 10.0;
@@ -98,7 +97,14 @@ module four_state_tb;
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
-    always #(CORE_PERIOD_NS / 2.0)   core_clk  = ~core_clk;
+    // The core period is the speed grade's, which run.sh passes.
+    real core_period_ns = 0.0;
+
+    initial begin
+        wait (core_period_ns > 0.0);
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
     always #(WIDE_PERIOD_NS / 2.0)   obs_w_clk = ~obs_w_clk;
     always #(NARROW_PERIOD_NS / 2.0) obs_n_clk = ~obs_n_clk;
     always #(RING_PERIOD_NS / 2.0)   ring_clk  = ~ring_clk;
@@ -329,10 +335,17 @@ module four_state_tb;
     // ------------------------------------------------------------------------
     initial begin
         int seed;
+        if (!$value$plusargs("core_period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+            $display("FAIL no core clock period given (+core_period_ns)");
+            $display("0 passed, 1 failed");
+            $error("four-state run without a core clock period");
+            $finish;
+        end
         if ($value$plusargs("seed=%d", seed))
             random_state = random_state ^ seed;
 
-        $display("four-state run: all registers and macro words unknown at the start, test_mode = 0, scan_en = 0");
+        $display("four-state run: all registers and macro words unknown at the start, test_mode = 0, scan_en = 0, core_clk %0.3f ns",
+                 core_period_ns);
 
         // first reset from the unknown start, inputs at 0
         #(RESET_LOW_NS);

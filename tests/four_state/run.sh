@@ -2,8 +2,10 @@
 # ============================================================================
 # run.sh : four-state simulation of lychee_orx from an unknown start
 # ============================================================================
-# Usage: FOUR_STATE_SIM="COMMAND" run.sh [BUILD_DIR]
-#   BUILD_DIR       default build/checks/four_state
+# Usage: FOUR_STATE_SIM="COMMAND" run.sh GRADE [BUILD_DIR]
+#   GRADE           speed grade (900m, 1g), whose core clock period the run
+#                   takes from constraints/grade_GRADE.sdc
+#   BUILD_DIR       default build/checks/four_state/GRADE
 #   FOUR_STATE_SIM  the simulator command with its options, up to the name
 #                   of an argument file, which this script appends (the
 #                   make include of tools/ sets it)
@@ -14,12 +16,23 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$(realpath -m "${1:-$root/build/checks/four_state}")
+
+if [ "$#" -lt 1 ] || [ "$#" -gt 2 ]; then
+    echo "usage: run.sh GRADE [BUILD_DIR]" >&2
+    exit 2
+fi
+grade=$1
+if ! core_period=$("$root/tests/core_period.sh" "$grade"); then
+    echo "four_state $grade: FAIL, no core clock period for grade $grade"
+    exit 1
+fi
+
+build=$(realpath -m "${2:-$root/build/checks/four_state/$grade}")
 rtl_dir=$(realpath -m "${RTL_DIR:-$root/rtl}")
 run_timeout=${RUN_TIMEOUT:-1200}
 
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
-    echo "four_state: FAIL, FOUR_STATE_SIM (the simulator command) is not set"
+    echo "four_state $grade: FAIL, FOUR_STATE_SIM (the simulator command) is not set"
     exit 1
 fi
 
@@ -34,12 +47,13 @@ tests/capture_domain/kit_cells.sh "$build/kit_cells.v" AND2x4 OR2x4 AO22x2 INVx2
 
 rtl_files=("$rtl_dir"/*.v)
 if [ ! -f "${rtl_files[0]}" ]; then
-    echo "four_state: FAIL, no RTL in $rtl_dir"
+    echo "four_state $grade: FAIL, no RTL in $rtl_dir"
     exit 1
 fi
 
 # The macro models include the bench package by its path from the root.
 {
+    echo "+core_period_ns=$core_period"
     echo "+incdir+$root"
     printf '%s\n' "${rtl_files[@]}"
     echo "$root/tb/models/fakeram_256x64.v"
@@ -52,7 +66,7 @@ fi
 # Run
 # ----------------------------------------------------------------------------
 log="$build/four_state.log"
-echo "four_state: simulating from $rtl_dir"
+echo "four_state $grade: simulating from $rtl_dir, core_clk $core_period ns"
 start=$SECONDS
 
 # word splitting of the command is intended
@@ -63,14 +77,14 @@ else
     exit_code=$?
 fi
 
-echo "four_state: $((SECONDS - start)) s, exit $exit_code"
+echo "four_state $grade: $((SECONDS - start)) s, exit $exit_code"
 grep -E '^(four-state run|checked from|  |UNKNOWN|PASS|FAIL)' "$log" | head -80 | sed 's/^/    /'
 
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
 echo "    ${summary:-no check summary (log $log)}"
 
 if [ "$exit_code" -ne 0 ] || [ -z "$summary" ] || [[ ! "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
-    echo "four_state: FAIL"
+    echo "four_state $grade: FAIL"
     exit 1
 fi
-echo "four_state: PASS"
+echo "four_state $grade: PASS"
