@@ -64,7 +64,9 @@ awk '/^PINS/ { pins = 1 } pins && /- rx_cap_req / { moving = 1 }
      moving && /(PLACED|FIXED) \(/ { sub(/(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/, "FIXED ( 100000 70000 )"); moving = 0 }
      { print }' "$pnr/final.def" > "$work/pin_inside.def"
 
-grep -v -E '^sources|^    \["M9"|^\]' "$config" > "$work/no_bumps.toml"
+# The bump points stand in a file that the configuration includes.
+grep -v -E '^sources|^    \["M9"|^\]' "$root/signoff/lychee_orx.common.toml" > "$work/no_bumps.common.toml"
+sed "s|signoff/lychee_orx.common.toml|$work/no_bumps.common.toml|" "$config" > "$work/no_bumps.toml"
 
 mkdir -p "$work/constraints"
 cp "$root"/constraints/*.sdc "$work/constraints/"

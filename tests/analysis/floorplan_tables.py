@@ -13,11 +13,10 @@ missing or unreadable input, or on a pin that lies on no edge."""
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "measures"))
 
-from layout import Design, InputError, ORIENTATIONS, read_lefs, run  # noqa: E402
+from layout import Design, InputError, ORIENTATIONS, read_lefs, run, signoff_tables  # noqa: E402
 
 # A pin lies on an edge when its centre is this close to it (um).
 EDGE_TOLERANCE = 1.0
@@ -128,13 +127,11 @@ def keep_outs(design, lefs):
 
 
 def bump_points(config_path, design):
-    if not os.path.isfile(config_path):
-        raise InputError(f"no sign-off configuration {config_path}")
-    with open(config_path, "rb") as text:
-        config = tomllib.load(text)
-    sources = config.get("power", {}).get("sources")
+    sources = None
+    for table in signoff_tables(config_path):
+        sources = sources or table.get("power", {}).get("sources")
     if not sources:
-        raise InputError(f"{config_path} has no [power] sources")
+        raise InputError(f"{config_path} and its includes have no [power] sources")
     x0, y0, x1, y1 = design.die
 
     # Feed points of one bump share its y and lie within a bump width in x.

@@ -17,11 +17,10 @@ import math
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "measures"))
 
-from layout import Design, InputError, read_lefs, run  # noqa: E402
+from layout import Design, InputError, read_lefs, run, signoff_tables  # noqa: E402
 
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
@@ -69,10 +68,9 @@ def read_voltages(path, rail, supply):
 
 
 def bump_centres(config_path):
-    if not os.path.isfile(config_path):
-        raise InputError(f"no sign-off configuration {config_path}")
-    with open(config_path, "rb") as text:
-        sources = tomllib.load(text).get("power", {}).get("sources", {})
+    sources = {}
+    for table in signoff_tables(config_path):
+        sources = sources or table.get("power", {}).get("sources", {})
     centres = {}
     for rail in RAILS:
         if rail not in sources:

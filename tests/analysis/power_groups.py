@@ -19,11 +19,10 @@ import json
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "measures"))
 
-from layout import Design, InputError, PHYSICAL_ONLY, run  # noqa: E402
+from layout import Design, InputError, PHYSICAL_ONLY, run, signoff_tables  # noqa: E402
 
 # Clock pins, each domain's source port, and the test mux at its root
 CLOCK_PINS = {"CLK", "clk"}
@@ -83,16 +82,8 @@ def read_total(path):
 def macro_estimates(config_path):
     """macro_mw of the configuration and the files that it includes."""
     estimates = {}
-    pending = [config_path]
-    while pending:
-        path = pending.pop()
-        if not os.path.isfile(path):
-            raise InputError(f"no sign-off configuration {path}")
-        with open(path, "rb") as text:
-            config = tomllib.load(text)
-        estimates.update(config.get("power", {}).get("macro_mw", {}))
-        if "include" in config:
-            pending.append(config["include"])
+    for table in signoff_tables(config_path):
+        estimates.update(table.get("power", {}).get("macro_mw", {}))
     if not estimates:
         raise InputError(f"{config_path} and its includes give no macro_mw")
     return estimates

@@ -35,6 +35,25 @@ def run(main):
         sys.exit(2)
 
 
+def signoff_tables(config_path):
+    """A sign-off configuration and every file that it includes, parsed, the
+    configuration first. Included paths are read from the project's root,
+    where the scripts run."""
+    import tomllib
+    tables = []
+    pending = [config_path]
+    while pending:
+        path = pending.pop(0)
+        if not os.path.isfile(path):
+            raise InputError(f"no sign-off configuration {path}")
+        with open(path, "rb") as text:
+            table = tomllib.load(text)
+        tables.append(table)
+        included = table.get("include", [])
+        pending.extend([included] if isinstance(included, str) else included)
+    return tables
+
+
 class Macro:
     def __init__(self, name):
         self.name = name
