@@ -516,11 +516,15 @@ equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
 
 # The project's own measurements (specification, section 12) on the routed
-# layout. The clock trees are timed on the extracted parasitics in every
-# mode at SS and FF. The kit has one set of extraction rules, so both
-# corners read the one SPEF of the final stage.
-MEASURE_DEF  := $(PNR_DIR)/final.def
-MEASURE_LOGS := $(BUILD_DIR)/measures
+# layout. The clock trees and gate enables are timed on the extracted
+# parasitics in every mode at SS and FF, with the constraints of each grade.
+# The kit has one set of extraction rules, so both corners read the one SPEF
+# of the final stage. MEASURE_STAGE names another stage, which is timed on
+# placement parasitics.
+MEASURE_DEF   := $(PNR_DIR)/final.def
+MEASURE_LOGS  := $(BUILD_DIR)/measures
+MEASURE_STAGE ?= final
+MEASURE_SPEF  ?= $(if $(filter final,$(MEASURE_STAGE)),$(PNR_DIR)/final.spef)
 
 measures: hold_floorplan layout_measures clock_trees gate_enables synchronisers
 
@@ -530,31 +534,35 @@ layout_measures: $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(MEASURE_DEF)
 	$(PYTHON) $(MEASURES_DIR)/clock_gates.py $(MEASURE_DEF)
 
-clock_trees: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
-	@mkdir -p $(MEASURE_LOGS)
-	@for corner in ss ff; do \
-	    for mode in $(MODES); do \
-	        log=$(MEASURE_LOGS)/clock_tree_$${mode}_$$corner.log; \
-	        env $(PNR_ENV) STAGE=final SPEF=$(PNR_DIR)/final.spef MODE=$$mode CORNER=$$corner \
-	            timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $$log 2>&1; \
-	        status=$$?; \
-	        grep -h "^clock_tree " $$log; \
-	        if [ $$status -ne 0 ]; then tail -20 $$log; failed=1; fi; \
+clock_trees: $(PNR_DIR)/$(MEASURE_STAGE).odb $(MEASURE_SPEF)
+	@for grade in $(GRADES); do \
+	    mkdir -p $(MEASURE_LOGS)/$$grade; \
+	    for corner in ss ff; do \
+	        for mode in $(MODES); do \
+	            log=$(MEASURE_LOGS)/$$grade/clock_tree_$${mode}_$$corner.log; \
+	            env $(PNR_ENV) ORX_GRADE=$$grade STAGE=$(MEASURE_STAGE) SPEF=$(MEASURE_SPEF) MODE=$$mode CORNER=$$corner \
+	                timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/clock_tree.tcl > $$log 2>&1; \
+	            status=$$?; \
+	            grep -h "^clock_tree " $$log | sed "s/^clock_tree /clock_tree $$grade /"; \
+	            if [ $$status -ne 0 ]; then tail -20 $$log; failed=1; fi; \
+	        done; \
 	    done; \
 	done; \
 	exit $${failed:-0}
 
 # Setup and hold at every clock gate's enable, in every mode at SS and FF
-gate_enables: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
-	@mkdir -p $(MEASURE_LOGS)
-	@for corner in ss ff; do \
-	    for mode in $(MODES); do \
-	        log=$(MEASURE_LOGS)/gate_enables_$${mode}_$$corner.log; \
-	        env $(PNR_ENV) STAGE=final SPEF=$(PNR_DIR)/final.spef MODE=$$mode CORNER=$$corner \
-	            timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/gate_enables.tcl > $$log 2>&1; \
-	        status=$$?; \
-	        grep -h "^gate_enables [a-z]* [a-z]*:" $$log; \
-	        if [ $$status -ne 0 ]; then grep -h "MISS\|cannot measure" $$log; tail -5 $$log; failed=1; fi; \
+gate_enables: $(PNR_DIR)/$(MEASURE_STAGE).odb $(MEASURE_SPEF)
+	@for grade in $(GRADES); do \
+	    mkdir -p $(MEASURE_LOGS)/$$grade; \
+	    for corner in ss ff; do \
+	        for mode in $(MODES); do \
+	            log=$(MEASURE_LOGS)/$$grade/gate_enables_$${mode}_$$corner.log; \
+	            env $(PNR_ENV) ORX_GRADE=$$grade STAGE=$(MEASURE_STAGE) SPEF=$(MEASURE_SPEF) MODE=$$mode CORNER=$$corner \
+	                timeout $(STAGE_TIMEOUT) $(PNR_RUN) $(MEASURES_DIR)/gate_enables.tcl > $$log 2>&1; \
+	            status=$$?; \
+	            grep -h "^gate_enables [a-z]* [a-z]*:" $$log | sed "s/^gate_enables /gate_enables $$grade /"; \
+	            if [ $$status -ne 0 ]; then grep -h "MISS\|cannot measure" $$log; tail -5 $$log; failed=1; fi; \
+	        done; \
 	    done; \
 	done; \
 	exit $${failed:-0}
@@ -577,7 +585,7 @@ synchronisers: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 # Each measurement on spoilt copies of the stages' files: all must fail
 measures_fail_once: $(PNR_DIR)/4_scan_swap.def $(STITCHED_DEF) $(PNR_DIR)/$(TREE_STAGE).def $(PNR_DIR)/8_detail_place.odb \
                     $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
-	env $(PNR_ENV) PNR_RUN="$(PNR_RUN)" $(MEASURES_DIR)/fail_once.sh $(PNR_DIR) $(BUILD_DIR)/measures_fail_once
+	env $(PNR_ENV) PNR_RUN="$(PNR_RUN)" GRADES="$(GRADES)" $(MEASURES_DIR)/fail_once.sh $(PNR_DIR) $(BUILD_DIR)/measures_fail_once
 
 # Shift through every chain of the routed netlist
 FLUSH_STAGE ?= final

@@ -3,14 +3,16 @@
 # ============================================================================
 # Run by the router from the repository root, one mode and corner a session:
 #   STAGE=final SPEF=build/pnr/final.spef MODE=wide CORNER=ss PNR_DIR=build/pnr
-#   PLATFORM_DIR=... THREADS=2, then the router's command with this script
+#   PLATFORM_DIR=... THREADS=2 ORX_GRADE=1g, then the router's command with
+#   this script
 # Without SPEF a stage before routing is measured on placement parasitics.
 #
 # A domain is every register, latch and macro below one test mux, found in
 # the netlist. Its clock is the mode's clock pin: each domain's pin gets a
 # clock of its own here, in place of the constraints' clocks, so that the
 # figures do not depend on how the constraints name the clocks behind the
-# rate mux. The case analysis of the mode stays. The insertion delay is the
+# rate mux, nor on the grade's core period. The case analysis of the mode
+# stays. The insertion delay is the
 # latest late arrival; skew and mean use the midpoint of early and late, as
 # sign-off's port budgets do. The rate mux's enable chains hang on the
 # receiver clock pins ahead of the muxes and are listed apart.

@@ -6,11 +6,14 @@
 #   PNR_DIR   the flow's stage folder (4_scan_swap, 6_scan_stitch,
 #             8_detail_place, 10_cts_repair and final are read)
 #   WORK_DIR  folder for the spoilt copies
-# Environment: PLATFORM_DIR and THREADS as for the flow's stages, and
-# PNR_RUN, the router's command (the make include of tools/ sets it).
+# Environment: PLATFORM_DIR, THREADS and ORX_GRADE as for the flow's stages,
+# PNR_RUN, the router's command (the make include of tools/ sets it), and
+# GRADES, the speed grades.
 #
 # Each measurement runs on a copy of a good input with one fault put in, and
-# on a missing input. The script exits 1 if any of them passes.
+# on a missing input. The gate enable checks, whose slack follows the core
+# period, run at every grade; the clock tree measure replaces the clocks and
+# runs at ORX_GRADE alone. The script exits 1 if any of them passes.
 
 set -uo pipefail
 
@@ -21,6 +24,10 @@ fi
 
 if [ -z "${PNR_RUN:-}" ]; then
     echo "fail_once: PNR_RUN (the router's command) is not set" >&2
+    exit 2
+fi
+if [ -z "${GRADES:-}" ] || [ -z "${ORX_GRADE:-}" ]; then
+    echo "fail_once: GRADES (the speed grades) or ORX_GRADE is not set" >&2
     exit 2
 fi
 
@@ -45,6 +52,7 @@ expect_failure() {
         passed_wrongly=$((passed_wrongly + 1))
     else
         echo "fail_once: $label fails as it must (exit $status): $(grep -m1 -E 'MISS|cannot measure' "$work/$label.log")"
+        grep -m1 -o "core_clk [0-9.]* ps" "$work/$label.log" | sed 's/^/    /' || true
     fi
 }
 
@@ -251,13 +259,14 @@ expect_failure clock_tree_late_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/
 # shellcheck disable=SC2086
 expect_failure clock_tree_bare_leaf  env PNR_DIR="$pnr" STAGE=final SPEF="$work/bare_leaf.spef" MODE=wide CORNER=ss \
     $PNR_RUN "$measures/clock_tree.tcl"
-# shellcheck disable=SC2086
-# shellcheck disable=SC2086
-expect_failure gate_enables_late    env PNR_DIR="$pnr" STAGE=final SPEF="$work/late_enable.spef" MODE=wide CORNER=ss \
-    $PNR_RUN "$measures/gate_enables.tcl"
-# shellcheck disable=SC2086
-expect_failure gate_enables_no_spef env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" MODE=wide CORNER=ss \
-    $PNR_RUN "$measures/gate_enables.tcl"
+for grade in $GRADES; do
+    # shellcheck disable=SC2086
+    expect_failure "gate_enables_late_$grade" env PNR_DIR="$pnr" STAGE=final SPEF="$work/late_enable.spef" \
+        MODE=wide CORNER=ss ORX_GRADE="$grade" $PNR_RUN "$measures/gate_enables.tcl"
+    # shellcheck disable=SC2086
+    expect_failure "gate_enables_no_spef_$grade" env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" \
+        MODE=wide CORNER=ss ORX_GRADE="$grade" $PNR_RUN "$measures/gate_enables.tcl"
+done
 # shellcheck disable=SC2086
 expect_failure clock_tree_no_spef    env PNR_DIR="$pnr" STAGE=final SPEF="$work/none.spef" MODE=wide CORNER=ss \
     $PNR_RUN "$measures/clock_tree.tcl"

@@ -3,8 +3,8 @@
 # ============================================================================
 # Run by the router from the repository root, one mode and corner a session,
 # with the settings of clock_tree.tcl (STAGE, SPEF, MODE, CORNER, PNR_DIR,
-# PLATFORM_DIR, THREADS). The mode's constraints are read as the flow reads
-# them, OCV derates included.
+# PLATFORM_DIR, THREADS, ORX_GRADE). The mode's constraints are read as the
+# flow reads them, OCV derates and the grade's core period included.
 #
 # Each ICG's ENA pin has a setup and a hold check against its CLK pin. In
 # shift mode SE is held at 1, so the enable has no effect, and the timer
@@ -114,12 +114,14 @@ foreach gate [lsort $gates] {
     }
 }
 
+# The core period is the grade's, as the constraints read it.
+set core_period [format %.1f [get_property [get_clocks core_clk] period]]
 set timed [expr {[llength $gates] - $untimed}]
 if {$timed > 0} {
-    puts [format "gate_enables %s %s: %d gates timed, worst setup %.2f ps, worst hold %.2f ps, %d held open by SE" \
-        $mode $corner $timed $worst_setup $worst_hold $untimed]
+    puts [format "gate_enables %s %s: %d gates timed, worst setup %.2f ps, worst hold %.2f ps, %d held open by SE, core_clk %s ps" \
+        $mode $corner $timed $worst_setup $worst_hold $untimed $core_period]
 } else {
-    puts "gate_enables $mode $corner: no gate timed, $untimed held open by SE"
+    puts "gate_enables $mode $corner: no gate timed, $untimed held open by SE, core_clk $core_period ps"
 }
 if {$misses > 0} {
     puts "gate_enables $mode $corner: $misses misses"
