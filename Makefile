@@ -27,8 +27,8 @@
 # make capture_domain_fail_once, four_state_fail_once  those simulations on
 #                 spoilt inputs at each grade, all must fail
 # make test       what CI runs
-# make signoff    the whole sign-off, then the project's own checks on the
-#                 routed layout
+# make signoff    the whole sign-off of each grade, then the project's own
+#                 checks on the routed layout at both grades
 #
 # A stage runs again only when the content of its inputs changes: each has
 # a stamp that holds a hash of its inputs and settings, rewritten only when
@@ -68,7 +68,15 @@ export ORX_GRADE := $(LAYOUT_GRADE)
 SYNTH_GRADE := 900m
 RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG := signoff/lychee_orx.toml
+
+# Sign-off configuration of each grade. Where one configuration is meant,
+# it is the standard grade's.
+SIGNOFF_CONFIG_900m := signoff/lychee_orx.toml
+SIGNOFF_CONFIG_1g   := signoff/lychee_orx_1g.toml
+SIGNOFF_CONFIG      := $(SIGNOFF_CONFIG_900m)
+
+# $(call signoff_name,GRADE): the configuration's name, such as lychee_orx_1g
+signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG_$(1))))
 
 .PHONY: all synth floorplan global_place place cts gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees synchronisers measures_fail_once scan_flush own_checks power_sources signoff FORCE \
@@ -594,31 +602,42 @@ scan_flush: $(PNR_DIR)/$(FLUSH_STAGE).v $(PNR_DIR)/6_scan_stitch.def
 	tests/scan_flush/run.sh $(PNR_DIR)/$(FLUSH_STAGE).v $(BUILD_DIR)/scan_flush
 
 # Sign-off feeds the grid at the bump points of its configuration, which
-# must be those that the power grid stage wrote for this die.
+# must be those that the power grid stage wrote for this die. Both grades'
+# configurations include them from one file.
+SIGNOFF_POWER_CONFIG := signoff/lychee_orx.common.toml
+
 power_sources: $(PNR_DIR)/3_pdn.odb
 	@grep -E '^sources|"M9"' $(PNR_DIR)/reports/3_pdn_bumps.toml > $(PNR_DIR)/reports/bumps_built.txt
-	@grep -E '^sources|"M9"' $(SIGNOFF_CONFIG) > $(PNR_DIR)/reports/bumps_committed.txt
+	@grep -E '^sources|"M9"' $(SIGNOFF_POWER_CONFIG) > $(PNR_DIR)/reports/bumps_committed.txt
 	@diff -q $(PNR_DIR)/reports/bumps_built.txt $(PNR_DIR)/reports/bumps_committed.txt > /dev/null \
-	    || { echo "the [power] sources of $(SIGNOFF_CONFIG) are not this die's: copy them from $(PNR_DIR)/reports/3_pdn_bumps.toml"; exit 1; }
-	@echo "power sources: $(SIGNOFF_CONFIG) holds the bump points of this die"
+	    || { echo "the [power] sources of $(SIGNOFF_POWER_CONFIG) are not this die's: copy them from $(PNR_DIR)/reports/3_pdn_bumps.toml"; exit 1; }
+	@echo "power sources: $(SIGNOFF_POWER_CONFIG) holds the bump points of this die"
 
 # The project's own checks on the routed layout run after sign-off, whatever
-# its verdict, and each of them runs even when another fails.
+# its verdict, and each of them runs even when another fails. The
+# simulations and measures that depend on the core period run at each grade.
 OWN_CHECKS := scan_flush four_state capture_domain measures clock_reach exceptions
 
 own_checks: $(OWN_CHECKS)
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv,
-# --release holds them to the release bars.
+# --release holds them to the release bars; both apply to each grade.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_DIR     := $(BUILD_DIR)/signoff
 
-# The whole sign-off, then the own checks on the routed layout; each part
-# runs whatever the outcome of the other.
+# $(call signoff_run,GRADE): the whole sign-off of the grade's configuration
+define signoff_run
+echo "$(SIGNOFF) run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(call signoff_name,$(1))"; \
+$(SIGNOFF) run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(call signoff_name,$(1)) || status=1;
+endef
+
+# The layout is built once. The whole sign-off of each grade follows, one
+# after the other, since one run alone takes much of the machine's memory.
+# The own checks come last. Each part runs whatever the outcome of another.
 signoff: route power_sources
 	@status=0; \
-	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff || status=1; \
+	$(foreach grade,$(GRADES),$(call signoff_run,$(grade))) \
 	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
 	exit $$status
 

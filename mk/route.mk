@@ -7,7 +7,8 @@
 #                     database, GDS
 # make pictures       layout, clock, congestion and clock gate pictures in runs/
 # make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC, checked
-# make signoff_route  sign-off's slack, electrical and routing checks
+# make signoff_route  sign-off's slack, electrical and routing checks of
+#                     each grade
 
 ifndef TREE_STAGE
 $(error mk/route.mk is included before TREE_STAGE, the last stage of the clock trees, is set)
@@ -101,5 +102,10 @@ include mk/handoff.mk
 # ----------------------------------------------------------------------------
 # Sign-off of the routed layout
 # ----------------------------------------------------------------------------
+# Slack differs by grade, so each grade's configuration runs, one after the
+# other, whatever the outcome of the other.
 signoff_route: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,routing --out $(BUILD_DIR)/signoff_route -j $(THREADS)
+	@status=0; \
+	$(foreach grade,$(GRADES),$(SIGNOFF) run $(SIGNOFF_CONFIG_$(grade)) --only slack,electrical,routing \
+	    --out $(BUILD_DIR)/signoff_route/$(call signoff_name,$(grade)) -j $(THREADS) || status=1; ) \
+	exit $$status
