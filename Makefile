@@ -225,13 +225,14 @@ include mk/power.mk
 # Checks
 # ----------------------------------------------------------------------------
 # The early check judges the constraints of every mode, and the taps, on a
-# placed design.
-EARLY_DEF ?= $(PNR_DIR)/8_detail_place.def
+# placed design, with the grade that the layout is built for.
+EARLY_DEF    ?= $(PNR_DIR)/8_detail_place.def
+EARLY_CONFIG ?= $(SIGNOFF_CONFIG_$(LAYOUT_GRADE))
 
 EARLY_THREADS ?= $(THREADS)
 
 early: $(EARLY_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(EARLY_THREADS) --out $(BUILD_DIR)/signoff_early
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(EARLY_DEF) -j $(EARLY_THREADS) --out $(BUILD_DIR)/signoff_early
 
 model_tests:
 	$(PYTHON) model/tests/run_tests.py
@@ -240,10 +241,22 @@ model_tests:
 model_cases:
 	$(PYTHON) model/make_cases.py --check
 
-SIGNOFF_CI_THREADS ?= $(THREADS)
+# Lock, design and bench of each grade's configuration. Coverage and
+# mutants run at the standard grade alone, to keep CI within its time;
+# make signoff runs them at both.
+SIGNOFF_CI_CHECKS_900m   := lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS_1g     := lock,design,bench
+SIGNOFF_CI_THREADS_900m  ?= $(THREADS)
+SIGNOFF_CI_THREADS_1g    ?= $(THREADS)
+SIGNOFF_CI_GRADES        := $(addprefix signoff_ci_,$(GRADES))
 
-signoff_ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_THREADS) --out $(BUILD_DIR)/signoff_ci
+.PHONY: $(SIGNOFF_CI_GRADES)
+
+signoff_ci: $(SIGNOFF_CI_GRADES)
+
+$(SIGNOFF_CI_GRADES): signoff_ci_%:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$*) --only $(SIGNOFF_CI_CHECKS_$*) -j $(SIGNOFF_CI_THREADS_$*) \
+	    --out $(BUILD_DIR)/signoff_ci/$(call signoff_name,$*)
 
 # Capture-domain rate-switch simulation and four-state reset simulation,
 # each with the core period of every grade
@@ -495,21 +508,25 @@ installed:
 	if [ -n "$$missing" ]; then echo "installed: missing$$missing"; exit 1; fi; \
 	echo "installed: $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator"
 
-# CI: model, bench and locked files, the own simulations, and the flow
-# through global placement and scan stitching with the floorplan holder,
-# the early check and the equivalence proof. The short checks run beside
-# the flow, whose threads are pinned; then sign-off's checks, the early
-# check and the proof run side by side, on about 13 threads in all. The
-# early check times nine sessions, so five threads take them in two rounds.
-TEST_JOBS             ?= 5
-TEST_SIGNOFF_THREADS  ?= 6
-TEST_EARLY_THREADS    ?= 5
-TEST_PROOF_THREADS    ?= 2
+# CI: model, bench and locked files, the own simulations at both grades,
+# and the flow through global placement and scan stitching with the
+# floorplan holder, the early check of the layout's grade and the
+# equivalence proof. The short checks run beside the flow, whose threads
+# are pinned; then sign-off's checks of both grades, the early check and the
+# proof run side by side, on 15 threads in all until the proof ends. The
+# early check times nine sessions, so five threads take them in two rounds,
+# and it is the longest part.
+TEST_JOBS                ?= 5
+TEST_SIGNOFF_THREADS     ?= 6
+TEST_SIGNOFF_1G_THREADS  ?= 2
+TEST_EARLY_THREADS       ?= 5
+TEST_PROOF_THREADS       ?= 2
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
 	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state macro_clock hold_floorplan
-	$(TEST_MAKE) -j 3 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) SIGNOFF_CI_THREADS=$(TEST_SIGNOFF_THREADS) \
+	$(TEST_MAKE) -j 4 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) \
+	    SIGNOFF_CI_THREADS_900m=$(TEST_SIGNOFF_THREADS) SIGNOFF_CI_THREADS_1g=$(TEST_SIGNOFF_1G_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
 # Equivalence: the stitched netlist against the RTL (CI), and the routed
