@@ -2,20 +2,24 @@
 # ============================================================================
 # activity.sh : workload activity of a stage netlist in Verilator
 # ============================================================================
-# Usage: activity.sh NETLIST BUILD_DIR
+# Usage: activity.sh NETLIST BUILD_DIR GRADE...
+#   GRADE  speed grade (900m, 1g): one workload run a grade, at the core
+#          period of constraints/grade_GRADE.sdc, into BUILD_DIR/GRADE
 # Environment: THREADS (default 4), RUN_TIMEOUT in seconds (default 3600),
 # LIBERTY_DIR (default the kit's NLDM folder).
 
 set -euo pipefail
 
-if [ "$#" -ne 2 ]; then
-    echo "usage: activity.sh NETLIST BUILD_DIR" >&2
+if [ "$#" -lt 3 ]; then
+    echo "usage: activity.sh NETLIST BUILD_DIR GRADE..." >&2
     exit 2
 fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$(realpath -m "$1")
 build=$(realpath -m "$2")
+shift 2
+grades=("$@")
 threads=${THREADS:-4}
 run_timeout=${RUN_TIMEOUT:-3600}
 
@@ -29,8 +33,18 @@ if [ ! -f "$netlist" ]; then
     echo "activity: no netlist $netlist" >&2
     exit 1
 fi
+declare -A periods
+for grade in "${grades[@]}"; do
+    if ! periods[$grade]=$("$root/tests/core_period.sh" "$grade"); then
+        echo "activity: FAIL, no core clock period for grade $grade" >&2
+        exit 1
+    fi
+done
+
 mkdir -p "$build"
-rm -f "$build/activity.saif" "$build/nets.saif" "$build/run.log"
+for grade in "${grades[@]}"; do
+    rm -rf "${build:?}/$grade"
+done
 
 # ----------------------------------------------------------------------------
 # Flat netlist
@@ -106,28 +120,37 @@ fi
 echo "activity: simulator built in $((SECONDS - build_start)) s"
 
 # ----------------------------------------------------------------------------
-# Workload
+# Workload and pin activity, one run a grade
 # ----------------------------------------------------------------------------
+# The bench prints the core period that it ran at; the run counts only at
+# the grade's own period.
 cd "$root"
-status=0
-run_start=$SECONDS
-timeout "$run_timeout" "$build/obj_dir/workload" +test=workload +period_ns=1.111 \
-    "+saif=$build/nets.saif" > "$build/run.log" 2>&1 || status=$?
-echo "activity: workload run in $((SECONDS - run_start)) s, exit $status"
-grep -E "^(test |FIGURE |BENCH )" "$build/run.log" || true
+for grade in "${grades[@]}"; do
+    period=${periods[$grade]}
+    run_dir=$build/$grade
+    mkdir -p "$run_dir"
 
-if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$build/run.log" \
-        || ! grep -q "^test workload, seed 1: 0 errors" "$build/run.log"; then
-    echo "activity: FAIL, the workload did not finish with BENCH PASS (exit $status, log $build/run.log)" >&2
-    exit 1
-fi
-if [ ! -s "$build/nets.saif" ]; then
-    echo "activity: FAIL, the simulator wrote no activity file $build/nets.saif" >&2
-    exit 1
-fi
+    status=0
+    run_start=$SECONDS
+    timeout "$run_timeout" "$build/obj_dir/workload" +test=workload "+period_ns=$period" \
+        "+saif=$run_dir/nets.saif" > "$run_dir/run.log" 2>&1 || status=$?
+    echo "activity $grade: workload run at $period ns in $((SECONDS - run_start)) s, exit $status"
+    grep -E "^(test |FIGURE |BENCH )" "$run_dir/run.log" || true
 
-# ----------------------------------------------------------------------------
-# Pin activity
-# ----------------------------------------------------------------------------
-python3 "$root/tests/power_estimate/pin_activity.py" "$netlist" "$build/nets.saif" "$build/activity.saif"
-echo "activity: $build/activity.saif from $netlist"
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$run_dir/run.log" \
+            || ! grep -q "^test workload, seed 1: 0 errors" "$run_dir/run.log"; then
+        echo "activity $grade: FAIL, the workload did not finish with BENCH PASS (exit $status, log $run_dir/run.log)" >&2
+        exit 1
+    fi
+    if ! grep -q "^test workload, seed 1, case workload, core period $period ns" "$run_dir/run.log"; then
+        echo "activity $grade: FAIL, the workload did not run at the grade's core period of $period ns (log $run_dir/run.log)" >&2
+        exit 1
+    fi
+    if [ ! -s "$run_dir/nets.saif" ]; then
+        echo "activity $grade: FAIL, the simulator wrote no activity file $run_dir/nets.saif" >&2
+        exit 1
+    fi
+
+    python3 "$root/tests/power_estimate/pin_activity.py" "$netlist" "$run_dir/nets.saif" "$run_dir/activity.saif"
+    echo "activity $grade: $run_dir/activity.saif from $netlist"
+done

@@ -3,6 +3,8 @@
 # ============================================================================
 # Run by the router from the repository root with PLATFORM_DIR, PNR_DIR and
 # THREADS as for the stages, and:
+#   ORX_GRADE     speed grade of the constraints, whose core period the
+#                 workload must have run at
 #   DATABASE      stage database (.odb) or its DEF
 #   SAIF          activity of the workload run, BENCH_LOG that run's log
 #   SAIF_SCOPE    instance of the design in the activity file
@@ -20,7 +22,7 @@ proc fail_check {message} {
     exit 1
 }
 
-foreach name {PLATFORM_DIR PNR_DIR THREADS DATABASE SAIF BENCH_LOG POWER_REPORT} {
+foreach name {PLATFORM_DIR PNR_DIR THREADS ORX_GRADE DATABASE SAIF BENCH_LOG POWER_REPORT} {
     if {![info exists env($name)] || $env($name) eq ""} {
         fail_input "environment variable $name is not set"
     }
@@ -82,6 +84,16 @@ if {[file extension $database] eq ".def"} {
 }
 set clock_tree_built [stage_has_tree $stage]
 read_constraints wide
+
+# The workload must have run at the core period that the grade's
+# constraints give core_clk.
+set core_period [get_property [get_clocks core_clk] period]
+if {![regexp -line {^test workload, seed \d+, case \S+, core period ([0-9.]+) ns$} $bench_text -> bench_period]} {
+    fail_check "the workload run of $env(BENCH_LOG) gives no core period"
+}
+if {abs(1000.0 * $bench_period - $core_period) > 0.5} {
+    fail_check "the workload ran at a core period of $bench_period ns, and the constraints of grade $env(ORX_GRADE) time core_clk at [format %.1f $core_period] ps"
+}
 
 if {$spef ne ""} {
     read_spef $spef
@@ -350,7 +362,7 @@ foreach group $groups {
 }
 
 set report [open $env(POWER_REPORT) w]
-puts $report "power_estimate: $database, wide mode, TT, $parasitics"
+puts $report "power_estimate: $database, wide mode, TT, $parasitics, grade $env(ORX_GRADE) (core_clk [format %.1f $core_period] ps)"
 puts $report "power_estimate: activity $saif, scope $scope, [format %.3f $duration_ns] ns"
 foreach source [lsort [dict keys $annotation]] {
     puts $report [format "power_estimate: pins %-12s %9d" $source [dict get $annotation $source]]
@@ -385,4 +397,4 @@ if {$macro_annotated < $macro_clocks || $macro_clocks == 0} {
 if {$register_outputs == 0 || $register_annotated < 0.99 * $register_outputs} {
     fail_check "$register_annotated of $register_outputs register outputs carry activity from $saif (first without: [lrange $unannotated 0 3])"
 }
-puts "power_estimate: $stage [format %.3f $total(total)] mW over [format %.1f [expr {$duration_ns / 1e3}]] us"
+puts "power_estimate: $stage, grade $env(ORX_GRADE), [format %.3f $total(total)] mW over [format %.1f [expr {$duration_ns / 1e3}]] us"
