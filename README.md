@@ -155,6 +155,15 @@ Open:
 - Synthesis reads the wide constraints without the receiver port's
   exclusive group, which is a fault of synthesis (tools/README.rst 3.1).
   Every layout stage and sign-off read the constraints whole.
+- The capture-domain simulation can draw a point of progress that a capture
+  never reaches. It waits for the core to hold 511 samples while
+  `rx_cap_req` is still high, and in wide mode with samples on successive
+  edges the core takes the 511th only after the request has fallen, so the
+  run ends on its 40 us timeout and fails. The four standard runs and the
+  sweep pass at both grades. With the default duty cycles (obs_w at 49.2%,
+  obs_n at 50.8%), seeds 6 and 32 of seeds 5 to 44 fail this way at the
+  standard grade, and none at the fast grade. The testbench's draw is
+  unchanged.
 - The rate mux is not protected against a receiver clock that stops during
   a rate switch, which the specification forbids (`make rate_mux_stop`,
   integration notes section 3).
@@ -207,15 +216,16 @@ sign-off's.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations, the macro clock watch on the RTL, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the clock gate measure) run side by side. Then sign-off's lock, design, bench, coverage and mutant checks, sign-off's early check on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
+| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations at both grades, the macro clock watch on the RTL, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the clock gate measure) run side by side. Then sign-off's lock, design and bench checks of `lychee_orx` and `lychee_orx_1g`, with the coverage and mutant checks of `lychee_orx`, sign-off's early check of `lychee_orx_1g` on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
 | `make route` | the layout from synthesis to GDS |
-| `make signoff` | the layout, then the whole sign-off of `lychee_orx` and the project's own checks on the layout (scan flush, four-state and capture-domain simulations, measures, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars |
+| `make signoff` | the layout, then the whole sign-off of `lychee_orx` and after it that of `lychee_orx_1g` (in build/signoff/NAME), then the project's own checks on the layout (scan flush, four-state and capture-domain simulations at both grades, measures with the clock trees and gate enables at both grades, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars, for both configurations |
+| `make capture_domain`, `make four_state` | the capture-domain rate-switch and four-state simulations at the core period of each grade (build/checks/NAME/GRADE); `make capture_domain_fail_once` and `make four_state_fail_once` run them on spoilt inputs |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the layout and their checks |
 | `make macro_clock`, `make macro_clock_netlist` | every macro clock pin watched through the workload run on the RTL or on a netlist (`NETLIST=`, default the routed one); `make macro_clock_fail_once` runs it on a gate held open |
-| `make power_estimate` | the flow's workload power estimate of a stage by group (`POWER_STAGE=`, default the placed stage), from a gate-level run of the workload; `make power_estimate_fail_once` runs it on spoilt inputs |
+| `make power_estimate` | the flow's workload power estimate of a stage by group (`POWER_STAGE=`, default the placed stage), from a gate-level run of the workload at each grade's core period; `make power_estimate_fail_once` runs it on spoilt inputs |
 | `make power_baseline RELEASE_BUILD=dir` | release 1.2's baseline and the planned figures of specification 14 from that release's sign-off folder; `make power_baseline_fail_once` runs it on spoilt inputs |
 | `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
-| `make measures`, `make gate_enables`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
+| `make measures`, `make gate_enables`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout, the clock trees and gate enables with the constraints of each grade; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
 
 A stage runs again only when the content of its inputs changes. build/ may be
 a link to a cache folder, and every result is rebuilt from committed files.
