@@ -164,11 +164,12 @@ failing_paths_fail_once:
 # ----------------------------------------------------------------------------
 # make power_plan PLAN_BEFORE=DIR/power.txt PLAN_AFTER=DIR/power.txt
 # From two tree-stage estimates of make power_estimate (release 1.3's layout
-# and the fast grade's). The fail-once run drops a group from the second.
+# and the fast grade's), both with the standard grade's activity, which the
+# plan scales. The fail-once run drops a group from the second.
 .PHONY: power_plan power_plan_fail_once
 
-PLAN_BEFORE ?= $(BUILD_DIR)/power/release_13_tree/power.txt
-PLAN_AFTER  ?= $(BUILD_DIR)/power/10_cts_repair/power.txt
+PLAN_BEFORE ?= $(BUILD_DIR)/power/release_13_tree/900m/power.txt
+PLAN_AFTER  ?= $(BUILD_DIR)/power/10_cts_repair/900m/power.txt
 
 power_plan:
 	$(PYTHON) $(ANALYSIS_SCRIPTS)/power_plan.py $(PLAN_BEFORE) $(PLAN_AFTER)
