@@ -783,9 +783,10 @@ watch every macro clock pin through the workload for an edge without
 The checks whose result can follow the core period run at both speed
 grades, with the period that each grade's constraint file gives
 (``constraints/grade_900m.sdc`` and ``grade_1g.sdc``): the capture-domain
-and four-state simulations, the workload power estimate and the gate enable
-timing. The clock tree measure also runs with each grade's constraints, but
-it times the trees on clocks of its own, so its figures are the same at both.
+and four-state simulations, the workload power estimate, the gate enable
+timing and the synchronisers' settling slack (section 9.5). The clock tree
+measure also runs with each grade's constraints, but it times the trees on
+clocks of its own, so its figures are the same at both.
 
 13. Release 1.2: the freeze as an ECO
 =====================================
