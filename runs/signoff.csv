@@ -6,19 +6,19 @@ lychee_orx,bench_lost_samples,0
 lychee_orx,bench_obs_pulse_ns,1.001
 lychee_orx,bench_rate_switches,22
 lychee_orx,bench_repeated_samples,0
-lychee_orx,cell_area_um2,10587.5
+lychee_orx,cell_area_um2,10433.3
 lychee_orx,core_area_um2,31728.4
-lychee_orx,core_power_mw,19.2652
+lychee_orx,core_power_mw,19.2806
 lychee_orx,die_area_um2,33319.4
 lychee_orx,die_aspect,1.5
 lychee_orx,excepted_endpoints,12920
 lychee_orx,exceptions,71
 lychee_orx,fold_lane_cycles,77884
-lychee_orx,hold_slack_ns,0.011568
+lychee_orx,hold_slack_ns,0.004835
 lychee_orx,max_delays_ns,17.2145
 lychee_orx,period_ns,1.111
-lychee_orx,power_mw,47.2652
-lychee_orx,setup_slack_ns,0.041409
+lychee_orx,power_mw,47.2806
+lychee_orx,setup_slack_ns,0.136718
 lychee_orx,synth_cells,62448
 lychee_orx,timed_endpoints,76044
-lychee_orx,wire_length_um,381097
+lychee_orx,wire_length_um,380554
