@@ -6,6 +6,8 @@
 # make route          global and detailed routing, hold repair, fill, final
 #                     database, GDS
 # make pictures       layout, clock, congestion and clock gate pictures in runs/
+# make runs/lychee_orx_grade.png BEFORE_BUILD=DIR
+#                     cells changed since the layout in DIR/pnr, by kind and unit
 # make handoff        GDS, LEF abstract, Liberty, netlist, SPEF and SDC, checked
 # make signoff_route  sign-off's slack, electrical and routing checks
 
@@ -85,6 +87,21 @@ runs/lychee_orx_gates.png: $(PNR_DIR)/final.def runs/gates_picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/gates_picture.tcl > $(LOG_DIR)/gates_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gates_picture.log; exit 1; }
+	@test -s $@
+
+# The earlier release's build folder is given on the command line. Its DEF
+# is only read, so it is checked here rather than made a prerequisite.
+BEFORE_BUILD ?=
+BEFORE_DEF   ?= $(BEFORE_BUILD)/pnr/final.def
+GRADE_DEF    ?= $(PNR_DIR)/final.def
+
+runs/lychee_orx_grade.png: $(GRADE_DEF) runs/grade_picture.tcl
+	@test -f "$(BEFORE_DEF)" || { echo "grade picture: no earlier layout at $(BEFORE_DEF); set BEFORE_BUILD to its build folder"; exit 2; }
+	@mkdir -p $(LOG_DIR)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< BEFORE_DEF=$(BEFORE_DEF) OUT=runs/lychee_orx \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/grade_picture.tcl > $(LOG_DIR)/grade_picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/grade_picture.log; exit 1; }
+	@grep -h "^grade_picture:" $(LOG_DIR)/grade_picture.log
 	@test -s $@
 
 runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
