@@ -18,6 +18,10 @@
 #                           and setup slack at 900 MHz
 # make hold_buffers_fail_once HOLD_TRACE_BUILD=DIR [HOLD_TRACE_SOURCE=CHECKOUT]
 #                           the same on spoilt inputs, all must fail
+# make grade_table GRADE_TABLE_RUNS="LABEL=DIR ..." [GRADE_TABLE_START="LABEL=DEF ..."]
+#                           sign-off figures by release and speed grade
+# make grade_table_fail_once GRADE_TABLE_RUNS="LABEL=DIR ..."
+#                           the table on spoilt copies of the first run
 #
 # Power and IR figures come from a sign-off run of the power and ir checks
 # alone, which this file does not start:
@@ -175,3 +179,24 @@ power_plan_fail_once:
 	@if $(PYTHON) $(ANALYSIS_SCRIPTS)/power_plan.py $(PLAN_BEFORE) $(ANALYSIS_DIR)/power_plan_spoilt.txt \
 	    > $(ANALYSIS_DIR)/power_plan_spoilt.log 2>&1; then echo "power_plan_fail_once: the spoilt estimate passed"; exit 1; fi
 	@echo "power_plan_fail_once: fails as it must: $$(tail -1 $(ANALYSIS_DIR)/power_plan_spoilt.log)"
+
+# ----------------------------------------------------------------------------
+# Sign-off figures by release and grade
+# ----------------------------------------------------------------------------
+# Each LABEL=DIR is a finished sign-off run, read only, whose column is headed
+# by LABEL and the run's core period. A LABEL=DEF of GRADE_TABLE_START is the
+# scan-swapped floorplan of that release, for its starting utilisation.
+.PHONY: grade_table grade_table_fail_once
+
+GRADE_TABLE_RUNS  ?=
+GRADE_TABLE_START ?=
+
+grade_table:
+	@test -n "$(GRADE_TABLE_RUNS)" || { echo "grade_table: set GRADE_TABLE_RUNS to LABEL=DIR of each sign-off run"; exit 2; }
+	@mkdir -p $(ANALYSIS_DIR)
+	$(call analysis_step,grade_table.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/grade_table.py $(addprefix --start ,$(GRADE_TABLE_START)) $(GRADE_TABLE_RUNS))
+
+grade_table_fail_once:
+	@test -n "$(GRADE_TABLE_RUNS)" || { echo "grade_table_fail_once: set GRADE_TABLE_RUNS to LABEL=DIR of each sign-off run"; exit 2; }
+	PYTHON=$(PYTHON) $(ANALYSIS_SCRIPTS)/grade_table_fail_once.sh $(lastword $(subst =, ,$(firstword $(GRADE_TABLE_RUNS)))) \
+	    $(BUILD_DIR)/grade_table_fail_once
