@@ -10,6 +10,11 @@
 # HANDOFF_FROM names the folder of the routed database (final.odb, .def and
 # .gds); by default the flow's own, which make brings up to date first. A
 # copy elsewhere is read as it stands.
+#
+# One layout serves every grade of GRADES. The LEF, GDS, netlist and SPEF
+# stand in HANDOFF_DIR. The SDC and Liberty views of a grade stand in a
+# folder of that grade and carry it in their names, such as
+# 1g/lychee_orx_1g_wide_ss.sdc.
 
 .PHONY: handoff handoff_views handoff_checks handoff_fail_once
 
@@ -27,6 +32,11 @@ HANDOFF_TIMER   ?= sta
 HANDOFF_CORNERS := ss ff
 VIEW_MODES      := wide narrow
 
+# Sign-off configuration of each grade
+GRADE_CONFIG_900m := signoff/lychee_orx.toml
+GRADE_CONFIG_1g   := signoff/lychee_orx_1g.toml
+$(foreach grade,$(GRADES),$(if $(GRADE_CONFIG_$(grade)),,$(error handoff.mk: grade $(grade) has no sign-off configuration)))
+
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(HANDOFF_FROM) THREADS=$(THREADS) \
               PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) HANDOFF_DIR=$(HANDOFF_DIR) \
               HANDOFF_VIEW_HOOK=$(HANDOFF_VIEW_HOOK)
@@ -34,13 +44,10 @@ CHECK_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TIMER=$(HANDOFF_TIMER) THREAD
               HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF)
 
 # ----------------------------------------------------------------------------
-# Views
+# Views of the layout
 # ----------------------------------------------------------------------------
-HANDOFF_SDC  := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lychee_orx_$(mode)_$(corner).sdc))
-HANDOFF_LIB  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lychee_orx_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lychee_orx_$(corner).spef)
-HANDOFF_FILES := $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_DIR)/lychee_orx.v \
-                 $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB)
+LAYOUT_FILES := $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SPEF)
 
 # $(call handoff_run,SCRIPT,LOG,SETTINGS)
 define handoff_run
@@ -48,10 +55,6 @@ define handoff_run
 	env $(HANDOFF_ENV) $(3) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/handoff/$(1).tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 \
 	    || { tail -40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 endef
-
-# Mode and corner of a view's stem, such as wide_ss
-view_mode   = $(word 1,$(subst _, ,$(1)))
-view_corner = $(word 2,$(subst _, ,$(1)))
 
 $(HANDOFF_DIR)/lychee_orx.gds: $(HANDOFF_FROM)/final.gds
 	@mkdir -p $(@D)
@@ -90,39 +93,73 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@grep -q '$(GATE_CONDITION)' $< || { echo "handoff: no clock gate condition in $<"; exit 1; }
 	sed 's/$(GATE_CONDITION)//' $< > $@
 
-$(HANDOFF_DIR)/lychee_orx_%.sdc: $(HANDOFF_FROM)/final.def $(HANDOFF_EXTRACTED) $(SEQ_LIBRARIES) flow/handoff/sdc.tcl \
-                                 flow/common.tcl $(SDC_FILES)
-	@mkdir -p $(HANDOFF_LOGS)
-	env $(HANDOFF_ENV) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) timeout $(STAGE_TIMEOUT) \
-	    $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
-	    || { tail -40 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+# ----------------------------------------------------------------------------
+# Views of each grade
+# ----------------------------------------------------------------------------
+# Mode and corner of a view's stem, such as wide_ss
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/lychee_orx_%.lib: $(HANDOFF_DIR)/lychee_orx_%.sdc $(HANDOFF_FROM)/final.odb $(HANDOFF_EXTRACTED) \
-                                 flow/handoff/timing_view.tcl $(HANDOFF_VIEW_HOOK)
-	$(call handoff_run,timing_view,timing_view_$*,MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*))
+grade_sdc = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/lychee_orx_$(1)_$(mode)_$(corner).sdc))
+grade_lib = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/lychee_orx_$(1)_$(mode)_$(corner).lib))
+
+# $(call grade_views,GRADE): the grade's SDC and Liberty rules. The grade
+# reaches the constraints through ORX_GRADE, which overrides the layout's.
+define grade_views
+$(HANDOFF_DIR)/$(1)/lychee_orx_$(1)_%.sdc: $(HANDOFF_FROM)/final.def $(HANDOFF_EXTRACTED) $(SEQ_LIBRARIES) flow/handoff/sdc.tcl \
+                                          flow/common.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_LOGS)
+	env $(HANDOFF_ENV) ORX_GRADE=$(1) MODE=$$(call view_mode,$$*) CORNER=$$(call view_corner,$$*) timeout $(STAGE_TIMEOUT) \
+	    $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$$*.log 2>&1 \
+	    || { tail -40 $(HANDOFF_LOGS)/sdc_$(1)_$$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/lychee_orx_$(1)_%.lib: $(HANDOFF_DIR)/$(1)/lychee_orx_$(1)_%.sdc $(HANDOFF_FROM)/final.odb \
+                                          $(HANDOFF_EXTRACTED) flow/handoff/timing_view.tcl $(HANDOFF_VIEW_HOOK)
+	$$(call handoff_run,timing_view,timing_view_$(1)_$$*,ORX_GRADE=$(1) MODE=$$(call view_mode,$$*) CORNER=$$(call view_corner,$$*))
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
+
+HANDOFF_FILES := $(LAYOUT_FILES) $(foreach grade,$(GRADES),$(call grade_sdc,$(grade)) $(call grade_lib,$(grade)))
 
 handoff_views: $(HANDOFF_FILES)
 
 # ----------------------------------------------------------------------------
-# Sign-off's slack of the same layout
+# Sign-off's slack of the same layout, at each grade
 # ----------------------------------------------------------------------------
-# The SDC check compares with sign-off's worst slack, from a slack-only run
-# in a folder of its own, which the run empties first. Sign-off reads the
-# DEF that its configuration names and the constraints of the work tree;
-# their hashes at the time of the run are kept, so that the check can
-# refuse figures of another layout or other constraints.
-SIGNOFF_DEF          := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
-HANDOFF_SLACK_REPORT := $(HANDOFF_SLACK)/report.json
-HANDOFF_SLACK_INPUTS := $(HANDOFF_DIR)/signoff_inputs.sha256
+# The SDC check of a grade compares with sign-off's worst slack from a
+# slack-only run of that grade's configuration, in a folder of its own,
+# which the run empties first. Sign-off reads the DEF that its
+# configuration names, which must equal the hand-off's, and the constraints
+# of the work tree. Their hashes at the time of the run are kept, so that
+# the check can refuse figures of another layout or other constraints.
+#
+# A layout that misses a grade still gives that grade's figures: the run
+# then ends with code 1 and its report holds the failed slack check, which
+# the SDC check reads and fails on.
 
-$(HANDOFF_DIR)/signoff_slack.stamp: FORCE
-	$(call refresh_stamp,$@,$(HANDOFF_FROM)/final.def $(SDC_FILES) $(SIGNOFF_CONFIG),$(SIGNOFF))
+# $(call grade_slack,GRADE)
+define grade_slack
+HANDOFF_SLACK_REPORT_$(1) := $(HANDOFF_SLACK)/$(1)/report.json
+HANDOFF_SLACK_INPUTS_$(1) := $(HANDOFF_DIR)/$(1)/signoff_inputs.sha256
+SIGNOFF_DEF_$(1)          := $$(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(GRADE_CONFIG_$(1)))
 
-$(HANDOFF_SLACK_REPORT): $(HANDOFF_DIR)/signoff_slack.stamp
-	sha256sum $(SIGNOFF_DEF) $(SDC_FILES) > $(HANDOFF_SLACK_INPUTS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(HANDOFF_SLACK)
-	@sha256sum --quiet -c $(HANDOFF_SLACK_INPUTS) \
-	    || { echo "handoff: the layout or constraints changed during the sign-off run"; rm -f $@; exit 1; }
+$(HANDOFF_DIR)/$(1)/signoff_slack.stamp: FORCE
+	$$(call refresh_stamp,$$@,$(HANDOFF_FROM)/final.def $(SDC_FILES) $(wildcard signoff/*.toml),$(SIGNOFF) $(GRADE_CONFIG_$(1)))
+
+$(HANDOFF_SLACK)/$(1)/report.json: $(HANDOFF_DIR)/$(1)/signoff_slack.stamp
+	@cmp -s $$(SIGNOFF_DEF_$(1)) $(HANDOFF_FROM)/final.def \
+	    || { echo "handoff: $(GRADE_CONFIG_$(1)) reads $$(SIGNOFF_DEF_$(1)), which is not $(HANDOFF_FROM)/final.def"; exit 1; }
+	sha256sum $$(SIGNOFF_DEF_$(1)) $(SDC_FILES) > $$(HANDOFF_SLACK_INPUTS_$(1))
+	@status=0; \
+	env ORX_GRADE=$(1) $(SIGNOFF) run $(GRADE_CONFIG_$(1)) --only slack -j $(THREADS) --out $(HANDOFF_SLACK)/$(1) || status=$$$$?; \
+	if [ $$$$status -ne 0 ] && { [ $$$$status -ne 1 ] || [ ! -s $$@ ]; }; then exit 1; fi; \
+	if [ $$$$status -eq 1 ]; then echo "handoff: sign-off's slack check fails at grade $(1); the SDC check will fail on it"; fi
+	@sha256sum --quiet -c $$(HANDOFF_SLACK_INPUTS_$(1)) \
+	    || { echo "handoff: the layout or constraints changed during the sign-off run"; rm -f $$@; exit 1; }
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_slack,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -136,7 +173,8 @@ define handoff_check
 	@mv $(HANDOFF_DIR)/checks/$(1).log $@
 endef
 
-HANDOFF_CHECKS := $(foreach check,abstract gds netlist sdc model,$(HANDOFF_DIR)/checks/$(check).txt)
+HANDOFF_CHECKS := $(foreach check,abstract gds netlist,$(HANDOFF_DIR)/checks/$(check).txt) \
+                  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/checks/sdc_$(grade).txt $(HANDOFF_DIR)/checks/model_$(grade).txt)
 
 # The abstract check takes the supply pins' clearance from the kit's spacing
 # tables.
@@ -154,20 +192,31 @@ $(HANDOFF_DIR)/checks/netlist.txt: $(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SPEF) $
                                    $(wildcard $(HANDOFF_TESTS)/netlist_check.* $(HANDOFF_TESTS)/timer.*)
 	$(call handoff_check,netlist,$(PYTHON) $(HANDOFF_TESTS)/netlist_check.py $< $(HANDOFF_FROM)/final.def $(HANDOFF_SPEF))
 
-$(HANDOFF_DIR)/checks/sdc.txt: $(HANDOFF_SDC) $(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SPEF) $(HANDOFF_SLACK_REPORT) \
-                               $(wildcard $(HANDOFF_TESTS)/sdc_check.* $(HANDOFF_TESTS)/timer.*)
-	$(call handoff_check,sdc,$(PYTHON) $(HANDOFF_TESTS)/sdc_check.py $(HANDOFF_DIR) $(HANDOFF_SLACK_REPORT) \
-	    $(HANDOFF_SLACK_INPUTS) $(HANDOFF_FROM)/final.def)
+# $(call grade_checks,GRADE): the grade's SDC against its own sign-off, and
+# its Liberty views against flat timing under its own SDC
+define grade_checks
+$(HANDOFF_DIR)/checks/sdc_$(1).txt: $(call grade_sdc,$(1)) $(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SPEF) \
+                                    $(HANDOFF_SLACK_REPORT_$(1)) constraints/grade_$(1).sdc \
+                                    $(wildcard $(HANDOFF_TESTS)/sdc_check.* $(HANDOFF_TESTS)/timer.*)
+	$$(call handoff_check,sdc_$(1),$(PYTHON) $(HANDOFF_TESTS)/sdc_check.py $(HANDOFF_DIR) $(1) \
+	    $(HANDOFF_SLACK_REPORT_$(1)) $(HANDOFF_SLACK_INPUTS_$(1)) $(HANDOFF_FROM)/final.def)
 
-$(HANDOFF_DIR)/checks/model.txt: $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_DIR)/lychee_orx.v $(HANDOFF_SPEF) \
-                                 $(wildcard $(HANDOFF_TESTS)/model_check.* $(HANDOFF_TESTS)/timer.*)
-	$(call handoff_check,model,$(PYTHON) $(HANDOFF_TESTS)/model_check.py $(HANDOFF_DIR))
+$(HANDOFF_DIR)/checks/model_$(1).txt: $(call grade_lib,$(1)) $(call grade_sdc,$(1)) $(HANDOFF_DIR)/lychee_orx.v \
+                                      $(HANDOFF_SPEF) $(wildcard $(HANDOFF_TESTS)/model_check.* $(HANDOFF_TESTS)/timer.*)
+	$$(call handoff_check,model_$(1),$(PYTHON) $(HANDOFF_TESTS)/model_check.py $(HANDOFF_DIR) $(1))
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_checks,$(grade))))
 
 handoff_checks: $(HANDOFF_CHECKS)
 
 handoff: handoff_views handoff_checks
 
-# Each check on spoilt copies of the views: all must fail
-handoff_fail_once: $(HANDOFF_FILES) $(HANDOFF_SLACK_REPORT)
-	env $(CHECK_ENV) $(HANDOFF_TESTS)/fail_once.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SLACK_REPORT) \
-	    $(HANDOFF_SLACK_INPUTS) $(HANDOFF_DIR)/fail_once
+# Each check on spoilt copies of the views, and each grade's SDC against
+# the other grade's sign-off: all must fail. The spoilt views are the
+# layout grade's.
+OTHER_GRADE := $(firstword $(filter-out $(LAYOUT_GRADE),$(GRADES)))
+
+handoff_fail_once: $(HANDOFF_FILES) $(foreach grade,$(GRADES),$(HANDOFF_SLACK_REPORT_$(grade)))
+	env $(CHECK_ENV) $(HANDOFF_TESTS)/fail_once.sh $(HANDOFF_DIR) $(HANDOFF_FROM) $(HANDOFF_SLACK) \
+	    $(HANDOFF_DIR)/fail_once $(LAYOUT_GRADE) $(OTHER_GRADE)

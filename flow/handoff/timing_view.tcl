@@ -1,17 +1,19 @@
 # ============================================================================
 # timing_view.tcl : Liberty timing view of one mode at one corner
 # ============================================================================
-# Variables: MODE, CORNER, HANDOFF_DIR, and HANDOFF_VIEW_HOOK, a script of
-# the router's own notes on the view. Reads final.odb, the hand-off
-# parasitics and the constraints of the mode and corner; writes
-# lychee_orx_<mode>_<corner>.lib and its notes.
+# Variables: ORX_GRADE, MODE, CORNER, HANDOFF_DIR, and HANDOFF_VIEW_HOOK, a
+# script of the router's own notes on the view. Reads final.odb, the
+# hand-off parasitics and the grade's constraints of the mode and corner;
+# writes <grade>/lychee_orx_<grade>_<mode>_<corner>.lib and its notes.
 
 source flow/common.tcl
 
+set grade       $env(ORX_GRADE)
 set mode        $env(MODE)
 set corner      $env(CORNER)
 set handoff_dir $env(HANDOFF_DIR)
-set view        lychee_orx_${mode}_$corner
+set view        lychee_orx_${grade}_${mode}_$corner
+set grade_dir   $handoff_dir/$grade
 set work_dir    $handoff_dir/work
 file mkdir $work_dir
 
@@ -26,7 +28,7 @@ read_db $pnr_dir/final.odb
 # The view reads the hand-off constraints without their driving cells: a
 # driver on a clock port would be counted into every arc of the view, and
 # the chip's own drivers are timed at the chip.
-set source [open $handoff_dir/$view.sdc r]
+set source [open $grade_dir/$view.sdc r]
 set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
@@ -96,7 +98,7 @@ foreach line $lines {
 if {$group_depth != 0 || $dropped == 0 || $dropped >= $rx_arcs} {
     error "timing view: $dropped of $rx_arcs receiver port arcs on $dropped_pin; the view's format has changed"
 }
-set target [open $handoff_dir/$view.lib w]
+set target [open $grade_dir/$view.lib w]
 puts -nonewline $target [join $kept "\n"]
 close $target
 puts "timing view: $dropped of $rx_arcs receiver port arcs, those of $dropped_pin, left out"
@@ -107,7 +109,7 @@ if {[info exists env(HANDOFF_VIEW_HOOK)] && $env(HANDOFF_VIEW_HOOK) ne ""} {
     source $env(HANDOFF_VIEW_HOOK)
     set notes [view_notes $written]
 }
-set target [open $handoff_dir/$view.notes w]
+set target [open $grade_dir/$view.notes w]
 foreach note $notes {
     puts $target $note
 }

@@ -2,22 +2,25 @@
 # ============================================================================
 # fail_once.sh : every hand-off check on spoilt views, each must fail
 # ============================================================================
-# Usage: fail_once.sh HANDOFF_DIR DATABASE_DIR REPORT_JSON INPUTS WORK_DIR
+# Usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE OTHER_GRADE
 #   HANDOFF_DIR   the views that make handoff wrote
 #   DATABASE_DIR  the routed database they came from (final.def is read)
-#   REPORT_JSON   sign-off's slack report, INPUTS the hashes of what it read
+#   SLACK_DIR     sign-off's slack runs, one folder a grade
 #   WORK_DIR      folder for the spoilt copies
+#   GRADE         the grade whose views are spoilt
+#   OTHER_GRADE   the grade whose views and sign-off are swapped in
 # Environment: PLATFORM_DIR, HANDOFF_TIMER and HANDOFF_TECH_LEF, as for the
 # checks.
 #
-# Each check runs on a copy of the views with one fault put in, and the SDC
-# check also on sign-off figures of another layout. The script exits 1 if
-# any of them passes.
+# Each check runs on a copy of the views with one fault put in, the SDC
+# check also on sign-off figures of another layout, and each grade's SDC
+# and Liberty views in the other grade's place. The script exits 1 if any
+# of them passes.
 
 set -uo pipefail
 
-if [ "$#" -ne 5 ]; then
-    echo "usage: fail_once.sh HANDOFF_DIR DATABASE_DIR REPORT_JSON INPUTS WORK_DIR" >&2
+if [ "$#" -ne 6 ]; then
+    echo "usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE OTHER_GRADE" >&2
     exit 2
 fi
 
@@ -26,10 +29,21 @@ export PYTHONDONTWRITEBYTECODE=1
 tests=$(cd "$(dirname "$0")" && pwd)
 views=$(realpath "$1")
 database=$(realpath "$2")
-report=$(realpath "$3")
-inputs=$(realpath "$4")
-work=$(realpath -m "$5")
+slack=$(realpath "$3")
+work=$(realpath -m "$4")
+grade=$5
+other=$6
+report=$slack/$grade/report.json
+inputs=$views/$grade/signoff_inputs.sha256
+other_report=$slack/$other/report.json
+other_inputs=$views/$other/signoff_inputs.sha256
 tech=$HANDOFF_TECH_LEF
+for file in "$report" "$inputs" "$other_report" "$other_inputs"; do
+    if [ ! -f "$file" ]; then
+        echo "fail_once: no file $file" >&2
+        exit 2
+    fi
+done
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -49,13 +63,19 @@ expect_failure() {
     fi
 }
 
-# $1 name: a folder that links every view but the one to be spoilt
+# $1 label: the misses that a failed check printed after its first
+show_misses() {
+    grep -E 'MISS' "$work/$1.log" | tail -n +2 | sed "s/^/fail_once:   /"
+}
+
+# $1 name: a folder that links every view, those of each grade in the
+# grade's folder, for one of them to be replaced
 views_but() {
     local folder=$work/$1
-    mkdir -p "$folder"
-    for file in "$views"/*; do
+    mkdir -p "$folder/$grade" "$folder/$other"
+    for file in "$views"/* "$views/$grade"/* "$views/$other"/*; do
         if [ -f "$file" ]; then
-            ln -sf "$file" "$folder/"
+            ln -sf "$file" "$folder/${file#"$views"/}"
         fi
     done
     echo "$folder"
@@ -130,14 +150,15 @@ PYTHON
 
 # A path into the install, in the shift file, which the timer reads without
 # a warning
+shift_sdc=$grade/lychee_orx_${grade}_shift_ss.sdc
 install_views=$(views_but install)
-rm "$install_views/lychee_orx_shift_ss.sdc"
-sed '5a source /opt/signoff/sdc.tcl' "$views/lychee_orx_shift_ss.sdc" > "$install_views/lychee_orx_shift_ss.sdc"
+rm "$install_views/$shift_sdc"
+sed '5a source /opt/signoff/sdc.tcl' "$views/$shift_sdc" > "$install_views/$shift_sdc"
 
 # Input hold budgets 1 ns earlier than sign-off's
 budget_views=$(views_but budget)
-rm "$budget_views/lychee_orx_shift_ss.sdc"
-python3 - "$views/lychee_orx_shift_ss.sdc" "$budget_views/lychee_orx_shift_ss.sdc" <<'PYTHON'
+rm "$budget_views/$shift_sdc"
+python3 - "$views/$shift_sdc" "$budget_views/$shift_sdc" <<'PYTHON'
 import re
 import sys
 
@@ -157,9 +178,10 @@ PYTHON
 sed '1s/^[0-9a-f]\{8\}/00000000/' "$inputs" > "$work/other_layout.sha256"
 
 # A view whose setup time at coef_ready is 50 ps short
+wide_lib=$grade/lychee_orx_${grade}_wide_ss.lib
 model_views=$(views_but model)
-rm "$model_views/lychee_orx_wide_ss.lib"
-python3 - "$views/lychee_orx_wide_ss.lib" "$model_views/lychee_orx_wide_ss.lib" <<'PYTHON'
+rm "$model_views/$wide_lib"
+python3 - "$views/$wide_lib" "$model_views/$wide_lib" <<'PYTHON'
 import re
 import sys
 
@@ -177,6 +199,14 @@ def shorter(found):
 with open(sys.argv[2], "w") as text:
     text.write(lib[:check] + re.sub(r"-?\d+\.\d+|-?\d+(?=[,\"])", shorter, lib[check:end]) + lib[end:])
 PYTHON
+
+# Each grade's wide view at SS in the other grade's place, under the name of
+# the grade it replaces
+mixed_views=$(views_but mixed)
+for suffix in sdc lib; do
+    rm "$mixed_views/$grade/lychee_orx_${grade}_wide_ss.$suffix"
+    cp "$views/$other/lychee_orx_${other}_wide_ss.$suffix" "$mixed_views/$grade/lychee_orx_${grade}_wide_ss.$suffix"
+done
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -196,10 +226,26 @@ expect_failure netlist_other_cell    python3 "$tests/netlist_check.py" "$netlist
     "$netlist_views/lychee_orx_ss.spef"
 expect_failure spef_missing_net      python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
     "$spef_views/lychee_orx_ss.spef"
-expect_failure sdc_install_path      python3 "$tests/sdc_check.py" "$install_views" "$report" "$inputs" "$def" shift_ss
-expect_failure sdc_early_budget      python3 "$tests/sdc_check.py" "$budget_views" "$report" "$inputs" "$def" shift_ss
-expect_failure sdc_other_layout      python3 "$tests/sdc_check.py" "$views" "$report" "$work/other_layout.sha256" "$def"
-expect_failure model_short_setup     python3 "$tests/model_check.py" "$model_views" wide_ss
+expect_failure sdc_install_path      python3 "$tests/sdc_check.py" "$install_views" "$grade" "$report" "$inputs" "$def" \
+    shift_ss
+expect_failure sdc_early_budget      python3 "$tests/sdc_check.py" "$budget_views" "$grade" "$report" "$inputs" "$def" \
+    shift_ss
+expect_failure sdc_other_layout      python3 "$tests/sdc_check.py" "$views" "$grade" "$report" \
+    "$work/other_layout.sha256" "$def"
+expect_failure model_short_setup     python3 "$tests/model_check.py" "$model_views" "$grade" wide_ss
+
+# One grade's views against the other grade's sign-off and in its place
+expect_failure "sdc_${other}_against_${grade}_signoff" python3 "$tests/sdc_check.py" "$views" "$other" "$report" \
+    "$inputs" "$def"
+show_misses "sdc_${other}_against_${grade}_signoff"
+expect_failure "sdc_${grade}_against_${other}_signoff" python3 "$tests/sdc_check.py" "$views" "$grade" \
+    "$other_report" "$other_inputs" "$def"
+show_misses "sdc_${grade}_against_${other}_signoff"
+expect_failure "sdc_${other}_file_as_${grade}" python3 "$tests/sdc_check.py" "$mixed_views" "$grade" "$report" \
+    "$inputs" "$def" wide_ss
+show_misses "sdc_${other}_file_as_${grade}"
+expect_failure "model_${other}_view_as_${grade}" python3 "$tests/model_check.py" "$mixed_views" "$grade" wide_ss
+show_misses "model_${other}_view_as_${grade}"
 
 if [ "$passed_wrongly" -gt 0 ]; then
     echo "fail_once: $passed_wrongly checks passed a bad input"

@@ -2,17 +2,18 @@
 # ============================================================================
 # model_check.py : Liberty timing views against flat timing
 # ============================================================================
-"""Usage: model_check.py HANDOFF_DIR [MODE_CORNER...]
+"""Usage: model_check.py HANDOFF_DIR GRADE [MODE_CORNER...]
 
-For each view (wide and narrow mode, SS and FF), times every data port of
-the block twice under the view's constraints (the hand-off SDC without its
-driving cells): flat, on the netlist and SPEF, and through the view, as one
-instance of a top that passes each port through. The worst setup and hold
-slack of each port must agree: the view may read a slack at most
-OPTIMISM_PS above the flat one and at most PESSIMISM_PS below it. Lists the exceptions
-with -through or -to, which the views leave out. Exits 0 on a pass, 1 on a
-miss and 2 when a file or a run cannot be read. MODE_CORNER (such as
-wide_ss) narrows the check to some views."""
+For each view of the grade (wide and narrow mode, SS and FF), whose library
+must carry the view's own name, times every data port of the block twice
+under the grade's hand-off SDC without its driving cells: flat, on the
+netlist and SPEF, and through the view, as one instance of a top that
+passes each port through. The worst setup and hold slack of each port must
+agree: the view may read a slack at most OPTIMISM_PS above the flat one and
+at most PESSIMISM_PS below it. Lists the exceptions with -through or -to,
+which the views leave out. Exits 0 on a pass, 1 on a miss and 2 when a file
+or a run cannot be read. MODE_CORNER (such as wide_ss) narrows the check to
+some views."""
 
 import concurrent.futures
 import os
@@ -133,14 +134,15 @@ def slacks(result):
 
 
 def main():
-    if len(sys.argv) < 2:
+    if len(sys.argv) < 3:
         print(__doc__)
         return 2
-    views = sys.argv[1]
-    chosen = [(mode, corner) for mode, corner in VIEWS if f"{mode}_{corner}" in sys.argv[2:] or len(sys.argv) == 2]
+    views, grade = sys.argv[1:3]
+    grade_dir = os.path.join(views, grade)
+    chosen = [(mode, corner) for mode, corner in VIEWS if f"{mode}_{corner}" in sys.argv[3:] or len(sys.argv) == 3]
     if not chosen:
-        raise InputError(f"no view among {sys.argv[2:]}")
-    work = os.path.join(views, "checks", "model")
+        raise InputError(f"no view among {sys.argv[3:]}")
+    work = os.path.join(views, "checks", f"model_{grade}")
     os.makedirs(work, exist_ok=True)
     netlist_file = os.path.join(views, "lychee_orx.v")
     ports = block_ports(read(netlist_file))
@@ -151,13 +153,16 @@ def main():
     workers = max(1, min(3, int(os.environ.get("THREADS", "1"))))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         for mode, corner in chosen:
-            view = f"lychee_orx_{mode}_{corner}"
-            sdc = read(os.path.join(views, f"{view}.sdc"))
-            model = os.path.join(views, f"{view}.lib")
+            view = f"lychee_orx_{grade}_{mode}_{corner}"
+            sdc = read(os.path.join(grade_dir, f"{view}.sdc"))
+            model = os.path.join(grade_dir, f"{view}.lib")
             spef = os.path.join(views, f"lychee_orx_{corner}.spef")
             for path in (model, spef):
                 if not os.path.isfile(path):
                     raise InputError(f"no file {path}")
+            library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', read(model), re.M)
+            judge(library and library.group(1) == view, f"{view}.lib holds library "
+                  f"{library.group(1) if library else 'none'}, the view's own")
             view_commands = [command for command in commands(sdc) if not command.startswith("set_driving_cell")]
             clocks = set(re.findall(r"create_clock .*\[get_ports \{?([^\]\}]+)\}?\]", "\n".join(view_commands)))
             data_ports = [name for name, _ in ports if name not in clocks]
@@ -184,7 +189,7 @@ def main():
         summary = []
         left_out = {}
         for mode, corner in chosen:
-            view = f"lychee_orx_{mode}_{corner}"
+            view = f"lychee_orx_{grade}_{mode}_{corner}"
             flat, model = jobs[(mode, corner, "flat")].result(), jobs[(mode, corner, "model")].result()
             judge(not model.alarms, f"{view}: the top read the view without a warning"
                   + (f", but gave {len(model.alarms)}: {model.alarms[:3]}" if model.alarms else ""))
@@ -210,7 +215,7 @@ def main():
             summary.append((view, timed, differences[0] if differences else None,
                             differences[-1] if differences else None))
 
-            for line in read(os.path.join(views, f"{view}.notes")).splitlines():
+            for line in read(os.path.join(grade_dir, f"{view}.notes")).splitlines():
                 print(f"model_check: {view}: the view's writer says: {line.strip()}")
             for command in jobs[(mode, corner, "exceptions")]:
                 left_out.setdefault(command, []).append(view)
@@ -224,7 +229,7 @@ def main():
     print("model_check: view minus flat slack (ps), the most pessimistic and the most optimistic port path:")
     for view, timed, lowest, highest in summary:
         cells = [f"{found[0]:+7.2f} {found[1]}" if found else "none" for found in (lowest, highest)]
-        print(f"model_check:   {view:22s} {timed:4d} paths   {cells[0]:28s} {cells[1]}")
+        print(f"model_check:   {view:26s} {timed:4d} paths   {cells[0]:28s} {cells[1]}")
     if MISSES:
         print(f"model_check: {len(MISSES)} misses")
         return 1
