@@ -173,7 +173,7 @@ define handoff_check
 	@mv $(HANDOFF_DIR)/checks/$(1).log $@
 endef
 
-HANDOFF_CHECKS := $(foreach check,abstract gds netlist,$(HANDOFF_DIR)/checks/$(check).txt) \
+HANDOFF_CHECKS := $(foreach check,abstract abstract_release gds netlist,$(HANDOFF_DIR)/checks/$(check).txt) \
                   $(foreach grade,$(GRADES),$(HANDOFF_DIR)/checks/sdc_$(grade).txt $(HANDOFF_DIR)/checks/model_$(grade).txt)
 
 # The abstract check takes the supply pins' clearance from the kit's spacing
@@ -184,6 +184,14 @@ $(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/lychee_orx.lef $(HANDOFF_FROM
                                     $(HANDOFF_TESTS)/abstract_check.py
 	$(call handoff_check,abstract,$(PYTHON) $(HANDOFF_TESTS)/abstract_check.py $< $(HANDOFF_FROM)/final.def \
 	    $(HANDOFF_TECH_LEF))
+
+# Die, pins and macro placement are those of release 1.3, so the chip keeps
+# its abstract: the LEF must equal release 1.3's byte for byte.
+RELEASE_LEF_SHA256 := $(HANDOFF_TESTS)/release_lef.sha256
+
+$(HANDOFF_DIR)/checks/abstract_release.txt: $(HANDOFF_DIR)/lychee_orx.lef $(RELEASE_LEF_SHA256) \
+                                            $(HANDOFF_TESTS)/release_lef_check.py
+	$(call handoff_check,abstract_release,$(PYTHON) $(HANDOFF_TESTS)/release_lef_check.py $< $(RELEASE_LEF_SHA256))
 
 $(HANDOFF_DIR)/checks/gds.txt: $(HANDOFF_DIR)/lychee_orx.gds $(HANDOFF_FROM)/final.def $(HANDOFF_TESTS)/gds_check.py
 	$(call handoff_check,gds,$(PYTHON) $(HANDOFF_TESTS)/gds_check.py $< $(HANDOFF_FROM)/final.def)

@@ -226,6 +226,8 @@ expect_failure netlist_other_cell    python3 "$tests/netlist_check.py" "$netlist
     "$netlist_views/lychee_orx_ss.spef"
 expect_failure spef_missing_net      python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
     "$spef_views/lychee_orx_ss.spef"
+expect_failure lef_release_moved_pin python3 "$tests/release_lef_check.py" "$work/moved_pin.lef" "$tests/release_lef.sha256"
+expect_failure lef_release_missing   python3 "$tests/release_lef_check.py" "$views/lychee_orx.lef" "$work/none.sha256"
 expect_failure sdc_install_path      python3 "$tests/sdc_check.py" "$install_views" "$grade" "$report" "$inputs" "$def" \
     shift_ss
 expect_failure sdc_early_budget      python3 "$tests/sdc_check.py" "$budget_views" "$grade" "$report" "$inputs" "$def" \
