@@ -19,7 +19,8 @@ protocols and registers are in the Lychee-ORX interface specification.
 ``tests/handoff``. ``HANDOFF_FROM`` may name another folder that holds a
 routed database (``final.odb``, ``final.def`` and ``final.gds``), which is
 then read as it stands. ``make handoff_fail_once`` runs every check on
-spoilt copies of the views, and each must fail.
+spoilt copies of the views, and each grade's SDC and Liberty views against
+the other grade's sign-off and in its place, and each must fail.
 
 Release 1.2 made the freeze as an ECO on release 1.1's layout, and its views
 came from the ECO layout by ``make eco_handoff`` of commit b9b5798, which
@@ -28,31 +29,39 @@ floorplan and routing kept the block's abstract (run handoff-03). From
 release 1.3 on, the block is built from its sources, and ``make handoff``
 writes the views of that layout.
 
-The views are given in the following table with their use at the chip.
+One layout is signed off at two speed grades, ``900m`` (core_clk 1.111 ns,
+configuration ``lychee_orx``) and ``1g`` (1.000 ns, ``lychee_orx_1g``). The
+GDS, LEF, netlist and SPEF serve both grades and stand in ``build/handoff``.
+The SDC and Liberty views are written for each grade into
+``build/handoff/<grade>``, and every file name carries the grade, as in
+``build/handoff/1g/lychee_orx_1g_wide_ss.lib``. A chip timed at one grade
+must read that grade's SDC and Liberty views alone. The views are given in
+the following table with their use at the chip.
 
-======== =================================== ===================================
-view     file                                use
-======== =================================== ===================================
-GDS      ``lychee_orx.gds``                  stream-in at the chip, with the
-                                             kit's cell layouts, fillers in
-                                             every row and the SRAM macros as
-                                             empty cells of their own names
-LEF      ``lychee_orx.lef``                  floorplan and routing of the chip,
-                                             with the outline, the signal pins,
-                                             the M9 straps as supply pins,
-                                             M1 to M8 blocked over the die and
-                                             M9 blocked around the straps
-netlist  ``lychee_orx.v``                    flat chip timing, LVS and
-                                             simulation, with the scan chains
-                                             and without fillers and taps
-SPEF     ``lychee_orx_ss.spef``,             parasitics of every net, for flat
-         ``lychee_orx_ff.spef``              timing with the netlist
-Liberty  ``lychee_orx_<mode>_<corner>.lib``  chip timing with the block as one
-         (wide, narrow; ss, ff)              cell, in the functional modes
-SDC      ``lychee_orx_<mode>_<corner>.sdc``  timing the block alone on its
-         (wide, narrow, shift; ss, ff)       netlist and SPEF, and the budgets
-                                             that the chip meets at the pins
-======== =================================== ===================================
+======== ========================================= ===================================
+view     file                                      use
+======== ========================================= ===================================
+GDS      ``lychee_orx.gds``                        stream-in at the chip, with the
+                                                   kit's cell layouts, fillers in
+                                                   every row and the SRAM macros as
+                                                   empty cells of their own names
+LEF      ``lychee_orx.lef``                        floorplan and routing of the chip,
+                                                   with the outline, the signal pins,
+                                                   the M9 straps as supply pins,
+                                                   M1 to M8 blocked over the die and
+                                                   M9 blocked around the straps
+netlist  ``lychee_orx.v``                          flat chip timing, LVS and
+                                                   simulation, with the scan chains
+                                                   and without fillers and taps
+SPEF     ``lychee_orx_ss.spef``,                   parasitics of every net, for flat
+         ``lychee_orx_ff.spef``                    timing with the netlist
+Liberty  ``lychee_orx_<grade>_<mode>_<corner>``    chip timing with the block as one
+         ``.lib`` (wide, narrow; ss, ff)           cell, in the functional modes; the
+                                                   library has the file's name
+SDC      ``lychee_orx_<grade>_<mode>_<corner>``    timing the block alone on its
+         ``.sdc`` (wide, narrow, shift; ss, ff)    netlist and SPEF, and the budgets
+                                                   that the chip meets at the pins
+======== ========================================= ===================================
 
 1.1 Checks
 ----------
@@ -60,40 +69,50 @@ SDC      ``lychee_orx_<mode>_<corner>.sdc``  timing the block alone on its
 Each check is given in the following table with what it holds the view to.
 The timer of the checks is OpenSTA.
 
-============= ====================== ==========================================
-view          script                 held to
-============= ====================== ==========================================
-LEF           ``abstract_check.py``  size, pin names, directions, layers,
-                                     shapes and sides equal to the DEF's,
-                                     obstructions on M1 to M7 over the whole
-                                     core and on M8 over the die, every
-                                     supply pin shape free of obstruction on
-                                     its layer within the spacing of the
-                                     technology LEF, and M9 covered elsewhere
-GDS           ``gds_check.py``       one top cell, each master's instances as
-                                     in the DEF with the fillers, a layout in
-                                     every cell but the macros, and the
-                                     extent within the die
-netlist,      ``netlist_check.py``   links with the kit's cells and the two
-SPEF                                 macros alone, holds every cell of the
-                                     DEF but fill and taps, each scan input
-                                     reaches a scan pin and each scan output
-                                     leaves a register, and every net with a
-                                     load has parasitics
-SDC           ``sdc_check.py``       no path into the install, sourced file
-                                     or reference pin, read with no warning,
-                                     and the worst setup and hold of each
-                                     mode and corner within 0.5 ps of
-                                     sign-off's
-Liberty       ``model_check.py``     worst setup and hold slack of every data
-                                     port through the view at most 1 ps above
-                                     and at most 20 ps below flat timing
-                                     under the same constraints
-============= ====================== ==========================================
+============= ========================== ==========================================
+view          script                     held to
+============= ========================== ==========================================
+LEF           ``abstract_check.py``      size, pin names, directions, layers,
+                                         shapes and sides equal to the DEF's,
+                                         obstructions on M1 to M7 over the whole
+                                         core and on M8 over the die, every
+                                         supply pin shape free of obstruction on
+                                         its layer within the spacing of the
+                                         technology LEF, and M9 covered elsewhere
+LEF, release  ``release_lef_check.py``   byte for byte the LEF of release 1.3,
+                                         whose SHA-256 stands in
+                                         ``tests/handoff/release_lef.sha256``
+GDS           ``gds_check.py``           one top cell, each master's instances as
+                                         in the DEF with the fillers, a layout in
+                                         every cell but the macros, and the
+                                         extent within the die
+netlist,      ``netlist_check.py``       links with the kit's cells and the two
+SPEF                                     macros alone, holds every cell of the
+                                         DEF but fill and taps, each scan input
+                                         reaches a scan pin and each scan output
+                                         leaves a register, and every net with a
+                                         load has parasitics
+SDC, each     ``sdc_check.py``           no path into the install, sourced file
+grade                                    or reference pin, the grade's core_clk
+                                         period, read with no warning, the worst
+                                         setup and hold of each mode and corner
+                                         within 0.5 ps of sign-off's at the same
+                                         grade, and sign-off's slack check
+                                         passed at that grade
+Liberty,      ``model_check.py``         library named as its file, and worst
+each grade                               setup and hold slack of every data port
+                                         through the view at most 1 ps above and
+                                         at most 20 ps below flat timing under
+                                         the grade's SDC of the same mode and
+                                         corner
+============= ========================== ==========================================
 
-The SDC check takes sign-off's figures from a slack-only run on the same
-layout and constraints, which ``make handoff`` starts in
-``build/handoff_slack``. Run handoff-02 read instead the figures of a whole
+The SDC check of a grade takes sign-off's figures from a slack-only run of
+that grade's configuration on the same layout and constraints, which
+``make handoff`` starts in ``build/handoff_slack/<grade>``. That run reads
+the DEF that the configuration names (``build/pnr/final.def``), and
+``make handoff`` stops before it when that file is not the one in
+``HANDOFF_FROM``. Run handoff-02 read instead the figures of a whole
 sign-off run on the working tree of commit 7852583, made just before run
 release-03 on the same DEF and constraints. Run release-03 gave the same
 slack figures.
