@@ -22,3 +22,26 @@ lychee_orx,setup_slack_ns,0.136718
 lychee_orx,synth_cells,62448
 lychee_orx,timed_endpoints,76044
 lychee_orx,wire_length_um,380554
+lychee_orx_1g,bench_cycles,239073
+lychee_orx_1g,bench_fold_cycles,38942
+lychee_orx_1g,bench_lanes,2
+lychee_orx_1g,bench_lost_samples,0
+lychee_orx_1g,bench_obs_pulse_ns,1.001
+lychee_orx_1g,bench_rate_switches,22
+lychee_orx_1g,bench_repeated_samples,0
+lychee_orx_1g,cell_area_um2,10433.3
+lychee_orx_1g,core_area_um2,31728.4
+lychee_orx_1g,core_power_mw,21.1858
+lychee_orx_1g,die_area_um2,33319.4
+lychee_orx_1g,die_aspect,1.5
+lychee_orx_1g,excepted_endpoints,12920
+lychee_orx_1g,exceptions,71
+lychee_orx_1g,fold_lane_cycles,77884
+lychee_orx_1g,hold_slack_ns,0.004835
+lychee_orx_1g,max_delays_ns,17.1035
+lychee_orx_1g,period_ns,1
+lychee_orx_1g,power_mw,49.1858
+lychee_orx_1g,setup_slack_ns,0.029048
+lychee_orx_1g,synth_cells,62448
+lychee_orx_1g,timed_endpoints,76044
+lychee_orx_1g,wire_length_um,380554
