@@ -287,3 +287,49 @@ netlist with one gate's enable tied high failed with 353,756 edges (run
 macro-clock-01). Both watches count the same enabled edges since run
 review-13-01, which lists apart the one edge per macro that the netlist's
 start state opens before the first reset release.
+
+7. Review of the 1 GHz speed grade
+==================================
+
+The third change after release 1.3 signs off the one layout at two core
+clock grades, 900 MHz and 1 GHz (specification 15). The review read the
+plan of the change and the draft limits of the fast grade against the
+requirements and release 1.3's specification, constraints, sign-off
+configuration and flow, and found the cases of the following table. The
+states are those of the whole sign-off of both configurations in the work
+tree (run grade-01) and of the clean release run (run release-06).
+
+===== ================================================ ======== ================================================== ============================== ===========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ===========
+S-1   The outline has about 4% of cell area to spare,  serious  The die, core, pins and macro placement are        floorplan_size.py on every     passing
+      and the planned order of fixes spends it first.           release 1.3's, fixed in the floorplan stage. Fixes synthesis (CI and sign-off),
+      At 4.1% more cell area the derived core grows by          go placement, Vt swap, sizing, synthesis mapping,  LEF compared with release
+      one 2.16 um step, past both die-area goals                retiming, and the area budget is 55.0% starting    1.3's (run handoff-05), run
+                                                                utilisation (specification 15.2, 15.3)             trial-01
+S-2   The fast grade's power goal leaves out the       serious  The fast grade's planned figure is release 1.3's   goals core_power_mw of both    passing
+      closure's own cost and cannot be raised                   by group scaled to 1 GHz, plus the trial's cost at configurations (make
+                                                                the tree stage and a 1% allowance, set as the goal power_plan, runs trial-01 and
+                                                                before the first routed layout (commit 3a0953d).   grade-01)
+                                                                The standard grade keeps 20.87 mW
+S-3   RTL retiming against a locked bench with one     serious  Coverage and mutants of both grades on release     coverage and mutants of both   passing
+      mutant of margin                                          1.3's RTL first. Retiming only where both still    configurations (runs
+                                                                pass. It was not needed, since sizing and Vt swap  mutants-04 and release-06)
+                                                                closed the fast grade
+S-4   Hand-off views for one grade only                lesser   One LEF, and SDC and Liberty views per grade, each make handoff (run handoff-05)  passing
+                                                                checked against its own grade's sign-off
+S-5   Own tests and CI stay at 900 MHz                 lesser   The period-dependent own checks run at both        make test, make own_checks     passing
+                                                                grades. CI checks both configurations' lock,       (runs grade-01 and
+                                                                design and bench, the fast grade's constraints at  release-06)
+                                                                placement and equivalence
+S-6   The gap was misstated as the period less the     lesser   The plan states about 1.037 ns against 0.970 ns,   specification 15.2, run        fixed
+      slack                                                     67 ps short                                        trial-01
+===== ================================================ ======== ================================================== ============================== ===========
+
+The trial of S-1 and S-3 placed release 1.3's netlist under the fast
+grade's constraints. Sizing and Vt swap by the flow's repair closed it at
+the tree stage (+19.0 ps), with 5.6% SLVT cells and 393 fewer cells than
+release 1.3's at the same stage, so neither synthesis mapping nor RTL
+retiming was used and the netlist stays release 1.3's, at 53.53% starting
+utilisation. Coverage and mutants of both grades equal release 1.3's (27 of
+30, 15 of 20 in control logic).

@@ -1220,3 +1220,16 @@ up to 21.41 mW, is the goal ``core_power_mw`` of
 the change and is not raised after a run. The standard grade keeps its goal
 of 20.87 mW, against an expected 19.27 mW. Every figure rests on the
 macros' typical-only views and is an estimate.
+
+15.5 Result
+-----------
+
+Release 1.4's layout is signed off at both grades (run release-06). At
+1 GHz setup slack at SS is +29.0 ps in wide and narrow mode, and at
+900 MHz +136.7 ps. Hold slack is +4.8 ps in shift mode at SS and +6.1 ps
+at FF in every mode, at both grades. The layout has 67,724 placed cells,
+5.17% of them SLVT, and 2,288 hold buffers. ``core_power_mw`` is
+19.281 mW at the standard grade and 21.186 mW at the fast grade, within
+20.87 and 21.41 mW. The core tree's insertion is 263.0 ps and its skew
+18.1 ps at SS, and every synchroniser into ``core_clk`` holds at least
++807.0 ps of settling slack at the fast grade (section 9.5).

@@ -30,6 +30,8 @@ release-03  7852583    GDS, full sign-off (8)    +39.4   0     +9.4   0        0
 eco-01      c1a90a0    ECO, full sign-off (9)    +39.5   0     +9.4   0        0     70,745
 release-04  87a69e7    both, full sign-off (10)  +39.5   0     +9.4   0        0     70,745
 gating-01   cab85f2    GDS, full sign-off (11)   +41.4   0     +11.6  0        0     69,466
+grade-01    8b73ee2    GDS, full sign-off (12)   +29.0   0     +6.1   0        0     67,724
+release-06  f044b01    both, full sign-off (13)  +29.0   0     +6.1   0        0     67,724
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -57,6 +59,12 @@ Figures are those of the ECO layout; release 1.1's equal run release-03's.
 the sources of commit 001aa06 (the flow's inputs are unchanged up to
 cab85f2): every check passed but the record, whose figures were release
 1.2's. Hold is the worst over the three modes at FF.
+(12) Release 1.4's layout, built from release 1.3's netlist with the fast
+grade's constraints, in the work tree: whole sign-off of both
+configurations with ``--record``, SIGNOFF PASS. Setup is at 1 GHz
+(+136.7 ps at 900 MHz); hold is the worst over the three modes at FF.
+(13) ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
+the layout once, both configurations SIGNOFF PASS. Figures as in (12).
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
@@ -100,4 +108,5 @@ hold-trace-01    fea51de    hold buffers of release 1.3, rebuilt, by cause, stag
 trial-01         --         release 1.3's netlist placed under the fast grade, failing paths by cause, tree-stage power
 mutants-04       --         coverage and mutants at both grades, survivors 29 and 101
 review-13-01     gating-01  macro watch start edge and macro model zeros
+handoff-05       grade-01   hand-off views of release 1.4 per speed grade, LEF against release 1.3's
 ================ ========== ===================================================

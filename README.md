@@ -9,168 +9,199 @@ sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 245.76 MHz) behind a glitch-free mux, scan shift and eight SRAM macros. The
 lane count is 2.
 
+Release 1.4 signs off one layout at two speed grades of the core clock:
+the standard grade at 900 MHz (`lychee_orx`, the requirements as they
+stand) and the fast grade at 1 GHz (`lychee_orx_1g`: core_clk 1.000 ns,
+30 ps of setup uncertainty, everything else unchanged). The layout is
+built from release 1.3's netlist with the fast grade's constraints, on
+release 1.3's die, pins, pin order, macro placement and power grid, and
+its LEF equals release 1.3's. Function, cycle counts, the capture, ring and
+scan clocks, modes and corners are those of release 1.3.
+
 `SWEEPS = 0` freezes adaptation while captures, folds and status go on.
-Release 1.3 clocks each SRAM macro only in the cycles in which it reads or
-writes, through a clock gate in its wrapper, and gates ten register banks
-of the core clock that load rarely. Counted once, without the requirements'
-IR estimate of the macros, the workload's power fell from 35.72 to
-19.27 mW. Function, throughput, outline, pins and LEF are those of release
-1.2.
+Each SRAM macro is clocked only in the cycles in which it reads or writes,
+through a clock gate in its wrapper, and ten register banks of the core
+clock that load rarely are gated (release 1.3).
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of release 1.3 (run release-05). The six
-capture macros sit along the south edge in facing pairs, the two sums
-macros at the north-east corner, and the receiver pins on the west edge.
-runs/lychee_orx_gates.png marks the clock gates.
+The picture shows the routed layout of release 1.4 (run grade-01, equal
+to release-06's). The six capture macros
+sit along the south edge in facing pairs, the two sums macros at the
+north-east corner, and the receiver pins on the west edge.
+runs/lychee_orx_gates.png marks the clock gates, and
+runs/lychee_orx_grade.png the cells that the fast grade changed against
+release 1.3's layout.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-The table gives each target of the requirements against the measured figure
-of release 1.3 (commit 5fbbac8), with release 1.2's in brackets where it
-differs. Figures come from run release-05 (runs/release-05.rst), `make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout of commit 3ba5d3a, whose
-design, flow and `make signoff` are those of commit 5fbbac8. The run rebuilt the
-layout from synthesis and ran the whole sign-off and the project's own
-checks on it.
+The table gives each target of the requirements against the measured
+figures of release 1.4 (commit f044b01) at both grades, with release
+1.3's at 900 MHz for comparison. Figures come from run release-06
+(runs/release-06.rst): `make signoff SIGNOFF_OPTIONS=--release` from a
+clean checkout of commit f044b01 with an empty build folder, which
+built the layout from synthesis, ran the whole sign-off of both
+configurations and the project's own checks at both grades. Release 1.3's
+figures are those of run release-05, and its slack at 1 GHz that of its
+rebuilt layout timed in run release-06 (section 2).
 
-| target | limit | measured, release 1.3 (release 1.2) | source |
-|---|---|---|---|
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +41.4 ps (+39.5) in wide and narrow, +986 ps in shift (the reset's recovery) | sign-off slack |
-| hold | SS and FF, every mode | WNS +11.6 ps (+9.4) at FF in all three modes; +26.8 ps at SS | sign-off slack |
-| placed cells | about 50,000 (estimate) | 69,466 (70,745), 1.39 times the plan (LANES = 2) | tests/measures |
-| SLVT share | at most 35% of cells | 3.90% (3.00%) of cells | tests/measures |
-| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), as release 1.2; 53.53% (53.93%) of the scan-swapped netlist | sign-off goals; tests/measures |
-| layers | signals M1 to M7, power M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | VDD 1.67% (2.39%), VSS 1.43% (2.05%), at 47.27 mW | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 251.1 ps (239.3), capture 203.1 ps (wide) and 201.7 ps (narrow) at SS; 274.9 and 228.5 ps from scan_clk | tests/measures, routed database |
-| clock skew per domain | at most 80 ps, to every register and macro clock pin | core 28.1 ps (15.8) at SS, 20.3 ps at FF, 11.2 ps at most in the other trees; scan_clk over all three trees 53.2 ps at SS | tests/measures, routed database |
-| clock gate enables | setup and hold in every mode at SS and FF | all 22 gates timed; worst setup +650 ps, worst hold +89.5 ps (FF) | sign-off slack; tests/measures |
-| scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | tests/measures, tests/scan_flush |
-| throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884, at the default SWEEPS | bench run workload |
-| shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | capture-domain simulation |
-| lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench) | bench run rate_switch; capture-domain simulation |
-| DRC, LVS | no error beyond a stock block's | pass, pass | sign-off drc, lvs |
-| power, counted once (estimate) | at least 25% below 35.72 mW (26.79 mW), planned 20.87 mW | 19.27 mW, 46.1% below; `power_mw` 47.27 mW (63.74) | sign-off goals, power |
+| target | limit | 900 MHz, `lychee_orx` | 1 GHz, `lychee_orx_1g` | release 1.3, 900 MHz | source |
+|---|---|---|---|---|---|
+| core clock, setup | the grade's core clock at SS with 5% OCV | WNS +136.7 ps in wide and narrow, +1001 ps in shift (the reset's recovery) | WNS +29.0 ps in wide and narrow, +890 ps in shift | +41.4 ps, +986 ps; at 1 GHz -66.3 ps on 221 endpoints | sign-off slack |
+| hold | SS and FF, every mode, with 8 ps of uncertainty | WNS +6.1 ps at FF in all three modes; +4.8 ps in shift and +22.7 ps in wide and narrow at SS | the same | +11.6 ps at FF, +26.8 ps at SS | sign-off slack |
+| placed cells | about 50,000 (estimate) | 67,724, 1.35 times the plan (LANES = 2), of them 2,288 hold buffers | one layout | 69,466, of them 4,040 hold buffers | tests/measures, run hold-trace-01 |
+| SLVT share | at most 35% of cells | 5.17% of cells | one layout | 3.90% | tests/measures |
+| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), release 1.3's; 53.53% of the scan-swapped netlist | one layout | the same | sign-off goals; tests/measures |
+| layers | signals M1 to M7, power M8 and M9 | as stated | one layout | as stated | sign-off routing |
+| static IR drop | at most 3% per rail | VDD 1.68%, VSS 1.55%, at 47.28 mW | VDD 1.71%, VSS 1.64%, at 49.19 mW | VDD 1.67%, VSS 1.43% | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 263.0 ps, capture 211.9 ps (wide) and 210.4 ps (narrow) at SS; 285.8 and 236.2 ps from scan_clk | one layout | core 251.1 ps, capture 203.1 ps at SS | tests/measures, routed database |
+| clock skew per domain | at most 80 ps, to every register and macro clock pin | core 18.1 ps at SS, 15.1 ps at FF, 13.6 ps at most in the other trees; scan_clk over all three trees 58.5 ps at SS | one layout | core 28.1 ps at SS; scan_clk 53.2 ps | tests/measures, routed database |
+| clock gate enables | setup and hold in every mode at SS and FF | all 22 gates timed; worst setup +603.4 ps, worst hold +77.0 ps (FF) | all 22 timed; worst setup +495.7 ps, worst hold +77.0 ps | +650.3 ps, +89.5 ps | tests/measures |
+| synchronisers into core_clk | settling slack at SS (specification 9.5); stages side by side | worst +914.6 ps; stages at most 2.59 um apart | worst +807.0 ps | +901.6 ps (+793.9 ps at 1 GHz); up to 4.70 um apart | tests/measures |
+| scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | one layout | the same | tests/measures, tests/scan_flush |
+| throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884, at the default SWEEPS | the same in core cycles | the same | bench run workload |
+| shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | 1.0010 ns | 1.0010 ns | capture-domain simulation |
+| lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench) | 0 and 0 | 0 and 0 | bench run rate_switch; capture-domain simulation |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | sign-off drc, lvs |
+| power, counted once (estimate) | 900 MHz: at most 20.87 mW (release 1.3's goal); 1 GHz: at most 21.41 mW (planned) | 19.28 mW; `power_mw` 47.28 mW | 21.19 mW; `power_mw` 49.19 mW | 19.27 mW; 47.27 mW | sign-off goals, power |
 
 SRAM power and every path through a macro are estimates. The macros have
 typical timing views only, so their paths carry a 10% derate, and the IR
 analysis takes the requirements' 3 mW for each 256x64 macro and 5 mW for
 each 256x128 macro, which sign-off adds to `power_mw`. Power is that of the
-bench's sustained workload in wide mode at the typical corner, and the
-figure judged (`core_power_mw`) is `power_mw` less those 28.0 mW. Its
-baseline is release 1.2's 35.74 mW less 0.018 mW that the bench's macro
-model drew on idle edges (specification 14).
+bench's sustained workload in wide mode at the typical corner, with the
+core clock at the grade's period, and the figure judged (`core_power_mw`)
+is `power_mw` less those 28.0 mW. The standard grade's goal is release
+1.3's (20.87 mW). The fast grade's goal of 21.41 mW is the planned figure
+of specification 15.4, set before the first routed layout (commit 3a0953d).
 
-The power by group is given in the following table, in mW, against release
-1.2's baseline and the planned figure of specification 14.4. Every figure
-is an estimate.
+The power by group is given in the following table, in mW. Every figure is
+an estimate.
 
-| group | release 1.2 baseline | planned | release 1.3 |
-|---|---|---|---|
-| macros | 20.456 | 4.951 | 4.947 |
-| core registers | 7.935 | 7.670 | 7.368 |
-| core clock trees, with the gates | 2.673 | 3.350 | 2.464 |
-| core logic | 3.775 | 3.964 | 3.548 |
-| capture and ring | 0.884 | 0.928 | 0.938 |
-| total | 35.723 | 20.863 | 19.265 |
+| group | release 1.3 | 900 MHz | planned, 1 GHz | 1 GHz |
+|---|---|---|---|---|
+| macros | 4.947 | 4.947 | 5.381 | 5.377 |
+| core registers | 7.368 | 7.369 | 8.205 | 8.179 |
+| core clock trees, with the gates | 2.464 | 2.549 | 2.692 | 2.828 |
+| core logic | 3.548 | 3.526 | 4.005 | 3.909 |
+| capture and ring | 0.938 | 0.890 | 0.906 | 0.892 |
+| allowance for the routing stages' repair | -- | -- | 0.212 | -- |
+| total | 19.265 | 19.281 | 21.400 | 21.186 |
 
 ## Status
 
-Release 1.3 is signed off. Run release-05 ended `SIGNOFF PASS` for
-`lychee_orx` (28 checks) and every own check passed, in 60 min 49 s from
-an empty build folder. Its figures renewed runs/signoff.csv, and
-`signoff run --release` on the same build then ended `SIGNOFF PASS` (29
-checks, the record equal). runs/release-05-signoff.txt holds the check
-lines. The layout, netlists and hand-off LEF equal those of run gating-01
-in the work tree.
+Release 1.4 is signed off at both grades. Run release-06 ended `SIGNOFF
+PASS` for `lychee_orx` (29 checks) and for `lychee_orx_1g` (29
+checks), each with `--release` and its record equal, and every own check
+passed at both grades, in 141 min 13 s from an empty build folder.
+runs/release-06-signoff.txt holds the check lines. The layout, netlists and
+hand-off LEF equal those of run grade-01 in the work tree, whose whole
+sign-offs with `--record` wrote runs/signoff.csv (commits 1586977 and
+f044b01).
 
-Closed in release 1.3 (commit 5fbbac8, run release-05 unless another run is named):
+Closed in release 1.4 (commit f044b01, run release-06 unless another run is named):
 
-- The freeze is built from the sources (commit 3e0217b). The bench run
-  freeze and its case are part of the locked testbench, and the decode of
-  `SWEEPS = 0` into `sweeps_latched`, which the freeze had left unused, is
-  gone. Coverage and mutants on the sources equal the patched copy's of
-  release 1.2: 99.61% of lines and 98.85% of branches, 27 of 30 mutants and
-  15 of 20 in control logic.
-- Macro clock gates (specification 14.2). Each wrapper clocks its macro
-  through `orx_clock_gate`, enabled by its `request_ce` register with SE
-  on `scan_en`. The macros' own power fell from 20.46 to 4.95 mW.
-- Register clock gates (specification 14.3 and 14.5). Synthesis puts one
-  RVT ICG on each of ten named banks of the ungated core clock, 701 bits
-  (the read registers of the eight wrappers and the start-latched settings
-  of the aligner and solver), one level deep, none behind a unit gate or in
-  the capture or ring domain. The clock gate measure holds that on the
-  stitched and on the routed layout.
-- Power goal (review P-1, P-2). `core_power_mw` is 19.265 mW against the
-  goal of 20.87 mW, set before the first layout (commit afe2879), and the
-  bar of 26.79 mW.
-- The macro clock watch (review P-3, run macro-clock-01). `make
-  macro_clock` and `make macro_clock_netlist` watch every macro clock pin
-  through the workload, on the RTL and on the routed netlist, and found no
-  edge without `ce_in`. Both count the same enabled edges, and the
-  netlist's one edge per macro before the first reset release, which its
-  flops' start value opens, is listed apart (run review-13-01). With a
-  gate held open the testbench still passes, and the watch fails:
-  2,135,508 idle edges on the RTL copy, 353,756 on the netlist copy. The
-  netlist watch takes about 18 minutes and is not part of `make signoff`.
-- Timing in wide, narrow and shift mode at SS with OCV and at FF on one
-  routed database, with every clock gate's enable timed, and the clocks,
-  electrical, sdc, constrained and exceptions checks.
-- Floorplan, placement, routing, grid, static IR drop, DRC and LVS. The
-  outline, pins, pin order and macro placement are release 1.2's, and the
-  hand-off LEF is byte-equal to release 1.2's (runs/handoff-04.rst).
-- CI (.ci/run with an empty HOME in a clean clone of commit 5fbbac8):
-  pass, `make test` in 759 s.
-- The project's own checks: the scan flush of all 12 chains, the
-  four-state reset simulation, the capture-domain simulation, the
-  floorplan holder with the clock gate measure, the clock-tree, gate enable
-  and scan measures, and the clock reach and exception reports.
+- The fast grade's locked limits, `signoff/lychee_orx_1g.limits.toml`, with
+  the configuration `signoff/lychee_orx_1g.toml` and the design description
+  `design_1g.json` (core_clk 1.000 ns). Both configurations share
+  `signoff/lychee_orx.common.toml`. The testbench and its cases are the
+  locked ones of release 1.3.
+- The trial (run trial-01): release 1.3's netlist under the fast grade's
+  constraints missed 1 GHz on 44 endpoints at the tree stage (worst
+  -59.6 ps), 23 by logic depth and 21 by fanout, none through a macro, a
+  clock gate enable, a long wire or a hold buffer. The flow's repair closed
+  them at that stage, so synthesis mapping and RTL retiming were not used
+  (specification 15.2). Release 1.3's layout timed at 1 GHz misses by
+  66.3 ps on 221 endpoints (run release-06, section 2).
+- The hold buffers (run hold-trace-01): 2,258 of release 1.3's 4,040 were
+  padding at endpoints that already met the margin. The hold repairs of the
+  tree, routing and hold stages now repair only the endpoints under their
+  margin, and release 1.4 holds 2,288 hold buffers.
+- Coverage and mutants of both configurations on release 1.3's RTL (run
+  mutants-04) and in the release run: 99.61% of lines and 98.85% of
+  branches, 27 of 30 mutants and 15 of 20 in control logic, at both grades.
+- Constraints per grade (specification 15.1). The grade files set the core
+  period alone, and the setup uncertainty, the coefficient port's delays and
+  the crossing bounds follow it. Every layout stage reads the fast grade's
+  constraints, and each configuration times the layout with its own.
+- Synchronisers (specification 9.5, run synchronisers-01): each pair's two
+  stages stand within 2.59 um, with at least +807.0 ps of settling slack
+  at 1 GHz and +914.6 ps at 900 MHz (`make synchronisers`).
+- Area (specification 15.3): die, core, pins, macro placement and grid are
+  release 1.3's, and the starting utilisation is 53.53%, within 54 +- 1% and
+  the budget of 55.0%. The hand-off LEF equals release 1.3's byte for byte
+  (run handoff-05).
+- Power: `core_power_mw` 19.28 mW at 900 MHz against the goal of 20.87 mW,
+  and 21.19 mW at 1 GHz against its planned figure and goal of 21.41 mW
+  (commit 3a0953d), with `power_mw` 47.28 and 49.19 mW.
+- Clock trees within 350 ps and 80 ps per domain at SS and FF, every clock
+  gate's enable timed in all three modes at both grades, hold met with the
+  8 ps hold uncertainty in every mode and corner, and 12 scan chains within
+  0.10%, flushed on the routed netlist.
+- CI checks both configurations' lock, design and bench, the fast grade's
+  constraints at placement and equivalence. .ci/run with an empty HOME in a
+  clean clone of commit f044b01 passed, `make test` in 1,038 s.
+- Release 1.3's review items: the routed-netlist macro watch's extra edge
+  per macro is the netlist's start state before the first reset release,
+  now counted apart, and the bench's zeros come from Verilator 5.046
+  dropping the model generator's initial value (run review-13-01); the
+  aligner's latched fraction has a test of its own (`make
+  aligner_fraction`); mutant 101's divider proof passes with no bound on
+  the number of cycles (`make mutant_divider_proof`, run mutants-04); and
+  runs/signoff.csv holds only `lychee_orx` and `lychee_orx_1g`.
+- doc/design_review.rst, section 7, holds review items S-1 to S-6 with their
+  tests and runs.
+- Hand-off views per grade (run handoff-05): one GDS, LEF, netlist and SPEF,
+  and for each grade the SDC of every mode and corner and the Liberty views
+  of wide and narrow mode at SS and FF, each checked against its own
+  grade's sign-off.
 
 Open:
 
-- The flow's own power estimate (`make power_estimate`) ran end to end
-  only after the gated layout had been routed and signed off, so the
-  gating was judged at placement by the flow's timing and clock tree
-  reports. Run afterwards, it read 17.995 mW on the placed stage, against
-  sign-off's 19.265 mW after routing, and came within 0.6% of sign-off on
-  release 1.2's routed layout (run power-01). Its placed-stage run was
-  finished by hand after a stopped build.
-- The hold repair placed 4,040 buffers, against 3,185 in release 1.2, while
-  the core clock skew rose from 15.8 to 28.1 ps at SS. The buffers are
-  spread over every unit of the core; the cause was not traced.
-- The capture and ring group drew 0.010 mW more than its planned share.
-  Only the total is a goal.
-- The bench's macro model drove zeros on `rd_out` after idle edges in
-  release 1.2's activity, where its source describes random words. The
-  baseline's noise share (0.018 mW) rests on that activity. In the
-  builds that were read, Verilator 5.046 drops the initial value of the
-  model's generator state, which then stays at zero, so the macros also
-  start with every word zero (run review-13-01). This is a weakness of the locked bench: a read whose
-  correct word is zero, such as a sums read of the first fold after a
-  clear, cannot be told from a read of the wrong edge or of a word never
-  written.
-- Placed cells are 1.39 times the requirements' estimate of 50,000 at
-  LANES = 2 (69,466). Nothing was padded or cut.
-- Synthesis reads the wide constraints without the receiver port's
-  exclusive group, which is a fault of synthesis (tools/README.rst 3.1).
-  Every layout stage and sign-off read the constraints whole.
+- Mutant 29 (the 30th of the draw over all modules, the aligner's latched
+  FRAC_SEL) survives at both grades. The new test `make aligner_fraction`
+  passes on the mutant too, which is a listed miss (`make
+  aligner_fraction_mutant`). The mutant changes the register only in
+  cycles in which nothing reads it (runs/mutants-04.rst, section 4.2), but
+  no proof of that ended with an answer.
+- Sign-off reads +4.8 ps of hold in shift mode at SS and +6.1 ps at FF, with
+  the 8 ps hold uncertainty, where the flow read +9.46 and +8.20 ps on its
+  own extraction. Every mode meets hold, but the difference between the two
+  extractions (3.4 to 4.7 ps) is over the 2 ps that specification 9.4
+  allows, and the 6 ps that it keeps for the chip's flat timing are not
+  whole in shift mode at SS (run grade-01, section 3).
+- Of the 2,288 hold buffers, the causes that run hold-trace-01 found besides
+  the padding were not fixed: scan links between two clock branches, the
+  macros' 50 ps hold time against a macro clock after the launch clock,
+  the receiver ports in shift mode with no tester hold, and the inferred
+  RVT clock gates whose branches cannot track the tree at both corners.
+- The core clock trees drew 2.828 mW at 1 GHz against the planned 2.692 mW;
+  the total is within its figure, and only the total is a goal.
+- The bench's macro model starts and idles on zero words in Verilator
+  5.046 builds, where its source describes random words (run
+  review-13-01). This is a weakness of the locked bench: a read whose
+  correct word is zero cannot be told from a read of the wrong edge or of
+  a word never written.
 - The capture-domain simulation can draw a point of progress that a capture
-  never reaches. It waits for the core to hold 511 samples while
-  `rx_cap_req` is still high, and in wide mode with samples on successive
-  edges the core takes the 511th only after the request has fallen, so the
-  run ends on its 40 us timeout and fails. The four standard runs and the
-  sweep pass at both grades. With the default duty cycles (obs_w at 49.2%,
-  obs_n at 50.8%), seeds 6 and 32 of seeds 5 to 44 fail this way at the
-  standard grade, and none at the fast grade. The testbench's draw is
-  unchanged.
+  never reaches: with the default duty cycles, seeds 6 and 32 of seeds 5 to
+  44 end on their timeout at the standard grade, and none at the fast
+  grade. The four standard runs and the sweep pass at both grades. The
+  testbench's draw is unchanged.
+- The clock reach and exception reports, the scan flush and the floorplan
+  holder run at the layout's grade alone, since none depends on the core
+  period but through the bounds that follow it.
+- Placed cells are 1.35 times the requirements' estimate of 50,000 at
+  LANES = 2 (67,724). Nothing was padded or cut.
+- Synthesis maps at the standard grade and reads the wide constraints
+  without the receiver port's exclusive group, which is a fault of
+  synthesis (tools/README.rst 3.1). Every layout stage and sign-off read
+  the constraints whole.
 - The rate mux is not protected against a receiver clock that stops during
   a rate switch, which the specification forbids (`make rate_mux_stop`,
   integration notes section 3).
-- Mutants 101 (the divider, an undecided proof) and 30 (the aligner's
-  fraction latch) survive, as in release 1.2. The survivor probe and the
-  module proofs behind mutants 93, 106 and 111 ran once outside the
-  repository and were not kept (runs/mutants-03.rst).
+- The flow's power estimate was run at the tree stage for the plan; the
+  routed layouts were judged by the flow's timing and tree reports and by
+  sign-off's power check.
 
 ## Releases
 
@@ -185,6 +216,7 @@ tools.
 | 1.1 | 830d19a | signed off, `lychee_orx` | release-03, on commit 7852583 (`SIGNOFF PASS`, 28 checks) | `git checkout 830d19a && make signoff` |
 | 1.2 | b9b5798 | signed off, `lychee_orx` and `lychee_orx-freeze` | release-04, on commit 87a69e7 (`SIGNOFF PASS`, 29 and 30 checks) | `git checkout b9b5798 && make signoff`, which builds release 1.1's layout and the ECO on it and signs off both configurations |
 | 1.3 | 5fbbac8 | signed off, `lychee_orx` | release-05, on commit 3ba5d3a (`SIGNOFF PASS`, 28 checks) | `git checkout 5fbbac8 && make signoff` |
+| 1.4 | f044b01 | signed off, `lychee_orx` (900 MHz) and `lychee_orx_1g` (1 GHz) | release-06, on the same commit (`SIGNOFF PASS`, 29 checks each, with `--release`) | `git checkout f044b01 && make signoff`, which builds the layout once and signs it off under both configurations |
 
 Each run was made from a clean checkout of the commit that the table names,
 whose design, constraints and flow equal those of the release commit. The
@@ -193,9 +225,29 @@ reach and exception reports to the own checks (release 1.0), the figures
 that `signoff run --release` compares and the script of the timing views
 (release 1.1), and the ECO stage's fail-once target and spoilt inputs
 (release 1.2), and the record of release 1.3's figures, the macro clock
-watch's netlist run and the run records (release 1.3). Run release-03
+watch's netlist run and the run records (release 1.3), and the run
+records, the specification's result and the review table's states
+(release 1.4). Run release-03
 added `SIGNOFF_OPTIONS=--record` to `make signoff`, and run release-04
 added `SIGNOFF_OPTIONS=--release`.
+
+Sign-off compares the project's copy of the locked limits with the lock
+that stands beside the checkout. A release before 1.4 has no copy of the
+fast grade's limits, so it is rebuilt in a checkout with its own locked
+files beside it, or with no lock beside it, where the lock check is not
+applicable; beside the lock of release 1.4 its lock check fails. Release
+1.3's layout was rebuilt so from commit 5fbbac8 (`make route` in a
+checkout with nothing beside it), and its final
+database and parasitics equal those of run hold-trace-01 by SHA-256.
+Its slack, power, IR and clock checks at both grades are those of run
+release-06, section 2.
+
+Release 1.4 keeps release 1.3's die, outline, pins, pin order, macro
+placement and power grid, pinned in the floorplan stage, on a new layout
+of release 1.3's netlist built with the fast grade's constraints. Its
+hand-off views were built from the layout of the work tree, equal to
+release-06's, and checked per grade, with a LEF byte-equal to release 1.3's
+(runs/handoff-05.rst).
 
 Release 1.3 keeps release 1.2's outline, pins, pin order and macro
 placement on a new layout of the gated design. Its hand-off views were
@@ -220,7 +272,8 @@ sign-off's.
 | `make route` | the layout from synthesis to GDS |
 | `make signoff` | the layout, then the whole sign-off of `lychee_orx` and after it that of `lychee_orx_1g` (in build/signoff/NAME), then the project's own checks on the layout (scan flush, four-state and capture-domain simulations at both grades, measures with the clock trees and gate enables at both grades, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars, for both configurations |
 | `make capture_domain`, `make four_state` | the capture-domain rate-switch and four-state simulations at the core period of each grade (build/checks/NAME/GRADE); `make capture_domain_fail_once` and `make four_state_fail_once` run them on spoilt inputs |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the layout and their checks |
+| `make handoff` | the hand-off views of the layout and their checks: one GDS, LEF (held to release 1.3's), netlist and SPEF, and for each grade the SDC of every mode and corner and the Liberty views, each checked against a slack-only sign-off run of its own grade; `make handoff_fail_once` runs the checks on spoilt views |
+| `make grade_table GRADE_TABLE_RUNS="LABEL=DIR ..."` | sign-off's figures of several finished sign-off folders side by side, one column per release and grade; `make grade_table_fail_once` runs it on spoilt copies |
 | `make macro_clock`, `make macro_clock_netlist` | every macro clock pin watched through the workload run on the RTL or on a netlist (`NETLIST=`, default the routed one); `make macro_clock_fail_once` runs it on a gate held open |
 | `make power_estimate` | the flow's workload power estimate of a stage by group (`POWER_STAGE=`, default the placed stage), from a gate-level run of the workload at each grade's core period; `make power_estimate_fail_once` runs it on spoilt inputs |
 | `make power_plan PLAN_BEFORE=... PLAN_AFTER=...` | the fast grade's planned power by group (specification 15.4) from two tree-stage power estimates; `make power_plan_fail_once` runs it on a spoilt estimate |
