@@ -35,8 +35,10 @@ GDS, LEF, netlist and SPEF serve both grades and stand in ``build/handoff``.
 The SDC and Liberty views are written for each grade into
 ``build/handoff/<grade>``, and every file name carries the grade, as in
 ``build/handoff/1g/lychee_orx_1g_wide_ss.lib``. A chip timed at one grade
-must read that grade's SDC and Liberty views alone. The views are given in
-the following table with their use at the chip.
+must read that grade's SDC and Liberty views alone. Run handoff-05 built
+and checked release 1.4's views of both grades, with a LEF equal to
+release 1.3's. The views are given in the following table with their use
+at the chip.
 
 ======== ========================================= ===================================
 view     file                                      use
