@@ -75,8 +75,10 @@ is `power_mw` less those 28.0 mW. The standard grade's goal is release
 1.3's (20.87 mW). The fast grade's goal of 21.41 mW is the planned figure
 of specification 15.4, set before the first routed layout (commit 3a0953d).
 
-The power by group is given in the following table, in mW. Every figure is
-an estimate.
+The power by group is given in the following table, in mW: release 1.3's
+of run release-05, the planned figures of specification 15.4, and release
+1.4's of run release-06 (`tests/analysis/power_groups.py` on each grade's
+sign-off folder). Every figure is an estimate.
 
 | group | release 1.3 | 900 MHz | planned, 1 GHz | 1 GHz |
 |---|---|---|---|---|
