@@ -2,13 +2,14 @@
 # synth.tcl : gatesyn synthesis of lychee_orx at the SS corner
 # ============================================================================
 # Run from the repository root:
-#   gatesyn tools/synth.tcl OUT=build/synth THREADS=4 PLATFORM=<asap7 dir>
-# The lane count is the top level's LANES parameter, as the benches see it.
+#   gatesyn tools/synth.tcl OUT=build/synth THREADS=4 PLATFORM=<asap7 dir> DEFINES="ORX_LANES=4"
+# DEFINES are the design description's Verilog macros (the lane count among
+# them), as sign-off passes them to the benches and proofs.
 
 # ----------------------------------------------------------------------------
 # Arguments
 # ----------------------------------------------------------------------------
-set settings [dict create OUT build/synth THREADS 4 PLATFORM ""]
+set settings [dict create OUT build/synth THREADS 4 PLATFORM "" DEFINES ""]
 foreach word $argv {
     if {![regexp {^([A-Z_]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
         error "synth.tcl: unknown argument '$word'"
@@ -56,7 +57,11 @@ set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_* */SDF* *x1p*_ASAP7* *x
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top lychee_orx [lsort [glob rtl/*.v]]
+set rtl_options {}
+foreach define [dict get $settings DEFINES] {
+    lappend rtl_options -define $define
+}
+read_rtl -top lychee_orx {*}$rtl_options [lsort [glob rtl/*.v]]
 
 # Registers pair by name with the RTL, store its polarity, and stay even
 # where they are constant or equal from reset on.

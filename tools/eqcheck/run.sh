@@ -2,13 +2,16 @@
 # ============================================================================
 # run.sh : equivalence of a netlist with the RTL or a netlist
 # ============================================================================
-# Usage: run.sh [--stages DIR] [--threads N] [--budget SECONDS] GOLDEN NETLIST OUT_DIR
+# Usage: run.sh [--stages DIR] [--threads N] [--budget SECONDS] [--define NAME=VALUE]..
+#               GOLDEN NETLIST OUT_DIR
 #   GOLDEN   a folder of RTL (every *.v in it), from which the reference is
 #            written, or a netlist file of library cells
 #   NETLIST  the netlist to prove
 #   OUT_DIR  work folder: inputs in OUT_DIR/in, job, log and report beside
 #   --stages the stages of the synthesis run that made NETLIST, as hints;
 #            needed with an RTL golden
+#   --define a Verilog macro of the RTL golden, as the design description
+#            gives it (the lane count)
 # Environment: PLATFORM_DIR (default $FLOW_HOME/platforms/asap7).
 #
 # Exits 0 only when the checker exits 0 and proves every compare point.
@@ -31,9 +34,10 @@ PHYSICAL_CELLS='^(TAPCELL|FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_(L|R|SL)$'
 threads=4
 budget=900
 stages=""
+defines=()
 
 usage() {
-    echo "usage: run.sh [--stages DIR] [--threads N] [--budget SECONDS] GOLDEN NETLIST OUT_DIR" >&2
+    echo "usage: run.sh [--stages DIR] [--threads N] [--budget SECONDS] [--define NAME=VALUE].. GOLDEN NETLIST OUT_DIR" >&2
     exit 2
 }
 
@@ -47,6 +51,7 @@ while [ "$#" -gt 3 ]; do
         --stages)  stages=$2 ;;
         --threads) threads=$2 ;;
         --budget)  budget=$2 ;;
+        --define)  defines+=(-D "$2") ;;
         *)         usage ;;
     esac
     shift 2
@@ -108,12 +113,12 @@ if [ -d "$golden" ]; then
 
     # Without the stages the register relation was not found within 743 s
     [ -n "$stages" ] || fail "an RTL golden needs --stages, the synthesis stages"
-    echo "eqcheck: reference from ${#sources[@]} RTL files in $golden"
+    echo "eqcheck: reference from ${#sources[@]} RTL files in $golden${defines[*]:+, ${defines[*]}}"
     library_options=()
     for file in "${liberty[@]}"; do
         library_options+=(--lib "$file")
     done
-    gatesyn ref --top "$TOP" "${library_options[@]}" --remove-port "${SCAN_OUTPUTS[@]}" \
+    gatesyn ref --top "$TOP" "${defines[@]}" "${library_options[@]}" --remove-port "${SCAN_OUTPUTS[@]}" \
         --findings "$work/in/findings.txt" --threads "$threads" -o "$work/in/golden.v" \
         "${sources[@]}" > "$work/reference.log" 2>&1 \
         || { tail -20 "$work/reference.log"; fail "no reference written"; }
