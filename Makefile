@@ -2,6 +2,8 @@
 # Makefile : synthesis, layout stages and checks of lychee_orx
 # ============================================================================
 # make            synthesis, placement, clock trees, timing and the early check
+#                 of the released two-lane layout; make l4_TARGET makes TARGET
+#                 of the four-lane derivative (VARIANT=lychee_orx_l4)
 # make synth      netlist at build/synth
 # make floorplan  floorplan, taps, power grid and scan swap
 # make place      through scan stitching and detailed placement, with timing
@@ -48,19 +50,34 @@ THREADS       := 8
 STAGE_TIMEOUT ?= 7200
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-BUILD_DIR   := build
+# Layout variants: lychee_orx, the released two-lane block, and
+# lychee_orx_l4, the four-lane derivative. Each builds in its own folder
+# from its own design description and settings (flow/variants/VARIANT.mk).
+# make l4_TARGET makes TARGET of the derivative.
+VARIANTS := lychee_orx lychee_orx_l4
+VARIANT  ?= lychee_orx
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT must be one of $(VARIANTS))
+endif
+include flow/variants/$(VARIANT).mk
+
 SYNTH_DIR   := $(BUILD_DIR)/synth
 PNR_DIR     := $(BUILD_DIR)/pnr
 LOG_DIR     := $(PNR_DIR)/logs
 
 SYNTH_NETLIST := $(SYNTH_DIR)/lychee_orx.synth.v
 
-# Speed grades: constraints/grade_GRADE.sdc holds each one's core period.
-# The layout is built with the fast grade's constraints and signed off at
-# both; every constraint read that names no grade takes the layout's.
-GRADES       := 900m 1g
-LAYOUT_GRADE := 1g
+# Every constraint read that names no grade takes the layout's.
 export ORX_GRADE := $(LAYOUT_GRADE)
+
+# The design description's Verilog macros, such as the lane count
+DESIGN_DEFINES := $(shell $(PYTHON) flow/design_defines.py $(DESIGN) || echo DEFINES_UNREADABLE)
+ifneq ($(filter DEFINES_UNREADABLE,$(DESIGN_DEFINES)),)
+$(error the defines of $(DESIGN) cannot be read)
+endif
+
+# Layout settings of the variant, handed to every stage
+LAYOUT_SETTINGS := ORX_CORE_WIDTH=$(CORE_WIDTH) ORX_CORE_HEIGHT=$(CORE_HEIGHT)
 
 # Synthesis maps at the standard grade. Release 1.3's netlist met the fast
 # grade after the tree and its repair (+19.0 ps), while mapping at 1.000 ns
@@ -69,11 +86,8 @@ SYNTH_GRADE := 900m
 RTL_FILES     := $(sort $(wildcard rtl/*.v))
 SDC_FILES     := $(sort $(wildcard constraints/*.sdc))
 
-# Sign-off configuration of each grade. Where one configuration is meant,
-# it is the standard grade's.
-SIGNOFF_CONFIG_900m := signoff/lychee_orx.toml
-SIGNOFF_CONFIG_1g   := signoff/lychee_orx_1g.toml
-SIGNOFF_CONFIG      := $(SIGNOFF_CONFIG_900m)
+# Where one sign-off configuration is meant, it is the standard grade's.
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_900m)
 
 # $(call signoff_name,GRADE): the configuration's name, such as lychee_orx_1g
 signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG_$(1))))
@@ -99,11 +113,11 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN) $(PLATFORM_DIR) $(SYNTH_GRADE))
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN) $(PLATFORM_DIR) $(SYNTH_GRADE)$(if $(DESIGN_DEFINES), $(DESIGN_DEFINES)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	ORX_GRADE=$(SYNTH_GRADE) timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) \
+	ORX_GRADE=$(SYNTH_GRADE) timeout $(STAGE_TIMEOUT) $(SYNTH_RUN) OUT=$(SYNTH_DIR) THREADS=$(THREADS) PLATFORM=$(PLATFORM_DIR) DEFINES="$(DESIGN_DEFINES)" \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
@@ -111,13 +125,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 # Layout stages
 # ----------------------------------------------------------------------------
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) THREADS=$(THREADS) ORX_GRADE=$(LAYOUT_GRADE) \
-          PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) SYNTH_NETLIST=$(SYNTH_NETLIST)
+          PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT_SETTINGS)
 PNR_COMMON = flow/common.tcl $(SDC_FILES) $(PNR_TOOL_OPTIONS) tools/tools.mk
 
 # $(call pnr_stage,STAGE,INPUT)
 define pnr_stage
 $(PNR_DIR)/$(1).stamp: FORCE $(2)
-	$$(call refresh_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $(2),$(PNR_RUN) $(PLATFORM_DIR) $(LAYOUT_GRADE))
+	$$(call refresh_stamp,$$@,flow/$(1).tcl $(PNR_COMMON) $(2),$(PNR_RUN) $(PLATFORM_DIR) $(LAYOUT_GRADE) $(LAYOUT_SETTINGS))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR)
@@ -155,10 +169,10 @@ $(PNR_DIR)/reports/timing_$(1)_$(2)_$(3)_$(4).txt: $(PNR_DIR)/reports/timing_$(1
 endef
 
 MODES := wide narrow shift
-PLACED_REPORTS := $(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_8_detail_place_$(mode)_ss_$(LAYOUT_GRADE).txt)
+PLACED_REPORTS := $(foreach corner,ss ff,$(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_8_detail_place_$(mode)_$(corner)_$(LAYOUT_GRADE).txt))
 TREE_REPORTS   := $(foreach grade,$(GRADES),$(foreach corner,ss ff,$(foreach mode,$(MODES),$(PNR_DIR)/reports/timing_$(TREE_STAGE)_$(mode)_$(corner)_$(grade).txt)))
 
-$(foreach mode,$(MODES),$(eval $(call timing_report,8_detail_place,$(mode),ss,$(LAYOUT_GRADE))))
+$(foreach corner,ss ff,$(foreach mode,$(MODES),$(eval $(call timing_report,8_detail_place,$(mode),$(corner),$(LAYOUT_GRADE)))))
 $(foreach grade,$(GRADES),$(foreach corner,ss ff,$(foreach mode,$(MODES),$(eval $(call timing_report,$(TREE_STAGE),$(mode),$(corner),$(grade))))))
 
 # Each stage writes its DEF and netlist beside its database.
@@ -497,7 +511,7 @@ hold_floorplan: $(STITCHED_DEF) $(PNR_DIR)/4_scan_swap.def
 	$(PYTHON) $(MEASURES_DIR)/floorplan_check.py $(STITCHED_DEF)
 	$(PYTHON) $(MEASURES_DIR)/scan_chains.py $(STITCHED_DEF)
 	$(PYTHON) $(MEASURES_DIR)/clock_gates.py $(STITCHED_DEF)
-	$(PYTHON) $(MEASURES_DIR)/floorplan_size.py $(PNR_DIR)/4_scan_swap.def
+	$(PYTHON) $(MEASURES_DIR)/floorplan_size.py $(PNR_DIR)/4_scan_swap.def $(CELL_AREA_BUDGET)
 
 # Every program of the tool layer and of the checks must be installed.
 installed:
@@ -535,7 +549,8 @@ EQUIVALENCE_DIR     := $(BUILD_DIR)/equivalence
 EQUIVALENCE_THREADS ?= $(THREADS)
 
 equivalence: $(PNR_DIR)/6_scan_stitch.v $(SYNTH_NETLIST)
-	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(EQUIVALENCE_HINTS) rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
+	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(EQUIVALENCE_HINTS) $(addprefix --define ,$(DESIGN_DEFINES)) \
+	    rtl $(PNR_DIR)/6_scan_stitch.v $(EQUIVALENCE_DIR)/stitched
 
 equivalence_final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	$(EQUIVALENCE_RUN) --threads $(EQUIVALENCE_THREADS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(EQUIVALENCE_DIR)/final
@@ -619,10 +634,8 @@ scan_flush: $(PNR_DIR)/$(FLUSH_STAGE).v $(PNR_DIR)/6_scan_stitch.def
 	tests/scan_flush/run.sh $(PNR_DIR)/$(FLUSH_STAGE).v $(BUILD_DIR)/scan_flush
 
 # Sign-off feeds the grid at the bump points of its configuration, which
-# must be those that the power grid stage wrote for this die. Both grades'
-# configurations include them from one file.
-SIGNOFF_POWER_CONFIG := signoff/lychee_orx.common.toml
-
+# must be those that the power grid stage wrote for this die. The variant's
+# configurations include them from one file (SIGNOFF_POWER_CONFIG).
 power_sources: $(PNR_DIR)/3_pdn.odb
 	@grep -E '^sources|"M9"' $(PNR_DIR)/reports/3_pdn_bumps.toml > $(PNR_DIR)/reports/bumps_built.txt
 	@grep -E '^sources|"M9"' $(SIGNOFF_POWER_CONFIG) > $(PNR_DIR)/reports/bumps_committed.txt
@@ -657,5 +670,12 @@ signoff: route power_sources
 	$(foreach grade,$(GRADES),$(call signoff_run,$(grade))) \
 	$(MAKE) -k own_checks || { echo "signoff: the project's own checks failed"; status=1; }; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-lane derivative
+# ----------------------------------------------------------------------------
+# make l4_place, l4_test and so on: the target of lychee_orx_l4, in build/l4
+l4_%:
+	$(MAKE) --no-print-directory VARIANT=lychee_orx_l4 $*
 
 FORCE:

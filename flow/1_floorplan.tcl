@@ -57,10 +57,52 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area_um2 $master]}]
 }
 
-# The die is release 1.3's, pinned: the fast grade keeps its outline, pins
-# and macro placement, and its cells must fit the tolerance of the target.
-set core_height 144.72
-set core_width  219.24
+# The variant's settings pin the core; a variant without them derives it
+# from this netlist. The derived die is 3:2 within an aspect of 1.49 to 1.51,
+# with a whole number of height steps, at a starting utilisation from 53.0%
+# to 54.0%, nearest 53.5%, so that closure keeps room up to 55.0%.
+set die_aspect_least 1.49
+set die_aspect_most  1.51
+set derived_least    0.530
+set derived_most     0.540
+set derived_aim      0.535
+set height_step      2.16
+
+proc derive_core {area} {
+    set best {}
+    set least_height [expr {sqrt($area / $::derived_most / 1.5) * 0.9}]
+    set most_height  [expr {sqrt($area / $::derived_least / 1.5) * 1.1}]
+    for {set steps [expr {int($least_height / $::height_step)}]} {$steps * $::height_step <= $most_height} {incr steps} {
+        set height [expr {$steps * $::height_step}]
+        set die_height [expr {$height + 2.0 * $::core_margin}]
+        set widest [expr {$::die_aspect_most * $die_height - 2.0 * $::core_margin}]
+        for {set sites [expr {int(ceil(($::die_aspect_least * $die_height - 2.0 * $::core_margin) / $::width_step))}]} \
+            {$sites * $::width_step <= $widest} {incr sites} {
+            set width [expr {$sites * $::width_step}]
+            set utilisation [expr {$area / ($width * $height)}]
+            if {$utilisation < $::derived_least || $utilisation > $::derived_most} {
+                continue
+            }
+            set distance [expr {abs($utilisation - $::derived_aim)}]
+            if {$best eq {} || $distance < [lindex $best 2]} {
+                set best [list $width $height $distance]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "floorplan: no core of whole steps meets the aspect and utilisation windows for [format %.1f $area] um2"
+    }
+    return [lrange $best 0 1]
+}
+
+if {$env(ORX_CORE_WIDTH) ne "" && $env(ORX_CORE_HEIGHT) ne ""} {
+    set core_width  $env(ORX_CORE_WIDTH)
+    set core_height $env(ORX_CORE_HEIGHT)
+    set core_source pinned
+} else {
+    lassign [derive_core [expr {$cell_area + $macro_area}]] core_width core_height
+    set core_source derived
+}
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
 set die_width   [expr {$core_width + 2.0 * $core_margin}]
 set m $core_margin
@@ -79,7 +121,7 @@ set summary [open $report_dir/1_floorplan.txt w]
 puts $summary [format "cell area, scan flops swapped  %10.1f um2" $cell_area]
 puts $summary [format "macro area                     %10.1f um2" $macro_area]
 puts $summary [format "die                            %7.3f x %7.3f um (aspect %.4f)" $die_width $die_height [expr {$die_width / $die_height}]]
-puts $summary [format "core                           %7.3f x %7.3f um" $core_width $core_height]
+puts $summary [format "core ($core_source)%s %7.3f x %7.3f um" [string repeat " " [expr {19 - [string length $core_source]}]] $core_width $core_height]
 puts $summary [format "starting utilisation           %10.2f %%" [expr {100.0 * $utilisation}]]
 close $summary
 

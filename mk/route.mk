@@ -31,7 +31,7 @@ ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^hold 
 # and writes DATABASE.odb, with the tree's stage named to it.
 define route_stage
 $(PNR_DIR)/$(2).stamp: FORCE $(3)
-	$$(call refresh_stamp,$$@,flow/$(1).tcl $(ROUTE_COMMON) $(PNR_COMMON) $(3),$(PNR_RUN) $(PLATFORM_DIR) $(TREE_STAGE))
+	$$(call refresh_stamp,$$@,flow/$(1).tcl $(ROUTE_COMMON) $(PNR_COMMON) $(3),$(PNR_RUN) $(PLATFORM_DIR) $(TREE_STAGE) $(LAYOUT_SETTINGS))
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
 	@mkdir -p $(LOG_DIR)

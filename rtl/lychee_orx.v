@@ -2,8 +2,13 @@
 // lychee_orx.v : DPD observation analyzer, top level
 // ============================================================================
 
+// Lane count of the layout, set by the design description's defines
+`ifndef ORX_LANES
+`define ORX_LANES 2
+`endif
+
 module lychee_orx #(
-    parameter LANES = 2                 // Gram MAC lanes, 2 to 6
+    parameter LANES = `ORX_LANES        // Gram MAC lanes, 2 to 6
 ) (
     // clocks, reset, test
     input  wire         core_clk,

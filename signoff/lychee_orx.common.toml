@@ -1,8 +1,9 @@
 # ============================================================================
-# lychee_orx.common.toml : sign-off settings shared by both grades
+# lychee_orx.common.toml : sign-off settings of every configuration
 # ============================================================================
-# Included by lychee_orx.toml and lychee_orx_1g.toml: one layout, signed
-# off at both speed grades.
+# Included by lychee_orx.toml and lychee_orx_1g.toml (one two-lane layout,
+# signed off at both speed grades) and by lychee_orx_l4.toml (the four-lane
+# derivative). The bump points of each die stand in a file of its own.
 
 # ----------------------------------------------------------------------------
 # Ports in shift mode
@@ -94,48 +95,3 @@ reason = "scan flops and chains are made after synthesis; the RTL ties scan_out 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain passes from one clock tree to the next; each holds the bit for half a cycle of the tree that the chain leaves"
-
-# ----------------------------------------------------------------------------
-# Power: the chip's bumps, VDD and VSS alternating on a 50 um grid
-# ----------------------------------------------------------------------------
-# Copied from build/pnr/reports/3_pdn_bumps.toml, which flow/3_pdn.tcl writes
-# for the die of the synthesis (223.560 x 149.040 um); 'make power_sources'
-# fails where they differ. Each bump feeds the M9 straps of its net that run
-# under it.
-[power]
-sources.VDD = [
-    ["M9", 31.960, 25.000],
-    ["M9", 25.560, 25.000],
-    ["M9", 19.160, 25.000],
-    ["M9", 31.960, 125.000],
-    ["M9", 25.560, 125.000],
-    ["M9", 19.160, 125.000],
-    ["M9", 76.760, 75.000],
-    ["M9", 70.360, 75.000],
-    ["M9", 127.960, 25.000],
-    ["M9", 121.560, 25.000],
-    ["M9", 127.960, 125.000],
-    ["M9", 121.560, 125.000],
-    ["M9", 179.160, 75.000],
-    ["M9", 172.760, 75.000],
-]
-sources.VSS = [
-    ["M9", 28.760, 75.000],
-    ["M9", 22.360, 75.000],
-    ["M9", 79.960, 25.000],
-    ["M9", 73.560, 25.000],
-    ["M9", 67.160, 25.000],
-    ["M9", 79.960, 125.000],
-    ["M9", 73.560, 125.000],
-    ["M9", 67.160, 125.000],
-    ["M9", 131.160, 75.000],
-    ["M9", 124.760, 75.000],
-    ["M9", 118.360, 75.000],
-    ["M9", 182.360, 25.000],
-    ["M9", 175.960, 25.000],
-    ["M9", 169.560, 25.000],
-    ["M9", 182.360, 125.000],
-    ["M9", 175.960, 125.000],
-    ["M9", 169.560, 125.000],
-]
-

@@ -1,12 +1,12 @@
 # ============================================================================
 # lychee_orx.toml : sign-off configuration, standard grade (900 MHz)
 # ============================================================================
-# The limits are the specification's (locked). The layout's files, macros,
-# crossings, scan and power sources are those of both grades
-# (lychee_orx.common.toml); this file names the grade's limits, design
-# description, constraints and goals.
+# The limits are the specification's (locked). Macros, crossings and scan
+# are those of every configuration (lychee_orx.common.toml), and the power
+# sources those of the two-lane die (lychee_orx.power.toml); this file names
+# the grade's limits, design description, constraints and goals.
 
-include = ["signoff/lychee_orx.limits.toml", "signoff/lychee_orx.common.toml"]
+include = ["signoff/lychee_orx.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx.power.toml"]
 design  = "design.json"
 
 [files]

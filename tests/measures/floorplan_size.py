@@ -2,7 +2,7 @@
 # ============================================================================
 # floorplan_size.py : starting utilisation and die aspect
 # ============================================================================
-"""Usage: floorplan_size.py DEF
+"""Usage: floorplan_size.py DEF [CELL_AREA_BUDGET_UM2]
 
 Reads the DEF of the scan-swapped netlist on its floorplan (before
 placement adds buffers) and measures the starting utilisation, the cell
@@ -11,8 +11,9 @@ and the die's aspect, width over height (specification, section 10).
 
 Limits: utilisation 54% within 1.0 point, since the core height steps by
 2.16 um (macro pins on the M4 track grid and whole rows), which moves the
-utilisation by up to 0.8 point; aspect 3:2 within 0.5%. Exits 1 on a miss,
-2 on missing input."""
+utilisation by up to 0.8 point; aspect 3:2 within 0.5%. With a budget, the
+cell area must also stay within it: the layout's cell area at 55.0% starting
+utilisation on its pinned core. Exits 1 on a miss, 2 on missing input."""
 
 import sys
 
@@ -25,8 +26,14 @@ ASPECT_TOLERANCE_PCT = 0.5
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise InputError("usage: floorplan_size.py DEF")
+    if len(sys.argv) not in (2, 3):
+        raise InputError("usage: floorplan_size.py DEF [CELL_AREA_BUDGET_UM2]")
+    budget = None
+    if len(sys.argv) == 3:
+        try:
+            budget = float(sys.argv[2])
+        except ValueError:
+            raise InputError(f"cell area budget '{sys.argv[2]}' is not a number") from None
     design = Design(sys.argv[1])
     masters = read_lefs()
 
@@ -59,7 +66,12 @@ def main():
           f"+- {UTILISATION_TOLERANCE:.1f}, {'pass' if utilisation_ok else 'MISS'})")
     print(f"floorplan_size: die aspect {aspect:.4f} (limit {ASPECT} +- {ASPECT_TOLERANCE_PCT} %, "
           f"{'pass' if aspect_ok else 'MISS'})")
-    return 0 if utilisation_ok and aspect_ok else 1
+    budget_ok = True
+    if budget is not None:
+        budget_ok = cell_area <= budget
+        print(f"floorplan_size: cell area {cell_area:.1f} um2 of the budget {budget:.0f} um2, "
+              f"{budget - cell_area:.1f} um2 left ({'pass' if budget_ok else 'MISS'})")
+    return 0 if utilisation_ok and aspect_ok and budget_ok else 1
 
 
 if __name__ == "__main__":

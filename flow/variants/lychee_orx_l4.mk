@@ -1,0 +1,29 @@
+# ============================================================================
+# lychee_orx_l4.mk : settings of the four-lane derivative's layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources and build folder
+# ----------------------------------------------------------------------------
+DESIGN    := design_l4.json
+BUILD_DIR := build/l4
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+GRADES       := 900m
+LAYOUT_GRADE := 900m
+
+SIGNOFF_CONFIG_900m  := signoff/lychee_orx_l4.toml
+SIGNOFF_POWER_CONFIG := signoff/lychee_orx_l4.power.toml
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core that the floorplan stage derived from the trial synthesis (run
+# l4-trial-01): 70 height steps and 4,256 sites, a die of 234.144 x 155.520 um
+# (aspect 1.5056) at 53.50% starting utilisation, pinned from then on. The
+# area budget is the cell area at 55.0% on this core, less the macros.
+CORE_WIDTH       := 229.824
+CORE_HEIGHT      := 151.2
+CELL_AREA_BUDGET := 12089
