@@ -92,7 +92,7 @@ SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_900m)
 # $(call signoff_name,GRADE): the configuration's name, such as lychee_orx_1g
 signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG_$(1))))
 
-.PHONY: all synth floorplan global_place place cts gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
+.PHONY: all synth floorplan global_place place cts global_route gate_enables clock_reach clock_reach_fail_once exceptions early test model_tests signoff_ci model_cases capture_domain four_state equivalence equivalence_final hold_floorplan \
         installed measures layout_measures clock_trees synchronisers measures_fail_once scan_flush own_checks power_sources signoff FORCE \
         capture_domain_fail_once four_state_fail_once
 all: cts early
@@ -186,6 +186,7 @@ floorplan: $(PNR_DIR)/4_scan_swap.odb
 global_place: $(PNR_DIR)/6_scan_stitch.odb
 place: $(PNR_DIR)/8_detail_place.odb $(PLACED_REPORTS)
 cts: $(PNR_DIR)/$(TREE_STAGE).odb $(TREE_REPORTS)
+global_route: $(PNR_DIR)/11_global_route.odb
 
 # Clocks at every register clock pin in each mode: the deselected rate clock
 # reaches no register and each enable chain keeps its receiver clock.
@@ -240,7 +241,8 @@ include mk/power.mk
 # ----------------------------------------------------------------------------
 # The early check judges the constraints of every mode, and the taps, on a
 # placed design, with the grade that the layout is built for.
-EARLY_DEF    ?= $(PNR_DIR)/8_detail_place.def
+EARLY_STAGE  ?= 8_detail_place
+EARLY_DEF    ?= $(PNR_DIR)/$(EARLY_STAGE).def
 EARLY_CONFIG ?= $(SIGNOFF_CONFIG_$(LAYOUT_GRADE))
 
 EARLY_THREADS ?= $(THREADS)
@@ -282,12 +284,12 @@ FOUR_STATE_GRADES     := $(addprefix four_state_,$(GRADES))
 capture_domain: $(CAPTURE_DOMAIN_GRADES)
 
 $(CAPTURE_DOMAIN_GRADES): capture_domain_%:
-	tests/capture_domain/run.sh $* $(BUILD_DIR)/checks/capture_domain/$*
+	DEFINES="$(DESIGN_DEFINES)" tests/capture_domain/run.sh $* $(BUILD_DIR)/checks/capture_domain/$*
 
 four_state: $(FOUR_STATE_GRADES)
 
 $(FOUR_STATE_GRADES): four_state_%:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $* $(BUILD_DIR)/checks/four_state/$*
+	DEFINES="$(DESIGN_DEFINES)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh $* $(BUILD_DIR)/checks/four_state/$*
 
 # Both simulations on spoilt inputs at each grade, each of which must fail
 # on a check of its own. The capture domain gets obs_w at 48% duty and a
@@ -458,7 +460,7 @@ NETLIST ?= $(PNR_DIR)/final.v
 MACRO_CLOCK_NETLIST_TIMEOUT ?= 1800
 
 macro_clock:
-	THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
+	DEFINES="$(DESIGN_DEFINES)" THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
 
 macro_clock_netlist: $(NETLIST)
 	THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
@@ -522,24 +524,27 @@ installed:
 	if [ -n "$$missing" ]; then echo "installed: missing$$missing"; exit 1; fi; \
 	echo "installed: $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator"
 
-# CI: model, bench and locked files, the own simulations at both grades,
-# and the flow through global placement and scan stitching with the
-# floorplan holder, the early check of the layout's grade and the
-# equivalence proof. The short checks run beside the flow, whose threads
-# are pinned; then sign-off's checks of both grades, the early check and the
-# proof run side by side, on 15 threads in all until the proof ends. The
-# early check times nine sessions, so five threads take them in two rounds,
-# and it is the longest part.
-TEST_JOBS                ?= 5
-TEST_SIGNOFF_THREADS     ?= 6
-TEST_SIGNOFF_1G_THREADS  ?= 2
-TEST_EARLY_THREADS       ?= 5
-TEST_PROOF_THREADS       ?= 2
+# CI: for each variant, the model, bench and locked files, the own
+# simulations at each grade, and the flow through global placement and scan
+# stitching with the floorplan holder; then sign-off's checks of each
+# configuration, the early check of the layout's grade on the stitched
+# design and the equivalence proof. The two variants run side by side in
+# each part. The flows' threads are pinned, so their layouts repeat; the
+# sign-off checks, early checks and proofs share 17 threads. The early
+# checks time nine sessions each and are the longest part.
+TEST_FIRST  := model_tests model_cases capture_domain four_state macro_clock hold_floorplan
+TEST_SECOND := signoff_ci early equivalence
+
+TEST_JOBS                ?= 6
+TEST_SIGNOFF_THREADS     ?= 4
+TEST_SIGNOFF_1G_THREADS  ?= 1
+TEST_EARLY_THREADS       ?= 3
+TEST_PROOF_THREADS       ?= 1
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) model_tests model_cases capture_domain four_state macro_clock hold_floorplan
-	$(TEST_MAKE) -j 4 signoff_ci early equivalence EARLY_DEF=$(STITCHED_DEF) \
+	$(TEST_MAKE) -j $(TEST_JOBS) $(TEST_FIRST) $(addprefix l4_,$(filter-out model_tests model_cases,$(TEST_FIRST)))
+	$(TEST_MAKE) -j 8 $(TEST_SECOND) $(addprefix l4_,$(TEST_SECOND)) EARLY_STAGE=6_scan_stitch \
 	    SIGNOFF_CI_THREADS_900m=$(TEST_SIGNOFF_THREADS) SIGNOFF_CI_THREADS_1g=$(TEST_SIGNOFF_1G_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 

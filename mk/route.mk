@@ -16,7 +16,7 @@ ifndef TREE_STAGE
 $(error mk/route.mk is included before TREE_STAGE, the last stage of the clock trees, is set)
 endif
 
-.PHONY: route pictures signoff_route
+.PHONY: route pictures placed_pictures signoff_route
 
 ROUTE_COMMON  := flow/route_common.tcl
 LAYOUT_VIEWER ?= openroad -no_init -exit
@@ -110,6 +110,26 @@ runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_g
 	    | tee $(PNR_DIR)/reports/11_congestion_map.txt; exit $${PIPESTATUS[0]}
 
 pictures: $(PICTURES)
+
+# The placed layout with its clock trees and the global route's congestion,
+# for a variant that has no routed layout yet
+PLACED_PICTURES := runs/$(VARIANT)_placed_layout.png runs/$(VARIANT)_placed_clock.png runs/$(VARIANT)_congestion.png
+
+runs/$(VARIANT)_placed_layout.png runs/$(VARIANT)_placed_clock.png &: $(PNR_DIR)/$(TREE_STAGE).def runs/layout_pictures.tcl
+	@mkdir -p $(LOG_DIR)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/$(VARIANT)_placed \
+	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/layout_pictures.tcl > $(LOG_DIR)/placed_pictures.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/placed_pictures.log; exit 1; }
+	@rm -f runs/$(VARIANT)_placed_small.png
+	@test -s runs/$(VARIANT)_placed_layout.png && test -s runs/$(VARIANT)_placed_clock.png
+
+ifneq ($(VARIANT),lychee_orx)
+runs/$(VARIANT)_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
+	$(PYTHON) runs/congestion_map.py --guide $< --def $(PNR_DIR)/11_global_route.def --out $@ \
+	    | tee $(PNR_DIR)/reports/11_congestion_map.txt; exit $${PIPESTATUS[0]}
+endif
+
+placed_pictures: $(PLACED_PICTURES)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
