@@ -77,7 +77,8 @@ $(error the defines of $(DESIGN) cannot be read)
 endif
 
 # Layout settings of the variant, handed to every stage
-LAYOUT_SETTINGS := ORX_CORE_WIDTH=$(CORE_WIDTH) ORX_CORE_HEIGHT=$(CORE_HEIGHT)
+LAYOUT_SETTINGS := ORX_CORE_WIDTH=$(CORE_WIDTH) ORX_CORE_HEIGHT=$(CORE_HEIGHT) ORX_SCAN_BY_BRANCH=$(SCAN_BY_BRANCH) \
+                   ORX_SHIFT_RX_HOLD=$(SHIFT_RX_HOLD)
 
 # Synthesis maps at the standard grade. Release 1.3's netlist met the fast
 # grade after the tree and its repair (+19.0 ps), while mapping at 1.000 ns

@@ -29,12 +29,28 @@ set_case_analysis 0 [get_pins u_clkrst.u_narrow_select_buf/Y]
 # ports take the scan ports' budget and stay timed.
 source /opt/signoff/sdc.tcl
 
-set scan_inputs  [get_ports {scan_in[*] rx_data[*] rx_valid rx_band coef_ready ring_in[*] ring_in_frame}]
+set scan_inputs  [get_ports {scan_in[*] coef_ready ring_in[*] ring_in_frame}]
+set rx_inputs    [get_ports {rx_data[*] rx_valid rx_band}]
 set scan_outputs [get_ports {scan_out[*] rx_cap_req rx_band_sel rx_gain_step[*] coef_valid coef_data[*] coef_index[*] coef_band ring_out[*] ring_out_frame}]
 set scan_outside [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_outside -max 4000.0 $scan_inputs
 set_input_delay  {*}$scan_outside -min 0.0    $scan_inputs
+
+# Receiver inputs: the deframers drive them from their own scan flops on the
+# chip's scan_clk. The derivative's chip holds each bit ORX_SHIFT_RX_HOLD ps
+# past the block's mean arrival (integration notes); release 1.4 counts no
+# hold, and its pin to port register path of about 9 ps took two hold
+# buffers on each input.
+if {[info exists ::ORX_SHIFT_RX_HOLD]} {
+    set shift_rx_hold $::ORX_SHIFT_RX_HOLD
+} elseif {[info exists ::env(ORX_SHIFT_RX_HOLD)]} {
+    set shift_rx_hold $::env(ORX_SHIFT_RX_HOLD)
+} else {
+    set shift_rx_hold 0.0
+}
+set_input_delay  {*}$scan_outside -max 4000.0 $rx_inputs
+set_input_delay  {*}$scan_outside -min $shift_rx_hold $rx_inputs
 set_output_delay {*}$scan_outside -max 4000.0 $scan_outputs
 set_output_delay {*}$scan_outside -min 0.0    $scan_outputs
 

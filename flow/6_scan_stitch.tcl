@@ -98,6 +98,28 @@ proc behind_gate {flop} {
     return 0
 }
 
+# Clock gate whose branch clocks the flop, or ungated for the domain's own
+# tree. The tree is not built yet, so the netlist tells the branch.
+proc branch_of {flop} {
+    set net [net_of $flop CLK]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match "ICG*" $master_name]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|HB)} $master_name]} {
+            break
+        }
+        set net [net_of $inst A]
+    }
+    return ungated
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -170,16 +192,44 @@ proc serpentine_key {unit} {
     return [list $stripe $along $x]
 }
 
+# With ORX_SCAN_BY_BRANCH at 1, each domain's walk takes one clock branch
+# after another, in the serpentine order of their centres, so that a chain
+# crosses between branches only where one ends. Links between two branches
+# carried 486 of release 1.4's hold buffers on 1,892 links, against 99 on
+# the 10,264 links within one branch (run hold-margin-01).
+set by_branch [expr {[info exists env(ORX_SCAN_BY_BRANCH)] && $env(ORX_SCAN_BY_BRANCH) eq "1"}]
+
 set walk {}
 set domain_of_flop [dict create]
 foreach domain $domain_order {
-    set keyed {}
+    set branch_units [dict create]
     foreach unit [dict get $units $domain] {
-        lappend keyed [list {*}[serpentine_key $unit] [lindex $unit 2]]
+        set branch [expr {$by_branch ? [branch_of [lindex $unit 2 0]] : "ungated"}]
+        dict lappend branch_units $branch $unit
+    }
+    set centres {}
+    dict for {branch members} $branch_units {
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 1}]] / [llength $members]}]
+        lappend centres [list {*}[serpentine_key [list $x $y]] $branch]
+    }
+    set centres [lsort -real -index 2 $centres]
+    set centres [lsort -real -index 1 $centres]
+    set centres [lsort -integer -index 0 $centres]
+    set rank [dict create]
+    foreach centre $centres {
+        dict set rank [lindex $centre 3] [dict size $rank]
+    }
+    set keyed {}
+    dict for {branch members} $branch_units {
+        foreach unit $members {
+            lappend keyed [list {*}[serpentine_key $unit] [lindex $unit 2] [dict get $rank $branch]]
+        }
     }
     set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
+    set keyed [lsort -integer -index 4 $keyed]
     foreach entry $keyed {
         foreach member [lindex $entry 3] {
             lappend walk $member

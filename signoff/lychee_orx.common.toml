@@ -3,16 +3,18 @@
 # ============================================================================
 # Included by lychee_orx.toml and lychee_orx_1g.toml (one two-lane layout,
 # signed off at both speed grades) and by lychee_orx_l4.toml (the four-lane
-# derivative). The bump points of each die stand in a file of its own.
+# derivative). The bump points of each die, and the receiver inputs' hold in
+# shift mode, stand in a file of each layout (NAME.layout.toml).
 
 # ----------------------------------------------------------------------------
 # Ports in shift mode
 # ----------------------------------------------------------------------------
 # In shift mode every domain runs on scan_clk, and the tester drives and
 # strobes the functional ports on it too. They take the scan ports' budget
-# (40% in and out), so that their paths into the scan flops stay timed.
+# (40% in and out), so that their paths into the scan flops stay timed. The
+# receiver inputs' hold in shift mode is each layout's (its .layout.toml).
 [[timing.port]]
-name       = ["rx_*", "coef_*", "ring_in*", "ring_out*"]
+name       = ["rx_cap_req", "rx_band_sel", "rx_gain_step*", "coef_*", "ring_in*", "ring_out*"]
 modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]

@@ -3,10 +3,11 @@
 # ============================================================================
 # The limits are the specification's (locked). Macros, crossings and scan
 # are those of every configuration (lychee_orx.common.toml), and the power
-# sources those of the two-lane die (lychee_orx.power.toml); this file names
+# sources and the receiver inputs' hold in shift mode those of the two-lane
+# layout (lychee_orx.layout.toml); this file names
 # the grade's limits, design description, constraints and goals.
 
-include = ["signoff/lychee_orx_1g.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx.power.toml"]
+include = ["signoff/lychee_orx_1g.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx.layout.toml"]
 design  = "design_1g.json"
 
 [files]

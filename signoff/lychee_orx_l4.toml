@@ -3,10 +3,11 @@
 # ============================================================================
 # The limits are the specification's (locked). Macros, crossings and scan
 # are those of every configuration (lychee_orx.common.toml), and the power
-# sources those of the derivative's die (lychee_orx_l4.power.toml). The
-# design description defines ORX_LANES as 4.
+# sources and the receiver inputs' hold in shift mode those of the
+# derivative's layout (lychee_orx_l4.layout.toml). The design description
+# defines ORX_LANES as 4.
 
-include = ["signoff/lychee_orx_l4.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx_l4.power.toml"]
+include = ["signoff/lychee_orx_l4.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx_l4.layout.toml"]
 design  = "design_l4.json"
 
 [files]
@@ -28,7 +29,9 @@ name = "narrow"
 sdc  = ["constraints/narrow.sdc"]
 vars = { ORX_GRADE = "900m" }
 
+# The receiver inputs' hold in shift mode is the derivative's own
+# (lychee_orx_l4.layout.toml).
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-vars = { ORX_GRADE = "900m" }
+vars = { ORX_GRADE = "900m", ORX_SHIFT_RX_HOLD = "50.0" }

@@ -20,7 +20,7 @@ SIGNOFF_CONFIG_900m := signoff/lychee_orx.toml
 SIGNOFF_CONFIG_1g   := signoff/lychee_orx_1g.toml
 
 # Bump points of this die, shared by both grades' configurations
-SIGNOFF_POWER_CONFIG := signoff/lychee_orx.power.toml
+SIGNOFF_POWER_CONFIG := signoff/lychee_orx.layout.toml
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -31,3 +31,11 @@ SIGNOFF_POWER_CONFIG := signoff/lychee_orx.power.toml
 CORE_WIDTH       := 219.24
 CORE_HEIGHT      := 144.72
 CELL_AREA_BUDGET := 10429
+
+# ----------------------------------------------------------------------------
+# Scan and shift mode
+# ----------------------------------------------------------------------------
+# Chains walk each domain by location alone, and the receiver inputs take
+# no hold from the chip in shift mode (release 1.4).
+SCAN_BY_BRANCH := 0
+SHIFT_RX_HOLD  := 0.0

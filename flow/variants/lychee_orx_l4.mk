@@ -15,7 +15,7 @@ GRADES       := 900m
 LAYOUT_GRADE := 900m
 
 SIGNOFF_CONFIG_900m  := signoff/lychee_orx_l4.toml
-SIGNOFF_POWER_CONFIG := signoff/lychee_orx_l4.power.toml
+SIGNOFF_POWER_CONFIG := signoff/lychee_orx_l4.layout.toml
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -27,3 +27,12 @@ SIGNOFF_POWER_CONFIG := signoff/lychee_orx_l4.power.toml
 CORE_WIDTH       := 229.824
 CORE_HEIGHT      := 151.2
 CELL_AREA_BUDGET := 12089
+
+# ----------------------------------------------------------------------------
+# Scan and shift mode
+# ----------------------------------------------------------------------------
+# Chains take one clock branch after another, so that few links cross
+# between branches, and the chip holds the receiver inputs 50 ps in shift
+# mode (run hold-margin-01). Sign-off's shift mode sets the same hold.
+SCAN_BY_BRANCH := 1
+SHIFT_RX_HOLD  := 50.0

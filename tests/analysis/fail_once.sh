@@ -65,8 +65,8 @@ awk '/^PINS/ { pins = 1 } pins && /- rx_cap_req / { moving = 1 }
      { print }' "$pnr/final.def" > "$work/pin_inside.def"
 
 # The bump points stand in a file that the configuration includes.
-grep -v -E '^sources|^    \["M9"|^\]' "$root/signoff/lychee_orx.power.toml" > "$work/no_bumps.power.toml"
-sed "s|signoff/lychee_orx.power.toml|$work/no_bumps.power.toml|" "$config" > "$work/no_bumps.toml"
+grep -v -E '^sources|^    \["M9"|^\]' "$root/signoff/lychee_orx.layout.toml" > "$work/no_bumps.power.toml"
+sed "s|signoff/lychee_orx.layout.toml|$work/no_bumps.power.toml|" "$config" > "$work/no_bumps.toml"
 
 mkdir -p "$work/constraints"
 cp "$root"/constraints/*.sdc "$work/constraints/"

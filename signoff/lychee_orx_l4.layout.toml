@@ -1,6 +1,21 @@
 # ============================================================================
-# lychee_orx_l4.power.toml : bump points of the four-lane die
+# lychee_orx_l4.layout.toml : the four-lane layout's bumps and shift-mode rx hold
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Receiver inputs in shift mode
+# ----------------------------------------------------------------------------
+# The deframers drive rx_data, rx_valid and rx_band from their own scan flops
+# on the chip's scan_clk and hold each bit 50 ps past the block's mean
+# scan_clk arrival, as the integration notes require of the derivative's
+# chip. That covers 30 ps of lateness at the port registers, the 8 ps hold
+# uncertainty, the 8 ps hold margin and the registers' own hold, less the
+# pin-to-register path, so the inputs take no hold buffers (ORX_SHIFT_RX_HOLD
+# of the shift mode's constraints).
+[[timing.port]]
+name       = ["rx_data*", "rx_valid", "rx_band"]
+modes      = ["shift"]
+input_pct  = [0.5, 40.0]
 
 # ----------------------------------------------------------------------------
 # Power: the chip's bumps, VDD and VSS alternating on a 50 um grid

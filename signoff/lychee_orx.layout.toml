@@ -1,5 +1,5 @@
 # ============================================================================
-# lychee_orx.power.toml : bump points of the two-lane die
+# lychee_orx.layout.toml : bump points of the two-lane die
 # ============================================================================
 
 # ----------------------------------------------------------------------------
