@@ -236,6 +236,8 @@ exceptions: $(PNR_DIR)/$(REACH_STAGE).odb
 include mk/route.mk
 include mk/analysis.mk
 include mk/power.mk
+include mk/hold_difference.mk
+include mk/l4_function.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -314,14 +316,14 @@ capture_domain_fail_once:
 	        else \
 	            settings="CAPTURE_RTL_DIR=$(CAPTURE_SPOILT)/rtl"; plusargs=""; \
 	        fi; \
-	        if env $$settings tests/capture_domain/run.sh $$grade $(CAPTURE_SPOILT)/$${grade}_$$spoil $$plusargs > $$log 2>&1; then \
+	        if env $$settings DEFINES="$(DESIGN_DEFINES)" tests/capture_domain/run.sh $$grade $(CAPTURE_SPOILT)/$${grade}_$$spoil $$plusargs > $$log 2>&1; then \
 	            echo "capture_domain_fail_once: $$grade $$spoil passed"; exit 1; fi; \
 	        grep -q "^    FAIL " $$log || { echo "capture_domain_fail_once: $$grade $$spoil stopped without a failed check"; tail -5 $$log; exit 1; }; \
 	        echo "capture_domain_fail_once: $$grade $$spoil fails as it must"; \
 	        grep -h "core_clk" $$log; grep -h "^    FAIL " $$log | sort | uniq -c | head -4; \
 	    done; \
 	done
-	@if tests/capture_domain/run.sh 800m $(CAPTURE_SPOILT)/800m > $(CAPTURE_SPOILT)/800m.log 2>&1; then \
+	@if DEFINES="$(DESIGN_DEFINES)" tests/capture_domain/run.sh 800m $(CAPTURE_SPOILT)/800m > $(CAPTURE_SPOILT)/800m.log 2>&1; then \
 	    echo "capture_domain_fail_once: grade 800m passed"; exit 1; fi; \
 	grep -q "no core clock period" $(CAPTURE_SPOILT)/800m.log || { echo "capture_domain_fail_once: grade 800m stopped otherwise"; exit 1; }; \
 	echo "capture_domain_fail_once: grade 800m fails as it must"; grep -h "^capture_domain 800m: FAIL" $(CAPTURE_SPOILT)/800m.log
@@ -334,14 +336,14 @@ four_state_fail_once:
 	@if cmp -s rtl/orx_rx_front.v $(FOUR_STATE_SPOILT)/rtl/orx_rx_front.v; then echo "four_state_fail_once: the spoilt port equals the RTL"; exit 1; fi
 	@for grade in $(GRADES); do \
 	    log=$(FOUR_STATE_SPOILT)/$$grade.log; \
-	    if RTL_DIR=$(FOUR_STATE_SPOILT)/rtl FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    if RTL_DIR=$(FOUR_STATE_SPOILT)/rtl FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEFINES="$(DESIGN_DEFINES)" \
 	        tests/four_state/run.sh $$grade $(FOUR_STATE_SPOILT)/$$grade > $$log 2>&1; then \
 	        echo "four_state_fail_once: $$grade passed"; exit 1; fi; \
 	    grep -q "^    FAIL rx_band_sel never unknown" $$log \
 	        || { echo "four_state_fail_once: $$grade stopped without its failed check"; tail -5 $$log; exit 1; }; \
 	    echo "four_state_fail_once: $$grade fails as it must"; grep -h "core_clk\|^    FAIL \|^    [0-9]* passed" $$log; \
 	done
-	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tests/four_state/run.sh 800m $(FOUR_STATE_SPOILT)/800m > $(FOUR_STATE_SPOILT)/800m.log 2>&1; then \
+	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM)" DEFINES="$(DESIGN_DEFINES)" tests/four_state/run.sh 800m $(FOUR_STATE_SPOILT)/800m > $(FOUR_STATE_SPOILT)/800m.log 2>&1; then \
 	    echo "four_state_fail_once: grade 800m passed"; exit 1; fi; \
 	grep -q "no core clock period" $(FOUR_STATE_SPOILT)/800m.log || { echo "four_state_fail_once: grade 800m stopped otherwise"; exit 1; }; \
 	echo "four_state_fail_once: grade 800m fails as it must"; grep -h "^four_state 800m: FAIL" $(FOUR_STATE_SPOILT)/800m.log
@@ -464,7 +466,7 @@ macro_clock:
 	DEFINES="$(DESIGN_DEFINES)" THREADS=$(MACRO_CLOCK_THREADS) tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock
 
 macro_clock_netlist: $(NETLIST)
-	THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
+	DEFINES="$(DESIGN_DEFINES)" THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
 	    tests/macro_clock/run.sh $(BUILD_DIR)/checks/macro_clock_netlist $(NETLIST)
 
 # The watch on a copy of the RTL whose 256x64 wrapper holds its macro gate
@@ -479,7 +481,7 @@ macro_clock_fail_once:
 	sed -i 's|^\(\s*\.enable\s*\)(request_ce),|\1(1'"'"'b1),|' $(MACRO_CLOCK_SPOILT)/rtl/orx_sram_256x64.v
 	@if cmp -s rtl/orx_sram_256x64.v $(MACRO_CLOCK_SPOILT)/rtl/orx_sram_256x64.v; then echo "macro_clock_fail_once: the spoilt wrapper equals the RTL"; exit 1; fi
 	@log=$(MACRO_CLOCK_SPOILT)/watch.log; \
-	if env MACRO_CLOCK_RTL_DIR=$(MACRO_CLOCK_SPOILT)/rtl THREADS=$(MACRO_CLOCK_THREADS) \
+	if env MACRO_CLOCK_RTL_DIR=$(MACRO_CLOCK_SPOILT)/rtl DEFINES="$(DESIGN_DEFINES)" THREADS=$(MACRO_CLOCK_THREADS) \
 	    tests/macro_clock/run.sh $(MACRO_CLOCK_SPOILT)/build > $$log 2>&1; then \
 	    echo "macro_clock_fail_once: the open gate passed"; exit 1; fi; \
 	grep -q "^macro_clock: FAIL, [0-9]* macro clock edges without ce_in" $$log \
@@ -497,7 +499,7 @@ macro_clock_netlist_fail_once: $(NETLIST)
 	    $(NETLIST) > $(MACRO_CLOCK_NETLIST_SPOILT)/final.v
 	@if cmp -s $(NETLIST) $(MACRO_CLOCK_NETLIST_SPOILT)/final.v; then echo "macro_clock_netlist_fail_once: the spoilt netlist equals the netlist"; exit 1; fi
 	@log=$(MACRO_CLOCK_NETLIST_SPOILT)/watch.log; \
-	if env THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
+	if env DEFINES="$(DESIGN_DEFINES)" THREADS=$(MACRO_CLOCK_THREADS) RUN_TIMEOUT=$(MACRO_CLOCK_NETLIST_TIMEOUT) \
 	    tests/macro_clock/run.sh $(MACRO_CLOCK_NETLIST_SPOILT)/build $(MACRO_CLOCK_NETLIST_SPOILT)/final.v > $$log 2>&1; then \
 	    echo "macro_clock_netlist_fail_once: the open gate passed"; exit 1; fi; \
 	grep -q "^macro_clock: FAIL, [0-9]* macro clock edges without ce_in" $$log \
@@ -533,7 +535,7 @@ installed:
 # each part. The flows' threads are pinned, so their layouts repeat; the
 # sign-off checks, early checks and proofs share 17 threads. The early
 # checks time nine sessions each and are the longest part.
-TEST_FIRST  := model_tests model_cases capture_domain four_state macro_clock hold_floorplan
+TEST_FIRST  := model_tests model_cases capture_domain four_state macro_clock gram_plan hold_floorplan
 TEST_SECOND := signoff_ci early equivalence
 
 TEST_JOBS                ?= 6

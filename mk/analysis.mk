@@ -123,7 +123,7 @@ capture_domain_sweep:
 	    index=4; \
 	    for settings in $(CAPTURE_SWEEP); do \
 	        index=$$((index + 1)); \
-	        tests/capture_domain/run.sh $$grade $(BUILD_DIR)/checks/capture_domain_sweep/$$grade/run_$$index $$settings || status=1; \
+	        DEFINES="$(DESIGN_DEFINES)" tests/capture_domain/run.sh $$grade $(BUILD_DIR)/checks/capture_domain_sweep/$$grade/run_$$index $$settings || status=1; \
 	    done; \
 	done; \
 	exit $$status

@@ -538,6 +538,13 @@ module capture_domain_tb;
     int match_percent = 80;
     int delivered [$];
 
+    // The core reads a word a few cycles after the port takes it, so a drawn
+    // point late in a capture could come only after the last sample had
+    // ended the request. While the sequence waits for its point, and until
+    // the event begins, the receivers therefore hold back the last sample.
+    bit progress_hold = 1'b0;
+    int held_samples  = 0;
+
     task automatic receiver_edge();
         if (rx_cap_req === 1'b1 && rx_valid === 1'b1 && rx_band === rx_band_sel)
             delivered.push_back(pin_number);
@@ -547,6 +554,10 @@ module capture_domain_tb;
         next_number++;
         rx_valid = chance(valid_percent);
         rx_band  = chance(match_percent) ? rx_band_sel : ~rx_band_sel;
+        if (progress_hold && rx_cap_req === 1'b1 && delivered.size() >= SAMPLES - 1 && rx_valid) begin
+            rx_valid = 1'b0;
+            held_samples++;
+        end
         rx_data  = {TAG_OBS, pin_number[23:0], TAG_REF1, pin_number[23:0], TAG_REF0, pin_number[23:0]};
     endtask
 
@@ -926,6 +937,7 @@ module capture_domain_tb;
         event_label       = $sformatf("event %0d, %s", events + 1, label);
         event_beside_ns   = 1.0e9;
         event_beside_name = "none";
+        progress_hold     = 1'b0;
     endfunction
 
     function automatic void end_event();
@@ -1126,6 +1138,7 @@ module capture_domain_tb;
     task automatic wait_capture_progress(int count);
         real start_ns;
         start_ns = $realtime;
+        progress_hold = 1'b1;
         while (!(core_state == CAPTURE && stored.size() >= count && rx_cap_req === 1'b1)) begin
             @(posedge core_clk);
             if ($realtime - start_ns > CAPTURE_TIMEOUT_NS) begin
@@ -1204,6 +1217,7 @@ module capture_domain_tb;
                  held_switches[0], held_switches[1]);
         $display("captures: %0d started, %0d judged (%0d wide, %0d narrow), %0d aborted, %0d completed inside a rate change or reset",
                  capture_starts, judged_captures, judged_wide, judged_narrow, aborted_captures, excused_captures);
+        $display("receiver cycles with the last sample held back for a drawn point: %0d", held_samples);
 
         $display("shortest capture root phase %0.4f ns: %s, ending at %0.3f ns, %s",
                  named_shortest_ns, named_shortest_name, named_shortest_at, named_shortest_when);
@@ -1304,6 +1318,11 @@ module capture_domain_tb;
         void'(random32());
         config_latency = random_range(1, 10);
 
+`ifdef ORX_LANES
+        $display("capture domain build: ORX_LANES %0d", `ORX_LANES);
+`else
+        $display("capture domain build: ORX_LANES not defined");
+`endif
         $display("capture domain run: seed %0d, core_clk %0.3f ns, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, receivers launch %0.3f ns after the edge, configuration latency %0d ring cycles",
                  seed, core_period_ns, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, launch_ns, config_latency);
 

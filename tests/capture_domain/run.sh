@@ -8,7 +8,8 @@
 #   BUILD_DIR  default build/checks/capture_domain/GRADE
 #   PLUSARG    with any given, one run with these in place of the standard runs
 # Environment: CAPTURE_RTL_DIR (default rtl), THREADS (default 2),
-#   RUN_TIMEOUT in seconds a run (default 600).
+#   RUN_TIMEOUT in seconds a run (default 600), DEFINES (the design
+#   description's Verilog macros, NAME=VALUE separated by spaces).
 #
 # Exits 0 only when every run ends with '0 failed'.
 
@@ -33,6 +34,22 @@ shift || true
 rtl_dir=$(realpath -m "${CAPTURE_RTL_DIR:-$root/rtl}")
 threads=${THREADS:-2}
 run_timeout=${RUN_TIMEOUT:-600}
+
+read -r -a defines <<< "${DEFINES:-}"
+if ! lanes=$("$root/tests/lane_count.sh" "$rtl_dir" "${defines[@]}"); then
+    echo "capture_domain $grade: FAIL, the defines '${DEFINES:-}' cannot be built"
+    exit 1
+fi
+define_options=("${defines[@]/#/-D}")
+
+# The testbench prints the lane macro that it was built with, which must be
+# the one given.
+lanes_line="capture domain build: ORX_LANES not defined"
+for define in "${defines[@]}"; do
+    if [[ "$define" == ORX_LANES=* ]]; then
+        lanes_line="capture domain build: ORX_LANES ${define#ORX_LANES=}"
+    fi
+done
 
 # The standard runs put each receiver clock at a bound of the duty cycle
 # (49.2% to 50.8%), in all four pairings, so that each phase of each clock
@@ -68,11 +85,12 @@ sources=(
     "$build/kit_cells.v"
 )
 
-echo "capture_domain $grade: building from $rtl_dir, core_clk $core_period ns"
+echo "capture_domain $grade: building from $rtl_dir, core_clk $core_period ns, defines '${defines[*]}', lanes $lanes"
 build_start=$SECONDS
 if ! verilator --binary --timing -j "$threads" \
         --top-module capture_domain_tb --timescale 1ns/1ps \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+        "${define_options[@]}" \
         --Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
     echo "capture_domain $grade: FAIL, the build failed"
@@ -104,6 +122,9 @@ for plusargs in "${runs[@]}"; do
 
     if [ "$exit_code" -ne 0 ] || [ -z "$summary" ]; then
         echo "    run $index did not finish with its check summary (log $log)"
+        status=1
+    elif ! grep -qx "$lanes_line" "$log"; then
+        echo "    run $index was not built with the defines given (no line '$lanes_line')"
         status=1
     elif [[ ! "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
         status=1

@@ -346,6 +346,7 @@ module four_state_tb;
 
         $display("four-state run: all registers and macro words unknown at the start, test_mode = 0, scan_en = 0, core_clk %0.3f ns",
                  core_period_ns);
+        $display("lychee_orx built with %0d Gram lanes", dut.LANES);
 
         // first reset from the unknown start, inputs at 0
         #(RESET_LOW_NS);

@@ -9,7 +9,9 @@
 #   FOUR_STATE_SIM  the simulator command with its options, up to the name
 #                   of an argument file, which this script appends (the
 #                   make include of tools/ sets it)
-# Environment: RTL_DIR (default rtl), RUN_TIMEOUT in seconds (default 1200).
+# Environment: RTL_DIR (default rtl), RUN_TIMEOUT in seconds (default 1200),
+#   DEFINES (the design description's Verilog macros, NAME=VALUE separated
+#   by spaces).
 #
 # Exits 0 only when the run ends with '0 failed' and the simulator exits 0.
 
@@ -30,6 +32,12 @@ fi
 build=$(realpath -m "${2:-$root/build/checks/four_state/$grade}")
 rtl_dir=$(realpath -m "${RTL_DIR:-$root/rtl}")
 run_timeout=${RUN_TIMEOUT:-1200}
+
+read -r -a defines <<< "${DEFINES:-}"
+if ! lanes=$("$root/tests/lane_count.sh" "$rtl_dir" "${defines[@]}"); then
+    echo "four_state $grade: FAIL, the defines '${DEFINES:-}' cannot be built"
+    exit 1
+fi
 
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
     echo "four_state $grade: FAIL, FOUR_STATE_SIM (the simulator command) is not set"
@@ -55,6 +63,9 @@ fi
 {
     echo "+core_period_ns=$core_period"
     echo "+incdir+$root"
+    for define in "${defines[@]}"; do
+        echo "+define+$define"
+    done
     printf '%s\n' "${rtl_files[@]}"
     echo "$root/tb/models/fakeram_256x64.v"
     echo "$root/tb/models/fakeram_256x128.v"
@@ -66,7 +77,7 @@ fi
 # Run
 # ----------------------------------------------------------------------------
 log="$build/four_state.log"
-echo "four_state $grade: simulating from $rtl_dir, core_clk $core_period ns"
+echo "four_state $grade: simulating from $rtl_dir, core_clk $core_period ns, defines '${defines[*]}', lanes $lanes"
 start=$SECONDS
 
 # word splitting of the command is intended
@@ -78,7 +89,14 @@ else
 fi
 
 echo "four_state $grade: $((SECONDS - start)) s, exit $exit_code"
-grep -E '^(four-state run|checked from|  |UNKNOWN|PASS|FAIL)' "$log" | head -80 | sed 's/^/    /'
+grep -E '^(four-state run|lychee_orx built|checked from|  |UNKNOWN|PASS|FAIL)' "$log" | head -80 | sed 's/^/    /'
+
+# The design must have been built with the lane count that the defines give.
+built_lanes=$(awk '/^lychee_orx built with [0-9]+ Gram lanes$/ { print $4 }' "$log" | tail -1)
+if [ "$built_lanes" != "$lanes" ]; then
+    echo "    built with '${built_lanes:-no lane count}' lanes, $lanes expected"
+    exit_code=1
+fi
 
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
 echo "    ${summary:-no check summary (log $log)}"

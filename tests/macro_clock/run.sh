@@ -7,7 +7,8 @@
 #   NETLIST    gate netlist to run in place of the RTL
 # Environment: MACRO_CLOCK_RTL_DIR (default rtl), THREADS (default 4),
 #   BUILD_TIMEOUT and RUN_TIMEOUT in seconds (default 3600 and 1800),
-#   LIBERTY_DIR for a netlist (default the kit's NLDM folder).
+#   LIBERTY_DIR for a netlist (default the kit's NLDM folder), DEFINES (the
+#   design description's Verilog macros, NAME=VALUE separated by spaces).
 #
 # Exits 0 only when the workload passes and each of the eight macros saw
 # enabled edges and no other edge in function mode. Enabled edges before the
@@ -28,6 +29,13 @@ threads=${THREADS:-4}
 build_timeout=${BUILD_TIMEOUT:-3600}
 run_timeout=${RUN_TIMEOUT:-1800}
 expected_macros=8
+
+read -r -a defines <<< "${DEFINES:-}"
+if ! lanes=$("$root/tests/lane_count.sh" "$rtl_dir" "${defines[@]}"); then
+    echo "macro_clock: FAIL, the defines '${DEFINES:-}' cannot be built"
+    exit 1
+fi
+define_options=("${defines[@]/#/-D}")
 
 tools=(verilator python3 stdbuf)
 if [ -n "$netlist" ]; then
@@ -104,13 +112,13 @@ fi
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-echo "macro_clock: building the bench on ${netlist:-$rtl_dir}"
+echo "macro_clock: building the bench on ${netlist:-$rtl_dir}, defines '${defines[*]}', lanes $lanes"
 build_start=$SECONDS
 rm -rf "$build/obj"
 if ! timeout "$build_timeout" verilator --binary --timing -j "$threads" \
         --top-module lychee_orx_tb --timescale 1ns/1ps -I"$root" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-ZERODLY \
-        -O1 -CFLAGS -O1 --Mdir "$build/obj" -o lychee_orx_tb \
+        -O1 -CFLAGS -O1 "${define_options[@]}" --Mdir "$build/obj" -o lychee_orx_tb \
         "${bench_files[@]}" "${design_sources[@]}" \
         tests/macro_clock/macro_clock_watch.sv > "$build/build.log" 2>&1; then
     tail -30 "$build/build.log"
@@ -128,11 +136,18 @@ status=0
 # Line buffering lets a long netlist run be followed in its log.
 timeout "$run_timeout" stdbuf -oL "$build/obj/lychee_orx_tb" +test=workload > "$log" 2>&1 || status=$?
 echo "macro_clock: workload run in $((SECONDS - run_start)) s, exit $status"
-grep -E "^test workload|^BENCH " "$log" | sed 's/^/    /' || true
+grep -E "^test workload|^BENCH |^FIGURE lanes " "$log" | sed 's/^/    /' || true
 
 failed=0
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
     echo "macro_clock: the workload did not run to its pass line (log $log)"
+    failed=1
+fi
+
+# The workload infers the lane count from the fold bursts.
+built_lanes=$(awk '$1 == "FIGURE" && $2 == "lanes" { print $3 }' "$log" | tail -1)
+if [ "$built_lanes" != "$lanes" ]; then
+    echo "macro_clock: the workload counted '${built_lanes:-no}' lanes, $lanes expected"
     failed=1
 fi
 
@@ -184,4 +199,4 @@ if [ "$failed" -ne 0 ]; then
     echo "macro_clock: FAIL"
     exit 1
 fi
-echo "macro_clock: PASS, $watched macros, $(awk '{total += $2} END {print total}' "$summary") enabled edges, none without ce_in, $(awk '{total += $6} END {print total}' "$summary") before the first reset release"
+echo "macro_clock: PASS, $lanes lanes, $watched macros, $(awk '{total += $2} END {print total}' "$summary") enabled edges, none without ce_in, $(awk '{total += $6} END {print total}' "$summary") before the first reset release"
