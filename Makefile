@@ -238,6 +238,8 @@ include mk/analysis.mk
 include mk/power.mk
 include mk/hold_difference.mk
 include mk/l4_function.mk
+include mk/aligner_proof.mk
+include mk/macro_words.mk
 
 # ----------------------------------------------------------------------------
 # Checks
