@@ -112,16 +112,17 @@ runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_g
 pictures: $(PICTURES)
 
 # The placed layout with its clock trees and the global route's congestion,
-# for a variant that has no routed layout yet
-PLACED_PICTURES := runs/$(VARIANT)_placed_layout.png runs/$(VARIANT)_placed_clock.png runs/$(VARIANT)_congestion.png
+# for a variant that has no routed layout yet. The tree stage's DEF has no
+# wires, so the clock picture would show the registers alone and is dropped.
+PLACED_PICTURES := runs/$(VARIANT)_placed_layout.png runs/$(VARIANT)_congestion.png
 
-runs/$(VARIANT)_placed_layout.png runs/$(VARIANT)_placed_clock.png &: $(PNR_DIR)/$(TREE_STAGE).def runs/layout_pictures.tcl
+runs/$(VARIANT)_placed_layout.png: $(PNR_DIR)/$(TREE_STAGE).def runs/layout_pictures.tcl
 	@mkdir -p $(LOG_DIR)
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/$(VARIANT)_placed \
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/layout_pictures.tcl > $(LOG_DIR)/placed_pictures.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/placed_pictures.log; exit 1; }
-	@rm -f runs/$(VARIANT)_placed_small.png
-	@test -s runs/$(VARIANT)_placed_layout.png && test -s runs/$(VARIANT)_placed_clock.png
+	@rm -f runs/$(VARIANT)_placed_small.png runs/$(VARIANT)_placed_clock.png
+	@test -s $@
 
 ifneq ($(VARIANT),lychee_orx)
 runs/$(VARIANT)_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
