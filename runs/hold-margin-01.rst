@@ -285,3 +285,18 @@ buffer. Setup at SS reads +28.90 ps on sign-off's extraction, against
 correction also brings the flow's setup to sign-off's. The two extractions
 added about 100 s to the stage.
 
+
+9. Taken into the derivative
+============================
+
+The derivative's settings (``flow/variants/lychee_orx_l4.mk``) take the two
+hold-buffer fixes of section 5, ``SCAN_BY_BRANCH := 1`` and
+``SHIFT_RX_HOLD := 50.0``, and its sign-off configuration the shift-mode
+port entry with ``input_pct = [0.5, 40.0]`` for the receiver inputs. The
+two-lane settings keep both off. Sign-off's early check of the derivative
+passed its constraints, exceptions and SDC checks with that entry (33 of
+33 SDC items), which answers the open question of section 7. On the
+derivative's tree stage the two fixes brought the hold buffers from 1,892
+to 1,486 (run l4-trial-01, section 5). The parasitics correction of
+section 4 is made with the derivative's routing stages, which have not run
+yet.

@@ -35,3 +35,17 @@ vars = { ORX_GRADE = "900m" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { ORX_GRADE = "900m", ORX_SHIFT_RX_HOLD = "50.0" }
+
+# ----------------------------------------------------------------------------
+# Power of the derivative (specification 16.7)
+# ----------------------------------------------------------------------------
+# power_mw less the macros' IR estimate of power.macro_mw (28.0 mW), on the
+# whole workload run. The maximum is the planned figure that
+# tests/analysis/power_plan_l4.py derives from release 1.4's sign-off figures
+# by group, each scaled by its activity in the four-lane workload, plus the
+# trial's cost and a 1% allowance, rounded up. It is set before the
+# derivative's first routed layout and is not raised after a run.
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - 28.0"
+max    = 24.70
