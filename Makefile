@@ -237,6 +237,7 @@ include mk/route.mk
 include mk/analysis.mk
 include mk/power.mk
 include mk/hold_difference.mk
+include mk/power_plan_l4.mk
 include mk/l4_function.mk
 include mk/aligner_proof.mk
 include mk/macro_words.mk
