@@ -535,11 +535,18 @@ installed:
 # stitching with the floorplan holder; then sign-off's checks of each
 # configuration, the early check of the layout's grade on the stitched
 # design and the equivalence proof. The two variants run side by side in
-# each part. The flows' threads are pinned, so their layouts repeat; the
-# sign-off checks, early checks and proofs share 17 threads. The early
-# checks time nine sessions each and are the longest part.
-TEST_FIRST  := model_tests model_cases capture_domain four_state macro_clock gram_plan hold_floorplan
+# each part, each variant's targets in one make of its own, since two makes
+# of one variant would refresh its stamps at once and race. The flows'
+# threads are pinned, so their layouts repeat; the sign-off checks, early
+# checks and proofs share 17 threads. The early checks time nine sessions
+# each and are the longest part.
+TEST_FIRST  := $(if $(filter lychee_orx,$(VARIANT)),model_tests model_cases) \
+               capture_domain four_state macro_clock gram_plan hold_floorplan
 TEST_SECOND := signoff_ci early equivalence
+
+.PHONY: test_first test_second
+test_first: $(TEST_FIRST)
+test_second: $(TEST_SECOND)
 
 TEST_JOBS                ?= 6
 TEST_SIGNOFF_THREADS     ?= 4
@@ -549,8 +556,8 @@ TEST_PROOF_THREADS       ?= 1
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) $(TEST_FIRST) $(addprefix l4_,$(filter-out model_tests model_cases,$(TEST_FIRST)))
-	$(TEST_MAKE) -j 8 $(TEST_SECOND) $(addprefix l4_,$(TEST_SECOND)) EARLY_STAGE=6_scan_stitch \
+	$(TEST_MAKE) -j $(TEST_JOBS) test_first l4_test_first
+	$(TEST_MAKE) -j 8 test_second l4_test_second EARLY_STAGE=6_scan_stitch \
 	    SIGNOFF_CI_THREADS_900m=$(TEST_SIGNOFF_THREADS) SIGNOFF_CI_THREADS_1g=$(TEST_SIGNOFF_1G_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
