@@ -1,6 +1,15 @@
 # ============================================================================
-# lychee_orx.layout.toml : bump points of the two-lane die
+# lychee_orx.layout.toml : the two-lane layout's bumps and shift-mode rx hold
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Receiver inputs in shift mode
+# ----------------------------------------------------------------------------
+# As the other functional ports: no hold is asked of the chip.
+[[timing.port]]
+name       = ["rx_data*", "rx_valid", "rx_band"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
 # Power: the chip's bumps, VDD and VSS alternating on a 50 um grid
