@@ -241,6 +241,7 @@ include mk/power_plan_l4.mk
 include mk/l4_function.mk
 include mk/aligner_proof.mk
 include mk/macro_words.mk
+include mk/l4_survivors.mk
 
 # ----------------------------------------------------------------------------
 # Checks

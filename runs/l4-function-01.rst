@@ -336,4 +336,202 @@ passed its six runs at both grades, with a shortest phase of 1.0010 ns
 * ``tests/gram_plan`` with passes of 512 samples, and with the real basis
   generator. The stand-in follows the generator's latencies and its slot
   load, which the bench checks in every run.
-* A test or proof that answers mutants 93, 109, 110 and 111.
+* A test or proof that answers mutant 109 (section 8.5). Mutants 93, 110
+  and 111 are answered by the proofs of section 8.
+
+8. Proofs of the open control survivors
+=======================================
+
+None of the four open survivors changes what the block does within its
+specification, so none can be given a test of the specified behaviour.
+Mutants 93, 110 and 111 are now proved to change no output from a start
+of zeros, with no bound on the number of cycles, by property proofs of the
+project's own in ``tests/survivor_proofs``. The proof of mutant 111 rests
+on the sequencer's launch rule (section 8.4). Mutant 109 stays open, for the reason of
+section 8.5. Sign-off still counts all four as survivors, since its own
+proof of a mutant runs under a time limit, so its figures of section 3 do
+not change.
+
+8.1 Method
+----------
+
+The equivalence checker gave no answer on these three (section 4.3), so
+they were proved with SymbiYosys on the design's own modules. Each proof
+has a wrapper that instantiates the module, or the basis generator and
+the Gram engine joined as the top joins them, and holds beside the changed
+register the mutant's own update of it. The wrapper states, as
+assertions, that wherever the design reads that register the mutant's
+value equals the design's. Where that holds, every other register and
+every output of the mutant takes the design's values, so the mutant
+changes no output. Each register that a changed register feeds was listed
+from the RTL and is covered by an assertion of its own.
+
+The following points hold for every proof.
+
+* ``tests/survivor_proofs/gate_enable.py`` writes the unit clock gates as
+  register enables (the gate passes an edge when its enable register was
+  set in the cycle that the edge ends), so that one clock remains.
+* All registers start at zero, as in sign-off's proof of a mutant, and
+  every input is free apart from ``scan_en``, which is 0.
+* The mutant's patch in ``tests/mutants`` must apply to the RTL proved, so
+  a change of the lines that a wrapper restates fails the proof.
+* A proof passes only when every task ends with its base case and its
+  induction step proved. A difference, a time-out or no answer fails.
+
+The proofs and their spoilt copies are run by ``mk/l4_survivors.mk``. The
+results are given in the following table. Each fail-once target makes a
+spoilt copy of the RTL in which the mutant does reach a read, and passes
+only when the proof then ends on a difference.
+
+====================== ============================== =========== =========== ===========
+target                 task, engine                   result      two lanes   four lanes
+====================== ============================== =========== =========== ===========
+``row_sum_proof``      reads, PDR; sums, k-induction  proved      18 s        16 s
+                       of depth 1
+``row_sum_proof``      (spoilt) reads, PDR            difference  17 s        14 s
+``_fail_once``                                        at step 105
+``setup_clear_proof``  setup, k-induction of depth 2  proved      4 s         3 s
+``setup_clear_proof``  (spoilt) bounded search of 20  difference  4 s         4 s
+``_fail_once``         cycles                         at step 8
+``next_select_proof``  plan, PDR                      proved      134 s       125 s
+``next_select_proof``  (spoilt) plan, PDR             difference  33 s        70 s
+``_fail_once``                                        at step 531
+                                                      (530 at
+                                                      four lanes)
+====================== ============================== =========== =========== ===========
+
+The times are wall times on a machine shared with other runs, each task on
+one thread. In earlier runs of ``run.sh`` on the same sources, with up to
+three proofs side by side, the slot plan proof took 50 s at two lanes and
+471 s at four, so its time varies with the load more than the others. The
+solver and the aligner have no lane parameter, so those proofs are the
+same at both lane counts, and they ran at both to check it. The targets were run with ``-f Makefile -f
+mk/l4_survivors.mk``, with ``VARIANT=lychee_orx`` (no define) and
+``VARIANT=lychee_orx_l4`` (``ORX_LANES=4``).
+
+8.2 Mutant 93, the solver's row sum
+-----------------------------------
+
+The mutant loads ``row_sum_im`` on every gated edge. The row sum is read
+only through ``acc_q_hold`` and ``update_q_hold``, which take it when
+``row_done`` is set, and those are read at ``pass[1]`` and
+``update_stage[0]``. The wrapper keeps a flag that a row's first product
+sets and any gated edge without a matrix product clears, and marks each
+hold register as matched when it took the sum with that flag set. The
+task ``reads`` proves, by PDR, that every read of a hold register finds it
+matched. The task ``sums`` proves, by induction of depth 1, that the
+mutant's sum equals the solver's whenever the flag is set. The spoilt copy
+drops the matrix flag of sweep slot 8, so the solver skips a product that
+the mutant adds, and PDR finds the first row read that differs:
+
+.. code-block:: text
+
+   summary:   failed assertion solver_row_sum._witness_.check_1293 at solver_row_sum.sv:99.13-99.34 step 105
+   row_sum: FAIL, difference found in task reads
+
+From an arbitrary start state, rather than from zeros, a first form of the
+proof failed its base case at step 6, at the read of ``acc_q_hold``. A
+frozen solve clocks the tag pipeline once, so a power-up pipeline that
+holds part of a row reaches ``row_done`` and the reads after it before any
+solve has cleared it. That case was not followed further to the outputs.
+From zeros the proof covers every input sequence, aborts and frozen solves
+included.
+
+8.3 Mutant 110, the aligner's set-up cycle
+------------------------------------------
+
+Sign-off places the mutant on the input of the one ``init_phase ||
+setup_phase`` cell, which sets the condition of every request register of
+the block, not only of ``last_write``, as sign-off's mutated design shows.
+``tests/mutants/aligner_last_write.patch`` changes ``last_write`` alone,
+so ``make mutant_last_write_proof`` tries a smaller change than the
+mutant. The new patch ``tests/mutants/aligner_setup_clear.patch`` writes
+the mutant as it is. The condition becomes ``init_phase``, and in the
+set-up cycle the request registers take the correlation branch, since
+``filter_mode`` is still clear then.
+
+The wrapper asserts that in every set-up cycle that branch loads what the
+clear leaves: ``filter_mode`` and ``last_write`` clear, both correlation
+read strobes clear, and both addresses equal to the values that the branch
+computes. The induction rests on an invariant of the correlation. While a
+lag slot runs, the mark of the previous slot's last sample sits at the
+pipeline stage that ``slot_count`` gives (11 stages, 48 squaring steps,
+then ``metric_valid``), and ``compare_lag`` trails ``lag`` by one until
+that metric has arrived. So the metric of the last lag never meets an
+active generator, and the generator has stopped more than 50 cycles before
+the set-up cycle. The spoilt copy ends the correlation at slot 5 of the
+first lag, and the search finds the set-up cycle's addresses changed:
+
+.. code-block:: text
+
+   summary:   failed assertion aligner_setup._witness_.check_836 at aligner_setup.sv:84.13-84.61 step 8
+   setup_clear: FAIL, difference found in task search
+
+PDR on the same claims, without the invariant, had no answer after
+1,200 s.
+
+8.4 Mutant 111, the Gram slot plan after reset
+----------------------------------------------
+
+The wrapper holds two copies of ``next_select`` with the mutant's updates.
+One has no reset on any entry, as the patch writes it, and one loses the
+reset of entry 1 alone, as sign-off's draw does. The engine reads
+``next_select`` only at a pass switch, into ``lane_select``, and the proof
+states that both copies then equal the engine's. The walker fills every
+entry within ``LANES`` cycles of a start, and the basis generator, which
+shares the reset, ends its first pass 512 cycles after the start at the
+earliest.
+
+The first run of the proof had free starts and found a difference at step
+529. The engine was started in each of the 15 cycles before the first pass
+switch, so the walker never filled an entry. The sequencer never does
+that: it launches a Gram run only while ``gr_busy`` is clear, and
+``gr_start`` is a registered pulse, after which the engine shows busy. The
+proof therefore assumes that ``start`` is never set while the engine's
+``busy`` is. That assumption is read from the sequencer's RTL and is not
+proved. The spoilt copy plans one entry too few at start:
+
+.. code-block:: text
+
+   summary:   failed assertion gram_select._witness_.check_1685 at gram_select.sv:132.17-132.65 step 531
+   next_select: FAIL, difference found in task plan
+
+8.5 Mutant 109, the sequencer's rate interlock
+----------------------------------------------
+
+The mutant lets a capture launch in narrow mode while the core's copy of
+EN_W is still set. It changes an output only while both synchronised
+enables are set with ``CAP_RATE = 1``. With both receiver clocks running,
+the enable chains never set both enables (run mutants-03, section 3.3),
+and the core samples both through one synchroniser, so its copies are
+never set together either. Both enables can be set only when ``obs_w_clk``
+stops during a switch, which the block specification (section 8.1) and
+the integration notes (section 3) forbid.
+
+No text of the specification or of the interface specification states a
+behaviour that would expose the mutant. Section 1.3 of the specification
+resumes requests once the newly selected enable is on, which the mutant
+meets. The wait for the old enable to clear in section 1.4, and in section
+4.2 of the integration notes, is a step of software's sequence, not a
+condition of the block. Section 3 of the integration notes describes the
+overlap that a stopped clock gives but states no outcome for a capture
+request during it. A test that catches the mutant would have to stop a
+receiver clock and check a behaviour that no document gives, so none was
+written. The mutant stays a survivor. The RTL's interlock is stricter than
+section 1.3, and that difference is unchanged.
+
+8.6 Open items
+--------------
+
+* Sign-off's figures are unchanged, and all four mutants are still its
+  survivors. The proofs count only in ``make``.
+* The proofs start from zeros. The solver's proof from an arbitrary start
+  state was not completed (section 8.2).
+* The slot plan proof rests on the sequencer's launch rule, which was read
+  from the RTL and not proved.
+* The wrappers restate each mutant's update by hand. They are tied to the
+  patches only by the check that each patch applies.
+* ``make mutant_row_sum_proof``, ``mutant_last_write_proof`` and
+  ``mutant_select_proof`` of ``mk/l4_function.mk`` still fail, and the
+  second of them proves a smaller change than mutant 110.
+* The proofs are not part of CI.
