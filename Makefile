@@ -532,33 +532,33 @@ installed:
 	echo "installed: $(TOOL_PROGRAMS) $(SIGNOFF) $(PYTHON) verilator"
 
 # CI: for each variant, the model, bench and locked files, the own
-# simulations at each grade, and the flow through global placement and scan
-# stitching with the floorplan holder; then sign-off's checks of each
+# simulations at each grade, the flow through global placement and scan
+# stitching with the floorplan holder, sign-off's checks of each
 # configuration, the early check of the layout's grade on the stitched
-# design and the equivalence proof. The two variants run side by side in
-# each part, each variant's targets in one make of its own, since two makes
-# of one variant would refresh its stamps at once and race. The flows'
-# threads are pinned, so their layouts repeat; the sign-off checks, early
-# checks and proofs share 17 threads. The early checks time nine sessions
-# each and are the longest part.
+# design and the equivalence proof. Each variant's targets run in one make
+# of its own, since two makes of one variant would refresh its stamps at
+# once and race, and the two makes share one set of job slots. Sign-off's
+# checks start at once; the early checks and proofs follow each flow. The
+# flows' threads are pinned, so their layouts repeat. The early checks time
+# nine sessions each and are the longest part, so they take five threads.
 TEST_FIRST  := $(if $(filter lychee_orx,$(VARIANT)),model_tests model_cases) \
                capture_domain four_state macro_clock gram_plan hold_floorplan
 TEST_SECOND := signoff_ci early equivalence
 
-.PHONY: test_first test_second
+.PHONY: test_first test_second test_variant
 test_first: $(TEST_FIRST)
 test_second: $(TEST_SECOND)
+test_variant: test_first test_second
 
-TEST_JOBS                ?= 6
+TEST_JOBS                ?= 12
 TEST_SIGNOFF_THREADS     ?= 4
 TEST_SIGNOFF_1G_THREADS  ?= 1
-TEST_EARLY_THREADS       ?= 3
+TEST_EARLY_THREADS       ?= 5
 TEST_PROOF_THREADS       ?= 1
 TEST_MAKE = $(MAKE) -k --no-print-directory --output-sync=target
 
 test: installed
-	$(TEST_MAKE) -j $(TEST_JOBS) test_first l4_test_first
-	$(TEST_MAKE) -j 8 test_second l4_test_second EARLY_STAGE=6_scan_stitch \
+	$(TEST_MAKE) -j $(TEST_JOBS) test_variant l4_test_variant EARLY_STAGE=6_scan_stitch \
 	    SIGNOFF_CI_THREADS_900m=$(TEST_SIGNOFF_THREADS) SIGNOFF_CI_THREADS_1g=$(TEST_SIGNOFF_1G_THREADS) \
 	    EARLY_THREADS=$(TEST_EARLY_THREADS) EQUIVALENCE_THREADS=$(TEST_PROOF_THREADS)
 
