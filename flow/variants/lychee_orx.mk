@@ -30,7 +30,7 @@ SIGNOFF_POWER_CONFIG := signoff/lychee_orx.layout.toml
 # starting utilisation on this core, less the macros.
 CORE_WIDTH       := 219.24
 CORE_HEIGHT      := 144.72
-CELL_AREA_BUDGET := 10429
+CELL_AREA_BUDGET := 10428
 
 # ----------------------------------------------------------------------------
 # Scan and shift mode

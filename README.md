@@ -9,6 +9,12 @@ sends coefficient increments to the DPD actuators. It is one flat ASAP7 block,
 245.76 MHz) behind a glitch-free mux, scan shift and eight SRAM macros. The
 lane count is 2.
 
+The four-lane derivative, `lychee_orx_l4`, is the same block with
+`LANES = 4` on an outline of its own, for the chip that adapts twice as
+fast. It has been synthesised, placed, given its clock trees and globally
+routed in its trial, and its power goal is set. It has no routed layout
+yet and is not signed off. Release 1.4 remains the signed-off release.
+
 Release 1.4 signs off one layout at two speed grades of the core clock:
 the standard grade at 900 MHz (`lychee_orx`, the requirements as they
 stand) and the fast grade at 1 GHz (`lychee_orx_1g`: core_clk 1.000 ns,
@@ -90,6 +96,89 @@ sign-off folder). Every figure is an estimate.
 | allowance for the routing stages' repair | -- | -- | 0.212 | -- |
 | total | 19.265 | 19.281 | 21.400 | 21.186 |
 
+## Four-lane derivative: the trial
+
+The derivative is built by `make l4_TARGET` in build/l4 from
+`design_l4.json`, which defines `ORX_LANES` as 4, with the settings of
+flow/variants/lychee_orx_l4.mk (specification 16). The table gives its
+targets against the trial's figures. Layout figures come from run
+l4-trial-01 (runs/l4-trial-01.rst) on commit ef15a88, and function figures
+from run l4-function-01. The routed and signed-off figures wait for its
+routed layout.
+
+| target | limit | derivative, trial | source |
+|---|---|---|---|
+| lane count | `FIGURE lanes` 4 | 4 | sign-off bench, run l4-function-01 |
+| throughput | fold_cycles x LANES at most 81,900 | 19,490 x 4 = 77,960 | sign-off bench, workload |
+| lock, design, bench, coverage, mutants | sign-off's bars | pass: 99.61% of lines, 98.85% of branches, 29 of 30 mutants and 15 of 20 in control logic | sign-off, run l4-function-01 |
+| synthesised cells | about 50,000 placed (estimate, made for four lanes) | 72,903 synthesised, 77,167 at the tree stage, about 79,000 planned placed (1.58 times the estimate) | run l4-trial-01 |
+| outline | 3:2 die (1.49 to 1.51) at 54% | 234.144 x 155.520 um (1.5056), 36,414 um2, derived and pinned; 53.50% | floorplan stage, tests/measures |
+| area budget | up to 55.0% | 12,089 um2 of cells, 520 um2 above the trial's 11,569 um2 | floorplan holder |
+| placed setup at SS, 900 MHz | within 5% of the period (-56 ps) | +43.1 ps placed, +33.4 ps after the tree, +22.0 ps at global route; no failing path | flow timing |
+| hold, tree stage | every mode, SS and FF | +23.4 ps at SS, +10.1 ps at FF, +9.4 ps in shift at FF | flow timing |
+| global route | no overflow | 0 tracks | flow |
+| SLVT share | at most 35% of cells | 10.62% placed, 10.18% after the tree | tests/measures |
+| clock trees (estimate, tree stage) | 350 ps insertion, 80 ps skew | core 299.5 ps and 15.1 ps at SS; 329.6 ps from scan_clk | tests/measures |
+| scan | 12 chains within 5% | 12 chains of 1,137 to 1,138 flops (0.09%) | tests/measures |
+| power, counted once (estimate) | no target; planned goal 24.70 mW | planned 24.694 mW; the flow's placed estimate 23.03 mW | make power_plan_l4 |
+| early check | constraints, exceptions, SDC, taps | pass (26, 3 and 33 items) | `make l4_early` on the stitched design |
+
+Closed for the derivative:
+
+- Its locked limits, copied unchanged, with `signoff/lychee_orx_l4.toml`,
+  `signoff/lychee_orx_l4.layout.toml` (its bump points and the receiver
+  inputs' hold in shift mode) and `design_l4.json`. The top's `LANES`
+  takes its default from `ORX_LANES`, and synthesis, the equivalence proof
+  and the own simulations take the define from the description.
+- Release 1.4's layout rebuilt from commit 33e093b with an empty build
+  folder is byte-equal to run release-06's: synthesised and routed
+  netlists, stitched and final DEF and SPEF (run l4-trial-01, section 7).
+  Release 1.4's sign-off stands.
+- The trial: the four-lane bench (`FIGURE lanes 4`, `fold_cycles` 19,490
+  against the plan's 19,486), coverage and mutants pass; cells by unit
+  against run synth-01; the die derived at 53.50% and pinned with the area
+  budget; floorplan, pins and grid computed from the die; placement,
+  trees and global route with no failing setup path and no overflow.
+- The power plan by group (specification 16.7) and its goal of 24.70 mW,
+  set in a commit of its own (3e1696a) before any routed layout.
+- The hold difference of release 1.4 by endpoint class (run
+  hold-margin-01): the router's extraction reads 11% more wire capacitance
+  than sign-off's, and the shift-mode budgets pick their reference
+  register before the parasitics. The derivative's routed stages are to
+  time on sign-off's extraction with the 8 ps margin (specification 16.8).
+- Hold buffers at their causes in the derivative: chains stitched one
+  clock branch after another, and a 50 ps hold of the receiver inputs in
+  shift mode asked of the chip (integration notes, section 10). The tree
+  stage's hold buffers fell from 1,892 to 1,486.
+- Release 1.4's open test items: mutant 29 is proved to change no output
+  (run mutants-05); an own test runs the workload of both variants with
+  macros that start and idle on random words (run macro-words-01); the
+  capture-domain seeds 6 and 32 pass at both grades and lane counts (run
+  l4-function-01).
+- doc/design_review.rst, section 8, holds review items L-1 to L-7.
+- CI_CLOSED
+
+Open for the derivative:
+
+- Its die area joins its locked limits (review L-2) before its first
+  routed layout. The trial's die is 36,414.1 um2.
+- Closure, routing, sign-off, hand-off and release. The parasitics
+  correction of the routed stages is stated, not yet built.
+- Four control-logic survivors of the four-lane draw stay survivors in
+  sign-off's count (15 of 20 caught). Mutants 93, 110 and 111 are proved to
+  change no output from a zero start, with no bound on cycles, by the
+  project's own property proofs (`make row_sum_proof`,
+  `setup_clear_proof`, `next_select_proof`); the proof of 111 assumes,
+  from the RTL and not proved, that the Gram engine never starts while
+  busy, and the proofs of the same three by the equivalence checker end
+  undecided (listed misses). Mutant 109 has neither a test nor a proof: it
+  acts only while a receiver clock is stopped during a rate switch, which
+  the specification forbids, and no stated behaviour exposes it (run
+  l4-function-01, section 8).
+- The shift-mode insertion of the core tree, 329.6 ps against 350 ps on
+  the tree stage's estimate, is the closest clock figure.
+- CI_OPEN
+
 ## Status
 
 Release 1.4 is signed off at both grades. Run release-06 ended `SIGNOFF
@@ -161,34 +250,42 @@ Closed in release 1.4 (commit f044b01, run release-06 unless another run is name
 Open:
 
 - Mutant 29 (the 30th of the draw over all modules, the aligner's latched
-  FRAC_SEL) survives at both grades. The new test `make aligner_fraction`
-  passes on the mutant too, which is a listed miss (`make
-  aligner_fraction_mutant`). The mutant changes the register only in
-  cycles in which nothing reads it (runs/mutants-04.rst, section 4.2), but
-  no proof of that ended with an answer.
+  FRAC_SEL) survives sign-off's check at both grades, whose own proof ends
+  undecided. The project's proof now shows that it changes no output of
+  the aligner, from an idle or reset start, with no bound on cycles (`make
+  mutant_aligner_proof`, run mutants-05), so no test can catch it, and
+  `make aligner_fraction_mutant` fails for that reason. Sign-off still
+  counts 27 of 30.
 - Sign-off reads +4.8 ps of hold in shift mode at SS and +6.1 ps at FF, with
   the 8 ps hold uncertainty, where the flow read +9.46 and +8.20 ps on its
   own extraction. Every mode meets hold, but the difference between the two
   extractions (3.4 to 4.7 ps) is over the 2 ps that specification 9.4
   allows, and the 6 ps that it keeps for the chip's flat timing are not
-  whole in shift mode at SS (run grade-01, section 3).
+  whole in shift mode at SS (run grade-01, section 3). Run hold-margin-01
+  traced the difference to the router's extraction and to the shift-mode
+  budgets' reference register; the two-lane layout keeps its figures, and
+  the derivative takes the correction (specification 16.8).
 - Of the 2,288 hold buffers, the causes that run hold-trace-01 found besides
-  the padding were not fixed: scan links between two clock branches, the
-  macros' 50 ps hold time against a macro clock after the launch clock,
-  the receiver ports in shift mode with no tester hold, and the inferred
-  RVT clock gates whose branches cannot track the tree at both corners.
+  the padding were not fixed in the two-lane layout: scan links between two
+  clock branches, the macros' 50 ps hold time against a macro clock after
+  the launch clock, the receiver ports in shift mode with no tester hold,
+  and the inferred RVT clock gates whose branches cannot track the tree at
+  both corners. The derivative fixes the first and the third at their
+  causes (specification 16.8); the other two stand in both.
 - The core clock trees drew 2.828 mW at 1 GHz against the planned 2.692 mW;
   the total is within its figure, and only the total is a goal.
 - The bench's macro model starts and idles on zero words in Verilator
   5.046 builds, where its source describes random words (run
-  review-13-01). This is a weakness of the locked bench: a read whose
-  correct word is zero cannot be told from a read of the wrong edge or of
-  a word never written.
-- The capture-domain simulation can draw a point of progress that a capture
-  never reaches: with the default duty cycles, seeds 6 and 32 of seeds 5 to
-  44 end on their timeout at the standard grade, and none at the fast
-  grade. The four standard runs and the sweep pass at both grades. The
-  testbench's draw is unchanged.
+  review-13-01). This is a weakness of the locked bench, which stays as it
+  is. The project's own test `make macro_words` runs the workload of both
+  variants with models that start and idle on random words, and passes
+  (run macro-words-01); the bench's other eleven runs were not run so.
+- The capture-domain simulation drew, at seeds 6 and 32 of the standard
+  grade, a point of progress that a capture never reached. Its receiver
+  model now holds back a capture's last sample until the drawn point is
+  reached. Seeds 6 and 32 pass at both grades and both lane counts, and
+  seeds 5 to 44 at both grades (run l4-function-01). The standard runs' switch counts changed with it, so
+  run rate-switch-01's counts are those of the earlier model.
 - The clock reach and exception reports, the scan flush and the floorplan
   holder run at the layout's grade alone, since none depends on the core
   period but through the bounds that follow it.
@@ -270,7 +367,15 @@ sign-off's.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (.ci/run). After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, the capture-domain and four-state simulations at both grades, the macro clock watch on the RTL, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the clock gate measure) run side by side. Then sign-off's lock, design and bench checks of `lychee_orx` and `lychee_orx_1g`, with the coverage and mutant checks of `lychee_orx`, sign-off's early check of `lychee_orx_1g` on the stitched design and the equivalence proof of the stitched netlist against the RTL run side by side |
+| `make test` | what CI runs (.ci/run), for both variants side by side. After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, and for each variant the capture-domain and four-state simulations at each grade, the macro clock watch on the RTL, the Gram entry test, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the area budget and the clock gate measure). Then sign-off's lock, design and bench checks of `lychee_orx`, `lychee_orx_1g` and `lychee_orx_l4`, with the coverage and mutant checks of `lychee_orx` and `lychee_orx_l4`, the early check of each layout's grade on its stitched design and the equivalence proof of each stitched netlist against the RTL with its defines |
+| `make l4_TARGET` | TARGET of the four-lane derivative (`make VARIANT=lychee_orx_l4 TARGET`), in build/l4: for example `make l4_place`, `make l4_cts`, `make l4_global_route`, `make l4_early`, `make l4_hold_floorplan`, `make l4_capture_domain`, `make l4_power_estimate` |
+| `make global_route`, `make placed_pictures` | the global route after the tree stage; the placed layout picture and congestion map of a variant without a routed layout (runs/VARIANT_placed_layout.png, runs/VARIANT_congestion.png) |
+| `make gram_plan` | every Gram entry from reset and after an abort in each pass, at the variant's lane count; `make gram_plan_mutant` runs it on the four-lane mutant 97, which it catches |
+| `make mutant_aligner_proof`, `make mutant_power_proof` | the proofs that mutant 29 (the aligner's latched FRAC_SEL) and the four-lane mutant 3 change no output; each has a `_fail_once` target on a spoilt copy. `make mutant_row_sum_proof`, `mutant_last_write_proof` and `mutant_select_proof` are the four-lane survivors' proofs that end undecided (listed misses) |
+| `make macro_words` | the workload of both variants with macro models that start and idle on random words; `make macro_words_fail_once` runs it on a copy that leaves a sums word out of the clear |
+| `make capture_domain_draw`, `make lane_defines_fail_once` | the capture-domain seeds 6 and 32 at each grade of the variant; the own simulations on a lane count that differs from the define, each must fail |
+| `make hold_difference HOLD_DIFF_BUILD=dir HOLD_DIFF_SOURCE=checkout` | sign-off's hold against the flow's on a routed layout, by endpoint class, mode and corner; `make hold_difference_fail_once` runs it on spoilt inputs |
+| `make power_plan_l4` | the derivative's planned power by group (specification 16.7) from the workload activity of both variants and four power estimates; `make power_plan_l4_fail_once` runs it on spoilt inputs |
 | `make route` | the layout from synthesis to GDS |
 | `make signoff` | the layout, then the whole sign-off of `lychee_orx` and after it that of `lychee_orx_1g` (in build/signoff/NAME), then the project's own checks on the layout (scan flush, four-state and capture-domain simulations at both grades, measures with the clock trees and gate enables at both grades, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars, for both configurations |
 | `make capture_domain`, `make four_state` | the capture-domain rate-switch and four-state simulations at the core period of each grade (build/checks/NAME/GRADE); `make capture_domain_fail_once` and `make four_state_fail_once` run them on spoilt inputs |
@@ -282,7 +387,7 @@ sign-off's.
 | `make failing_paths` | every failing setup path of a stage (`FAILING_STAGE=`, `FAILING_GRADE=`) at SS in wide mode, classed by unit and cause; `make failing_paths_fail_once` runs the classifier on spoilt reports |
 | `make synchronisers` | settling slack and stage spacing of every synchroniser into core_clk at both grades, on the routed layout (part of `make measures`) |
 | `make hold_buffers HOLD_TRACE_BUILD=dir` | every hold buffer of a routed build traced to its path, class and stage; `make hold_buffers_fail_once` runs it on bad inputs |
-| `make aligner_fraction` | the aligner alone against a model of its error words at every FRAC_SEL; `make aligner_fraction_fail_once` runs it on spoilt copies, and `make aligner_fraction_mutant` on sign-off's mutant 29, which it does not catch (a listed miss) |
+| `make aligner_fraction` | the aligner alone against a model of its error words at every FRAC_SEL; `make aligner_fraction_fail_once` runs it on spoilt copies, and `make aligner_fraction_mutant` on sign-off's mutant 29, which it does not catch, since the mutant changes no output (run mutants-05) |
 | `make mutant_divider_proof` | the proof that sign-off's mutant 101 of the divider equals the design; `make mutant_divider_proof_fail_once` runs it on a changed copy |
 | `make power_baseline RELEASE_BUILD=dir` | release 1.2's baseline and the planned figures of specification 14 from that release's sign-off folder; `make power_baseline_fail_once` runs it on spoilt inputs |
 | `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
@@ -293,8 +398,9 @@ a link to a cache folder, and every result is rebuilt from committed files.
 
 The project needs the sign-off command `signoff`, a synthesis tool, a place
 and route tool, a four-state simulator, an equivalence checker, Verilator 5,
-OpenSTA, KLayout and OpenROAD, Python 3 with NumPy, and the ASAP7 kit with
-its OpenROAD platform. tools/README.rst names each tool, its version and the
+OpenSTA, KLayout and OpenROAD, Python 3 with NumPy, SymbiYosys with Yosys
+and Z3 for the proof of mutant 29 (outside CI), and the ASAP7 kit with its
+OpenROAD platform. tools/README.rst names each tool, its version and the
 step it runs.
 
 ## Documents
