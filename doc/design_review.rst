@@ -333,3 +333,51 @@ release 1.3's at the same stage, so neither synthesis mapping nor RTL
 retiming was used and the netlist stays release 1.3's, at 53.53% starting
 utilisation. Coverage and mutants of both grades equal release 1.3's (27 of
 30, 15 of 20 in control logic).
+
+8. Review of the four-lane derivative
+=====================================
+
+The fourth change after release 1.4 builds the same block with four Gram
+lanes as a second layout, ``lychee_orx_l4`` (specification 16). The review
+read the plan of the change and the draft limits of the derivative against
+the requirements and release 1.4's specification, RTL, flow, constraints,
+configurations and run records. It worked the sustained workload at four
+lanes, the fold of four lanes on the sums macro's one port, the operand
+slots of the late passes, the register widths, the bench's lane inference,
+rate switch, clear, reset, scan and freeze without a fault, and found the
+cases of the following table. The states are those of the derivative's
+trial (runs l4-trial-01 and l4-function-01) and of CI on the commit that
+lands it.
+
+===== ================================================ ======== ================================================== ============================== ===========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ===========
+L-1   The design description's defines cannot set      serious  The top's LANES defaults to the macro ORX_LANES    the four-lane bench (FIGURE    passing
+      LANES: the top read no macro, so a four-lane              (2 unless defined), which design_l4.json sets to   lanes 4), the own simulations'
+      description still built two lanes, and a                  4. Synthesis, the proof and the own simulations    lane check (make
+      four-lane synthesis alone would be proved                 take the define from the description. Release      lane_defines_fail_once), the
+      against two-lane RTL                                      1.4's rebuilt netlists and DEF are compared with   two-lane rebuild (run
+                                                                run release-06's                                   l4-trial-01)
+L-2   The derivative's die area was left out of the    serious  The work is split: the trial derives the die, and  the trial's floorplan record   open
+      locked limits, so a later netlist could move              its area joins the locked limits within +-0.5%     (run l4-trial-01), then the
+      the die with every check passing                          before the first routed layout                     lock
+L-3   The outline rule can pin a die with almost no    serious  The height step and the width within the aspect    floorplan_size.py with the     passing
+      area left for closure (54.77% at one step)                window put the trial at 53.0 to 54.0%, nearest     budget on every synthesis
+                                                                53.5%; the area budget up to 55.0% is stated in    (CI, make l4_hold_floorplan)
+                                                                um2 (12,089 um2) and held on every synthesis
+L-4   CI left out the derivative's flow, early check,  serious  CI checks the derivative as it checks the          make test (run l4-trial-01,    passing
+      proof, coverage and mutants                               released block, beside it                          section 8)
+L-5   The draft cell ceiling was loose (160,000,       lesser   cells = 100,000, twice the requirements' estimate  the locked limits              fixed
+      barring at 240,000)
+L-6   The outline example was a 3:2 core, not a 3:2    lesser   The floorplan stage holds the die's aspect to 1.49 the goal die_aspect, the       fixed
+      die                                                       to 1.51 (1.5056 derived)                           floorplan record
+L-7   Macro activity does not double                   lesser   The planned power derives each group from its      make power_plan_l4 (run        passing
+                                                                measured activity in the four-lane workload        l4-trial-01)
+===== ================================================ ======== ================================================== ============================== ===========
+
+The derivative's own checks found one more weak place in the locked
+testbench. Mutant 97 of the four-lane draw makes the Gram engine's column
+search match a stale slot, so that after an abort in certain passes the
+next run folds a wrong entry. No run of the locked bench aborts there, so
+the project's own test ``make gram_plan`` checks every entry after an abort
+in each pass, at both lane counts, and kills it.

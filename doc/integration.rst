@@ -849,3 +849,24 @@ placement, soft 193.624 57.880 204.660 67.880
 The block uses every layer from M1 to M9 over the whole die, so the chip
 must route nothing across it. Signals stay on M1 to M7, and M8 and M9 carry
 the grid.
+
+10. Four-lane derivative
+========================
+
+The four-lane derivative, level ``lychee_orx_l4`` (specification 16), has
+the ports, pin order, edges, clocks, modes and register map of release 1.4
+on a die of its own, 234.144 x 155.520 um. Its views come from its own
+layout and sign-off, which follow its trial, so this edition gives only
+what the chip must plan for now.
+
+In shift mode the derivative asks the chip for a hold on the receiver
+inputs. The deframers drive ``rx_data``, ``rx_valid`` and ``rx_band`` from
+their own scan flops on the chip's ``scan_clk``, and each bit must stay
+stable at the block's pins for at least 50 ps after the block's mean
+``scan_clk`` arrival at its registers. Every other input keeps release
+1.4's budgets. The derivative's shift-mode constraints hold this figure
+(``ORX_SHIFT_RX_HOLD``), so the chip's shift-mode timing must close these
+paths with it. Release 1.4 asks no such hold.
+
+The derivative's grid is fed at 20 VDD and 19 VSS points of the chip's
+50 um bump grid, given in ``signoff/lychee_orx_l4.layout.toml``.

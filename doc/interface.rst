@@ -16,6 +16,14 @@ ports and registers. They differ from release 1.1 only in the meaning of
 ``SWEEPS = 0``, which freezes adaptation (4.4). Each row or paragraph that
 changed names the release from which it applies.
 
+The four-lane derivative (level ``lychee_orx_l4``) has the same ports,
+protocols, register map and reset behaviour, and every handshake and
+latency given here. Only its pace differs: in sustained operation a capture
+folds into its band's sums every 19,490 ``core_clk`` cycles against 38,942
+at two lanes, so ``FOLDS0`` and ``FOLDS1`` advance, and coefficient
+increments arrive, about twice as often. In shift mode it asks the chip to
+hold the receiver inputs 50 ps (integration notes, section 10).
+
 1. Ports
 ========
 

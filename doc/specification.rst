@@ -12,7 +12,7 @@ of a dual-band radio unit. It captures the transmit references of both bands
 and the observation of one band, aligns the observation to its reference,
 builds a 16-term memoryless polynomial basis, accumulates the basis
 correlation matrix in ``LANES`` complex MAC lanes (two in this design,
-section 7), and solves for coefficient updates that it sends to the DPD
+section 7, and four in the derivative of section 16), and solves for coefficient updates that it sends to the DPD
 actuators. The block is one flat ASAP7 level, ``lychee_orx``, with a 900 MHz
 core clock, two capture rates and scan.
 
@@ -23,8 +23,9 @@ number formats, units, clocking, timing budgets and floorplan.
 This edition describes the design as release 1.3 builds it from its
 sources, in which ``SWEEPS = 0`` freezes adaptation (section 6.2). Release
 1.2 had added the freeze as an ECO on release 1.1's layout, and section 13
-keeps that history. Section 14 derives the power goal of release 1.3, and
-section 15 gives the two speed grades of release 1.4.
+keeps that history. Section 14 derives the power goal of release 1.3,
+section 15 gives the two speed grades of release 1.4, and section 16 the
+four-lane derivative ``lychee_orx_l4`` up to its trial.
 
 1. Operation
 ============
@@ -1181,7 +1182,10 @@ The die, core, pins, pin order, macro placement and power grid are those of
 release 1.3, fixed in the floorplan stage rather than derived from the
 netlist, so the LEF view equals release 1.3's. The cells of the
 scan-swapped netlist may take at most 55.0% of the core with the macros,
-about 10,370 um2. The netlist is release 1.3's, at 53.53% (9,961.1 um2).
+10,428 um2 (55.0% of the 31,728 um2 core less 7,022 um2 of macros). The
+netlist is release 1.3's, at 53.53% (9,961.1 um2). The floorplan holder
+checks the budget on every synthesis (``CELL_AREA_BUDGET`` of
+``flow/variants/lychee_orx.mk``).
 
 15.4 Planned power of the fast grade
 ------------------------------------
@@ -1233,3 +1237,304 @@ at FF in every mode, at both grades. The layout has 67,724 placed cells,
 20.87 and 21.41 mW. The core tree's insertion is 263.0 ps and its skew
 18.1 ps at SS, and every synchroniser into ``core_clk`` holds at least
 +807.0 ps of settling slack at the fast grade (section 9.5).
+
+16. Four-lane derivative
+========================
+
+The four-lane derivative is the same block built with ``LANES = 4``, for
+the chip that adapts twice as fast. It is a second layout of the same
+sources on an outline of its own, signed off under its own level and
+configuration ``lychee_orx_l4`` at the standard grade (``core_clk`` at
+900 MHz). There is no fast grade of the derivative. Function, every
+handshake, latency and cycle count, coefficient freeze and the clock gates
+are those of release 1.4, whose two-lane layout and hand-off stay as
+released. The cell name stays ``lychee_orx``, since a chip takes one
+variant.
+
+16.1 Lane count and build
+-------------------------
+
+The top level's ``LANES`` takes its default from the Verilog macro
+``ORX_LANES``, which is 2 where it is not defined. The derivative's design
+description ``design_l4.json`` defines it as 4. Synthesis, the equivalence
+proof of the stitched netlist and every own simulation of the derivative
+read the define from that description (``flow/design_defines.py``), and
+sign-off passes it to its benches, gate-level runs, mutants and proofs. The
+locked testbench infers the lane count from the fold bursts. The following
+table gives what differs between the two layouts.
+
+===================== =================================== ====================================
+item                  two lanes (release 1.4)             four lanes (derivative)
+===================== =================================== ====================================
+design description    ``design.json``, ``design_1g.json`` ``design_l4.json`` (``ORX_LANES=4``)
+configurations        ``lychee_orx``, ``lychee_orx_1g``   ``lychee_orx_l4``
+layout grade          1 GHz                               900 MHz
+layout settings       ``flow/variants/lychee_orx.mk``     ``flow/variants/lychee_orx_l4.mk``
+build folder          ``build``                           ``build/l4``
+make targets          ``make TARGET``                     ``make l4_TARGET``
+core                  219.240 x 144.720 um (release 1.3)  229.824 x 151.200 um (16.4)
+scan chains           by location within each domain      one clock branch after another
+rx hold in shift mode none asked of the chip              50 ps (16.8)
+===================== =================================== ====================================
+
+Each variant's settings file names its description, build folder, grades,
+sign-off configurations, pinned core and area budget, and the two stitch
+and shift-mode settings of section 16.8. Every stage's content stamp holds
+them, so a changed setting rebuilds the stages that read it.
+
+16.2 Throughput
+---------------
+
+A capture takes 38 passes of 512 cycles, 19,456 Gram cycles (section 1.2).
+The other band's capture (937 cycles wide, 1,875 narrow), alignment (about
+5,000) and solve (about 4,500) fit inside them. The workload run of the
+locked testbench measures ``fold_cycles`` at 19,490 and prints ``FIGURE
+lanes 4``, so ``fold_lane_cycles`` is 77,960 against the goal of 81,900
+(run l4-function-01). The 34 cycles above the Gram cycles are the passes'
+overhead, 30 cycles at two lanes (38,942 against 38,912).
+
+16.3 Size
+---------
+
+The trial synthesis (run l4-trial-01) gives the cells of each unit in the
+following table, beside the two-lane synthesis of release 1.4 and the
+four-lane column of run synth-01, which was made with the RTL of the first
+release.
+
+============== ========= ========== ==============
+unit           two lanes four lanes synth-01, four
+============== ========= ========== ==============
+orx_solver     19,077    18,970     19,838
+orx_basis      11,728    16,668     16,615
+orx_gram       8,335     13,873     14,191
+orx_aligner    13,737    13,838     14,349
+orx_cdc_fifo   2,880     2,887      2,873
+orx_ring       1,521     1,529      1,560
+orx_cap_writer 733       736        741
+orx_sequencer  451       454        460
+orx_rx_front   297       299        298
+top level      3,697     3,649      4,902
+total          62,456    72,903     75,827
+registers      12,282    13,704     13,704
+============== ========= ========== ==============
+
+Two more lanes add 10,447 synthesised cells, 4,940 in the basis generator
+(two more term slots and their multipliers) and 5,538 in the Gram engine.
+The solver and the top level are smaller than in synth-01 because of the
+power recovery of release 1.3 (gated banks in place of hold muxes). The tree
+stage of the trial holds 77,167 placed cells. Release 1.4 grew by 8.4%
+from synthesis to its routed layout, so the derivative's planned placed
+cells are about 79,000, 1.58 times the requirements' estimate of 50,000,
+which was made for four lanes. Nothing was padded or cut. Sign-off's cell
+ceiling is the locked 100,000, twice that estimate.
+
+16.4 Outline and area budget
+----------------------------
+
+The floorplan stage derives the derivative's core from the trial's
+scan-swapped netlist (11,568.8 um2 of cells and 7,022.4 um2 of macros). It
+takes whole 2.16 um steps of core height and whole sites of width, keeps
+the die aspect within 1.49 to 1.51, and picks the core whose starting
+utilisation lies within 53.0 to 54.0% and nearest 53.5%. A step of height
+moves the utilisation by about 1.5 points and the aspect window allows
+about 0.8 point, so that window always holds a core. The result, pinned in
+the derivative's settings from then on, is given in the following table.
+
+=========================== ==================================
+item                        value
+=========================== ==================================
+die                         234.144 x 155.520 um, 36,414.1 um2
+die aspect                  1.5056
+core                        229.824 x 151.200 um (70 steps, 4,256 sites)
+core area                   34,749.4 um2
+starting utilisation        53.50%
+area budget at 55.0%        12,089 um2 of cells
+room above the trial        520 um2 (4.5%)
+=========================== ==================================
+
+The floorplan holder checks the budget on every synthesis of the derivative
+(``CELL_AREA_BUDGET``), in CI and in the whole build. The die area joins
+the derivative's locked limits after this trial, before its first routed
+layout. The plan's estimate of about 236 x 158 um rested on 11,952 um2 of
+cells, 3% more than the trial's.
+
+16.5 Floorplan
+--------------
+
+The floorplan follows the data flow of section 10 and is computed from the
+derivative's die by the same queries, not copied. The capture row starts
+at x = 22.194 um, with 12.00 um pin channels, and ends at 159.550 um. The
+sums pair stands flush with the north and east core edges from x = 187.488
+to 231.964 um, its 11.04 um channel opening south. The pins keep release
+1.4's edges and order, spaced over the derivative's edges, and the clock
+roots stand beside their pins. Placement puts the units where the data
+flow asks, as the following table of the trial's tree stage shows
+(``tests/analysis/unit_placement.py``, centroids and the middle 80% of each
+unit's cells, um).
+
+============== ====== ===== ============== =============
+unit           x      y     x, middle 80%  y, middle 80%
+============== ====== ===== ============== =============
+orx_cdc_fifo   12.5   44.5  5.1 to 20.6    24.3 to 61.8
+orx_rx_front   6.1    75.6  2.3 to 12.1    21.9 to 140.7
+orx_aligner    100.4  72.3  56.4 to 136.1  53.7 to 94.5
+orx_basis      46.1   109.3 19.2 to 71.2   73.2 to 141.5
+orx_gram       122.8  126.0 85.1 to 170.9  109.1 to 144.7
+orx_solver     185.2  51.1  157.9 to 216.0 17.0 to 89.1
+============== ====== ===== ============== =============
+
+The capture domain lies in the west strip, the aligner over the capture
+row, the basis generator north of its west half, the four Gram lanes
+between the basis generator and the sums pair, and the solver in the
+south-east corner under the sums pair, by the coefficient pins.
+
+16.6 Power grid
+---------------
+
+The grid is section 11's, with its straps laid over the derivative's core.
+The chip's 50 um bump grid feeds it at 20 VDD and 19 VSS points on the M9
+straps, which ``signoff/lychee_orx_l4.layout.toml`` holds as the power
+grid stage wrote them for this die (``make l4_power_sources`` compares
+them). Static IR drop must stay within 3% per rail on the derivative's own
+grid, which its routed layout will show.
+
+16.7 Planned power
+------------------
+
+The requirements set no power target. The derivative's figure is
+``core_power_mw`` as in section 14.1, on the four-lane workload run at
+900 MHz. Its planned figure by group is release 1.4's sign-off figure at
+900 MHz (run release-06), with its switching and internal part scaled by
+that group's activity in the four-lane workload against the two-lane one
+and its leakage by the group's cell count, plus the trial's cost and an
+allowance of 1% of the total for the repair of the routing stages. The
+macros' ratio is the sum of their ``request_ce`` shares on the RTL, since a
+gated macro draws its clock-pin energy only in those cycles (1.5964 at two
+lanes, 1.6874 at four). The registers, clock trees, and capture and ring
+domains take the ratio of the flow's tree-stage estimates (``make
+power_estimate`` and ``make l4_power_estimate``), whose clocks have real
+slews only once the trees are built. Core logic takes the ratio of the
+placed estimates, and the tree stage's own change of it is the trial's
+cost. ``tests/analysis/power_plan_l4.py`` (``make power_plan_l4``) derives
+the figures of the following table, in mW.
+
+================= ======= ===== ====== ====== ======= ============
+group             1.4     ratio scaled cost   planned placed, est.
+
+================= ======= ===== ====== ====== ======= ============
+macros            4.947   1.057 5.170  0      5.170   5.177
+core registers    7.369   1.322 9.741  -0.001 9.740   10.047
+core clock trees  2.549   1.235 3.148  -0.003 3.145   1.460
+core logic        3.526   1.563 5.499  -0.049 5.450   5.614
+capture and ring  0.890   1.056 0.940  +0.004 0.944   0.735
+route allowance   --      --    --     --     0.244   --
+core_power_mw     19.281  --    --     --     24.694  23.033
+================= ======= ===== ====== ====== ======= ============
+
+The macro group rises by 4.5%, because the basis generator's reads do not
+double: the capture macros change by -1.4 to +5.8% and the sums macros by
+1.95 times. The Gram lanes' summed active share rises from 1.946 to 3.789,
+and the aligner's and solver's gates load about twice as often. The cost
+is the higher SLVT share (9.60% of the tree stage's instances against
+release 1.4's 4.88%, +0.036 mW of leakage, almost all in logic) less
+0.085 mW of tree-stage logic, since the derivative's tree stage holds 406
+fewer hold buffers by the fixes of section 16.8. The last column is the
+flow's estimate of the derivative's placed stage, whose clocks are still
+single nets. Release 1.4's tree-stage estimate times the ratio of its
+sign-off figure to that estimate gives 24.72 mW for the derivative, within
+0.1% of the plan. The planned figure, rounded up to 24.70 mW, is the goal
+``core_power_mw`` of ``signoff/lychee_orx_l4.toml``, set before the first
+routed layout of the derivative and not raised after a run. Every figure
+rests on the macros' typical-only views and is an estimate.
+
+16.8 Hold margin and hold buffers
+---------------------------------
+
+Release 1.4's sign-off read 3.4 to 4.7 ps less hold than the flow's own
+extraction of its routed layout, against the 2 ps of section 9.4, so the
+6 ps kept for the chip's flat timing were not whole in shift mode at SS.
+Run hold-margin-01 timed every hold endpoint of that layout as the flow
+does and set it beside sign-off's figure for the same endpoint. Two causes
+account for the difference. The router's extraction reads 11% more wire
+capacitance than sign-off's, from the same rules, so short paths read
+slower against their clocks. The shift-mode port budgets count from a
+reference register that the flow picks before it reads the parasitics, and
+once for both corners, where sign-off picks on extracted arrivals in each
+corner. The following table gives the difference near the margin by
+endpoint class (sign-off less the flow, ps, at FF unless named).
+
+===================== =============== ==========================
+class                 router's        sign-off's extraction, read
+                      extraction      before the constraints
+===================== =============== ==========================
+register to register  -2.25           -0.10
+scan links            -2.74           -0.12
+macro pins            -4.52           -0.12
+synchronisers         -1.35           -0.04
+shift-mode inputs, SS -4.62           -1.15
+===================== =============== ==========================
+
+The derivative's routed stages therefore time on sign-off's extraction:
+the hold repair after detailed routing extracts the routed DEF with
+sign-off's rules and commands in a session of its own, reads the
+parasitics ahead of the constraints, and keeps its margin of 8 ps (6 ps for
+the chip's flat timing and 2 ps for the reference register's residue,
+measured at 1.15 and 1.66 ps). The final stage extracts the same way. On a
+copy of release 1.4's detailed routing, the corrected repair added 10
+cells and ended at +8.13 ps at FF and +22.65 ps at SS on sign-off's
+extraction, so sign-off's hold of every mode and corner is expected at
+6 ps or more. The two-lane layout keeps the router's extraction and its
+figures, so that it rebuilds byte for byte. The derivative's routing
+stages take the correction when they are first run. The trial stops at
+global routing and did not change them.
+
+Two groups of release 1.4's 2,288 hold buffers come from the flow. Scan
+links between two clock branches (the ungated tree and each gate's tree)
+carried 486 buffers on 1,892 links, against 99 on the 10,264 links within
+one branch. The derivative's chains therefore walk each domain one clock
+branch after another (``SCAN_BY_BRANCH``), so that a chain leaves a branch
+only where the branch ends. The receiver inputs carried two buffers each in
+shift mode (196), because the shift-mode budget asked no hold of the chip
+and their pin-to-register paths take about 9 ps. In shift mode the
+deframers drive these inputs from their own scan flops on the chip's
+scan_clk, so the derivative's chip is asked to hold each bit 50 ps past the
+block's mean scan_clk arrival (``SHIFT_RX_HOLD``, and sign-off's shift-mode
+port entry of ``signoff/lychee_orx_l4.layout.toml``). That covers the port
+registers' 30 ps of allowed lateness, the 8 ps hold uncertainty, the 8 ps
+margin and the registers' own hold, less the 9 ps path. The integration
+notes state it. On the trial's tree stage the two fixes brought the hold
+buffers from 1,892 to 1,486, with the other settings equal (run
+l4-trial-01).
+
+16.9 Verification and CI
+------------------------
+
+The derivative's own checks are release 1.4's at 900 MHz. The locked
+testbench's twelve runs, coverage and mutants run under ``lychee_orx_l4``
+with its description's define. The capture-domain, four-state and macro
+clock simulations take the define from the description, print the lane
+count they built, and fail where it differs from the define. The project's
+own tests added for the derivative, and for release 1.4's open test items,
+are given in the following table with the runs that record them.
+
+=============================== ================================================ ==============
+test                            what it shows                                    run
+=============================== ================================================ ==============
+``make gram_plan``              every Gram entry from reset and after an abort   l4-function-01
+                                in each pass, at both lane counts
+``make mutant_power_proof``     four-lane mutant 3 changes no output             l4-function-01
+``make mutant_aligner_proof``   mutant 29 changes no output of the aligner, by   mutants-05
+                                2-induction with every input free
+``make macro_words``            the workload of both variants with macros that   macro-words-01
+                                start and idle on random words
+``make capture_domain_draw``    the capture-domain seeds 6 and 32 at every grade l4-function-01
+                                of the variant
+``make lane_defines_fail_once`` the own simulations stop on a lane count that    l4-function-01
+                                differs from the define
+=============================== ================================================ ==============
+
+CI checks the derivative as it checks the released block, beside it: lock,
+design and bench, coverage and mutants, synthesis and the flow through
+scan stitching with the floorplan holder and the area budget, the early
+check on the stitched design and the equivalence proof of the stitched
+netlist against the RTL with the define.

@@ -32,6 +32,7 @@ release-04  87a69e7    both, full sign-off (10)  +39.5   0     +9.4   0        0
 gating-01   cab85f2    GDS, full sign-off (11)   +41.4   0     +11.6  0        0     69,466
 grade-01    8b73ee2    GDS, full sign-off (12)   +29.0   0     +6.1   0        0     67,724
 release-06  f044b01    both, full sign-off (13)  +29.0   0     +6.1   0        0     67,724
+l4-trial-01 ef15a88    global route, 4 ln (14)   +22.0f  0     +10.1f 0        --    77,167
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -65,6 +66,9 @@ configurations with ``--record``, SIGNOFF PASS. Setup is at 1 GHz
 (+136.7 ps at 900 MHz); hold is the worst over the three modes at FF.
 (13) ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
 the layout once, both configurations SIGNOFF PASS. Figures as in (12).
+(14) The four-lane derivative's trial at 900 MHz: setup from the global
+route's parasitics, hold at FF after the tree's repair, cells at the tree
+stage. No detailed route and no sign-off timing.
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
@@ -109,4 +113,9 @@ trial-01         --         release 1.3's netlist placed under the fast grade, f
 mutants-04       --         coverage and mutants at both grades, survivors 29 and 101
 review-13-01     gating-01  macro watch start edge and macro model zeros
 handoff-05       grade-01   hand-off views of release 1.4 per speed grade, LEF against release 1.3's
+hold-margin-01   release-06 sign-off's hold against the flow's by endpoint class, causes, correction, hold-buffer causes
+l4-function-01   --         four-lane bench, coverage and mutants, own simulations at both lane counts, seeds 6 and 32
+mutants-05       --         mutant 29 proved to change no output, by induction
+macro-words-01   --         workload of both variants with macros on random start and idle words
+l4-trial-01      --         four-lane synthesis, derived die, placement, trees, global route, power plan, release 1.4 rebuilt
 ================ ========== ===================================================

@@ -155,8 +155,18 @@ Closed for the derivative:
   macros that start and idle on random words (run macro-words-01); the
   capture-domain seeds 6 and 32 pass at both grades and lane counts (run
   l4-function-01).
+- Four-lane survivors with a test or proof of the project's own: mutant 97
+  (the Gram column search after an abort) is killed by `make gram_plan`,
+  and mutant 3 (a low product bit of the envelope powers) is proved equal
+  (`make mutant_power_proof`, run l4-function-01).
 - doc/design_review.rst, section 8, holds review items L-1 to L-7.
-- CI_CLOSED
+- CI checks the derivative as it checks the released block, beside it:
+  lock, design, bench, coverage and mutants of `lychee_orx_l4`, its
+  synthesis and flow through scan stitching with the floorplan holder and
+  the area budget, its early check and its equivalence proof, with the own
+  simulations and the Gram entry test of both variants. .ci/run with an
+  empty HOME in a clean clone of commit f41858b passed, `make test` in
+  922 s (run l4-trial-01, section 8).
 
 Open for the derivative:
 
@@ -177,7 +187,11 @@ Open for the derivative:
   l4-function-01, section 8).
 - The shift-mode insertion of the core tree, 329.6 ps against 350 ps on
   the tree stage's estimate, is the closest clock figure.
-- CI_OPEN
+- The mutant 29 proof, the survivors' proofs, the macro start-words test
+  and the power plan run outside CI (`make mutant_aligner_proof`,
+  `row_sum_proof`, `setup_clear_proof`, `next_select_proof`,
+  `macro_words`, `power_plan_l4`), about 5 minutes in all besides the
+  plan's gate-level estimates.
 
 ## Status
 
