@@ -130,13 +130,9 @@ sum whose bit 1 is then clear or set. No carry or borrow leaves bit 1, and
 the output never changes. ``tests/mutants/basis_power_low_bit.patch``
 writes the change as RTL, and ``make mutant_power_proof`` proves the
 changed module equal to the released one with every input free and no
-bound on the number of cycles:
-
-.. code-block:: text
-
-   eqcheck: verdict EQUIVALENT, exit 0
-   eqcheck: compare points: 16 (16 outputs, 0 register inputs, 0 others, 0 of them macro pins)
-   eqcheck: points proved: 16, not proved: 0
+bound on the number of cycles: the equivalence checker ends with the
+verdict equivalent and proves all 16 compare points, the module's 16
+outputs (its log lines are in tools/README.rst, section 5).
 
 ``make mutant_power_proof_fail_once`` inverts bit 15 of ``low_product``
 instead, and the checker finds one difference. A unit test of the
@@ -205,12 +201,8 @@ mutant 111 was proved on ``tests/mutants/gram_stream.v``, which joins the
 basis generator and the Gram engine as the top does, with the reset taken
 off every ``next_select`` entry. Each proof ran twice, once with the
 wrapper's command and once through its make target, and all six runs ended
-without an answer after 503 to 514 s:
-
-.. code-block:: text
-
-   eqcheck: verdict INCONCLUSIVE, exit 2
-   eqcheck: why: no answer within the budget: the search for a relation used up its share at 501 s; no relation between the registers was found
+without an answer after 503 to 514 s, the search for a relation between
+the two copies' registers having used up its share of the budget.
 
 The three targets therefore fail, and the survivors stay open. Run
 mutants-03 proved the two-lane forms of 93, 110 and 111 with property
