@@ -120,7 +120,10 @@ buses of both bands leave for the aligner and the basis generator. Routes
 over the west sums macro show high shares too, because the map counts only
 M5 to M7 over a macro. The placed picture is ``runs/lychee_orx_l4_placed_layout.png``.
 
-The units sit where the data flow asks (specification 16.5): the capture
+``tests/analysis/unit_placement.py`` lists each unit's centroid and the
+middle 80% of its cells; on a copy of the DEF cut inside its components it
+stops with exit 2. The units sit where the data flow asks (specification
+16.5): the capture
 domain in the west strip, the aligner over the capture row, the basis
 generator north of its west half, the Gram engine between the basis
 generator and the sums pair, and the solver under the sums pair.
