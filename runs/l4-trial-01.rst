@@ -94,7 +94,9 @@ global route           +21.96   +22.74   +2.08    -9.21      -8.56      --
 ====================== ======== ======== ======== ========== ========== =====
 
 No setup path fails at any stage, so ``make l4_failing_paths
-FAILING_STAGE=8_detail_place`` classed none::
+FAILING_STAGE=8_detail_place`` classed none, and no fix of the planned
+order (floorplan, Vt swap, sizing, synthesis mapping, RTL) was needed. The
+netlist is the trial synthesis as built::
 
    worst setup slack 43.13 ps, total 0.00 ps
    all                             0
@@ -159,8 +161,30 @@ tree through the test mux 77.6 ps after the pin, which leaves 20.4 ps
 below the limit at SS. This is the derivative's closest clock figure, and
 the closure must watch it on extracted parasitics.
 
-5. Hold buffers
-===============
+5. Hold margin and hold buffers
+===============================
+
+Run hold-margin-01 measured, on release 1.4's routed layout, sign-off's
+hold less the flow's for every endpoint. The following table gives the
+least difference near the margin by endpoint class, in ps at FF unless
+named, with the flow's own extraction and with sign-off's read ahead of
+the constraints.
+
+===================== =================== ======================
+class                 router's extraction sign-off's, read first
+===================== =================== ======================
+register to register  -2.25               -0.10
+scan links            -2.74               -0.12
+macro pins            -4.52               -0.12
+synchronisers         -1.35               -0.04
+shift-mode inputs, SS -4.62               -1.15
+===================== =================== ======================
+
+The correction stated for the derivative (specification 16.8) is that
+its routed stages time on sign-off's extraction, read ahead of the
+constraints, with the hold repair's margin kept at 8 ps. Tried on a copy
+of release 1.4's detailed route, it ended at +8.13 ps at FF on sign-off's
+extraction. It belongs to the routing stages, which the trial does not run.
 
 The derivative's settings take the two fixes of run hold-margin-01: chains
 stitched one clock branch after another, and a 50 ps hold of the receiver
@@ -183,9 +207,7 @@ shift hold at the global route, FF   -9.13        -8.56
 The fixes saved 406 hold buffers (21%) at the tree stage. Release 1.4's
 tree stage placed 1,869 on its two-lane netlist. Setup at the tree stage
 is 6.8 ps lower with the fixes, on the same netlist, from a different
-placement of the chains' flops and buffers, and stays 33 ps above the
-bar. The parasitics correction of run hold-margin-01 belongs to the routed
-stages and was not exercised here.
+placement of the chains' flops and buffers, and stays 33 ps above zero.
 
 6. Power plan
 =============
