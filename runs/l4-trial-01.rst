@@ -207,7 +207,7 @@ shift hold at the global route, FF   -9.13        -8.56
 The fixes saved 406 hold buffers (21%) at the tree stage. Release 1.4's
 tree stage placed 1,869 on its two-lane netlist. Setup at the tree stage
 is 6.8 ps lower with the fixes, on the same netlist, from a different
-placement of the chains' flops and buffers, and stays 33 ps above zero.
+placement of the chains' flops and buffers, and leaves 33.4 ps of slack.
 
 6. Power plan
 =============
