@@ -283,7 +283,7 @@ an empty build folder. Both variants ran in one ``make test``: each
 variant's part in one make of its own, the two on shared job slots, with
 sign-off's checks started at once and each early check and proof after its
 flow. It passed, and ``make test`` took 922 s, within the aim of 20
-minutes. The parts took the times of the following table.
+minutes. It passed again in a clean clone of commit 9870895, in 938 s. The parts took the times of the following table.
 
 ========================================= =========== =============
 part                                      lychee_orx  lychee_orx_l4

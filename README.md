@@ -165,8 +165,9 @@ Closed for the derivative:
   synthesis and flow through scan stitching with the floorplan holder and
   the area budget, its early check and its equivalence proof, with the own
   simulations and the Gram entry test of both variants. .ci/run with an
-  empty HOME in a clean clone of commit f41858b passed, `make test` in
-  922 s (run l4-trial-01, section 8).
+  empty HOME in a clean clone passed on commit f41858b, `make test` in
+  922 s, and again on commit 9870895, in 938 s (run l4-trial-01, section
+  8). Later commits change run records and documents alone.
 
 Open for the derivative:
 
