@@ -160,8 +160,13 @@ max = 0
 figure = "bench_repeated_samples"
 max = 0
 
-# ---- Outline (item 6): a 3:2 rectangle at 54% starting utilisation of the four-lane netlist.
-# The die area joins these limits once the trial synthesis has given it.
+# ---- Outline (item 6): a 3:2 rectangle at 54% starting utilisation of the four-lane netlist,
+# derived from its trial synthesis: 234.144 x 155.520 um die (36,414 um2), held within 0.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 36232
+max = 36596
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
