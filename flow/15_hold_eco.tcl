@@ -8,21 +8,32 @@
 
 source flow/common.tcl
 source flow/route_common.tcl
-open_routing_stage 14_detail_route
+if {$routed_extraction eq "signoff"} {
+    open_routing_stage 14_detail_route [signoff_extraction 14_detail_route 15_hold_eco_before]
+} else {
+    open_routing_stage 14_detail_route
+}
 
 # Hold slack kept in hand in every scene (ps). 6 ps because a block's hold
 # reads 4 to 6 ps worse in flat timing at the chip's top than alone, and
-# 2 ps because this extraction read hold at FF up to 1.66 ps above
-# sign-off's on the same layout (an input path in shift mode, run route-06).
+# 2 ps because the shift-mode port budgets count from a reference register
+# that this session picks for both corners and sign-off for each, which
+# read hold at SS 1.15 ps above sign-off's on release 1.4's layout and at
+# FF 1.66 ps above on release 1.0's (runs hold-margin-01 and route-06). With
+# the router's own extraction the difference reached 4.6 ps.
 set hold_margin 8.0
 
 # The kit has one set of extraction rules, so one extraction serves both
 # corners. Each scene reads it on its own.
 proc read_extraction {name} {
-    set spef $::pnr_dir/$name.spef
-    file delete -force $spef
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
+    if {$::routed_extraction eq "signoff"} {
+        set spef [signoff_extraction 15_hold_eco $name]
+    } else {
+        set spef $::pnr_dir/$name.spef
+        file delete -force $spef
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $spef
+    }
     if {![file exists $spef]} {
         error "hold eco: no parasitics at $spef"
     }
@@ -42,12 +53,109 @@ proc scenes_under {side limit} {
     return $under
 }
 
-read_extraction 15_hold_eco_before
+if {$routed_extraction ne "signoff"} {
+    read_extraction 15_hold_eco_before
+}
 report_scene_slack 15_hold_eco "routed, extracted, before repair"
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Vt recovery
+# ----------------------------------------------------------------------------
+# With ORX_VT_FLOOR set, SLVT cells go back to LVT wherever setup slack
+# stays at the floor (ps) or above. The two flavours share footprint and
+# pins, so no wire changes. Clock tree cells and clock gates keep their
+# flavour, since a swap there would move clock arrivals. Each round swaps
+# the cells with slack over the floor and the round's reserve, then puts
+# back the swapped cells that now lie on a path under the floor.
+proc slvt_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc setup_slack_of {inst} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$pin_slack ne "" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+    }
+    return $slack
+}
+
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+set vt_floor ""
+if {[info exists env(ORX_VT_FLOOR)]} {
+    set vt_floor $env(ORX_VT_FLOOR)
+}
+set vt_swapped 0
+if {$vt_floor ne ""} {
+    set slvt_before [llength [slvt_cells]]
+    foreach scene [scene_names] {
+        set setup_before($scene) [worst_slack -max -scene $scene]
+    }
+    foreach reserve {60.0 30.0 10.0 0.0} {
+        set batch {}
+        foreach inst [slvt_cells] {
+            if {![info exists put_back([$inst getName])] && ![$inst isDoNotTouch] && ![drives_clock $inst]
+                && [setup_slack_of $inst] >= $vt_floor + $reserve} {
+                lappend batch $inst
+            }
+        }
+        foreach inst $batch {
+            replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
+        }
+        set restored 0
+        for {set pass 0} {$pass < 8} {incr pass} {
+            set under {}
+            foreach inst $batch {
+                if {[setup_slack_of $inst] < $vt_floor} {
+                    lappend under $inst
+                }
+            }
+            if {[llength $under] == 0} {
+                break
+            }
+            foreach inst $under {
+                replace_cell [$inst getName] [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]
+                set put_back([$inst getName]) 1
+                incr restored
+            }
+            set batch [lmap inst $batch {expr {[info exists put_back([$inst getName])] ? [continue] : $inst}}]
+        }
+        incr vt_swapped [llength $batch]
+        puts "vt recovery: reserve $reserve ps, [llength $batch] cells to LVT, $restored put back"
+    }
+    set slvt_after [llength [slvt_cells]]
+    puts "vt recovery: floor $vt_floor ps, SLVT cells $slvt_before before, $slvt_after after"
+    report_scene_slack 15_hold_eco "routed, extracted, after Vt recovery"
+    foreach scene [scene_names] {
+        set limit [expr {min($setup_before($scene), $vt_floor)}]
+        if {[worst_slack -max -scene $scene] < $limit - 0.01} {
+            error "vt recovery: setup in $scene fell under $limit ps"
+        }
+    }
+}
 set hold_missing [scenes_under min $hold_margin]
 puts "hold eco: hold margin of $hold_margin ps missed in {$hold_missing}"
 
-set block [ord::get_db_block]
 set added    0
 set resized  0
 set rerouted {}

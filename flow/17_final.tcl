@@ -7,19 +7,24 @@
 
 source flow/common.tcl
 source flow/route_common.tcl
-open_routing_stage 16_fill
-
-save_stage final
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so one extraction serves both
-# corners; it is read for each scene on its own.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/final.spef
-foreach scene [scene_names] {
-    read_spef -corner $scene $pnr_dir/final.spef
+# corners; it is read for each scene on its own. Fill adds no signal wire,
+# so sign-off's extractor reads the filled stage's DEF.
+if {$routed_extraction eq "signoff"} {
+    open_routing_stage 16_fill [signoff_extraction 16_fill final]
+    save_stage final
+} else {
+    open_routing_stage 16_fill
+    save_stage final
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $pnr_dir/final.spef
+    foreach scene [scene_names] {
+        read_spef -corner $scene $pnr_dir/final.spef
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -140,7 +140,7 @@ proc save_stage {stage} {
 set all_modes   {wide narrow shift}
 set all_corners {ss ff}
 
-proc open_scene_stage {stage} {
+proc open_scene_stage {stage {spef ""}} {
     foreach corner $::all_corners {
         foreach file [kit_library_files $corner] {
             read_liberty $file
@@ -156,6 +156,14 @@ proc open_scene_stage {stage} {
     foreach mode $::all_modes {
         foreach corner $::all_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [concat [kit_library_files $corner] [macro_library_files]]
+        }
+    }
+    # Extracted parasitics go in ahead of the constraints, so that the port
+    # budgets' reference registers are picked on extracted arrivals, as
+    # sign-off picks them.
+    if {$spef ne ""} {
+        foreach scene [scene_names] {
+            read_spef -corner $scene $spef
         }
     }
     set ::clock_tree_built [stage_has_tree $stage]

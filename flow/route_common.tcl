@@ -24,9 +24,37 @@ foreach vt {L SL R} {
 }
 
 # Every mode at SS and FF, with the tree built, and the routing layers
-proc open_routing_stage {stage} {
-    open_scene_stage $stage
+proc open_routing_stage {stage {spef ""}} {
+    open_scene_stage $stage $spef
     set_routing_layers -signal $::route_signal_layers -clock $::clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# ORX_EXTRACTION names the extractor of the routed stages: router, the
+# session's own, or signoff, sign-off's extractor and rules on the stage's
+# DEF (flow/extract.tcl), run by EXTRACT_RUN. The kit has one set of rules,
+# so one file serves both corners.
+set routed_extraction router
+if {[info exists env(ORX_EXTRACTION)] && $env(ORX_EXTRACTION) ne ""} {
+    set routed_extraction $env(ORX_EXTRACTION)
+}
+if {$routed_extraction ni {router signoff}} {
+    error "route common: ORX_EXTRACTION is '$routed_extraction', not router or signoff"
+}
+
+# Writes <name>.spef from the DEF of stage <stage>, which must be saved
+proc signoff_extraction {stage name} {
+    set spef $::pnr_dir/$name.spef
+    file delete -force $spef
+    set ::env(EXTRACT_DEF)  $::pnr_dir/$stage.def
+    set ::env(EXTRACT_SPEF) $spef
+    exec {*}$::env(EXTRACT_RUN) flow/extract.tcl > $::report_dir/${name}_extraction.log 2>@1
+    if {![file exists $spef]} {
+        error "extraction: no parasitics at $spef (see $::report_dir/${name}_extraction.log)"
+    }
+    return $spef
 }
 
 # ----------------------------------------------------------------------------

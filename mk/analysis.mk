@@ -205,3 +205,31 @@ grade_table_fail_once:
 	@test -n "$(GRADE_TABLE_RUNS)" || { echo "grade_table_fail_once: set GRADE_TABLE_RUNS to LABEL=DIR of each sign-off run"; exit 2; }
 	PYTHON=$(PYTHON) $(ANALYSIS_SCRIPTS)/grade_table_fail_once.sh $(lastword $(subst =, ,$(firstword $(GRADE_TABLE_RUNS)))) \
 	    $(BUILD_DIR)/grade_table_fail_once
+
+# ----------------------------------------------------------------------------
+# Read buses of the capture macros
+# ----------------------------------------------------------------------------
+# Routed length of every read bus net against its half-perimeter, by macro,
+# on the routed DEF. The spoilt copies must fail: one cut inside its nets,
+# and one whose first read bus net of the first capture pair lost its wire.
+BUS_DETOUR_SPOILT := $(BUILD_DIR)/bus_detour_fail_once
+
+.PHONY: bus_detour bus_detour_fail_once
+
+bus_detour:
+	@mkdir -p $(ANALYSIS_DIR)
+	$(call analysis_step,bus_detour.txt,$(PYTHON) $(ANALYSIS_SCRIPTS)/bus_detour.py $(ROUTED_DEF) --lef-dir $(PLATFORM_DIR)/lef)
+
+bus_detour_fail_once:
+	@test -f $(ROUTED_DEF) || { echo "bus_detour_fail_once: no routed DEF at $(ROUTED_DEF)"; exit 1; }
+	@rm -rf $(BUS_DETOUR_SPOILT) && mkdir -p $(BUS_DETOUR_SPOILT)
+	head -n $$(( $$(grep -n '^NETS' $(ROUTED_DEF) | cut -d: -f1) + 2000 )) $(ROUTED_DEF) > $(BUS_DETOUR_SPOILT)/cut.def
+	awk 'BEGIN { net = "" } /^ *- / { net = $$0; drop = 0 } \
+	     net != "" && !done && /u_cap0_ref0\.u_macro rd_out\[0\]/ { drop = 1; done = 1 } \
+	     { if (drop && /^ *(\+ ROUTED|NEW) /) { $$0 = ($$0 ~ /;[ \t]*$$/) ? "      ;" : "" } print }' $(ROUTED_DEF) > $(BUS_DETOUR_SPOILT)/unrouted.def
+	@if cmp -s $(ROUTED_DEF) $(BUS_DETOUR_SPOILT)/unrouted.def; then echo "bus_detour_fail_once: the unrouted copy equals the DEF"; exit 1; fi
+	@for spoil in cut unrouted; do \
+	    if $(PYTHON) $(ANALYSIS_SCRIPTS)/bus_detour.py $(BUS_DETOUR_SPOILT)/$$spoil.def --lef-dir $(PLATFORM_DIR)/lef \
+	        > $(BUS_DETOUR_SPOILT)/$$spoil.log 2>&1; then echo "bus_detour_fail_once: $$spoil passed"; exit 1; fi; \
+	    echo "bus_detour_fail_once: $$spoil fails as it must: $$(tail -1 $(BUS_DETOUR_SPOILT)/$$spoil.log)"; \
+	done

@@ -25,7 +25,9 @@ HOLD_DIFF_GRADE      ?= 900m
 HOLD_DIFF_SIGNOFF    ?= $(HOLD_DIFF_BUILD)/signoff/$(call signoff_name,$(HOLD_DIFF_GRADE))
 HOLD_DIFF_THREADS    ?= 3
 HOLD_DIFF_SPEF       ?=
-HOLD_DIFF_SPEF_FIRST ?= 0
+# A variant whose routed stages read sign-off's extraction ahead of the
+# constraints is timed the same way.
+HOLD_DIFF_SPEF_FIRST ?= $(if $(filter signoff,$(EXTRACTION)),1,0)
 HOLD_DIFF_SESSION    ?= scenes
 HOLD_DIFF_DIR        ?= $(BUILD_DIR)/analysis/hold_difference
 HOLD_DIFF_SCRIPTS    := $(abspath tests/analysis)

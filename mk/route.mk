@@ -18,8 +18,16 @@ endif
 
 .PHONY: route pictures placed_pictures signoff_route
 
-ROUTE_COMMON  := flow/route_common.tcl
+ROUTE_COMMON  := flow/route_common.tcl flow/extract.tcl
 LAYOUT_VIEWER ?= openroad -no_init -exit
+
+# Sign-off's extractor, for a variant whose routed stages time on its
+# parasitics (EXTRACTION = signoff in the variant's settings)
+EXTRACT_RUN ?= openroad -no_splash -no_init -exit
+ifeq ($(filter $(EXTRACTION),router signoff),)
+$(error EXTRACTION of $(VARIANT) must be router or signoff)
+endif
+ROUTE_SETTINGS := ORX_EXTRACTION=$(EXTRACTION) ORX_VT_FLOOR=$(VT_FLOOR) EXTRACT_RUN="$(EXTRACT_RUN)"
 
 # Lines of a stage's log that tell its outcome
 ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^hold eco:|^fill:|^slack
@@ -31,13 +39,13 @@ ROUTE_SUMMARY := ^global route:|^route repair:|^antenna:|^detailed route:|^hold 
 # and writes DATABASE.odb, with the tree's stage named to it.
 define route_stage
 $(PNR_DIR)/$(2).stamp: FORCE $(3)
-	$$(call refresh_stamp,$$@,flow/$(1).tcl $(ROUTE_COMMON) $(PNR_COMMON) $(3),$(PNR_RUN) $(PLATFORM_DIR) $(TREE_STAGE) $(LAYOUT_SETTINGS))
+	$$(call refresh_stamp,$$@,flow/$(1).tcl $(ROUTE_COMMON) $(PNR_COMMON) $(3),$(PNR_RUN) $(PLATFORM_DIR) $(TREE_STAGE) $(LAYOUT_SETTINGS) $(subst ",,$(ROUTE_SETTINGS)))
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).stamp
 	@mkdir -p $(LOG_DIR)
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); \
-	env $(PNR_ENV) ROUTE_FROM=$(TREE_STAGE) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	env $(PNR_ENV) $(ROUTE_SETTINGS) ROUTE_FROM=$(TREE_STAGE) timeout $(STAGE_TIMEOUT) $(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	    || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LOG_DIR)/runtimes.txt
 	@grep -hE "$(ROUTE_SUMMARY)" $(LOG_DIR)/$(1).log || true

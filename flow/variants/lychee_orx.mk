@@ -39,3 +39,13 @@ CELL_AREA_BUDGET := 10428
 # no hold from the chip in shift mode (release 1.4).
 SCAN_BY_BRANCH := 0
 SHIFT_RX_HOLD  := 0.0
+
+# ----------------------------------------------------------------------------
+# Routed stages
+# ----------------------------------------------------------------------------
+# The hold repair and the final stage time on the router's own extraction,
+# so that release 1.4's layout rebuilds byte for byte.
+EXTRACTION := router
+
+# No Vt recovery: release 1.4's cells stay as they are.
+VT_FLOOR   :=

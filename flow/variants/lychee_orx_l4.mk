@@ -36,3 +36,17 @@ CELL_AREA_BUDGET := 12089
 # mode (run hold-margin-01). Sign-off's shift mode sets the same hold.
 SCAN_BY_BRANCH := 1
 SHIFT_RX_HOLD  := 50.0
+
+# ----------------------------------------------------------------------------
+# Routed stages
+# ----------------------------------------------------------------------------
+# The hold repair and the final stage time on sign-off's extraction of the
+# routed DEF, read ahead of the constraints. The router's own extraction
+# left sign-off's hold 3.4 to 4.7 ps under the flow's on release 1.4's
+# layout (run hold-margin-01).
+EXTRACTION := signoff
+
+# The hold repair stage first swaps SLVT cells back to LVT wherever setup
+# at SS keeps this floor (ps): the route repair's 11 ps setup margin and
+# 4 ps for the hold cells that follow.
+VT_FLOOR   := 15.0
