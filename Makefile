@@ -242,6 +242,7 @@ include mk/l4_function.mk
 include mk/aligner_proof.mk
 include mk/macro_words.mk
 include mk/l4_survivors.mk
+include mk/rate_switch.mk
 
 # ----------------------------------------------------------------------------
 # Checks

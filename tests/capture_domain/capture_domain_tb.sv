@@ -25,7 +25,8 @@ module capture_domain_tb;
     // 12 ring cycles old, so software reads status 24 ring cycles after a write.
     localparam int STATUS_WAIT_RING_CYCLES = 24;
 
-    // event counts that a run aims at, and the least that passes
+    // Event counts that a run aims at, and the least that passes. A run can
+    // aim at another switch count (+switches_each_way), never at a lower least.
     localparam int SPEC_SWITCHES_EACH_WAY = 12;
     localparam int SPEC_SWITCHES_REQUIRED = 10;
     localparam int RAW_CHANGES_EACH_WAY   = 4;
@@ -58,6 +59,7 @@ module capture_domain_tb;
     real core_ppm;
     real launch_ns;
     int  seed;
+    int  switches_each_way;
     int  config_latency;
 
     // ------------------------------------------------------------------------
@@ -1160,7 +1162,7 @@ module capture_domain_tb;
     endfunction
 
     function automatic bit quotas_met();
-        return spec_switches[0] >= SPEC_SWITCHES_EACH_WAY && spec_switches[1] >= SPEC_SWITCHES_EACH_WAY &&
+        return spec_switches[0] >= switches_each_way && spec_switches[1] >= switches_each_way &&
                raw_changes[0] >= RAW_CHANGES_EACH_WAY && raw_changes[1] >= RAW_CHANGES_EACH_WAY &&
                resets[0] >= RESETS_EACH_MODE && resets[1] >= RESETS_EACH_MODE;
     endfunction
@@ -1172,7 +1174,7 @@ module capture_domain_tb;
         int  total;
         int  draw;
         rate = software_rate;
-        weight[0] = (spec_switches[rate] < SPEC_SWITCHES_EACH_WAY) ? 4 : 0;
+        weight[0] = (spec_switches[rate] < switches_each_way) ? 4 : 0;
         weight[1] = (raw_changes[rate] < RAW_CHANGES_EACH_WAY) ? 1 : 0;
         weight[2] = (resets[rate] < RESETS_EACH_MODE) ? 1 : 0;
         total = weight[0] + weight[1] + weight[2];
@@ -1314,6 +1316,13 @@ module capture_domain_tb;
         end
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("switches_each_way=%d", switches_each_way))
+            switches_each_way = SPEC_SWITCHES_EACH_WAY;
+        if (switches_each_way < 0) begin
+            $display("ERROR: a plan of %0d switches each way", switches_each_way);
+            $display("0 passed, 1 failed");
+            $finish;
+        end
         random_state = 32'h2545_F491 ^ seed;
         void'(random32());
         config_latency = random_range(1, 10);
@@ -1325,6 +1334,8 @@ module capture_domain_tb;
 `endif
         $display("capture domain run: seed %0d, core_clk %0.3f ns, duty obs_w %0.1f%%, obs_n %0.1f%%, obs_n offset %0.0f ppm, core_clk offset %0.0f ppm, receivers launch %0.3f ns after the edge, configuration latency %0d ring cycles",
                  seed, core_period_ns, 100.0 * duty_w, 100.0 * duty_n, narrow_ppm, core_ppm, launch_ns, config_latency);
+        $display("capture domain plan: %0d switches each way in the specified order during captures, at least %0d to pass",
+                 switches_each_way, SPEC_SWITCHES_REQUIRED);
 
         // power-up: every clock running, reset low, then RUN = 1 in wide mode
         clocks_started = 1'b1;
