@@ -65,8 +65,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # With ORX_VT_FLOOR set, SLVT cells go back to LVT wherever setup slack
 # stays at the floor (ps) or above. The two flavours share footprint and
-# pins, so no wire changes. Clock tree cells and clock gates keep their
-# flavour, since a swap there would move clock arrivals. Each round swaps
+# pins, so no wire changes. The clock network keeps its flavour, since a
+# swap there would move clock arrivals: a first form that kept only the
+# tree's nets took the scan_clk port buffer to LVT, 10 ps on every shift
+# tree. Each round swaps
 # the cells with slack over the floor and the round's reserve, then puts
 # back the swapped cells that now lie on a path under the floor.
 proc slvt_cells {} {
@@ -92,13 +94,33 @@ proc setup_slack_of {inst} {
     return $slack
 }
 
-proc drives_clock {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return 1
+# Every cell between a clock pin and the registers: port buffers, the rate
+# and test muxes, the trees and the clock gates
+proc clock_network {} {
+    set cells [dict create]
+    set front {}
+    foreach port {core_clk obs_w_clk obs_n_clk ring_clk scan_clk} {
+        lappend front [[$::block findBTerm $port] getNet]
+    }
+    while {[llength $front] > 0} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]] || [$master isBlock]
+                || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            }
         }
     }
-    return [string match ICG* [[$inst getMaster] getName]]
+    return $cells
 }
 
 set vt_floor ""
@@ -108,13 +130,15 @@ if {[info exists env(ORX_VT_FLOOR)]} {
 set vt_swapped 0
 if {$vt_floor ne ""} {
     set slvt_before [llength [slvt_cells]]
+    set clock_cells [clock_network]
+    puts "vt recovery: [dict size $clock_cells] cells of the clock network keep their flavour"
     foreach scene [scene_names] {
         set setup_before($scene) [worst_slack -max -scene $scene]
     }
     foreach reserve {60.0 30.0 10.0 0.0} {
         set batch {}
         foreach inst [slvt_cells] {
-            if {![info exists put_back([$inst getName])] && ![$inst isDoNotTouch] && ![drives_clock $inst]
+            if {![info exists put_back([$inst getName])] && ![$inst isDoNotTouch] && ![dict exists $clock_cells [$inst getName]]
                 && [setup_slack_of $inst] >= $vt_floor + $reserve} {
                 lappend batch $inst
             }

@@ -86,3 +86,23 @@ power_estimate_fail_once: $(POWER_DATABASE)
 	        echo "power_estimate_fail_once: $$grade $$spoil fails as it must"; grep -h "^power_estimate: FAIL, " $$log; \
 	    done; \
 	done
+
+# ----------------------------------------------------------------------------
+# Power of the Vt recovery
+# ----------------------------------------------------------------------------
+# The routed layout at TT, and the same layout with every cell that the
+# hold repair stage took from SLVT to LVT put back, from one activity run
+# of the routed netlist and its extracted parasitics.
+VT_POWER_DIR    := $(BUILD_DIR)/power/vt_recovery
+VT_BEFORE_STAGE := 14_detail_route
+
+.PHONY: vt_recovery_power
+
+vt_recovery_power:
+	@mkdir -p $(VT_POWER_DIR)
+	$(PYTHON) tests/analysis/vt_revert.py $(PNR_DIR)/$(VT_BEFORE_STAGE).def $(PNR_DIR)/final.def $(VT_POWER_DIR)/final_before.def
+	$(MAKE) --no-print-directory power_estimate POWER_STAGE=final POWER_SPEF=$(PNR_DIR)/final.spef POWER_DIR=$(VT_POWER_DIR)/after
+	@mkdir -p $(VT_POWER_DIR)/before
+	@rm -rf $(VT_POWER_DIR)/before/activity && cp -r $(VT_POWER_DIR)/after/activity $(VT_POWER_DIR)/before/activity
+	$(MAKE) --no-print-directory power_estimate POWER_STAGE=final POWER_SPEF=$(PNR_DIR)/final.spef POWER_DIR=$(VT_POWER_DIR)/before \
+	    POWER_DATABASE=$(VT_POWER_DIR)/final_before.def
