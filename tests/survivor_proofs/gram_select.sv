@@ -121,8 +121,10 @@ module gram_select #(
         end
     end
 
-    // The sequencer launches a Gram run only while the engine shows idle.
-    // The engine reads its plan only at a pass switch, into lane_select.
+    // The sequencer launches a Gram run only while the engine shows idle,
+    // which launch_rule proves on the sequencer and the engine joined as in
+    // the top. The engine reads its plan only at a pass switch, into
+    // lane_select.
     always @* begin
         assume (!start || !busy);
         if (plan_read) begin
