@@ -82,18 +82,18 @@ route: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-PICTURES := runs/lychee_orx_layout.png runs/lychee_orx_clock.png runs/lychee_orx_congestion.png runs/lychee_orx_gates.png
+PICTURES := runs/$(VARIANT)_layout.png runs/$(VARIANT)_clock.png runs/$(VARIANT)_congestion.png runs/$(VARIANT)_gates.png
 
-runs/lychee_orx_layout.png runs/lychee_orx_clock.png &: $(PNR_DIR)/final.def runs/layout_pictures.tcl
+runs/$(VARIANT)_layout.png runs/$(VARIANT)_clock.png &: $(PNR_DIR)/final.def runs/layout_pictures.tcl
 	@mkdir -p $(LOG_DIR)
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/$(VARIANT) \
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/layout_pictures.tcl > $(LOG_DIR)/pictures.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }
-	@test -s runs/lychee_orx_layout.png && test -s runs/lychee_orx_clock.png
+	@test -s runs/$(VARIANT)_layout.png && test -s runs/$(VARIANT)_clock.png
 
-runs/lychee_orx_gates.png: $(PNR_DIR)/final.def runs/gates_picture.tcl
+runs/$(VARIANT)_gates.png: $(PNR_DIR)/final.def runs/gates_picture.tcl
 	@mkdir -p $(LOG_DIR)
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/lychee_orx \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< OUT=runs/$(VARIANT) \
 	    timeout $(STAGE_TIMEOUT) $(LAYOUT_VIEWER) runs/gates_picture.tcl > $(LOG_DIR)/gates_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gates_picture.log; exit 1; }
 	@test -s $@
@@ -113,7 +113,7 @@ runs/lychee_orx_grade.png: $(GRADE_DEF) runs/grade_picture.tcl
 	@grep -h "^grade_picture:" $(LOG_DIR)/grade_picture.log
 	@test -s $@
 
-runs/lychee_orx_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
+runs/$(VARIANT)_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
 	$(PYTHON) runs/congestion_map.py --guide $< --def $(PNR_DIR)/11_global_route.def --out $@ \
 	    | tee $(PNR_DIR)/reports/11_congestion_map.txt; exit $${PIPESTATUS[0]}
 
@@ -132,11 +132,6 @@ runs/$(VARIANT)_placed_layout.png: $(PNR_DIR)/$(TREE_STAGE).def runs/layout_pict
 	@rm -f runs/$(VARIANT)_placed_small.png runs/$(VARIANT)_placed_clock.png
 	@test -s $@
 
-ifneq ($(VARIANT),lychee_orx)
-runs/$(VARIANT)_congestion.png: $(PNR_DIR)/11_global_route.guide $(PNR_DIR)/11_global_route.def runs/congestion_map.py
-	$(PYTHON) runs/congestion_map.py --guide $< --def $(PNR_DIR)/11_global_route.def --out $@ \
-	    | tee $(PNR_DIR)/reports/11_congestion_map.txt; exit $${PIPESTATUS[0]}
-endif
 
 placed_pictures: $(PLACED_PICTURES)
 
