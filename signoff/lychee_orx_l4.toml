@@ -10,6 +10,13 @@
 include = ["signoff/lychee_orx_l4.limits.toml", "signoff/lychee_orx.common.toml", "signoff/lychee_orx_l4.layout.toml"]
 design  = "design_l4.json"
 
+# Twice the tools' time-outs. At 77,000 cells the proof that mutant 100 of
+# the four-lane draw (the divider's active flag) changes no output ends
+# near its time-out: it was proved in run l4-function-01 and undecided in
+# two runs on a loaded machine, which moves the control mutants from 15 to
+# 14 of 20 caught.
+patience = 2
+
 [files]
 synth = "build/l4/synth/lychee_orx.synth.v"
 def   = "build/l4/pnr/final.def"
