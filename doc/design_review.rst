@@ -381,3 +381,38 @@ search match a stale slot, so that after an abort in certain passes the
 next run folds a wrong entry. No run of the locked bench aborts there, so
 the project's own test ``make gram_plan`` checks every entry after an abort
 in each pass, at both lane counts, and kills it.
+
+The review of the derivative's trial read its run records (l4-trial-01
+and l4-function-01) against the requirements and the plan of the routed
+layout, and found the cases of the following table. The states are those
+of the derivative's routed layout (run l4-route-01) and its release run.
+
+===== ================================================ ======== ================================================== ============================== ===========
+id    failing case                                     severity fix                                                covered by                     state
+===== ================================================ ======== ================================================== ============================== ===========
+L-8   The core tree in shift mode was 20 ps from its   serious  Measure on extracted parasitics at SS, and shorten the clock tree measure on the  passing
+      limit on placement parasitics (329.6 ps against           the path from the pin to the test mux and the root routed layout (make
+      350 ps)                                                   where less than 10 ps remains. The routed layout   l4_clock_trees, run
+                                                                reads 302.8 ps at SS, so the path was left as it   l4-route-01)
+                                                                is. The Vt recovery keeps the clock network's
+                                                                flavour
+L-9   The planned power goal was already under the     serious  Recovery at its causes before the routed layout:   sign-off's goal core_power_mw  passing
+      tree-stage estimate times release 1.4's ratio             the Vt recovery, the two hold-buffer fixes and the (run l4-route-01 and the
+      (24.72 mW against 24.70 mW)                               parasitics correction. The goal was not raised.    release run)
+                                                                The routed layout reads 24.302 mW
+L-10  SLVT was three times release 1.4's share (10.6%  serious  A Vt recovery step ahead of the hold repair swaps  make l4_layout_measures, make  passing
+      placed)                                                   SLVT cells to LVT wherever setup at SS keeps a     l4_vt_recovery_power (run
+                                                                floor of 15 ps, and puts back those on a path      l4-route-01)
+                                                                under it: 7,853 to 2,600 cells, 0.172 mW less
+L-11  A congestion spot north of the first capture     serious  Read the detailed route's violations and the read  the detailed route's report,   passing
+      pair's channel could leave shorts or detours on           buses' routed length against their half-perimeter. make l4_bus_detour (run
+      64-bit macro buses                                        Neither showed, so the floorplan was not changed   l4-route-01)
+L-12  The stated parasitics correction was not built   serious  The hold repair and the final stage of the         make l4_hold_difference, and   passing
+                                                                derivative extract the routed DEF with sign-off's  sign-off's hold in every mode
+                                                                extractor and read it ahead of the constraints,    and corner (run l4-route-01)
+                                                                with the 8 ps margin. The difference near the
+                                                                margin is 0.2 ps at most
+L-13  The receiver inputs' 50 ps shift-mode hold is a  lesser   The derivative's hand-off SDC and integration      the derivative's hand-off      passing
+      new requirement on the chip                               notes state it, and its SDC check reads it         checks and their fail-once run
+                                                                                                                   (run handoff-06)
+===== ================================================ ======== ================================================== ============================== ===========

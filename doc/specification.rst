@@ -632,19 +632,21 @@ A reset clears each chain on its own falling edge in the same way.
 
 The capture-domain simulation (``tests/capture_domain``) checks this with
 the rate mux, the receiver port and the capture FIFO from the RTL and
-zero-delay cells. The following table gives the figures of run
-rate-switch-01 (runs/rate-switch-01.rst), over ten runs at the duty-cycle
-bounds and at varied phase relations.
+zero-delay cells. The following table gives the figures of runs
+rate-switch-01, on the receiver model of release 1.3, and rate-switch-02,
+on the current one, over ten runs at the duty-cycle bounds and at varied
+phase relations (``make rate_switch``). Run rate-switch-02 gives the same
+figures for both grades of release 1.4 and for the derivative.
 
-================================== =================== ==========
-figure                             rate-switch-01      limit
-================================== =================== ==========
-switches during captures, each way 12 to 17 a run      10 or more
-shortest capture clock phase       1.0010 ns           1.0 ns
-shortest phase beside a switch     1.0010 ns           1.0 ns
-samples lost outside the flush     0                   0
-samples repeated outside the flush 0                   0
-================================== =================== ==========
+================================== =================== =================== ==========
+figure                             rate-switch-01      rate-switch-02      limit
+================================== =================== =================== ==========
+switches during captures, each way 12 to 17 a run      16 and 12 a run     10 or more
+shortest capture clock phase       1.0010 ns           1.0010 ns           1.0 ns
+shortest phase beside a switch     1.0010 ns           1.0010 ns           1.0 ns
+samples lost outside the flush     0                   0                   0
+samples repeated outside the flush 0                   0                   0
+================================== =================== =================== ==========
 
 Runs release-02 (commit 33e21cf) and release-03 (commit 7852583) repeated
 the four standard runs, as release-01 had. The RTL of release-03 differs
@@ -1484,9 +1486,11 @@ copy of release 1.4's detailed routing, the corrected repair added 10
 cells and ended at +8.13 ps at FF and +22.65 ps at SS on sign-off's
 extraction, so sign-off's hold of every mode and corner is expected at
 6 ps or more. The two-lane layout keeps the router's extraction and its
-figures, so that it rebuilds byte for byte. The derivative's routing
-stages take the correction when they are first run. The trial stops at
-global routing and did not change them.
+figures, so that it rebuilds byte for byte (``EXTRACTION`` in each
+variant's settings). On the derivative's routed layout the difference near
+the margin is within 0.2 ps in every class, mode and corner, and sign-off
+reads +8.12 ps of hold at FF and +21.70 ps in shift mode at SS (run
+l4-route-01).
 
 Two groups of release 1.4's 2,288 hold buffers come from the flow. Scan
 links between two clock branches (the ungated tree and each gate's tree)
@@ -1531,6 +1535,18 @@ test                            what it shows                                   
                                 of the variant
 ``make lane_defines_fail_once`` the own simulations stop on a lane count that    l4-function-01
                                 differs from the define
+``make launch_rule_proof``      the sequencer never starts the Gram engine while survivors-01
+                                it is busy, which mutant 111's proof assumes
+``make rate_interlock_proof``   mutant 109 changes no launch while both receiver survivors-01
+                                clocks run and ring_clk's period is over 6.2 ns
+``make rate_switch``            ten live switches each way during captures at    rate-switch-02
+                                every grade, with the shortest pulse
+``make hold_difference``        sign-off's hold less the flow's by endpoint      l4-route-01
+                                class, on the variant's routed layout
+``make bus_detour``             the capture macros' read buses against their     l4-route-01
+                                half-perimeter
+``make vt_recovery_power``      the workload power before and after the Vt       l4-route-01
+                                recovery
 =============================== ================================================ ==============
 
 CI checks the derivative as it checks the released block, beside it: lock,
@@ -1538,3 +1554,31 @@ design and bench, coverage and mutants, synthesis and the flow through
 scan stitching with the floorplan holder and the area budget, the early
 check on the stitched design and the equivalence proof of the stitched
 netlist against the RTL with the define.
+
+16.10 Routed layout
+-------------------
+
+The derivative's routed stages are release 1.4's, with two settings of its
+own in ``flow/variants/lychee_orx_l4.mk``. The hold repair and the final
+stage time on sign-off's extraction (section 16.8), and the hold repair
+stage first swaps SLVT cells back to LVT wherever setup at SS keeps a
+floor of 15 ps. The floor is the route repair's setup margin of 11 ps (1%
+of the period, for what extraction adds over the global route's estimate)
+and 4 ps for the hold cells that follow, which can take setup slack. The
+two flavours of a cell share footprint and pins, so the swap changes no
+wire, and the cells from the clock pins through the muxes, trees and gates
+keep their flavour so that no clock arrival moves.
+
+The following table gives the routed layout's figures against the trial's
+(run l4-route-01).
+
+======================== ================ ==================
+figure                   trial            routed
+======================== ================ ==================
+setup at SS              +22.0 ps (GR)    +16.1 ps, sign-off
+hold at FF               +10.1 ps (tree)  +8.1 ps, sign-off
+SLVT share               10.62% placed    3.36%
+hold buffers             1,486 (tree)     1,672
+cells                    77,167 (tree)    77,359
+core_power_mw            24.694 planned   24.302, sign-off
+======================== ================ ==================

@@ -33,6 +33,7 @@ gating-01   cab85f2    GDS, full sign-off (11)   +41.4   0     +11.6  0        0
 grade-01    8b73ee2    GDS, full sign-off (12)   +29.0   0     +6.1   0        0     67,724
 release-06  f044b01    both, full sign-off (13)  +29.0   0     +6.1   0        0     67,724
 l4-trial-01 ef15a88    global route, 4 ln (14)   +22.0f  0     +10.1f 0        --    77,167
+l4-route-01 f89918a    GDS, full sign-off (15)   +16.1   0     +8.1   0        0     77,359
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -69,6 +70,10 @@ the layout once, both configurations SIGNOFF PASS. Figures as in (12).
 (14) The four-lane derivative's trial at 900 MHz: setup from the global
 route's parasitics, hold at FF after the tree's repair, cells at the tree
 stage. No detailed route and no sign-off timing.
+(15) The derivative's routed layout in the work tree at 900 MHz: whole
+sign-off, every check passed but the record, which had no row of the
+derivative yet; a second whole sign-off with ``--record`` wrote it. Hold is
+the worst over the three modes at FF.
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
@@ -118,4 +123,6 @@ l4-function-01   --         four-lane bench, coverage and mutants, own simulatio
 mutants-05       --         mutant 29 proved to change no output, by induction
 macro-words-01   --         workload of both variants with macros on random start and idle words
 l4-trial-01      --         four-lane synthesis, derived die, placement, trees, global route, power plan, release 1.4 rebuilt
+rate-switch-02   --         capture-domain simulation on the current receiver model, release 1.4 at both grades and the derivative
+survivors-01     --         survivor proofs at both lane counts, mutant 111's launch rule, mutant 109 with running receiver clocks
 ================ ========== ===================================================
