@@ -99,10 +99,10 @@ VT_BEFORE_STAGE := 14_detail_route
 .PHONY: vt_recovery_power
 
 vt_recovery_power:
-	@mkdir -p $(VT_POWER_DIR)
-	$(PYTHON) tests/analysis/vt_revert.py $(PNR_DIR)/$(VT_BEFORE_STAGE).def $(PNR_DIR)/final.def $(VT_POWER_DIR)/final_before.def
+	@mkdir -p $(VT_POWER_DIR)/slvt
+	$(PYTHON) tests/analysis/vt_revert.py $(PNR_DIR)/$(VT_BEFORE_STAGE).def $(PNR_DIR)/final.def $(VT_POWER_DIR)/slvt/final.def
 	$(MAKE) --no-print-directory power_estimate POWER_STAGE=final POWER_SPEF=$(PNR_DIR)/final.spef POWER_DIR=$(VT_POWER_DIR)/after
 	@mkdir -p $(VT_POWER_DIR)/before
 	@rm -rf $(VT_POWER_DIR)/before/activity && cp -r $(VT_POWER_DIR)/after/activity $(VT_POWER_DIR)/before/activity
 	$(MAKE) --no-print-directory power_estimate POWER_STAGE=final POWER_SPEF=$(PNR_DIR)/final.spef POWER_DIR=$(VT_POWER_DIR)/before \
-	    POWER_DATABASE=$(VT_POWER_DIR)/final_before.def
+	    POWER_DATABASE=$(VT_POWER_DIR)/slvt/final.def

@@ -12,6 +12,7 @@ import sys
 
 SLVT = "_ASAP7_75t_SL"
 LVT = "_ASAP7_75t_L"
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 ENTRY = re.compile(r"^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$")
 
 
@@ -58,9 +59,9 @@ def main():
             if match and match.group(2) in reverted:
                 line = f"{match.group(1)}{match.group(2)}{match.group(3)}{match.group(4)[:-len(LVT)]}{SLVT}{match.group(5)}\n"
             target.write(line)
-    slvt_routed = sum(master.endswith(SLVT) for master in routed.values())
+    slvt_routed = sum(master.endswith(SLVT) and not master.startswith(PHYSICAL) for master in routed.values())
     print(f"vt_revert: {len(reverted)} cells back to SLVT, {slvt_routed} SLVT routed, "
-          f"{slvt_routed + len(reverted)} before the recovery")
+          f"{slvt_routed + len(reverted)} before the recovery, fill and taps left out")
 
 
 if __name__ == "__main__":
