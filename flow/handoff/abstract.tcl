@@ -1,11 +1,12 @@
 # ============================================================================
 # abstract.tcl : LEF abstract of the routed block
 # ============================================================================
-# Reads final.odb, writes lychee_orx.lef into HANDOFF_DIR.
+# Reads final.odb, writes HANDOFF_NAME.lef into HANDOFF_DIR.
 
 source flow/common.tcl
 
 set handoff_dir $env(HANDOFF_DIR)
+set view_name   $env(HANDOFF_NAME)
 file mkdir $handoff_dir/work
 
 read_db $pnr_dir/final.odb
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 
 # Every layer that the block uses is blocked over the whole die, M8 and M9
 # too: the chip routes no signal over the block.
-set blocked_lef $handoff_dir/work/lychee_orx.blocked.lef
+set blocked_lef $handoff_dir/work/$view_name.blocked.lef
 write_abstract_lef -bloat_occupied_layers $blocked_lef
 
 # ----------------------------------------------------------------------------
@@ -167,6 +168,6 @@ dict for {layer_name boxes} $obstructions {
         lappend obstruction_lines "     RECT  [join $microns { }] ;"
     }
 }
-set lef [open $handoff_dir/lychee_orx.lef w]
+set lef [open $handoff_dir/$view_name.lef w]
 puts $lef [join [concat [lrange $lines 0 $obs_first] $obstruction_lines [lrange $lines $obs_last end]] "\n"]
 close $lef

@@ -1,12 +1,13 @@
 # ============================================================================
 # parasitics.tcl : parasitics of the routed block for the hand-off
 # ============================================================================
-# Reads final.def, writes work/lychee_orx.spef into HANDOFF_DIR. Run by
+# Reads final.def, writes work/HANDOFF_NAME.spef into HANDOFF_DIR. Run by
 # OpenROAD, whose extraction sign-off's parasitics come from.
 
 source flow/common.tcl
 
 set handoff_dir $env(HANDOFF_DIR)
+set view_name   $env(HANDOFF_NAME)
 file mkdir $handoff_dir/work
 
 read_libraries ss
@@ -20,4 +21,4 @@ foreach layer {V1 V4 V6 V8} {
     puts "parasitics: $layer [[[ord::get_db_tech] findLayer $layer] getResistance] ohm a cut"
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/work/lychee_orx.spef
+write_spef $handoff_dir/work/$view_name.spef

@@ -1,10 +1,11 @@
 # ============================================================================
 # timing_view.tcl : Liberty timing view of one mode at one corner
 # ============================================================================
-# Variables: ORX_GRADE, MODE, CORNER, HANDOFF_DIR, and HANDOFF_VIEW_HOOK, a
-# script of the router's own notes on the view. Reads final.odb, the
-# hand-off parasitics and the grade's constraints of the mode and corner;
-# writes <grade>/lychee_orx_<grade>_<mode>_<corner>.lib and its notes.
+# Variables: ORX_GRADE, MODE, CORNER, HANDOFF_DIR, HANDOFF_NAME, and
+# HANDOFF_VIEW_HOOK, a script of the router's own notes on the view. Reads
+# final.odb, the hand-off parasitics and the grade's constraints of the mode
+# and corner; writes <grade>/<name>_<grade>_<mode>_<corner>.lib and its
+# notes.
 
 source flow/common.tcl
 
@@ -12,7 +13,8 @@ set grade       $env(ORX_GRADE)
 set mode        $env(MODE)
 set corner      $env(CORNER)
 set handoff_dir $env(HANDOFF_DIR)
-set view        lychee_orx_${grade}_${mode}_$corner
+set view_name   $env(HANDOFF_NAME)
+set view        ${view_name}_${grade}_${mode}_$corner
 set grade_dir   $handoff_dir/$grade
 set work_dir    $handoff_dir/work
 file mkdir $work_dir
@@ -42,7 +44,7 @@ close $view_sdc
 puts "timing view: $removed set_driving_cell lines left out of the view's constraints"
 
 read_sdc $work_dir/$view.view.sdc
-read_spef $handoff_dir/work/lychee_orx.spef
+read_spef $work_dir/$view_name.spef
 
 # ----------------------------------------------------------------------------
 # View

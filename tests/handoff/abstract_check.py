@@ -2,12 +2,13 @@
 # ============================================================================
 # abstract_check.py : LEF abstract against the routed DEF
 # ============================================================================
-"""Usage: abstract_check.py LEF DEF TECH_LEF
+"""Usage: abstract_check.py LEF DEF TECH_LEF [DIE_WIDTH DIE_HEIGHT]
 
 TECH_LEF is the kit's technology LEF, whose spacing tables give the
-clearance that the obstructions keep from each supply pin shape. Exits 0
-when the abstract matches the layout, 1 on a miss and 2 when a file or a
-part of it cannot be read."""
+clearance that the obstructions keep from each supply pin shape. DIE_WIDTH
+and DIE_HEIGHT (um) are the die of the variant's pinned core, which the LEF
+and the DEF must both have. Exits 0 when the abstract matches the layout,
+1 on a miss and 2 when a file or a part of it cannot be read."""
 
 import re
 import sys
@@ -231,7 +232,7 @@ def grow(shape, margin):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 6):
         print(__doc__)
         return 2
     lef = read_lef(sys.argv[1])
@@ -242,6 +243,13 @@ def main():
     judge(lef["size"] == layout["size"],
           f"size {lef['size'][0] / 1000:.3f} x {lef['size'][1] / 1000:.3f} um in the LEF, "
           f"{layout['size'][0] / 1000:.3f} x {layout['size'][1] / 1000:.3f} um in the DEF")
+    if len(sys.argv) == 6:
+        try:
+            die = tuple(round(float(value) * layout["units"]) for value in sys.argv[4:6])
+        except ValueError:
+            raise InputError(f"unparsed die {sys.argv[4:6]}")
+        judge(lef["size"] == die and layout["size"] == die,
+              f"the die of the pinned core, {die[0] / 1000:.3f} x {die[1] / 1000:.3f} um, in the LEF and the DEF")
 
     # Pins: names, directions, layers, shapes, sides
     lef_names, def_names = set(lef["pins"]), set(layout["pins"])

@@ -2,15 +2,17 @@
 # ============================================================================
 # fail_once.sh : every hand-off check on spoilt views, each must fail
 # ============================================================================
-# Usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE OTHER_GRADE
+# Usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE [OTHER_GRADE]
 #   HANDOFF_DIR   the views that make handoff wrote
 #   DATABASE_DIR  the routed database they came from (final.def is read)
 #   SLACK_DIR     sign-off's slack runs, one folder a grade
 #   WORK_DIR      folder for the spoilt copies
 #   GRADE         the grade whose views are spoilt
-#   OTHER_GRADE   the grade whose views and sign-off are swapped in
-# Environment: PLATFORM_DIR, HANDOFF_TIMER and HANDOFF_TECH_LEF, as for the
-# checks.
+#   OTHER_GRADE   the grade whose views and sign-off are swapped in, where
+#                 the variant has two
+# Environment: PLATFORM_DIR, HANDOFF_TIMER, HANDOFF_TECH_LEF, HANDOFF_NAME
+# and ORX_SHIFT_RX_HOLD, as for the checks, and RELEASE_LEF_SHA256 where
+# the LEF is held to release 1.3's.
 #
 # Each check runs on a copy of the views with one fault put in, the SDC
 # check also on sign-off figures of another layout, and each grade's SDC
@@ -19,8 +21,12 @@
 
 set -uo pipefail
 
-if [ "$#" -ne 6 ]; then
-    echo "usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE OTHER_GRADE" >&2
+if [ "$#" -ne 5 ] && [ "$#" -ne 6 ]; then
+    echo "usage: fail_once.sh HANDOFF_DIR DATABASE_DIR SLACK_DIR WORK_DIR GRADE [OTHER_GRADE]" >&2
+    exit 2
+fi
+if [ -z "${HANDOFF_NAME:-}" ]; then
+    echo "fail_once: no HANDOFF_NAME in the environment" >&2
     exit 2
 fi
 
@@ -32,13 +38,18 @@ database=$(realpath "$2")
 slack=$(realpath "$3")
 work=$(realpath -m "$4")
 grade=$5
-other=$6
+other=${6:-}
+name=$HANDOFF_NAME
 report=$slack/$grade/report.json
 inputs=$views/$grade/signoff_inputs.sha256
-other_report=$slack/$other/report.json
-other_inputs=$views/$other/signoff_inputs.sha256
+needed=("$report" "$inputs")
+if [ -n "$other" ]; then
+    other_report=$slack/$other/report.json
+    other_inputs=$views/$other/signoff_inputs.sha256
+    needed+=("$other_report" "$other_inputs")
+fi
 tech=$HANDOFF_TECH_LEF
-for file in "$report" "$inputs" "$other_report" "$other_inputs"; do
+for file in "${needed[@]}"; do
     if [ ! -f "$file" ]; then
         echo "fail_once: no file $file" >&2
         exit 2
@@ -48,6 +59,15 @@ rm -rf "$work"
 mkdir -p "$work"
 
 passed_wrongly=0
+
+finish() {
+    if [ "$passed_wrongly" -gt 0 ]; then
+        echo "fail_once: $passed_wrongly checks passed a bad input"
+        exit 1
+    fi
+    echo "fail_once: every hand-off check failed on each bad input"
+    exit 0
+}
 
 # $1 label, then the command; the command must exit non-zero
 expect_failure() {
@@ -72,8 +92,13 @@ show_misses() {
 # grade's folder, for one of them to be replaced
 views_but() {
     local folder=$work/$1
-    mkdir -p "$folder/$grade" "$folder/$other"
-    for file in "$views"/* "$views/$grade"/* "$views/$other"/*; do
+    local sources=("$views"/* "$views/$grade"/*)
+    mkdir -p "$folder/$grade"
+    if [ -n "$other" ]; then
+        mkdir -p "$folder/$other"
+        sources+=("$views/$other"/*)
+    fi
+    for file in "${sources[@]}"; do
         if [ -f "$file" ]; then
             ln -sf "$file" "$folder/${file#"$views"/}"
         fi
@@ -87,7 +112,7 @@ views_but() {
 # A pin moved by one track, M5 no longer blocked, a supply pin under an M9
 # obstruction, an obstruction 0.5 um beside a supply pin, and one M9
 # obstruction rectangle left out
-python3 - "$views/lychee_orx.lef" "$work" <<'PYTHON'
+python3 - "$views/$name.lef" "$work" <<'PYTHON'
 import re
 import sys
 
@@ -115,7 +140,7 @@ with open(f"{work}/open_m9.lef", "w") as text:
 PYTHON
 
 # The GDS without its fillers
-python3 - "$views/lychee_orx.gds" "$work/unfilled.gds" <<'PYTHON'
+python3 - "$views/$name.gds" "$work/unfilled.gds" <<'PYTHON'
 import sys
 
 import klayout.db as db
@@ -131,13 +156,13 @@ PYTHON
 
 # A cell of another library in the netlist
 netlist_views=$(views_but netlist)
-rm "$netlist_views/lychee_orx.v"
-sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_OTHER_KIT /' "$views/lychee_orx.v" > "$netlist_views/lychee_orx.v"
+rm "$netlist_views/$name.v"
+sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_OTHER_KIT /' "$views/$name.v" > "$netlist_views/$name.v"
 
 # A net without parasitics
 spef_views=$(views_but spef)
-rm "$spef_views/lychee_orx_ss.spef"
-python3 - "$views/lychee_orx_ss.spef" "$spef_views/lychee_orx_ss.spef" <<'PYTHON'
+rm "$spef_views/${name}_ss.spef"
+python3 - "$views/${name}_ss.spef" "$spef_views/${name}_ss.spef" <<'PYTHON'
 import re
 import sys
 
@@ -150,7 +175,7 @@ PYTHON
 
 # A path into the install, in the shift file, which the timer reads without
 # a warning
-shift_sdc=$grade/lychee_orx_${grade}_shift_ss.sdc
+shift_sdc=$grade/${name}_${grade}_shift_ss.sdc
 install_views=$(views_but install)
 rm "$install_views/$shift_sdc"
 sed '5a source /opt/signoff/sdc.tcl' "$views/$shift_sdc" > "$install_views/$shift_sdc"
@@ -178,7 +203,7 @@ PYTHON
 sed '1s/^[0-9a-f]\{8\}/00000000/' "$inputs" > "$work/other_layout.sha256"
 
 # A view whose setup time at coef_ready is 50 ps short
-wide_lib=$grade/lychee_orx_${grade}_wide_ss.lib
+wide_lib=$grade/${name}_${grade}_wide_ss.lib
 model_views=$(views_but model)
 rm "$model_views/$wide_lib"
 python3 - "$views/$wide_lib" "$model_views/$wide_lib" <<'PYTHON'
@@ -202,11 +227,13 @@ PYTHON
 
 # Each grade's wide view at SS in the other grade's place, under the name of
 # the grade it replaces
-mixed_views=$(views_but mixed)
-for suffix in sdc lib; do
-    rm "$mixed_views/$grade/lychee_orx_${grade}_wide_ss.$suffix"
-    cp "$views/$other/lychee_orx_${other}_wide_ss.$suffix" "$mixed_views/$grade/lychee_orx_${grade}_wide_ss.$suffix"
-done
+if [ -n "$other" ]; then
+    mixed_views=$(views_but mixed)
+    for suffix in sdc lib; do
+        rm "$mixed_views/$grade/${name}_${grade}_wide_ss.$suffix"
+        cp "$views/$other/${name}_${other}_wide_ss.$suffix" "$mixed_views/$grade/${name}_${grade}_wide_ss.$suffix"
+    done
+fi
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -218,16 +245,18 @@ expect_failure abstract_covered_pin  python3 "$tests/abstract_check.py" "$work/c
 expect_failure abstract_near_pin     python3 "$tests/abstract_check.py" "$work/near_pin.lef" "$def" "$tech"
 expect_failure abstract_open_m9      python3 "$tests/abstract_check.py" "$work/open_m9.lef" "$def" "$tech"
 expect_failure abstract_missing      python3 "$tests/abstract_check.py" "$work/none.lef" "$def" "$tech"
-expect_failure abstract_missing_tech python3 "$tests/abstract_check.py" "$views/lychee_orx.lef" "$def" \
+expect_failure abstract_missing_tech python3 "$tests/abstract_check.py" "$views/$name.lef" "$def" \
     "$work/none_tech.lef"
 expect_failure gds_unfilled          python3 "$tests/gds_check.py" "$work/unfilled.gds" "$def"
 expect_failure gds_missing           python3 "$tests/gds_check.py" "$work/none.gds" "$def"
-expect_failure netlist_other_cell    python3 "$tests/netlist_check.py" "$netlist_views/lychee_orx.v" "$def" \
-    "$netlist_views/lychee_orx_ss.spef"
-expect_failure spef_missing_net      python3 "$tests/netlist_check.py" "$spef_views/lychee_orx.v" "$def" \
-    "$spef_views/lychee_orx_ss.spef"
-expect_failure lef_release_moved_pin python3 "$tests/release_lef_check.py" "$work/moved_pin.lef" "$tests/release_lef.sha256"
-expect_failure lef_release_missing   python3 "$tests/release_lef_check.py" "$views/lychee_orx.lef" "$work/none.sha256"
+expect_failure netlist_other_cell    python3 "$tests/netlist_check.py" "$netlist_views/$name.v" "$def" \
+    "$netlist_views/${name}_ss.spef"
+expect_failure spef_missing_net      python3 "$tests/netlist_check.py" "$spef_views/$name.v" "$def" \
+    "$spef_views/${name}_ss.spef"
+if [ -n "${RELEASE_LEF_SHA256:-}" ]; then
+    expect_failure lef_release_moved_pin python3 "$tests/release_lef_check.py" "$work/moved_pin.lef" "$RELEASE_LEF_SHA256"
+    expect_failure lef_release_missing   python3 "$tests/release_lef_check.py" "$views/$name.lef" "$work/none.sha256"
+fi
 expect_failure sdc_install_path      python3 "$tests/sdc_check.py" "$install_views" "$grade" "$report" "$inputs" "$def" \
     shift_ss
 expect_failure sdc_early_budget      python3 "$tests/sdc_check.py" "$budget_views" "$grade" "$report" "$inputs" "$def" \
@@ -237,6 +266,9 @@ expect_failure sdc_other_layout      python3 "$tests/sdc_check.py" "$views" "$gr
 expect_failure model_short_setup     python3 "$tests/model_check.py" "$model_views" "$grade" wide_ss
 
 # One grade's views against the other grade's sign-off and in its place
+if [ -z "$other" ]; then
+    finish
+fi
 expect_failure "sdc_${other}_against_${grade}_signoff" python3 "$tests/sdc_check.py" "$views" "$other" "$report" \
     "$inputs" "$def"
 show_misses "sdc_${other}_against_${grade}_signoff"
@@ -249,8 +281,4 @@ show_misses "sdc_${other}_file_as_${grade}"
 expect_failure "model_${other}_view_as_${grade}" python3 "$tests/model_check.py" "$mixed_views" "$grade" wide_ss
 show_misses "model_${other}_view_as_${grade}"
 
-if [ "$passed_wrongly" -gt 0 ]; then
-    echo "fail_once: $passed_wrongly checks passed a bad input"
-    exit 1
-fi
-echo "fail_once: every hand-off check failed on each bad input"
+finish

@@ -3,6 +3,7 @@
 # model_check.py : Liberty timing views against flat timing
 # ============================================================================
 """Usage: model_check.py HANDOFF_DIR GRADE [MODE_CORNER...]
+Environment: HANDOFF_NAME, the views' file name.
 
 For each view of the grade (wide and narrow mode, SS and FF), whose library
 must carry the view's own name, times every data port of the block twice
@@ -142,9 +143,12 @@ def main():
     chosen = [(mode, corner) for mode, corner in VIEWS if f"{mode}_{corner}" in sys.argv[3:] or len(sys.argv) == 3]
     if not chosen:
         raise InputError(f"no view among {sys.argv[3:]}")
+    view_name = os.environ.get("HANDOFF_NAME", "")
+    if not view_name:
+        raise InputError("no HANDOFF_NAME in the environment")
     work = os.path.join(views, "checks", f"model_{grade}")
     os.makedirs(work, exist_ok=True)
-    netlist_file = os.path.join(views, "lychee_orx.v")
+    netlist_file = os.path.join(views, f"{view_name}.v")
     ports = block_ports(read(netlist_file))
     with open(os.path.join(work, "orx_chip.v"), "w") as target:
         target.write(wrapper(ports))
@@ -153,10 +157,10 @@ def main():
     workers = max(1, min(3, int(os.environ.get("THREADS", "1"))))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         for mode, corner in chosen:
-            view = f"lychee_orx_{grade}_{mode}_{corner}"
+            view = f"{view_name}_{grade}_{mode}_{corner}"
             sdc = read(os.path.join(grade_dir, f"{view}.sdc"))
             model = os.path.join(grade_dir, f"{view}.lib")
-            spef = os.path.join(views, f"lychee_orx_{corner}.spef")
+            spef = os.path.join(views, f"{view_name}_{corner}.spef")
             for path in (model, spef):
                 if not os.path.isfile(path):
                     raise InputError(f"no file {path}")
@@ -189,7 +193,7 @@ def main():
         summary = []
         left_out = {}
         for mode, corner in chosen:
-            view = f"lychee_orx_{grade}_{mode}_{corner}"
+            view = f"{view_name}_{grade}_{mode}_{corner}"
             flat, model = jobs[(mode, corner, "flat")].result(), jobs[(mode, corner, "model")].result()
             judge(not model.alarms, f"{view}: the top read the view without a warning"
                   + (f", but gave {len(model.alarms)}: {model.alarms[:3]}" if model.alarms else ""))

@@ -1,7 +1,8 @@
 # ============================================================================
 # sdc_timing.tcl : worst slack of the netlist under a hand-off SDC
 # ============================================================================
-# Settings: CORNER, NETLIST, SDC, SPEF.
+# Settings: CORNER, NETLIST, SDC, SPEF, and REFERENCE_PINS, register clock
+# pins whose clock arrivals are printed.
 
 source $env(HANDOFF_TESTS)/kit.tcl
 
@@ -21,5 +22,18 @@ read_spef $env(SPEF)
 
 puts "figure setup [worst_slack -max]"
 puts "figure hold [worst_slack -min]"
+
+# Clock arrivals at the reference registers
+if {[info exists env(REFERENCE_PINS)]} {
+    foreach name $env(REFERENCE_PINS) {
+        set reference [get_pins -quiet $name]
+        if {[llength $reference] == 1} {
+            puts "figure reference_arrival $name [get_property $reference arrival_min_rise]\
+                  [get_property $reference arrival_max_rise]"
+        } else {
+            puts "figure reference_arrival $name none"
+        }
+    }
+}
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
