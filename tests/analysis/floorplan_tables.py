@@ -128,8 +128,8 @@ def keep_outs(design, lefs):
 
 def bump_points(config_path, design):
     sources = None
-    for table in signoff_tables(config_path):
-        sources = sources or table.get("power", {}).get("sources")
+    for config in signoff_tables(config_path):
+        sources = sources or config.get("power", {}).get("sources")
     if not sources:
         raise InputError(f"{config_path} and its includes have no [power] sources")
     x0, y0, x1, y1 = design.die
