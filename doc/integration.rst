@@ -37,7 +37,8 @@ The SDC and Liberty views are written for each grade into
 ``build/handoff/1g/lychee_orx_1g_wide_ss.lib``. A chip timed at one grade
 must read that grade's SDC and Liberty views alone. Run handoff-05 built
 and checked release 1.4's views of both grades, with a LEF equal to
-release 1.3's. The views are given in the following table with their use
+release 1.3's. The four-lane derivative's views carry its own name
+and stand in ``build/l4/handoff`` (section 10.1). The views are given in the following table with their use
 at the chip.
 
 ======== ========================================= ===================================
@@ -99,8 +100,13 @@ grade                                    or reference pin, the grade's core_clk
                                          period, read with no warning, the worst
                                          setup and hold of each mode and corner
                                          within 0.5 ps of sign-off's at the same
-                                         grade, and sign-off's slack check
-                                         passed at that grade
+                                         grade, sign-off's slack check passed
+                                         at that grade, each clock arrival named
+                                         beside the port budgets within 0.5 ps
+                                         of the timer's at that register, and
+                                         in shift mode the receiver inputs'
+                                         hold within 0.5 ps of the variant's
+                                         setting (0 ps for release 1.4)
 Liberty,      ``model_check.py``         library named as its file, and worst
 each grade                               setup and hold slack of every data port
                                          through the view at most 1 ps above and
@@ -853,20 +859,317 @@ the grid.
 10. Four-lane derivative
 ========================
 
-The four-lane derivative, level ``lychee_orx_l4`` (specification 16), has
-the ports, pin order, edges, clocks, modes and register map of release 1.4
-on a die of its own, 234.144 x 155.520 um. Its views come from its own
-layout and sign-off, which follow its trial, so this edition gives only
-what the chip must plan for now.
+The four-lane derivative, level ``lychee_orx_l4`` (specification 16), is
+the same block built with four Gram lanes on a die of its own. It is
+signed off at the standard grade alone (``core_clk`` at 1.111 ns), under
+its own configuration ``lychee_orx_l4``. Its ports, pin order and edges,
+clocks, modes, register map and software sequences are those of release
+1.4, and sections 2 to 9 hold for it except where this section says
+otherwise. The cell in every view is ``lychee_orx``, as in release 1.4,
+since a chip takes one of the two.
+
+10.1 Hand-off views
+-------------------
+
+``make l4_handoff`` writes the derivative's views from its own routed
+database into ``build/l4/handoff`` and checks each of them against the
+derivative's own layout and sign-off, as ``make handoff`` does for release
+1.4. Every file name carries the variant's name, as the following table
+gives.
+
+======== ===================================================== ============================
+view     file                                                  modes and corners
+======== ===================================================== ============================
+GDS      ``lychee_orx_l4.gds``
+LEF      ``lychee_orx_l4.lef``
+netlist  ``lychee_orx_l4.v``
+SPEF     ``lychee_orx_l4_ss.spef``, ``lychee_orx_l4_ff.spef``  SS, FF
+Liberty  ``900m/lychee_orx_l4_900m_<mode>_<corner>.lib``       wide, narrow; SS, FF
+SDC      ``900m/lychee_orx_l4_900m_<mode>_<corner>.sdc``       wide, narrow, shift; SS, FF
+======== ===================================================== ============================
+
+Each library is named as its file, and each view is made and used as
+section 1 describes. The checks are those of section 1.1, with one
+change. The abstract is held to the derivative's own DEF and to the die
+of section 10.2, not to release 1.3's LEF, which binds the two-lane block
+alone. The SDC check holds the receiver inputs' hold in shift mode to the
+derivative's setting of 50 ps (section 10.5). ``make l4_handoff_fail_once``
+runs every check on spoilt copies of the derivative's views and on release
+1.4's views in their place, among them release 1.4's shift-mode SDC, and
+each must fail.
+
+Run handoff-06 built and checked the derivative's views on a routed
+layout of its flow (final DEF ``d096243d``) against a slack-only sign-off
+run of ``lychee_orx_l4`` on the same DEF and constraints. The flow's later
+layout (final DEF ``53acb926``) has the same die, pins, macro places and
+grid, as the run compared, so sections 10.2 to 10.4 hold for it. The slack
+and cell figures below are those of the earlier layout. Every check
+passed, with the results of the following table.
+
+============= ======== ==========================================================
+check         result   figures
+============= ======== ==========================================================
+LEF           pass     234.144 x 155.520 um, the die of the pinned core, 197
+                       pins (106 west and 39 east on M4, 50 north on M5, 2
+                       supply pins on M9) with the DEF's shapes, M1 to M7
+                       blocked over the core, M8 over the die, M9 over the die
+                       but for the 72 supply pin shapes and 1.0 um around them
+GDS           pass     top cell ``lychee_orx`` alone, 577,127 instances as in
+                       the DEF, 495,054 fillers, extent within the die
+netlist, SPEF pass     77,367 instances, as the DEF without fill and taps,
+                       13,651 scan flops on 12 chains, no net without
+                       parasitics at SS or FF
+SDC           pass     six files stand alone, read without a warning, give
+                       sign-off's worst slack within 0.5 ps, name the clock
+                       arrivals that the timer reads at their reference
+                       registers, and hold the receiver inputs 50.00 ps in
+                       shift mode at SS and FF
+Liberty       pass     351 port paths in each of the four views, view minus
+                       flat slack from -4.24 to +0.67 ps
+============= ======== ==========================================================
+
+The worst slack of the SDC files is given in the following table, in ps.
+It equals sign-off's to 0.01 ps.
+
+====== ====== ========= ======
+mode   corner setup     hold
+====== ====== ========= ======
+wide   SS     +16.10    +26.67
+wide   FF     +333.33   +8.12
+narrow SS     +16.10    +26.67
+narrow FF     +333.33   +8.12
+shift  SS     +1016.56  +18.53
+shift  FF     +936.84   +8.12
+====== ====== ========= ======
+
+In the same run every check failed on release 1.4's views under the
+derivative's names: the abstract on its die and pins, the GDS and the
+netlist on their cell counts, the SDC check on sign-off's slack and on a
+receiver input hold of 0.00 ps, and the model check on the libraries'
+names. Release 1.4's wide and shift files at SS among the derivative's own
+views failed as well. The wide file gives the derivative's worst slack
+(+16.10 and +26.67 ps), and fails on the clock arrivals that it names
+(210.67 ps at its ``core_clk`` reference register, which the derivative's
+netlist reaches at 224.29 ps). The shift file fails on its hold. The
+derivative's own shift-mode files, written with release 1.4's budget of
+0 ps, fail on the hold as well.
+
+10.2 Die and core
+-----------------
+
+The derivative's outline was derived from its trial synthesis and then
+pinned in its settings (specification 16.4, run l4-trial-01). It is given
+in the following table beside release 1.4's.
+
+============== ==================== ====================
+item           release 1.4          derivative
+============== ==================== ====================
+die            223.560 x 149.040 um 234.144 x 155.520 um
+die area       33,319.4 um2         36,414.1 um2
+die aspect     1.5000               1.5056
+core           219.240 x 144.720 um 229.824 x 151.200 um
+core inset     2.16 um each side    2.16 um each side
+============== ==================== ====================
+
+The chip must place the derivative on the 0.048 um grid of section 2.
+No trial chip was built with the derivative's abstract.
+
+The six capture macros stand where release 1.4 has them. The sums pair
+keeps its orientation and stays flush with the north and east core edges,
+so it moves with them, as the following table gives in um (final DEF of
+run handoff-06).
+
+=================== =============== ====== ======= ======= ======= =======
+instance            master          orient x0      y0      x1      y1
+=================== =============== ====== ======= ======= ======= =======
+u_sums0.u_macro     fakeram_256x128 MY     187.488 69.360  204.208 153.360
+u_sums1.u_macro     fakeram_256x128 R0     215.244 69.360  231.964 153.360
+=================== =============== ====== ======= ======= ======= =======
+
+Release 1.4 places the pair at x = 176.904 and 204.660 um and y = 62.880 um
+(section 9). The soft blockage at the mouth of the sums channel moves with
+it, to (204.208, 64.360) to (215.244, 74.360) um.
+
+10.3 Pins
+---------
+
+The derivative has release 1.4's 197 pins, with the same names,
+directions, edges, order and layers. Only the positions differ, because
+the pins are spread over the longer edges. The positions of each group are
+given in the following table, in um along the edge (y on the west and east
+edges, x on the north edge), from the final DEF of each layout in run
+handoff-06.
+
+===== ================= ====== ================ ================
+edge  port              dir    release 1.4      derivative
+===== ================= ====== ================ ================
+west  rx_cap_req        output 145.88           152.36
+west  rx_band_sel       output 144.54           150.92
+west  rx_gain_step[5:0] output 143.15 to 136.38 149.53 to 142.43
+west  rx_valid          input  134.99           140.99
+west  rx_band           input  133.64           139.55
+west  rx_data[95:0]     input  132.30 to 3.18   138.16 to 3.18
+north obs_w_clk         input  3.18             3.18
+north obs_n_clk         input  6.92             7.12
+north ring_clk          input  10.72            11.05
+north ring_in_frame     input  14.46            15.04
+north ring_in[7:0]      input  44.60 to 18.25   46.67 to 18.97
+north ring_out_frame    output 48.40            50.60
+north ring_out[7:0]     output 78.54 to 52.14   82.24 to 54.54
+north rst_n             input  82.33            86.17
+north test_mode         input  86.08            90.16
+north scan_en           input  89.87            94.09
+north core_clk          input  111.80           117.08
+north scan_clk          input  113.77           119.05
+north scan_in[11:0]     input  129.28 to 117.80 134.56 to 123.08
+north scan_out[11:0]    output 141.80 to 130.28 147.08 to 135.61
+east  coef_ready        input  60.88            67.36
+east  coef_valid        output 59.34            65.68
+east  coef_band         output 57.85            64.00
+east  coef_index[3:0]   output 56.32 to 51.76   62.32 to 57.23
+east  coef_data[31:0]   output 50.27 to 3.18    55.55 to 3.18
+===== ================= ====== ================ ================
+
+The supply pins are the M9 straps, as in section 8, with 72 shapes (36 of
+``VDD`` and 36 of ``VSS``) against release 1.4's 69. The abstract leaves
+each free of obstruction with 1.0 um of clearance, and M1 to M8 are
+blocked as in release 1.4 (abstract check of run handoff-06).
+
+10.4 Bump points
+----------------
+
+The chip's bump grid of section 8 (16 um bumps on a 50 um pitch from
+(25, 25) um of the die, ``VDD`` and ``VSS`` alternating) covers the
+derivative's die with 15 bumps. Each feeds the M9 straps of its net that
+run under it, 20 points on ``VDD`` and 19 on ``VSS``. The power grid stage
+wrote them for this die, and ``signoff/lychee_orx_l4.layout.toml`` holds
+them for sign-off (``make l4_power_sources`` compares the two). They are
+given in the following table, in um.
+
+=== ====== ====== ===== ======================
+net bump x bump y layer straps fed, x (um)
+=== ====== ====== ===== ======================
+VDD 25     25     M9    19.16, 25.56, 31.96
+VSS 75     25     M9    67.16, 73.56, 79.96
+VDD 125    25     M9    121.56, 127.96
+VSS 175    25     M9    169.56, 175.96, 182.36
+VDD 225    25     M9    217.56, 223.96, 230.36
+VSS 25     75     M9    22.36, 28.76
+VDD 75     75     M9    70.36, 76.76
+VSS 125    75     M9    118.36, 124.76, 131.16
+VDD 175    75     M9    172.76, 179.16
+VSS 225    75     M9    220.76, 227.16
+VDD 25     125    M9    19.16, 25.56, 31.96
+VSS 75     125    M9    67.16, 73.56, 79.96
+VDD 125    125    M9    121.56, 127.96
+VSS 175    125    M9    169.56, 175.96, 182.36
+VDD 225    125    M9    217.56, 223.96, 230.36
+=== ====== ====== ===== ======================
+
+The bumps of x = 225 um are new against release 1.4, whose die ends at
+223.56 um. The static IR drop of the derivative's grid comes from its
+sign-off run, which has not yet been made.
+
+10.5 Receiver input hold in shift mode
+--------------------------------------
 
 In shift mode the derivative asks the chip for a hold on the receiver
-inputs. The deframers drive ``rx_data``, ``rx_valid`` and ``rx_band`` from
-their own scan flops on the chip's ``scan_clk``, and each bit must stay
-stable at the block's pins for at least 50 ps after the block's mean
-``scan_clk`` arrival at its registers. Every other input keeps release
-1.4's budgets. The derivative's shift-mode constraints hold this figure
-(``ORX_SHIFT_RX_HOLD``), so the chip's shift-mode timing must close these
-paths with it. Release 1.4 asks no such hold.
+inputs ``rx_data``, ``rx_valid`` and ``rx_band``. Each bit must stay stable
+at the block's pin for at least 50 ps after the block's mean ``scan_clk``
+arrival at its registers. Release 1.4 asks no hold there, and every other
+input of the derivative keeps release 1.4's shift-mode budgets. The
+budgets of the receiver inputs in shift mode are given in the following
+table, counted from the mean ``scan_clk`` arrival.
 
-The derivative's grid is fed at 20 VDD and 19 VSS points of the chip's
-50 um bump grid, given in ``signoff/lychee_orx_l4.layout.toml``.
+============================ =========== ==========
+budget                       release 1.4 derivative
+============================ =========== ==========
+input delay, ``-max``        4000 ps     4000 ps
+input delay, ``-min`` (hold) 0 ps        50 ps
+============================ =========== ==========
+
+The deframers drive these inputs from their own scan flops on the chip's
+``scan_clk``, so the chip can hold them past the block's clock. Without
+the hold, the paths from the pins to the
+port registers (about 9 ps) are too short for the port registers' hold,
+and release 1.4 meets it with two hold buffers on each receiver input (196
+in all, run hold-margin-01), which serve shift mode alone. The 50 ps
+cover the port registers' 30 ps of allowed lateness against the mean
+arrival, the 8 ps hold uncertainty, the 8 ps hold margin of the layout
+flow and the registers' own hold, less the 9 ps path (specification 16.8).
+The derivative's layout has no such buffers (run handoff-06). Its own
+shift-mode files, written with release 1.4's budget of 0 ps, read
+-16.48 ps of worst hold at SS and -8.59 ps at FF, so a chip that timed it
+with release 1.4's shift-mode SDC or notes would miss hold on these inputs
+at both corners.
+
+The derivative's shift-mode constraints state the hold
+(``ORX_SHIFT_RX_HOLD``), and sign-off's shift mode of ``lychee_orx_l4``
+reads the same figure. In the hand-off SDC each receiver input's ``-min``
+input delay is the hold plus the early ``scan_clk`` arrival at the
+reference register that the file names beside it, as section 1.3
+describes. The figures of run handoff-06 are given in the following table,
+in ps.
+
+====== ============================= ======= ========= =====
+corner reference register            early   ``-min``  hold
+                                     arrival delay
+====== ============================= ======= ========= =====
+SS     ``u_solver.scaled_i[2]``      253.28  303.28    50.00
+FF     ``u_basis.error_line[7][19]`` 157.49  207.49    50.00
+====== ============================= ======= ========= =====
+
+The hold column is the SDC check's reading: the ``-min`` delay less the
+early arrival at the reference register as OpenSTA times it on the
+hand-off netlist and SPEF. With the hold, sign-off of the same layout read
++18.54 ps of worst hold in shift mode at SS and +8.12 ps at FF (run
+handoff-06).
+
+10.6 Pace
+---------
+
+A capture folds into one band's sums in 19,490 core cycles at four lanes,
+against 38,942 at two (run l4-function-01). ``fold_lane_cycles`` is
+therefore 77,960, within the goal of 81,900. At 900 MHz a fold takes
+21.7 us, against 43.3 us for release 1.4 at the same grade. The other
+band's capture, the alignment and the solve fit inside the fold, as in
+release 1.4 (specification 16.2). The ports' handshakes and latencies are
+unchanged.
+
+10.7 Power
+----------
+
+The derivative's goal is ``core_power_mw`` of at most 24.70 mW on the
+four-lane workload at 900 MHz, against release 1.4's goal of 20.87 mW at
+the same grade. It is the planned figure of 24.694 mW (run l4-trial-01,
+specification 16.7), rounded up. Sign-off of the routed layout reads
+24.302 mW, with ``power_mw`` at 52.302 mW, which holds the requirements'
+3 mW for each 256x64 macro and 5 mW for each 256x128 macro (run
+l4-route-01). The static IR drop at those figures is 1.41% on VDD and
+1.43% on VSS, fed at the bump points of section 10.4. Every figure rests
+on the macros' typical-only views and is an estimate.
+
+10.8 Differences from release 1.4
+---------------------------------
+
+What the chip must change when it takes the derivative in place of
+release 1.4 is given in the following table.
+
+======================== ============================== ==============================
+item                     release 1.4                    derivative
+======================== ============================== ==============================
+views                    ``lychee_orx.*``, grades       ``lychee_orx_l4.*``, grade
+                         ``900m`` and ``1g``            ``900m`` alone
+cell name                ``lychee_orx``                 ``lychee_orx``
+die                      223.560 x 149.040 um           234.144 x 155.520 um
+pins                     197                            197, the same order on longer
+                                                        edges (section 10.3)
+sums macros              x from 176.904 um              x from 187.488 um
+bump points              12 bumps, 14 VDD and 17 VSS    15 bumps, 20 VDD and 19 VSS
+                         points                         points (section 10.4)
+receiver inputs, shift   no hold                        50 ps hold (section 10.5)
+fold of a capture        38,942 cycles                  19,490 cycles
+power goal               20.87 mW                       24.70 mW
+scan chains              12, by location in each domain 12, one clock branch after
+                                                        another
+======================== ============================== ==============================

@@ -34,6 +34,7 @@ grade-01    8b73ee2    GDS, full sign-off (12)   +29.0   0     +6.1   0        0
 release-06  f044b01    both, full sign-off (13)  +29.0   0     +6.1   0        0     67,724
 l4-trial-01 ef15a88    global route, 4 ln (14)   +22.0f  0     +10.1f 0        --    77,167
 l4-route-01 f89918a    GDS, full sign-off (15)   +16.1   0     +8.1   0        0     77,359
+release-07  c6aab84    GDS, full sign-off (16)   +16.1   0     +8.1   0        0     77,359
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -74,6 +75,9 @@ stage. No detailed route and no sign-off timing.
 sign-off, every check passed but the record, which had no row of the
 derivative yet; a second whole sign-off with ``--record`` wrote it. Hold is
 the worst over the three modes at FF.
+(16) ``make l4_signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
+the derivative's layout, SIGNOFF PASS, and release 1.4's layout rebuilt
+byte-equal. Figures as in (15).
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
@@ -125,4 +129,5 @@ macro-words-01   --         workload of both variants with macros on random star
 l4-trial-01      --         four-lane synthesis, derived die, placement, trees, global route, power plan, release 1.4 rebuilt
 rate-switch-02   --         capture-domain simulation on the current receiver model, release 1.4 at both grades and the derivative
 survivors-01     --         survivor proofs at both lane counts, mutant 111's launch rule, mutant 109 with running receiver clocks
+handoff-06       release-07 hand-off views of both variants, the derivative's checked against its own sign-off and on release 1.4's views
 ================ ========== ===================================================
