@@ -78,7 +78,7 @@ routing violations                 0                                        0
 coverage, lines and branches       99.61%, 98.85%                           99.61%, 98.85%
 mutants, all and control           29 of 30, 14 of 20                       27 of 30, 15 of 20
 fold_lane_cycles                   77,960                                   77,884
-CI, make test                      1,611 s on a loaded machine (section 4)  1,038 s
+CI, make test                      1,082 s; 1,611 s loaded (section 4)      1,038 s
 ================================== ======================================== ====================================
 
 3. Release 1.4 rebuilt
@@ -113,6 +113,7 @@ sign-off's extractor writes.
   survivor whenever sign-off's own proof of it does not end in time.
 * CI on commit 6e9188e took 1,611 s for ``make test`` while this run, the
   two-lane rebuild and the hand-off views shared the machine, over the aim
-  of 20 minutes; README.md gives the time of a run alone.
+  of 20 minutes. A second run on the same commit, with only the hand-off
+  checks beside it, passed in 1,082 s.
 * The derivative's hand-off views and their checks were made from the work
   tree's layout, equal to this run's (run handoff-06), not in this clone.

@@ -11,9 +11,8 @@ lane count is 2.
 
 The four-lane derivative, `lychee_orx_l4`, is the same block with
 `LANES = 4` on an outline of its own, for the chip that adapts twice as
-fast. It has been synthesised, placed, given its clock trees and globally
-routed in its trial, and its power goal is set. It has no routed layout
-yet and is not signed off. Release 1.4 remains the signed-off release.
+fast. Release 1.5 signs it off at 900 MHz (commit c6aab84, run release-07). Release 1.4
+remains the signed-off two-lane block at both grades, and stays buildable.
 
 Release 1.4 signs off one layout at two speed grades of the core clock:
 the standard grade at 900 MHz (`lychee_orx`, the requirements as they
@@ -96,105 +95,146 @@ sign-off folder). Every figure is an estimate.
 | allowance for the routing stages' repair | -- | -- | 0.212 | -- |
 | total | 19.265 | 19.281 | 21.400 | 21.186 |
 
-## Four-lane derivative: the trial
+## Four-lane derivative, release 1.5
 
 The derivative is built by `make l4_TARGET` in build/l4 from
 `design_l4.json`, which defines `ORX_LANES` as 4, with the settings of
-flow/variants/lychee_orx_l4.mk (specification 16). The table gives its
-targets against the trial's figures. Layout figures come from run
-l4-trial-01 (runs/l4-trial-01.rst) on commit ef15a88, and function figures
-from run l4-function-01. The routed and signed-off figures wait for its
-routed layout.
+flow/variants/lychee_orx_l4.mk (specification 16). Its layout is the
+trial's netlist and die taken through routing with two settings of its own:
+the hold repair and the final stage time on sign-off's extraction, read
+ahead of the constraints, and SLVT cells go back to LVT ahead of the hold
+repair wherever setup at SS keeps 15 ps (specification 16.10). The table
+gives each target against the derivative's figures, with release 1.4's at
+900 MHz beside them. The derivative's figures come from run l4-route-01
+(runs/l4-route-01.rst) on commit f89918a, whose layout, netlists and
+sign-off figures the release run (run release-07, commit c6aab84) rebuilt
+equal, and from the runs that the last column names.
 
-| target | limit | derivative, trial | source |
-|---|---|---|---|
-| lane count | `FIGURE lanes` 4 | 4 | sign-off bench, run l4-function-01 |
-| throughput | fold_cycles x LANES at most 81,900 | 19,490 x 4 = 77,960 | sign-off bench, workload |
-| lock, design, bench, coverage, mutants | sign-off's bars | pass: 99.61% of lines, 98.85% of branches, 29 of 30 mutants and 15 of 20 in control logic | sign-off, run l4-function-01 |
-| synthesised cells | about 50,000 placed (estimate, made for four lanes) | 72,903 synthesised, 77,167 at the tree stage, about 79,000 planned placed (1.58 times the estimate) | run l4-trial-01 |
-| outline | 3:2 die (1.49 to 1.51) at 54% | 234.144 x 155.520 um (1.5056), 36,414 um2, derived and pinned; 53.50% | floorplan stage, tests/measures |
-| area budget | up to 55.0% | 12,089 um2 of cells, 520 um2 above the trial's 11,569 um2 | floorplan holder |
-| placed setup at SS, 900 MHz | within 5% of the period (-56 ps) | +43.1 ps placed, +33.4 ps after the tree, +22.0 ps at global route; no failing path | flow timing |
-| hold, tree stage | every mode, SS and FF | +23.4 ps at SS, +10.1 ps at FF, +9.4 ps in shift at FF | flow timing |
-| global route | no overflow | 0 tracks | flow |
-| SLVT share | at most 35% of cells | 10.62% placed, 10.18% after the tree | tests/measures |
-| clock trees (estimate, tree stage) | 350 ps insertion, 80 ps skew | core 299.5 ps and 15.1 ps at SS; 329.6 ps from scan_clk | tests/measures |
-| scan | 12 chains within 5% | 12 chains of 1,137 to 1,138 flops (0.09%) | tests/measures |
-| power, counted once (estimate) | no target; planned goal 24.70 mW | planned 24.694 mW; the flow's placed estimate 23.03 mW | make power_plan_l4 |
-| early check | constraints, exceptions, SDC, taps | pass (26, 3 and 33 items) | `make l4_early` on the stitched design |
+| target | limit | derivative, `lychee_orx_l4` | release 1.4, `lychee_orx` | source |
+|---|---|---|---|---|
+| lane count, throughput | `FIGURE lanes` 4; fold_cycles x LANES at most 81,900 | 4; 19,490 x 4 = 77,960 | 2; 38,942 x 2 = 77,884 | sign-off bench, workload |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +16.1 ps in wide and narrow, +1,008 ps in shift | +136.7 ps, +1,001 ps | sign-off slack |
+| hold | SS and FF, every mode, 8 ps uncertainty; 6 ps kept for the chip (specification 16.8) | +8.1 ps at FF in every mode; +26.7 ps at SS, +21.7 ps in shift at SS | +6.1 ps at FF; +4.8 ps in shift at SS | sign-off slack |
+| hold difference, sign-off less the flow | within 2 ps near the margin (specification 9.4) | -0.20 to +0.00 ps in every class, mode and corner | -4.62 to -1.35 ps (run hold-margin-01) | `make l4_hold_difference` |
+| placed cells | about 50,000 (estimate) | 77,359 (1.55 times, LANES = 4), of them 1,672 hold buffers | 67,724, of them 2,288 hold buffers | tests/measures |
+| SLVT share | at most 35% of cells | 3.36% (10.15% before the Vt recovery) | 5.17% | tests/measures |
+| outline, starting utilisation | 3:2 at 54%; die 36,232 to 36,596 um2 | 234.144 x 155.520 um (1.5056), 36,414 um2; 53.50% | 223.56 x 149.04 um (1.50); 53.53% | sign-off goals |
+| layers | signals M1 to M7, power M8 and M9 | as stated | as stated | sign-off routing |
+| routing | no violation | 0 router violations, 0 antenna faults; read buses at 0.99 to 1.01 of their half-perimeter | 0 | detailed route, `make l4_bus_detour` |
+| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.43%, at 52.30 mW | VDD 1.68%, VSS 1.55% | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 279.1 ps, capture 207.7 ps (wide) and 206.1 ps (narrow) at SS; 302.8 and 259.6 ps from scan_clk | core 263.0 ps, capture 211.9 ps at SS; 285.8 and 236.2 ps from scan_clk | tests/measures |
+| clock skew per domain | at most 80 ps | core 19.0 ps at SS and 17.1 ps at FF, capture 16.0 ps, ring 8.0 ps; scan_clk over all three trees 57.6 ps at SS | core 18.1 ps at SS; scan_clk 58.5 ps | tests/measures |
+| receiver port, wide mode | inputs valid at 65% and held 0.25 ns, outputs required at 65% and held 0.10 ns | input hold +41.6 ps and output setup +260.5 ps at SS, output hold +73.9 ps at FF; latency to the port registers 135.3 ps at FF | not given by run release-06 | sign-off slack tables, tests/measures |
+| clock gate enables | setup and hold in every mode at SS and FF | all 22 timed; worst setup +629.2 ps, worst hold +82.3 ps (FF) | all 22; +603.4 ps, +77.0 ps | tests/measures |
+| synchronisers into core_clk | settling slack at SS; stages side by side | worst +921.4 ps; stages at most 2.05 um apart | +914.6 ps; 2.59 um | tests/measures |
+| scan | 12 chains within 5% | 12 chains of 1,137 to 1,138 flops (0.09%); all 12 flushed on the routed netlist | 12 chains of 1,019 to 1,020 flops; flushed | tests/measures, tests/scan_flush |
+| shortest capture clock pulse, samples | at least 1.0 ns; none lost or repeated | 1.0010 ns; 0 and 0 over 16 and 12 live switches during captures in each of ten runs | the same (run rate-switch-02) | capture-domain simulation, run rate-switch-02 |
+| DRC, LVS, gate-level simulation | no error beyond a stock block's | pass, pass, 24 of 24 | pass, pass, 24 of 24 | sign-off drc, lvs, gatesim |
+| power, counted once (estimate) | goal 24.70 mW, set before the routed layout | 24.302 mW; `power_mw` 52.302 mW | 19.281 mW | sign-off goals, power |
+
+The power by group is given in the following table, in mW: the planned
+figures of specification 16.7 and the routed layout's
+(`tests/analysis/power_groups.py` on the sign-off folder of run
+l4-route-01). Every figure is an estimate.
+
+| group | planned | routed |
+|---|---|---|
+| macros | 5.170 | 5.172 |
+| core registers | 9.740 | 9.714 |
+| core clock trees, with the gates | 3.145 | 3.138 |
+| core logic | 5.450 | 5.341 |
+| capture and ring | 0.944 | 0.937 |
+| allowance for the routing stages' repair | 0.244 | -- |
+| total | 24.694 | 24.302 |
 
 Closed for the derivative:
 
-- Its locked limits, copied unchanged, with `signoff/lychee_orx_l4.toml`,
-  `signoff/lychee_orx_l4.layout.toml` (its bump points and the receiver
-  inputs' hold in shift mode) and `design_l4.json`. The top's `LANES`
-  takes its default from `ORX_LANES`, and synthesis, the equivalence proof
-  and the own simulations take the define from the description.
-- Release 1.4's layout rebuilt from commit 33e093b with an empty build
-  folder is byte-equal to run release-06's: synthesised and routed
-  netlists, stitched and final DEF and SPEF (run l4-trial-01, section 7).
-  Release 1.4's sign-off stands.
-- The trial: the four-lane bench (`FIGURE lanes 4`, `fold_cycles` 19,490
-  against the plan's 19,486), coverage and mutants pass; cells by unit
-  against run synth-01; the die derived at 53.50% and pinned with the area
-  budget; floorplan, pins and grid computed from the die; placement,
-  trees and global route with no failing setup path and no overflow.
-- The power plan by group (specification 16.7) and its goal of 24.70 mW,
-  set in a commit of its own (3e1696a) before any routed layout.
-- The hold difference of release 1.4 by endpoint class (run
-  hold-margin-01): the router's extraction reads 11% more wire capacitance
-  than sign-off's, and the shift-mode budgets pick their reference
-  register before the parasitics. The derivative's routed stages are to
-  time on sign-off's extraction with the 8 ps margin (specification 16.8).
-- Hold buffers at their causes in the derivative: chains stitched one
-  clock branch after another, and a 50 ps hold of the receiver inputs in
-  shift mode asked of the chip (integration notes, section 10). The tree
-  stage's hold buffers fell from 1,892 to 1,486.
-- Release 1.4's open test items: mutant 29 is proved to change no output
-  (run mutants-05); an own test runs the workload of both variants with
-  macros that start and idle on random words (run macro-words-01); the
-  capture-domain seeds 6 and 32 pass at both grades and lane counts (run
-  l4-function-01).
-- Four-lane survivors with a test or proof of the project's own: mutant 97
-  (the Gram column search after an abort) is killed by `make gram_plan`,
-  and mutant 3 (a low product bit of the envelope powers) is proved equal
-  (`make mutant_power_proof`, run l4-function-01).
-- doc/design_review.rst, section 8, holds review items L-1 to L-7.
-- CI checks the derivative as it checks the released block, beside it:
-  lock, design, bench, coverage and mutants of `lychee_orx_l4`, its
-  synthesis and flow through scan stitching with the floorplan holder and
-  the area budget, its early check and its equivalence proof, with the own
-  simulations and the Gram entry test of both variants. .ci/run with an
-  empty HOME in a clean clone passed on commit f41858b, `make test` in
-  922 s, and again on commit 9870895, in 938 s (run l4-trial-01, section
-  8). Later commits change run records and documents alone.
+- Its locked limits, copied unchanged, with the die area of 36,232 to
+  36,596 um2 (commit f8144be), `signoff/lychee_orx_l4.toml`,
+  `signoff/lychee_orx_l4.layout.toml` and `design_l4.json`.
+- The routed layout (run l4-route-01): the trial's netlist and die, no
+  global-route overflow, a detailed route with no violation, setup and
+  hold met in every mode at SS and FF on sign-off's extraction, with hold
+  at least 8.1 ps, so the 6 ps kept for the chip's flat timing are whole.
+- The parasitics correction (review L-12): sign-off's hold and the flow's
+  differ by 0.2 ps at most near the margin in every endpoint class.
+- The Vt recovery (review L-10): SLVT from 7,853 to 2,600 cells, 0.172 mW
+  less in the flow's estimate (`make l4_vt_recovery_power`).
+- Power within its goal at its causes, the goal unchanged (review L-9).
+- The capture macros' read buses route without detours and the detailed
+  route left no violation at the first capture pair (review L-11), so the
+  floorplan was kept.
+- The core tree's shift-mode insertion on the routed layout (review L-8):
+  the path from scan_clk to the test mux was not changed.
+- The rate-switch record on the current receiver model, for both grades of
+  release 1.4 and for the derivative (run rate-switch-02, `make
+  rate_switch`).
+- Mutant 111's proof no longer rests on an assumption: the launch rule is
+  proved (`make launch_rule_proof`). Mutant 109 is proved to change no
+  launch while both receiver clocks run (`make rate_interlock_proof`),
+  under the assumptions stated below (run survivors-01).
+- doc/design_review.rst, section 8, holds review items L-1 to L-13.
+- Hand-off views of the derivative (run handoff-06): `lychee_orx_l4.gds`,
+  `.lef`, `.v` and SPEF at SS and FF, the SDC of every mode and corner and
+  the Liberty views of wide and narrow mode at SS and FF, with the cell
+  named `lychee_orx`. Each is checked against the derivative's own
+  sign-off, the shift-mode SDC holds the receiver inputs 50 ps, and every
+  check fails on release 1.4's views in the derivative's place.
+- Release 1.4 stays buildable: at commit c6aab84 its rebuilt layout equals
+  run release-06's (synthesised netlist, stitched DEF, final.v, final DEF
+  and SPEF by MD5, run release-07, section 3).
 
 Open for the derivative:
 
-- Its die area joins its locked limits (review L-2) before its first
-  routed layout. The trial's die is 36,414.1 um2.
-- Closure, routing, sign-off, hand-off and release. The parasitics
-  correction of the routed stages is stated, not yet built.
-- Four control-logic survivors of the four-lane draw stay survivors in
-  sign-off's count (15 of 20 caught). Mutants 93, 110 and 111 are proved to
-  change no output from a zero start, with no bound on cycles, by the
-  project's own property proofs (`make row_sum_proof`,
-  `setup_clear_proof`, `next_select_proof`); the proof of 111 assumes,
-  from the RTL and not proved, that the Gram engine never starts while
-  busy, and the proofs of the same three by the equivalence checker end
-  undecided (listed misses). Mutant 109 has neither a test nor a proof: it
-  acts only while a receiver clock is stopped during a rate switch, which
-  the specification forbids, and no stated behaviour exposes it (run
-  l4-function-01, section 8).
-- The shift-mode insertion of the core tree, 329.6 ps against 350 ps on
-  the tree stage's estimate, is the closest clock figure.
-- The mutant 29 proof, the survivors' proofs, the macro start-words test
-  and the power plan run outside CI (`make mutant_aligner_proof`,
-  `row_sum_proof`, `setup_clear_proof`, `next_select_proof`,
-  `macro_words`, `power_plan_l4`), about 5 minutes in all besides the
-  plan's gate-level estimates.
+- Sign-off counts mutants 93, 97, 109, 110 and 111 of the four-lane
+  control draw as survivors, and mutant 100 (the divider's active flag)
+  too in a run where its own proof does not end within its time-out: 14
+  of 20 caught, the bar, in runs l4-route-01 and release-07, against 15 in
+  run l4-function-01. The configuration doubles sign-off's time-outs
+  (`patience = 2`), and mutant 100's proof still did not end in run
+  release-07, on a machine shared with other runs. Mutant 100 is the
+  change of release 1.4's mutant 101 in the divider, which has no lane
+  parameter, and `make l4_mutant_divider_proof` proves it equal to the
+  design in 6 s with the equivalence checker. The project's proofs of 93,
+  110 and 111, and `make gram_plan` for 97, answer the others outside
+  sign-off's count, as `make mutant_power_proof` answers mutant 3, the
+  survivor of the draw over all modules (29 of 30 caught).
+- Mutant 109's proof assumes that both receiver clocks keep running
+  through every switch, as the integration notes ask, and that ring_clk's
+  period is over 6.2 ns (10 ns in the specification); it covers
+  `test_mode` 0 and joins two proofs through the top's nets by reasoning.
+- The proofs of mutants 93, 110 and 111 by the equivalence checker end
+  undecided (`make mutant_row_sum_proof`, `mutant_last_write_proof`,
+  `mutant_select_proof`), and stay listed misses.
+- The counted rate switches of the capture-domain simulation never switch
+  the mux while a capture is requested, since the specified order flushes
+  the capture first; the mux changes during a capture only on the direct
+  CAP_RATE writes, four each way a run (run rate-switch-02).
+- The route repair times on the global route's estimate, not on sign-off's
+  extraction, since it runs before detailed routing.
+- The survivors' proofs, the Vt recovery's power estimate, the hold
+  difference, the rate-switch record, the read-bus measure and the
+  hand-off views run outside CI. In the runs that recorded them they took
+  about 10, 20, 5, 7 and 1 minutes, and the hand-off about 70 minutes
+  with 50 more for its fail-once run.
 
 ## Status
+
+Release 1.5 signs off the four-lane derivative `lychee_orx_l4` at 900 MHz.
+Run release-07 (runs/release-07.rst), `make l4_signoff
+SIGNOFF_OPTIONS=--release SIGNOFF_THREADS=10` in a clean clone of commit
+c6aab84 with an empty build folder and the lock beside it, built the
+derivative's layout, ended `SIGNOFF PASS` for `lychee_orx_l4` (29 checks,
+its record equal) and passed every own check, in 94 min 13 s.
+runs/release-07-signoff.txt holds the check lines. Its layout and netlists
+equal those of run l4-route-01 in the work tree, whose whole sign-off with
+`--record` wrote the derivative's row of runs/signoff.csv. In the same
+clone release 1.4's layout was rebuilt byte-equal to run release-06's, so
+release 1.4's sign-off stands. CI checks both variants: .ci/run with an empty HOME in a clean clone of
+commit 6e9188e, whose code the release and the later commits share,
+passed with `make test` in 1,082 s, beside the hand-off checks alone, and
+in 1,611 s while the release run, release 1.4's rebuild and the hand-off
+views shared the machine.
 
 Release 1.4 is signed off at both grades. Run release-06 ended `SIGNOFF
 PASS` for `lychee_orx` (29 checks) and for `lychee_orx_1g` (29
@@ -299,8 +339,10 @@ Open:
   grade, a point of progress that a capture never reached. Its receiver
   model now holds back a capture's last sample until the drawn point is
   reached. Seeds 6 and 32 pass at both grades and both lane counts, and
-  seeds 5 to 44 at both grades (run l4-function-01). The standard runs' switch counts changed with it, so
-  run rate-switch-01's counts are those of the earlier model.
+  seeds 5 to 44 at both grades (run l4-function-01). The standard runs' switch counts changed with it, and
+  run rate-switch-02 records them on the current model at both grades:
+  16 and 12 live switches each way during captures in every run, 1.0010 ns
+  as the shortest pulse, and no sample lost or repeated.
 - The clock reach and exception reports, the scan flush and the floorplan
   holder run at the layout's grade alone, since none depends on the core
   period but through the bounds that follow it.
@@ -331,6 +373,7 @@ tools.
 | 1.2 | b9b5798 | signed off, `lychee_orx` and `lychee_orx-freeze` | release-04, on commit 87a69e7 (`SIGNOFF PASS`, 29 and 30 checks) | `git checkout b9b5798 && make signoff`, which builds release 1.1's layout and the ECO on it and signs off both configurations |
 | 1.3 | 5fbbac8 | signed off, `lychee_orx` | release-05, on commit 3ba5d3a (`SIGNOFF PASS`, 28 checks) | `git checkout 5fbbac8 && make signoff` |
 | 1.4 | f044b01 | signed off, `lychee_orx` (900 MHz) and `lychee_orx_1g` (1 GHz) | release-06, on the same commit (`SIGNOFF PASS`, 29 checks each, with `--release`) | `git checkout f044b01 && make signoff`, which builds the layout once and signs it off under both configurations |
+| 1.5 | c6aab84 | signed off, `lychee_orx_l4` (900 MHz) | release-07, on the same commit (`SIGNOFF PASS`, 29 checks, with `--release`) | `git checkout c6aab84 && make l4_signoff`, which builds the derivative's layout and signs it off; release 1.4's layout is rebuilt there by `make signoff` or `make route` |
 
 Each run was made from a clean checkout of the commit that the table names,
 whose design, constraints and flow equal those of the release commit. The
@@ -391,7 +434,13 @@ sign-off's.
 | `make capture_domain_draw`, `make lane_defines_fail_once` | the capture-domain seeds 6 and 32 at each grade of the variant; the own simulations on a lane count that differs from the define, each must fail |
 | `make hold_difference HOLD_DIFF_BUILD=dir HOLD_DIFF_SOURCE=checkout` | sign-off's hold against the flow's on a routed layout, by endpoint class, mode and corner; `make hold_difference_fail_once` runs it on spoilt inputs |
 | `make power_plan_l4` | the derivative's planned power by group (specification 16.7) from the workload activity of both variants and four power estimates; `make power_plan_l4_fail_once` runs it on spoilt inputs |
-| `make route` | the layout from synthesis to GDS |
+| `make route` | the layout from synthesis to GDS; `make l4_route` the derivative's, whose hold repair and final stage time on sign-off's extraction after its Vt recovery |
+| `make l4_signoff` | the derivative's layout, its whole sign-off (build/l4/signoff/lychee_orx_l4) and its own checks at 900 MHz; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make l4_handoff` | the derivative's hand-off views (`lychee_orx_l4.gds`, `.lef`, `.v`, SPEF, and SDC and Liberty per mode and corner, the cell named `lychee_orx`) and their checks; `make l4_handoff_fail_once` runs the checks on spoilt views and on release 1.4's views in the derivative's place, with a shift-mode SDC without the receiver inputs' 50 ps hold |
+| `make rate_switch` | the rate-switch record: ten capture-domain runs at each grade of the variant, each with its live switches during captures, shortest pulse and lost or repeated samples; `make rate_switch_fail_once` runs it on spoilt inputs |
+| `make launch_rule_proof`, `make rate_interlock_proof`, `make row_sum_proof`, `make setup_clear_proof`, `make next_select_proof` | the proofs of the four-lane control survivors 111 (with the launch rule), 109, 93 and 110; each has a `_fail_once` target on a spoilt copy |
+| `make bus_detour`, `make vt_recovery_power` | the capture macros' read buses against their half-perimeter on the routed DEF; the workload power with and without the Vt recovery |
+| `make pictures` | the routed layout, clock tree, congestion and clock gate pictures of the variant (runs/VARIANT_*.png) |
 | `make signoff` | the layout, then the whole sign-off of `lychee_orx` and after it that of `lychee_orx_1g` (in build/signoff/NAME), then the project's own checks on the layout (scan flush, four-state and capture-domain simulations at both grades, measures with the clock trees and gate enables at both grades, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars, for both configurations |
 | `make capture_domain`, `make four_state` | the capture-domain rate-switch and four-state simulations at the core period of each grade (build/checks/NAME/GRADE); `make capture_domain_fail_once` and `make four_state_fail_once` run them on spoilt inputs |
 | `make handoff` | the hand-off views of the layout and their checks: one GDS, LEF (held to release 1.3's), netlist and SPEF, and for each grade the SDC of every mode and corner and the Liberty views, each checked against a slack-only sign-off run of its own grade; `make handoff_fail_once` runs the checks on spoilt views |
