@@ -233,6 +233,25 @@ cells on top of the tree stage's 1,486. Static IR drop is 1.41% on VDD and
 1.43% on VSS, with the requirements' 3 and 5 mW for each macro, fed at the
 20 VDD and 19 VSS bump points of ``signoff/lychee_orx_l4.layout.toml``.
 
+The following table classes what the flow and sign-off report on the
+routed layout, over wide, narrow and shift mode at SS with OCV and at FF.
+Nothing was left for an ECO beyond the hold repair stage, which is the
+scripted ECO of the routed database.
+
+==================== ============================================ ==================================================================
+class                flow, final stage                            sign-off
+==================== ============================================ ==================================================================
+setup                none in any scene; +15.64 ps at SS           none; +16.10 ps in wide and narrow at SS, +1,008 ps in shift
+hold                 none; +8.21 ps at FF after 9 hold cells      none; +8.12 ps at FF, +21.70 ps in shift at SS
+slew                 none reported by the final stage             0 pins over in every mode at SS, TT and FF; worst 0.222 ns of 0.32
+capacitance          none reported by the final stage             0 pins over; worst 13.53 fF of 23.04 (FF)
+fanout               no limit given                               no limit given by Liberty or the SDC
+routing and antenna  0 router violations, 0 antenna faults        routing 6 of 6, drc 3 of 3; the kit has no antenna rules
+IR                   --                                           VDD 1.41%, VSS 1.43% (limit 3%)
+clock figures        every tree figure within its limit (section  clocks 33 of 33
+                     5)
+==================== ============================================ ==================================================================
+
 8. Cells, sign-off and own checks
 =================================
 
