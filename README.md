@@ -346,6 +346,10 @@ Open:
 - The clock reach and exception reports, the scan flush and the floorplan
   holder run at the layout's grade alone, since none depends on the core
   period but through the bounds that follow it.
+- The hand-off scripts and checks now serve both variants. Release 1.4's
+  views rebuilt with them keep their names and contents (run handoff-06),
+  but its fail-once run and its 1 GHz SDC and model checks were not run
+  again after that change.
 - Placed cells are 1.35 times the requirements' estimate of 50,000 at
   LANES = 2 (67,724). Nothing was padded or cut.
 - Synthesis maps at the standard grade and reads the wide constraints
