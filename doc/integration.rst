@@ -585,7 +585,8 @@ effects of a reset are the following.
 
 ``test_mode`` is static: 0 in function and 1 for scan, where it selects
 ``scan_clk`` in every domain and holds every domain's reset inactive.
-``scan_en`` is timed on ``scan_clk`` in shift mode and also drives the test
+``scan_en`` is held by case analysis in every mode (1 in shift, 0 in wide and
+narrow), so the block's constraints do not time it. It also drives the test
 enable of every clock gate. Scan has 12 chains on ``scan_in[11:0]`` and
 ``scan_out[11:0]``.
 

@@ -92,7 +92,9 @@ The block never stalls the receivers. Gaps in ``rx_valid`` are allowed.
 ---------
 
 A capture is flushed when ``CTRL.RUN`` falls, ``CTRL.CLEAR`` is written or
-``CAP_RATE`` changes while it is in progress. ``rx_cap_req`` then falls
+``CAP_RATE`` changes while it is in progress. A capture is in progress until
+its 512th sample has crossed into the core domain and been written to its
+set. ``rx_cap_req`` then falls
 within 12 capture clock cycles of the change reaching the core's copy of the
 configuration, and the samples stored so far are discarded.
 The capture is later requested again from its first sample. A flushed
@@ -119,8 +121,9 @@ domain is in reset.
 
 A CLEAR or a change of ``CAP_RATE`` during a transfer lets the increment on
 the port complete and drops the rest of the set. The next capture of that
-band waits until all 16 increments of its last solve are accepted, so
-back-pressure on this port slows the captures of that band alone.
+band waits until all 16 increments of its last solve are accepted. Since the
+solver serves one band at a time, a held transfer also stops the other band
+after at most one more capture of it.
 
 4. Register ring
 ================
@@ -189,8 +192,8 @@ addr name         kind reset   function
 
 SAT0 and SAT1 are sticky and clear when 1 is written to their bit. A
 saturation in the same cycle as the clear leaves the bit set. FOLDS0 and
-FOLDS1 clear only at reset. CLEAR and a rate change leave SAT0, SAT1, FOLDS0
-and FOLDS1 as they are.
+FOLDS1 clear only at reset. CLEAR and a rate change leave SAT0, SAT1, FOLDS0,
+FOLDS1, DELAY0, DELAY1 and WIN0_LO to WIN1_HI as they are.
 
 4.3 Register timing
 -------------------
@@ -311,7 +314,9 @@ describe the actuators' error.
 =====================
 
 After ``rst_n`` rises with all clocks running, the block clears both sums
-macros (256 core cycles), then waits for ``RUN = 1``. The rate mux starts the
-clock that ``CAP_RATE`` selects (wide after reset). While the core domain is
-in reset no capture is requested, and ``coef_valid`` is 0. The first register
-access may start in the ring cycle after the ring domain's reset has ended.
+macros (256 core cycles), then waits for ``RUN = 1``. STATUS.CLEAR_BUSY is 1
+during that clear. The rate mux starts the clock that ``CAP_RATE`` selects
+(wide after reset). While the core domain is in reset no capture is requested,
+and ``coef_valid`` is 0. STATUS bits IDLE, CAP_IDLE, CLEAR_BUSY, SAT0 and SAT1
+and the registers DELAY0 to FOLDS1 then read 0. The first register access may
+start in the ring cycle after the ring domain's reset has ended.

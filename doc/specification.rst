@@ -58,8 +58,9 @@ The life of one capture of band ``b`` is the following sequence.
 6. Once the last coefficient of band ``b`` has been accepted, set ``b`` is
    free and the next capture of band ``b`` may be requested.
 
-Captures alternate between the bands. After reset both sets are free, band 0
-is requested first and band 1 as soon as the capture port is free again.
+Captures alternate between the bands. After reset, a CLEAR or a rate change,
+both sets are free, band 0 is requested first and band 1 as soon as the
+capture port is free again.
 
 1.2 Throughput
 --------------
@@ -348,7 +349,9 @@ The result of a solve is a set of 16 complex increments ``D_i``.
    ``coef_data = {sat_16(D_i.Q >>> 4), sat_16(D_i.I >>> 4)}``.
 
 The coefficient port carries increments. The actuator adds each one to its
-coefficient ``coef_index`` of band ``coef_band``.
+coefficient ``coef_index`` of band ``coef_band``. The coefficients model the
+error ``e`` (section 3.2) as a sum of the terms of section 4.2, and the
+actuator subtracts that model's output from its input.
 
 6.2 Frozen start
 ----------------
