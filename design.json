@@ -40,7 +40,7 @@
                         "+test=rate_switch",
                         "+test=rate_switch +seed=2",
                         "+test=cap_reset",
-                        "+test=ring,resets",
+                        "+test=ring,resets,core_late",
                         "+test=freeze"]},
  "spec": "doc/specification.rst", "model": "model/orx_model.py",
  "macros": ["fakeram_256x64", "fakeram_256x128"], "platform": "asap7",

@@ -143,6 +143,7 @@ module lychee_orx_tb;
     // Clocks
     // ========================================================================
     int unsigned clock_rng = 32'h1B87_3593;
+    bit     core_run = 1'b1;
     bit     w_run = 1'b1;
     bit     n_run = 1'b1;
     bit     duty_vary = 1'b0;
@@ -178,6 +179,8 @@ module lychee_orx_tb;
         low = core_period_arg - high;
         forever begin
             #(low);
+            if (!core_run)
+                wait (core_run);
             core_clk = 1'b1;
             #(high);
             core_clk = 1'b0;
@@ -788,6 +791,13 @@ module lychee_orx_tb;
             fail("rx_cap_req still high after rst_n fell");
     end
 
+    // coef_valid falls as soon as rst_n is low
+    always @(negedge rst_n) begin
+        #0.05;
+        if (outputs_judged && coef_valid !== 1'b0)
+            fail("coef_valid still high after rst_n fell");
+    end
+
     // ========================================================================
     // Coefficient port
     // ========================================================================
@@ -888,7 +898,7 @@ module lychee_orx_tb;
                 fail($sformatf("coefficient port changed before its transfer: %0b %h %0d %0b -> %0b %h %0d %0b",
                                cv_prev, cd_prev, ci_prev, cb_prev, valid, data, index, band));
         end
-        if (rst_low_cycles > 4 && outputs_judged && valid !== 1'b0)
+        if (rst_low_cycles > 0 && outputs_judged && valid !== 1'b0)
             fail("coef_valid high while the core is in reset");
         if ((freeze_known || freeze_by_rule) && rst_n && outputs_judged && valid === 1'b1)
             fail($sformatf("coef_valid high (band %0b index %0d) while SWEEPS = 0 is in effect", band, index));
@@ -2164,6 +2174,58 @@ module lychee_orx_tb;
         $display("resets %0d", resets);
     endtask
 
+    // The core clock stops in reset and starts only after the ring has
+    // written the case and RUN, so the core leaves reset well after the ring.
+    task automatic test_core_late();
+        real start;
+        assert_reset();
+        #(40.0 + rand_range(0, 19999) / 1000.0);
+        @(negedge core_clk);
+        core_run = 1'b0;
+        #5;
+        release_reset();
+        expect_register(REG_ID, ID_VALUE, "ID with the core clock stopped");
+        apply_case_config();
+        ring_write(REG_CTRL, CTRL_RUN);
+        #2000;
+        if (rx_cap_req !== 1'b0)
+            fail("capture request with the core clock stopped");
+
+        // the writes apply once the core clock runs
+        rx_source = RX_CASE;
+        rx_limit = '{1, 1};
+        coef_limit = '{1, 1};
+        coef_check_data = 1'b1;
+        core_run = 1'b1;
+        start = $realtime;
+        while (!rx_req_seen) begin
+            @(negedge ring_clk);
+            give_up(start, 5000.0, "capture request after the core clock started");
+        end
+        finish_clear("the core's late release");
+        sums_map_armed = (sums_band[0] < 0);
+        fold_tracking = 1'b1;
+        start = $realtime;
+        while (sets_done[0] < 1 || sets_done[1] < 1) begin
+            if (port_completed[0] >= 1 && port_completed[1] >= 1 && shadow[REG_CTRL][0])
+                ring_write(REG_CTRL, 16'h0000);
+            while (set_event_band.size() != 0)
+                check_set_event();
+            @(negedge ring_clk);
+            give_up(start, 220000.0, "coefficient set of each band after the late release");
+        end
+        while (set_event_band.size() != 0)
+            check_set_event();
+        if (shadow[REG_CTRL][0])
+            ring_write(REG_CTRL, 16'h0000);
+        wait_status(ST_IDLE | ST_CAP_IDLE, ST_IDLE | ST_CAP_IDLE, 20000.0, "IDLE after the late release");
+        for (int b = 0; b < 2; b++)
+            if (folds_checked[b] != 1 || updates_checked[b] != sets_before(b, 1))
+                fail($sformatf("band %0d: %0d folds and %0d correlation updates checked after the late release",
+                               b, folds_checked[b], updates_checked[b]));
+        check_final_status(1, 1, 1'b1);
+    endtask
+
     // ------------------------------------------------------------------------
     // Coefficient freeze (SWEEPS = 0)
     // ------------------------------------------------------------------------
@@ -2509,6 +2571,7 @@ module lychee_orx_tb;
                     "ring":         test_ring();
                     "resets":       test_resets();
                     "freeze":       test_freeze();
+                    "core_late":    test_core_late();
                     default:        fail($sformatf("unknown test %s", test_name));
                 endcase
             end
