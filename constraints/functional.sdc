@@ -65,7 +65,8 @@ set_false_path -hold -from [get_clocks cap_w] -to [get_clocks core_clk]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks cap_w]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks cap_w]
-# Scan path from the capture tree into the ring registers
+# Scan path from the capture tree into the ring registers; the capture reset
+# into the ring's synchroniser
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks cap_w] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks cap_w] -to [get_clocks ring_clk]
@@ -83,7 +84,8 @@ set_false_path -hold -from [get_clocks cap_n] -to [get_clocks core_clk]
 set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks cap_n]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks cap_n]
-# Scan path from the capture tree into the ring registers
+# Scan path from the capture tree into the ring registers; the capture reset
+# into the ring's synchroniser
 set_max_delay 4069.0 -ignore_clock_latency -from [get_clocks cap_n] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks cap_n] -to [get_clocks ring_clk]
@@ -92,7 +94,7 @@ set_false_path -hold -from [get_clocks cap_n] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Configuration words and status snapshots
+# Status snapshots; the core reset into the ring's synchroniser
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -511,22 +511,24 @@ one AO22 cell. The capture root is the rate mux followed by the test mux.
 
 ``rst_n`` is asynchronous and active low. It must stay low for at least two
 ``ring_clk`` cycles (20 ns) with the clocks running. Each domain has its own
-reset synchroniser with asynchronous assertion and synchronous release,
-forced inactive when ``test_mode = 1``. All other flops reset synchronously
-so that they have scan twins. The following flops reset asynchronously from
-their own domain's synchroniser and are not scanned: the reset synchronisers,
-the FIFO pointers and their synchronisers, and ``rx_cap_req``, so that the
-request falls at once when reset is asserted, even with the capture clock
-stopped. The rate mux's enable chains are not scanned either. They clear
-synchronously on their own falling edge, from a reset synchroniser on their
-own clock, so that a reset never cuts a capture pulse.
+reset synchroniser with asynchronous assertion and synchronous release, forced
+inactive when ``test_mode = 1``. All other flops reset synchronously so that
+they have scan twins. The following flops reset asynchronously from their own
+domain's synchroniser and are not scanned: the reset synchronisers, the FIFO
+pointers and their synchronisers, ``rx_cap_req`` and ``coef_valid``, so that
+the request and the valid fall at once when reset is asserted, even with their
+domain's clock stopped. The rate mux's enable chains are not scanned either.
+They clear synchronously on their own falling edge, from a reset synchroniser
+on their own clock, so that a reset never cuts a capture pulse.
 
 All domains enter reset together. A domain whose clock is stopped stays in
 reset after ``rst_n`` rises until its clock runs, so the domains can leave
 reset apart. The effects are the following.
 
 * Core: all work is lost, both sums macros are cleared after release, and
-  the coefficient port shows ``coef_valid = 0`` while in reset.
+  the coefficient port shows ``coef_valid = 0`` while in reset. When the core
+  leaves reset it takes the ring's registers as they stand, so writes made
+  while it was in reset apply.
 * Capture: ``rx_cap_req`` falls at once. The FIFO pointers clear. With the
   capture clock stopped, the capture domain stays in reset and no capture is
   requested until the clock runs.

@@ -203,14 +203,42 @@ module orx_ring (
     end
 
     // ------------------------------------------------------------------------
+    // Receiving domains out of reset, as the ring sees them
+    // ------------------------------------------------------------------------
+    // A domain whose clock is stopped stays in reset after the ring has left
+    // it, and its toggle synchroniser and seen flag leave reset at 0. While
+    // the ring sees the core or the capture domain in reset, it holds that
+    // domain's toggle at 0 and writes only the registers. Once the domain is
+    // out of reset the toggle flips once more (a resend), so the domain takes
+    // the registers as they stand, whatever the number of writes in between.
+    wire core_live;
+    wire cap_live;
+
+    orx_sync #(
+        .WIDTH (2)
+    ) u_live_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     ({cap_rst_n, core_rst_n}),
+        .q     ({cap_live, core_live})
+    );
+
+    // A write commits at the next edge. A resend waits past it, so that the
+    // registers stay stable for two ring cycles (20 ns) after any flip.
+    wire write_next = at_byte2 & access_active & access_write;
+
+    // ------------------------------------------------------------------------
     // Configuration transfer to the core
     // ------------------------------------------------------------------------
     // Every write that the core must see toggles config_toggle at the edge
     // that writes the register. The core copies the registers and the event
     // bits when it sees the toggle. They stay stable until the next write,
-    // one frame (4 ring_clk cycles) later at the earliest, while the core
-    // samples within 4 core_clk cycles, so each write arrives alone, in order.
+    // one frame (4 ring_clk cycles) later at the earliest, or two cycles
+    // after a resend, while the core samples within 4 core_clk cycles, so
+    // each write arrives alone, in order. The events of writes made while the
+    // core is in reset are dropped, since its reset clears what they clear.
     reg config_toggle;
+    reg config_resend;
     reg event_clear;
     reg event_sat_clear0;
     reg event_sat_clear1;
@@ -222,14 +250,22 @@ module orx_ring (
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             config_toggle    <= 1'b0;
+            config_resend    <= 1'b0;
             event_clear      <= 1'b0;
             event_sat_clear0 <= 1'b0;
             event_sat_clear1 <= 1'b0;
-        end else if (config_write) begin
+        end else if (!core_live) begin
+            config_toggle    <= 1'b0;
+            config_resend    <= 1'b1;
+            event_clear      <= 1'b0;
+            event_sat_clear0 <= 1'b0;
+            event_sat_clear1 <= 1'b0;
+        end else if (config_write | (config_resend & ~write_next)) begin
             config_toggle    <= ~config_toggle;
-            event_clear      <= (access_register == ADDR_CTRL) & write_data[1];
-            event_sat_clear0 <= (access_register == ADDR_STATUS) & write_data[5];
-            event_sat_clear1 <= (access_register == ADDR_STATUS) & write_data[6];
+            config_resend    <= 1'b0;
+            event_clear      <= config_write & (access_register == ADDR_CTRL) & write_data[1];
+            event_sat_clear0 <= config_write & (access_register == ADDR_STATUS) & write_data[5];
+            event_sat_clear1 <= config_write & (access_register == ADDR_STATUS) & write_data[6];
         end
     end
 
@@ -290,17 +326,26 @@ module orx_ring (
     // ------------------------------------------------------------------------
     // Gain step transfer to the capture domain
     // ------------------------------------------------------------------------
-    // Same scheme as the configuration: a GAIN_STEP write toggles, and the
-    // capture domain copies within 4 capture cycles (16.3 ns in narrow mode).
+    // Same scheme as the configuration, resend included: a GAIN_STEP write
+    // toggles, and the capture domain copies within 4 capture cycles
+    // (16.3 ns in narrow mode).
     reg  gain_step_toggle;
+    reg  gain_step_resend;
     wire gain_step_toggle_cap;
     reg  gain_step_seen;
+
+    wire gain_step_write = write_byte3 & (access_register == ADDR_GAIN_STEP);
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             gain_step_toggle <= 1'b0;
-        end else if (write_byte3 & (access_register == ADDR_GAIN_STEP)) begin
+            gain_step_resend <= 1'b0;
+        end else if (!cap_live) begin
+            gain_step_toggle <= 1'b0;
+            gain_step_resend <= 1'b1;
+        end else if (gain_step_write | (gain_step_resend & ~write_next)) begin
             gain_step_toggle <= ~gain_step_toggle;
+            gain_step_resend <= 1'b0;
         end
     end
 

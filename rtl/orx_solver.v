@@ -953,9 +953,21 @@ module orx_solver (
         end
     endfunction
 
+    // coef_valid clears asynchronously so that it falls at once with the
+    // reset, even with the core clock stopped, and no edge in reset is a
+    // transfer.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_valid <= 1'b0;
+        end else if (transfer_load && !abort) begin
+            coef_valid <= 1'b1;
+        end else if (transfer_accept) begin
+            coef_valid <= 1'b0;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            coef_valid    <= 1'b0;
             coef_data     <= 32'd0;
             coef_index    <= 4'd0;
             coef_band     <= 1'b0;
@@ -967,13 +979,10 @@ module orx_solver (
                 transfer_next <= 5'd0;
             end
             if (transfer_load && !abort) begin
-                coef_valid    <= 1'b1;
                 coef_data     <= {saturate_20_to_16(operand_d_q[23:4]), saturate_20_to_16(operand_d_i[23:4])};
                 coef_index    <= transfer_next[3:0];
                 coef_band     <= band_latched;
                 transfer_next <= transfer_next + 5'd1;
-            end else if (transfer_accept) begin
-                coef_valid <= 1'b0;
             end
         end
     end

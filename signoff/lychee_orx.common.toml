@@ -50,6 +50,12 @@ from   = ["u_cap_writer.cmd_toggle", "u_rx_front.cmd_seen", "u_cdc_fifo.read_gra
 reason = "toggles of the capture command and its acknowledge, of configuration, gain step and status; Gray FIFO pointers; the rate enables into the other enable chain and into the status; each into a two-flop synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkrst.u_core_reset_sync.stage2", "u_clkrst.u_cap_reset_sync.stage2"]
+to     = ["u_ring.u_live_sync.stage1*"]
+reason = "the core and capture domains' synchronised resets into the ring, which holds each domain's configuration toggle until the domain is out of reset and then resends the registers"
+
+[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_ring.cap_rate"]
 to       = ["u_clkrst.wide_select_stage1", "u_clkrst.narrow_select_stage1"]
