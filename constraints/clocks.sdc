@@ -90,6 +90,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10%.
+# The SRAM macros have a typical view only, so they take 10%: their delays
+# on either side, and their setup and hold times. The hold check is early,
+# so it takes 1.10 as well (0.90 would shrink the hold time).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
