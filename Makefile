@@ -20,6 +20,8 @@
 # make aligner_fraction  aligner error writes at every FRAC_SEL, outside CI
 # make aligner_fraction_fail_once  that test on spoilt copies, all must fail
 # make aligner_fraction_mutant  that test on sign-off's FRAC_SEL mutant
+# make ring_transfer  ring register transfers across domain resets, outside CI
+# make ring_transfer_fail_once  that test on spoilt copies, all must fail
 # make mutant_divider_proof  sign-off's divider mutant proved equal
 # make mutant_divider_proof_fail_once  that proof on a spoilt divider
 # make macro_clock  every macro clock pin watched through the workload run
@@ -427,6 +429,39 @@ aligner_fraction_mutant:
 	if env ALIGNER_RTL_DIR=$(ALIGNER_MUTANT)/rtl UNIT_SIM="$(UNIT_SIM)" tests/aligner_fraction/run.sh $(ALIGNER_MUTANT)/build > $$log 2>&1; then \
 	    echo "aligner_fraction_mutant: FAIL, the test passes on the mutant"; grep -hE "passed, " $$log; exit 1; fi; \
 	echo "aligner_fraction_mutant: the test fails on the mutant"; grep -hE "^    FAIL" $$log | head -4
+
+# Ring register transfers to the core and capture domains across their
+# resets: writes made while a domain's clock is stopped in reset, a resend
+# that meets a write, and events written in reset. Not in CI.
+.PHONY: ring_transfer ring_transfer_fail_once
+
+ring_transfer:
+	UNIT_SIM="$(UNIT_SIM)" tests/ring_transfer/run.sh $(BUILD_DIR)/checks/ring_transfer
+
+# Spoilt copies that the test must fail: the resend removed, so that a
+# domain sees only the toggle's parity; the resend flipping while a write
+# commits at the next edge; and the events of writes made in reset kept
+# and sent with the resend.
+RING_SPOILT := $(BUILD_DIR)/ring_transfer_spoilt
+RING_SPOILS := no_resend no_wait events_kept
+
+ring_transfer_fail_once:
+	@rm -rf $(RING_SPOILT)
+	@for spoil in $(RING_SPOILS); do mkdir -p $(RING_SPOILT)/$$spoil/rtl; cp rtl/*.v $(RING_SPOILT)/$$spoil/rtl/; done
+	sed -i 's|end else if (!core_live) begin|end else if (1'"'"'b0) begin|; s|end else if (!cap_live) begin|end else if (1'"'"'b0) begin|' $(RING_SPOILT)/no_resend/rtl/orx_ring.v
+	sed -i 's|(config_resend & ~write_next)|config_resend|; s|(gain_step_resend & ~write_next)|gain_step_resend|' $(RING_SPOILT)/no_wait/rtl/orx_ring.v
+	sed -i -e '/end else if (!core_live) begin/,/end else if (config_write/{s|event_clear      <= 1.b0;|event_clear      <= config_write \& (access_register == ADDR_CTRL) \& write_data[1];|; s|event_sat_clear0 <= 1.b0;|event_sat_clear0 <= config_write \& (access_register == ADDR_STATUS) \& write_data[5];|; s|event_sat_clear1 <= 1.b0;|event_sat_clear1 <= config_write \& (access_register == ADDR_STATUS) \& write_data[6];|}' \
+	    -e 's|\(event_[a-z_01]*\) *<= config_write & \(.*\);$$|\1 <= config_write ? (\2) : \1;|' $(RING_SPOILT)/events_kept/rtl/orx_ring.v
+	@for spoil in $(RING_SPOILS); do \
+	    copy=$(RING_SPOILT)/$$spoil; log=$$copy/test.log; \
+	    if cmp -s rtl/orx_ring.v $$copy/rtl/orx_ring.v; then echo "ring_transfer_fail_once: $$spoil equals the RTL"; exit 1; fi; \
+	    if env RING_RTL_DIR=$$copy/rtl UNIT_SIM="$(UNIT_SIM)" tests/ring_transfer/run.sh $$copy/build > $$log 2>&1; then \
+	        echo "ring_transfer_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -qE "^    [0-9]+ passed, [1-9][0-9]* failed$$" $$log \
+	        || { echo "ring_transfer_fail_once: $$spoil stopped without its check summary"; tail -5 $$log; exit 1; }; \
+	    echo "ring_transfer_fail_once: $$spoil fails as it must"; \
+	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    case [0-4] .*all seeds: [1-9]" $$log; grep -hE "^    [0-9]+ passed" $$log; \
+	done
 
 # Sign-off's mutant of the divider's remainder, proved equal to the
 # released divider with every input free. The fail-once also drops the
