@@ -681,19 +681,18 @@ of each view, and the views already hold these choices.
 7. Exceptions
 =============
 
-Every crossing between asynchronous clocks passes a two-flop synchroniser,
-a Gray-coded FIFO pointer or a word that a synchronised toggle qualifies.
-Each such path is bounded by ``set_max_delay -ignore_clock_latency`` and has
-its hold check removed by ``set_false_path -hold``, because the clocks have
-no fixed phase. No asynchronous clock group is used. Both rate clocks reach
-the capture registers in wide and narrow mode, so each crossing of the
-capture domain is bounded for each of them. The exceptions of the three
-modes are given by class in the following table, with bounds in ps and the
-endpoints under each bound in run release-03, which are the same in wide
-and narrow mode. ``tests/analysis/exceptions.tcl`` lists each exception
-with its file, line and comment.
-A bound given as the core period is 1111 ps at the standard grade and
-1000 ps at the fast grade.
+Every crossing between asynchronous clocks passes a two-flop synchroniser, a
+Gray-coded FIFO pointer or a word that a synchronised toggle qualifies. Each
+such path is bounded by ``set_max_delay -ignore_clock_latency`` and has its
+hold check removed by ``set_false_path -hold``, because the clocks have no
+fixed phase. No asynchronous clock group is used. Both rate clocks reach the
+capture registers in wide and narrow mode, so each crossing of the capture
+domain is bounded for each of them. The exceptions of the three modes are
+given by class in the following table, with bounds in ps and the endpoints
+under each bound in run release-08 (both variants), which are the same in
+wide and narrow mode. ``tests/analysis/exceptions.tcl`` lists each exception
+with its file, line and comment. A bound given as the core period is 1111 ps
+at the standard grade and 1000 ps at the fast grade.
 
 ================================ ============ ============= ========= ====================================
 paths                            modes        bound (ps)    endpoints reason
@@ -706,10 +705,12 @@ core_clk to cap_w and to cap_n   wide, narrow core period   815 each  capture FI
 cap_w and cap_n to core_clk      wide, narrow core period   197 each  as the row above
 ring_clk to cap_w and cap_n      wide, narrow 2034.5, 4069  13 each   gain steps, held since the write and
                                                                       qualified by a synchronised toggle
-cap_w and cap_n to ring_clk      wide, narrow 2034.5, 4069  1 each    scan path from the capture tree into
-                                                                      the ring registers
+cap_w and cap_n to ring_clk      wide, narrow 2034.5, 4069  2 each    scan path from the capture tree into
+                                                                      the ring registers, and the capture
+                                                                      reset into the ring's synchroniser
 ring_clk to core_clk             wide, narrow core period   103       configuration words
-core_clk to ring_clk             wide, narrow core period   86        status snapshots
+core_clk to ring_clk             wide, narrow core period   87        status snapshots, and the core reset
+                                                                      into the ring's synchroniser
 ring_clk to obs_w and obs_n      wide, narrow 2034.5, 4069  1 each    ``CAP_RATE`` into the first stage of
                                                                       each enable chain
 scan_clk to obs_w and obs_n      shift        2034.5, 4069  1 each    ``CAP_RATE`` from the ring registers,
