@@ -52,19 +52,19 @@ lychee_orx_l4,bench_lost_samples,0
 lychee_orx_l4,bench_obs_pulse_ns,1.001
 lychee_orx_l4,bench_rate_switches,22
 lychee_orx_l4,bench_repeated_samples,0
-lychee_orx_l4,cell_area_um2,11942.9
+lychee_orx_l4,cell_area_um2,12019.5
 lychee_orx_l4,core_area_um2,34749.4
-lychee_orx_l4,core_power_mw,24.3019
+lychee_orx_l4,core_power_mw,24.1896
 lychee_orx_l4,die_area_um2,36414.1
 lychee_orx_l4,die_aspect,1.50556
-lychee_orx_l4,excepted_endpoints,12920
+lychee_orx_l4,excepted_endpoints,12932
 lychee_orx_l4,exceptions,71
 lychee_orx_l4,fold_lane_cycles,77960
-lychee_orx_l4,hold_slack_ns,0.008124
+lychee_orx_l4,hold_slack_ns,0.00881
 lychee_orx_l4,max_delays_ns,17.2145
 lychee_orx_l4,period_ns,1.111
-lychee_orx_l4,power_mw,52.3019
-lychee_orx_l4,setup_slack_ns,0.016099
-lychee_orx_l4,synth_cells,72895
-lychee_orx_l4,timed_endpoints,84576
-lychee_orx_l4,wire_length_um,424086
+lychee_orx_l4,power_mw,52.1896
+lychee_orx_l4,setup_slack_ns,0.016355
+lychee_orx_l4,synth_cells,72881
+lychee_orx_l4,timed_endpoints,84609
+lychee_orx_l4,wire_length_um,428344
