@@ -440,16 +440,19 @@ ring_transfer:
 
 # Spoilt copies that the test must fail: the resend removed, so that a
 # domain sees only the toggle's parity; the resend flipping while a write
-# commits at the next edge; and the events of writes made in reset kept
-# and sent with the resend.
+# commits at the next edge, in both domains (no_wait) or in the core's
+# alone (no_wait_core, sign-off's surviving mutant, which only the slow core
+# of case 5 can see); and the events of writes made in reset kept and sent
+# with the resend.
 RING_SPOILT := $(BUILD_DIR)/ring_transfer_spoilt
-RING_SPOILS := no_resend no_wait events_kept
+RING_SPOILS := no_resend no_wait no_wait_core events_kept
 
 ring_transfer_fail_once:
 	@rm -rf $(RING_SPOILT)
 	@for spoil in $(RING_SPOILS); do mkdir -p $(RING_SPOILT)/$$spoil/rtl; cp rtl/*.v $(RING_SPOILT)/$$spoil/rtl/; done
 	sed -i 's|end else if (!core_live) begin|end else if (1'"'"'b0) begin|; s|end else if (!cap_live) begin|end else if (1'"'"'b0) begin|' $(RING_SPOILT)/no_resend/rtl/orx_ring.v
 	sed -i 's|(config_resend & ~write_next)|config_resend|; s|(gain_step_resend & ~write_next)|gain_step_resend|' $(RING_SPOILT)/no_wait/rtl/orx_ring.v
+	sed -i 's|(config_resend & ~write_next)|config_resend|' $(RING_SPOILT)/no_wait_core/rtl/orx_ring.v
 	sed -i -e '/end else if (!core_live) begin/,/end else if (config_write/{s|event_clear      <= 1.b0;|event_clear      <= config_write \& (access_register == ADDR_CTRL) \& write_data[1];|; s|event_sat_clear0 <= 1.b0;|event_sat_clear0 <= config_write \& (access_register == ADDR_STATUS) \& write_data[5];|; s|event_sat_clear1 <= 1.b0;|event_sat_clear1 <= config_write \& (access_register == ADDR_STATUS) \& write_data[6];|}' \
 	    -e 's|\(event_[a-z_01]*\) *<= config_write & \(.*\);$$|\1 <= config_write ? (\2) : \1;|' $(RING_SPOILT)/events_kept/rtl/orx_ring.v
 	@for spoil in $(RING_SPOILS); do \
@@ -459,8 +462,10 @@ ring_transfer_fail_once:
 	        echo "ring_transfer_fail_once: $$spoil passed"; exit 1; fi; \
 	    grep -qE "^    [0-9]+ passed, [1-9][0-9]* failed$$" $$log \
 	        || { echo "ring_transfer_fail_once: $$spoil stopped without its check summary"; tail -5 $$log; exit 1; }; \
+	    if [ $$spoil = no_wait_core ] && ! grep -qE "^    case 5 .*all seeds: [1-9]" $$log; then \
+	        echo "ring_transfer_fail_once: no_wait_core passed case 5, the slow core's race"; exit 1; fi; \
 	    echo "ring_transfer_fail_once: $$spoil fails as it must"; \
-	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    case [0-4] .*all seeds: [1-9]" $$log; grep -hE "^    [0-9]+ passed" $$log; \
+	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    case [0-5] .*all seeds: [1-9]" $$log; grep -hE "^    [0-9]+ passed" $$log; \
 	done
 
 # Sign-off's mutant of the divider's remainder, proved equal to the

@@ -18,6 +18,13 @@ module ring_transfer_tb;
     localparam real WIDE_LOW    = 1.018;
     localparam real CORE_PERIOD = CORE_HIGH + CORE_LOW;
 
+    // Case 5 runs the core at 5.555 ns, five times slower than specified, so
+    // that its copy lands 11.1 to 16.7 ns after the flip. That is past the
+    // next ring edge and inside the two ring cycles for which the ring's
+    // registers are held after any flip.
+    localparam real SLOW_CORE_HIGH = 2.777;
+    localparam real SLOW_CORE_LOW  = 2.778;
+
     // checks a picosecond after the last edge that may copy
     localparam real SETTLE_MARGIN = 0.001;
 
@@ -51,6 +58,8 @@ module ring_transfer_tb;
     reg  cap_clk  = 1'b0;
     bit  core_run = 1'b0;
     bit  cap_run  = 1'b0;
+    real core_high = CORE_HIGH;
+    real core_low  = CORE_LOW;
     real cap_high = NARROW_HIGH;
     real cap_low  = NARROW_LOW;
     reg  rst_n    = 1'b1;
@@ -63,9 +72,9 @@ module ring_transfer_tb;
     always begin
         wait (core_run);
         core_clk = 1'b1;
-        #(CORE_HIGH);
+        #(core_high);
         core_clk = 1'b0;
-        #(CORE_LOW);
+        #(core_low);
     end
 
     always begin
@@ -201,7 +210,7 @@ module ring_transfer_tb;
     int    failed = 0;
     string context_name = "start";
     int    case_number = 0;
-    int    case_failed [5];
+    int    case_failed [6];
 
     task automatic check(bit condition, string text);
         if (condition) begin
@@ -473,6 +482,8 @@ module ring_transfer_tb;
     bit      core_copy_pending     = 1'b0;
     logic [CONFIG_BITS-1:0] core_copy_expected;
     int      core_copies           = 0;
+    int      core_late_copies      = 0;
+    real     core_delay_max        = 0.0;
 
     always @(dut.config_toggle)
         config_flipped = $realtime;
@@ -492,6 +503,10 @@ module ring_transfer_tb;
         end
         if ((core_rst_n === 1'b1) && ((dut.config_toggle_core ^ dut.config_seen) === 1'b1)) begin
             core_copies++;
+            if ($realtime - core_flip_stage2 > RING_PERIOD)
+                core_late_copies++;
+            if ($realtime - core_flip_stage2 > core_delay_max)
+                core_delay_max = $realtime - core_flip_stage2;
             check(core_source_changed <= core_flip_stage2,
                   $sformatf("core copy at %0.3f ns answers the flip at %0.3f ns, the registers changed at %0.3f ns",
                             $realtime, core_flip_stage2, core_source_changed));
@@ -588,6 +603,7 @@ module ring_transfer_tb;
     real cap_settle_max    = 0.0;
     int  race_hits         = 0;
     int  race_cap_hits     = 0;
+    int  race_slow_hits    = 0;
     int  writes_in_reset [7];
 
     task automatic set_capture_mode(bit narrow);
@@ -597,6 +613,17 @@ module ring_transfer_tb;
 
     function automatic real cap_period();
         return cap_high + cap_low;
+    endfunction
+
+    // The half period in progress keeps its old length, so the core clock is
+    // changed only while it is stopped or well ahead of the next copy.
+    task automatic set_core_clock(bit slow);
+        core_high = slow ? SLOW_CORE_HIGH : CORE_HIGH;
+        core_low  = slow ? SLOW_CORE_LOW : CORE_LOW;
+    endtask
+
+    function automatic real core_period();
+        return core_high + core_low;
     endfunction
 
     task automatic wait_until(realtime moment);
@@ -630,7 +657,7 @@ module ring_transfer_tb;
         push_idle(random_range(0, 2));
         void'(push_write(address, value));
         drain();
-        wait_until(last_commit_time + 3.0 * (to_capture ? cap_period() : CORE_PERIOD) + SETTLE_MARGIN);
+        wait_until(last_commit_time + 3.0 * (to_capture ? cap_period() : core_period()) + SETTLE_MARGIN);
         if (to_capture)
             check_cap($sformatf("write of %h after the release", value));
         else
@@ -663,7 +690,7 @@ module ring_transfer_tb;
         wait_until(rise);
         rst_n = 1'b1;
         if (late_stop) begin
-            #(random_real(0.0, stop_core ? CORE_PERIOD : cap_period()));
+            #(random_real(0.0, stop_core ? core_period() : cap_period()));
             if (stop_core)
                 core_run = 1'b0;
             if (stop_cap)
@@ -677,7 +704,7 @@ module ring_transfer_tb;
     task automatic start_clock(bit capture, realtime wanted, output realtime released);
         real period;
         int  edges_left;
-        period     = capture ? cap_period() : CORE_PERIOD;
+        period     = capture ? cap_period() : core_period();
         edges_left = capture ? (u_cap_reset_sync.stage1 === 1'b1 ? 1 : 2)
                              : (u_core_reset_sync.stage1 === 1'b1 ? 1 : 2);
         wait_until(wanted - period * (edges_left - 1));
@@ -736,7 +763,7 @@ module ring_transfer_tb;
 
         push_traffic(random_range(0, 3));
         start_clock(capture, $realtime + random_real(5.0, 60.0), release_time);
-        bound   = 3.0 * RING_PERIOD + 3.0 * (capture ? cap_period() : CORE_PERIOD);
+        bound   = 3.0 * RING_PERIOD + 3.0 * (capture ? cap_period() : core_period());
         wait_until(release_time + bound + SETTLE_MARGIN);
         settle = (capture ? cap_last_copy : core_last_copy) - release_time;
         if (capture) begin
@@ -760,8 +787,10 @@ module ring_transfer_tb;
     // The domain leaves reset between ring edges R+4 and R+5, so live rises
     // at R+6 and the resend would flip at R+7. A write frame is placed with
     // its byte 2 sampled at R+7 (offset 0, the race) or up to 4 cycles
-    // earlier or 3 later.
-    task automatic race(bit capture, int trial);
+    // earlier or 3 later. Case 5 is the core's race on the slow core clock,
+    // where only the resend's wait keeps the write at R+8 off the registers
+    // that the core is copying.
+    task automatic race(bit capture, bit slow_core, int trial);
         int          count;
         int          offset;
         int          frame;
@@ -773,15 +802,17 @@ module ring_transfer_tb;
         real         period;
 
         offset = (random_range(0, 1) == 0) ? 0 : random_range(-4, 3);
-        case_number  = 3;
-        context_name = $sformatf("case 3 trial %0d (%s, offset %0d)", trial,
-                                 capture ? "capture" : "core", offset);
+        case_number  = slow_core ? 5 : 3;
+        context_name = $sformatf("case %0d trial %0d (%s, offset %0d)", case_number, trial,
+                                 capture ? "capture" : (slow_core ? "slow core" : "core"), offset);
 
         live_write(capture);
         enter_reset(!capture, capture, 1'b0);
         if (capture)
             set_capture_mode(1'b1);
-        period = capture ? cap_period() : CORE_PERIOD;
+        if (slow_core)
+            set_core_clock(1'b1);
+        period = capture ? cap_period() : core_period();
         count = random_range(1, 6);
         writes_in_reset_for(count, capture ? 2 : 1);
 
@@ -808,6 +839,8 @@ module ring_transfer_tb;
                             byte2_time.exists(frame) ? byte2_time[frame] : -1.0));
             if (capture)
                 race_cap_hits++;
+            else if (slow_core)
+                race_slow_hits++;
             else
                 race_hits++;
         end
@@ -824,6 +857,8 @@ module ring_transfer_tb;
         check_core("after the race");
         check_cap("after the race");
         live_write(capture);
+        if (slow_core)
+            set_core_clock(1'b0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -912,7 +947,7 @@ module ring_transfer_tb;
 
         push_traffic(random_range(0, 2));
         start_clock(1'b0, $realtime + random_real(5.0, 60.0), release_time);
-        wait_until(release_time + 4.0 * RING_PERIOD + 3.0 * CORE_PERIOD + SETTLE_MARGIN);
+        wait_until(release_time + 4.0 * RING_PERIOD + 3.0 * core_period() + SETTLE_MARGIN);
         repeat (12) @(posedge ring_clk);
         check((clear_pulses == clear_start) && (sat_clear0_pulses == sat0_start) &&
               (sat_clear1_pulses == sat1_start),
@@ -972,15 +1007,18 @@ module ring_transfer_tb;
         for (int trial = 0; trial < trials; trial++) begin
             stopped_domain(1'b0, trial);
             stopped_domain(1'b1, trial);
-            race(1'b0, trial);
-            race(1'b1, trial);
+            race(1'b0, 1'b0, trial);
+            race(1'b1, 1'b0, trial);
             events_in_reset(trial);
+            race(1'b0, 1'b1, trial);
         end
 
         case_number  = 0;
         context_name = "end";
         check(core_copies > 0 && cap_copies > 0, "no copy seen in a domain");
         check(cap_late_copies > 0, "no capture copy came more than a ring cycle after its flip");
+        check(core_late_copies > 0, "no core copy came more than a ring cycle after its flip");
+        check(race_slow_hits > 0, "no slow core race");
         check((clear_pulses == clear_writes_live) && (sat_clear0_pulses == sat_clear0_writes_live) &&
               (sat_clear1_pulses == sat_clear1_writes_live),
               $sformatf("%0d, %0d and %0d pulses of cfg_clear, cfg_sat_clear0/1 for %0d, %0d and %0d such writes out of reset",
@@ -996,6 +1034,9 @@ module ring_transfer_tb;
         $display("case 4 events: %0d trials, %0d failed, %0d event writes in reset, %0d CLEAR and %0d SAT clear writes after the release",
                  trials, case_failed[4], event_writes_in_reset, clear_writes_live,
                  sat_clear0_writes_live + sat_clear1_writes_live);
+        $display("case 5 slow core race: %0d trials, %0d failed, core period %0.3f ns, live rose in byte 2's cycle %0d times, %0d core copies more than a ring cycle after their flip, at most %0.3f ns",
+                 trials, case_failed[5], SLOW_CORE_HIGH + SLOW_CORE_LOW, race_slow_hits,
+                 core_late_copies, core_delay_max);
         $display("case all: writes in reset 1 to 6: %0d %0d %0d %0d %0d %0d trials, %0d commits, %0d core and %0d capture copies checked",
                  writes_in_reset[1], writes_in_reset[2], writes_in_reset[3], writes_in_reset[4],
                  writes_in_reset[5], writes_in_reset[6], commits, core_copies, cap_copies);

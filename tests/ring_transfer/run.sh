@@ -96,7 +96,7 @@ for seed in $seeds; do
 done
 
 # failed checks of each case over all seeds
-sed -nE 's/^(case [0-4] [^:]*): ([0-9]+ trials[^,]*, )?([0-9]+) failed.*/\1|\3/p' "${logs[@]}" \
+sed -nE 's/^(case [0-5] [^:]*): ([0-9]+ trials[^,]*, )?([0-9]+) failed.*/\1|\3/p' "${logs[@]}" \
     | awk -F'|' '!($1 in total) { names[++count] = $1 }
                  { total[$1] += $2 }
                  END { for (i = 1; i <= count; i++) printf "    %s, all seeds: %d failed\n", names[i], total[names[i]] }'
