@@ -22,6 +22,8 @@
 # make aligner_fraction_mutant  that test on sign-off's FRAC_SEL mutant
 # make ring_transfer  ring register transfers across domain resets, outside CI
 # make ring_transfer_fail_once  that test on spoilt copies, all must fail
+# make lane_saturation  a Gram lane's overflow flag against a model, outside CI
+# make lane_saturation_fail_once  that test on spoilt copies, all must fail
 # make mutant_divider_proof  sign-off's divider mutant proved equal
 # make mutant_divider_proof_fail_once  that proof on a spoilt divider
 # make macro_clock  every macro clock pin watched through the workload run
@@ -466,6 +468,36 @@ ring_transfer_fail_once:
 	        echo "ring_transfer_fail_once: no_wait_core passed case 5, the slow core's race"; exit 1; fi; \
 	    echo "ring_transfer_fail_once: $$spoil fails as it must"; \
 	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    case [0-5] .*all seeds: [1-9]" $$log; grep -hE "^    [0-9]+ passed" $$log; \
+	done
+
+# Saturation flag and fold of one Gram lane against a model, with I and Q
+# overflowing both ways while the lane is active, inactive and not valid.
+# Not in CI.
+.PHONY: lane_saturation lane_saturation_fail_once
+
+lane_saturation:
+	UNIT_SIM="$(UNIT_SIM)" tests/lane_saturation/run.sh $(BUILD_DIR)/checks/lane_saturation
+
+# Spoilt copies that the test must fail: the stage-3 copy of the active flag
+# tied to 0 (sign-off's surviving mutant in lane 0), and the flag formed
+# from the I accumulator alone.
+LANE_SPOILT := $(BUILD_DIR)/lane_saturation_spoilt
+LANE_SPOILS := active_stage i_only
+
+lane_saturation_fail_once:
+	@rm -rf $(LANE_SPOILT)
+	@for spoil in $(LANE_SPOILS); do mkdir -p $(LANE_SPOILT)/$$spoil/rtl; cp rtl/*.v $(LANE_SPOILT)/$$spoil/rtl/; done
+	sed -i 's|active_stage\[3\] <= active_stage\[2\];|active_stage[3] <= 1'"'"'b0;|' $(LANE_SPOILT)/active_stage/rtl/orx_gram_lane.v
+	sed -i 's@overflow_seen  <= overflow_i | overflow_q;@overflow_seen  <= overflow_i;@' $(LANE_SPOILT)/i_only/rtl/orx_gram_lane.v
+	@for spoil in $(LANE_SPOILS); do \
+	    copy=$(LANE_SPOILT)/$$spoil; log=$$copy/test.log; \
+	    if cmp -s rtl/orx_gram_lane.v $$copy/rtl/orx_gram_lane.v; then echo "lane_saturation_fail_once: $$spoil equals the RTL"; exit 1; fi; \
+	    if env LANE_RTL_DIR=$$copy/rtl UNIT_SIM="$(UNIT_SIM)" tests/lane_saturation/run.sh $$copy/build > $$log 2>&1; then \
+	        echo "lane_saturation_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -qE "^    [0-9]+ passed, [1-9][0-9]* failed$$" $$log \
+	        || { echo "lane_saturation_fail_once: $$spoil stopped without its check summary"; tail -5 $$log; exit 1; }; \
+	    echo "lane_saturation_fail_once: $$spoil fails as it must"; \
+	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    [0-9]+ passed" $$log; \
 	done
 
 # Sign-off's mutant of the divider's remainder, proved equal to the
