@@ -201,6 +201,9 @@ for task in "${tasks[@]}"; do
         if [ "$clocking" = multi ]; then
             echo "select -assert-none t:\$mem* t:\$dlatch*"
         else
+            # coef_valid resets asynchronously; on one clock its reset is
+            # modelled as taking the output at once
+            echo "async2sync"
             echo "select -assert-none t:\$mem* t:\$dlatch* t:\$adff*"
         fi
         echo ""
