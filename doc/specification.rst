@@ -1523,8 +1523,9 @@ testbench's twelve runs, coverage and mutants run under ``lychee_orx_l4``
 with its description's define. The capture-domain, four-state and macro
 clock simulations take the define from the description, print the lane
 count they built, and fail where it differs from the define. The project's
-own tests added for the derivative, and for release 1.4's open test items,
-are given in the following table with the runs that record them.
+own tests added for the derivative, for release 1.4's open test items and
+for the survivors of release 1.6's mutant draws, are given in the following
+table with the runs that record them.
 
 =============================== ================================================ ==============
 test                            what it shows                                    run
@@ -1552,6 +1553,12 @@ test                            what it shows                                   
                                 half-perimeter
 ``make vt_recovery_power``      the workload power before and after the Vt       l4-route-01
                                 recovery
+``make ring_transfer``          the ring's registers reach the core and capture  core-late-01
+                                domains across their resets, and no copy takes
+                                a changing register, with the core also at five
+                                times its period
+``make lane_saturation``        a Gram lane's overflow flag and fold against a   release-08
+                                model, with the accumulators at both limits
 =============================== ================================================ ==============
 
 CI checks the derivative as it checks the released block, beside it: lock,
