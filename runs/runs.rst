@@ -35,6 +35,8 @@ release-06  f044b01    both, full sign-off (13)  +29.0   0     +6.1   0        0
 l4-trial-01 ef15a88    global route, 4 ln (14)   +22.0f  0     +10.1f 0        --    77,167
 l4-route-01 f89918a    GDS, full sign-off (15)   +16.1   0     +8.1   0        0     77,359
 release-07  c6aab84    GDS, full sign-off (16)   +16.1   0     +8.1   0        0     77,359
+release-08  31c8438    both, full sign-off (17)  +139.1  0     +6.1   0        0     69,028
+release-08  dc5dea6    GDS, full sign-off, 4 ln  +16.4   0     +8.8   0        0     77,784
 =========== ========== ========================= ======= ===== ====== ======== ===== =========
 
 (1) Wires only. 442 markers lay between two abutting capture macros.
@@ -78,6 +80,12 @@ the worst over the three modes at FF.
 (16) ``make l4_signoff SIGNOFF_OPTIONS=--release`` from a clean checkout:
 the derivative's layout, SIGNOFF PASS, and release 1.4's layout rebuilt
 byte-equal. Figures as in (15).
+(17) Release 1.6 from a clean checkout: both layouts rebuilt with the reset
+repair and the macro check derate, ``make signoff`` and ``make l4_signoff``
+with ``--release``, all three configurations SIGNOFF PASS. The figures
+were recorded in the work tree by sign-off's figure checks on the same
+layouts. The first row is the two-lane layout at 900 MHz (+31.5 ps of
+setup at 1 GHz), the second the derivative.
 
 Runs eco-01 and release-04 used the ECO stage, the patched copy of the
 sources and the lychee_orx-freeze configuration of release 1.2, and run
@@ -130,4 +138,5 @@ l4-trial-01      --         four-lane synthesis, derived die, placement, trees, 
 rate-switch-02   --         capture-domain simulation on the current receiver model, release 1.4 at both grades and the derivative
 survivors-01     --         survivor proofs at both lane counts, mutant 111's launch rule, mutant 109 with running receiver clocks
 handoff-06       release-07 hand-off views of both variants, the derivative's checked against its own sign-off and on release 1.4's views
+core-late-01     --         the reset bench run before and after the reset repair in all three configurations, the ring transfer test
 ================ ========== ===================================================
