@@ -11,17 +11,20 @@ lane count is 2.
 
 The four-lane derivative, `lychee_orx_l4`, is the same block with
 `LANES = 4` on an outline of its own, for the chip that adapts twice as
-fast. Release 1.5 signs it off at 900 MHz (commit c6aab84, run release-07). Release 1.4
-remains the signed-off two-lane block at both grades, and stays buildable.
+fast (release 1.5).
 
-Release 1.4 signs off one layout at two speed grades of the core clock:
-the standard grade at 900 MHz (`lychee_orx`, the requirements as they
-stand) and the fast grade at 1 GHz (`lychee_orx_1g`: core_clk 1.000 ns,
-30 ps of setup uncertainty, everything else unchanged). The layout is
-built from release 1.3's netlist with the fast grade's constraints, on
-release 1.3's die, pins, pin order, macro placement and power grid, and
-its LEF equals release 1.3's. Function, cycle counts, the capture, ring and
-scan clocks, modes and corners are those of release 1.3.
+Release 1.6 mends the resets across the clock domains and the SRAM
+macros' check derate, and signs off both layouts again: the two-lane
+layout at both speed grades of the core clock, the standard grade at
+900 MHz (`lychee_orx`, the requirements as they stand) and the fast grade
+at 1 GHz (`lychee_orx_1g`: core_clk 1.000 ns, 30 ps of setup uncertainty,
+everything else unchanged), and the derivative at 900 MHz. Register writes
+made while the core is held in reset now apply when it leaves reset,
+`coef_valid` falls at once with `rst_n`, and the macros' setup and hold
+times carry their 10% derate. Each layout was built again from synthesis
+with the flow and settings of its last release: the two-lane layout with
+the fast grade's constraints on release 1.3's die, pins, pin order, macro
+placement and power grid, and the derivative on its own die.
 
 `SWEEPS = 0` freezes adaptation while captures, folds and status go on.
 Each SRAM macro is clocked only in the cycles in which it reads or writes,
@@ -30,45 +33,42 @@ clock that load rarely are gated (release 1.3).
 
 ![layout](runs/lychee_orx_small.png)
 
-The picture shows the routed layout of release 1.4 (run grade-01, equal
-to release-06's). The six capture macros
+The picture shows the routed two-lane layout of release 1.6 (run
+release-08). The six capture macros
 sit along the south edge in facing pairs, the two sums macros at the
 north-east corner, and the receiver pins on the west edge.
 runs/lychee_orx_gates.png marks the clock gates, and
 runs/lychee_orx_grade.png the cells that the fast grade changed against
-release 1.3's layout.
+release 1.3's layout (run grade-01).
 
-## Targets and results of release 1.4
+## Targets and results of the two-lane block
 
 The table gives each target of the requirements against the measured
-figures of release 1.4 (commit f044b01) at both grades, with release
-1.3's at 900 MHz for comparison. Figures come from run release-06
-(runs/release-06.rst): `make signoff SIGNOFF_OPTIONS=--release` from a
-clean checkout of commit f044b01 with an empty build folder, which
-built the layout from synthesis, ran the whole sign-off of both
-configurations and the project's own checks at both grades. Release 1.3's
-figures are those of run release-05, and its slack at 1 GHz that of its
-rebuilt layout timed in run release-06 (section 2).
+figures of release 1.6's two-lane layout at both grades, with release
+1.4's at 900 MHz for comparison. Figures come from run release-08
+(runs/release-08.rst) on commit 31c8438, whose sign-off of each
+configuration and own checks ran on a layout built from synthesis in a
+clean clone, and release 1.4's from run release-06.
 
-| target | limit | 900 MHz, `lychee_orx` | 1 GHz, `lychee_orx_1g` | release 1.3, 900 MHz | source |
+| target | limit | 900 MHz, `lychee_orx` | 1 GHz, `lychee_orx_1g` | release 1.4, 900 MHz | source |
 |---|---|---|---|---|---|
-| core clock, setup | the grade's core clock at SS with 5% OCV | WNS +136.7 ps in wide and narrow, +1001 ps in shift (the reset's recovery) | WNS +29.0 ps in wide and narrow, +890 ps in shift | +41.4 ps, +986 ps; at 1 GHz -66.3 ps on 221 endpoints | sign-off slack |
-| hold | SS and FF, every mode, with 8 ps of uncertainty | WNS +6.1 ps at FF in all three modes; +4.8 ps in shift and +22.7 ps in wide and narrow at SS | the same | +11.6 ps at FF, +26.8 ps at SS | sign-off slack |
-| placed cells | about 50,000 (estimate) | 67,724, 1.35 times the plan (LANES = 2), of them 2,288 hold buffers | one layout | 69,466, of them 4,040 hold buffers | tests/measures, run hold-trace-01 |
-| SLVT share | at most 35% of cells | 5.17% of cells | one layout | 3.90% | tests/measures |
-| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), release 1.3's; 53.53% of the scan-swapped netlist | one layout | the same | sign-off goals; tests/measures |
+| core clock, setup | the grade's core clock at SS with 5% OCV | WNS +139.1 ps in wide and narrow, +994 ps in shift (the reset's recovery) | WNS +31.5 ps in wide and narrow, +883 ps in shift | +136.7 ps, +1,001 ps | sign-off slack |
+| hold | SS and FF, every mode, with 8 ps of uncertainty | WNS +6.1 ps at FF in all three modes (a capture macro's address input); +23.5 ps at SS in all three | the same | +6.1 ps at FF; +4.8 ps in shift and +22.7 ps in wide and narrow at SS | sign-off slack |
+| placed cells | about 50,000 (estimate) | 69,028, 1.38 times the plan (LANES = 2), of them 2,545 hold buffers | one layout | 67,724, of them 2,288 hold buffers | tests/measures, routed DEF |
+| SLVT share | at most 35% of cells | 5.17% of cells | one layout | 5.17% | tests/measures |
+| outline, starting utilisation | 3:2 at 54% | 223.56 x 149.04 um (1.50), release 1.3's; 53.83% of the scan-swapped netlist | one layout | the same outline; 53.53% | sign-off goals; tests/measures |
 | layers | signals M1 to M7, power M8 and M9 | as stated | one layout | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | VDD 1.68%, VSS 1.55%, at 47.28 mW | VDD 1.71%, VSS 1.64%, at 49.19 mW | VDD 1.67%, VSS 1.43% | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 263.0 ps, capture 211.9 ps (wide) and 210.4 ps (narrow) at SS; 285.8 and 236.2 ps from scan_clk | one layout | core 251.1 ps, capture 203.1 ps at SS | tests/measures, routed database |
-| clock skew per domain | at most 80 ps, to every register and macro clock pin | core 18.1 ps at SS, 15.1 ps at FF, 13.6 ps at most in the other trees; scan_clk over all three trees 58.5 ps at SS | one layout | core 28.1 ps at SS; scan_clk 53.2 ps | tests/measures, routed database |
-| clock gate enables | setup and hold in every mode at SS and FF | all 22 gates timed; worst setup +603.4 ps, worst hold +77.0 ps (FF) | all 22 timed; worst setup +495.7 ps, worst hold +77.0 ps | +650.3 ps, +89.5 ps | tests/measures |
-| synchronisers into core_clk | settling slack at SS (specification 9.5); stages side by side | worst +914.6 ps; stages at most 2.59 um apart | worst +807.0 ps | +901.6 ps (+793.9 ps at 1 GHz); up to 4.70 um apart | tests/measures |
+| static IR drop | at most 3% per rail | VDD 1.68%, VSS 1.50%, at 47.19 mW | VDD 1.70%, VSS 1.58%, at 49.09 mW | VDD 1.68%, VSS 1.55%, at 47.28 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 252.1 ps, capture 212.2 ps (wide) and 210.8 ps (narrow) at SS; 274.6 and 234.9 ps from scan_clk | one layout | core 263.0 ps, capture 211.9 ps at SS; 285.8 and 236.2 ps from scan_clk | tests/measures, routed database |
+| clock skew per domain | at most 80 ps, to every register and macro clock pin | core 14.5 ps at SS and 15.0 ps at FF, capture 23.7 ps, ring 10.2 ps at SS; scan_clk over all three trees 60.6 ps at SS | one layout | core 18.1 ps at SS; scan_clk 58.5 ps | tests/measures, routed database |
+| clock gate enables | setup and hold in every mode at SS and FF | all 22 gates timed; worst setup +591.1 ps, worst hold +86.5 ps (FF) | all 22 timed; worst setup +483.5 ps, worst hold +86.5 ps | +603.4 ps, +77.0 ps | tests/measures |
+| synchronisers into core_clk | settling slack at SS (specification 9.5); stages side by side | worst +912.7 ps; stages at most 2.70 um apart | worst +805.0 ps | +914.6 ps; 2.59 um | tests/measures |
 | scan | 12 chains within 5% | 12 chains of 1,019 to 1,020 flops (0.10%); all 12 flushed on the routed netlist | one layout | the same | tests/measures, tests/scan_flush |
 | throughput | fold_cycles x LANES at most 81,900 | 38,942 x 2 = 77,884, at the default SWEEPS | the same in core cycles | the same | bench run workload |
 | shortest capture clock pulse | at least 1.0 ns | 1.0010 ns | 1.0010 ns | 1.0010 ns | capture-domain simulation |
 | lost or repeated samples | 0 outside the flush | 0 and 0 (22 live switches in the bench) | 0 and 0 | 0 and 0 | bench run rate_switch; capture-domain simulation |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | sign-off drc, lvs |
-| power, counted once (estimate) | 900 MHz: at most 20.87 mW (release 1.3's goal); 1 GHz: at most 21.41 mW (planned) | 19.28 mW; `power_mw` 47.28 mW | 21.19 mW; `power_mw` 49.19 mW | 19.27 mW; 47.27 mW | sign-off goals, power |
+| power, counted once (estimate) | 900 MHz: at most 20.87 mW (release 1.3's goal); 1 GHz: at most 21.41 mW (planned) | 19.19 mW; `power_mw` 47.19 mW | 21.09 mW; `power_mw` 49.09 mW | 19.28 mW; 47.28 mW | sign-off goals, power |
 
 SRAM power and every path through a macro are estimates. The macros have
 typical timing views only, so their paths carry a 10% derate, and the IR
@@ -80,74 +80,76 @@ is `power_mw` less those 28.0 mW. The standard grade's goal is release
 1.3's (20.87 mW). The fast grade's goal of 21.41 mW is the planned figure
 of specification 15.4, set before the first routed layout (commit 3a0953d).
 
-The power by group is given in the following table, in mW: release 1.3's
-of run release-05, the planned figures of specification 15.4, and release
-1.4's of run release-06 (`tests/analysis/power_groups.py` on each grade's
-sign-off folder). Every figure is an estimate.
+The power by group is given in the following table, in mW: release 1.4's
+at 900 MHz (run release-06), the planned figures of specification 15.4,
+and release 1.6's at both grades (`tests/analysis/power_groups.py` on the
+work tree's sign-off folders of the same layout, whose power figures equal
+run release-08's). The row of the capture and ring domains holds the 184
+cells of no domain (0.008 mW). Every figure is an estimate.
 
-| group | release 1.3 | 900 MHz | planned, 1 GHz | 1 GHz |
+| group | release 1.4, 900 MHz | 900 MHz | planned, 1 GHz | 1 GHz |
 |---|---|---|---|---|
-| macros | 4.947 | 4.947 | 5.381 | 5.377 |
-| core registers | 7.368 | 7.369 | 8.205 | 8.179 |
-| core clock trees, with the gates | 2.464 | 2.549 | 2.692 | 2.828 |
-| core logic | 3.548 | 3.526 | 4.005 | 3.909 |
-| capture and ring | 0.938 | 0.890 | 0.906 | 0.892 |
+| macros | 4.947 | 4.949 | 5.381 | 5.379 |
+| core registers | 7.369 | 7.377 | 8.205 | 8.189 |
+| core clock trees, with the gates | 2.549 | 2.402 | 2.692 | 2.666 |
+| core logic | 3.526 | 3.567 | 4.005 | 3.955 |
+| capture and ring | 0.890 | 0.895 | 0.906 | 0.897 |
 | allowance for the routing stages' repair | -- | -- | 0.212 | -- |
-| total | 19.265 | 19.281 | 21.400 | 21.186 |
+| total | 19.281 | 19.191 | 21.400 | 21.086 |
 
-## Four-lane derivative, release 1.5
+## Four-lane derivative
 
 The derivative is built by `make l4_TARGET` in build/l4 from
 `design_l4.json`, which defines `ORX_LANES` as 4, with the settings of
-flow/variants/lychee_orx_l4.mk (specification 16). Its layout is the
-trial's netlist and die taken through routing with two settings of its own:
-the hold repair and the final stage time on sign-off's extraction, read
-ahead of the constraints, and SLVT cells go back to LVT ahead of the hold
-repair wherever setup at SS keeps 15 ps (specification 16.10). The table
-gives each target against the derivative's figures, with release 1.4's at
-900 MHz beside them. The derivative's figures come from run l4-route-01
-(runs/l4-route-01.rst) on commit f89918a, whose layout, netlists and
-sign-off figures the release run (run release-07, commit c6aab84) rebuilt
-equal, and from the runs that the last column names.
+flow/variants/lychee_orx_l4.mk (specification 16). Its layout is taken
+through routing with two settings of its own: the hold repair and the
+final stage time on sign-off's extraction, read ahead of the constraints,
+and SLVT cells go back to LVT ahead of the hold repair wherever setup at
+SS keeps 15 ps (specification 16.10). The table gives each target against
+release 1.6's figures of the derivative, from run release-08 on commit
+dc5dea6 and from the runs that the last column names, with release
+1.5's of run release-07 beside them.
 
-| target | limit | derivative, `lychee_orx_l4` | release 1.4, `lychee_orx` | source |
+| target | limit | release 1.6, `lychee_orx_l4` | release 1.5, `lychee_orx_l4` | source |
 |---|---|---|---|---|
-| lane count, throughput | `FIGURE lanes` 4; fold_cycles x LANES at most 81,900 | 4; 19,490 x 4 = 77,960 | 2; 38,942 x 2 = 77,884 | sign-off bench, workload |
-| core clock, setup | 900 MHz at SS with 5% OCV | WNS +16.1 ps in wide and narrow, +1,008 ps in shift | +136.7 ps, +1,001 ps | sign-off slack |
-| hold | SS and FF, every mode, 8 ps uncertainty; 6 ps kept for the chip (specification 16.8) | +8.1 ps at FF in every mode; +26.7 ps at SS, +21.7 ps in shift at SS | +6.1 ps at FF; +4.8 ps in shift at SS | sign-off slack |
-| hold difference, sign-off less the flow | within 2 ps near the margin (specification 9.4) | -0.20 to +0.00 ps in every class, mode and corner | -4.62 to -1.35 ps (run hold-margin-01) | `make l4_hold_difference` |
-| placed cells | about 50,000 (estimate) | 77,359 (1.55 times, LANES = 4), of them 1,672 hold buffers | 67,724, of them 2,288 hold buffers | tests/measures |
-| SLVT share | at most 35% of cells | 3.36% (10.15% before the Vt recovery) | 5.17% | tests/measures |
-| outline, starting utilisation | 3:2 at 54%; die 36,232 to 36,596 um2 | 234.144 x 155.520 um (1.5056), 36,414 um2; 53.50% | 223.56 x 149.04 um (1.50); 53.53% | sign-off goals |
+| lane count, throughput | `FIGURE lanes` 4; fold_cycles x LANES at most 81,900 | 4; 19,490 x 4 = 77,960 | the same | sign-off bench, workload |
+| core clock, setup | 900 MHz at SS with 5% OCV | WNS +16.4 ps in wide and narrow, +1,008 ps in shift (the reset's recovery) | +16.1 ps, +1,008 ps | sign-off slack |
+| hold | SS and FF, every mode, 8 ps uncertainty; 6 ps kept for the chip (specification 16.8) | +8.8 ps at FF in every mode; +22.7 ps at SS in every mode | +8.1 ps at FF; +26.7 ps at SS, +21.7 ps in shift at SS | sign-off slack |
+| hold difference, sign-off less the flow | within 2 ps near the margin (specification 9.4) | -0.57 ps at the least, shift-mode inputs at FF; the output ports read up to 22.6 ps more at sign-off | -0.20 to +0.00 ps in every class, mode and corner | `make l4_hold_difference` |
+| placed cells | about 50,000 (estimate) | 77,784 (1.56 times, LANES = 4), of them 1,810 hold buffers | 77,359, of them 1,672 hold buffers | tests/measures, routed DEF |
+| SLVT share | at most 35% of cells | 1.39% (2,996 SLVT cells before the Vt recovery, 1,079 after) | 3.36% (10.15% before the Vt recovery) | tests/measures, hold stage log |
+| outline, starting utilisation | 3:2 at 54%; die 36,232 to 36,596 um2 | 234.144 x 155.520 um (1.5056), 36,414 um2; 53.51% | the same outline; 53.50% | sign-off goals |
 | layers | signals M1 to M7, power M8 and M9 | as stated | as stated | sign-off routing |
-| routing | no violation | 0 router violations, 0 antenna faults; read buses at 0.99 to 1.01 of their half-perimeter | 0 | detailed route, `make l4_bus_detour` |
-| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.43%, at 52.30 mW | VDD 1.68%, VSS 1.55% | sign-off ir |
-| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 279.1 ps, capture 207.7 ps (wide) and 206.1 ps (narrow) at SS; 302.8 and 259.6 ps from scan_clk | core 263.0 ps, capture 211.9 ps at SS; 285.8 and 236.2 ps from scan_clk | tests/measures |
-| clock skew per domain | at most 80 ps | core 19.0 ps at SS and 17.1 ps at FF, capture 16.0 ps, ring 8.0 ps; scan_clk over all three trees 57.6 ps at SS | core 18.1 ps at SS; scan_clk 58.5 ps | tests/measures |
-| receiver port, wide mode | inputs valid at 65% and held 0.25 ns, outputs required at 65% and held 0.10 ns | input hold +41.6 ps and output setup +260.5 ps at SS, output hold +73.9 ps at FF; latency to the port registers 135.3 ps at FF | not given by run release-06 | sign-off slack tables, tests/measures |
-| clock gate enables | setup and hold in every mode at SS and FF | all 22 timed; worst setup +629.2 ps, worst hold +82.3 ps (FF) | all 22; +603.4 ps, +77.0 ps | tests/measures |
-| synchronisers into core_clk | settling slack at SS; stages side by side | worst +921.4 ps; stages at most 2.05 um apart | +914.6 ps; 2.59 um | tests/measures |
-| scan | 12 chains within 5% | 12 chains of 1,137 to 1,138 flops (0.09%); all 12 flushed on the routed netlist | 12 chains of 1,019 to 1,020 flops; flushed | tests/measures, tests/scan_flush |
-| shortest capture clock pulse, samples | at least 1.0 ns; none lost or repeated | 1.0010 ns; 0 and 0 over 16 and 12 live switches during captures in each of ten runs | the same (run rate-switch-02) | capture-domain simulation, run rate-switch-02 |
+| routing | no violation | 0 router violations, 0 antenna faults; read buses at 0.99 to 1.01 of their half-perimeter | the same | detailed route, `make l4_bus_detour` |
+| static IR drop | at most 3% per rail | VDD 1.41%, VSS 1.44%, at 52.19 mW | VDD 1.41%, VSS 1.43%, at 52.30 mW | sign-off ir |
+| clock insertion, core and capture | at most 350 ps, from the pin and through the mux | core 270.1 ps, capture 211.7 ps (wide) and 210.4 ps (narrow) at SS; 295.4 and 244.6 ps from scan_clk | core 279.1 ps, capture 207.7 ps at SS; 302.8 and 259.6 ps from scan_clk | tests/measures |
+| clock skew per domain | at most 80 ps | core 19.2 ps at SS and 18.0 ps at FF, capture 16.0 ps, ring 11.2 ps; scan_clk over all three trees 62.3 ps at SS | core 19.0 ps at SS; scan_clk 57.6 ps | tests/measures |
+| receiver port, wide mode | inputs valid at 65% and held 0.25 ns, outputs required at 65% and held 0.10 ns | input hold +33.6 ps and output setup +239.6 ps at SS, output hold +82.8 ps at FF; latency to the port registers 138.7 ps at FF | +41.6 ps, +260.5 ps, +73.9 ps; 135.3 ps | sign-off timing tables, tests/measures |
+| clock gate enables | setup and hold in every mode at SS and FF | all 22 timed; worst setup +657.3 ps, worst hold +89.3 ps (FF) | all 22; +629.2 ps, +82.3 ps | tests/measures |
+| synchronisers into core_clk | settling slack at SS; stages side by side | worst +902.0 ps; stages at most 1.94 um apart | +921.4 ps; 2.05 um | tests/measures |
+| scan | 12 chains within 5% | 12 chains of 1,138 flops (0.00%); all 12 flushed on the routed netlist | 12 chains of 1,137 to 1,138 flops; flushed | tests/measures, tests/scan_flush |
+| shortest capture clock pulse, samples | at least 1.0 ns; none lost or repeated | 1.0010 ns; 0 and 0 over 16 and 12 live switches during captures in each of ten runs (run rate-switch-02, whose RTL files this release did not change) | the same | capture-domain simulation, run rate-switch-02 |
 | DRC, LVS, gate-level simulation | no error beyond a stock block's | pass, pass, 24 of 24 | pass, pass, 24 of 24 | sign-off drc, lvs, gatesim |
-| power, counted once (estimate) | goal 24.70 mW, set before the routed layout | 24.302 mW; `power_mw` 52.302 mW | 19.281 mW | sign-off goals, power |
+| power, counted once (estimate) | goal 24.70 mW, set before the routed layout | 24.190 mW; `power_mw` 52.190 mW | 24.302 mW; 52.302 mW | sign-off goals, power |
 
 The power by group is given in the following table, in mW: the planned
-figures of specification 16.7 and the routed layout's
-(`tests/analysis/power_groups.py` on the sign-off folder of run
-l4-route-01). Every figure is an estimate.
+figures of specification 16.7 and the routed layouts' of releases 1.5
+(run l4-route-01) and 1.6 (`tests/analysis/power_groups.py` on the work
+tree's sign-off folder of the same layout, whose power figures equal run
+release-08's). The row of the capture and ring domains holds the 171
+cells of no domain (0.011 mW). Every figure is an estimate.
 
-| group | planned | routed |
-|---|---|---|
-| macros | 5.170 | 5.172 |
-| core registers | 9.740 | 9.714 |
-| core clock trees, with the gates | 3.145 | 3.138 |
-| core logic | 5.450 | 5.341 |
-| capture and ring | 0.944 | 0.937 |
-| allowance for the routing stages' repair | 0.244 | -- |
-| total | 24.694 | 24.302 |
+| group | planned | release 1.5 | release 1.6 |
+|---|---|---|---|
+| macros | 5.170 | 5.172 | 5.172 |
+| core registers | 9.740 | 9.714 | 9.719 |
+| core clock trees, with the gates | 3.145 | 3.138 | 3.177 |
+| core logic | 5.450 | 5.341 | 5.234 |
+| capture and ring | 0.944 | 0.937 | 0.886 |
+| allowance for the routing stages' repair | 0.244 | -- | -- |
+| total | 24.694 | 24.302 | 24.190 |
 
-Closed for the derivative:
+Closed for the derivative in release 1.5 (run l4-route-01 unless another run is named):
 
 - Its locked limits, copied unchanged, with the die area of 36,232 to
   36,596 um2 (commit f8144be), `signoff/lychee_orx_l4.toml`,
@@ -186,64 +188,99 @@ Closed for the derivative:
 
 Open for the derivative:
 
-- Sign-off counts mutants 93, 97, 109, 110 and 111 of the four-lane
-  control draw as survivors, and mutant 100 (the divider's active flag)
-  too in a run where its own proof does not end within its time-out: 14
-  of 20 caught, the bar, in runs l4-route-01 and release-07, against 15 in
-  run l4-function-01. The configuration doubles sign-off's time-outs
-  (`patience = 2`), and mutant 100's proof still did not end in run
-  release-07, on a machine shared with other runs. Mutant 100 is the
-  change of release 1.4's mutant 101 in the divider, which has no lane
-  parameter, and `make l4_mutant_divider_proof` proves it equal to the
-  design in 6 s with the equivalence checker. The project's proofs of 93,
-  110 and 111, and `make gram_plan` for 97, answer the others outside
-  sign-off's count, as `make mutant_power_proof` answers mutant 3, the
-  survivor of the draw over all modules (29 of 30 caught).
-- Mutant 109's proof assumes that both receiver clocks keep running
-  through every switch, as the integration notes ask, and that ring_clk's
-  period is over 6.2 ns (10 ns in the specification); it covers
-  `test_mode` 0 and joins two proofs through the top's nets by reasoning.
-- The proofs of mutants 93, 110 and 111 by the equivalence checker end
-  undecided (`make mutant_row_sum_proof`, `mutant_last_write_proof`,
-  `mutant_select_proof`), and stay listed misses.
+- The four-lane draws of release 1.6 catch 29 of 30 mutants over all
+  modules and 14 of 20 in control logic, the bar (run release-08).
+  Sign-off counts as survivors mutant 3 of all modules and 93, 96, 98,
+  101, 110 and 111 in control logic. Each is answered outside sign-off's
+  count, by the answer to the same change in release 1.5's draw or by a
+  new test: mutant 3 by `make mutant_power_proof`, 93 by `make
+  row_sum_proof`, 96 by `make ring_transfer`, 98 (release 1.5's 97) by
+  `make gram_plan_mutant`, 101 (release 1.5's 100, the divider's active
+  flag) by `make l4_mutant_divider_proof`, 110 (release 1.5's 109) by
+  `make rate_interlock_proof` and 111 (release 1.5's 110) by `make
+  setup_clear_proof`. Mutant 101 survives whenever sign-off's own proof
+  of it does not end within its time-out, even with `patience = 2`.
+- Mutant 110's proof (release 1.5's 109, the two-lane draw's 111)
+  assumes that both receiver clocks keep running through every switch,
+  as the integration notes ask, and that ring_clk's period is over 6.2 ns
+  (10 ns in the specification); it covers `test_mode` 0 and joins two
+  proofs through the top's nets by reasoning.
+- The equivalence checker's proofs of the row-sum, aligner set-up and
+  Gram select mutants (four-lane 93 and 111 and two-lane 93 and 107 of
+  release 1.6) end undecided (`make mutant_row_sum_proof`,
+  `mutant_last_write_proof`, `mutant_select_proof`), and stay listed
+  misses.
 - The counted rate switches of the capture-domain simulation never switch
   the mux while a capture is requested, since the specified order flushes
   the capture first; the mux changes during a capture only on the direct
   CAP_RATE writes, four each way a run (run rate-switch-02).
 - The route repair times on the global route's estimate, not on sign-off's
   extraction, since it runs before detailed routing.
-- The survivors' proofs, the Vt recovery's power estimate, the hold
-  difference, the rate-switch record, the read-bus measure and the
-  hand-off views run outside CI. In the runs that recorded them they took
-  about 10, 20, 5, 7 and 1 minutes, and the hand-off about 70 minutes
-  with 50 more for its fail-once run.
+- The survivors' proofs, the ring transfer and Gram lane tests, the Vt
+  recovery's power estimate, the hold difference, the rate-switch record,
+  the read-bus measure and the hand-off views run outside CI. In the runs
+  that recorded them they took about 10 minutes, 5 and 8 seconds, 20, 5,
+  7 and 1 minutes, and the hand-off about 70 minutes with 50 more for its
+  fail-once run.
 
 ## Status
 
-Release 1.5 signs off the four-lane derivative `lychee_orx_l4` at 900 MHz.
-Run release-07 (runs/release-07.rst), `make l4_signoff
-SIGNOFF_OPTIONS=--release SIGNOFF_THREADS=10` in a clean clone of commit
-c6aab84 with an empty build folder and the lock beside it, built the
-derivative's layout, ended `SIGNOFF PASS` for `lychee_orx_l4` (29 checks,
-its record equal) and passed every own check, in 94 min 13 s.
-runs/release-07-signoff.txt holds the check lines. Its layout and netlists
-equal those of run l4-route-01 in the work tree, whose whole sign-off with
-`--record` wrote the derivative's row of runs/signoff.csv. In the same
-clone release 1.4's layout was rebuilt byte-equal to run release-06's, so
-release 1.4's sign-off stands. CI checks both variants: .ci/run with an empty HOME in a clean clone of
-commit 6e9188e, whose code the release and the later commits share,
-passed with `make test` in 1,082 s, beside the hand-off checks alone, and
-in 1,611 s while the release run, release 1.4's rebuild and the hand-off
-views shared the machine.
+Release 1.6 signs off all three configurations again on their rebuilt
+layouts. Run release-08 (runs/release-08.rst) was made in a clean clone
+with an empty build folder and the lock beside it: `make signoff
+SIGNOFF_OPTIONS=--release SIGNOFF_THREADS=12` built the two-lane layout,
+ran the whole sign-off of `lychee_orx` and of `lychee_orx_1g` and the
+project's own checks at both grades, and `make l4_signoff` did the same
+for the derivative. It ended `SIGNOFF PASS` for `lychee_orx`,
+`lychee_orx_1g` and `lychee_orx_l4` (29 checks each, with the record
+equal), and every own check passed at each grade of each layout, in
+119 min 31 s for the two-lane block and 64 min 27 s for the derivative.
+runs/release-08-signoff.txt holds the check lines. The layouts and
+netlists equal those of the work tree, where sign-off's figure checks with
+`--record` wrote runs/signoff.csv for the three configurations. The
+reset repair's bench runs before and after the repair are in run
+core-late-01, and `make ring_transfer` tests the ring's transfers across
+domain resets alone. CI checks both variants: .ci/run with an empty HOME
+in a clean clone of commit 6dc104b, whose code the later commits share,
+passed with `make test` in 1,764 s while the derivative's release run
+shared the machine, and in 1,341 s on commit dc5dea6.
 
-Release 1.4 is signed off at both grades. Run release-06 ended `SIGNOFF
-PASS` for `lychee_orx` (29 checks) and for `lychee_orx_1g` (29
-checks), each with `--release` and its record equal, and every own check
-passed at both grades, in 141 min 13 s from an empty build folder.
-runs/release-06-signoff.txt holds the check lines. The layout, netlists and
-hand-off LEF equal those of run grade-01 in the work tree, whose whole
-sign-offs with `--record` wrote runs/signoff.csv (commits 1586977 and
-f044b01).
+Closed in release 1.6:
+
+- Register writes made while the core domain is held in reset take effect
+  when it leaves reset, whatever their number (specification 8.2). The
+  ring synchronises the core's and the capture domain's resets, holds each
+  domain's configuration toggle while it sees the domain in reset, and
+  sends the registers again once the domain is out of reset. The gain
+  step transfer to the capture domain takes the same repair.
+- `coef_valid` resets asynchronously from the core's reset synchroniser,
+  so it is 0 from the fall of `rst_n` and no `core_clk` edge in reset is a
+  transfer. It has no scan twin, like `rx_cap_req`.
+- The bench run `+test=ring,resets,core_late` of the locked testbench
+  fails on release 1.5's RTL in all three configurations and passes on
+  release 1.6's (run core-late-01).
+- The SRAM macros' setup and hold times carry the 10% derate, 55 ps in
+  place of 50 ps at SS and FF (`set_timing_derate -cell_check`, 1.10 on
+  the early and the late side). The flow's hold repair met them, and the
+  two-lane layout's worst hold is now at a macro input.
+- Both layouts were rebuilt from synthesis, with no other change to the
+  flow, constraints or settings. Setup and hold are met in every mode at
+  SS and FF in all three configurations: setup +139.1 ps at 900 MHz and
+  +31.5 ps at 1 GHz on the two-lane layout and +16.4 ps on the
+  derivative, hold +6.1 and +8.8 ps at FF. Power is 19.19, 21.09 and
+  24.19 mW against goals of 20.87, 21.41 and 24.70 mW. Both detailed
+  routes left no violation.
+- The documents say when a capture stops being in progress, that a held
+  coefficient transfer also stops the other band, what CLEAR and a rate
+  change keep, what STATUS reads during the first clear and while the
+  core is in reset, the band order after a CLEAR or rate change, how the
+  actuator applies the coefficients, and that `scan_en` is held by case
+  analysis in every mode.
+
+Release 1.5 (commit c6aab84, run release-07) signed off the derivative's
+first layout, and release 1.4 (commit f044b01, run release-06) the
+two-lane layout at both grades. Their figures stand in the last column of
+each table above.
 
 Closed in release 1.4 (commit f044b01, run release-06 unless another run is named):
 
@@ -304,31 +341,64 @@ Closed in release 1.4 (commit f044b01, run release-06 unless another run is name
 
 Open:
 
-- Mutant 29 (the 30th of the draw over all modules, the aligner's latched
-  FRAC_SEL) survives sign-off's check at both grades, whose own proof ends
-  undecided. The project's proof now shows that it changes no output of
-  the aligner, from an idle or reset start, with no bound on cycles (`make
-  mutant_aligner_proof`, run mutants-05), so no test can catch it, and
-  `make aligner_fraction_mutant` fails for that reason. Sign-off still
-  counts 27 of 30.
-- Sign-off reads +4.8 ps of hold in shift mode at SS and +6.1 ps at FF, with
-  the 8 ps hold uncertainty, where the flow read +9.46 and +8.20 ps on its
-  own extraction. Every mode meets hold, but the difference between the two
-  extractions (3.4 to 4.7 ps) is over the 2 ps that specification 9.4
-  allows, and the 6 ps that it keeps for the chip's flat timing are not
-  whole in shift mode at SS (run grade-01, section 3). Run hold-margin-01
-  traced the difference to the router's extraction and to the shift-mode
-  budgets' reference register; the two-lane layout keeps its figures, and
-  the derivative takes the correction (specification 16.8).
-- Of the 2,288 hold buffers, the causes that run hold-trace-01 found besides
-  the padding were not fixed in the two-lane layout: scan links between two
-  clock branches, the macros' 50 ps hold time against a macro clock after
+- Sign-off's mutation check draws its mutants from the RTL, so release
+  1.6 has draws of its own, with new numbers. The two-lane draws (the
+  same at both grades) catch 27 of 30 over all modules and 15 of 20 in
+  control logic (2 more proved equivalent), above both bars. Sign-off
+  counts as survivors mutants 2, 14 and 29 of all modules and 93, 96,
+  102, 107 and 111 in control logic. Each is answered outside sign-off's
+  count (run release-08, section 3): mutant 2 by `make
+  mutant_power_proof`, 29 by `make mutant_aligner_proof`, 93 by `make
+  row_sum_proof`, 102 by `make mutant_divider_proof`, 107 by `make
+  next_select_proof` and 111 by `make rate_interlock_proof`, each the
+  answer to the same change in an earlier draw, and the two new ones by
+  the tests below.
+- Mutant 14 (lane 0's stage-3 active flag stuck at 0, so that the lane
+  never raises its own overflow flag) cannot be caught by any bench of
+  the whole block: a pass adds at most 2^32 to a lane's 40-bit
+  accumulator, so the flag is never raised in use, and the SAT bit comes
+  from the fold. The accumulator's saturation of specification 5.1 is
+  therefore never reached in use. `make lane_saturation` drives the lane alone to both
+  limits and catches the mutant. The lane also adds whatever its basis
+  input holds in cycles without `acc_valid`, so its sums are right only
+  while the basis input is zero in gaps or a pass has none; this was not
+  checked in `orx_basis`, beyond the bench's Gram results, which match the
+  model in every run.
+- Mutant 96 of the two-lane control draw (the configuration resend
+  without its wait for a committing write) changes nothing at the
+  specified core clock, where the core copies before the next ring edge.
+  `make ring_transfer` catches it with the core clock slowed to 5.555 ns
+  (run core-late-01); sign-off's bench cannot.
+- The ring sees a domain leave reset two ring cycles late. A CLEAR or
+  SAT-clear written in that window after the core's release is dropped,
+  as one written in reset is (found by a probe of the ring transfer test,
+  run core-late-01); the core's own clear after reset does the same work,
+  so by reasoning no state differs, but this was not tested further. By
+  the same toggle scheme, a domain whose clock stops while it is out of
+  reset sees an even number of writes made meanwhile only as the toggle's
+  parity. The specification does not say whether the core clock may stop
+  outside reset.
+- The hand-off views of release 1.6's layouts were not built. Those of
+  runs handoff-05 and handoff-06 describe the layouts of releases 1.4 and
+  1.5, whose timing differs from release 1.6's.
+- Sign-off's hold of the two-lane layout is +6.1 ps at FF in every mode,
+  at a capture macro's address input, with the 8 ps hold uncertainty,
+  where the flow read +8.18 ps on the router's extraction. Every mode
+  meets hold and the 6 ps that specification 9.4 keeps for the chip's flat
+  timing are whole, but the difference between the two extractions near
+  the margin (-4.17 to -0.58 ps, `make hold_difference` on the work tree's
+  layout, equal to run release-08's) is over the 2 ps that specification
+  9.4 allows. Run hold-margin-01 traced it to the router's extraction; the
+  two-lane layout keeps the router's, and the derivative takes the
+  correction (specification 16.8).
+- Of the 2,545 hold buffers of the two-lane layout, the causes that run
+  hold-trace-01 found on release 1.3's besides the padding were not fixed
+  in the two-lane layout: scan links between two clock branches, the
+  macros' hold time (55 ps with the derate) against a macro clock after
   the launch clock, the receiver ports in shift mode with no tester hold,
   and the inferred RVT clock gates whose branches cannot track the tree at
   both corners. The derivative fixes the first and the third at their
   causes (specification 16.8); the other two stand in both.
-- The core clock trees drew 2.828 mW at 1 GHz against the planned 2.692 mW;
-  the total is within its figure, and only the total is a goal.
 - The bench's macro model starts and idles on zero words in Verilator
   5.046 builds, where its source describes random words (run
   review-13-01). This is a weakness of the locked bench, which stays as it
@@ -346,12 +416,13 @@ Open:
 - The clock reach and exception reports, the scan flush and the floorplan
   holder run at the layout's grade alone, since none depends on the core
   period but through the bounds that follow it.
-- The hand-off scripts and checks now serve both variants. Release 1.4's
-  views rebuilt with them keep their names and contents (run handoff-06),
+- The hand-off scripts and checks serve both variants. Release 1.4's
+  views rebuilt with them kept their names and contents (run handoff-06),
   but its fail-once run and its 1 GHz SDC and model checks were not run
   again after that change.
-- Placed cells are 1.35 times the requirements' estimate of 50,000 at
-  LANES = 2 (67,724). Nothing was padded or cut.
+- Placed cells are 1.38 times the requirements' estimate of 50,000 at
+  LANES = 2 (69,028) and 1.56 times at LANES = 4 (77,784). Nothing was
+  padded or cut.
 - Synthesis maps at the standard grade and reads the wide constraints
   without the receiver port's exclusive group, which is a fault of
   synthesis (tools/README.rst 3.1). Every layout stage and sign-off read
@@ -378,6 +449,7 @@ tools.
 | 1.3 | 5fbbac8 | signed off, `lychee_orx` | release-05, on commit 3ba5d3a (`SIGNOFF PASS`, 28 checks) | `git checkout 5fbbac8 && make signoff` |
 | 1.4 | f044b01 | signed off, `lychee_orx` (900 MHz) and `lychee_orx_1g` (1 GHz) | release-06, on the same commit (`SIGNOFF PASS`, 29 checks each, with `--release`) | `git checkout f044b01 && make signoff`, which builds the layout once and signs it off under both configurations |
 | 1.5 | c6aab84 | signed off, `lychee_orx_l4` (900 MHz) | release-07, on the same commit (`SIGNOFF PASS`, 29 checks, with `--release`) | `git checkout c6aab84 && make l4_signoff`, which builds the derivative's layout and signs it off; release 1.4's layout is rebuilt there by `make signoff` or `make route` |
+| 1.6 | dc5dea6 | signed off, `lychee_orx` (900 MHz), `lychee_orx_1g` (1 GHz) and `lychee_orx_l4` (900 MHz) | release-08, on commits 31c8438 (two-lane) and dc5dea6 (four-lane) (`SIGNOFF PASS`, 29 checks each, with `--release`) | `git checkout dc5dea6 && make signoff && make l4_signoff`, which build both layouts and sign off all three configurations |
 
 Each run was made from a clean checkout of the commit that the table names,
 whose design, constraints and flow equal those of the release commit. The
@@ -388,7 +460,9 @@ that `signoff run --release` compares and the script of the timing views
 (release 1.2), and the record of release 1.3's figures, the macro clock
 watch's netlist run and the run records (release 1.3), and the run
 records, the specification's result and the review table's states
-(release 1.4). Run release-03
+(release 1.4), and the unit tests of the ring transfer and of a Gram
+lane's overflow flag, the single-clock proofs' model of an asynchronous
+reset, the pictures and the run records (release 1.6). Run release-03
 added `SIGNOFF_OPTIONS=--record` to `make signoff`, and run release-04
 added `SIGNOFF_OPTIONS=--release`.
 
@@ -402,6 +476,10 @@ checkout with nothing beside it), and its final
 database and parasitics equal those of run hold-trace-01 by SHA-256.
 Its slack, power, IR and clock checks at both grades are those of run
 release-06, section 2.
+
+Release 1.6 keeps the die, outline, pins, pin order, macro placement and
+power grid of each layout, on new layouts of the changed netlists. Its
+hand-off views were not built.
 
 Release 1.4 keeps release 1.3's die, outline, pins, pin order, macro
 placement and power grid, pinned in the floorplan stage, on a new layout
@@ -433,7 +511,7 @@ sign-off's.
 | `make l4_TARGET` | TARGET of the four-lane derivative (`make VARIANT=lychee_orx_l4 TARGET`), in build/l4: for example `make l4_place`, `make l4_cts`, `make l4_global_route`, `make l4_early`, `make l4_hold_floorplan`, `make l4_capture_domain`, `make l4_power_estimate` |
 | `make global_route`, `make placed_pictures` | the global route after the tree stage; the placed layout picture and congestion map of a variant without a routed layout (runs/VARIANT_placed_layout.png, runs/VARIANT_congestion.png) |
 | `make gram_plan` | every Gram entry from reset and after an abort in each pass, at the variant's lane count; `make gram_plan_mutant` runs it on the four-lane mutant 97, which it catches |
-| `make mutant_aligner_proof`, `make mutant_power_proof` | the proofs that mutant 29 (the aligner's latched FRAC_SEL) and the four-lane mutant 3 change no output; each has a `_fail_once` target on a spoilt copy. `make mutant_row_sum_proof`, `mutant_last_write_proof` and `mutant_select_proof` are the four-lane survivors' proofs that end undecided (listed misses) |
+| `make mutant_aligner_proof`, `make mutant_power_proof` | the proofs that mutant 29 (the aligner's latched FRAC_SEL) and the basis power mutant (four-lane 3, two-lane 2) change no output; each has a `_fail_once` target on a spoilt copy. `make mutant_row_sum_proof`, `mutant_last_write_proof` and `mutant_select_proof` are the four-lane survivors' proofs that end undecided (listed misses) |
 | `make macro_words` | the workload of both variants with macro models that start and idle on random words; `make macro_words_fail_once` runs it on a copy that leaves a sums word out of the clear |
 | `make capture_domain_draw`, `make lane_defines_fail_once` | the capture-domain seeds 6 and 32 at each grade of the variant; the own simulations on a lane count that differs from the define, each must fail |
 | `make hold_difference HOLD_DIFF_BUILD=dir HOLD_DIFF_SOURCE=checkout` | sign-off's hold against the flow's on a routed layout, by endpoint class, mode and corner; `make hold_difference_fail_once` runs it on spoilt inputs |
@@ -441,8 +519,10 @@ sign-off's.
 | `make route` | the layout from synthesis to GDS; `make l4_route` the derivative's, whose hold repair and final stage time on sign-off's extraction after its Vt recovery |
 | `make l4_signoff` | the derivative's layout, its whole sign-off (build/l4/signoff/lychee_orx_l4) and its own checks at 900 MHz; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make l4_handoff` | the derivative's hand-off views (`lychee_orx_l4.gds`, `.lef`, `.v`, SPEF, and SDC and Liberty per mode and corner, the cell named `lychee_orx`) and their checks; `make l4_handoff_fail_once` runs the checks on spoilt views and on release 1.4's views in the derivative's place, with a shift-mode SDC without the receiver inputs' 50 ps hold |
+| `make ring_transfer` | the ring's register transfers to the core and capture domains across their resets, alone with the reset synchronisers, and the core's race at five times its period; `make ring_transfer_fail_once` runs it on four spoilt copies (not in CI) |
+| `make lane_saturation` | a Gram lane's overflow flag and fold against a model, with the accumulators at both limits; `make lane_saturation_fail_once` runs it on two spoilt copies (not in CI) |
 | `make rate_switch` | the rate-switch record: ten capture-domain runs at each grade of the variant, each with its live switches during captures, shortest pulse and lost or repeated samples; `make rate_switch_fail_once` runs it on spoilt inputs |
-| `make launch_rule_proof`, `make rate_interlock_proof`, `make row_sum_proof`, `make setup_clear_proof`, `make next_select_proof` | the proofs of the four-lane control survivors 111 (with the launch rule), 109, 93 and 110; each has a `_fail_once` target on a spoilt copy |
+| `make launch_rule_proof`, `make rate_interlock_proof`, `make row_sum_proof`, `make setup_clear_proof`, `make next_select_proof` | the proofs of the control survivors of the mutant draws: the Gram select (with the launch rule; two-lane 107 of release 1.6), the rate interlock (four-lane 110, two-lane 111), the row sum (93) and the aligner's set-up (four-lane 111); each has a `_fail_once` target on a spoilt copy |
 | `make bus_detour`, `make vt_recovery_power` | the capture macros' read buses against their half-perimeter on the routed DEF; the workload power with and without the Vt recovery |
 | `make pictures` | the routed layout, clock tree, congestion and clock gate pictures of the variant (runs/VARIANT_*.png) |
 | `make signoff` | the layout, then the whole sign-off of `lychee_orx` and after it that of `lychee_orx_1g` (in build/signoff/NAME), then the project's own checks on the layout (scan flush, four-state and capture-domain simulations at both grades, measures with the clock trees and gate enables at both grades, clock reach and exception reports). It fails when any part fails. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv, and `--release` applies the release bars, for both configurations |
@@ -456,7 +536,7 @@ sign-off's.
 | `make synchronisers` | settling slack and stage spacing of every synchroniser into core_clk at both grades, on the routed layout (part of `make measures`) |
 | `make hold_buffers HOLD_TRACE_BUILD=dir` | every hold buffer of a routed build traced to its path, class and stage; `make hold_buffers_fail_once` runs it on bad inputs |
 | `make aligner_fraction` | the aligner alone against a model of its error words at every FRAC_SEL; `make aligner_fraction_fail_once` runs it on spoilt copies, and `make aligner_fraction_mutant` on sign-off's mutant 29, which it does not catch, since the mutant changes no output (run mutants-05) |
-| `make mutant_divider_proof` | the proof that sign-off's mutant 101 of the divider equals the design; `make mutant_divider_proof_fail_once` runs it on a changed copy |
+| `make mutant_divider_proof` | the proof that sign-off's mutant of the divider's active flag (two-lane 102 and four-lane 101 of release 1.6) equals the design; `make mutant_divider_proof_fail_once` runs it on a changed copy |
 | `make power_baseline RELEASE_BUILD=dir` | release 1.2's baseline and the planned figures of specification 14 from that release's sign-off folder; `make power_baseline_fail_once` runs it on spoilt inputs |
 | `make rate_mux_stop` | the rate mux with a receiver clock stopped during a switch, outside the specification (not in CI) |
 | `make measures`, `make gate_enables`, `make clock_reach`, `make exceptions`, `make analysis` | the project's own measurements and reports on the routed layout, the clock trees and gate enables with the constraints of each grade; `make clock_reach_fail_once` runs the clock reach report on spoilt constraints |
