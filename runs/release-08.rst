@@ -192,4 +192,5 @@ four-lane final DEF         8e3f3450...   8e3f3450...   yes
   window (run core-late-01, section 4). Not tested further.
 * CI on commit 6dc104b took 1,764 s for ``make test`` while the
   derivative's part of this run shared the machine, and 1,341 s on commit
-  dc5dea6 beside the two-lane part, over the aim of 20 minutes.
+  dc5dea6 beside the two-lane part, over the aim of 20 minutes. On commit
+  061550a, with the machine idle, it took 858 s.

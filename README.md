@@ -241,9 +241,9 @@ netlists equal those of the work tree, where sign-off's figure checks with
 reset repair's bench runs before and after the repair are in run
 core-late-01, and `make ring_transfer` tests the ring's transfers across
 domain resets alone. CI checks both variants: .ci/run with an empty HOME
-in a clean clone of commit 6dc104b, whose code the later commits share,
-passed with `make test` in 1,764 s while the derivative's release run
-shared the machine, and in 1,341 s on commit dc5dea6.
+in a clean clone of commit 061550a passed with `make test` in 858 s on an
+idle machine, and in 1,764 s on commit 6dc104b while the derivative's
+release run shared the machine.
 
 Closed in release 1.6:
 
