@@ -211,6 +211,10 @@ state after the write took effect.
 Writes that meet on one resource have the following outcomes.
 
 * CLEAR while a clear is running restarts the clear.
+* A CLEAR whose last byte arrives while the core domain is in reset, or
+  within 3 ``ring_clk`` cycles after it leaves reset (at the second
+  ``core_clk`` edge after its clock runs), may be taken by the clear that
+  follows the reset instead of restarting it.
 * A ``CAP_RATE`` write that does not change the value does nothing.
 * ``RUN = 1`` during a clear takes effect when the clear ends.
 * Two writes within 12 ``ring_clk`` cycles are both applied, in order.

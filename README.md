@@ -369,15 +369,10 @@ Open:
   specified core clock, where the core copies before the next ring edge.
   `make ring_transfer` catches it with the core clock slowed to 5.555 ns
   (run core-late-01); sign-off's bench cannot.
-- The ring sees a domain leave reset two ring cycles late. A CLEAR or
-  SAT-clear written in that window after the core's release is dropped,
-  as one written in reset is (found by a probe of the ring transfer test,
-  run core-late-01); the core's own clear after reset does the same work,
-  so by reasoning no state differs, but this was not tested further. By
-  the same toggle scheme, a domain whose clock stops while it is out of
-  reset sees an even number of writes made meanwhile only as the toggle's
-  parity. The specification does not say whether the core clock may stop
-  outside reset.
+- By the ring's toggle scheme, a domain whose clock stops while it is out
+  of reset sees an even number of writes made meanwhile only as the
+  toggle's parity. The specification does not say whether the core clock
+  may stop outside reset.
 - The hand-off views of release 1.6's layouts were not built. Those of
   runs handoff-05 and handoff-06 describe the layouts of releases 1.4 and
   1.5, whose timing differs from release 1.6's.
@@ -462,7 +457,8 @@ watch's netlist run and the run records (release 1.3), and the run
 records, the specification's result and the review table's states
 (release 1.4), and the unit tests of the ring transfer and of a Gram
 lane's overflow flag, the single-clock proofs' model of an asynchronous
-reset, the pictures and the run records (release 1.6). Run release-03
+reset, the pictures, the run records and interface 4.3's outcome of a
+CLEAR that meets the core's late release (release 1.6). Run release-03
 added `SIGNOFF_OPTIONS=--record` to `make signoff`, and run release-04
 added `SIGNOFF_OPTIONS=--release`.
 
