@@ -20,6 +20,8 @@
 # make aligner_fraction  aligner error writes at every FRAC_SEL, outside CI
 # make aligner_fraction_fail_once  that test on spoilt copies, all must fail
 # make aligner_fraction_mutant  that test on sign-off's FRAC_SEL mutant
+# make aligner_abort  aligner jobs after an abort in every cycle of a job
+# make aligner_abort_fail_once  that test on spoilt copies, all must fail
 # make ring_transfer  ring register transfers across domain resets, outside CI
 # make ring_transfer_fail_once  that test on spoilt copies, all must fail
 # make lane_saturation  a Gram lane's overflow flag against a model, outside CI
@@ -432,6 +434,40 @@ aligner_fraction_mutant:
 	    echo "aligner_fraction_mutant: FAIL, the test passes on the mutant"; grep -hE "passed, " $$log; exit 1; fi; \
 	echo "aligner_fraction_mutant: the test fails on the mutant"; grep -hE "^    FAIL" $$log | head -4
 
+# Aligner jobs after an abort at every edge of a job: each aborted job must
+# end its memory traffic, give no done and leave the results, and the next
+# job must equal the model. In CI.
+.PHONY: aligner_abort aligner_abort_fail_once
+
+aligner_abort:
+	UNIT_SIM="$(UNIT_SIM)" tests/aligner_abort/run.sh $(BUILD_DIR)/checks/aligner_abort
+
+# Spoilt copies that the test must fail: the operand tag not cleared in the
+# init phase outside the filter mode, so that a tag left by an abort reaches
+# the next job (an abort at one edge of each lag slot); the results written
+# by a job aborted at its last write; and an abort taken in the correlation
+# phase only.
+ABORT_SPOILT := $(BUILD_DIR)/aligner_abort_spoilt
+ABORT_SPOILS := operand_tag results_on_abort abort_correlate
+
+aligner_abort_fail_once:
+	@rm -rf $(ABORT_SPOILT)
+	@for spoil in $(ABORT_SPOILS); do mkdir -p $(ABORT_SPOILT)/$$spoil/rtl; cp rtl/*.v $(ABORT_SPOILT)/$$spoil/rtl/; done
+	sed -i 's|if (init_phase [|][|] filter_mode) begin|if (init_phase \&\& filter_mode) begin|' $(ABORT_SPOILT)/operand_tag/rtl/orx_aligner.v
+	sed -i 's|(phase == PHASE_FILTER) \&\& last_request \&\& !abort)|(phase == PHASE_FILTER) \&\& last_request)|' $(ABORT_SPOILT)/results_on_abort/rtl/orx_aligner.v
+	sed -i 's|if (abort \&\& (phase != PHASE_IDLE)) begin|if (abort \&\& (phase == PHASE_CORRELATE)) begin|' $(ABORT_SPOILT)/abort_correlate/rtl/orx_aligner.v
+	@for spoil in $(ABORT_SPOILS); do \
+	    copy=$(ABORT_SPOILT)/$$spoil; log=$$copy/test.log; \
+	    if [ "$$(diff rtl/orx_aligner.v $$copy/rtl/orx_aligner.v | grep -c '^>')" != 1 ]; then \
+	        echo "aligner_abort_fail_once: $$spoil does not differ from the RTL in one line"; exit 1; fi; \
+	    if env ALIGNER_RTL_DIR=$$copy/rtl UNIT_SIM="$(UNIT_SIM)" tests/aligner_abort/run.sh $$copy/build > $$log 2>&1; then \
+	        echo "aligner_abort_fail_once: $$spoil passed"; exit 1; fi; \
+	    grep -qE "^    [0-9]+ passed, [1-9][0-9]* failed$$" $$log \
+	        || { echo "aligner_abort_fail_once: $$spoil stopped without its check summary"; tail -5 $$log; exit 1; }; \
+	    echo "aligner_abort_fail_once: $$spoil fails as it must"; \
+	    grep -hE "^    FAIL" $$log | head -2; grep -hE "^    [0-9]+ passed" $$log; \
+	done
+
 # Ring register transfers to the core and capture domains across their
 # resets: writes made while a domain's clock is stopped in reset, a resend
 # that meets a write, and events written in reset. Not in CI.
@@ -614,7 +650,7 @@ installed:
 # checks start at once; the early checks and proofs follow each flow. The
 # flows' threads are pinned, so their layouts repeat. The early checks time
 # nine sessions each and are the longest part, so they take five threads.
-TEST_FIRST  := $(if $(filter lychee_orx,$(VARIANT)),model_tests model_cases) \
+TEST_FIRST  := $(if $(filter lychee_orx,$(VARIANT)),model_tests model_cases aligner_abort aligner_abort_fail_once) \
                capture_domain four_state macro_clock gram_plan hold_floorplan
 TEST_SECOND := signoff_ci early equivalence
 

@@ -1523,9 +1523,9 @@ testbench's twelve runs, coverage and mutants run under ``lychee_orx_l4``
 with its description's define. The capture-domain, four-state and macro
 clock simulations take the define from the description, print the lane
 count they built, and fail where it differs from the define. The project's
-own tests added for the derivative, for release 1.4's open test items and
-for the survivors of release 1.6's mutant draws, are given in the following
-table with the runs that record them.
+own tests added for the derivative, for release 1.4's open test items,
+for the survivors of release 1.6's mutant draws and for the aligner's
+abort, are given in the following table with the runs that record them.
 
 =============================== ================================================ ==============
 test                            what it shows                                    run
@@ -1559,6 +1559,10 @@ test                            what it shows                                   
                                 times its period
 ``make lane_saturation``        a Gram lane's overflow flag and fold against a   release-08
                                 model, with the accumulators at both limits
+``make aligner_abort``          the aligner aborted at every edge of a job ends  aligner-abort-01
+                                its memory traffic within 8 cycles with no done
+                                and its results held, and the next job equals
+                                the model (in CI, with its spoilt copies)
 =============================== ================================================ ==============
 
 CI checks the derivative as it checks the released block, beside it: lock,
