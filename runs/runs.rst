@@ -139,4 +139,5 @@ rate-switch-02   --         capture-domain simulation on the current receiver mo
 survivors-01     --         survivor proofs at both lane counts, mutant 111's launch rule, mutant 109 with running receiver clocks
 handoff-06       release-07 hand-off views of both variants, the derivative's checked against its own sign-off and on release 1.4's views
 core-late-01     --         the reset bench run before and after the reset repair in all three configurations, the ring transfer test
+aligner-abort-01 --         the aligner aborted at every edge of a job, on the RTL and three spoilt copies
 ================ ========== ===================================================

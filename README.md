@@ -457,8 +457,9 @@ watch's netlist run and the run records (release 1.3), and the run
 records, the specification's result and the review table's states
 (release 1.4), and the unit tests of the ring transfer and of a Gram
 lane's overflow flag, the single-clock proofs' model of an asynchronous
-reset, the pictures, the run records and interface 4.3's outcome of a
-CLEAR that meets the core's late release (release 1.6). Run release-03
+reset, the pictures, the run records, interface 4.3's outcome of a
+CLEAR that meets the core's late release and the aligner's abort test
+in CI (release 1.6). Run release-03
 added `SIGNOFF_OPTIONS=--record` to `make signoff`, and run release-04
 added `SIGNOFF_OPTIONS=--release`.
 
@@ -503,7 +504,7 @@ sign-off's.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (.ci/run), for both variants side by side. After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, and for each variant the capture-domain and four-state simulations at each grade, the macro clock watch on the RTL, the Gram entry test, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the area budget and the clock gate measure). Then sign-off's lock, design and bench checks of `lychee_orx`, `lychee_orx_1g` and `lychee_orx_l4`, with the coverage and mutant checks of `lychee_orx` and `lychee_orx_l4`, the early check of each layout's grade on its stitched design and the equivalence proof of each stitched netlist against the RTL with its defines |
+| `make test` | what CI runs (.ci/run), for both variants side by side. After a check that every tool is installed, the model's tests, the check that the committed bench cases are the model's, and for each variant the capture-domain and four-state simulations at each grade, the macro clock watch on the RTL, the Gram entry test, the aligner abort test with its spoilt copies, and synthesis with the flow through global placement and scan stitching and the floorplan holder (with the area budget and the clock gate measure). Then sign-off's lock, design and bench checks of `lychee_orx`, `lychee_orx_1g` and `lychee_orx_l4`, with the coverage and mutant checks of `lychee_orx` and `lychee_orx_l4`, the early check of each layout's grade on its stitched design and the equivalence proof of each stitched netlist against the RTL with its defines |
 | `make l4_TARGET` | TARGET of the four-lane derivative (`make VARIANT=lychee_orx_l4 TARGET`), in build/l4: for example `make l4_place`, `make l4_cts`, `make l4_global_route`, `make l4_early`, `make l4_hold_floorplan`, `make l4_capture_domain`, `make l4_power_estimate` |
 | `make global_route`, `make placed_pictures` | the global route after the tree stage; the placed layout picture and congestion map of a variant without a routed layout (runs/VARIANT_placed_layout.png, runs/VARIANT_congestion.png) |
 | `make gram_plan` | every Gram entry from reset and after an abort in each pass, at the variant's lane count; `make gram_plan_mutant` runs it on the four-lane mutant 97, which it catches |
@@ -531,6 +532,7 @@ sign-off's.
 | `make failing_paths` | every failing setup path of a stage (`FAILING_STAGE=`, `FAILING_GRADE=`) at SS in wide mode, classed by unit and cause; `make failing_paths_fail_once` runs the classifier on spoilt reports |
 | `make synchronisers` | settling slack and stage spacing of every synchroniser into core_clk at both grades, on the routed layout (part of `make measures`) |
 | `make hold_buffers HOLD_TRACE_BUILD=dir` | every hold buffer of a routed build traced to its path, class and stage; `make hold_buffers_fail_once` runs it on bad inputs |
+| `make aligner_abort` | the aligner alone, aborted at every edge of a job: its traffic ends within 8 cycles with no done and its results held, and the next job equals the model; `make aligner_abort_fail_once` runs it on three spoilt copies, one of them the operand tag's clear limited to the filter mode (both in CI, run aligner-abort-01) |
 | `make aligner_fraction` | the aligner alone against a model of its error words at every FRAC_SEL; `make aligner_fraction_fail_once` runs it on spoilt copies, and `make aligner_fraction_mutant` on sign-off's mutant 29, which it does not catch, since the mutant changes no output (run mutants-05) |
 | `make mutant_divider_proof` | the proof that sign-off's mutant of the divider's active flag (two-lane 102 and four-lane 101 of release 1.6) equals the design; `make mutant_divider_proof_fail_once` runs it on a changed copy |
 | `make power_baseline RELEASE_BUILD=dir` | release 1.2's baseline and the planned figures of specification 14 from that release's sign-off folder; `make power_baseline_fail_once` runs it on spoilt inputs |
